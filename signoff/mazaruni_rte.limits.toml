@@ -1,0 +1,85 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 22000
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk_cfg"]
+modes = ["func"]
+period_ns = 16.666
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk_tdc"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk_out"]
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk_cfg"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = ["tdc_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 8.3]
+output_ns = [0.0, 8.3]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[[goal]]
+figure = "bench_events_per_cycle"
+min = 5.0

@@ -1,0 +1,33 @@
+include = "signoff/mazaruni_rte.limits.toml"
+design = "designs/mazaruni_rte.json"
+
+[files]
+synth = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/base/1_2_yosys.v"
+odb = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/base/6_final.odb"
+gds = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "rte_quadrant"
+lef = "build/rte_quadrant/views/rte_quadrant.lef"
+gds = "build/rte_quadrant/results/ihp-sg13g2/rte_quadrant/base/6_final.gds"
+lib = { slow = "build/rte_quadrant/views/rte_quadrant_slow.lib", typical = "build/rte_quadrant/views/rte_quadrant_typ.lib", fast = "build/rte_quadrant/views/rte_quadrant_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mazaruni_rte.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mazaruni_rte.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; functional mode holds the test inputs low"
