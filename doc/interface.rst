@@ -343,7 +343,8 @@ Requests that meet
        commit has loaded an active set
    * - a commit while the engine is busy
      - the committed set is taken at once; each parity's active set loads
-       when the barrier next opens for a sub-frame of that parity
+       when the first word of the next sub-frame of that parity leaves a
+       lane window
    * - a second commit before the first has loaded both parities
      - the newer committed set is loaded; a parity that already loaded the
        first loads again

@@ -430,13 +430,16 @@ Configuration
 Configuration is written into the pending set at any time. A write of 1 to
 ``COMMIT`` copies the pending set into the committed set, increments the
 2-bit configuration generation and marks both parities for loading. The
-active set of parity p is loaded from the committed set when the barrier
-opens for the next sub-frame of parity p, which is the point at which all
-passes of parity p have finished and no word of that sub-frame has left a
-window. Hits and passes of a sub-frame use the active set of its parity, so
-no sub-frame is processed with two configurations. ``STATUS.commit_busy`` is
-1 until both parities have loaded. Under continuous traffic a commit takes
-effect within two sub-frames.
+active set of parity p is loaded from the committed set when the first word
+of the next sub-frame of parity p leaves a lane window. The barrier
+guarantees that every pass of parity p has finished at that point, and no
+word of the new sub-frame has been processed. Hits and passes of a sub-frame
+use the active set of its parity, so no sub-frame is processed with two
+configurations. The top records the generation of the set that each
+sub-frame starts with, for its trailer. ``STATUS.commit_busy`` is 1 until
+both parities have loaded. A commit made before the first lane word after
+``rst_n`` applies from sub-frame 0, and under continuous traffic a commit
+takes effect within two sub-frames.
 
 Quadrant operation
 ------------------

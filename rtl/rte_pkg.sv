@@ -121,4 +121,10 @@ package rte_pkg;
   // quadrant stop
   localparam int STOP_DRAIN_CYCLES = 3;
 
+  // filter arithmetic
+  localparam int BG_SHIFT = 6;
+  localparam int GAIN_SHIFT = 2;
+  localparam int PEAK_SEPARATION = 2;
+  localparam int PASS_STARVE_CYCLES = 8;
+
 endpackage

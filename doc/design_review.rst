@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and
+again after the specification was written. Each row gives the failing case
+that the review worked through, its severity, the fix now in the
+specification (or the reason for none) and the testbench run or script that
+covers it. Testbench runs are named by their ``+test`` argument in the
+design description.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A southern bank's credit round trip is 6 cycles. With four credits a
+       bank takes at most 4 hits in 6 cycles, and the engine falls to 4.64
+       events per cycle (4.43 with 10% filter bubbles).
+     - Eight-entry bank queue and eight credits per bank. The throughput
+       model includes the credit loop. Workload sub-frames carry at least
+       16,400 hits, so that the 0.625 words per core cycle of the link does
+       not set the rate.
+     - ``workload`` (events per cycle at least 5.0), ``saturate`` part of
+       ``backpressure``, ``model/throughput.py``
+   * - R2
+     - serious
+     - The barrier held only hits. A lane carrying only end markers ran
+       seven sub-frames ahead, its 2-bit count wrapped and its hits were
+       counted in the wrong sub-frame.
+     - The barrier holds every word of S, markers included, until every
+       quadrant has finished the pass for S-2.
+     - ``backpressure`` (case ``marker_only`` with ``out_ready`` held low)
+   * - R3
+     - serious
+     - A quadrant with few tracks finished passes S and S+1 while another
+       was still sending results of S, so results of S+1 preceded the
+       trailer of S.
+     - End-of-pass word per quadrant and sub-frame. The merge writes trailer
+       S only after all four and holds a quadrant that is ahead.
+     - ``backpressure`` (case ``uneven``, throttled ``out_ready``)
+   * - R4
+     - serious
+     - Echo valid bits were shared by both parities, so whether a hit of S+1
+       counted as early or background depended on idle bank cycles.
+     - Each parity half of a track word has its own gates and valid bits. A
+       hit reads only its own half.
+     - ``acquire`` (case ``retire``), repeated with other lane and stream
+       timing
+   * - R5
+     - serious
+     - Configuration on static wires changed in the middle of a pass.
+     - Pending, committed and per-parity active sets. A parity's active set
+       loads when the first word of a new sub-frame of that parity leaves
+       a lane window, after the barrier has let it go.
+     - ``registers`` (case ``commit``)
+   * - R6
+     - serious
+     - After a reset of a stopped quadrant the top's hold-off ran out first,
+       so hits and credits were lost. A reset between the two end markers of
+       a quadrant lost one of them, and the barrier waited for ever. The
+       clk_en flop behind the stop gate froze the gate shut.
+     - ``ctl_ready`` from the quadrant, credits reloaded when it rises,
+       markers granted to all eight banks in one cycle, the rejoin rule, and
+       ``ctl_clk_en`` from a top register on ungated ``clk_core``.
+     - ``resets`` (reset of a stopped quadrant, reset during marker
+       insertion)
+   * - R7
+     - serious
+     - One end marker turned into a shot marker, and the lane ran two
+       sub-frames out of step until ``rst_n``.
+     - A word of the other parity stands for the lost end marker. Two lost
+       end markers in a row on one lane are a stated limit.
+     - ``lane_errors``
+   * - R8
+     - serious
+     - ``rst_tdc_n`` reset a lane FIFO's read pointer on ``clk_core`` while
+       the window was loading, and ``rst_out_n`` did the same to the merge's
+       write pointer.
+     - FIFO pointers and their synchronizers are reset by ``rst_n`` alone.
+       The output FIFO's read pointer advances only on a transfer.
+     - ``resets`` (``rst_tdc_n`` and ``rst_out_n`` in mid-traffic)
+   * - R9
+     - serious
+     - The ``clk_cfg`` divider could start in either phase after ``rst_n``
+       with nothing at the boundary to show it. The shift definition with
+       edges {1 2 5} gave 80 ns.
+     - ``cfg_phase`` output. In shift ``clk_cfg`` takes edges {1 2 3}.
+     - ``registers`` (``rst_n`` released in both phases, master following
+       ``cfg_phase``), sign-off timing in shift
+   * - R10
+     - serious
+     - The area table assumed 20 um2 per cell, and the north band at 130 um
+       would have been about 90% full.
+     - Area redone at 63.5 um2 per scan flop. North band about 240 um.
+     - First synthesis per module, placed density in the floorplan check
+   * - R11
+     - serious
+     - A 2.7 ns top trunk and a 2.2 ns mean quadrant insertion give
+       5.46 ns at the latest sink with OCV, over the limit of 5.1 ns.
+     - Trunk at most 2.2 ns to the quadrant pins and the latest quadrant
+       sink at most 2.5 ns, 4.94 ns derated.
+     - Flat-timing script with the latest derated arrival (after clock tree
+       synthesis)
+   * - R12
+     - minor
+     - The quadrants' results must pass the output FIFO macros, which block
+       Metal1 to Metal4 over most of the south band.
+     - The two macros sit either side of a 60 um gap below the spine.
+     - Top global route, overflow at the gap
+   * - R13
+     - minor
+     - The locked cell limits are twice the planned sizes.
+     - No change. The limit is a ceiling, and the planned sizes are tracked
+       against 17,000 and 11,000.
+     - First synthesis cell counts
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - A quadrant reset after its banks had retired an end marker lost that
+       sub-frame's end-of-pass word, so the merge stalled, or matched words
+       by count and stayed one sub-frame out. The cleared finished level
+       stalled the barrier.
+     - The top holds each quadrant's finished sub-frame and supplies the
+       missing end-of-pass words. End-of-pass words carry the sub-frame
+       number. The trailer flags the lost quadrant.
+     - ``resets`` (``rst_quad_n`` after a retired marker)
+   * - S2
+     - serious
+     - An asynchronous reset assertion changed a resettable flop inside the
+       setup window of a pointer that the reset leaves alone, so the pointer
+       could take a mixture of two values.
+     - Retained state sees resettable outputs only through unreset staging
+       flops. Transfer bits settle there before a pointer moves, and words
+       from a quadrant are discarded while its staged reset shows assertion.
+     - ``resets`` (counts every word exactly once); not shown by
+       zero-delay simulation, so the structure is also stated in the
+       specification
+   * - S3
+     - serious
+     - The lanes are valid-only, but a stopped quadrant blocked the windows
+       and the lane FIFOs filled in about 80 ns, so words were lost on every
+       lane.
+     - A stopped quadrant's gate reopens while work waits for it, and a
+       quadrant in reset drops its own hits. A word presented while
+       ``tdc_ready`` is low is dropped and flagged. Lane buffering against
+       the barrier and a stopped ``clk_out`` is still sized for the
+       workload, not proven for every input rate.
+     - ``stops`` (valid-only lanes during every stop, no word lost)
+   * - S4
+     - serious
+     - A commit at an idle point between two shots of one sub-frame changed
+       the gate width between them, and under continuous traffic an idle
+       point may never come.
+     - One active set per parity, loaded when the first word of the next
+       sub-frame of that parity leaves a lane window. A commit takes effect within two
+       sub-frames.
+     - ``registers`` (case ``commit``)
+   * - S5
+     - serious
+     - After one lost end marker, a hit of the new parity passed an older
+       hit in the window, so the lane inferred two markers and ran two
+       sub-frames ahead.
+     - Only hits of equal parity may swap, and a marker is inferred only at
+       the head.
+     - ``lane_errors``
+   * - S6
+     - none
+     - ``cfg_phase`` and ``quad_running`` were said to miss a 50% output
+       delay after 4.7 ns of clock insertion.
+     - No change. The port budgets count from the mean clock arrival at the
+       port registers, which the integrator's clock tree balances to, so the
+       insertion is not part of the output budget.
+     - Sign-off timing of the output ports after clock tree synthesis

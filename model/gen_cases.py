@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import shutil
+import sys
+import textwrap
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+import rte_model as model
+from rte_model import Activation, Config, QuadReset, pkg
+
+CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+RANGE_BINS = 1 << pkg.RANGE_W
+SHOTS = 8
+BIN_WIDTH = 1 << pkg.HIST_SHIFT
+
+
+@dataclass
+class Echo:
+    pixel: int
+    target: int
+    hits: int
+    first: int = 0
+    last: int = 1 << 30
+    spread: int = 6
+
+    def present(self, number):
+        return self.first <= number < self.last
+
+
+@dataclass
+class Traffic:
+    hits: list
+    silent: tuple = ()
+
+
+def echo_target(rng, coarse):
+    return coarse * BIN_WIDTH + BIN_WIDTH // 2 + rng.randint(-10, 10)
+
+
+def scene(rng, echoes, number, background, jitter=2):
+    hits = []
+    for echo in echoes:
+        if echo.present(number):
+            for _ in range(max(0, echo.hits + rng.randint(-jitter, jitter))):
+                range_bin = echo.target + rng.randint(-echo.spread, echo.spread)
+                hits.append((echo.pixel, min(RANGE_BINS - 1, max(0, range_bin))))
+    for _ in range(background):
+        hits.append((rng.randrange(model.PIXELS), rng.randrange(RANGE_BINS)))
+    rng.shuffle(hits)
+    return hits
+
+
+def shot_words(rng, parity, hits):
+    cuts = sorted(rng.randint(0, len(hits)) for _ in range(SHOTS - 1))
+    bounds = [0] + cuts + [len(hits)]
+    words = []
+    for shot in range(SHOTS):
+        part = [model.lane_word(parity, pkg.KIND_HIT, pixel, range_bin) for pixel, range_bin in hits[bounds[shot]:bounds[shot + 1]]]
+        if shot == SHOTS - 1:
+            part.append(model.lane_word(parity, pkg.KIND_SF_END))
+        elif part and rng.random() < 0.5:
+            part[-1] |= pkg.KIND_HIT_SHOT_END << pkg.LANE_KIND_LSB
+        else:
+            part.append(model.lane_word(parity, pkg.KIND_SHOT_END))
+        words.extend(part)
+    return words
+
+
+def lane_streams(rng, traffic):
+    lanes = [[] for _ in range(pkg.LANES)]
+    for number, frame in enumerate(traffic):
+        carriers = [lane for lane in range(pkg.LANES) if lane not in frame.silent]
+        shares = [[] for _ in range(pkg.LANES)]
+        for hit in frame.hits:
+            shares[rng.choice(carriers)].append(hit)
+        for lane in range(pkg.LANES):
+            lanes[lane].extend(shot_words(rng, number & 1, shares[lane]))
+    return lanes
+
+
+def acquisition_echoes(rng, quadrant, local_pixels, hits=12, second_share=0.25, removed_share=0.0, removed_at=None):
+    echoes = []
+    for local in local_pixels:
+        pixel = model.join_pixel(quadrant, local)
+        coarse = rng.randrange(2, 62)
+        echoes.append(Echo(pixel, echo_target(rng, coarse), hits))
+        if rng.random() < second_share:
+            other = rng.choice([bin_index for bin_index in range(2, 62) if abs(bin_index - coarse) >= 3])
+            echoes.append(Echo(pixel, echo_target(rng, other), hits - 2))
+        if removed_at is not None and rng.random() < removed_share:
+            for echo in echoes[-2:]:
+                if echo.pixel == pixel:
+                    echo.last = removed_at
+    return echoes
+
+
+def pick_pixels(rng, count, share):
+    return [local for local in range(count) if rng.random() < share]
+
+
+# cases
+
+def case_workload(rng):
+    targets = [echo_target(rng, rng.randrange(1, 63)) for _ in range(model.PIXELS)]
+    sizes = [1000, 1000] + [16400] * 6
+    traffic = []
+    for hits_in_frame in sizes:
+        hits = []
+        for _ in range(hits_in_frame):
+            pixel = rng.randrange(model.PIXELS)
+            if rng.random() < 0.85:
+                range_bin = targets[pixel] + rng.randint(-6, 6)
+            else:
+                range_bin = rng.randrange(RANGE_BINS)
+            hits.append((pixel, range_bin))
+        traffic.append(Traffic(hits))
+    notes = ("Two warm-up sub-frames of 1,000 hits are followed by six sustained sub-frames of 16,400 hits. "
+             "Pixels are uniform over all 2,048. Each pixel has one echo at a fixed range, which takes 85% of its hits "
+             "within 6 bins, and the other 15% are uniform over the range. Every lane carries 8 shots in every sub-frame. "
+             "The sustained window for the throughput figure is sub-frames 2 to 7.")
+    return traffic, notes
+
+
+def acquire_traffic(rng, frames, background=1200, removed_at=12, echo_pixels=72):
+    echoes = []
+    for quadrant in range(pkg.QUADS):
+        echoes += acquisition_echoes(rng, quadrant, pick_pixels(rng, echo_pixels, 0.5), removed_share=0.25, removed_at=removed_at)
+    return [Traffic(scene(rng, echoes, number, background)) for number in range(frames)], echoes
+
+
+def case_acquire(rng):
+    traffic, echoes = acquire_traffic(rng, 20)
+    notes = (f"Twenty sub-frames of about 3,000 hits each, starting cold. {len(echoes)} echoes of about 12 hits per sub-frame "
+             "sit on about half of the local pixels 0 to 71 of every quadrant, some pixels with two echoes, over 1,200 "
+             "uniform background hits. A quarter of the echo pixels lose their echoes from sub-frame 12 on.")
+    return traffic, notes
+
+
+def case_lane_errors(rng):
+    traffic, _ = acquire_traffic(rng, 14)
+    notes = ("Acquisition traffic over 14 sub-frames. The end marker of lane 3 in sub-frame 4 is changed into a shot-end "
+             "marker, and the end marker of lane 6 in sub-frame 7 is removed. The trailer of sub-frame 4 flags a lane "
+             "error on lane 3, and that of sub-frame 7 flags one on lane 6. An inferred end marker counts no shot, so lane 6 "
+             "has 7 shots in sub-frame 7 and that trailer also sets the flag that the lanes' shot counts differ.")
+    return traffic, notes
+
+
+def end_marker_index(words, number):
+    seen = 0
+    for index, word in enumerate(words):
+        if word >> pkg.LANE_KIND_LSB & 3 == pkg.KIND_SF_END:
+            if seen == number:
+                return index
+            seen += 1
+    raise ValueError(number)
+
+
+def lose_end_markers(lanes):
+    lanes[3][end_marker_index(lanes[3], 4)] = model.lane_word(4 & 1, pkg.KIND_SHOT_END)
+    del lanes[6][end_marker_index(lanes[6], 7)]
+
+
+def case_marker_only(rng):
+    traffic, _ = acquire_traffic(rng, 12)
+    for number in range(2, 9):
+        traffic[number].silent = (5,)
+    notes = "Acquisition traffic over 12 sub-frames. Lane 5 carries only shot-end and end markers in sub-frames 2 to 8."
+    return traffic, notes
+
+
+def case_uneven(rng):
+    frames = 36
+    empty = 30
+    echoes = []
+    echoes += acquisition_echoes(rng, 0, range(160), hits=10, second_share=0.1)
+    echoes += acquisition_echoes(rng, 1, [5, 40, 90], hits=10)
+    echoes += acquisition_echoes(rng, 2, pick_pixels(rng, 120, 0.3), hits=10)
+    traffic = []
+    for number in range(frames):
+        hits = [] if number == empty else scene(rng, echoes, number, 600)
+        traffic.append(Traffic(hits))
+    notes = (f"{frames} sub-frames. Quadrant 0 has echoes on every local pixel 0 to 159, quadrant 1 on three pixels, "
+             "quadrant 2 on about a third of local pixels 0 to 119 and quadrant 3 on none, over 600 background hits. "
+             f"Sub-frame {empty} carries no hit at all, only markers.")
+    return traffic, notes
+
+
+def case_retire(rng):
+    frames = 18
+    gap = (10, 13)
+    echoes = []
+    for quadrant in range(pkg.QUADS):
+        for local in range(64):
+            pixel = model.join_pixel(quadrant, local)
+            coarse = rng.randrange(2, 30)
+            echoes.append(Echo(pixel, echo_target(rng, coarse), 12))
+            if local % 3 == 0:
+                echoes.append(Echo(pixel, echo_target(rng, coarse + rng.randrange(4, 30)), 12, last=gap[0]))
+                echoes.append(Echo(pixel, echoes[-1].target, 12, first=gap[1]))
+            elif local % 5 == 1:
+                echoes[-1].last = gap[0]
+    traffic = [Traffic(scene(rng, echoes, number, 800)) for number in range(frames)]
+    notes = (f"{frames} sub-frames. Every local pixel 0 to 63 of every quadrant has an echo. Every third pixel has a "
+             f"second echo that is absent in sub-frames {gap[0]} to {gap[1] - 1}, so that the pass for {gap[1] - 1} retires it "
+             f"while hits of sub-frame {gap[1]} land in its gate again, and some single echoes end at sub-frame {gap[0]}. "
+             "Spawns continue in the same passes as the scan reaches further pixels.")
+    return traffic, notes
+
+
+def case_saturate(rng):
+    frames = 8
+    banks = ((0, 0), (2, 1))
+    pixels = [model.join_pixel(quadrant, local) for quadrant, bank in banks for local in range(bank, model.QUAD_PIXELS, 2)]
+    hot = [model.join_pixel(quadrant, bank) for quadrant, bank in banks]
+    traffic = []
+    for number in range(frames):
+        hits = [(rng.choice(pixels), rng.randrange(RANGE_BINS)) for _ in range(3400)]
+        for pixel in hot:
+            hits += [(pixel, 7 * BIN_WIDTH + BIN_WIDTH // 2 + rng.randint(-4, 4)) for _ in range(300)]
+        rng.shuffle(hits)
+        traffic.append(Traffic(hits))
+    notes = ("Every hit goes to the pixels of bank 0 of quadrant 0 (northern) or bank 1 of quadrant 2 (southern). "
+             f"{frames} sub-frames of 4,000 hits, with 300 hits per sub-frame on local pixel 0 of quadrant 0 and "
+             "local pixel 1 of quadrant 2 within 4 bins of range bin 960, so that counters and slot histograms saturate.")
+    return traffic, notes
+
+
+def case_commit(rng):
+    traffic, _ = acquire_traffic(rng, 16, removed_at=10)
+    notes = ("Acquisition traffic over 16 sub-frames. config_commit.hex holds a second configuration that is committed "
+             "during traffic. expect.hex is the stream without the second commit.")
+    return traffic, notes
+
+
+def case_quad_reset(rng):
+    traffic, _ = acquire_traffic(rng, 20)
+    notes = "Acquisition traffic over 20 sub-frames."
+    return traffic, notes
+
+
+SECOND_CONFIG = Config(gate_width=24, bg_scale=32, gain=2, track_min=6, miss_limit=4, acq_thresh=10)
+
+CASES_BY_NAME = {
+    "workload": (case_workload, 1),
+    "acquire": (case_acquire, 2),
+    "lane_errors": (case_lane_errors, 3),
+    "marker_only": (case_marker_only, 4),
+    "uneven": (case_uneven, 5),
+    "retire": (case_retire, 6),
+    "commit": (case_commit, 7),
+    "quad_reset": (case_quad_reset, 8),
+    "saturate": (case_saturate, 9),
+}
+
+
+def write_hex(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def build(name):
+    generator, seed = CASES_BY_NAME[name]
+    rng = random.Random(seed)
+    traffic, notes = generator(rng)
+    lanes = lane_streams(rng, traffic)
+    if name == "lane_errors":
+        lose_end_markers(lanes)
+    return lanes, notes, seed
+
+
+def variants(name, config):
+    base = model.default_schedule(config)
+    if name == "commit":
+        return {f"commit_at_{first}": (base + [Activation(first, SECOND_CONFIG, 2)], ()) for first in range(3, 13)}
+    if name == "quad_reset":
+        return {f"reset_q{quadrant}_cold_{first}": (base, (QuadReset(quadrant, first),))
+                for quadrant in range(pkg.QUADS) for first in range(2, 15)}
+    return {}
+
+
+def write_case(name, root):
+    folder = root / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    lanes, notes, seed = build(name)
+    config = Config()
+    frames = model.split_lanes(lanes)
+    expect = model.stream(model.process(frames, model.default_schedule(config)))
+
+    for lane, words in enumerate(lanes):
+        write_hex(folder / f"lane{lane}.hex", words, 7)
+    write_hex(folder / "lengths.hex", [len(words) for words in lanes] + [len(expect)], 8)
+    write_hex(folder / "config.hex", [config.word()], 10)
+    write_hex(folder / "expect.hex", expect, 16)
+    extra = variants(name, config)
+    if name == "commit":
+        write_hex(folder / "config_commit.hex", [SECOND_CONFIG.word()], 10)
+    for variant, (schedule, resets) in extra.items():
+        words = model.stream(model.process(frames, schedule, resets))
+        write_hex(folder / f"expect_{variant}.hex", words, 16)
+        write_hex(folder / f"lengths_{variant}.hex", [len(words)], 8)
+    (folder / "case.txt").write_text(case_text(name, seed, notes, lanes, frames, expect, config))
+    return len(frames), sum(len(frame.hits[q]) for frame in frames for q in range(pkg.QUADS)), len(expect)
+
+
+def case_text(name, seed, notes, lanes, frames, expect, config):
+    results = len(expect) - len(frames)
+    lines = [
+        f"{name}",
+        "",
+        f"Generated by model/gen_cases.py with seed {seed}, do not edit. Rebuild with python3 model/gen_cases.py.",
+        "",
+        notes,
+        "",
+        f"The lanes carry {sum(len(words) for words in lanes)} words in {len(frames)} sub-frames, and expect.hex holds "
+        f"{results} results and {len(frames)} trailers.",
+        f"config.hex is 0x{config.word():010x}, written and committed before the first lane word, so every trailer "
+        "shows configuration generation 1 unless a variant says otherwise.",
+        "Lane drop flags are 0 in the trailers of the expect files and are masked by the testbench.",
+    ]
+    if name == "commit":
+        lines += [
+            "",
+            f"config_commit.hex is 0x{SECOND_CONFIG.word():010x}. It is committed once during traffic, which makes "
+            "generation 2. expect_commit_at_S.hex is the stream in which sub-frames S and later use it, for S from 3 to 12. "
+            "The testbench picks S as the first trailer with generation 2.",
+        ]
+    if name == "quad_reset":
+        lines += [
+            "",
+            "expect_reset_qQ_cold_R.hex is the stream of a run in which quadrant Q restarts cold (tracks, counts, slots, "
+            "tracked map and scan pointer at their reset values) from sub-frame R, for R from 2 to 14. R is the first "
+            "sub-frame after the reset whose trailer does not flag Q as lost. Sub-frames before R are as in expect.hex, "
+            "with 0 in the quadrant lost flags. In every sub-frame whose trailer flags Q, the results of Q seen on the "
+            "stream must be a subset of those in the file (results taken before the reset remain) and the other "
+            "quadrants' results must match. The testbench checks that only Q is flagged, in consecutive sub-frames "
+            "ending at R-1, and then masks the lost flags along with the drop flags.",
+        ]
+    return "\n".join(textwrap.fill(line, 100) if line else line for line in lines) + "\n"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write the test cases under tests/cases")
+    parser.add_argument("names", nargs="*", default=list(CASES_BY_NAME))
+    parser.add_argument("--root", type=Path, default=CASES)
+    arguments = parser.parse_args(argv)
+    start = time.perf_counter()
+    for name in arguments.names:
+        frames, hits, words = write_case(name, arguments.root)
+        print(f"{name:12s} {frames:3d} sub-frames {hits:7d} hits {words:6d} expected words")
+    print(f"done in {time.perf_counter() - start:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
