@@ -202,7 +202,7 @@ Registers
      - 0 commit_busy; 5:4 configuration generation of the committed set;
        11:8 quadrant ready; 15:12 quadrant running; 31:16 sub-frame number
        of the last trailer written
-     - 0
+     - 0xFFFFF000, then the ready bits once the quadrants have cleared
    * - 0x10
      - ``GATE_WIDTH``
      - read, write
