@@ -43,6 +43,7 @@
       "rtl/rte_status_counts.sv",
       "rtl/rte_clk_div.sv",
       "rtl/rte_stop_ctl.sv",
+      "rtl/rte_quad_stage.sv",
       "rtl/mazaruni_rte.sv",
       "tb/rte_tb.sv"
     ],

@@ -69,8 +69,10 @@ First review of the plan
        a quadrant lost one of them, and the barrier waited for ever. The
        clk_en flop behind the stop gate froze the gate shut.
      - ``ctl_ready`` from the quadrant, credits reloaded when it rises,
-       markers granted to all eight banks in one cycle, the rejoin rule, and
-       ``ctl_clk_en`` from a top register on ungated ``clk_core``.
+       markers granted to all eight banks in one cycle, a quadrant that
+       counts every hit after its reset because its cold state makes a
+       partly received sub-frame harmless, and ``ctl_clk_en`` from a top
+       register on ungated ``clk_core``.
      - ``resets`` (reset of a stopped quadrant, reset during marker
        insertion)
    * - R7

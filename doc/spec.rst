@@ -179,9 +179,8 @@ quadrant and the merge and never reaches the stream.
    * - 5:0
      - background count
 
-End-of-pass word: ``11`` in bits 63:62, bit 16 set when the quadrant finished
-the sub-frame without a filter pass, the sub-frame number in bits 15:0, and 0
-elsewhere.
+End-of-pass word: ``11`` in bits 63:62, the sub-frame number in bits 15:0,
+and 0 elsewhere.
 
 Trailer word
 ~~~~~~~~~~~~
@@ -560,15 +559,22 @@ Reset, clear and rejoin
 
 After its reset is released, a quadrant writes zero to every word of both
 SRAMs (the counter SRAM through both ports), which takes 256 cycles, and then
-sets ``ctl_ready``. A bank discards every hit until it has retired its first
-marker after the reset. The first marker, of sub-frame R, reaches both banks
-in the same cycle. The quadrant finishes R without a pass, with an
-end-of-pass word whose no-pass bit is set, and counts normally from R+1. Its
-tracks, slots, tracked map and scan pointer are then in their reset state, so
-from R+1 on the quadrant behaves exactly as a cold quadrant. The merge sets
-the quadrant's lost flag in the trailer of R and of every sub-frame whose
-end-of-pass word it supplied, and the reference model restarts the quadrant
-cold from the first sub-frame whose trailer does not flag it.
+sets ``ctl_ready``. From then on it counts every hit that it receives and
+runs a pass for every marker, exactly as in normal operation. Its tracks,
+slots, tracked map and scan pointer are in their reset state, so a sub-frame
+whose hits it received only in part changes nothing but the counter words of
+that sub-frame, which its pass clears. A slot watches a pixel only from the
+sub-frame two after the pass that assigned it, and every hit of that
+sub-frame reaches the quadrant after it is ready. The quadrant therefore
+behaves exactly as a cold quadrant from the first sub-frame whose marker it
+receives, and no hit needs to be discarded.
+
+The merge sets the quadrant's lost flag in the trailer of every sub-frame
+whose end-of-pass word it supplied. The reference model restarts the
+quadrant cold from the first later sub-frame whose trailer does not flag it.
+After ``rst_n`` every quadrant is cold and no trailer flags a quadrant, so
+sub-frame 0 is processed normally. Bit 16 of the end-of-pass word is
+reserved and 0.
 
 Clock stop
 ----------

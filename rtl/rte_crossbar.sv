@@ -1,0 +1,207 @@
+module rte_crossbar
+  import rte_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic [LANES-1:0][BANK_WORD_W-1:0]     head_word,
+  input  logic [LANES-1:0][BANK_WORD_W-1:0]     second_word,
+  input  logic [LANES-1:0]                      head_grant,
+  input  logic [BANKS-1:0][LANES-1:0]           head_pick,
+  input  logic [BANKS-1:0][LANES-1:0]           second_pick,
+  input  logic [LANES-1:0]                      at_marker,
+  input  logic [LANES-1:0]                      ahead_next,
+  input  logic [SF_W-1:0]                       open_sf,
+  output logic [SF_W-1:0]                       marker,
+  output logic                                  marker_pending,
+  output logic                                  marker_go,
+  output logic                                  marker_open,
+  output logic                                  next_open,
+  output logic [BANKS-1:0]                      hit_ready,
+  output logic [BANKS-1:0]                      rejoin_hold,
+  input  logic [QUADS-1:0]                      quad_ready,
+  input  logic [QUADS-1:0]                      quad_ready_prev,
+  input  logic [QUADS-1:0]                      grant_enable,
+  input  logic [QUADS-1:0][2*COUNT_W-1:0]       quad_taken,
+  output logic [QUADS-1:0]                      queue_busy,
+  input  logic [QUADS-1:0][COUNT_W-1:0]         res_ack,
+  output logic [QUADS-1:0][1:0]                 ev_valid,
+  output logic [QUADS-1:0][2*BANK_WORD_W-1:0]   ev_data,
+  output logic [QUADS-1:0][COUNT_W-1:0]         quad_res_ack,
+  input  logic [QUADS-1:0][2*COUNT_W-1:0]       ev_taken,
+  input  logic [QUADS-1:0][COUNT_W-1:0]         res_count,
+  input  logic [QUADS-1:0][RESULT_W-1:0]        res_data,
+  input  logic [QUADS-1:0]                      ctl_ready,
+  input  logic [QUADS-1:0][SF_W-1:0]            ctl_done,
+  output logic [QUADS-1:0][2*COUNT_W-1:0]       back_taken,
+  output logic [QUADS-1:0][COUNT_W-1:0]         back_count,
+  output logic [QUADS-1:0][RESULT_W-1:0]        back_data,
+  output logic [QUADS-1:0]                      back_ready,
+  output logic [QUADS-1:0][SF_W-1:0]            back_done
+);
+
+  logic [SF_W-1:0]                     marker_next;
+  logic [SF_W-1:0]                     open_distance;
+  logic [BANK_WORD_W-1:0]              marker_word;
+  logic [BANKS-1:0]                    bank_ready;
+  logic                                hit_block;
+  logic [BANKS-1:0]                    picked;
+  logic [BANKS-1:0]                    sent;
+  logic [BANKS-1:0]                    outstanding;
+  logic [BANKS-1:0]                    bank_valid;
+  logic [BANKS-1:0][BANK_WORD_W-1:0]   bank_word;
+  logic [BANK_WORD_W-1:0]              lane_word [LANES];
+  logic [BANKS-1:0][BANK_WORD_W-1:0]   pick_word;
+
+  // end-of-sub-frame marker, sent to all eight banks in one cycle
+  assign marker_pending = ~|at_marker;
+  assign marker_go = marker_pending & (&bank_ready);
+  assign marker_next = marker + SF_W'(marker_go);
+
+  always_comb begin
+    marker_word = '0;
+    marker_word[BANK_RANGE_LSB +: SF_W] = marker;
+    marker_word[BANK_PARITY_BIT] = marker[0];
+    marker_word[BANK_MARKER_BIT] = 1'b1;
+  end
+
+  // whether the barrier admits the next marker's sub-frame and the one after
+  assign open_distance = open_sf - marker_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker <= '0;
+      marker_open <= 1'b0;
+      next_open <= 1'b0;
+    end else begin
+      marker <= marker_next;
+      marker_open <= ~open_distance[SF_W-1];
+      next_open <= ~open_distance[SF_W-1] & (open_distance != '0);
+    end
+  end
+
+  // bank selection; a lane without a head grant can only have won its second word
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign lane_word[l] = head_grant[l] ? head_word[l] : second_word[l];
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [LANES-1:0]       pick;
+    logic [COUNT_W-1:0]     granted;
+    logic [COUNT_W-1:0]     taken;
+    logic                   credit;
+    logic                   reload;
+
+    assign pick = head_pick[b] | second_pick[b];
+    assign picked[b] = pick != '0;
+    assign sent[b] = (picked[b] | marker_go) & quad_ready[b/2];
+
+    always_comb begin
+      pick_word[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        pick_word[b] = pick_word[b] | ({BANK_WORD_W{pick[l]}} & lane_word[l]);
+      end
+    end
+
+    // a quadrant that is not ready drops hits and takes markers as delivered
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_valid[b] <= 1'b0;
+        bank_word[b] <= '0;
+      end else begin
+        bank_valid[b] <= sent[b];
+        bank_word[b] <= marker_go ? marker_word : pick_word[b];
+      end
+    end
+
+    // credits: own grant count against the quadrant's taken count; the flag is
+    // registered from the taken count of the cycle before, which returns a
+    // credit one cycle late but keeps the subtraction out of allocation
+    assign taken = quad_taken[b/2][(b%2)*COUNT_W +: COUNT_W];
+    assign reload = quad_ready[b/2] & ~quad_ready_prev[b/2];
+    assign bank_ready[b] = quad_ready[b/2] ? (quad_ready_prev[b/2] & grant_enable[b/2] & credit) : 1'b1;
+    assign outstanding[b] = granted != taken;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        granted <= '0;
+        credit <= 1'b0;
+      end else if (reload) begin
+        granted <= taken;
+        credit <= 1'b1;
+      end else if (sent[b]) begin
+        granted <= granted + COUNT_W'(1);
+        credit <= COUNT_W'(granted + COUNT_W'(1) - taken) < COUNT_W'(BANK_CREDITS);
+      end else begin
+        credit <= COUNT_W'(granted - taken) < COUNT_W'(BANK_CREDITS);
+      end
+    end
+  end
+
+  // hits wait while a marker is pending, so the markers go alone in their
+  // cycle; the pending flag is registered from the lanes' next state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_block <= 1'b0;
+    end else begin
+      hit_block <= &ahead_next;
+    end
+  end
+
+  assign hit_ready = bank_ready & {BANKS{~hit_block}};
+
+  for (genvar q = 0; q < QUADS; q++) begin : g_busy
+    logic rejoining;
+
+    assign queue_busy[q] = outstanding[2*q] | outstanding[2*q+1];
+
+    // a quadrant back from reset discards hits until its first marker, so hits
+    // of a later sub-frame wait for that marker
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rejoining <= 1'b1;
+      end else if (!quad_ready[q] || !quad_ready_prev[q]) begin
+        rejoining <= 1'b1;
+      end else if (marker_go) begin
+        rejoining <= 1'b0;
+      end
+    end
+
+    assign rejoin_hold[2*q +: 2] = {2{rejoining}};
+  end
+
+  // north quadrants take the bank registers directly; the south ones get a
+  // spine register each way, and the return one is also their staging flop
+  for (genvar q = 0; q < QUADS; q++) begin : g_quad
+    if (q < 2) begin : g_north
+      assign ev_valid[q] = bank_valid[2*q +: 2];
+      assign ev_data[q] = {bank_word[2*q+1], bank_word[2*q]};
+      assign quad_res_ack[q] = res_ack[q];
+      assign back_taken[q] = ev_taken[q];
+      assign back_count[q] = res_count[q];
+      assign back_data[q] = res_data[q];
+      assign back_ready[q] = ctl_ready[q];
+      assign back_done[q] = ctl_done[q];
+    end else begin : g_south
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          ev_valid[q] <= '0;
+          ev_data[q] <= '0;
+          quad_res_ack[q] <= '0;
+        end else begin
+          ev_valid[q] <= bank_valid[2*q +: 2];
+          ev_data[q] <= {bank_word[2*q+1], bank_word[2*q]};
+          quad_res_ack[q] <= res_ack[q];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        back_taken[q] <= ev_taken[q];
+        back_count[q] <= res_count[q];
+        back_data[q] <= res_data[q];
+        back_ready[q] <= ctl_ready[q];
+        back_done[q] <= ctl_done[q];
+      end
+    end
+  end
+
+endmodule
