@@ -61,7 +61,6 @@ module mazaruni_rte
   logic [LANES-1:0][LANE_FIFO_W-1:0]     fifo_word;
 
   logic [LANES-1:0]                      at_marker;
-  logic [LANES-1:0]                      ahead;
   logic [LANES-1:0]                      ahead_next;
   logic [LANES-1:0]                      head_request;
   logic [LANES-1:0][BANKS-1:0]           head_bank;
@@ -87,7 +86,6 @@ module mazaruni_rte
   logic [BANKS-1:0][LANES-1:0]           head_pick;
   logic [BANKS-1:0][LANES-1:0]           second_pick;
   logic [BANKS-1:0]                      hit_ready;
-  logic [BANKS-1:0]                      rejoin_hold;
   logic [SF_W-1:0]                       marker;
   logic                                  marker_pending;
   logic                                  marker_go;
@@ -243,7 +241,6 @@ module mazaruni_rte
       .marker_open(marker_open),
       .next_open(next_open),
       .at_marker(at_marker[l]),
-      .ahead(ahead[l]),
       .ahead_next(ahead_next[l]),
       .head_request(head_request[l]),
       .head_bank(head_bank[l]),
@@ -271,12 +268,10 @@ module mazaruni_rte
     .clk(clk_core),
     .rst_n(rst_core_n),
     .head_request(head_request),
-    .ahead(ahead),
     .head_bank(head_bank),
     .second_request(second_request),
     .second_bank(second_bank),
     .bank_ready(hit_ready),
-    .rejoin_hold(rejoin_hold),
     .head_grant(head_grant),
     .second_grant(second_grant),
     .head_pick(head_pick),
@@ -300,7 +295,6 @@ module mazaruni_rte
     .marker_open(marker_open),
     .next_open(next_open),
     .hit_ready(hit_ready),
-    .rejoin_hold(rejoin_hold),
     .quad_ready(quad_ready),
     .quad_ready_prev(quad_ready_prev),
     .grant_enable(grant_enable),

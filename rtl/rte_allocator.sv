@@ -4,12 +4,10 @@ module rte_allocator
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic [LANES-1:0]            head_request,
-  input  logic [LANES-1:0]            ahead,
   input  logic [LANES-1:0][BANKS-1:0] head_bank,
   input  logic [LANES-1:0]            second_request,
   input  logic [LANES-1:0][BANKS-1:0] second_bank,
   input  logic [BANKS-1:0]            bank_ready,
-  input  logic [BANKS-1:0]            rejoin_hold,
   output logic [LANES-1:0]            head_grant,
   output logic [LANES-1:0]            second_grant,
   output logic [BANKS-1:0][LANES-1:0] head_pick,
@@ -44,7 +42,7 @@ module rte_allocator
 
     // first iteration: head words only
     for (genvar l = 0; l < LANES; l++) begin : g_head
-      assign head_ask[b][l] = head_request[l] & head_bank[l][b] & bank_ready[b] & ~(ahead[l] & rejoin_hold[b]);
+      assign head_ask[b][l] = head_request[l] & head_bank[l][b] & bank_ready[b];
       assign head_won[l][b] = head_pick[b][l];
     end
 
@@ -53,8 +51,7 @@ module rte_allocator
 
     // second iteration: lanes that lost offer their second word to banks left idle
     for (genvar l = 0; l < LANES; l++) begin : g_second
-      assign second_ask[b][l] = second_request[l] & ~head_grant[l] & second_bank[l][b] & bank_ready[b] & ~head_taken[b] &
-                                ~(ahead[l] & rejoin_hold[b]);
+      assign second_ask[b][l] = second_request[l] & ~head_grant[l] & second_bank[l][b] & bank_ready[b] & ~head_taken[b];
       assign second_won[l][b] = second_pick[b][l];
     end
 

@@ -30,6 +30,7 @@ module rte_bank
   output logic [5*CNT_W-1:0]     read_counts,
   input  logic                   write_push,
   input  logic                   write_skip,
+  input  logic                   write_free,
   input  logic [BANK_ADDR_W-1:0] write_addr,
   input  logic [HALF_W-1:0]      write_half,
   input  logic [2*MISS_W-1:0]    write_miss,
@@ -70,7 +71,6 @@ module rte_bank
   assign head_bin = head_word[BANK_RANGE_LSB +: RANGE_W];
 
   // pipeline state
-  logic                   joined;
   logic                   a_hit;
   logic                   a_read;
   logic                   a_marker;
@@ -125,14 +125,17 @@ module rte_bank
   logic                   counter_write;
   logic                   counter_read;
   logic [TRACK_W-1:0]     track_rdata;
+  // verilator lint_off UNUSEDSIGNAL
+  // bits 31:30 of a counter word are always written 0, and port B only writes
   logic [COUNTER_W-1:0]   counter_rdata;
+  logic [COUNTER_W-1:0]   counter_write_side;
+  // verilator lint_on UNUSEDSIGNAL
   logic [TRACK_W-1:0]     captured_track;
   logic [COUNTS_W-1:0]    captured_counts;
 
   // issue to stage A
   logic head_hit;
   logic hit_go;
-  logic discard;
   logic marker_busy;
   logic marker_go;
   logic slot_free;
@@ -155,14 +158,12 @@ module rte_bank
   assign pass_wants = pass_active && (write_pending || read_ready);
   assign force_free = pass_wants && (starve == 4'(PASS_STARVE_CYCLES));
 
-  // hits leave the queue unused until the first marker after reset has gone ahead of them
-  assign hit_go = head_hit && joined && !clearing && !force_free;
-  assign discard = head_hit && !joined && !clearing;
+  assign hit_go = head_hit && !clearing && !force_free;
 
   // a marker waits at the head while the one before it is still in the pipeline or not yet taken
   // by the filter, so one number register per bank is enough
   assign marker_go = head_valid && head_marker && !marker_busy && !marker_retired && !clearing;
-  assign pop = hit_go || discard || marker_go;
+  assign pop = hit_go || marker_go;
 
   assign slot_free = !clearing && !hit_go;
   assign pass_write_go = slot_free && pass_active && write_pending;
@@ -171,7 +172,6 @@ module rte_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taken <= '0;
-      joined <= 1'b0;
       marker_sf <= '0;
       marker_retired <= 1'b0;
       starve <= '0;
@@ -180,7 +180,6 @@ module rte_bank
         taken <= taken + 1'b1;
       end
       if (marker_go) begin
-        joined <= 1'b1;
         marker_sf <= head_word[SF_W-1:0];
       end
       if (w_marker) begin
@@ -274,7 +273,7 @@ module rte_bank
     .b_addr(w_addr),
     .b_wdata({{(COUNTER_W-COUNTS_W){1'b0}}, w_counts}),
     .b_mask('1),
-    .b_rdata()
+    .b_rdata(counter_write_side)
   );
 
   // stage R: read data lands in flops beside the macro pins
@@ -451,9 +450,10 @@ module rte_bank
         if (pass_read_go) begin
           pass_read_count <= pass_read_count + 1'b1;
         end
-        pass_finished <= pass_finished + {{BANK_ADDR_W{1'b0}}, pass_write_go} + {{BANK_ADDR_W{1'b0}}, write_skip};
+        pass_finished <= pass_finished + {{BANK_ADDR_W{1'b0}}, pass_write_go} + {{BANK_ADDR_W{1'b0}}, write_skip}
+                         + {{BANK_ADDR_W{1'b0}}, write_free};
       end
-      in_flight <= in_flight + {1'b0, pass_read_go} - {1'b0, pass_write_go} - {1'b0, write_skip};
+      in_flight <= in_flight + {1'b0, pass_read_go} - {1'b0, pass_write_go} - {1'b0, write_skip} - {1'b0, write_free};
     end
   end
 

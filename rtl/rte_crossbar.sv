@@ -17,7 +17,6 @@ module rte_crossbar
   output logic                                  marker_open,
   output logic                                  next_open,
   output logic [BANKS-1:0]                      hit_ready,
-  output logic [BANKS-1:0]                      rejoin_hold,
   input  logic [QUADS-1:0]                      quad_ready,
   input  logic [QUADS-1:0]                      quad_ready_prev,
   input  logic [QUADS-1:0]                      grant_enable,
@@ -150,23 +149,7 @@ module rte_crossbar
   assign hit_ready = bank_ready & {BANKS{~hit_block}};
 
   for (genvar q = 0; q < QUADS; q++) begin : g_busy
-    logic rejoining;
-
     assign queue_busy[q] = outstanding[2*q] | outstanding[2*q+1];
-
-    // a quadrant back from reset discards hits until its first marker, so hits
-    // of a later sub-frame wait for that marker
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        rejoining <= 1'b1;
-      end else if (!quad_ready[q] || !quad_ready_prev[q]) begin
-        rejoining <= 1'b1;
-      end else if (marker_go) begin
-        rejoining <= 1'b0;
-      end
-    end
-
-    assign rejoin_hold[2*q +: 2] = {2{rejoining}};
   end
 
   // north quadrants take the bank registers directly; the south ones get a

@@ -27,6 +27,7 @@ module rte_filter
   input  logic [1:0][COUNTS_W-1:0]                read_counts,
   output logic [1:0]                              write_push,
   output logic [1:0]                              write_skip,
+  output logic [1:0]                              write_free,
   output logic [BANK_ADDR_W-1:0]                  write_addr,
   output logic [HALF_W-1:0]                       write_half,
   output logic [2*MISS_W-1:0]                     write_miss,
@@ -71,8 +72,6 @@ module rte_filter
 
   pass_state_t      state;
   logic [SF_W-1:0]  pass_sf;
-  logic             no_pass;
-  logic             joined;
   logic             start;
 
   // active set of the pass parity
@@ -103,27 +102,19 @@ module rte_filter
 
   assign start = (state == PASS_IDLE) && (&marker_retired);
   assign marker_release = start;
-  assign eval_start = start && joined;
+  assign eval_start = start;
   assign end_push = (state == PASS_FINISH) && (result_room != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= PASS_IDLE;
       pass_sf <= '0;
-      no_pass <= 1'b0;
-      joined <= 1'b0;
     end else begin
       case (state)
         PASS_IDLE: begin
           if (start) begin
             pass_sf <= marker_sf;
-            no_pass <= !joined;
-            joined <= 1'b1;
-            if (joined) begin
-              state <= PASS_EVAL;
-            end else begin
-              state <= PASS_FINISH;
-            end
+            state <= PASS_EVAL;
           end
         end
         PASS_EVAL: begin
@@ -158,25 +149,54 @@ module rte_filter
   logic [COUNTS_W-1:0]          land_counts [2];
   logic [CNT_W-1:0]             land_bgsub [2];
   logic [1:0]                   land_blank;
+  logic [1:0]                   land_emit;
+  logic [1:0]                   land_freed;
+  logic [1:0]                   released;
   logic [1:0]                   take;
   logic                         prefer_odd;
   logic [2:0]                   reserved;
   logic                         s2_valid;
+  logic                         s2_emit;
 
   assign take[0] = land_valid[0] && (!land_valid[1] || !prefer_odd);
   assign take[1] = land_valid[1] && !take[0];
 
-  // a pass read holds a result port entry until stage 3 has decided on its result word, and both
-  // banks can issue a read in the same cycle, hence the margin of two
+  // a pass read holds a result port entry until stage 3 has decided on its word, with a margin
+  // of two for bank 1 because both banks can issue in one cycle; reads need no free landing
+  // register, as a bank spaces them by two cycles and a full register is taken within two
   for (genvar b = 0; b < 2; b++) begin : g_land
+    // verilator lint_off UNUSEDSIGNAL
+    // the low bits of the product fall below the scale's binary point
     logic [CNT_W+SCALE_W-1:0] scaled;
+    // verilator lint_on UNUSEDSIGNAL
     logic [CNT_W-1:0]         bgsub;
     logic [HALF_W-1:0]        older_half;
+    logic [HALF_W-1:0]        newer_half;
+    logic                     spawn_source;
+    logic                     can_emit;
+    logic                     blank;
 
-    assign read_allow[b] = !land_valid[b] && ({1'b0, reserved} + 4'd2 <= {1'b0, result_room});
+    assign read_allow[b] = {1'b0, reserved} + 4'(b + 1) <= {1'b0, result_room};
     assign scaled = read_counts[b][CNT_BG_LSB +: CNT_W] * bg_scale;
     assign older_half = pass_parity ? read_track[b][2*HALF_W-1:HALF_W] : read_track[b][HALF_W-1:0];
+    assign newer_half = pass_parity ? read_track[b][HALF_W-1:0] : read_track[b][2*HALF_W-1:HALF_W];
     assign bgsub = (scaled[CNT_W+SCALE_W-1:BG_SHIFT+CNT_W] != '0) ? '1 : scaled[BG_SHIFT +: CNT_W];
+
+    always_comb begin
+      spawn_source = 1'b0;
+      for (int m = 0; m < ACQ_SLOTS; m++) begin
+        if (watch_valid[m] && peak1_valid[m] && (watch_pixel[m] == {read_addr[b], 1'(b)})) begin
+          spawn_source = 1'b1;
+        end
+      end
+    end
+
+    // a pixel with no valid newer echo and no slot peak cannot emit, so it gives its entry back
+    // as it lands, and one whose older half and misses are clear as well needs no write, so its
+    // bank is released a cycle later
+    assign can_emit = newer_half[GATE_W] || newer_half[2*GATE_W+1] || spawn_source;
+    assign blank = (older_half == '0) && (read_track[b][MISS_LSB +: 2*MISS_W] == '0);
+    assign released[b] = read_valid[b] && !can_emit;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -187,15 +207,21 @@ module rte_filter
         land_counts[b] <= '0;
         land_bgsub[b] <= '0;
         land_blank[b] <= 1'b0;
+        land_emit[b] <= 1'b0;
+        land_freed[b] <= 1'b0;
+        write_free[b] <= 1'b0;
       end else begin
+        write_free[b] <= released[b] && blank;
         if (read_valid[b]) begin
           land_valid[b] <= 1'b1;
           land_addr[b] <= read_addr[b];
-          land_newer[b] <= pass_parity ? read_track[b][HALF_W-1:0] : read_track[b][2*HALF_W-1:HALF_W];
+          land_newer[b] <= newer_half;
           land_miss[b] <= read_track[b][MISS_LSB +: 2*MISS_W];
           land_counts[b] <= read_counts[b];
           land_bgsub[b] <= bgsub;
-          land_blank[b] <= (older_half == '0) && (read_track[b][MISS_LSB +: 2*MISS_W] == '0);
+          land_blank[b] <= blank;
+          land_emit[b] <= can_emit;
+          land_freed[b] <= !can_emit && blank;
         end else if (take[b]) begin
           land_valid[b] <= 1'b0;
         end
@@ -213,7 +239,8 @@ module rte_filter
       end else if (take[1]) begin
         prefer_odd <= 1'b0;
       end
-      reserved <= reserved + {2'b00, read_issue[0]} + {2'b00, read_issue[1]} - {2'b00, s2_valid};
+      reserved <= reserved + {2'b00, read_issue[0]} + {2'b00, read_issue[1]} - {2'b00, s2_valid && s2_emit}
+                  - {2'b00, released[0]} - {2'b00, released[1]};
     end
   end
 
@@ -228,6 +255,8 @@ module rte_filter
   logic [2*MISS_W-1:0]      s1_miss;
   logic [CNT_W-1:0]         s1_bg;
   logic                     s1_blank;
+  logic                     s1_emit;
+  logic                     s1_freed;
   logic [AMP_W-1:0]         s1_amp [2];
   logic signed [AMP_W-1:0]  s1_diff [2];
 
@@ -244,6 +273,8 @@ module rte_filter
       s1_miss <= '0;
       s1_bg <= '0;
       s1_blank <= 1'b0;
+      s1_emit <= 1'b0;
+      s1_freed <= 1'b0;
     end else begin
       s1_valid <= |take;
       s1_pixel <= {land_addr[in_bank], in_bank};
@@ -251,6 +282,8 @@ module rte_filter
       s1_miss <= land_miss[in_bank];
       s1_bg <= in_counts[CNT_BG_LSB +: CNT_W];
       s1_blank <= land_blank[in_bank];
+      s1_emit <= land_emit[in_bank];
+      s1_freed <= land_freed[in_bank];
     end
   end
 
@@ -285,6 +318,7 @@ module rte_filter
   logic [AMP_W-1:0]          s2_amp [2];
   logic [CNT_W-1:0]          s2_bg;
   logic                      s2_blank;
+  logic                      s2_freed;
   logic                      s2_spawn1;
   logic [BIN_W-1:0]          s2_spawn1_bin;
   logic                      s2_spawn2;
@@ -342,6 +376,8 @@ module rte_filter
       s2_pixel <= '0;
       s2_bg <= '0;
       s2_blank <= 1'b0;
+      s2_emit <= 1'b0;
+      s2_freed <= 1'b0;
       s2_spawn1 <= 1'b0;
       s2_spawn1_bin <= '0;
       s2_spawn2 <= 1'b0;
@@ -351,6 +387,8 @@ module rte_filter
       s2_pixel <= s1_pixel;
       s2_bg <= s1_bg;
       s2_blank <= s1_blank;
+      s2_emit <= s1_emit;
+      s2_freed <= s1_freed;
       s2_spawn1 <= spawn1;
       s2_spawn1_bin <= spawn1_bin;
       s2_spawn2 <= spawn2;
@@ -419,8 +457,8 @@ module rte_filter
   assign unchanged = s2_blank && !tracked;
   assign write_push[0] = s2_valid && !s2_pixel[0] && !unchanged;
   assign write_push[1] = s2_valid && s2_pixel[0] && !unchanged;
-  assign write_skip[0] = s2_valid && !s2_pixel[0] && unchanged;
-  assign write_skip[1] = s2_valid && s2_pixel[0] && unchanged;
+  assign write_skip[0] = s2_valid && !s2_pixel[0] && unchanged && !s2_freed;
+  assign write_skip[1] = s2_valid && s2_pixel[0] && unchanged && !s2_freed;
   assign write_addr = s2_pixel[LOCAL_PIXEL_W-1:1];
   assign write_half = {new_valid[1], new_gate[1], new_valid[0], new_gate[0]};
   assign write_miss = {new_miss[1], new_miss[0]};
@@ -440,7 +478,7 @@ module rte_filter
   logic [GROUP_W:0]       span;
   logic [GROUP-1:0]       group_bits;
   logic [GROUP_W:0]       limit;
-  logic [15:0]            below_limit;
+  logic [GROUP-1:0]       below_limit;
   logic [GROUP-1:0]       candidates;
   logic                   found;
   logic [GROUP_W-1:0]     found_index;
@@ -451,8 +489,11 @@ module rte_filter
   assign group_bits = tracked_map[cursor[LOCAL_PIXEL_W-1:GROUP_W] * GROUP +: GROUP];
 
   assign limit = {1'b0, cursor[GROUP_W-1:0]} + span;
-  assign below_limit = (16'd1 << limit) - 16'd1;
-  assign candidates = ~group_bits & ({GROUP{1'b1}} << cursor[GROUP_W-1:0]) & below_limit[GROUP-1:0];
+  assign candidates = ~group_bits & ({GROUP{1'b1}} << cursor[GROUP_W-1:0]) & below_limit;
+
+  for (genvar i = 0; i < GROUP; i++) begin : g_limit
+    assign below_limit[i] = (GROUP_W+1)'(i) < limit;
+  end
 
   always_comb begin
     found_index = '0;
@@ -522,7 +563,6 @@ module rte_filter
   always_comb begin
     end_word = '0;
     end_word[RESULT_W-1 -: 2] = TYPE_END_OF_PASS;
-    end_word[EOP_NO_PASS_BIT] = no_pass;
     end_word[SF_W-1:0] = pass_sf;
   end
 

@@ -11,7 +11,6 @@ module rte_lane_window
   input  logic                   marker_open,
   input  logic                   next_open,
   output logic                   at_marker,
-  output logic                   ahead,
   output logic                   ahead_next,
   output logic                   head_request,
   output logic [BANKS-1:0]       head_bank,
@@ -85,7 +84,6 @@ module rte_lane_window
   // either side, so the lead never exceeds 2
   assign sf_low = marker_low + lead;
   assign at_marker = lead == 2'd0;
-  assign ahead = ~at_marker;
   assign sf_open = at_marker ? marker_open : (lead == 2'd1) & next_open;
 
   // head classification
@@ -107,7 +105,7 @@ module rte_lane_window
 
   // leaving words
   assign head_leaves = consume | head_grant;
-  assign shot = infer | consume | (head_grant & head_kind[0]) | (second_grant & second_kind[0]);
+  assign shot = consume | (head_grant & head_kind[0]) | (second_grant & second_kind[0]);
   assign error_event = infer;
   assign left_at_marker = (head_leaves | second_grant) & (lead == 2'd0);
   assign left_next = (head_leaves | second_grant) & (lead == 2'd1);

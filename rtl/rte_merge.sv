@@ -28,7 +28,6 @@ module rte_merge
 
   logic [QUADS-1:0]                    end_take;
   logic [QUADS-1:0]                    end_match;
-  logic [QUADS-1:0]                    end_no_pass;
   logic [QUADS-1:0]                    lost_now;
   logic [QUADS-1:0]                    result_ready;
   logic [QUADS-1:0]                    pick;
@@ -110,7 +109,6 @@ module rte_merge
     // words of the current sub-frame; an end-of-pass word of another sub-frame is stale
     assign end_take[q] = head_valid & head_end & ~done_flag[q] & ~lost_now[q];
     assign end_match[q] = end_take[q] & (head[SF_W-1:0] == merge_sf);
-    assign end_no_pass[q] = head[EOP_NO_PASS_BIT];
     assign result_ready[q] = head_valid & ~head_end & ~done_flag[q] & ~lost_now[q] & fifo_room;
 
     // result word: quadrant index into the pixel, sub-frame bits added
@@ -154,7 +152,7 @@ module rte_merge
         last_trailer_sf <= merge_sf;
       end else begin
         done_flag <= done_flag | lost_now | end_match;
-        lost_flag <= lost_flag | (lost_now & ~done_flag) | (end_match & end_no_pass);
+        lost_flag <= lost_flag | (lost_now & ~done_flag);
       end
     end
   end

@@ -1,7 +1,7 @@
 package rte_pkg;
 
   // sizing
-  localparam int ACQ_SLOTS = 4;
+  localparam int ACQ_SLOTS = 2;
   localparam int LANES = 8;
   localparam int BANKS = 8;
   localparam int QUADS = 4;
@@ -76,7 +76,6 @@ package rte_pkg;
   localparam int RES_AMP0_LSB = 6;
   localparam int RES_BG_LSB = 0;
   localparam int AMP_W = 7;
-  localparam int EOP_NO_PASS_BIT = 16;
   localparam int TRL_SF_LSB = 46;
   localparam int TRL_SHOTS_LSB = 30;
   localparam int TRL_MISMATCH_BIT = 29;

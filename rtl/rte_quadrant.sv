@@ -4,8 +4,11 @@ module rte_quadrant
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        test_mode,
+  // verilator lint_off UNUSEDSIGNAL
+  // chains are stitched by the flow
   input  logic        scan_en,
   input  logic [7:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out,
   input  logic        ctl_clk_en,
   input  logic [1:0]  ev_valid,
@@ -44,7 +47,6 @@ module rte_quadrant
     .rst_out_n(rst_sync_n)
   );
 
-  // chains are stitched by the flow
   assign scan_out = '0;
 
   // input registers
@@ -90,6 +92,9 @@ module rte_quadrant
   // banks
   logic [1:0]                  marker_retired;
   logic [SF_W-1:0]             marker_sf;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SF_W-1:0]             marker_sf_copy;
+  // verilator lint_on UNUSEDSIGNAL
   logic                        marker_release;
   logic                        pass_active;
   logic                        pass_parity;
@@ -101,6 +106,7 @@ module rte_quadrant
   logic [1:0][COUNTS_W-1:0]    read_counts;
   logic [1:0]                  write_push;
   logic [1:0]                  write_skip;
+  logic [1:0]                  write_free;
   logic [BANK_ADDR_W-1:0]      write_addr;
   logic [HALF_W-1:0]           write_half;
   logic [2*MISS_W-1:0]         write_miss;
@@ -133,6 +139,7 @@ module rte_quadrant
     .read_counts(read_counts[0]),
     .write_push(write_push[0]),
     .write_skip(write_skip[0]),
+    .write_free(write_free[0]),
     .write_addr(write_addr),
     .write_half(write_half),
     .write_miss(write_miss),
@@ -155,7 +162,7 @@ module rte_quadrant
     .clearing(clearing),
     .clear_addr(clear_addr),
     .marker_retired(marker_retired[1]),
-    .marker_sf(),
+    .marker_sf(marker_sf_copy),
     .marker_release(marker_release),
     .pass_active(pass_active),
     .pass_parity(pass_parity),
@@ -167,6 +174,7 @@ module rte_quadrant
     .read_counts(read_counts[1]),
     .write_push(write_push[1]),
     .write_skip(write_skip[1]),
+    .write_free(write_free[1]),
     .write_addr(write_addr),
     .write_half(write_half),
     .write_miss(write_miss),
@@ -238,6 +246,7 @@ module rte_quadrant
     .read_counts(read_counts),
     .write_push(write_push),
     .write_skip(write_skip),
+    .write_free(write_free),
     .write_addr(write_addr),
     .write_half(write_half),
     .write_miss(write_miss),
