@@ -570,10 +570,14 @@ behaves exactly as a cold quadrant from the first sub-frame whose marker it
 receives, and no hit needs to be discarded.
 
 The merge sets the quadrant's lost flag in the trailer of every sub-frame
-whose end-of-pass word it supplied. The reference model restarts the
-quadrant cold from the first later sub-frame whose trailer does not flag it.
-After ``rst_n`` every quadrant is cold and no trailer flags a quadrant, so
-sub-frame 0 is processed normally. Bit 16 of the end-of-pass word is
+whose end-of-pass word it supplied, and in the trailer of the first
+sub-frame that the quadrant finished itself after its ``ctl_ready`` fell.
+The flagged sub-frames are consecutive, so every quadrant reset in mid-run
+shows in the stream, and the reference model restarts the quadrant cold from
+the last flagged sub-frame. After ``rst_n`` every quadrant is cold, and no
+trailer flags a quadrant unless sub-frame 0 ends before the quadrants have
+cleared their SRAMs (about 260 core cycles after the release), so sub-frame
+0 is processed normally. Bit 16 of the end-of-pass word is
 reserved and 0.
 
 Clock stop

@@ -59,24 +59,25 @@ def test_one_pixel_one_echo():
 def test_saturation():
     quadrant = model.Quadrant(2)
     track(quadrant, 1, 3, 0, 4000)
-    quadrant.slot_pixels[1][2] = 8
+    last = pkg.ACQ_SLOTS - 1
+    quadrant.slot_pixels[1][last] = 8
     hits = [(3, 3990)] * 70 + [(3, 100)] * 64 + [(8, 1000)] * 300
     quadrant.count(5, hits, Config())
     assert quadrant.counts[1][3] == [63, 0, 0, 0, 63]
-    assert quadrant.histograms[1][2][1000 >> 7] == 255
+    assert quadrant.histograms[1][last][1000 >> 7] == 255
     assert quadrant.counts[1][8][model.BACKGROUND] == 63
 
 
 def test_spawn():
     quadrant = model.Quadrant(1)
-    quadrant.slot_pixels[0] = [5, None, 9, None]
+    quadrant.slot_pixels[0] = [5, 9] + [None] * (pkg.ACQ_SLOTS - 2)
     hits = [(5, 7 * 128 + 3)] * 10 + [(5, 8 * 128)] * 10 + [(5, 20 * 128 + 100)] * 9 + [(5, 40 * 128)] * 9
     hits += [(9, 50 * 128)] * 7
     quadrant.count(2, hits, Config())
 
     # lowest of the tied bins, then the lowest best bin two or more away
     assert model.find_peaks(quadrant.histograms[0][0], 8) == [7, 20]
-    assert model.find_peaks(quadrant.histograms[0][2], 8) == []
+    assert model.find_peaks(quadrant.histograms[0][1], 8) == []
     results = quadrant.filter_pass(2, Config())
     assert results == [result(2, model.join_pixel(1, 5), echo0=(7 * 128 + 64, 0), echo1=(20 * 128 + 64, 0), background=38)]
     assert quadrant.valid[0][5] == [1, 1]
@@ -147,12 +148,13 @@ def test_slot_rotation():
     quadrant = model.Quadrant(0)
     quadrant.filter_pass(0, Config())
     quadrant.filter_pass(1, Config())
-    assert quadrant.slot_pixels == [[0, 1, 2, 3], [4, 5, 6, 7]]
+    slots = pkg.ACQ_SLOTS
+    assert quadrant.slot_pixels == [list(range(slots)), list(range(slots, 2 * slots))]
 
     quadrant.tracked = [True] * model.QUAD_PIXELS
     quadrant.tracked[3] = quadrant.tracked[500] = False
     quadrant.assign_slots(0)
-    assert quadrant.slot_pixels[0] == [500, 3, None, None]
+    assert quadrant.slot_pixels[0] == [500, 3] + [None] * (pkg.ACQ_SLOTS - 2)
     assert quadrant.scan == 4
 
 

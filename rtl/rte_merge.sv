@@ -34,6 +34,7 @@ module rte_merge
   logic [QUADS-1:0]                    first_quad;
   logic [QUADS-1:0]                    done_flag;
   logic [QUADS-1:0]                    lost_flag;
+  logic [QUADS-1:0]                    cold;
   logic                                all_done;
   logic                                trailer_push;
   logic [RESULT_W-1:0]                 result [QUADS];
@@ -152,8 +153,18 @@ module rte_merge
         last_trailer_sf <= merge_sf;
       end else begin
         done_flag <= done_flag | lost_now | end_match;
-        lost_flag <= lost_flag | (lost_now & ~done_flag);
+        lost_flag <= lost_flag | (lost_now & ~done_flag) | (end_match & cold);
       end
+    end
+  end
+
+  // a quadrant whose ready fell restarts cold: its first own end-of-pass
+  // word afterwards is flagged too, so that every reset shows in a trailer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cold <= '0;
+    end else begin
+      cold <= (cold & ~end_match) | (quad_ready_prev & ~quad_ready);
     end
   end
 
