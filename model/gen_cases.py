@@ -332,12 +332,13 @@ def case_text(name, seed, notes, lanes, frames, expect, config):
         lines += [
             "",
             "expect_reset_qQ_cold_R.hex is the stream of a run in which quadrant Q restarts cold (tracks, counts, slots, "
-            "tracked map and scan pointer at their reset values) from sub-frame R, for R from 2 to 14. R is the first "
-            "sub-frame after the reset whose trailer does not flag Q as lost. Sub-frames before R are as in expect.hex, "
+            "tracked map and scan pointer at their reset values) from sub-frame R, for R from 2 to 14. R is the last "
+            "sub-frame after the reset whose trailer flags Q as lost, the first that Q finished itself after its reset. "
+            "Sub-frames before R are as in expect.hex, "
             "with 0 in the quadrant lost flags. In every sub-frame whose trailer flags Q, the results of Q seen on the "
             "stream must be a subset of those in the file (results taken before the reset remain) and the other "
             "quadrants' results must match. The testbench checks that only Q is flagged, in consecutive sub-frames "
-            "ending at R-1, and then masks the lost flags along with the drop flags.",
+            "ending at R, and then masks the lost flags along with the drop flags.",
         ]
     return "\n".join(textwrap.fill(line, 100) if line else line for line in lines) + "\n"
 
