@@ -80,7 +80,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=acquire",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=resets",
+      "+test=resets_rst_n",
+      "+test=lane_errors",
+      "+test=stops"
     ]
   },
   "spec": "doc/spec.rst",

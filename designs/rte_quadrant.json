@@ -54,7 +54,14 @@
     "seconds": 40,
     "instance": "dut.u_quad_nw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=acquire",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=resets",
+      "+test=resets_rst_n",
+      "+test=lane_errors",
+      "+test=stops"
     ]
   },
   "spec": "doc/spec.rst",

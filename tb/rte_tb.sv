@@ -1,0 +1,1955 @@
+`timescale 1ns / 1ps
+
+// runs
+//   +test=workload       sustained workload, events_per_cycle
+//   +test=acquire        acquisition from cold, then case retire under two timings
+//   +test=backpressure   marker-only lane, uneven quadrants, long stream stalls, saturated banks
+//   +test=registers      register access, rst_n in both clk_cfg phases, commit during traffic
+//   +test=resets         stopped quadrant reset, reset at end markers, rst_tdc_n, rst_out_n
+//   +test=resets_rst_n   quadrant resets, rst_n in mid-traffic
+//   +test=lane_errors    corrupted and lost end markers
+//   +test=stops          stop and restart of six domains, restart_cycles_max
+//
+// design review cases
+//   R1  workload, backpressure (saturate pass)
+//   R2  backpressure (marker_only pass)
+//   R3  backpressure (uneven pass)
+//   R4  acquire (retire passes)
+//   R5  registers (commit pass)
+//   R6  resets (quadrants 0 and 1)
+//   R7  lane_errors
+//   R8  resets (rst_tdc_n, rst_out_n)
+//   R9  registers (both rst_n releases)
+
+module rte_tb;
+
+  import rte_pkg::*;
+
+  localparam int LANE_DEPTH = 65536;
+  localparam int EXPECT_DEPTH = 65536;
+  localparam int REPORT_LINES = 20;
+  localparam int RESTART_LIMIT = 8;
+  localparam int READY_LIMIT = 4;
+  localparam int SUSTAINED_HITS = 16400;
+  localparam real TDC_PERIOD = 10.0;
+  localparam real OUT_PERIOD = 13.333;
+  // four credits would hold a bank to 0.67 hits per cycle; a running pass takes one bank cycle in nine
+  localparam real SATURATED_RATE = 0.80;
+
+  localparam int MODE_BASE = 0;
+  localparam int MODE_COMMIT = 1;
+  localparam int MODE_QUAD = 2;
+
+  localparam int SINK_ALWAYS = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_STALLS = 2;
+  localparam int SINK_HOLD = 3;
+
+  // design ports
+  logic clk_core = 1'b0;
+  logic clk_tdc = 1'b0;
+  logic clk_out = 1'b0;
+  logic rst_n = 1'b1;
+  logic [QUADS-1:0] rst_quad_n = '1;
+  logic rst_tdc_n = 1'b1;
+  logic rst_out_n = 1'b1;
+  logic [LANES-1:0] tdc_valid = '0;
+  logic [LANES*LANE_W-1:0] tdc_data = '0;
+  logic [LANES-1:0] tdc_ready;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic [RESULT_W-1:0] out_data;
+  logic [AXI_ADDR_W-1:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [AXI_ADDR_W-1:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [QUADS-1:0] quad_stop_req = '0;
+  logic [QUADS-1:0] quad_running;
+  logic cfg_phase;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  mazaruni_rte dut (
+    .clk_core(clk_core),
+    .clk_tdc(clk_tdc),
+    .clk_out(clk_out),
+    .rst_n(rst_n),
+    .rst_quad_n(rst_quad_n),
+    .rst_tdc_n(rst_tdc_n),
+    .rst_out_n(rst_out_n),
+    .tdc_valid(tdc_valid),
+    .tdc_data(tdc_data),
+    .tdc_ready(tdc_ready),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .quad_stop_req(quad_stop_req),
+    .quad_running(quad_running),
+    .cfg_phase(cfg_phase),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real core_period = 8.333;
+  bit tdc_enable = 1'b1;
+  bit out_enable = 1'b1;
+  longint core_cycles = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.61;
+    forever begin
+      #(core_period / 2.0) clk_core = 1'b1;
+      #(core_period / 2.0) clk_core = 1'b0;
+    end
+  end
+
+  // clk_tdc and clk_out stop low after a whole cycle: a cleared enable holds back the next rising edge
+  initial begin
+    #2.93;
+    forever begin
+      #(TDC_PERIOD / 2.0);
+      while (!tdc_enable) begin
+        #(TDC_PERIOD / 2.0);
+      end
+      clk_tdc = 1'b1;
+      #(TDC_PERIOD / 2.0);
+      clk_tdc = 1'b0;
+    end
+  end
+
+  initial begin
+    #5.17;
+    forever begin
+      #(OUT_PERIOD / 2.0);
+      while (!out_enable) begin
+        #(OUT_PERIOD / 2.0);
+      end
+      clk_out = 1'b1;
+      #(OUT_PERIOD / 2.0);
+      clk_out = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) core_cycles <= core_cycles + 1;
+
+  // verdict
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  int errors = 0;
+  int reported = 0;
+  longint watchdog_cycles = 100000;
+
+  function automatic void complain(input string text);
+    errors++;
+    if (reported < REPORT_LINES) begin
+      $display("mismatch at %0d ns: %s", $time, text);
+    end
+    if (reported == REPORT_LINES) begin
+      $display("further mismatches are not printed");
+    end
+    reported++;
+  endfunction
+
+  task automatic finish_bench();
+    $display("%0d mismatches in test %s", errors, test_name);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (core_cycles > watchdog_cycles) begin
+      $display("watchdog: test %s still running after %0d core cycles", test_name, core_cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // case data
+  logic [LANE_W-1:0] lane_load [LANE_DEPTH];
+  logic [RESULT_W-1:0] expect_load [EXPECT_DEPTH];
+  logic [31:0] length_load [LANES+1];
+  logic [CFG_W:0] config_load [1];
+
+  string case_name = "";
+  logic [LANE_W-1:0] lane_words [LANES][$];
+  logic [RESULT_W-1:0] base_words [$];
+  logic [RESULT_W-1:0] variant_words [$];
+  logic [CFG_W-1:0] case_config [$];
+  int lane_sf_start [LANES][$];
+  int sf_longest [$];
+  int case_subframes = 0;
+  int case_inferred = 0;
+  longint sf_hits [int];
+
+  function automatic string case_file(input string name);
+    return {case_root, "/", case_name, "/", name};
+  endfunction
+
+  task automatic load_case(input string name);
+    case_name = name;
+    for (int i = 0; i <= LANES; i++) begin
+      length_load[i] = '0;
+    end
+    $readmemh(case_file("lengths.hex"), length_load);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_words[lane].delete();
+      if (length_load[lane] > LANE_DEPTH) begin
+        complain($sformatf("case %s lane %0d holds %0d words, over the bench's %0d", name, lane, length_load[lane], LANE_DEPTH));
+      end else if (length_load[lane] > 0) begin
+        $readmemh(case_file($sformatf("lane%0d.hex", lane)), lane_load, 0, length_load[lane] - 1);
+        for (int k = 0; k < length_load[lane]; k++) begin
+          lane_words[lane].push_back(lane_load[k]);
+        end
+      end
+    end
+    base_words.delete();
+    if (length_load[LANES] > EXPECT_DEPTH) begin
+      complain($sformatf("case %s expects %0d words, over the bench's %0d", name, length_load[LANES], EXPECT_DEPTH));
+    end else if (length_load[LANES] > 0) begin
+      $readmemh(case_file("expect.hex"), expect_load, 0, length_load[LANES] - 1);
+      for (int k = 0; k < length_load[LANES]; k++) begin
+        base_words.push_back(expect_load[k]);
+      end
+    end
+    config_load[0] = '1;
+    $readmemh(case_file("config.hex"), config_load, 0, 0);
+    case_config.delete();
+    if (!config_load[0][CFG_W]) begin
+      case_config.push_back(config_load[0][CFG_W-1:0]);
+    end
+    case_subframes = count_trailers(base_words);
+    if (case_subframes == 0 || case_config.size() == 0) begin
+      complain($sformatf("case %s has no expected trailer or no configuration", name));
+    end
+    $display("case %s: %0d sub-frames, %0d expected words, lane words %0d %0d %0d %0d %0d %0d %0d %0d", name,
+             case_subframes, base_words.size(), lane_words[0].size(), lane_words[1].size(), lane_words[2].size(),
+             lane_words[3].size(), lane_words[4].size(), lane_words[5].size(), lane_words[6].size(), lane_words[7].size());
+  endtask
+
+  task automatic load_variant(input string variant);
+    logic [31:0] count_load [1];
+    count_load[0] = '0;
+    variant_words.delete();
+    $display("case %s: variant %s", case_name, variant);
+    $readmemh(case_file({"lengths_", variant, ".hex"}), count_load);
+    if (count_load[0] == 0 || count_load[0] > EXPECT_DEPTH) begin
+      complain($sformatf("variant %s of case %s has %0d words", variant, case_name, count_load[0]));
+      return;
+    end
+    $readmemh(case_file({"expect_", variant, ".hex"}), expect_load, 0, count_load[0] - 1);
+    for (int k = 0; k < count_load[0]; k++) begin
+      variant_words.push_back(expect_load[k]);
+    end
+  endtask
+
+  function automatic int count_trailers(input logic [RESULT_W-1:0] words [$]);
+    int count = 0;
+    foreach (words[k]) begin
+      if (words[k][63:62] == TYPE_TRAILER) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit is_hit(input logic [LANE_W-1:0] word);
+    return word[LANE_KIND_LSB+:2] == KIND_HIT || word[LANE_KIND_LSB+:2] == KIND_HIT_SHOT_END;
+  endfunction
+
+  // sub-frame boundaries of each lane, following the design's own rule for a lost end marker
+  function automatic void index_lanes(input int subframes);
+    case_inferred = 0;
+    sf_hits.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int sf = 0;
+      bit parity = 1'b0;
+      lane_sf_start[lane].delete();
+      lane_sf_start[lane].push_back(0);
+      for (int k = 0; k < lane_words[lane].size(); k++) begin
+        logic [LANE_W-1:0] word = lane_words[lane][k];
+        if (word[LANE_PARITY_BIT] != parity) begin
+          sf++;
+          parity = word[LANE_PARITY_BIT];
+          lane_sf_start[lane].push_back(k);
+          if (sf < subframes) begin
+            case_inferred++;
+          end
+        end
+        if (sf >= subframes) begin
+          break;
+        end
+        if (is_hit(word)) begin
+          sf_hits[sf] = sf_hits.exists(sf) ? sf_hits[sf] + 1 : 1;
+        end
+        if (word[LANE_KIND_LSB+:2] == KIND_SF_END) begin
+          sf++;
+          parity = ~parity;
+          lane_sf_start[lane].push_back(k + 1);
+        end
+      end
+      while (lane_sf_start[lane].size() <= subframes) begin
+        lane_sf_start[lane].push_back(lane_words[lane].size());
+      end
+    end
+    sf_longest.delete();
+    for (int sf = 0; sf < subframes; sf++) begin
+      int longest = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_sf_start[lane][sf + 1] - lane_sf_start[lane][sf] > longest) begin
+          longest = lane_sf_start[lane][sf + 1] - lane_sf_start[lane][sf];
+        end
+      end
+      sf_longest.push_back(longest);
+    end
+  endfunction
+
+  // lanes
+  int lane_pos [LANES] = '{default: 0};
+  int lane_stop [LANES] = '{default: 0};
+  int lane_sf [LANES] = '{default: 0};
+  bit lane_parity [LANES] = '{default: 1'b0};
+  bit lane_active = 1'b0;
+  bit lane_honour = 1'b1;
+  int lane_honour_sf = 0;
+  int lane_percent = 100;
+  bit lane_even = 1'b0;
+  int lane_credit [LANES] = '{default: 0};
+  bit [LANES-1:0] lane_hold = '0;
+  bit [LANES-1:0] lane_resume = '0;
+  bit [LANES-1:0] lane_force = '0;
+  bit [LANES-1:0] lane_junk_now = '0;
+  bit lane_junk_on_stall = 1'b0;
+  bit lane_junk_unknown = 1'b0;
+  logic [LANES-1:0] ready_seen = '0;
+  bit [LANES-1:0] drive_junk = '0;
+  bit [LANES-1:0] drop_pending = '0;
+  bit drops_uncertain = 1'b0;
+  int drop_count = 0;
+  int junk_dropped = 0;
+  bit [LANES-1:0] drop_flags [int];
+  bit [LANES-1:0] drop_unknown [int];
+  longint lane_accepted = 0;
+  int lane_last_accept_cycle [LANES] = '{default: 0};
+
+  real window_first_ns = 0.0;
+  real window_last_ns = 0.0;
+  longint window_hits = 0;
+  bit window_all = 1'b0;
+  longint bank_hits [BANKS] = '{default: 0};
+
+  function automatic bit tdc_port_reset();
+    return !rst_tdc_n || !rst_n;
+  endfunction
+
+  function automatic void lane_take(input int lane);
+    logic [LANE_W-1:0] word = lane_words[lane][lane_pos[lane]];
+    int sf;
+    if (word[LANE_PARITY_BIT] != lane_parity[lane]) begin
+      lane_sf[lane]++;
+      lane_parity[lane] = word[LANE_PARITY_BIT];
+    end
+    sf = lane_sf[lane];
+    if (drop_pending[lane]) begin
+      drop_count++;
+      drop_pending[lane] = 1'b0;
+    end
+    if (is_hit(word)) begin
+      logic [PIXEL_W-1:0] pixel = word[LANE_PIXEL_LSB+:PIXEL_W];
+      int bank = {pixel[10], pixel[5], pixel[0]};
+      bank_hits[bank]++;
+      if (window_all || (sf_hits.exists(sf) && sf_hits[sf] >= SUSTAINED_HITS)) begin
+        real accept_ns = $realtime - TDC_PERIOD / 2.0;
+        if (window_hits == 0) begin
+          window_first_ns = accept_ns;
+        end
+        window_last_ns = accept_ns;
+        window_hits++;
+      end
+    end
+    if (word[LANE_KIND_LSB+:2] == KIND_SF_END) begin
+      lane_sf[lane]++;
+      lane_parity[lane] = ~lane_parity[lane];
+    end
+    lane_pos[lane]++;
+    lane_accepted++;
+    lane_last_accept_cycle[lane] = int'(core_cycles);
+  endfunction
+
+  function automatic void lane_mark_drop(input int lane, input bit known);
+    int sf = lane_sf[lane];
+    if (!drop_flags.exists(sf)) begin
+      drop_flags[sf] = '0;
+      drop_unknown[sf] = '0;
+    end
+    if (!drop_flags.exists(sf + 1)) begin
+      drop_flags[sf + 1] = '0;
+      drop_unknown[sf + 1] = '0;
+    end
+    if (known) begin
+      drop_flags[sf][lane] = 1'b1;
+    end else begin
+      drop_unknown[sf][lane] = 1'b1;
+      drop_unknown[sf + 1][lane] = 1'b1;
+      drops_uncertain = 1'b1;
+    end
+    drop_pending[lane] = 1'b1;
+  endfunction
+
+  // evenly paced lanes keep sub-frames in step, as the sensor's frames do: the lane with the most words in a
+  // sub-frame runs at lane_percent and the others in proportion, in words per thousand clk_tdc cycles
+  function automatic int lane_rate(input int lane);
+    int sf = lane_sf[lane];
+    if (sf >= sf_longest.size()) begin
+      return lane_percent * 10;
+    end
+    return lane_percent * 10 * (lane_sf_start[lane][sf + 1] - lane_sf_start[lane][sf]) / sf_longest[sf];
+  endfunction
+
+  function automatic logic [LANE_W-1:0] junk_word(input int lane);
+    logic [LANE_W-1:0] word = '0;
+    word[LANE_PARITY_BIT] = lane_parity[lane];
+    word[LANE_KIND_LSB+:2] = KIND_SHOT_END;
+    return word;
+  endfunction
+
+  // a junk marker is offered only inside a sub-frame, so that its drop flag belongs to the lane's current one
+  function automatic bit junk_fits(input int lane);
+    return lane_pos[lane] > 0 && lane_pos[lane] < lane_stop[lane]
+           && lane_words[lane][lane_pos[lane]][LANE_PARITY_BIT] == lane_parity[lane]
+           && lane_words[lane][lane_pos[lane] - 1][LANE_KIND_LSB+:2] != KIND_SF_END;
+  endfunction
+
+  always @(negedge clk_tdc) begin
+    // outcome of the edge just passed
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tdc_valid[lane]) begin
+        if (drive_junk[lane]) begin
+          if (ready_seen[lane]) begin
+            complain($sformatf("lane %0d: junk marker offered while tdc_ready was high", lane));
+          end else begin
+            junk_dropped++;
+            lane_mark_drop(lane, !lane_junk_unknown);
+          end
+        end else if (ready_seen[lane]) begin
+          lane_take(lane);
+        end else begin
+          complain($sformatf("lane %0d: word %0d dropped, tdc_ready low", lane, lane_pos[lane]));
+          lane_mark_drop(lane, 1'b1);
+          lane_pos[lane]++;
+        end
+      end
+    end
+
+    ready_seen = tdc_ready;
+    if (tdc_port_reset() && tdc_ready != '0) begin
+      complain($sformatf("tdc_ready %b during a lane port reset", tdc_ready));
+    end
+
+    // next words
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit go;
+      bit junk;
+      go = 1'b0;
+      junk = 1'b0;
+      if (lane_resume[lane] && ready_seen[lane]) begin
+        lane_resume[lane] = 1'b0;
+        lane_hold[lane] = 1'b0;
+        lane_force[lane] = 1'b1;
+      end
+      if (lane_active && !lane_hold[lane] && lane_pos[lane] < lane_stop[lane]) begin
+        if (lane_even) begin
+          lane_credit[lane] += lane_rate(lane);
+          go = lane_force[lane] || lane_credit[lane] >= 1000;
+          if (go && lane_credit[lane] >= 1000) begin
+            lane_credit[lane] -= 1000;
+          end
+        end else begin
+          go = lane_force[lane] || lane_percent >= 100 || $urandom_range(99) < lane_percent;
+        end
+        if ((lane_honour || lane_sf[lane] < lane_honour_sf) && !ready_seen[lane]) begin
+          go = 1'b0;
+          junk = lane_junk_on_stall && junk_fits(lane) && $urandom_range(7) == 0;
+        end
+      end
+      if (lane_active && lane_junk_now[lane] && junk_fits(lane)) begin
+        go = 1'b0;
+        junk = 1'b1;
+      end
+      if (go) begin
+        lane_force[lane] = 1'b0;
+      end
+      drive_junk[lane] = junk;
+      tdc_valid[lane] = go || junk;
+      if (junk) begin
+        tdc_data[lane*LANE_W+:LANE_W] = junk_word(lane);
+      end else if (go) begin
+        tdc_data[lane*LANE_W+:LANE_W] = lane_words[lane][lane_pos[lane]];
+      end else begin
+        tdc_data[lane*LANE_W+:LANE_W] = '0;
+      end
+    end
+  end
+
+  function automatic bit lanes_done();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_pos[lane] < lane_stop[lane]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // stream sink
+  bit sink_active = 1'b0;
+  int sink_mode = SINK_ALWAYS;
+  int sink_percent = 100;
+  int sink_stall_min = 50;
+  int sink_stall_max = 500;
+  int sink_run_min = 20;
+  int sink_run_max = 200;
+  int sink_count = 0;
+  bit sink_stalling = 1'b0;
+  bit sink_seen_valid = 1'b0;
+  logic [RESULT_W-1:0] sink_seen_data = '0;
+  logic [RESULT_W-1:0] got_words [$];
+  int got_trailers = 0;
+  bit show_trailers = 1'b0;
+
+  function automatic bit out_port_reset();
+    return !rst_out_n || !rst_n;
+  endfunction
+
+  function automatic void sink_take(input logic [RESULT_W-1:0] word);
+    got_words.push_back(word);
+    if (word[63:62] == TYPE_TRAILER) begin
+      got_trailers++;
+      if (show_trailers) begin
+        $display("trailer %016h at %0d ns, lanes at %0d %0d %0d %0d %0d %0d %0d %0d", word, $time, lane_pos[0], lane_pos[1],
+                 lane_pos[2], lane_pos[3], lane_pos[4], lane_pos[5], lane_pos[6], lane_pos[7]);
+      end
+    end else if (word[63:62] != TYPE_RESULT) begin
+      complain($sformatf("stream word %016h of type %b", word, word[63:62]));
+    end
+  endfunction
+
+  function automatic bit sink_choose();
+    case (sink_mode)
+      SINK_ALWAYS: return 1'b1;
+      SINK_RANDOM: return $urandom_range(99) < sink_percent;
+      SINK_STALLS: begin
+        if (sink_count == 0) begin
+          sink_stalling = !sink_stalling;
+          sink_count = sink_stalling ? $urandom_range(sink_stall_max, sink_stall_min)
+                                     : $urandom_range(sink_run_max, sink_run_min);
+        end
+        sink_count--;
+        return !sink_stalling;
+      end
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  always @(negedge clk_out) begin
+    // a reset asserted after the edge does not undo its transfer
+    if (sink_active) begin
+      if (sink_seen_valid && out_ready) begin
+        sink_take(sink_seen_data);
+      end else if (sink_seen_valid && !out_port_reset() && (!out_valid || out_data !== sink_seen_data)) begin
+        complain($sformatf("out_valid word %016h withdrawn before its transfer", sink_seen_data));
+      end
+    end
+    if (out_port_reset() && out_valid) begin
+      complain("out_valid high during a stream port reset");
+    end
+    sink_seen_valid = out_valid && !out_port_reset();
+    sink_seen_data = out_data;
+    out_ready = sink_active && sink_choose();
+  end
+
+  // AXI4-Lite master on clk_core, stepping at the clk_cfg edges that cfg_phase announces
+  logic seen_awready = 1'b0;
+  logic seen_wready = 1'b0;
+  logic seen_bvalid = 1'b0;
+  logic [1:0] seen_bresp = '0;
+  logic seen_arready = 1'b0;
+  logic seen_rvalid = 1'b0;
+  logic [1:0] seen_rresp = '0;
+  logic [31:0] seen_rdata = '0;
+  longint cfg_edge_cycle = 0;
+  longint aw_edge = 0;
+  longint ar_edge = 0;
+  int generation = 0;
+  logic [1:0] response_unused = '0;
+
+  task automatic cfg_edge();
+    int waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      if (waited == 16) begin
+        complain("cfg_phase does not toggle");
+      end
+    end while (cfg_phase !== 1'b1);
+    seen_awready = s_axi_awready;
+    seen_wready = s_axi_wready;
+    seen_bvalid = s_axi_bvalid;
+    seen_bresp = s_axi_bresp;
+    seen_arready = s_axi_arready;
+    seen_rvalid = s_axi_rvalid;
+    seen_rresp = s_axi_rresp;
+    seen_rdata = s_axi_rdata;
+    @(negedge clk_core);
+    cfg_edge_cycle = core_cycles;
+  endtask
+
+  // write and read channels each run in a process of their own, so that callers stay small
+  int response_delay = 0;
+  bit write_request = 1'b0;
+  bit write_done = 1'b0;
+  logic [7:0] write_address = '0;
+  logic [31:0] write_data = '0;
+  logic [3:0] write_strobe = '0;
+  int write_aw_delay = 0;
+  int write_w_delay = 0;
+  int write_b_delay = 0;
+  logic [1:0] write_response = '0;
+
+  initial begin
+    forever begin
+      bit aw_done;
+      bit w_done;
+      bit b_done;
+      bit b_waiting;
+      int edges;
+      wait (write_request);
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      b_done = 1'b0;
+      b_waiting = 1'b0;
+      edges = 0;
+      write_response = 2'b11;
+      cfg_edge();
+      s_axi_bready = write_b_delay == 0;
+      while (!b_done && edges < 64) begin
+        if (!aw_done && !s_axi_awvalid && edges >= write_aw_delay) begin
+          s_axi_awaddr = write_address;
+          s_axi_awvalid = 1'b1;
+        end
+        if (!w_done && !s_axi_wvalid && edges >= write_w_delay) begin
+          s_axi_wdata = write_data;
+          s_axi_wstrb = write_strobe;
+          s_axi_wvalid = 1'b1;
+        end
+        cfg_edge();
+        edges++;
+        if (b_waiting && (!seen_bvalid || seen_bresp != write_response)) begin
+          complain($sformatf("write response to %02h withdrawn or changed before bready", write_address));
+        end
+        if (seen_bvalid && !(aw_done && w_done) && !b_waiting) begin
+          complain($sformatf("write response before the write to %02h was taken", write_address));
+        end
+        if (seen_bvalid && s_axi_bready) begin
+          write_response = seen_bresp;
+          b_done = 1'b1;
+        end else if (seen_bvalid) begin
+          write_response = seen_bresp;
+          b_waiting = 1'b1;
+        end
+        if (edges >= write_b_delay) begin
+          s_axi_bready = 1'b1;
+        end
+        if (s_axi_awvalid && seen_awready) begin
+          aw_done = 1'b1;
+          aw_edge = cfg_edge_cycle;
+          s_axi_awvalid = 1'b0;
+        end
+        if (s_axi_wvalid && seen_wready) begin
+          w_done = 1'b1;
+          s_axi_wvalid = 1'b0;
+        end
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      if (!b_done) begin
+        complain($sformatf("write to %02h got no response", write_address));
+      end
+      write_done = 1'b1;
+      wait (!write_request);
+      write_done = 1'b0;
+    end
+  end
+
+  task automatic axi_write_timed(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int aw_delay, input int w_delay, output logic [1:0] response);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_aw_delay = aw_delay;
+    write_w_delay = w_delay;
+    write_b_delay = response_delay;
+    write_request = 1'b1;
+    wait (write_done);
+    response = write_response;
+    write_request = 1'b0;
+    wait (!write_done);
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write_timed(address, data, 4'b1111, 0, 0, response);
+    if (response != 2'b00) begin
+      complain($sformatf("write to %02h answered %b", address, response));
+    end
+  endtask
+
+  bit read_request = 1'b0;
+  bit read_done = 1'b0;
+  logic [7:0] read_address = '0;
+  logic [31:0] read_data = '0;
+  logic [1:0] read_response = '0;
+
+  initial begin
+    forever begin
+      bit ar_done;
+      bit r_done;
+      bit r_waiting;
+      int edges;
+      wait (read_request);
+      ar_done = 1'b0;
+      r_done = 1'b0;
+      r_waiting = 1'b0;
+      edges = 0;
+      read_data = '0;
+      read_response = 2'b11;
+      cfg_edge();
+      s_axi_araddr = read_address;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = response_delay == 0;
+      while (!r_done && edges < 64) begin
+        cfg_edge();
+        edges++;
+        if (r_waiting && (!seen_rvalid || seen_rdata !== read_data || seen_rresp != read_response)) begin
+          complain($sformatf("read data of %02h withdrawn or changed before rready", read_address));
+        end
+        if (seen_rvalid && !ar_done && !r_waiting) begin
+          complain($sformatf("read data before the read of %02h was taken", read_address));
+        end
+        if (seen_rvalid) begin
+          read_data = seen_rdata;
+          read_response = seen_rresp;
+          r_done = s_axi_rready;
+          r_waiting = !s_axi_rready;
+        end
+        if (edges >= response_delay) begin
+          s_axi_rready = 1'b1;
+        end
+        if (s_axi_arvalid && seen_arready) begin
+          ar_done = 1'b1;
+          ar_edge = cfg_edge_cycle;
+          s_axi_arvalid = 1'b0;
+        end
+      end
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+      if (!r_done) begin
+        complain($sformatf("read of %02h got no data", read_address));
+      end
+      read_done = 1'b1;
+      wait (!read_request);
+      read_done = 1'b0;
+    end
+  end
+
+  task automatic axi_read_resp(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+    read_address = address;
+    read_request = 1'b1;
+    wait (read_done);
+    data = read_data;
+    response = read_response;
+    read_request = 1'b0;
+    wait (!read_done);
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read_resp(address, data, response);
+    if (response != 2'b00) begin
+      complain($sformatf("read of %02h answered %b", address, response));
+    end
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== value) begin
+      complain($sformatf("%s: register %02h reads %08h, expected %08h", what, address, data, value));
+    end
+  endtask
+
+  function automatic logic [31:0] config_field(input logic [CFG_W-1:0] set, input int index);
+    case (index)
+      0: return 32'(set[CFG_GATE_WIDTH_LSB+:8]);
+      1: return 32'(set[CFG_BG_SCALE_LSB+:8]);
+      2: return 32'(set[CFG_GAIN_LSB+:4]);
+      3: return 32'(set[CFG_TRACK_MIN_LSB+:7]);
+      4: return 32'(set[CFG_MISS_LIMIT_LSB+:4]);
+      default: return 32'(set[CFG_ACQ_THRESH_LSB+:8]);
+    endcase
+  endfunction
+
+  function automatic logic [7:0] config_address(input int index);
+    case (index)
+      0: return REG_GATE_WIDTH;
+      1: return REG_BG_SCALE;
+      2: return REG_GAIN;
+      3: return REG_TRACK_MIN;
+      4: return REG_MISS_LIMIT;
+      default: return REG_ACQ_THRESH;
+    endcase
+  endfunction
+
+  task automatic write_pending(input logic [CFG_W-1:0] set);
+    for (int index = 0; index < 6; index++) begin
+      axi_write(config_address(index), config_field(set, index));
+    end
+  endtask
+
+  task automatic commit();
+    axi_write(REG_COMMIT, 32'd1);
+    generation = (generation + 1) % 4;
+  endtask
+
+  // without traffic a commit stays busy, since each parity loads with the first word of its next sub-frame
+  task automatic expect_commit_pending();
+    logic [31:0] status;
+    axi_read(REG_STATUS, status);
+    if (!status[0] || status[5:4] != generation[1:0]) begin
+      complain($sformatf("STATUS %08h after a commit without traffic, expected busy and generation %0d", status,
+                         generation));
+    end
+  endtask
+
+  task automatic wait_commit_loaded(input int tries);
+    logic [31:0] status;
+    int count = 0;
+    do begin
+      axi_read(REG_STATUS, status);
+      count++;
+    end while (status[0] && count < tries);
+    if (status[0]) begin
+      complain($sformatf("STATUS.commit_busy still set after %0d reads", count));
+    end
+    if (status[5:4] != generation[1:0]) begin
+      complain($sformatf("STATUS generation %0d, expected %0d", status[5:4], generation));
+    end
+    $display("commit loaded after %0d STATUS reads", count);
+  endtask
+
+  // resets
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic quarter_core();
+    @(posedge clk_core);
+    #(core_period / 4.0);
+  endtask
+
+  task automatic clear_lanes();
+    lane_active = 1'b0;
+    lane_hold = '0;
+    lane_resume = '0;
+    lane_force = '0;
+    lane_junk_now = '0;
+    @(negedge clk_tdc);
+    @(negedge clk_tdc);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_credit[lane] = lane * 120;
+      lane_pos[lane] = 0;
+      lane_stop[lane] = 0;
+      lane_sf[lane] = 0;
+      lane_parity[lane] = 1'b0;
+      lane_last_accept_cycle[lane] = 0;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_hits[bank] = 0;
+    end
+    drop_pending = '0;
+    drop_count = 0;
+    drops_uncertain = 1'b0;
+    drop_flags.delete();
+    drop_unknown.delete();
+    window_hits = 0;
+  endtask
+
+  task automatic clear_stream();
+    got_words.delete();
+    got_trailers = 0;
+  endtask
+
+  // the AXI read and the write are offered at the master's first enabled edge after the release
+  task automatic first_access();
+    logic [31:0] data;
+    logic [1:0] response;
+    longint first_edge;
+    cfg_edge();
+    first_edge = cfg_edge_cycle;
+    fork
+      axi_read_resp(REG_ID, data, response);
+      axi_write_timed(REG_GATE_WIDTH, 32'(RESET_GATE_WIDTH), 4'b1111, 0, 0, response);
+    join
+    if (data !== ID_VALUE) begin
+      complain($sformatf("first read after rst_n returns %08h", data));
+    end
+    if ((ar_edge - first_edge) / 2 > READY_LIMIT || (aw_edge - first_edge) / 2 > READY_LIMIT) begin
+      complain($sformatf("first read taken at clk_cfg edge %0d, write at %0d after the first", (ar_edge - first_edge) / 2,
+                         (aw_edge - first_edge) / 2));
+    end
+    $display("first access after rst_n: read taken at clk_cfg edge %0d, write at %0d after the first",
+             (ar_edge - first_edge) / 2, (aw_edge - first_edge) / 2);
+  endtask
+
+  // every reset asserted together, rst_n released at a chosen core cycle parity
+  task automatic reset_engine_body(input bit odd_release);
+    longint release_cycle;
+    longint phase_cycle;
+    lane_active = 1'b0;
+    sink_active = 1'b0;
+    quarter_core();
+    rst_n = 1'b0;
+    rst_quad_n = '0;
+    rst_tdc_n = 1'b0;
+    rst_out_n = 1'b0;
+    quad_stop_req = '0;
+    tdc_enable = 1'b1;
+    out_enable = 1'b1;
+    core_wait(16);
+    if (tdc_ready !== '0 || out_valid !== 1'b0 || s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 ||
+        s_axi_arready !== 1'b0) begin
+      complain($sformatf("ready outputs during rst_n: tdc_ready %b out_valid %b awready %b wready %b arready %b",
+                         tdc_ready, out_valid, s_axi_awready, s_axi_wready, s_axi_arready));
+    end
+    clear_lanes();
+    clear_stream();
+    generation = 0;
+    do begin
+      @(posedge clk_core);
+    end while (core_cycles[0] != odd_release);
+    #(core_period / 4.0);
+    release_cycle = core_cycles;
+    rst_n = 1'b1;
+    rst_quad_n = '1;
+    rst_tdc_n = 1'b1;
+    rst_out_n = 1'b1;
+    do begin
+      @(negedge clk_core);
+    end while (cfg_phase !== 1'b1 && core_cycles - release_cycle < 64);
+    phase_cycle = core_cycles;
+    $display("rst_n released in core cycle %0d; cfg_phase first high %0d cycles later, clk_cfg edge parity %0d",
+             release_cycle, phase_cycle - release_cycle, (phase_cycle + 1) % 2);
+    first_access();
+  endtask
+
+  task automatic wait_quadrants_ready();
+    logic [31:0] status;
+    int count = 0;
+    do begin
+      axi_read(REG_STATUS, status);
+      count++;
+    end while (status[11:8] != 4'hF && count < 200);
+    if (status[11:8] != 4'hF) begin
+      complain($sformatf("quadrants not ready after reset, STATUS %08h", status));
+    end
+  endtask
+
+  // pass
+  int pass_subframes = 0;
+  int pass_mode = MODE_BASE;
+  int pass_quad = 0;
+  longint pass_words = 0;
+  string pass_label = "";
+
+  task automatic begin_pass_body(input string name, input int subframes, input string label);
+    pass_label = label;
+    load_case(name);
+    pass_subframes = (subframes == 0 || subframes > case_subframes) ? case_subframes : subframes;
+    index_lanes(pass_subframes);
+    pass_words = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_stop[lane] = lane_sf_start[lane][pass_subframes];
+      pass_words += lane_stop[lane];
+    end
+    pass_mode = MODE_BASE;
+    wait_quadrants_ready();
+    write_pending(case_config[0]);
+    commit();
+    expect_commit_pending();
+    clear_stream();
+    reset_trailers = 0;
+    sink_active = 1'b1;
+    $display("pass %s: case %s, %0d sub-frames, %0d lane words, start at core cycle %0d", label, name,
+             pass_subframes, pass_words, core_cycles);
+    lane_active = 1'b1;
+  endtask
+
+  task automatic wait_trailers(input int count, input longint limit);
+    longint start = core_cycles;
+    while (got_trailers < count && core_cycles - start < limit) begin
+      @(negedge clk_core);
+    end
+    if (got_trailers < count) begin
+      complain($sformatf("pass %s: %0d of %0d trailers after %0d core cycles, lanes at %0d %0d %0d %0d %0d %0d %0d %0d",
+                         pass_label, got_trailers, count, limit, lane_pos[0], lane_pos[1], lane_pos[2], lane_pos[3],
+                         lane_pos[4], lane_pos[5], lane_pos[6], lane_pos[7]));
+    end
+  endtask
+
+  task automatic end_pass_body();
+    int saved_mode = sink_mode;
+    wait_trailers(pass_subframes, 4 * pass_words + 40000);
+    while (!lanes_done()) begin
+      @(negedge clk_core);
+    end
+    sink_mode = SINK_ALWAYS;
+    repeat (200) @(negedge clk_out);
+    sink_mode = saved_mode;
+    $display("pass %s: %0d words received, %0d trailers, end at core cycle %0d", pass_label, got_words.size(),
+             got_trailers, core_cycles);
+    check_stream(pass_subframes, 1'b0);
+    check_counters();
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    expect_register(REG_LANE_ERRORS, 32'(case_inferred), "LANE_ERRORS");
+    if (!drops_uncertain) begin
+      expect_register(REG_LANE_DROPS, 32'(drop_count), "LANE_DROPS");
+    end
+    axi_read(REG_STATUS, data);
+    if (data[31:16] != 16'(pass_subframes - 1) || data[15:8] != 8'hFF || data[0] || data[5:4] != generation[1:0]) begin
+      complain($sformatf("STATUS %08h at the end of pass %s", data, pass_label));
+    end
+  endtask
+
+  // stream compare
+  function automatic int trailer_index(input logic [RESULT_W-1:0] words [$], input int sf);
+    int count = 0;
+    foreach (words[k]) begin
+      if (words[k][63:62] == TYPE_TRAILER) begin
+        if (count == sf) begin
+          return k;
+        end
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int result_quad(input logic [RESULT_W-1:0] word);
+    logic [PIXEL_W-1:0] pixel = word[RES_PIXEL_LSB+:PIXEL_W];
+    return {pixel[10], pixel[5]};
+  endfunction
+
+  // results of a quadrant that lost the sub-frame: those taken before its reset may stand
+  function automatic void check_subset(input int sf, input logic [RESULT_W-1:0] got [$], input logic [RESULT_W-1:0] want [$],
+                                       input int quad);
+    bit allowed [logic [RESULT_W-1:0]];
+    for (int k = 0; k < want.size() - 1; k++) begin
+      allowed[want[k]] = 1'b1;
+    end
+    for (int k = 0; k < got.size() - 1; k++) begin
+      if (result_quad(got[k]) == quad) begin
+        if (!allowed.exists(got[k])) begin
+          complain($sformatf("sub-frame %0d: result %016h of lost quadrant %0d not in the file", sf, got[k], quad));
+        end
+        allowed.delete(got[k]);
+      end
+    end
+  endfunction
+
+  function automatic void compare_subframe(input int sf, input logic [RESULT_W-1:0] got [$],
+                                           input logic [RESULT_W-1:0] want [$], input int skip_quad,
+                                           input logic [RESULT_W-1:0] trailer_mask, input logic [RESULT_W-1:0] trailer_set);
+    logic [RESULT_W-1:0] got_results [$];
+    logic [RESULT_W-1:0] want_results [$];
+    logic [RESULT_W-1:0] got_trailer = got[got.size() - 1];
+    logic [RESULT_W-1:0] want_trailer = want[want.size() - 1] | trailer_set;
+    int i = 0;
+    int j = 0;
+    for (int k = 0; k < got.size() - 1; k++) begin
+      if (result_quad(got[k]) != skip_quad) begin
+        got_results.push_back(got[k]);
+      end
+    end
+    for (int k = 0; k < want.size() - 1; k++) begin
+      if (result_quad(want[k]) != skip_quad) begin
+        want_results.push_back(want[k]);
+      end
+    end
+    if (skip_quad >= 0) begin
+      check_subset(sf, got, want, skip_quad);
+    end
+    got_results.sort();
+    want_results.sort();
+    while (i < got_results.size() || j < want_results.size()) begin
+      if (j == want_results.size() || (i < got_results.size() && got_results[i] < want_results[j])) begin
+        complain($sformatf("sub-frame %0d: extra result %016h", sf, got_results[i]));
+        i++;
+      end else if (i == got_results.size() || want_results[j] < got_results[i]) begin
+        complain($sformatf("sub-frame %0d: missing result %016h", sf, want_results[j]));
+        j++;
+      end else begin
+        i++;
+        j++;
+      end
+    end
+    if ((got_trailer & trailer_mask) !== (want_trailer & trailer_mask)) begin
+      complain($sformatf("sub-frame %0d: trailer %016h, expected %016h (mask %016h)", sf, got_trailer, want_trailer,
+                         trailer_mask));
+    end
+  endfunction
+
+  function automatic void slice(input logic [RESULT_W-1:0] words [$], input int sf, output logic [RESULT_W-1:0] part [$]);
+    int first = sf == 0 ? 0 : trailer_index(words, sf - 1) + 1;
+    int last = trailer_index(words, sf);
+    part.delete();
+    if (last >= 0) begin
+      for (int k = first; k <= last; k++) begin
+        part.push_back(words[k]);
+      end
+    end
+  endfunction
+
+  int lost_first = -1;
+  int lost_last = -1;
+  bit lost_closed = 1'b0;
+  int reset_trailers = 0;
+
+  // quadrant reset: q's lost flags cover one run of sub-frames, the last of which q finished itself after its
+  // reset, and the variant restarts q cold from that one
+  task automatic choose_quad_variant(input int quad, input int received, input bit partial);
+    lost_first = -1;
+    lost_last = -1;
+    lost_closed = 1'b0;
+    for (int sf = reset_trailers; sf < received; sf++) begin
+      logic [RESULT_W-1:0] trailer = got_words[trailer_index(got_words, sf)];
+      logic [3:0] lost = trailer[TRL_QUAD_LOST_LSB+:4];
+      if ((lost & ~(4'b1 << quad)) != 0) begin
+        complain($sformatf("sub-frame %0d: lost flags %b after a reset of quadrant %0d alone", sf, lost, quad));
+      end
+      if (lost[quad]) begin
+        if (lost_closed) begin
+          complain($sformatf("sub-frame %0d: quadrant %0d flagged again after sub-frame %0d", sf, quad, lost_last));
+        end else begin
+          lost_last = sf;
+          if (lost_first < 0) begin
+            lost_first = sf;
+          end
+        end
+      end else if (lost_first >= 0) begin
+        lost_closed = 1'b1;
+      end
+    end
+    if (lost_first < 0 && !partial) begin
+      complain($sformatf("quadrant %0d reset: no trailer of %0d flags it", quad, received));
+    end else if (lost_first >= 0 && (lost_closed || !partial)) begin
+      $display("quadrant %0d lost sub-frames %0d to %0d", quad, lost_first, lost_last);
+      load_variant($sformatf("reset_q%0d_cold_%0d", quad, lost_last));
+    end else begin
+      $display("quadrant %0d reset: lost flags from %0d, no sub-frame without one before rst_n", quad, lost_first);
+      lost_last = -1;
+    end
+  endtask
+
+  // commit during traffic: one change of generation, and the variant from the first sub-frame with the new one;
+  // a sub-frame with no word taken at the lanes when the commit was answered must use the new set. After two
+  // commits of one set in a row, sub-frames may show the first generation before the second
+  int commit_bound = 0;
+  bit double_commit = 1'b0;
+
+  task automatic choose_commit_variant(input int received);
+    int first_new = -1;
+    logic [1:0] old_generation = 2'(generation - (double_commit ? 2 : 1));
+    logic [1:0] between = 2'(generation - 1);
+    logic [1:0] last = old_generation;
+    for (int sf = 0; sf < received; sf++) begin
+      logic [RESULT_W-1:0] trailer = got_words[trailer_index(got_words, sf)];
+      logic [1:0] seen = trailer[TRL_CFG_GEN_LSB+:2];
+      bit allowed = seen == generation[1:0] || seen == last || (double_commit && seen == between && last != generation[1:0]);
+      if (!allowed || (first_new >= 0 && seen == old_generation) || (sf >= commit_bound && seen != generation[1:0])) begin
+        complain($sformatf("sub-frame %0d: configuration generation %0d", sf, seen));
+      end
+      if (seen != old_generation && first_new < 0) begin
+        first_new = sf;
+      end
+      last = seen;
+    end
+    if (first_new < 0) begin
+      complain($sformatf("no sub-frame of %0d with the committed generation %0d", received, generation));
+    end else begin
+      load_variant($sformatf("commit_at_%0d", first_new));
+    end
+  endtask
+
+  function automatic logic [RESULT_W-1:0] drop_field(input bit [LANES-1:0] flags);
+    logic [RESULT_W-1:0] field = '0;
+    field[TRL_LANE_DROP_LSB+:LANES] = flags;
+    return field;
+  endfunction
+
+  task automatic check_stream(input int subframes, input bit partial);
+    int received = got_trailers;
+    int count = partial ? received : subframes;
+    int last = trailer_index(got_words, received - 1);
+    if (!partial && received != subframes) begin
+      complain($sformatf("pass %s: %0d sub-frames received, %0d expected", pass_label, received, subframes));
+    end
+    if (received > subframes) begin
+      count = subframes;
+    end
+    if (received < count) begin
+      count = received;
+    end
+    if (!partial && got_words.size() != last + 1) begin
+      complain($sformatf("pass %s: %0d words after the last trailer", pass_label, got_words.size() - last - 1));
+    end
+    if (pass_mode == MODE_QUAD) begin
+      choose_quad_variant(pass_quad, count, partial);
+    end
+    if (pass_mode == MODE_COMMIT) begin
+      choose_commit_variant(count);
+    end
+    for (int sf = 0; sf < count; sf++) begin
+      logic [RESULT_W-1:0] got [$];
+      logic [RESULT_W-1:0] want [$];
+      logic [RESULT_W-1:0] mask = '1;
+      bit [LANES-1:0] flags = drop_flags.exists(sf) ? drop_flags[sf] : '0;
+      bit [LANES-1:0] unknown = drop_unknown.exists(sf) ? drop_unknown[sf] : '0;
+      int skip = -1;
+      slice(got_words, sf, got);
+      mask &= ~drop_field(unknown);
+      if (pass_mode == MODE_COMMIT && double_commit) begin
+        mask[TRL_CFG_GEN_LSB+:2] = 2'b00;
+      end
+      if (pass_mode == MODE_COMMIT || (pass_mode == MODE_QUAD && lost_last >= 0)) begin
+        slice(variant_words, sf, want);
+      end else begin
+        slice(base_words, sf, want);
+      end
+      if (pass_mode == MODE_QUAD && lost_first >= 0 && sf >= lost_first && (lost_last < 0 || sf <= lost_last)) begin
+        skip = pass_quad;
+        mask[TRL_QUAD_LOST_LSB+pass_quad] = 1'b0;
+      end
+      if (want.size() == 0) begin
+        complain($sformatf("pass %s: no expected sub-frame %0d", pass_label, sf));
+      end else begin
+        compare_subframe(sf, got, want, skip, mask, drop_field(flags & ~unknown));
+      end
+    end
+  endtask
+
+  // an rst_n in mid-traffic ends the pass: the sub-frames completed before it are compared
+  task automatic abort_pass_body();
+    $display("pass %s: ended by rst_n after %0d trailers", pass_label, got_trailers);
+    if (got_trailers == 0) begin
+      complain($sformatf("pass %s: no trailer before rst_n", pass_label));
+    end
+    check_stream(got_trailers, 1'b1);
+  endtask
+
+  // long sequences run in one process, so that every caller stays small
+  localparam int JOB_RESET = 0;
+  localparam int JOB_BEGIN = 1;
+  localparam int JOB_END = 2;
+  localparam int JOB_ABORT = 3;
+
+  bit job_request = 1'b0;
+  bit job_done = 1'b0;
+  int job_code = 0;
+  int job_number = 0;
+  string job_name = "";
+  string job_label = "";
+
+  initial begin
+    forever begin
+      wait (job_request);
+      case (job_code)
+        JOB_RESET: reset_engine_body(job_number[0]);
+        JOB_BEGIN: begin_pass_body(job_name, job_number, job_label);
+        JOB_END: end_pass_body();
+        default: abort_pass_body();
+      endcase
+      job_done = 1'b1;
+      wait (!job_request);
+      job_done = 1'b0;
+    end
+  end
+
+  task automatic run_job(input int code, input int number, input string name, input string label);
+    job_code = code;
+    job_number = number;
+    job_name = name;
+    job_label = label;
+    job_request = 1'b1;
+    wait (job_done);
+    job_request = 1'b0;
+    wait (!job_done);
+  endtask
+
+  task automatic reset_engine(input bit odd_release);
+    run_job(JOB_RESET, int'(odd_release), "", "");
+  endtask
+
+  task automatic begin_pass(input string name, input int subframes, input string label);
+    run_job(JOB_BEGIN, subframes, name, label);
+  endtask
+
+  task automatic end_pass();
+    run_job(JOB_END, 0, "", "");
+  endtask
+
+  task automatic abort_pass();
+    run_job(JOB_ABORT, 0, "", "");
+  endtask
+
+  // lane progress
+  function automatic int lane_point(input int lane, input int sf, input int percent);
+    int first = lane_sf_start[lane][sf];
+    int last = lane_sf_start[lane][sf + 1];
+    return first + (last - first) * percent / 100;
+  endfunction
+
+  task automatic wait_progress(input int sf, input int percent);
+    int target = lane_point(0, sf, percent);
+    while (lane_pos[0] < target && lane_pos[0] < lane_stop[0]) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic pause_lanes();
+    lane_hold = '1;
+    @(negedge clk_tdc);
+    @(negedge clk_tdc);
+  endtask
+
+  task automatic resume_lanes();
+    lane_hold = '0;
+  endtask
+
+  // restart latencies
+  int restart_max = 0;
+
+  function automatic void note_restart(input string domain, input int cycles);
+    $display("restart of %s: %0d cycles", domain, cycles);
+    if (cycles > restart_max) begin
+      restart_max = cycles;
+    end
+    if (cycles > RESTART_LIMIT) begin
+      complain($sformatf("restart of %s took %0d of its cycles", domain, cycles));
+    end
+  endfunction
+
+  // the request falls at a random point of the core cycle, and the count ends at the edge that raised quad_running
+  task automatic restart_quad(input int quad);
+    int cycles = 0;
+    @(posedge clk_core);
+    #(core_period * (0.1 + 0.8 * real'($urandom_range(99)) / 100.0));
+    quad_stop_req[quad] = 1'b0;
+    do begin
+      @(posedge clk_core);
+      cycles++;
+      @(negedge clk_core);
+    end while (!quad_running[quad] && cycles < 64);
+    note_restart($sformatf("quadrant %0d", quad), cycles);
+  endtask
+
+  task automatic wait_stopped(input int quad, input int limit);
+    int cycles = 0;
+    while (quad_running[quad] && cycles < limit) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (quad_running[quad]) begin
+      complain($sformatf("quadrant %0d still running %0d cycles after its stop request", quad, limit));
+    end
+  endtask
+
+  task automatic stop_quad(input int quad, input int hold_cycles);
+    logic [31:0] status;
+    @(posedge clk_core);
+    #(core_period * 0.37);
+    quad_stop_req[quad] = 1'b1;
+    $display("quadrant %0d stop requested at %0d ns, lane 0 in sub-frame %0d", quad, $time, lane_sf[0]);
+    core_wait(hold_cycles);
+    pause_lanes();
+    wait_stopped(quad, 20000);
+    axi_read(REG_STATUS, status);
+    if (status[12 + quad] || quad_running[quad]) begin
+      complain($sformatf("quadrant %0d running again while idle and requested to stop, STATUS %08h", quad, status));
+    end
+    restart_quad(quad);
+    resume_lanes();
+  endtask
+
+  // called just after a falling edge of clk_tdc, which then stays low
+  task automatic stop_tdc(input int core_cycles_stopped, input string label);
+    int cycles = 0;
+    tdc_enable = 1'b0;
+    core_wait(core_cycles_stopped);
+    $display("clk_tdc stopped for %0d core cycles (%s), tdc_ready %b", core_cycles_stopped, label, tdc_ready);
+    tdc_enable = 1'b1;
+    do begin
+      @(posedge clk_tdc);
+      cycles++;
+      @(negedge clk_tdc);
+    end while (tdc_ready != '1 && cycles < 64);
+    note_restart({"clk_tdc, ", label}, cycles);
+  endtask
+
+  // clk_out stops with the stream drained, and restarts once the merge has written a new trailer
+  task automatic stop_out();
+    logic [31:0] status;
+    int cycles = 0;
+    int tries = 0;
+    do begin
+      @(negedge clk_out);
+    end while (out_valid);
+    out_enable = 1'b0;
+    do begin
+      axi_read(REG_STATUS, status);
+      tries++;
+    end while (16'(status[31:16] + 16'd1) == 16'(got_trailers) && tries < 2000);
+    core_wait(20);
+    $display("clk_out stopped until trailer %0d was written, out_valid %b", status[31:16], out_valid);
+    out_enable = 1'b1;
+    do begin
+      @(posedge clk_out);
+      cycles++;
+      @(negedge clk_out);
+    end while (!out_valid && cycles < 64);
+    note_restart("clk_out", cycles);
+  endtask
+
+  // lane port reset in mid-traffic: every lane offers a word at the edge before the assertion, junk markers
+  // during it, and its next word in the first cycle that tdc_ready is back
+  task automatic reset_tdc_port();
+    int cycles = 0;
+    lane_force = '1;
+    @(negedge clk_tdc);
+    @(posedge clk_tdc);
+    #(TDC_PERIOD / 4.0);
+    rst_tdc_n = 1'b0;
+    lane_hold = '1;
+    lane_junk_unknown = 1'b1;
+    lane_junk_now = 8'b0010_0001;
+    repeat (4) @(negedge clk_tdc);
+    lane_junk_now = '0;
+    @(posedge clk_tdc);
+    #(TDC_PERIOD / 4.0);
+    rst_tdc_n = 1'b1;
+    lane_resume = '1;
+    do begin
+      @(posedge clk_tdc);
+      cycles++;
+      @(negedge clk_tdc);
+    end while (tdc_ready != '1 && cycles < 64);
+    lane_junk_unknown = 1'b0;
+    $display("rst_tdc_n: tdc_ready back %0d clk_tdc edges after the release", cycles);
+    if (cycles > READY_LIMIT) begin
+      complain($sformatf("tdc_ready back %0d clk_tdc edges after rst_tdc_n", cycles));
+    end
+  endtask
+
+  // stream port reset just after a transfer, with at least one more trailer waiting in the output FIFO;
+  // out_ready is high from the release on
+  task automatic reset_out_port();
+    logic [31:0] status;
+    int saved_mode = sink_mode;
+    int cycles = 0;
+    int tries = 0;
+    sink_mode = SINK_HOLD;
+    do begin
+      axi_read(REG_STATUS, status);
+      tries++;
+    end while (16'(status[31:16] + 16'd1 - 16'(got_trailers)) < 16'd2 && tries < 4000);
+    sink_mode = SINK_ALWAYS;
+    do begin
+      @(negedge clk_out);
+      #0.01;
+    end while (!(out_valid && out_ready));
+    @(posedge clk_out);
+    #(OUT_PERIOD / 4.0);
+    rst_out_n = 1'b0;
+    sink_mode = SINK_HOLD;
+    repeat (6) @(negedge clk_out);
+    @(posedge clk_out);
+    #(OUT_PERIOD / 4.0);
+    rst_out_n = 1'b1;
+    sink_mode = SINK_ALWAYS;
+    do begin
+      @(posedge clk_out);
+      cycles++;
+      @(negedge clk_out);
+    end while (!out_valid && cycles < 64);
+    $display("rst_out_n after %0d trailers: out_valid back %0d clk_out edges after the release", got_trailers, cycles);
+    if (cycles > RESTART_LIMIT) begin
+      complain($sformatf("out_valid back %0d clk_out edges after rst_out_n", cycles));
+    end
+    sink_mode = saved_mode;
+  endtask
+
+  // sub-frames whose trailers were received before the reset keep the quadrant
+  task automatic reset_quad(input int quad, input int hold_cycles);
+    pass_mode = MODE_QUAD;
+    pass_quad = quad;
+    quarter_core();
+    rst_quad_n[quad] = 1'b0;
+    reset_trailers = got_trailers;
+    $display("rst_quad_n[%0d] asserted at core cycle %0d, lane 0 in sub-frame %0d, %0d trailers received", quad,
+             core_cycles, lane_sf[0], reset_trailers);
+    core_wait(hold_cycles);
+    quarter_core();
+    rst_quad_n[quad] = 1'b1;
+  endtask
+
+  // the quadrant is reset while stopped, and must stop again once ready and idle
+  task automatic reset_stopped_quad(input int quad);
+    pause_lanes();
+    @(posedge clk_core);
+    #(core_period * 0.41);
+    quad_stop_req[quad] = 1'b1;
+    wait_stopped(quad, 20000);
+    reset_quad(quad, 12);
+    core_wait(40);
+    wait_stopped(quad, 5000);
+    core_wait(40);
+    restart_quad(quad);
+    resume_lanes();
+  endtask
+
+  // the reset follows the last end marker of a sub-frame by the lane-to-bank latency
+  task automatic reset_quad_at_marker(input int quad, input int sf);
+    int last = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (lane_pos[lane] < lane_sf_start[lane][sf + 1]) begin
+        @(negedge clk_core);
+      end
+      if (lane_last_accept_cycle[lane] > last) begin
+        last = lane_last_accept_cycle[lane];
+      end
+    end
+    while (core_cycles < last + 6 + $urandom_range(4)) begin
+      @(negedge clk_core);
+    end
+    reset_quad(quad, 8);
+  endtask
+
+  // throughput
+  function automatic real window_rate();
+    real cycles = (window_last_ns - window_first_ns) / core_period;
+    return cycles > 0.0 ? real'(window_hits) / cycles : 0.0;
+  endfunction
+
+  // tests
+  task automatic test_workload();
+    int sustained = 0;
+    watchdog_cycles = 60000;
+    reset_engine(1'b0);
+    lane_honour = 1'b1;
+    lane_percent = 100;
+    sink_mode = SINK_ALWAYS;
+    begin_pass("workload", 0, "workload");
+    foreach (sf_hits[sf]) begin
+      if (sf_hits[sf] >= SUSTAINED_HITS) begin
+        sustained++;
+      end
+    end
+    if (sustained < 4) begin
+      complain($sformatf("case workload has %0d sub-frames of at least %0d hits", sustained, SUSTAINED_HITS));
+    end
+    // stop clk_tdc once in a warm-up sub-frame, while a lane FIFO is full if one fills up there
+    do begin
+      @(negedge clk_tdc);
+    end while (tdc_ready == '1 && lane_sf[0] < 2);
+    stop_tdc(60, tdc_ready == '1 ? "warm-up" : "lane FIFO full");
+    end_pass();
+    // window from the first to the last accepted hit of the sub-frames of at least 16,400 hits
+    $display("sustained window: %0d hits from %0.1f ns to %0.1f ns", window_hits, window_first_ns, window_last_ns);
+    $display("FIGURE events_per_cycle %0.3f", window_rate());
+  endtask
+
+  task automatic test_acquire();
+    watchdog_cycles = 200000;
+    reset_engine(1'b1);
+    lane_honour = 1'b1;
+    lane_percent = 100;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 70;
+    begin_pass("acquire", 0, "acquire");
+    end_pass();
+    reset_engine(1'b0);
+    sink_mode = SINK_ALWAYS;
+    begin_pass("retire", 0, "retire, saturated lanes");
+    end_pass();
+    reset_engine(1'b1);
+    lane_percent = 45;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 40;
+    begin_pass("retire", 0, "retire, paced lanes, throttled out_ready");
+    end_pass();
+  endtask
+
+  task automatic test_lane_errors();
+    watchdog_cycles = 60000;
+    reset_engine(1'b0);
+    lane_honour = 1'b1;
+    lane_percent = 100;
+    sink_mode = SINK_ALWAYS;
+    begin_pass("lane_errors", 0, "lane_errors");
+    end_pass();
+    axi_write_timed(REG_LANE_ERRORS, 32'd0, 4'b0000, 0, 0, response_unused);
+    expect_register(REG_LANE_ERRORS, 32'd0, "LANE_ERRORS after a write");
+  endtask
+
+  // lanes that may not wait run at 35 percent: a 3,000-hit sub-frame of case quad_reset must outlast the
+  // filter pass of the one before, or the barrier rightly holds the lanes
+  task automatic test_resets();
+    watchdog_cycles = 80000;
+    reset_engine(1'b0);
+    lane_honour = 1'b0;
+    lane_even = 1'b1;
+    lane_percent = 35;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 80;
+    begin_pass("quad_reset", 10, "stopped quadrant");
+    wait_progress(1, 50);
+    reset_tdc_port();
+    wait_progress(3, 30);
+    reset_stopped_quad(0);
+    wait_progress(7, 50);
+    reset_out_port();
+    end_pass();
+    reset_engine(1'b1);
+    begin_pass("quad_reset", 10, "reset at end markers");
+    reset_quad_at_marker(1, 3);
+    end_pass();
+  endtask
+
+  task automatic test_resets_rst_n();
+    watchdog_cycles = 100000;
+    reset_engine(1'b0);
+    lane_honour = 1'b0;
+    lane_even = 1'b1;
+    lane_percent = 35;
+    sink_mode = SINK_STALLS;
+    sink_stall_min = 10;
+    sink_stall_max = 100;
+    sink_run_min = 20;
+    sink_run_max = 200;
+    begin_pass("quad_reset", 0, "mid-traffic rst_n");
+    wait_progress(3, 40);
+    reset_quad(2, 20);
+    wait_progress(9, 50);
+    abort_pass();
+    reset_engine(1'b1);
+    sink_mode = SINK_ALWAYS;
+    begin_pass("quad_reset", 0, "after rst_n");
+    wait_progress(5, 70);
+    reset_quad(3, 5);
+    end_pass();
+  endtask
+
+  task automatic test_stops();
+    watchdog_cycles = 80000;
+    reset_engine(1'b1);
+    // the two warm-up sub-frames are shorter than a pass, so the lanes wait for tdc_ready until the first
+    // sustained sub-frame has started; lanes that may not wait are paced evenly, since random bursts at the
+    // same mean rate can overfill one lane FIFO for a moment
+    lane_honour = 1'b0;
+    lane_honour_sf = 3;
+    lane_even = 1'b1;
+    lane_percent = 55;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 90;
+    begin_pass("workload", 0, "stops");
+    for (int quad = 0; quad < QUADS; quad++) begin
+      wait_progress(3 + quad, 30);
+      stop_quad(quad, 300);
+    end
+    wait_progress(7, 20);
+    @(negedge clk_tdc);
+    stop_tdc(60, "below capacity");
+    wait_progress(7, 60);
+    stop_out();
+    end_pass();
+    lane_honour_sf = 0;
+    $display("FIGURE restart_cycles_max %0d", restart_max);
+  endtask
+
+  task automatic test_backpressure();
+    int last_accepted;
+    int idle;
+    int used;
+    real rate;
+    watchdog_cycles = 260000;
+
+    // marker-only lane with out_ready low until the lanes stall or finish
+    reset_engine(1'b0);
+    lane_honour = 1'b1;
+    lane_percent = 100;
+    lane_junk_on_stall = 1'b1;
+    sink_mode = SINK_HOLD;
+    begin_pass("marker_only", 0, "marker-only lane, out_ready low");
+    last_accepted = 0;
+    idle = 0;
+    while (!lanes_done() && idle < 3000) begin
+      @(negedge clk_core);
+      idle = lane_accepted == last_accepted ? idle + 1 : 0;
+      last_accepted = int'(lane_accepted);
+    end
+    $display("out_ready held low until core cycle %0d, %0d junk markers dropped", core_cycles, junk_dropped);
+    sink_mode = SINK_ALWAYS;
+    end_pass();
+    lane_junk_on_stall = 1'b0;
+
+    // uneven quadrants with a throttled stream
+    reset_engine(1'b1);
+    sink_mode = SINK_RANDOM;
+    sink_percent = 25;
+    begin_pass("uneven", 0, "uneven quadrants, throttled out_ready");
+    end_pass();
+
+    // long stalls, with junk markers offered while a lane is held off
+    reset_engine(1'b0);
+    sink_mode = SINK_STALLS;
+    sink_stall_min = 200;
+    sink_stall_max = 2000;
+    sink_run_min = 20;
+    sink_run_max = 300;
+    lane_junk_on_stall = 1'b1;
+    begin_pass("acquire", 10, "long stream stalls");
+    end_pass();
+    lane_junk_on_stall = 1'b0;
+
+    // two saturated banks: the rate per bank over all accepted hits
+    reset_engine(1'b1);
+    sink_mode = SINK_ALWAYS;
+    window_all = 1'b1;
+    begin_pass("saturate", 0, "two saturated banks");
+    end_pass();
+    window_all = 1'b0;
+    used = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_hits[bank] > 0) begin
+        used++;
+      end
+    end
+    rate = used > 0 ? window_rate() / real'(used) : 0.0;
+    $display("saturated banks: %0d, %0d hits from %0.1f ns to %0.1f ns", used, window_hits, window_first_ns,
+             window_last_ns);
+    $display("FIGURE saturated_bank_rate %0.3f", rate);
+    if (used != 2 || rate < SATURATED_RATE) begin
+      complain($sformatf("%0d saturated banks took %0.3f hits per core cycle each", used, rate));
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] old_data;
+    logic [1:0] response;
+    logic [7:0] unmapped [6] = '{8'h0C, 8'h28, 8'h3C, 8'h48, 8'h80, 8'hFC};
+    logic [31:0] widths [6] = '{32'hFF, 32'hFF, 32'hF, 32'h7F, 32'hF, 32'hFF};
+    logic [CFG_W-1:0] reset_set = RESET_CFG;
+    logic [CFG_W-1:0] second_set;
+    watchdog_cycles = 60000;
+
+    // values after rst_n
+    reset_engine(1'b0);
+    wait_quadrants_ready();
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_STATUS, 32'hFFFF_FF00, "STATUS after rst_n");
+    expect_register(REG_COMMIT, 32'd0, "COMMIT");
+    expect_register(REG_LANE_ERRORS, 32'd0, "LANE_ERRORS after rst_n");
+    expect_register(REG_LANE_DROPS, 32'd0, "LANE_DROPS after rst_n");
+    for (int index = 0; index < 6; index++) begin
+      expect_register(config_address(index), config_field(reset_set, index), "reset value");
+    end
+
+    // defined bits and strobes
+    for (int index = 0; index < 6; index++) begin
+      logic [7:0] address = config_address(index);
+      axi_write(address, 32'hFFFF_FFFF);
+      expect_register(address, widths[index], "all ones written");
+      axi_write_timed(address, 32'h0000_0000, 4'b0000, 0, 0, response);
+      expect_register(address, widths[index], "write without strobes");
+      axi_write_timed(address, 32'h1234_5600, 4'b1110, 0, 0, response);
+      expect_register(address, widths[index], "write without byte 0 strobe");
+      axi_write_timed(address, 32'hFFFF_FF00 | 32'(index + 1), 4'b0001, 0, 0, response);
+      expect_register(address, 32'(index + 1) & widths[index], "byte 0 strobe");
+    end
+
+    // unmapped addresses and read-only registers
+    foreach (unmapped[k]) begin
+      axi_read_resp(unmapped[k], data, response);
+      if (response != 2'b10) begin
+        complain($sformatf("read of unmapped %02h answered %b", unmapped[k], response));
+      end
+      axi_write_timed(unmapped[k], 32'h5A5A_5A5A, 4'b1111, 0, 0, response);
+      if (response != 2'b10) begin
+        complain($sformatf("write to unmapped %02h answered %b", unmapped[k], response));
+      end
+    end
+    axi_write_timed(REG_ID, 32'h0, 4'b1111, 0, 0, response);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    axi_write_timed(REG_STATUS, 32'h0, 4'b1111, 0, 0, response);
+    expect_register(REG_STATUS, 32'hFFFF_FF00, "STATUS after a write");
+
+    // address and data in either order
+    axi_write_timed(REG_GAIN, 32'h9, 4'b1111, 0, 3, response);
+    expect_register(REG_GAIN, 32'h9, "data after address");
+    axi_write_timed(REG_GAIN, 32'h6, 4'b1111, 3, 0, response);
+    expect_register(REG_GAIN, 32'h6, "address after data");
+
+    // responses held back by the master
+    response_delay = 5;
+    axi_write(REG_ACQ_THRESH, 32'h5A);
+    expect_register(REG_ACQ_THRESH, 32'h5A, "with held responses");
+    fork
+      expect_register(REG_ID, ID_VALUE, "held read during a held write");
+      axi_write(REG_ACQ_THRESH, 32'h3C);
+    join
+    response_delay = 0;
+    expect_register(REG_ACQ_THRESH, 32'h3C, "after held responses");
+
+    // read and write of one register in one cycle
+    axi_read(REG_MISS_LIMIT, old_data);
+    fork
+      axi_read(REG_MISS_LIMIT, data);
+      axi_write(REG_MISS_LIMIT, old_data ^ 32'h5);
+    join
+    if (aw_edge != ar_edge) begin
+      complain($sformatf("read and write offered together were taken at clk_cfg edges %0d and %0d", ar_edge, aw_edge));
+    end
+    if (data !== old_data) begin
+      complain($sformatf("read in the cycle of a write returns %08h, expected the old %08h", data, old_data));
+    end
+    expect_register(REG_MISS_LIMIT, old_data ^ 32'h5, "after the simultaneous write");
+
+    // commit ignores strobes, and pending registers keep their values
+    axi_write_timed(REG_COMMIT, 32'd1, 4'b0000, 0, 0, response);
+    generation = 1;
+    expect_commit_pending();
+    expect_register(REG_COMMIT, 32'd0, "COMMIT after a commit");
+    expect_register(REG_MISS_LIMIT, old_data ^ 32'h5, "pending after a commit");
+
+    // second rst_n in the other phase, then a commit during traffic
+    reset_engine(1'b1);
+    for (int index = 0; index < 6; index++) begin
+      expect_register(config_address(index), config_field(reset_set, index), "reset value after a second rst_n");
+    end
+    lane_honour = 1'b1;
+    lane_percent = 100;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 85;
+    begin_pass("commit", 12, "commit during traffic");
+    config_load[0] = '1;
+    $readmemh(case_file("config_commit.hex"), config_load, 0, 0);
+    second_set = config_load[0][CFG_W-1:0];
+    if (config_load[0][CFG_W]) begin
+      complain("case commit has no second configuration");
+    end
+    wait_progress(2, 10);
+    write_pending(second_set);
+    wait_progress(5, 60);
+    commit();
+    note_commit();
+    wait_commit_loaded(400);
+    end_pass();
+
+    // a second commit before the first has loaded both parities
+    reset_engine(1'b0);
+    begin_pass("commit", 12, "two commits in a row");
+    wait_progress(2, 10);
+    write_pending(second_set);
+    wait_progress(5, 30);
+    commit();
+    commit();
+    double_commit = 1'b1;
+    note_commit();
+    wait_commit_loaded(400);
+    end_pass();
+    double_commit = 1'b0;
+  endtask
+
+  task automatic note_commit();
+    commit_bound = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_sf[lane] + 1 > commit_bound) begin
+        commit_bound = lane_sf[lane] + 1;
+      end
+    end
+    pass_mode = MODE_COMMIT;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    show_trailers = $test$plusargs("trailers");
+    $display("test %s, clk_core period %0.3f ns, cases in %s", test_name, core_period, case_root);
+    case (test_name)
+      "workload": test_workload();
+      "acquire": test_acquire();
+      "resets": test_resets();
+      "resets_rst_n": test_resets_rst_n();
+      "stops": test_stops();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "lane_errors": test_lane_errors();
+      default: complain($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s done at core cycle %0d", test_name, core_cycles);
+    finish_bench();
+  end
+
+endmodule
