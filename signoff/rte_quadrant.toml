@@ -25,3 +25,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; functional mode holds the test inputs low"
+
+# Every quadrant port is a flop beside its pin and the top's side is wire and
+# repeaters, so the outside takes 55% of the period in func and half of it in
+# shift.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.583]
+output_ns = [0.0, 4.583]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
