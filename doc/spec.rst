@@ -638,8 +638,111 @@ limit of 16.
 Counted for a southern bank with a spine register each way, the credit round
 trip is 6 cycles (crossbar, spine, Q, queue exit, spine, top credit
 register), so eight credits leave two in hand and every bank can take one
-hit per cycle. With eight saturated lanes at 100/120 words per core cycle and
-uniform pixels, the two-iteration allocator over two-entry windows gives 5.88
-events per core cycle, and 5.28 with 10% bank bubbles. Four credits would
-lower these to 4.64 and 4.43. The throughput model in ``model/`` computes
-these figures.
+hit per cycle. The resulting rates are derived under "Sizes and margins".
+
+Floorplan and clocking
+----------------------
+
+A quadrant is placed R0 with its inner edge to the east. Its four SRAMs lie
+in a column against the outer (west) edge. Bank 0 is at the north, as its
+track macro (R0, pins down) over a logic strip of about 90 um over its
+counter macro (MX, pins up). Bank 1 mirrors it at the south, so the two
+counter macros meet back to back at the middle. The logic fills the strips
+and the column of about 550 um along the inner edge, which holds the pins,
+bank queues, slots, filter and result port. Hit and control pins are at the
+north end of the inner edge, ``clk_core`` at its middle with the stop gate
+placed beside it, and the result pins at its south end. Every quadrant
+signal routes on Metal2 to Metal5. The grid is Metal1 rails, TopMetal1
+straps, and Metal5 stripes over the SRAMs crossing their Metal4 supply pins.
+The quadrant's supply pins are on TopMetal1.
+
+The top places the quadrants in a 2 x 2 array, R0 in the west and MY in the
+east, under a north band of about 240 um and over a south band of about
+300 um. The plain channel between a northern and a southern quadrant is
+30 um. The spine, about 80 um wide, runs between the western and eastern
+quadrants and holds only repeaters, trunk buffers and the spine registers.
+Lane pins run west to east along the north edge with ``clk_tdc`` at the
+middle, each lane FIFO below its pins, and the windows, allocator and
+crossbar above the spine. The two output FIFO macros sit in the south band
+either side of a 60 um gap below the spine, pins facing south, with the
+merge, FIFO control and stream registers between them and the south edge.
+The top adds TopMetal2 straps, joined to the quadrants' TopMetal1 pins, and
+a TopMetal1 and TopMetal2 ring that feeds the grid.
+
+Each quadrant builds its own ``clk_core`` tree from the stop gate over its
+flops and the four macro clock pins, with its latest sink at most 2.5 ns
+after its clock pin and at most 0.6 ns of skew. The top's trunk runs from the
+west pin along the plain channel to the middle of the spine, then north and
+south along the spine with equal lengths to taps level with the quadrant
+clock pins. The top's own registers hang on further trunk taps, with
+subtrees balanced to the quadrant pin arrival plus the quadrant's insertion
+from its timing view, which balances each region's load first and then
+matches the trunk taps to it (Sridevi and Lakshmiprabha, DLWUC:
+Distance and Load Weight Updated Clustering-Based Clock Distribution for SOC
+Architecture, section 3). ``clk_tdc`` has an H-tree along the north band and
+``clk_out`` a small tree in the south band.
+
+Sizes and margins
+-----------------
+
+Cell counts are from Yosys with the IHP slow library, without the buffers
+that ABC inserts (the flow removes them at the floorplan). Areas use scan
+flops, because every flop is replaced by one before placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - quadrant
+     - top
+   * - flops
+     - 4,958
+     - 6,483
+   * - other cells
+     - 21,096
+     - about 19,300
+   * - planned cells (corrected after the first synthesis)
+     - 26,000
+     - 26,000
+   * - cell area after scan replacement
+     - 498,826 um2
+     - about 630,000 um2
+   * - SRAM area
+     - 487,661 um2 (four macros)
+     - 301,300 um2 (two macros)
+
+The number of acquisition slots sets the quadrant's size. At four slots the
+first synthesis gave 7,027 flops and 42,256 cells, of which the slot
+histograms and their update logic were more than half. At two slots the
+quadrant is the size above, the nearest to the planned 17,000 cells that
+the range of 2 to 6 allows, so ``ACQ_SLOTS`` is 2. A cold quadrant then
+locks its 512 pixels in 256 sub-frames. The first plan of 17,000 cells per
+quadrant and 11,000 at the top counted 20 um2 per cell and left out the
+lane FIFO storage, the lane statistics ring and the merge's receive FIFOs,
+which together hold about 4,200 flops at the top.
+
+The quadrant's core is sized for 53% utilization of standard cells and
+macros, which needs 986,487 / 0.53 = 1,861,296 um2. With the plan's aspect
+of 1,320 to 1,350 this gives a core of 1,348.32 x 1,379.70 um and a die of
+1,357.92 x 1,387.26 um.
+
+The event latency is the sum of the stages in the latency table, 10 core
+cycles from the lane word's write edge, and 12.2 in the worst case with the
+lane input register and the southern spine register, against the limit of
+16.
+
+The throughput model runs eight saturated lanes at 100/120 words per core
+cycle over two-entry windows, the two-iteration allocator and the credit
+loop. It gives 5.86 events per core cycle without bank bubbles, and 5.79
+with 10% bubbles that hold the bank queue, at eight credits. Four credits
+lower these to 4.65 and 4.50. The workload run of the testbench measures the
+RTL's rate.
+
+The ``clk_core`` insertion budget is 2.2 ns from the pin to the quadrant
+pins and 2.5 ns inside a quadrant, so that the latest partition sink,
+derated by 5%, sees (2.2 + 2.5) x 1.05 = 4.94 ns against the limit of
+5.1 ns.
+
+The static IR drop of 3% per rail is shared as 2.0% inside a quadrant, from
+its TopMetal1 pins, and 1.0% at the top, from its ring, because the drops of
+the two levels add.

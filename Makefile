@@ -1,0 +1,98 @@
+NUM_CORES ?= 4
+PYTHON ?= python3
+
+QUAD_WORK = $(CURDIR)/build/rte_quadrant
+TOP_WORK = $(CURDIR)/build/mazaruni_rte
+QUAD_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/base
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/base
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+QUAD_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rte_quadrant/config.mk WORK_HOME=$(QUAD_WORK)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mazaruni_rte/config.mk WORK_HOME=$(TOP_WORK) QUAD_WORK=$(QUAD_WORK)
+
+.PHONY: all test ci cases model-test bench early check-floorplan \
+	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-views \
+	top-synth top-floorplan top-place top-cts top-route top-final \
+	signoff signoff-quad signoff-top clean
+
+all: quad-place top-place
+
+# reference model and bench cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# function: lock, design description and bench at both levels
+bench:
+	signoff run signoff/rte_quadrant.toml --only lock,design,bench --out build/signoff-ci/rte_quadrant
+	signoff run signoff/mazaruni_rte.toml --only lock,design,bench --out build/signoff-ci/mazaruni_rte
+
+# partition flow, one target per stage
+quad-synth:
+	$(QUAD_FLOW) synth
+
+quad-floorplan: quad-synth
+	$(QUAD_FLOW) floorplan
+
+quad-gpl: quad-floorplan
+	$(QUAD_FLOW) $(QUAD_RESULTS)/3_3_place_gp.odb
+
+quad-place: quad-floorplan
+	$(QUAD_FLOW) place
+
+quad-cts: quad-place
+	$(QUAD_FLOW) cts
+
+quad-route: quad-cts
+	$(QUAD_FLOW) route
+
+quad-final: quad-route
+	$(QUAD_FLOW) finish
+
+quad-views: quad-final
+	$(QUAD_FLOW) generate_abstract
+
+# top flow on the partition's abstract
+top-synth:
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+
+# constraints and taps on the placed partition and the synthesized top
+early:
+	signoff run signoff/rte_quadrant.toml --early $(QUAD_RESULTS)/3_place.odb --out build/signoff-ci/rte_quadrant.early
+	signoff run signoff/mazaruni_rte.toml --early $(TOP_RESULTS)/1_synth.v --out build/signoff-ci/mazaruni_rte.early
+
+check-floorplan:
+	QUAD_DB=$(QUAD_RESULTS)/3_place.odb QUAD_CONFIG=flow/rte_quadrant/config.mk \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# full sign-off of both levels, partition first
+signoff-quad: quad-views
+	signoff run signoff/rte_quadrant.toml
+
+signoff-top: top-final
+	signoff run signoff/mazaruni_rte.toml
+
+signoff: signoff-quad signoff-top
+
+# continuous integration: what .ci/run calls
+test ci: model-test bench quad-place top-synth early check-floorplan
+
+clean:
+	rm -rf build/rte_quadrant build/mazaruni_rte build/signoff-ci
