@@ -31,6 +31,7 @@ module rte_tb;
   localparam int RESTART_LIMIT = 8;
   localparam int READY_LIMIT = 4;
   localparam int SUSTAINED_HITS = 16400;
+  localparam real SUSTAINED_RATE = 5.0;
   localparam real TDC_PERIOD = 10.0;
   localparam real OUT_PERIOD = 13.333;
   // four credits would hold a bank to 0.67 hits per cycle; a running pass takes one bank cycle in nine
@@ -1047,7 +1048,7 @@ module rte_tb;
 
   task automatic end_pass_body();
     int saved_mode = sink_mode;
-    wait_trailers(pass_subframes, 4 * pass_words + 40000);
+    wait_trailers(pass_subframes, pass_words + 20000);
     while (!lanes_done()) begin
       @(negedge clk_core);
     end
@@ -1617,6 +1618,10 @@ module rte_tb;
     // window from the first to the last accepted hit of the sub-frames of at least 16,400 hits
     $display("sustained window: %0d hits from %0.1f ns to %0.1f ns", window_hits, window_first_ns, window_last_ns);
     $display("FIGURE events_per_cycle %0.3f", window_rate());
+    if (window_rate() < SUSTAINED_RATE) begin
+      complain($sformatf("%0.3f events per core cycle in the sustained window, under %0.1f", window_rate(),
+                         SUSTAINED_RATE));
+    end
   endtask
 
   task automatic test_acquire();
@@ -1752,6 +1757,11 @@ module rte_tb;
     sink_mode = SINK_ALWAYS;
     end_pass();
     lane_junk_on_stall = 1'b0;
+    if (drop_count == 0) begin
+      complain("no lane word carried a drop flag with out_ready held low");
+    end
+    axi_write_timed(REG_LANE_DROPS, 32'hFFFF_FFFF, 4'b0000, 0, 0, response_unused);
+    expect_register(REG_LANE_DROPS, 32'd0, "LANE_DROPS after a write");
 
     // uneven quadrants with a throttled stream
     reset_engine(1'b1);
