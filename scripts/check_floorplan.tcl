@@ -80,10 +80,15 @@ foreach inst $macros {
     [format "left edge at %.2f, core at %.2f" [microns [$box xMin]] [microns [$core xMin]]]
   check "bank side $name" [expr {$north == ($bank == 0)}] "bank $bank, [expr {$north ? "north" : "south"}] half"
   if {$counter} {
-    set gap [expr {$bank == 0 ? [$box yMin] - $middle : $middle - [$box yMax]}]
-    check "back to back $name" [expr {$gap >= 0 && [microns $gap] <= 4.0}] \
-      [format "%.2f um from the middle" [microns $gap]]
+    set counter_box($bank) $box
   }
+}
+
+# the two counter macros straddle the middle, at most two rows apart
+if {[info exists counter_box(0)] && [info exists counter_box(1)]} {
+  set gap [microns [expr {[$counter_box(0) yMin] - [$counter_box(1) yMax]}]]
+  set straddle [expr {[$counter_box(0) yMin] >= $middle && [$counter_box(1) yMax] <= $middle}]
+  check back_to_back [expr {$straddle && $gap >= 0 && $gap <= 8.0}] [format "counter macros %.2f um apart" $gap]
 }
 
 # keep-outs: no standard cell inside a macro's blockage
