@@ -10,7 +10,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 QUAD_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rte_quadrant/config.mk WORK_HOME=$(QUAD_WORK)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mazaruni_rte/config.mk WORK_HOME=$(TOP_WORK) QUAD_WORK=$(QUAD_WORK)
 
-.PHONY: all test ci cases model-test bench early check-floorplan \
+.PHONY: all test ci cases model-test bench four-state latency early check-floorplan \
 	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-views \
 	top-synth top-floorplan top-place top-cts top-route top-final \
 	signoff signoff-quad signoff-top clean
@@ -78,6 +78,12 @@ early:
 	signoff run signoff/rte_quadrant.toml --early $(QUAD_RESULTS)/3_place.odb --out build/signoff-ci/rte_quadrant.early
 	signoff run signoff/mazaruni_rte.toml --early $(TOP_RESULTS)/1_synth.v --out build/signoff-ci/mazaruni_rte.early
 
+four-state:
+	scripts/four_state_reset.sh
+
+latency:
+	scripts/event_latency.sh
+
 check-floorplan:
 	QUAD_DB=$(QUAD_RESULTS)/3_place.odb QUAD_CONFIG=flow/rte_quadrant/config.mk \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -92,7 +98,7 @@ signoff-top: top-final
 signoff: signoff-quad signoff-top
 
 # continuous integration: what .ci/run calls
-test ci: model-test bench quad-place top-synth early check-floorplan
+test ci: model-test bench four-state latency quad-place top-synth early check-floorplan
 
 clean:
 	rm -rf build/rte_quadrant build/mazaruni_rte build/signoff-ci
