@@ -24,10 +24,10 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# function: lock, design description and bench at both levels
+# function: lock, design description, bench and mutants at both levels
 bench:
-	signoff run signoff/rte_quadrant.toml --only lock,design,bench --out build/signoff-ci/rte_quadrant
-	signoff run signoff/mazaruni_rte.toml --only lock,design,bench --out build/signoff-ci/mazaruni_rte
+	signoff run signoff/rte_quadrant.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff-ci/rte_quadrant
+	signoff run signoff/mazaruni_rte.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff-ci/mazaruni_rte
 
 # partition flow, one target per stage
 quad-synth:
