@@ -1,0 +1,53 @@
+Runs
+====
+
+One row for each run that reached a stage or decided something. Timing is
+at the slow corner with 5% OCV and 250 ps setup uncertainty unless the
+record says otherwise. A blank cell was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, 4 slots
+     - quadrant
+     - macro placement (failed, MPL-0065)
+     -
+     -
+     -
+     -
+     -
+     - 716,000 um2 cells
+     - ``quad_first_synthesis.rst``
+   * - placement
+     - quadrant
+     - detailed placement
+     - -0.04
+     - -0.15
+     - 203 violations before the tree
+     -
+     -
+     - 1,029,436 um2 (55.3%)
+     - ``quad_place.rst``
+   * - clock tree and global route trial
+     - quadrant
+     - global route
+     - -0.02
+     - -0.06
+     - met after tree repair
+     - 0
+     -
+     -
+     - ``quad_cts_trial.rst``
+
+Function and the project's own checks: ``bench_bring_up.rst`` and
+``checks_seen_failing.rst``.
