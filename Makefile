@@ -76,7 +76,7 @@ top-final: top-route
 # constraints and taps on the placed partition and the synthesized top
 early:
 	signoff run signoff/rte_quadrant.toml --early $(QUAD_RESULTS)/3_place.odb --out build/signoff-ci/rte_quadrant.early
-	signoff run signoff/mazaruni_rte.toml --early $(TOP_RESULTS)/1_synth.v --out build/signoff-ci/mazaruni_rte.early
+	signoff run signoff/mazaruni_rte.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff-ci/mazaruni_rte.early
 
 four-state:
 	scripts/four_state_reset.sh
