@@ -87,7 +87,8 @@
       "+test=resets",
       "+test=resets_rst_n",
       "+test=lane_errors",
-      "+test=stops"
+      "+test=stops",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

@@ -141,10 +141,12 @@ def case_acquire(rng):
 
 def case_lane_errors(rng):
     traffic, _ = acquire_traffic(rng, 14)
-    notes = ("Acquisition traffic over 14 sub-frames. The end marker of lane 3 in sub-frame 4 is changed into a shot-end "
-             "marker, and the end marker of lane 6 in sub-frame 7 is removed. The trailer of sub-frame 4 flags a lane "
-             "error on lane 3, and that of sub-frame 7 flags one on lane 6. An inferred end marker counts no shot, so lane 6 "
-             "has 7 shots in sub-frame 7 and that trailer also sets the flag that the lanes' shot counts differ.")
+    notes = ("Acquisition traffic over 14 sub-frames. The end marker of lane 3 in sub-frame 4 and of lane 7 in sub-frame 9 "
+             "are changed into shot-end markers, and those of lane 7 in sub-frame 2 and lane 6 in sub-frame 7 are removed. "
+             "In sub-frame 11 every lane loses its end marker, the even lanes by a change into a shot-end marker and the odd "
+             "lanes by its removal. Each of these trailers flags a lane error on the lanes concerned. An inferred end marker "
+             "counts no shot, so a lane whose marker was removed has 7 shots in that sub-frame and the trailer also sets the "
+             "flag that the lanes' shot counts differ.")
     return traffic, notes
 
 
@@ -158,9 +160,19 @@ def end_marker_index(words, number):
     raise ValueError(number)
 
 
+# lane, sub-frame and whether the marker becomes a shot-end marker or is removed
+LOST_MARKERS = ([(3, 4, True), (6, 7, False), (7, 2, False), (7, 9, True)]
+                + [(lane, 11, lane % 2 == 0) for lane in range(pkg.LANES)])
+
+
 def lose_end_markers(lanes):
-    lanes[3][end_marker_index(lanes[3], 4)] = model.lane_word(4 & 1, pkg.KIND_SHOT_END)
-    del lanes[6][end_marker_index(lanes[6], 7)]
+    # later sub-frames first, since a lost marker shifts the count of those after it
+    for lane, number, changed in sorted(LOST_MARKERS, key=lambda loss: -loss[1]):
+        index = end_marker_index(lanes[lane], number)
+        if changed:
+            lanes[lane][index] = model.lane_word(number & 1, pkg.KIND_SHOT_END)
+        else:
+            del lanes[lane][index]
 
 
 def case_marker_only(rng):
@@ -242,6 +254,67 @@ def case_quad_reset(rng):
 
 
 SECOND_CONFIG = Config(gate_width=24, bg_scale=32, gain=2, track_min=6, miss_limit=4, acq_thresh=10)
+SCAN_CONFIG = Config(miss_limit=12)
+
+SCAN_FRAMES = 264
+SCAN_BACKGROUND = 64
+FLOOD_HITS = 8000
+FLOODED_BANKS = (0, 1, 0)
+TRAILING_FRAMES = 2
+
+
+def first_watch(local):
+    # until the scan wraps, each pass hands its slots the next pixels in order
+    return local // pkg.ACQ_SLOTS + 2
+
+
+def scan_echoes(rng, quadrant):
+    sweep = model.QUAD_PIXELS // pkg.ACQ_SLOTS
+    last_pixels = model.QUAD_PIXELS - 4
+    echoes = []
+    for local in range(16):
+        pixel = model.join_pixel(quadrant, local)
+        first = 0 if local % 2 == 0 else sweep - 6
+        echoes.append(Echo(pixel, echo_target(rng, rng.randrange(2, 62)), 12, first=first))
+    for local in range(16, last_pixels):
+        pixel = model.join_pixel(quadrant, local)
+        watch = first_watch(local)
+        coarse = ((local >> 2) + 5 * quadrant) % pkg.HIST_BINS
+        echoes.append(Echo(pixel, echo_target(rng, coarse), 12, first=watch - 1, last=watch + 4))
+        if local % 3 == 0:
+            echoes.append(Echo(pixel, echo_target(rng, (coarse + 32) % pkg.HIST_BINS), 10, first=watch - 1, last=watch + 4))
+    for local in range(last_pixels, model.QUAD_PIXELS):
+        pixel = model.join_pixel(quadrant, local)
+        echoes.append(Echo(pixel, echo_target(rng, rng.randrange(2, 62)), 12, first=first_watch(local) - 1))
+    return echoes
+
+
+def case_scan(rng):
+    echoes = []
+    for quadrant in range(pkg.QUADS):
+        echoes += scan_echoes(rng, quadrant)
+    traffic = [Traffic(scene(rng, echoes, number, SCAN_BACKGROUND)) for number in range(SCAN_FRAMES)]
+    for bank in FLOODED_BANKS:
+        pixels = [model.join_pixel(0, local) for local in range(bank, model.QUAD_PIXELS, 2)]
+        hits = scene(rng, echoes, len(traffic), 0)
+        hits += [(rng.choice(pixels), rng.randrange(RANGE_BINS)) for _ in range(FLOOD_HITS)]
+        rng.shuffle(hits)
+        traffic.append(Traffic(hits))
+    for _ in range(TRAILING_FRAMES):
+        traffic.append(Traffic(scene(rng, echoes, len(traffic), SCAN_BACKGROUND)))
+    flood = ", ".join(str(SCAN_FRAMES + k) for k in range(len(FLOODED_BANKS)))
+    notes = (f"{len(traffic)} sub-frames with miss limit {SCAN_CONFIG.miss_limit}, long enough for the rotating scan to "
+             "pass every pixel once and start again. In every quadrant, local pixels 16 to 507 each carry an echo for five "
+             "sub-frames around the one in which a slot first watches them, at coarse bin (pixel / 4 + 5 * quadrant) mod "
+             "64, and every third of them a second echo 32 bins away, so that the slots of both parities meet peaks in "
+             "every bin. These tracks then miss until the limit retires them. The even pixels 0 to 14 carry an echo from "
+             "the start, and the odd pixels 1 to 15 from a few sub-frames before the scan wraps, so that in the second "
+             "round the first slot watches odd pixels. Pixels 508 to 511 keep an echo from the end of the first round, so "
+             f"that the last pass writes of both banks carry tracks. Sub-frames {flood} add {FLOOD_HITS:,} hits at random "
+             "ranges on bank 0, bank 1 and again bank 0 of quadrant 0, which hold those banks busy while the pass of the "
+             "sub-frame before runs, and the testbench bounds the time to each trailer.")
+    return traffic, notes
+
 
 CASES_BY_NAME = {
     "workload": (case_workload, 1),
@@ -253,7 +326,10 @@ CASES_BY_NAME = {
     "commit": (case_commit, 7),
     "quad_reset": (case_quad_reset, 8),
     "saturate": (case_saturate, 9),
+    "scan": (case_scan, 10),
 }
+
+CASE_CONFIGS = {"scan": SCAN_CONFIG}
 
 
 def write_hex(path, values, digits):
@@ -286,7 +362,7 @@ def write_case(name, root):
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     lanes, notes, seed = build(name)
-    config = Config()
+    config = CASE_CONFIGS.get(name, Config())
     frames = model.split_lanes(lanes)
     expect = model.stream(model.process(frames, model.default_schedule(config)))
 

@@ -9,6 +9,7 @@
 //   +test=resets_rst_n   quadrant resets, rst_n in mid-traffic
 //   +test=lane_errors    corrupted and lost end markers
 //   +test=stops          stop and restart of six domains, restart_cycles_max
+//   +test=scan           a full round of the acquisition scan, passes beside busy banks
 //
 // design review cases
 //   R1  workload, backpressure (saturate pass)
@@ -36,6 +37,9 @@ module rte_tb;
   localparam real OUT_PERIOD = 13.333;
   // four credits would hold a bank to 0.67 hits per cycle; a running pass takes one bank cycle in nine
   localparam real SATURATED_RATE = 0.80;
+  // a pass takes a bank cycle after eight without one, so its 256 reads and 256 writes in a bank end within
+  // 4,608 cycles whatever the hits; 1,000 more cover the slot evaluation, the scan, the merge and the stream
+  localparam int PASS_LIMIT = 5608;
 
   localparam int MODE_BASE = 0;
   localparam int MODE_COMMIT = 1;
@@ -371,6 +375,7 @@ module rte_tb;
   bit [LANES-1:0] drop_unknown [int];
   longint lane_accepted = 0;
   int lane_last_accept_cycle [LANES] = '{default: 0};
+  longint marker_cycle [int];
 
   real window_first_ns = 0.0;
   real window_last_ns = 0.0;
@@ -408,6 +413,9 @@ module rte_tb;
       end
     end
     if (word[LANE_KIND_LSB+:2] == KIND_SF_END) begin
+      if (!marker_cycle.exists(sf) || marker_cycle[sf] < core_cycles) begin
+        marker_cycle[sf] = core_cycles;
+      end
       lane_sf[lane]++;
       lane_parity[lane] = ~lane_parity[lane];
     end
@@ -554,6 +562,7 @@ module rte_tb;
   logic [RESULT_W-1:0] sink_seen_data = '0;
   logic [RESULT_W-1:0] got_words [$];
   int got_trailers = 0;
+  longint trailer_cycle [int];
   bit show_trailers = 1'b0;
 
   function automatic bit out_port_reset();
@@ -563,6 +572,7 @@ module rte_tb;
   function automatic void sink_take(input logic [RESULT_W-1:0] word);
     got_words.push_back(word);
     if (word[63:62] == TYPE_TRAILER) begin
+      trailer_cycle[got_trailers] = core_cycles;
       got_trailers++;
       if (show_trailers) begin
         $display("trailer %016h at %0d ns, lanes at %0d %0d %0d %0d %0d %0d %0d %0d", word, $time, lane_pos[0], lane_pos[1],
@@ -921,12 +931,14 @@ module rte_tb;
     drops_uncertain = 1'b0;
     drop_flags.delete();
     drop_unknown.delete();
+    marker_cycle.delete();
     window_hits = 0;
   endtask
 
   task automatic clear_stream();
     got_words.delete();
     got_trailers = 0;
+    trailer_cycle.delete();
   endtask
 
   // the AXI read and the write are offered at the master's first enabled edge after the release
@@ -1804,6 +1816,37 @@ module rte_tb;
     end
   endtask
 
+  // from the last end marker of a sub-frame taken at the lanes to its trailer on the stream
+  task automatic check_pass_times();
+    longint longest = 0;
+    int longest_sf = 0;
+    for (int sf = 0; sf < pass_subframes; sf++) begin
+      if (!marker_cycle.exists(sf) || !trailer_cycle.exists(sf)) begin
+        complain($sformatf("pass %s: no end marker or no trailer timed for sub-frame %0d", pass_label, sf));
+      end else if (trailer_cycle[sf] - marker_cycle[sf] > longest) begin
+        longest = trailer_cycle[sf] - marker_cycle[sf];
+        longest_sf = sf;
+      end
+    end
+    $display("pass %s: longest time from the last end marker to the trailer %0d core cycles, sub-frame %0d", pass_label,
+             longest, longest_sf);
+    if (longest > PASS_LIMIT) begin
+      complain($sformatf("trailer of sub-frame %0d came %0d core cycles after its last end marker, over %0d", longest_sf,
+                         longest, PASS_LIMIT));
+    end
+  endtask
+
+  task automatic test_scan();
+    watchdog_cycles = 400000;
+    reset_engine(1'b0);
+    lane_honour = 1'b1;
+    lane_percent = 100;
+    sink_mode = SINK_ALWAYS;
+    begin_pass("scan", 0, "scan and busy banks");
+    end_pass();
+    check_pass_times();
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] old_data;
@@ -1956,6 +1999,7 @@ module rte_tb;
       "backpressure": test_backpressure();
       "registers": test_registers();
       "lane_errors": test_lane_errors();
+      "scan": test_scan();
       default: complain($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s done at core cycle %0d", test_name, core_cycles);
