@@ -46,3 +46,43 @@ acquisition-slot conditions that the cases do not reach, the lane error flag
 of lane 7, and a second-word allocation that only lowers throughput. The
 quadrant's included a bit of the miss-count write buffer and the free-cycle
 logic of the pass. Better cases for these are the next work on the bench.
+
+A later round added the ``scan`` run and case (269 sub-frames that take
+every slot of both parities through all 64 bins and drive miss counts up to
+11 on both echoes, with the pass of each sub-frame bounded at 5,608 core
+cycles), and lanes that lose end markers on lane 7 and on every lane in one
+sub-frame. The bench then has nine runs and takes 11.2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants after the scan run
+     - all modules
+     - control logic
+   * - top
+     - 27 of 30
+     - 20 of 20
+   * - quadrant
+     - 27 of 30
+     - 19 of 20
+
+Remaining survivors and why no port shows them:
+
+* top, the allocator's second-word request stuck at 0: throughput falls from
+  5.494 to 5.424 events per core cycle, still above the specification's 5.0,
+  which sets no bar per bank.
+* top, a reset synchronizer's test bypass stuck at 1, and the stop gate's
+  test input inverted in the south-west quadrant: test-mode paths. The
+  second keeps the quadrant's clock running while it is stopped, which only
+  changes timing. It was not proved that no result waits in the quadrant at
+  that moment.
+* quadrant, bank 1's counter port B clock inverted: the same word is written
+  half a cycle early, and data read from a word written at the same edge is
+  never used.
+* quadrant, a clear-address bit inverted: the clear order changes, and all
+  256 words are still cleared before ``ctl_ready``.
+* quadrant, the bank queue's entries never reset: an entry is read only after
+  it is written.
+* quadrant, bank 1's marker ignoring the retired flag: instrumented runs
+  showed that the condition never occurs, because the top grants an end
+  marker only after the bank queues have nearly drained.
