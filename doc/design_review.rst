@@ -1,15 +1,17 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, and
-again after the specification was written. Each row gives the failing case
-that the review worked through, its severity, the fix now in the
-specification (or the reason for none) and the testbench run or script that
-covers it. Testbench runs are named by their ``+test`` argument in the
-design description.
+The architecture was reviewed against the requirements before design work
+started, and again after the specification was written. Each row gives the
+failing case that the review worked through, its severity, the fix as built
+(or the reason for none) and the testbench run or script that covers it.
+Testbench runs are named by their ``+test`` argument in ``tb/rte_tb.sv``:
+``workload``, ``acquire``, ``backpressure``, ``registers``, ``resets``,
+``resets_rst_n``, ``lane_errors`` and ``stops``. Figures are those of the run
+record Testbench bring-up and mutants unless a row names another source.
 
-First review of the plan
-------------------------
+First review
+------------
 
 .. list-table::
    :header-rows: 1
@@ -23,58 +25,62 @@ First review of the plan
    * - R1
      - serious
      - A southern bank's credit round trip is 6 cycles. With four credits a
-       bank takes at most 4 hits in 6 cycles, and the engine falls to 4.64
-       events per cycle (4.43 with 10% filter bubbles).
-     - Eight-entry bank queue and eight credits per bank. The throughput
-       model includes the credit loop. Workload sub-frames carry at least
-       16,400 hits, so that the 0.625 words per core cycle of the link does
-       not set the rate.
-     - ``workload`` (events per cycle at least 5.0), ``saturate`` part of
-       ``backpressure``, ``model/throughput.py``
+       bank takes at most 4 hits in 6 cycles, and the engine falls to about
+       4.6 events per cycle.
+     - Eight-entry bank queue and eight credits per bank. The registered
+       credit flag makes the round trip 7 cycles for a southern bank, which
+       leaves one credit in hand. Workload sub-frames carry at least 16,400
+       hits, so that the link does not set the rate.
+     - ``workload`` (5.494 events per cycle against at least 5.0),
+       ``backpressure`` part ``saturate`` (0.864 hits per cycle in each of
+       two banks against at least 0.80), ``model/throughput.py``
    * - R2
      - serious
      - The barrier held only hits. A lane carrying only end markers ran
        seven sub-frames ahead, its 2-bit count wrapped and its hits were
        counted in the wrong sub-frame.
      - The barrier holds every word of S, markers included, until every
-       quadrant has finished the pass for S-2.
+       quadrant has finished the pass for S-2 and the merge has written the
+       trailer of S-4.
      - ``backpressure`` (case ``marker_only`` with ``out_ready`` held low)
    * - R3
      - serious
      - A quadrant with few tracks finished passes S and S+1 while another
        was still sending results of S, so results of S+1 preceded the
        trailer of S.
-     - End-of-pass word per quadrant and sub-frame. The merge writes trailer
-       S only after all four and holds a quadrant that is ahead.
-     - ``backpressure`` (case ``uneven``, throttled ``out_ready``)
+     - End-of-pass word per quadrant and sub-frame. The merge writes the
+       trailer of S only after all four and holds a quadrant that is ahead.
+     - ``backpressure`` (case ``uneven`` with throttled ``out_ready``)
    * - R4
      - serious
      - Echo valid bits were shared by both parities, so whether a hit of S+1
        counted as early or background depended on idle bank cycles.
      - Each parity half of a track word has its own gates and valid bits. A
        hit reads only its own half.
-     - ``acquire`` (case ``retire``), repeated with other lane and stream
-       timing
+     - ``acquire`` (case ``retire`` with saturated lanes, and again with
+       paced lanes and throttled ``out_ready``)
    * - R5
      - serious
      - Configuration on static wires changed in the middle of a pass.
-     - Pending, committed and per-parity active sets. A parity's active set
-       loads when the first word of a new sub-frame of that parity leaves
-       a lane window, after the barrier has let it go.
-     - ``registers`` (case ``commit``)
+     - Pending, committed and per-parity active sets. The active set of a
+       parity loads when the first word of a new sub-frame of that parity
+       leaves a lane window, after the barrier has let it go.
+     - ``registers`` (case ``commit``, one commit and two commits in a row
+       during traffic)
    * - R6
      - serious
      - After a reset of a stopped quadrant the top's hold-off ran out first,
        so hits and credits were lost. A reset between the two end markers of
        a quadrant lost one of them, and the barrier waited for ever. The
-       clk_en flop behind the stop gate froze the gate shut.
+       enable flop behind the stop gate froze the gate shut.
      - ``ctl_ready`` from the quadrant, credits reloaded when it rises,
        markers granted to all eight banks in one cycle, a quadrant that
        counts every hit after its reset because its cold state makes a
-       partly received sub-frame harmless, and ``ctl_clk_en`` from a top
-       register on ungated ``clk_core``.
-     - ``resets`` (reset of a stopped quadrant, reset during marker
-       insertion)
+       partly received sub-frame harmless, a gate that opens while the
+       quadrant is not ready, and ``ctl_clk_en`` from a top flop on ungated
+       ``clk_core``.
+     - ``resets`` (reset of a stopped quadrant, reset just after the end
+       markers of a sub-frame)
    * - R7
      - serious
      - One end marker turned into a shot marker, and the lane ran two
@@ -95,23 +101,28 @@ First review of the plan
      - The ``clk_cfg`` divider could start in either phase after ``rst_n``
        with nothing at the boundary to show it. The shift definition with
        edges {1 2 5} gave 80 ns.
-     - ``cfg_phase`` output. In shift ``clk_cfg`` takes edges {1 2 3}.
+     - ``cfg_phase`` output. The divider is held at 0 in reset. In shift
+       ``clk_cfg`` takes edges {1 2 3}.
      - ``registers`` (``rst_n`` released in both phases, master following
-       ``cfg_phase``), sign-off timing in shift
+       ``cfg_phase``), every run (first access after each ``rst_n``),
+       sign-off timing in shift
    * - R10
      - serious
      - The area table assumed 20 um2 per cell, and the north band at 130 um
        would have been about 90% full.
-     - Area redone at 63.5 um2 per scan flop. North band about 240 um.
-     - First synthesis per module, placed density in the floorplan check
+     - Area redone at 63.5 um2 per scan flop. North band 240 um.
+     - run record Quadrant first synthesis and the slot count,
+       ``scripts/check_floorplan.tcl`` (utilization of the placed quadrant)
    * - R11
      - serious
      - A 2.7 ns top trunk and a 2.2 ns mean quadrant insertion give
        5.46 ns at the latest sink with OCV, over the limit of 5.1 ns.
      - Trunk at most 2.2 ns to the quadrant pins and the latest quadrant
        sink at most 2.5 ns, 4.94 ns derated.
-     - Flat-timing script with the latest derated arrival (after clock tree
-       synthesis)
+     - ``scripts/clock_tree_report.tcl`` (latest quadrant sink and skew).
+       The item is open, because the stock tree reached 3.14 ns (run record
+       Quadrant clock tree and global route trial) and the top trunk is not
+       yet built.
    * - R12
      - minor
      - The quadrants' results must pass the output FIFO macros, which block
@@ -120,10 +131,11 @@ First review of the plan
      - Top global route, overflow at the gap
    * - R13
      - minor
-     - The locked cell limits are twice the planned sizes.
-     - No change. The limit is a ceiling, and the planned sizes are tracked
-       against 17,000 and 11,000.
-     - First synthesis cell counts
+     - The locked cell limits are twice the first estimates of the cell
+       counts.
+     - No change. The limit is a ceiling, and the cell counts are tracked
+       against the estimates, which the first synthesis corrected.
+     - run record Quadrant first synthesis and the slot count
 
 Second review
 -------------
@@ -143,48 +155,54 @@ Second review
        sub-frame's end-of-pass word, so the merge stalled, or matched words
        by count and stayed one sub-frame out. The cleared finished level
        stalled the barrier.
-     - The top holds each quadrant's finished sub-frame and supplies the
-       missing end-of-pass words. End-of-pass words carry the sub-frame
-       number. The trailer flags the lost quadrant.
-     - ``resets`` (``rst_quad_n`` after a retired marker)
+     - The top holds each quadrant's finished sub-frame, following the
+       markers sent while the quadrant is not ready. End-of-pass words carry
+       the sub-frame number. The merge flushes the quadrant's receive FIFO,
+       supplies the missing end-of-pass words and drops stale ones. The
+       trailer flags the lost sub-frames and the first one that the
+       quadrant finishes after its reset.
+     - ``resets`` (``rst_quad_n`` just after the end markers of a
+       sub-frame), ``resets_rst_n`` (quadrant resets in mid-traffic)
    * - S2
      - serious
      - An asynchronous reset assertion changed a resettable flop inside the
        setup window of a pointer that the reset leaves alone, so the pointer
        could take a mixture of two values.
      - Retained state sees resettable outputs only through unreset staging
-       flops. Transfer bits settle there before a pointer moves, and words
-       from a quadrant are discarded while its staged reset shows assertion.
-     - ``resets`` (counts every word exactly once); not shown by
-       zero-delay simulation, so the structure is also stated in the
-       specification
+       flops. The lane input register stages the FIFO write, a transfer
+       flop stages the output FIFO's read, and words from a quadrant are
+       discarded while the top's staged copy of its reset shows assertion.
+     - ``resets`` (every word counted exactly once). Zero-delay simulation
+       cannot show the hazard itself, so the structure is also stated in
+       the specification.
    * - S3
      - serious
      - The lanes are valid-only, but a stopped quadrant blocked the windows
        and the lane FIFOs filled in about 80 ns, so words were lost on every
        lane.
-     - A stopped quadrant's gate reopens while work waits for it, and a
-       quadrant in reset drops its own hits. A word presented while
-       ``tdc_ready`` is low is dropped and flagged. Lane buffering against
-       the barrier and a stopped ``clk_out`` is still sized for the
+     - A stopped quadrant's gate reopens while work waits for it, and the
+       top drops hits for a quadrant that is not ready. A word presented
+       while ``tdc_ready`` is low is dropped and flagged. Lane buffering
+       against the barrier and a stopped ``clk_out`` is sized for the
        workload, not proven for every input rate.
-     - ``stops`` (valid-only lanes during every stop, no word lost)
+     - ``stops`` (valid-only lanes during every stop, no word lost,
+       restart in at most 7 cycles of each domain)
    * - S4
      - serious
      - A commit at an idle point between two shots of one sub-frame changed
        the gate width between them, and under continuous traffic an idle
        point may never come.
      - One active set per parity, loaded when the first word of the next
-       sub-frame of that parity leaves a lane window. A commit takes effect within two
-       sub-frames.
+       sub-frame of that parity leaves a lane window. A commit applies
+       from the first sub-frame that starts after it.
      - ``registers`` (case ``commit``)
    * - S5
      - serious
      - After one lost end marker, a hit of the new parity passed an older
        hit in the window, so the lane inferred two markers and ran two
        sub-frames ahead.
-     - Only hits of equal parity may swap, and a marker is inferred only at
-       the head.
+     - Only hits of equal parity for different banks may swap, and a marker
+       is inferred only at the head.
      - ``lane_errors``
    * - S6
      - none

@@ -1,11 +1,12 @@
 Mazaruni-RTE interface
 ======================
 
-The engine has four port groups on its edges: eight TDC lanes on the north
-edge, the result stream on the south edge, and the AXI4-Lite configuration
-port with the clock-stop controls and resets on the west edge. Scan ports are
-on the east edge. Word layouts are given in the specification
-(``doc/spec.rst``).
+The engine has four port groups on its edges. The eight TDC lanes are on the
+north edge, the result stream on the south edge, and the AXI4-Lite
+configuration port, the clock-stop controls, ``clk_core`` and the resets on
+the west edge. The test ports are on the east edge. Word layouts, the
+sub-frame protocol and what each reset does inside the engine are given in
+the Mazaruni-RTE specification.
 
 Top ports
 ---------
@@ -27,12 +28,12 @@ Top ports
      - in
      - 1
      -
-     - lane clock, 100 MHz, asynchronous
+     - lane clock, 100 MHz, asynchronous to ``clk_core``
    * - ``clk_out``
      - in
      - 1
      -
-     - stream clock, 75 MHz, asynchronous
+     - stream clock, 75 MHz, asynchronous to ``clk_core``
    * - ``rst_n``
      - in
      - 1
@@ -47,12 +48,12 @@ Top ports
      - in
      - 1
      - asynchronous
-     - reset of the lane port logic, active low
+     - reset of the lane ports, active low
    * - ``rst_out_n``
      - in
      - 1
      - asynchronous
-     - reset of the stream port logic, active low
+     - reset of the stream port, active low
    * - ``tdc_valid``
      - in
      - 8
@@ -67,7 +68,7 @@ Top ports
      - out
      - 8
      - ``clk_tdc``
-     - lane i accepts a word at this edge
+     - lane i accepts a word at the next edge
    * - ``out_valid``
      - out
      - 1
@@ -109,7 +110,8 @@ Top ports
      - out
      - 2 each
      - ``clk_cfg``
-     - ``00`` OKAY, ``10`` SLVERR for an address that no register decodes
+     - ``00`` OKAY, or ``10`` SLVERR for an address that no register
+       decodes
    * - ``s_axi_rdata``
      - out
      - 32
@@ -124,7 +126,7 @@ Top ports
      - out
      - 4
      - ``clk_core``
-     - quadrant q's clock runs and its banks are granted
+     - the top grants quadrant q's banks
    * - ``cfg_phase``
      - out
      - 1
@@ -146,34 +148,114 @@ Top ports
      - each chain's clock
      - chains 0 to 7 in the top, 8q+8 to 8q+15 in quadrant q
 
+Every functional output is driven by a flop. ``clk_cfg`` is the internal clock of the
+configuration port. It rises at every second ``clk_core`` edge, and
+``cfg_phase`` marks those edges, so a master on ``clk_core`` uses
+``cfg_phase`` as its enable and sees the AXI4-Lite outputs change only at
+edges that ``cfg_phase`` announces.
+
 Lane port
 ---------
 
 A lane word is accepted at a rising edge of ``clk_tdc`` at which
 ``tdc_valid[i]`` and ``tdc_ready[i]`` are both 1. The lanes cannot wait. A
 word presented while ``tdc_ready[i]`` is 0 is dropped, and the next accepted
-word of that lane carries the drop flag into the sub-frame's trailer and the
-``LANE_DROPS`` count. ``tdc_ready[i]`` is a registered output that is 1 while
-the lane FIFO has room for every word that the input register can still
-deliver, and 0 during ``rst_tdc_n`` and ``rst_n``.
+word of that lane carries the drop flag, which sets the lane's drop flag in
+the trailer of the sub-frame that the flagged word belongs to and is counted
+in ``LANE_DROPS``.
+
+``tdc_ready[i]`` is registered. It is 1 after an edge when the lane FIFO, as
+seen through its synchronized read pointer, with the word in the input
+register and the word accepted at that edge, still has a free entry of its
+eight. A lane that the core drains as fast as it writes therefore sees
+``tdc_ready`` stay 1. An accepted word is written into the lane FIFO at the
+next ``clk_tdc`` edge.
+
+``tdc_ready`` is 0 while ``rst_tdc_n`` or ``rst_n`` is asserted, falls at
+once when either is asserted, and is 1 again from the third ``clk_tdc``
+edge after the release (given FIFO space), so the first word can be accepted
+at the fourth. A word accepted at the last edge before the assertion is
+still written. Words presented during the reset are not accepted and set no
+drop flag, and a drop flag that was pending at the assertion is cleared.
 
 Stream port
 -----------
 
 A word is transferred at a rising edge of ``clk_out`` at which ``out_valid``
-and ``out_ready`` are both 1. ``out_valid`` and ``out_data`` are registered
-outputs. Once ``out_valid`` is 1 it stays 1 with the same word until the
-transfer. Words leave in the order in which the merge wrote them. Between the
-trailers of S-1 and S stand exactly the results of S, in free order.
+and ``out_ready`` are both 1. ``out_valid`` and ``out_data`` are registered.
+Once ``out_valid`` is 1 it stays 1 with the same word until the transfer or
+a stream port reset. Words leave in the order in which the merge wrote them.
+Each sub-frame S ends with its trailer, and between the trailers of S-1 and
+S stand only results of S, in free order. They are all the results of S,
+except those of a quadrant whose lost flag is set in the trailer of S.
+
+``out_valid`` is 0 while ``rst_out_n`` or ``rst_n`` is asserted and falls
+at once when either is asserted. A transfer at the last edge before the
+assertion counts. A word shown but not transferred is shown again after the
+release, and no word is lost or repeated. Given data, ``out_valid`` rises
+at the sixth ``clk_out`` edge after the release of ``rst_out_n``.
 
 Configuration port
 ------------------
 
-The port is an AXI4-Lite slave on ``clk_cfg`` with one transaction of each
-direction outstanding. A write is taken when ``s_axi_awvalid`` and
-``s_axi_wvalid`` are both 1, in either order of arrival. Byte strobes are
-honoured on the configuration registers and ignored elsewhere. Reads and
-writes proceed independently.
+The port is an AXI4-Lite slave on ``clk_cfg`` with 8-bit byte addresses and
+32-bit data. Address bits 1:0 are ignored. There is no protection input.
+
+Write channel
+~~~~~~~~~~~~~
+
+``s_axi_awready`` and ``s_axi_wready`` are registered. Each
+channel is taken independently, in either order, and its ready falls at the
+edge that takes it. The write lands at the edge after both channels have
+been taken, and that edge raises ``s_axi_bvalid``. ``s_axi_bvalid`` and
+``s_axi_bresp`` stay until ``s_axi_bready`` is 1 at an edge. Both ready
+outputs stay 0 until the response has been taken, so one write is
+outstanding at a time and a new address or data word can be taken at the
+edge after the response.
+
+Read channel
+~~~~~~~~~~~~
+
+``s_axi_arready`` is registered and falls at the edge that
+takes an address. The same edge registers ``s_axi_rdata`` and
+``s_axi_rresp`` and raises ``s_axi_rvalid``, so a read returns one
+``clk_cfg`` cycle after its address. The data and response stay until
+``s_axi_rready`` is 1 at an edge, and ``s_axi_arready`` rises at that
+edge, so one read is outstanding at a time.
+
+Reads and writes
+~~~~~~~~~~~~~~~~
+
+Reads and writes proceed independently. A read returns the value that the
+register holds at the edge that takes its address, so a read taken at or
+before the edge at which a write lands returns the value before the write.
+
+A write to the configuration registers changes the pending field from byte
+0 of ``s_axi_wdata`` when ``s_axi_wstrb[0]`` is 1, and bytes 1 to 3 and
+their strobes are ignored. A write to ``COMMIT``, ``LANE_ERRORS`` or
+``LANE_DROPS`` ignores the strobes. A write to ``ID`` or ``STATUS`` has no
+effect and is answered OKAY. An address that no register decodes is
+answered SLVERR, a read of it returns 0, and a write to it has no effect.
+
+Reset and first access
+~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 while
+``rst_n`` is asserted. After its release, ``clk_cfg`` first rises at the
+fourth ``clk_core`` edge, the ready outputs rise at the third ``clk_cfg``
+edge, and the first address or data word is taken at the fourth.
+
+Clock-stop port
+---------------
+
+``quad_stop_req[q]`` is asynchronous and is synchronized on ``clk_core``.
+``quad_running[q]`` is the grant enable of quadrant q. On a request it falls
+when grants to q stop, three core cycles before the stop gate closes, and it
+stays 0 while the gate is closed. When the request falls, ``quad_running[q]``
+rises at the fourth ``clk_core`` edge. While work waits for q, the
+quadrant runs whatever the request, and so it does during a quadrant reset.
+The conditions are listed in the specification, section "Clock stop and
+restart". After ``rst_n`` every bit of ``quad_running`` is 1.
 
 Registers
 ---------
@@ -189,20 +271,18 @@ Registers
    * - 0x00
      - ``ID``
      - read
-     - 31:0 identifier 0x4D525445
+     - 31:0 identifier
      - 0x4D525445
    * - 0x04
      - ``COMMIT``
      - write
-     - 0: write 1 to commit the pending set; reads as 0
+     - bit 0, a write of 1 commits the pending set, reads as 0
      - 0
    * - 0x08
      - ``STATUS``
      - read
-     - 0 commit_busy; 5:4 configuration generation of the committed set;
-       11:8 quadrant ready; 15:12 quadrant running; 31:16 sub-frame number
-       of the last trailer written
-     - 0xFFFFF000, then the ready bits once the quadrants have cleared
+     - see below
+     - 0xFFFFF000, then 0xFFFFFF00 once the quadrants have cleared
    * - 0x10
      - ``GATE_WIDTH``
      - read, write
@@ -236,22 +316,46 @@ Registers
    * - 0x40
      - ``LANE_ERRORS``
      - read, write to clear
-     - 15:0 end markers inferred over all lanes, saturating
+     - 15:0 end markers inferred over all lanes, saturating at 0xFFFF
      - 0
    * - 0x44
      - ``LANE_DROPS``
      - read, write to clear
-     - 15:0 accepted words that carried the drop flag, saturating
+     - 15:0 words that carried the drop flag, over all lanes, saturating at
+       0xFFFF
      - 0
 
-Bits that a register does not define read as 0 and ignore writes.
-``STATUS.31:16`` reads 0xFFFF until the first trailer.
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bits
+     - field
+   * - 0
+     - ``commit_busy``, 1 from a commit until both parities have loaded it
+   * - 5:4
+     - generation of the committed set, incremented by every commit
+   * - 11:8
+     - quadrant q ready (bit 8 + q), as the top sees it
+   * - 15:12
+     - ``quad_running``
+   * - 31:16
+     - sub-frame number of the last trailer written into the output FIFO,
+       0xFFFF before the first
+
+Bits that a register does not define read as 0 and ignore writes. The
+pending registers read back the pending set, never the active sets. A
+``STATUS`` read taken after the response of a ``COMMIT`` write shows the
+commit. A drop is counted in ``LANE_DROPS`` when the flagged word leaves its
+lane window. A clear takes effect within one core cycle of the write, and an
+error or drop counted in that core cycle is lost.
 
 Quadrant ports
 --------------
 
-Every quadrant port except ``ctl_clk_en`` is a flop beside its pin. All
-ports are on ``clk_core``, behind the quadrant's stop gate.
+Every data port of a quadrant is a flop beside its pin. All ports are on
+``clk_core`` behind the quadrant's stop gate, except ``ctl_clk_en``, which
+is the gate's enable and comes from a flop of the top on ungated
+``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +371,12 @@ ports are on ``clk_core``, behind the quadrant's stop gate.
    * - ``rst_n``
      - in
      - 1
-     - ``rst_n`` AND ``rst_quad_n[q]``, asynchronous
+     - ``rst_n`` AND ``rst_quad_n[q]``, asynchronous, released inside on
+       the gated clock
    * - ``ctl_clk_en``
      - in
      - 1
-     - enable of the stop gate, from a top register on ungated ``clk_core``
+     - enable of the stop gate
    * - ``ev_valid``
      - in
      - 2
@@ -283,7 +388,8 @@ ports are on ``clk_core``, behind the quadrant's stop gate.
    * - ``ev_taken``
      - out
      - 8
-     - bank b's wrapping count of words that left its queue, bits 4b+3 to 4b
+     - bank b's wrapping count of words that left its queue, in bits 4b+3
+       to 4b
    * - ``cfg_even``, ``cfg_odd``
      - in
      - 39 each
@@ -299,8 +405,8 @@ ports are on ``clk_core``, behind the quadrant's stop gate.
    * - ``res_ack``
      - in
      - 4
-     - wrapping count of words that the top has taken; the quadrant sends
-       only while fewer than 4 words are unacknowledged
+     - wrapping count of words that the top has taken out of its receive
+       FIFO for this quadrant, merged or dropped as stale
    * - ``ctl_ready``
      - out
      - 1
@@ -308,7 +414,7 @@ ports are on ``clk_core``, behind the quadrant's stop gate.
    * - ``ctl_done``
      - out
      - 16
-     - sub-frame number of the last end-of-pass word sent; all ones after
+     - sub-frame number of the last end-of-pass word sent, 0xFFFF after
        reset
    * - ``test_mode``, ``scan_en``
      - in
@@ -319,55 +425,111 @@ ports are on ``clk_core``, behind the quadrant's stop gate.
      - 8 each
      - the quadrant's chains
 
+The quadrant sends a word only while fewer than four are unacknowledged,
+which matches the four entries of the top's receive FIFO. The top returns
+``res_ack`` to 0 and flushes the receive FIFO while the quadrant is in
+reset. The top's eight credits per bank are the difference between its own
+grant count and ``ev_taken``.
+
 Requests that meet
 ------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
    * - case
      - outcome
    * - two lanes with a hit for one bank in one cycle
-     - the bank's round-robin arbiter grants one lane; the other keeps its
-       word and may send its second word to another bank
+     - The bank grants the lowest lane at or after its round-robin pointer,
+       and the pointer moves past it. The other lane keeps its head word
+       and may send its second word, a hit of the same parity, to a bank
+       that no head word took in that cycle.
+   * - a lane's head and second word both grantable
+     - At most one word of a lane leaves in a cycle, the head first.
+   * - an end marker pending and hits waiting
+     - No hit is granted while the marker is pending. The marker goes to
+       all eight banks in one cycle once every bank has a credit.
    * - a hit and the filter pass on one SRAM word
-     - the hit takes stage A first and the pass uses the next free cycle, or
-       forces one after 8 cycles; the hit belongs to S+1 and the pass to S,
-       so they touch different halves and counter words and the order is free
+     - The hit takes stage A first. The pass uses the next free cycle, or
+       takes one after 8 cycles without one while it has work for that
+       bank. The hit belongs to S+1 and the pass to S, so they touch
+       different halves of the track word and different counter words,
+       and the order is free. A hit of S+2 cannot meet the pass for S.
    * - three hits to one counter word in consecutive cycles
-     - stage I forwards the newest value, and every hit is counted
+     - Stage I forwards the newest value, and every hit is counted.
+   * - a second end marker reaching a bank before the pass of the first
+       has started
+     - It waits at the head of the bank queue, and so do the words behind
+       it.
+   * - result words of several quadrants ready in one cycle
+     - The merge takes one per cycle in round robin. A trailer is written
+       alone in its cycle.
    * - AXI read and write of one register in one cycle
-     - the read returns the value before the write
+     - The read returns the value before the write.
+   * - AXI read and write of different registers
+     - Both proceed independently.
    * - a write to a pending register while the engine is busy
-     - only the pending set changes; nothing reaches the quadrants until a
-       commit has loaded an active set
+     - Only the pending set changes. Nothing reaches the quadrants until a
+       commit has been loaded into an active set.
    * - a commit while the engine is busy
-     - the committed set is taken at once; each parity's active set loads
-       when the first word of the next sub-frame of that parity leaves a
-       lane window
+     - The committed set is taken within one core cycle. Each sub-frame
+       whose first word leaves a lane window afterwards loads it into the
+       active set of its parity, and its trailer shows the new
+       generation. Sub-frames already started finish with their sets.
    * - a second commit before the first has loaded both parities
-     - the newer committed set is loaded; a parity that already loaded the
-       first loads again
+     - The newer committed set is loaded from then on, and a parity that
+       loaded the first set loads again at its next sub-frame. The
+       generation counts both commits.
+   * - a commit in the core cycle of a sub-frame's load
+     - The load takes the older set, and the parity loads the new one at
+       its next sub-frame.
+   * - a write to ``LANE_ERRORS`` or ``LANE_DROPS`` while lanes count
+     - The count is cleared, and an event in the core cycle of the clear
+       is lost.
    * - a stop request during a quadrant reset
-     - the gate stays open until the quadrant is ready and idle, then closes
+     - The gate stays open and ``quad_running`` is 1 until the quadrant is
+       ready and idle. Then grants stop and the gate closes.
+   * - a stop request while work waits for the quadrant
+     - The quadrant keeps running, and a stopped one is woken, until it is
+       idle.
    * - ``rst_tdc_n`` alone in mid-traffic
-     - ``tdc_ready`` falls at once; words in the lane FIFOs are processed;
-       words presented during the reset are lost at the port
+     - ``tdc_ready`` falls at once. A word accepted at the last edge before
+       the assertion is written, and the words in the lane FIFOs are
+       processed. Words presented during the reset are lost without a drop
+       flag. A lost end marker among them is inferred as usual.
    * - ``rst_out_n`` alone in mid-traffic
-     - ``out_valid`` falls at once; no word is lost or repeated; the stream
-       resumes with the oldest word not yet transferred
+     - ``out_valid`` falls at once. No word is lost or repeated, and the
+       stream resumes with the oldest word not yet transferred.
    * - ``rst_quad_n[q]`` alone in mid-traffic
-     - q's tracks, counts, queued hits and results in flight are lost; the
-       trailers of the sub-frames that q lost set its lost flag; other
-       quadrants and the lanes are unaffected
+     - q's tracks, counts, queued hits and results in flight are lost, and
+       so are q's words in the top's receive FIFO. Hits for q are dropped
+       until q is ready again. The trailers of the sub-frames that q lost,
+       and of the first sub-frame that q finished after the reset, set q's
+       lost flag. Other quadrants, the lanes and the barrier are
+       unaffected.
    * - ``rst_n`` alone
-     - the whole block resets; the first sub-frame afterwards is number 0
-   * - an access in the first cycle after a reset ends
-     - the port accepts it if its ready output is 1 in that cycle; ready
-       outputs are 0 during the reset and rise on the first edge after the
-       synchronizer releases (``tdc_ready`` given FIFO space,
-       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` on
-       ``clk_cfg``); ``out_valid`` rises within 8 ``clk_out`` cycles given
-       data
+     - The whole block resets, and every register takes its value after
+       ``rst_n``. The first sub-frame afterwards is number 0, with parity 0.
+   * - a lane access in the first cycle after ``rst_tdc_n`` or ``rst_n``
+       ends
+     - The word is accepted at the first edge at which ``tdc_ready`` is 1,
+       the fourth after the release. After ``rst_n``, hits that reach the
+       crossbar before the quadrants are ready are dropped. A cold quadrant
+       emits no result for sub-frames 0 and 1, so this changes no result,
+       and a sub-frame whose end marker passes before a quadrant is ready
+       is flagged lost for that quadrant.
+   * - a stream access in the first cycle after ``rst_out_n`` or ``rst_n``
+       ends
+     - The transfer takes place at the first edge at which ``out_valid``
+       is 1.
+   * - an AXI access in the first cycle after ``rst_n`` ends
+     - The read and the write are taken at the first edge at which their
+       ready outputs are 1, the fourth ``clk_cfg`` edge after the release,
+       and the read returns the value after reset.
+   * - a hit for quadrant q in the first cycle after q is ready again
+     - The top reloads q's credits as its ready level rises and grants q's
+       banks from the next cycle.
    * - result order within a sub-frame
-     - free; the trailer of S follows every result of S
+     - Free. The trailer of S follows every result of S and precedes
+       every result of S+1.

@@ -10,12 +10,15 @@ quadrant. Results leave on a 64-bit valid/ready stream on the link clock. The
 engine is built in IHP SG13G2 at 120 MHz as one top level, ``mazaruni_rte``,
 holding four copies of one hardened quadrant partition, ``rte_quadrant``.
 
-Ports and registers are specified in the interface manual
-(``doc/interface.rst``). This manual gives the function, the word layouts and
-the derivation of the main sizes.
+This manual gives the function, the word layouts, the clocking and the
+derivation of the main sizes. The ports and registers, their timing and the
+outcome of requests that meet are given in the manual Mazaruni-RTE interface.
+
+Units and pipeline
+------------------
 
 Levels
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +40,110 @@ Levels
 The four quadrants are one netlist and one layout, placed R0 in the west and
 MY in the east, with no parameter override. The top adds the quadrant index to
 each result, so a quadrant has no identity of its own. The number of
-acquisition slots per quadrant, ``ACQ_SLOTS``, is a package constant.
+acquisition slots per quadrant, ``ACQ_SLOTS``, is a package constant and is 2
+(see "Sizes and margins").
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - lane port, one per lane
+     - ``rte_lane_port``
+     - ``clk_tdc``
+     - ``tdc_ready``, input register, drop flag
+   * - lane FIFO, one per lane
+     - ``rte_lane_fifo``
+     - ``clk_tdc`` to ``clk_core``
+     - eight entries in flops, Gray pointers
+   * - lane window, one per lane
+     - ``rte_lane_window``
+     - ``clk_core``
+     - two-entry window, sub-frame tracking, shot count, error and drop
+       flags of the last four sub-frames
+   * - allocator
+     - ``rte_allocator``
+     - ``clk_core``
+     - two-iteration separable allocation, round robin per bank
+   * - crossbar
+     - ``rte_crossbar``
+     - ``clk_core``
+     - bank registers, credits, end-of-sub-frame markers, spine registers
+       of the southern quadrants
+   * - quadrant staging, one per quadrant
+     - ``rte_quad_stage``
+     - ``clk_core``
+     - staging of the quadrant outputs, the top's copy of the quadrant reset
+   * - barrier
+     - ``rte_barrier``
+     - ``clk_core``
+     - finished pass of each quadrant, open limit of the lanes,
+       configuration loads, generation of each sub-frame
+   * - merge
+     - ``rte_merge``
+     - ``clk_core``
+     - one receive FIFO of four words per quadrant, sub-frame order,
+       trailers, lost flags
+   * - output FIFO
+     - ``rte_out_fifo``
+     - ``clk_core`` to ``clk_out``
+     - 512 x 64 in two macros, read-ahead and stream registers
+   * - register file
+     - ``rte_axi_regs``
+     - ``clk_cfg``
+     - AXI4-Lite slave, pending set, commit and clear requests
+   * - configuration sets
+     - ``rte_cfg_sets``
+     - ``clk_core``
+     - committed set, active set of each parity, generation
+   * - status counts
+     - ``rte_status_counts``
+     - ``clk_core``
+     - ``LANE_ERRORS`` and ``LANE_DROPS``
+   * - divider
+     - ``rte_clk_div``
+     - ``clk_core``
+     - ``clk_cfg`` gate and ``cfg_phase``
+   * - stop controller, one per quadrant
+     - ``rte_stop_ctl``
+     - ``clk_core``
+     - stop gate enable, grant enable, ``quad_running``
+   * - bank, two per quadrant
+     - ``rte_bank``, ``rte_bank_queue``
+     - gated ``clk_core``
+     - eight-entry queue, counter pipeline, SRAM clear, pass access
+   * - acquisition slots
+     - ``rte_acq_slots``
+     - gated ``clk_core``
+     - histograms and peak search
+   * - loop filter
+     - ``rte_filter``
+     - gated ``clk_core``
+     - filter pass, tracked map, slot assignment
+   * - result port
+     - ``rte_result_port``
+     - gated ``clk_core``
+     - four-entry result FIFO, ``res_count``, ``ctl_done``
+
+A lane word is accepted by its lane port, written into the lane FIFO one
+``clk_tdc`` cycle later and read on ``clk_core`` into the lane window. The
+allocator matches window words to banks each cycle, and the crossbar
+registers the granted words onto the eight bank buses. The buses of the
+southern quadrants pass one more register in the spine. In the quadrant a
+word enters the input register and the bank queue, then the bank pipeline,
+which classifies the hit and increments a counter word. At the end of a
+sub-frame the loop filter of each quadrant runs a pass over its 512 pixels
+and sends its results through the result port to the merge, which writes
+them and a trailer word per sub-frame into the output FIFO. The output FIFO is
+read on ``clk_out``.
 
 Pixel mapping
--------------
+~~~~~~~~~~~~~
 
 A pixel address is ``{row[4:0], col[5:0]}``. The quadrant is
 ``q = {row[4], col[5]}`` (0 NW, 1 NE, 2 SW, 3 SE). The bank within a
@@ -49,11 +152,51 @@ quadrant is ``col[0]``, and the global bank index is ``{q, col[0]}``. The
 inside a quadrant is ``{row[3:0], col[4:0]}``, so its bit 0 is the bank and
 bits 8:1 are the bank address. Any lane may carry any pixel.
 
-Word layouts
-------------
+Memories and word layouts
+-------------------------
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - storage
+     - ports and clock
+     - content
+   * - lane FIFO, one per lane
+     - 8 x 28 flops
+     - written on ``clk_tdc``, read on ``clk_core``
+     - lane FIFO entries
+   * - track state, one per bank
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - one port, gated ``clk_core``
+     - track words, read by hits and by the pass, half-written by the pass
+   * - counters, one per bank
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - port A reads, port B writes, gated ``clk_core``
+     - counter words at ``{parity, bank address}``
+   * - acquisition histograms
+     - flops, 2 slots x 2 parities x 64 bins x 8 bits per quadrant
+     - gated ``clk_core``
+     - hits of a watched pixel by coarse bin
+   * - output FIFO
+     - 2 x RM_IHPSG13_2P_512x32_c2_bm_bist
+     - port A writes on ``clk_core``, port B reads on ``clk_out``
+     - result and trailer words, 10-bit Gray pointers
+
+Every macro sits behind a wrapper that ties its delay inputs to 1 and its
+BIST inputs off. At the slow corner the two-port macro has a clock-to-output
+time of 6.56 ns and the single-port macro 5.15 ns, so every read data bit is
+captured by a flop beside the macro pin with no logic in between. The
+two-port macro has no conflict handling, so data read from a word written at
+the same edge is never used.
 
 Lane word
 ~~~~~~~~~
+
+27 bits, in bits 27i+26 to 27i of ``tdc_data`` for lane i.
 
 .. list-table::
    :header-rows: 1
@@ -65,16 +208,30 @@ Lane word
    * - 23:13
      - pixel address
    * - 25:24
-     - kind: 0 hit, 1 hit that ends its laser shot, 2 shot-end marker,
-       3 sub-frame end marker
+     - kind
    * - 26
      - sub-frame parity
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - word
+   * - 0
+     - hit
+   * - 1
+     - hit that ends its laser shot
+   * - 2
+     - shot-end marker
+   * - 3
+     - sub-frame end marker, which also ends the shot
 
 Lane FIFO entry
 ~~~~~~~~~~~~~~~
 
-28 bits: the lane word in bits 26:0, and in bit 27 a flag that one or more
-words were dropped at the lane port since the previous accepted word.
+28 bits. Bits 26:0 hold the lane word and bit 27 the drop flag, which is 1
+when the lane port dropped one or more words since the previous accepted
+word.
 
 Bank bus word
 ~~~~~~~~~~~~~
@@ -107,7 +264,8 @@ Track word
 ~~~~~~~~~~
 
 64 bits at the bank address in the track-state SRAM. Each parity half holds
-the gate pair that hits of that parity are classified with.
+the gate pair that hits of that parity are classified with. The miss counts
+are used by the filter only.
 
 .. list-table::
    :header-rows: 1
@@ -115,13 +273,13 @@ the gate pair that hits of that parity are classified with.
    * - bits
      - field
    * - 12:0, 13
-     - parity 0: echo 0 gate, echo 0 valid
+     - parity 0 half, echo 0 gate and valid bit
    * - 26:14, 27
-     - parity 0: echo 1 gate, echo 1 valid
+     - parity 0 half, echo 1 gate and valid bit
    * - 40:28, 41
-     - parity 1: echo 0 gate, echo 0 valid
+     - parity 1 half, echo 0 gate and valid bit
    * - 54:42, 55
-     - parity 1: echo 1 gate, echo 1 valid
+     - parity 1 half, echo 1 gate and valid bit
    * - 59:56
      - echo 0 miss count
    * - 63:60
@@ -152,26 +310,42 @@ Counter word
 Result word
 ~~~~~~~~~~~
 
-64 bits, on ``out_data``. Bits 63:62 give the type: ``00`` result, ``10``
-trailer. Type ``11`` is the end-of-pass word, which is used only between a
-quadrant and the merge and never reaches the stream.
+64 bits. Bits 63:62 give the type of every word on the quadrant result port
+and on the stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits 63:62
+     - word
+     - seen on
+   * - ``00``
+     - result
+     - result port and stream
+   * - ``10``
+     - trailer
+     - stream
+   * - ``11``
+     - end-of-pass word
+     - result port
 
 .. list-table::
    :header-rows: 1
 
    * - bits
-     - result
-   * - 63:62
-     - ``00``
+     - field of a result
    * - 61:59
      - sub-frame number, bits 2:0
    * - 58:48
-     - pixel address (on the quadrant's result port: 0 in bits 58:57 and the
-       local pixel index in bits 56:48)
-   * - 47, 46:34
-     - echo 1 valid, echo 1 gate
-   * - 33, 32:20
-     - echo 0 valid, echo 0 gate
+     - pixel address
+   * - 47
+     - echo 1 valid
+   * - 46:34
+     - echo 1 gate
+   * - 33
+     - echo 0 valid
+   * - 32:20
+     - echo 0 gate
    * - 19:13
      - echo 1 amplitude
    * - 12:6
@@ -179,8 +353,24 @@ quadrant and the merge and never reaches the stream.
    * - 5:0
      - background count
 
-End-of-pass word: ``11`` in bits 63:62, the sub-frame number in bits 15:0,
-and 0 elsewhere.
+On the result port of a quadrant, bits 58:57 are 0 and bits 56:48 hold the
+local pixel index. The merge rebuilds the pixel address from the quadrant
+index and writes its own sub-frame number into bits 61:59.
+
+End-of-pass word
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:62
+     - ``11``
+   * - 61:16
+     - 0
+   * - 15:0
+     - sub-frame number of the pass
 
 Trailer word
 ~~~~~~~~~~~~
@@ -197,19 +387,20 @@ Trailer word
    * - 45:30
      - shot count of lane 0 in the sub-frame
    * - 29
-     - shot counts of the lanes differ
+     - 1 when the shot counts of the lanes differ
    * - 28:21
-     - lane error flags: the lane's end marker for this sub-frame was inferred
+     - lane error flags, one per lane (bit 21 is lane 0)
    * - 20:13
-     - lane drop flags: the lane dropped a word during this sub-frame
+     - lane drop flags, one per lane (bit 13 is lane 0)
    * - 12:9
-     - quadrant lost flags: the quadrant's results for this sub-frame are
-       missing after a quadrant reset
+     - quadrant lost flags, one per quadrant (bit 9 is quadrant 0)
    * - 8:7
      - configuration generation of the active set that processed the
        sub-frame
    * - 6:0
      - 0
+
+The error, drop and lost flags are defined under "Sub-frame protocol".
 
 Configuration set
 ~~~~~~~~~~~~~~~~~
@@ -262,7 +453,7 @@ Clocks and modes
    * - ``clk_tdc``
      - north pin
      - 10.0 ns
-     - lane input registers and the write sides of the lane FIFOs
+     - lane ports and the write sides of the lane FIFOs
    * - ``clk_out``
      - south pin
      - 13.333 ns
@@ -271,20 +462,26 @@ Clocks and modes
 ``clk_cfg`` is made by a clock gate cell (``sg13g2_slgcp_1``) on
 ``clk_core``, enabled by a divider flop that toggles every core cycle, so it
 shares the ``clk_core`` tree. Its generated clock takes edges {1 2 5} of
-``clk_core`` in func and {1 2 3} in shift. ``cfg_phase`` is a ``clk_core``
-register that is 1 in each core cycle that ends with a rising edge of
-``clk_cfg``. The master outside runs on ``clk_core`` and uses ``cfg_phase``
-as its enable.
+``clk_core`` in func and {1 2 3} in shift. The divider flop is held at 0 by
+the ``clk_core`` reset, so the first rising edge of ``clk_cfg`` is the second
+``clk_core`` edge after that reset is released. ``cfg_phase`` is a separate
+``clk_core`` flop, reset to 0, that toggles with the divider. It is 1 in each
+core cycle that ends with a rising edge of ``clk_cfg``, so a master outside
+that runs on ``clk_core`` can use it as its enable after every ``rst_n``.
+The register file and the configuration sets exchange only static values and
+toggles, timed as synchronous paths between ``clk_cfg`` and ``clk_core``.
 
 ``clk_tdc`` and ``clk_out`` are asynchronous to ``clk_core``. Every crossing
 with them is a Gray-pointer FIFO or a two-flop synchronizer.
 
 In shift mode (full-scan shift at 25 MHz) ``test_mode`` and ``scan_en`` are 1
 and every clock has a period of 40 ns. ``test_mode`` holds every clock gate
-open and bypasses every reset synchronizer to its reset input. A chain stays
-within one clock domain and one quadrant, holds at most 1,000 flops, and
-never ends on a synchronizer's first stage. Each quadrant has 8 chains and the
-top has 8, so ``scan_in`` and ``scan_out`` are 40 bits wide.
+open, the ``clk_cfg`` gate and the stop gates included, and bypasses every
+reset synchronizer to its reset input. A chain stays within one clock domain
+and one quadrant, holds at most 1,000 flops, and never ends on a
+synchronizer's first stage. Each quadrant has 8 chains and the top has 8, so
+``scan_in`` and ``scan_out`` are 40 bits wide. The chains are stitched by the
+flow, and the RTL ties the chain outputs to 0.
 
 Resets
 ------
@@ -297,16 +494,18 @@ Resets
      - released on
    * - ``rst_n``
      - the whole block, and alone the pointers and pointer synchronizers of
-       every asynchronous FIFO
+       every asynchronous FIFO, the register file and the committed read
+       pointer of the output FIFO
      - ``clk_core``, ``clk_cfg``, ``clk_tdc`` and ``clk_out``
-   * - ``rst_quad_n[3:0]``
-     - one quadrant each
-     - that quadrant's gated clock, inside the quadrant
+   * - ``rst_quad_n[q]``
+     - quadrant q
+     - the quadrant's gated clock inside the quadrant, and ``clk_core`` for
+       the top's own copy in the quadrant staging
    * - ``rst_tdc_n``
-     - lane port logic (input registers, ``tdc_ready``)
+     - ``tdc_ready`` and the pending drop flag of every lane port
      - ``clk_tdc``
    * - ``rst_out_n``
-     - stream port logic (output register, ``out_valid``, read-ahead)
+     - read-ahead, skid buffer, ``out_valid`` and ``out_data``
      - ``clk_out``
 
 Every reset is asserted asynchronously and released through a two-flop
@@ -318,28 +517,99 @@ A flop that a reset leaves alone never takes a value computed from a flop
 that the reset clears, except through a staging flop without a reset. A
 reset asserted asynchronously can change such a flop's output inside the
 setup window of the retained flop, so the retained state is updated only
-from the staged copy. Single transfer bits (a FIFO write or read) are settled
-in the staging flop before a pointer moves, and multi-bit words and levels
-from a quadrant are discarded while the staged copy of that quadrant's
-synchronized reset shows assertion, in the cycle of capture or the cycle
-after.
+from the staged copy. The staging flops are these:
+
+* the lane port's input register, which holds the FIFO write enable and the
+  entry, and which is the reason a word accepted at the last ``clk_tdc``
+  edge before ``rst_tdc_n`` falls is still written at the next edge,
+* the transfer flop of the output FIFO, which moves the committed read
+  pointer one ``clk_out`` edge after a transfer, so a transfer at the last
+  edge before ``rst_out_n`` falls still counts,
+* the quadrant staging and, for the southern quadrants, the return spine
+  registers, which hold every quadrant output. A taken count, result count,
+  result word, done level or ready level of quadrant q is discarded while
+  the top's staged copy of q's synchronized reset shows assertion, in the
+  cycle of capture or the cycle after.
 
 What each reset does alone:
 
-* ``rst_tdc_n`` holds ``tdc_ready`` low and clears the lane input registers.
-  Words already in the lane FIFOs are processed. A word presented during the
-  reset is not accepted and not counted.
-* ``rst_out_n`` holds ``out_valid`` low and clears the read-ahead buffer.
-  The committed read pointer of the output FIFO advances only on a
-  transfer, so no word is lost or repeated. After release the stream starts
-  again with the oldest word not yet transferred.
-* ``rst_quad_n[q]`` loses quadrant q's tracks, counts, queued hits and
-  results in flight, and nothing else. The top drops hits for q, and takes
-  end markers for q as delivered, while q is not ready. The top writes the
-  missing end-of-pass words of q for every sub-frame whose end marker had
-  already gone to a bank of q (see the sub-frame protocol).
+* ``rst_tdc_n`` holds ``tdc_ready`` low and clears each lane's pending drop
+  flag. Words already in the lane FIFOs, and a word accepted at the last
+  edge before the assertion, are processed. A word presented during the
+  reset is not accepted and sets no drop flag, and a drop flag pending at
+  the assertion is lost. An end marker lost in this way is inferred as
+  described under "Lanes".
+* ``rst_out_n`` holds ``out_valid`` low and clears the read-ahead. The
+  committed read pointer of the output FIFO advances only on a transfer, so
+  no word is lost or repeated. After the release the read-ahead restarts
+  from the committed pointer, and the stream continues with the oldest word
+  not yet transferred.
+* ``rst_quad_n[q]`` loses quadrant q's tracks, counts, slots, queued hits,
+  pass and results in flight, and the words of q in the merge's receive
+  FIFO, which is flushed. Results of q that the merge had already written
+  stay in the output FIFO. The top drops hits for q and takes end markers
+  for q as delivered while q is not ready, its barrier follows the markers
+  sent to q, and its merge supplies the end-of-pass words that q will never
+  send. Nothing else changes. The rejoin and the lost flags are described
+  under "Reset, clear and rejoin".
 * ``rst_n`` resets everything. The first sub-frame after ``rst_n`` is
-  number 0, with parity 0.
+  number 0, with parity 0, and every quadrant is cold.
+
+The port timing around each reset is given in the interface manual.
+
+Clock stop and restart
+----------------------
+
+A quadrant stops while ``quad_stop_req[q]`` is high. The request is
+asynchronous and passes a two-flop synchronizer on ``clk_core`` in the top's
+stop controller. The controller stops when the request is high and no work
+waits for the quadrant. Work waits while any of these holds:
+
+* a hit for one of the quadrant's banks is at the head of a lane window,
+* an end marker is pending for all banks,
+* a marker has been sent to the quadrant whose pass is not yet reported
+  done,
+* a word granted to the quadrant has not yet left its bank queue,
+* the quadrant is not ready after a reset.
+
+On a stop the controller first clears the grant enable, which is
+``quad_running[q]``, then waits ``STOP_DRAIN_CYCLES`` (3) cycles, in which the
+words already granted land in the quadrant, and then closes the stop gate
+through ``ctl_clk_en`` if the request is still high and the quadrant still
+idle. Otherwise it enables grants again. The gate's enable comes straight
+from this controller's flop on ungated ``clk_core``. It is the one quadrant
+input that is not registered behind the gate.
+
+A stopped quadrant's gate is reopened as soon as work waits for it, so a stop
+never holds the lanes. Grants resume one cycle after the gate opens, and the
+gate closes again once the quadrant is idle and the request is still high.
+A quadrant reset counts as waiting work, so the gate is open and
+``quad_running`` is 1 during a quadrant reset even while the request is
+high.
+
+A stop is a pause. It freezes the quadrant's flops and SRAMs as they stand and
+changes timing only, never results. Every signal from a quadrant to the top is
+therefore a level or a count.
+
+When the request falls, the gate opens at the third ``clk_core`` edge and
+``quad_running`` rises at the fourth (two synchronizer edges, one for the
+gate enable, one for the grant enable). The first edge of the gated clock is
+the edge at which ``quad_running`` rises. The stops run of the testbench
+measures 4 cycles for every quadrant, against the limit of 8.
+
+``clk_tdc`` and ``clk_out`` stop outside the block at a cycle boundary.
+Every crossing with them is a Gray-pointer FIFO, so nothing needs a
+handshake and nothing is lost. After the first edge of the restarted clock,
+``tdc_ready`` returns (given FIFO space) at the first to third ``clk_tdc``
+edge, the third when the lane FIFO was full and the core drained it while
+the clock was stopped. ``out_valid`` returns (given data) at the seventh
+``clk_out`` edge when the merge wrote the word while the clock was stopped
+(two edges of write pointer synchronizer, one to convert it, one to launch
+the read, one for the macro, one to capture the data, one for the stream
+register). The stops run measures 1 cycle for ``clk_tdc`` and 7 for
+``clk_out``, and the largest figure of all six domains,
+``restart_cycles_max``, is 7 in the run record Testbench bring-up and
+mutants.
 
 Sub-frame protocol
 ------------------
@@ -348,97 +618,168 @@ Lanes
 ~~~~~
 
 Every lane ends every shot with a kind 1 or kind 2 word, and every sub-frame
-with one kind 3 word, which also ends the shot. Each lane keeps its own
-16-bit sub-frame number. The lanes deliver valid-only words. A word presented
-while ``tdc_ready`` is low is dropped, and the next accepted word carries the
-drop flag.
+with one kind 3 word, even when the sub-frame had no hit. The lanes deliver
+valid-only words. A word presented while ``tdc_ready`` is low is dropped, and
+the next accepted word of the lane carries the drop flag.
 
-A lane whose end marker was lost shows it by a word of the other parity at
-the head of its window. The top then takes the missing marker as given,
-flags a lane error for the sub-frame that it ends, advances the lane's
-sub-frame number and processes the word. One lost marker therefore costs no
-more than its sub-frame's lane error flag. Two lost end markers in a row on
-one lane cannot be told from correct traffic. This is a stated limit.
+The top tracks each lane's sub-frame as its lead over the next end marker to
+be inserted, which is 0, 1 or 2. A lane whose end marker was lost shows it by
+a word of the other parity at the head of its window. The top then takes the
+missing marker as given, sets the lane's error flag for the sub-frame that it
+ends, counts it in ``LANE_ERRORS``, advances the lane's sub-frame and
+processes the word in the new sub-frame. An inferred end marker counts no
+shot. One lost marker therefore costs no more than its sub-frame's error flag
+and shot count. Two lost end markers in a row on one lane cannot be told from
+correct traffic. This is a stated limit of the design.
 
 Lane window
 ~~~~~~~~~~~
 
-Each lane FIFO feeds a two-entry window. The head word is classified in
+Each lane FIFO feeds a two-entry window. The head word is looked at only
+while the barrier admits the lane's sub-frame, and is classified in this
 order:
 
 #. A word whose parity differs from the lane's sub-frame parity ends the
-   lane's sub-frame by inference (lane error), as above.
-#. A kind 3 word ends the lane's sub-frame and counts a shot. It leaves the
+   lane's sub-frame by inference, as above. It stays at the head.
+#. A kind 3 word counts a shot and ends the lane's sub-frame. It leaves the
    window without going to a bank.
 #. A kind 2 word counts a shot and leaves the window.
-#. A kind 0 or 1 word is a hit for bank ``{q, col[0]}``. A kind 1 word also
-   counts a shot when it leaves.
+#. A kind 0 or 1 word is a hit for bank ``{q, col[0]}``. It leaves when the
+   allocator grants it, and a kind 1 word then counts a shot.
 
 The second word may leave ahead of the head only when both are hits of the
-same parity for different banks. No word passes a marker, and no word of one
-parity passes a word of the other. A lost marker is inferred only at the
-head, so a word of the new parity is never processed while an older word of
-the lane remains.
+same parity for different banks, and only in a cycle in which the head is
+not granted, so a lane sends at most one word per cycle. No word passes a
+marker, and no word of one parity passes a word of the other. A lost marker
+is inferred only at the head, so a word of the new parity is never processed
+while an older word of the lane remains.
+
+Each window keeps the shot count, error flag and drop flag of four
+sub-frames in a ring indexed by the low two bits of the sub-frame number. A
+word that carries the drop flag sets the drop flag of the sub-frame in which
+it leaves the window and is counted in ``LANE_DROPS`` then. That is the
+sub-frame the word belongs to, after any inference at the head. A ring slot
+is cleared when the merge writes the trailer that reads it.
+
+Allocation and end markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each cycle the allocator first offers every bank to the head words, and
+each bank grants the lowest requesting lane at or after its round-robin
+pointer. Lanes whose head was not granted offer their second word to the
+banks that no head took. A bank's pointer moves past the lane it granted. A bank takes a word
+only while it has a credit, its quadrant runs (grant enable) and its quadrant
+was ready in the previous cycle.
+
+When all eight lanes have passed their end marker for S, the top appends an
+end-of-S marker to every bank bus behind S's hits. No hit is granted while a
+marker is pending, so the markers go alone in their cycle. The eight markers
+are granted in one cycle, once every bank has a credit, and each takes a
+credit like a hit. Both banks of a quadrant therefore receive the marker in
+the same cycle, and a quadrant reset loses either both or neither. Banks of
+a quadrant that is not ready count as having a credit, and a hit or marker
+granted to them is dropped.
+
+Credits
+~~~~~~~
+
+Each bank has eight credits, one per entry of its bank queue. The top counts
+its own grants to the bank, and the quadrant reports ``ev_taken``, a 4-bit
+count of the words that left the queue. The credit flag is registered from
+the difference of the two, which keeps the subtraction out of allocation and
+returns a credit one cycle late. The round trip from a grant to the credit it
+frees is 7 cycles for a southern bank and 6 for a northern one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - southern bank
+     - northern bank
+   * - grant to the crossbar's bank register
+     - 1
+     - 1
+   * - spine register
+     - 1
+     - 0
+   * - quadrant input register (stage Q)
+     - 1
+     - 1
+   * - queue exit and the taken count register
+     - 1
+     - 1
+   * - return spine register, or the capture register in the north
+     - 1
+     - 1
+   * - staging register
+     - 1
+     - 1
+   * - credit flag register
+     - 1
+     - 1
+   * - round trip
+     - 7
+     - 6
+
+With a bank taking one word per cycle, at most 7 credits are in use and one
+is in hand. The credits of a quadrant are reloaded when its ready level
+rises.
 
 Barrier
 ~~~~~~~
 
 No word of sub-frame S, marker or hit, leaves its lane window until every
-quadrant has finished its pass for S-2. A hit of S reads the track half of
-its parity, which the pass for S-2 wrote, and increments the counter words of
-its parity, which that pass cleared. The barrier also keeps each lane within
-three sub-frames of the oldest finished pass, so parity and the top's 2-bit
-sub-frame slots cannot wrap.
+quadrant has finished its pass for S-2 and the merge has written the trailer
+of S-4. A hit of S reads the track half of its parity, which the pass for S-2
+wrote, and increments the counter words of its parity, which that pass
+cleared. The trailer of S-4 frees the lanes' statistics slot that S reuses.
+The barrier keeps each lane within three sub-frames of the oldest finished
+pass, so parity and the 2-bit slots cannot wrap. The open limit advances by
+at most one sub-frame per cycle.
 
 The top holds each quadrant's finished sub-frame ``done[q]``. It takes the
 quadrant's ``ctl_done`` level when the quadrant is ready and the level is
 ahead of ``done[q]`` (modulo 2^16). While the quadrant is not ready,
 ``done[q]`` follows the last sub-frame whose end marker was sent to q, since
-those passes will never run.
-
-End-of-sub-frame markers
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-When all eight lanes have passed their end marker for S, the top appends an
-end-of-S marker to every bank bus behind S's hits. The eight markers are
-granted in one cycle, once every bank has a credit, ahead of any hit in that
-cycle. Each marker takes a credit like a hit. Because both banks of a
-quadrant receive the marker in the same cycle, a quadrant reset loses either
-both or neither. When both banks of a quadrant have retired the marker of S,
-the quadrant starts its filter pass for S.
+those passes will never run, so a quadrant in reset never holds the barrier.
 
 Results and trailers
 ~~~~~~~~~~~~~~~~~~~~
 
-Each quadrant ends its results for S with an end-of-pass word. The merge
-works on one sub-frame C at a time. It takes result words of C from any
-quadrant, and holds the results of a quadrant that is already past C. Once it
-has an end-of-pass word of C from all four quadrants, or has supplied it for
-a quadrant that lost C, it writes the trailer of C and moves to C+1. Within a
-sub-frame the order of results is free.
+When both banks of a quadrant have retired the marker of S, the quadrant
+starts its filter pass for S, and it ends its results for S with an
+end-of-pass word. The merge works on one sub-frame C at a time. It takes
+result words of C from any quadrant, one per cycle in round robin, and holds
+the words of a quadrant whose end-of-pass word of C it has taken. Once it has
+an end-of-pass word of C from all four quadrants, or has supplied it for a
+quadrant that lost C, it writes the trailer of C, alone in its cycle, and
+moves to C+1. Between the trailers of C-1 and C stand only results of C,
+and within a sub-frame the order of results is free. An end-of-pass word
+whose sub-frame is not C is stale and is dropped.
 
-A quadrant's end-of-pass word for S is supplied by the top when S's marker
-had been sent to any bank of the quadrant before the quadrant became ready
-again after a reset, and the quadrant's own end-of-pass word for S had not
-been taken. The merge ignores a later end-of-pass word of the quadrant for
-such a sub-frame. The trailer then sets the quadrant's lost flag.
+The trailer of C takes its shot counts, error flags and drop flags from the
+lanes' slot for C and its generation from the barrier's record of C.
 
 Configuration
 ~~~~~~~~~~~~~
 
 Configuration is written into the pending set at any time. A write of 1 to
-``COMMIT`` copies the pending set into the committed set, increments the
-2-bit configuration generation and marks both parities for loading. The
-active set of parity p is loaded from the committed set when the first word
-of the next sub-frame of parity p leaves a lane window. The barrier
-guarantees that every pass of parity p has finished at that point, and no
-word of the new sub-frame has been processed. Hits and passes of a sub-frame
-use the active set of its parity, so no sub-frame is processed with two
-configurations. The top records the generation of the set that each
-sub-frame starts with, for its trailer. ``STATUS.commit_busy`` is 1 until
-both parities have loaded. A commit made before the first lane word after
-``rst_n`` applies from sub-frame 0, and under continuous traffic a commit
-takes effect within two sub-frames.
+``COMMIT`` copies the pending set into the committed set within one core
+cycle, increments the 2-bit configuration generation and marks both parities
+for loading. When the first word of a sub-frame S of parity p leaves a lane
+window, the active set of parity p is loaded from the committed set, and the
+generation it was loaded with is recorded as S's generation for its trailer.
+This happens at the start of every sub-frame, commit or not. Every hit of S
+and the pass for S use active set p, and the barrier guarantees that every
+pass of parity p has finished and no word of S has been processed when the
+set loads, so no sub-frame is processed with two configurations. A commit
+therefore applies from the first sub-frame whose first word leaves a window
+after the commit, which under continuous traffic is at most two sub-frames
+later, and a commit made before the first lane word after ``rst_n`` applies
+from sub-frame 0. ``STATUS.commit_busy`` is 1 until both parities have
+loaded after the last commit. A load that falls in the same core cycle as a
+commit takes the older committed set, and its parity stays marked until its
+next sub-frame.
 
 Quadrant operation
 ------------------
@@ -452,47 +793,47 @@ Bank pipeline
    * - stage
      - work in one ``clk_core`` cycle
    * - Q
-     - quadrant input register at the pin, then an eight-entry bank queue
+     - quadrant input register at the pin, then the eight-entry bank queue,
+       which an empty queue bypasses
    * - A
      - track (port A) and counter (port A) addresses launched from flops
        beside the macros
    * - R
      - SRAM read, data captured by flops beside the pins
    * - I
-     - classify; select the newest value of the counter word among the
-       captured data and the three writes still in flight; increment with
-       saturation; register
+     - classify, select the newest value of the counter word among the
+       captured data and the three writes still in flight, increment with
+       saturation, register
    * - W
-     - the I register drives counter port B, and the word is written at this
-       edge
+     - the I register drives counter port B, and the word is written at
+       this edge
 
 Stage I is the single-cycle counter loop. A counter word read at A can be
-stale by the writes of the three hits ahead of it, which are in I, W or were
-written at the edge that captured the read. Stage I compares addresses with
-those three writes and takes the newest match, so a run of hits to one pixel
-counts every hit. The two-port macro has no conflict handling, so the data
-read from a word written at the same edge is never used.
+stale by the writes of the three operations ahead of it, which are in I, in W
+or were written at the edge that captured the read. The addresses are
+compared one cycle early, in stage R, and stage I takes the newest match, so
+a run of hits to one pixel counts every hit.
 
-A word leaving a bank queue increments that bank's 4-bit taken count
-``ev_taken``. The top's eight credits per bank are the difference between its
-own grant count and this count.
+A word leaves its bank queue when it enters stage A, and every word that
+leaves, hit or marker, increments ``ev_taken``. A
+marker waits at the head of the queue while the bank's previous marker is
+still in the pipeline or not yet taken by the filter, so one marker register
+per bank is enough.
 
 Classification
 ~~~~~~~~~~~~~~
 
 A hit of sub-frame S (parity p), bank address a and range bin r reads half p
-of track word a, and uses the gate width W of active set p. For echo k = 0,
-then 1, with valid bit v and gate g:
+of track word a and uses the gate width W of active set p. For echo k = 0,
+then 1, with valid bit v and gate g, compared as integers:
 
 * early if v and g - W <= r < g,
-* late if v and g <= r < g + W,
+* late if v and g <= r < g + W.
 
-compared as integers. The first echo that matches takes the hit. A hit that
-no valid echo takes is background. The matching count of counter word
-``{p, a}`` is incremented, saturating at 63.
-
-If an acquisition slot of parity p watches this pixel, its histogram bin
-``r >> 7`` is incremented as well, saturating at 255.
+The first echo that matches takes the hit. A hit that no valid echo takes is
+background. The matching count of counter word ``{p, a}`` is incremented,
+saturating at 63. If an acquisition slot of parity p watches this pixel, its
+histogram bin ``r >> 7`` is incremented as well, saturating at 255.
 
 Filter pass
 ~~~~~~~~~~~
@@ -505,169 +846,133 @@ first evaluates the slots of parity p. For each slot that watches a pixel:
 * peak 2 is the lowest bin with the highest count among the bins at least 2
   away from peak 1, valid under the same rule and only if peak 1 is valid.
 
-The slot's parity-p histogram is then cleared.
+The slot's parity-p histograms are then cleared.
 
-The pass then visits all 512 pixels of the quadrant. For each pixel it reads
-counter word ``{p, a}`` and the track word, and computes, for each echo k:
+The pass then visits all 512 pixels of the quadrant, the two banks in
+parallel. For each pixel it reads counter word ``{p, a}`` and the track word,
+clears the counter word through port B in the same pipeline slot, and
+computes for each echo k:
 
-* ``bgsub = min(63, (background * background_scale) >> 6)``
+* ``bgsub = min(63, (background * background_scale) >> 6)``,
 * ``e = max(0, early_k - bgsub)``, ``l = max(0, late_k - bgsub)``,
-  ``amp = e + l``
-* if echo k is valid in half o (the newer gate pair, from the pass for S-1):
+  ``amp = e + l``,
+* if echo k is valid in half o (the newer gate pair, from the pass for S-1),
+  then ``step = ((l - e) * gain) >>> 2`` (an arithmetic shift, which rounds
+  toward minus infinity), ``gate = clamp(gate_o + step, 0, 8191)`` and
+  ``miss = amp < tracking_minimum ? min(15, miss + 1) : 0``, and the echo is
+  retired (valid 0, gate 0, miss 0) if ``miss >= miss_limit``,
+* otherwise valid 0, gate 0 and miss 0.
 
-  * ``step = ((l - e) * gain) >>> 2``, an arithmetic shift that rounds toward
-    minus infinity
-  * ``gate = clamp(gate_o + step, 0, 8191)``
-  * ``miss = amp < tracking_minimum ? min(15, miss + 1) : 0``
-  * if ``miss >= miss_limit``, the echo is retired: valid 0, gate 0, miss 0
-
-* otherwise valid 0, gate 0, miss 0.
-
-If the pixel is watched by a slot of parity p with a valid peak, the peaks
+If the pixel is watched by a slot of parity p with a valid peak 1, the peaks
 are spawned into echoes that are not valid after the step above, peak 1 into
 the lower-numbered one and peak 2 into the next. A spawned echo gets valid 1,
 gate ``bin * 128 + 64`` and miss 0.
 
-The pass writes the new gate pair into half p and the new miss counts, with
-the bit mask, clears counter word ``{p, a}``, and records whether the pixel is
-tracked (either echo valid). For a tracked pixel it emits a result word with
-the new gates and valid bits, the background count, and for each echo the
-amplitude ``amp`` if the echo was valid in half o and is still valid, else 0.
+The pass writes the new gate pair into half p and the new miss counts, under
+the bit mask, and records whether the pixel is tracked (either echo valid).
+A pixel that was untracked with half p and both miss counts at 0, and that
+stays untracked, is not rewritten. For a tracked pixel the pass emits a
+result word with the new gates and valid bits, the background count, and for
+each echo the amplitude ``amp`` if the echo was valid in half o and is still
+valid, else 0. Steering starts from the newer gate pair, so the two halves
+form one tracking loop with a delay of two sub-frames.
 
-Steering starts from the newer gate pair, so the two halves form one tracking
-loop with a delay of two sub-frames.
-
-After all 512 pixels, the slots of parity p are given new pixels for S+2 by a
+After all 512 pixels the slots of parity p are given new pixels for S+2 by a
 rotating scan. Each quadrant holds one 9-bit scan pointer and a 512-bit
-tracked map. Slot k = 0, 1, ... takes the first untracked pixel at or after
-the scan pointer (wrapping) that no earlier slot took in this pass, and the
-scan pointer moves past it. A slot with no untracked pixel left watches
-nothing. After a reset every slot watches nothing, the tracked map is clear
-and the scan pointer is 0. The pass then emits its end-of-pass word.
+tracked map. Slot k = 0, 1 takes the first untracked pixel at or after the
+scan pointer (wrapping) that no earlier slot took in this pass, and the scan
+pointer moves past it. A slot with no untracked pixel left watches nothing.
+After a reset every slot watches nothing, the tracked map is clear and the
+scan pointer is 0. The pass then emits its end-of-pass word.
+
+A pass read reserves an entry of the four-entry result FIFO until the
+filter has decided on the pixel's word, and a pixel that emits no result
+returns its entry as its data lands. The pass therefore runs at full speed
+unless the merge holds the quadrant's results. It took 810 cycles in the
+bench bring-up (run record Testbench bring-up and mutants).
 
 Bank access of the pass
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The pass uses a bank's SRAM ports in cycles in which no hit enters stage A.
-When the pass has had no free cycle in a bank for 8 cycles it takes one, and
-the bank queue waits for that cycle. Hits of S+1 may land while the pass for
-S runs. They read half o and write counter words of parity o, which the pass
-only reads, so the order of the two is free.
+Hits have priority at stage A. The pass uses a bank's SRAM ports in cycles in
+which no hit enters stage A. While the pass has work for a bank (a track
+write waiting, or a read that the result FIFO has room for) and has had no
+free cycle there for 8 cycles, it takes the next cycle, and the bank queue
+waits for that cycle. While its reads wait for room in the result FIFO and
+no track write waits, the pass forces no cycle. The pass
+reads every pixel once and writes a pixel at most once, after its read.
+
+Hits of S+1 may land while the pass for S runs. They read half o of the track
+word, which the pass also only reads, and write counter words of parity o,
+which the pass does not touch. The pass writes half p and the miss counts,
+which no hit of S+1 uses, and clears counter words of parity p, which no hit
+of S+1 writes. The order of the two is therefore free. Hits of S+2 cannot
+meet the pass for S because of the barrier.
 
 Reset, clear and rejoin
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 After its reset is released, a quadrant writes zero to every word of both
-SRAMs (the counter SRAM through both ports), which takes 256 cycles, and then
-sets ``ctl_ready``. From then on it counts every hit that it receives and
-runs a pass for every marker, exactly as in normal operation. Its tracks,
-slots, tracked map and scan pointer are in their reset state, so a sub-frame
-whose hits it received only in part changes nothing but the counter words of
-that sub-frame, which its pass clears. A slot watches a pixel only from the
-sub-frame two after the pass that assigned it, and every hit of that
-sub-frame reaches the quadrant after it is ready. The quadrant therefore
-behaves exactly as a cold quadrant from the first sub-frame whose marker it
-receives, and no hit needs to be discarded.
+SRAMs (the counter SRAM through both ports) in 256 cycles and then sets
+``ctl_ready``. Hits cannot enter stage A while the clear runs. From then on
+it counts every hit that it receives and runs a pass for every marker,
+exactly as in normal operation. Its tracks, slots, tracked map and scan
+pointer are in their reset state, so a sub-frame whose hits it received only
+in part changes nothing but the counter words of that sub-frame, which its
+pass clears. A slot watches a pixel only from the sub-frame two after the
+pass that assigned it, and every hit of that sub-frame reaches the quadrant
+after it is ready. The quadrant therefore behaves as a cold quadrant from the
+first sub-frame whose marker it receives, and no hit needs to be discarded.
 
-The merge sets the quadrant's lost flag in the trailer of every sub-frame
-whose end-of-pass word it supplied, and in the trailer of the first
-sub-frame that the quadrant finished itself after its ``ctl_ready`` fell.
-The flagged sub-frames are consecutive, so every quadrant reset in mid-run
-shows in the stream, and the reference model restarts the quadrant cold from
-the last flagged sub-frame. After ``rst_n`` every quadrant is cold, and no
-trailer flags a quadrant unless sub-frame 0 ends before the quadrants have
-cleared their SRAMs (about 260 core cycles after the release), so sub-frame
-0 is processed normally. Bit 16 of the end-of-pass word is
-reserved and 0.
+The merge supplies the end-of-pass word of q for every sub-frame from its
+current one up to the last whose end marker had been sent (or taken as
+delivered) when q's ready level rose again, except a sub-frame whose
+end-of-pass word of q it had already taken. It ignores a later end-of-pass
+word of q for such a sub-frame. The trailer sets q's lost flag for every
+sub-frame whose end-of-pass word was supplied, and for the first sub-frame
+that q finished itself after its ready level fell. The flagged sub-frames are
+consecutive, so every quadrant reset in mid-run shows in the stream. A lost
+flag means that q's results for the sub-frame are missing in whole or in
+part, because results merged before the reset stay in the stream. The
+reference model restarts q cold from the last flagged sub-frame.
 
-Clock stop
-----------
-
-A quadrant stops while ``quad_stop_req[q]`` is high (asynchronous,
-synchronized at the top). The top's stop controller stops granting that
-quadrant's banks, waits 3 cycles until the words already granted have landed
-in the quadrant's input register, then closes the stop gate through
-``ctl_clk_en``. The gate's enable comes straight from a top register on
-ungated ``clk_core``. It is the one quadrant input that is not registered
-behind the gate. A stop is a pause. It freezes the quadrant's flops and SRAMs
-as they stand and changes timing only, never results. Every signal from a
-quadrant to the top is therefore a level or a count.
-
-A stopped quadrant's gate is reopened while work waits for it, so a stop
-never holds the lanes: a hit or marker for one of its banks at a window head,
-a pass not yet finished (a marker sent and not yet reported done), a word
-still in its bank queues, or the quadrant not ready after a reset. It closes
-again once the quadrant is idle and the request is still high.
-
-``quad_running[q]`` is 1 while the gate is open and grants to q are enabled.
-From a falling request the design target to ``quad_running`` is 6
-``clk_core`` cycles (up to 1 of phase, 2 synchronizer, 1 enable register,
-1 gate, 1 resume), against the limit of 8.
-
-``clk_tdc`` and ``clk_out`` stop outside the block at a cycle boundary.
-Every crossing with them is a Gray-pointer FIFO, so nothing needs a
-handshake. After the first edge of the restarted clock, ``tdc_ready`` (given
-FIFO space) and ``out_valid`` (given data) return within 8 of their own
-cycles.
-
-Latency and throughput
-----------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - from the lane word's ``clk_tdc`` write edge
-     - core cycles
-   * - Gray write pointer through two ``clk_core`` flops, worst phase
-     - 2
-   * - lane window register
-     - 1
-   * - allocation and crossbar register
-     - 1
-   * - spine to stage Q
-     - 1
-   * - stages A, R, I and the write edge W
-     - 5
-   * - total
-     - 10
-
-A lane input register (one ``clk_tdc`` cycle, 1.2 core cycles) and one spine
-register for the southern quadrants bring the worst case to 12.2 against the
-limit of 16.
-
-Counted for a southern bank with a spine register each way, the credit round
-trip is 6 cycles (crossbar, spine, Q, queue exit, spine, top credit
-register), so eight credits leave two in hand and every bank can take one
-hit per cycle. The resulting rates are derived under "Sizes and margins".
+After ``rst_n`` every quadrant is cold. No trailer flags a quadrant unless
+the end marker of sub-frame 0 is sent before the quadrants have cleared their
+SRAMs (about 260 core cycles after the release). Hits that reach the
+crossbar before then are dropped, which changes no result because a cold
+quadrant emits none for sub-frames 0 and 1.
 
 Floorplan and clocking
 ----------------------
 
 A quadrant is placed R0 with its inner edge to the east. Its four SRAMs lie
 in a column against the outer (west) edge. Bank 0 is at the north, as its
-track macro (R0, pins down) over a logic strip of about 90 um over its
-counter macro (MX, pins up). Bank 1 mirrors it at the south, so the two
-counter macros meet back to back at the middle. The logic fills the strips
-and the column of about 550 um along the inner edge, which holds the pins,
-bank queues, slots, filter and result port. Hit and control pins are at the
-north end of the inner edge, ``clk_core`` at its middle with the stop gate
-placed beside it, and the result pins at its south end. Every quadrant
-signal routes on Metal2 to Metal5. The grid is Metal1 rails, TopMetal1
-straps, and Metal5 stripes over the SRAMs crossing their Metal4 supply pins.
-The quadrant's supply pins are on TopMetal1.
+track macro (R0, pins down) over a logic strip of 90 um over its counter
+macro (MX, pins up). Bank 1 mirrors it at the south, so the two counter
+macros meet back to back at the middle, one row apart. The logic fills the
+strips and the column along the inner edge, which holds the pins, bank
+queues, slots, filter and result port. Every pin is on the inner edge. Hit
+and control pins are at its north end, ``clk_core`` at its middle with the
+stop gate fixed beside it, and the result pins at its south end. Every
+quadrant signal routes on Metal2 to Metal5. The grid is Metal1 rails,
+TopMetal1 straps, and Metal5 stripes over the SRAMs crossing their Metal4
+supply pins. The quadrant's supply pins are on TopMetal1.
 
 The top places the quadrants in a 2 x 2 array, R0 in the west and MY in the
-east, under a north band of about 240 um and over a south band of about
-300 um. The plain channel between a northern and a southern quadrant is
-30 um. The spine, about 80 um wide, runs between the western and eastern
-quadrants and holds only repeaters, trunk buffers and the spine registers.
-Lane pins run west to east along the north edge with ``clk_tdc`` at the
-middle, each lane FIFO below its pins, and the windows, allocator and
-crossbar above the spine. The two output FIFO macros sit in the south band
-either side of a 60 um gap below the spine, pins facing south, with the
+east, under a north band of 240 um and over a south band of 300 um. The
+plain channel between a northern and a southern quadrant is 30 um. The spine,
+80 um wide, runs between the western and eastern quadrants and holds only
+repeaters, trunk buffers and the spine registers. Lane pins run west to east
+along the north edge with ``clk_tdc`` at the middle, each lane FIFO below its
+pins, the register file at the west end of the north band, and the windows,
+allocator and crossbar above the spine. ``clk_core`` and the resets are on
+the west edge facing the plain channel, and the AXI4-Lite, ``cfg_phase`` and
+``quad_*`` pins at its north end. The two output FIFO macros sit in the south
+band either side of a 60 um gap below the spine, pins facing south, with the
 merge, FIFO control and stream registers between them and the south edge.
-The top adds TopMetal2 straps, joined to the quadrants' TopMetal1 pins, and
-a TopMetal1 and TopMetal2 ring that feeds the grid.
+The test pins are on the east edge. The top adds TopMetal2 straps, joined to
+the quadrants' TopMetal1 pins, and a TopMetal1 and TopMetal2 ring that feeds
+the grid.
 
 Each quadrant builds its own ``clk_core`` tree from the stop gate over its
 flops and the four macro clock pins, with its latest sink at most 2.5 ns
@@ -676,18 +981,25 @@ west pin along the plain channel to the middle of the spine, then north and
 south along the spine with equal lengths to taps level with the quadrant
 clock pins. The top's own registers hang on further trunk taps, with
 subtrees balanced to the quadrant pin arrival plus the quadrant's insertion
-from its timing view, which balances each region's load first and then
-matches the trunk taps to it (Sridevi and Lakshmiprabha, DLWUC:
-Distance and Load Weight Updated Clustering-Based Clock Distribution for SOC
+from its timing view. This balances each region's load first and then
+matches the trunk taps to it (Sridevi and Lakshmiprabha, DLWUC: Distance and
+Load Weight Updated Clustering-Based Clock Distribution for SOC
 Architecture, section 3). ``clk_tdc`` has an H-tree along the north band and
 ``clk_out`` a small tree in the south band.
 
 Sizes and margins
 -----------------
 
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
 Cell counts are from Yosys with the IHP slow library, without the buffers
-that ABC inserts (the flow removes them at the floorplan). Areas use scan
-flops, because every flop is replaced by one before placement.
+that ABC inserts (the flow removes them at the floorplan) and without tie
+cells. Areas use scan flops, because every flop is replaced by one before
+placement. The quadrant's figures are from the run record Quadrant first
+synthesis and the slot count. The top's figures are from a trial synthesis
+of the top with the quadrant as a black box, which has no run record yet, so
+they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -701,7 +1013,7 @@ flops, because every flop is replaced by one before placement.
    * - other cells
      - 21,096
      - about 19,300
-   * - planned cells (corrected after the first synthesis)
+   * - estimated cells, corrected after the first synthesis
      - 26,000
      - 26,000
    * - cell area after scan replacement
@@ -713,35 +1025,93 @@ flops, because every flop is replaced by one before placement.
 
 The number of acquisition slots sets the quadrant's size. At four slots the
 first synthesis gave 7,027 flops and 42,256 cells, of which the slot
-histograms and their update logic were more than half. At two slots the
-quadrant is the size above, the nearest to the planned 17,000 cells that
-the range of 2 to 6 allows, so ``ACQ_SLOTS`` is 2. A cold quadrant then
-locks its 512 pixels in 256 sub-frames. The first plan of 17,000 cells per
-quadrant and 11,000 at the top counted 20 um2 per cell and left out the
-lane FIFO storage, the lane statistics ring and the merge's receive FIFOs,
-which together hold about 4,200 flops at the top.
+histograms and their update logic were more than half, because the kit has
+no enable flop and every histogram bit takes a multiplexer in front of its
+flop. At two slots the quadrant is the size above, the nearest to the first
+estimate of 17,000 cells that the range of 2 to 6 allows, so ``ACQ_SLOTS``
+is 2 and a cold quadrant locks its 512 pixels in 256 sub-frames. The first
+estimate of 17,000 cells per quadrant and 11,000 at the top counted 20 um2
+per cell and left out the lane FIFO storage, the lanes' statistics ring and
+the merge's receive FIFOs, which together hold about 4,200 flops at the top.
 
 The quadrant's core is sized for 53% utilization of standard cells and
-macros, which needs 986,487 / 0.53 = 1,861,296 um2. With the plan's aspect
-of 1,320 to 1,350 this gives a core of 1,348.32 x 1,379.70 um and a die of
-1,357.92 x 1,387.26 um.
+macros, which needs (498,826 + 487,661) / 0.53 = 1,861,296 um2. At the first
+estimate's aspect of 1,320 to 1,350 this gives a core of 1,348.32 x
+1,379.70 um and a die of 1,357.92 x 1,387.26 um. The placed quadrant is at
+55.3% after repair (run record Quadrant placement).
 
-The event latency is the sum of the stages in the latency table, 10 core
-cycles from the lane word's write edge, and 12.2 in the worst case with the
-lane input register and the southern spine register, against the limit of
-16.
+Outline
+~~~~~~~
 
-The throughput model runs eight saturated lanes at 100/120 words per core
-cycle over two-entry windows, the two-iteration allocator and the credit
-loop. It gives 5.86 events per core cycle without bank bubbles, and 5.79
-with 10% bubbles that hold the bank queue, at eight credits. Four credits
-lower these to 4.65 and 4.50. The workload run of the testbench measures the
-RTL's rate.
+The top's core is two quadrant dies and the spine wide, and two quadrant
+dies, the plain channel and both bands high, with a margin of 20 um at every
+edge:
+
+* width 2 x 1,357.92 + 80 + 2 x 20 = 2,836 um,
+* height 300 + 2 x 1,387.26 + 30 + 240 + 2 x 20 = 3,385 um.
+
+The die is therefore about 2,836 x 3,385 um, 1.19:1 and taller than wide.
+Outside the quadrants the top has about 2.1 mm2 for about 0.93 mm2 of cells
+and macros.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the lane word's FIFO write edge on ``clk_tdc``
+     - core cycles
+   * - Gray write pointer through two ``clk_core`` flops, worst phase
+     - 2
+   * - lane window register
+     - 1
+   * - allocation and crossbar register
+     - 1
+   * - to stage Q
+     - 1
+   * - stages A, R, I and the write edge W
+     - 5
+   * - total
+     - 10
+
+The lane input register (one ``clk_tdc`` cycle, 1.2 core cycles) and the
+spine register of the southern quadrants bring the worst case from the
+accepting edge to 12.2 core cycles, against the limit of 16.
+``scripts/event_latency.sh`` measures 10.2 to 11.2 core cycles for the
+northern banks and 11.2 to 12.2 for the southern ones, from the accepting
+``clk_tdc`` edge to the counter write edge.
+
+Throughput
+~~~~~~~~~~
+
+``model/throughput.py`` runs eight saturated lanes at 100/120 words per core
+cycle with uniform banks over two-entry windows, the two-iteration allocator
+and the credit loop of the RTL, 7 cycles for a southern bank and 6 for a
+northern one. With eight credits it gives 5.86 events per core cycle without
+bank bubbles, 5.29 with 10% of bubbles that refuse a grant, and 5.72 with
+10% that hold the bank queue. Four credits lower these to 3.96, 3.83 and
+3.85, and six to 5.58, 5.12 and 5.28. The model leaves out the filter passes, the
+markers and the barrier. The workload run of the testbench measures the
+RTL's rate over sub-frames of at least 16,400 hits, so that the link, at
+0.625 words per core cycle, does not set it. It gives 5.494 events per core
+cycle against the limit of 5.0, and the saturate part of the backpressure
+run gives 0.864 hits per cycle in each of two saturated banks (run record
+Testbench bring-up and mutants). A running pass can take one bank cycle in
+nine.
+
+Clock insertion
+~~~~~~~~~~~~~~~
 
 The ``clk_core`` insertion budget is 2.2 ns from the pin to the quadrant
 pins and 2.5 ns inside a quadrant, so that the latest partition sink,
 derated by 5%, sees (2.2 + 2.5) x 1.05 = 4.94 ns against the limit of
-5.1 ns.
+5.1 ns. The stock clock tree of the quadrant reached 3.14 ns (run record
+Quadrant clock tree and global route trial), and the quadrant's tree has not
+yet been measured against its 2.5 ns since.
+
+IR drop
+~~~~~~~
 
 The static IR drop of 3% per rail is shared as 2.0% inside a quadrant, from
 its TopMetal1 pins, and 1.0% at the top, from its ring, because the drops of

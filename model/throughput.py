@@ -8,10 +8,10 @@ from rte_model import pkg
 
 WORDS_PER_CYCLE = (100, 120)
 # a word may leave its bank queue at the round trip less the return path
-SOUTH_ROUND_TRIP = 6
-NORTH_ROUND_TRIP = 4
-SOUTH_RETURN = 2
-NORTH_RETURN = 1
+SOUTH_ROUND_TRIP = 7
+NORTH_ROUND_TRIP = 6
+SOUTH_RETURN = 4
+NORTH_RETURN = 4
 WINDOW = 2
 
 SCHEMES = (

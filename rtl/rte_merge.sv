@@ -23,7 +23,7 @@ module rte_merge
   output logic [RESULT_W-1:0]             fifo_word
 );
 
-  // a received word keeps its type and bits 56:0; bits 61:57 are 0 on the quadrant port
+  // a received word keeps its type and bits 56:0; bits 61:59 carry the pass sub-frame on the quadrant port and are replaced
   localparam int STORE_W = 2 + RES_PIXEL_LSB + LOCAL_PIXEL_W;
 
   logic [QUADS-1:0]                    end_take;
