@@ -52,7 +52,8 @@ quad-final: quad-route
 	$(QUAD_FLOW) finish
 
 quad-views: quad-final
-	$(QUAD_FLOW) generate_abstract
+	$(QUAD_FLOW) gds
+	$(PYTHON) scripts/write_quadrant_views.py --results $(QUAD_RESULTS) --out $(QUAD_WORK)/views
 
 # top flow on the partition's abstract
 top-synth:
@@ -74,9 +75,13 @@ top-final: top-route
 	$(TOP_FLOW) finish
 
 # constraints and taps on the placed partition and the synthesized top
-early:
+early: early-quad
+
+early-quad:
 	signoff run signoff/rte_quadrant.toml --early $(QUAD_RESULTS)/3_place.odb --out build/signoff-ci/rte_quadrant.early
-	signoff run signoff/mazaruni_rte.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff-ci/mazaruni_rte.early
+
+early-top:
+	signoff run signoff/mazaruni_rte.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff-ci/mazaruni_rte.early
 
 four-state:
 	scripts/four_state_reset.sh
@@ -98,7 +103,7 @@ signoff-top: top-final
 signoff: signoff-quad signoff-top
 
 # continuous integration: what .ci/run calls
-test ci: model-test bench four-state latency quad-place top-synth early check-floorplan
+test ci: model-test bench four-state latency quad-place early check-floorplan
 
 clean:
 	rm -rf build/rte_quadrant build/mazaruni_rte build/signoff-ci

@@ -63,19 +63,25 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 # placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(FLOW_DIR)/set_rc.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 
 # clock tree
-# the Liberty fanout limit of 8 holds on clock nets too
+# the Liberty fanout limit of 8 holds on clock nets too; the long buffer
+# distance and the wide clusters keep the tree at 6 or 7 buffers
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 150
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,79 @@
+export DESIGN_NAME = mazaruni_rte
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR := $(PROJECT_DIR)/flow/mazaruni_rte
+
+# sources, as the design description lists them; the quadrant's RTL gives its
+# ports only, since its Liberty view makes it a black box
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/mazaruni_rte.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/mazaruni_rte.func.sdc
+
+# macros: the quadrant abstract, one Liberty view per corner, and the output
+# FIFO SRAM; the partition's build gives the views
+QUAD_WORK ?= $(PROJECT_DIR)/build/rte_quadrant
+QUAD_VIEWS ?= $(QUAD_WORK)/views
+QUAD_GDS ?= $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/base/6_final.gds
+QUAD_COPIES = $(WORK_HOME)/quadrant
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FIFO_RAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+ifeq ($(wildcard $(QUAD_VIEWS)/rte_quadrant.lef),)
+# Before the partition has views, only synthesis can run: the quadrant is a
+# black box with the ports of its RTL.
+# The track SRAM's view lets the quadrant's RTL elaborate.
+export SYNTH_BLACKBOXES = rte_quadrant
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(FIFO_RAM).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(FIFO_RAM)_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(FIFO_RAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(FIFO_RAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(FIFO_RAM).gds
+else
+export ADDITIONAL_LEFS = $(QUAD_COPIES)/rte_quadrant.lef $(SRAM_VIEWS)/lef/$(FIFO_RAM).lef
+export ADDITIONAL_LIBS = $(QUAD_COPIES)/rte_quadrant_typ.lib $(SRAM_VIEWS)/lib/$(FIFO_RAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(QUAD_COPIES)/rte_quadrant_slow.lib $(SRAM_VIEWS)/lib/$(FIFO_RAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(QUAD_COPIES)/rte_quadrant_fast.lib $(SRAM_VIEWS)/lib/$(FIFO_RAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS = $(QUAD_GDS) $(SRAM_VIEWS)/gds/$(FIFO_RAM).gds
+endif
+
+# run-time copies of the abstract with bus bits that the tools can match
+$(QUAD_COPIES)/rte_quadrant_typ.lib: $(wildcard $(QUAD_VIEWS)/rte_quadrant.lef $(QUAD_VIEWS)/rte_quadrant_*.lib)
+	tclsh $(FLOW_DIR)/abstract_views.tcl $(QUAD_VIEWS) $(QUAD_COPIES)
+$(QUAD_COPIES)/rte_quadrant.lef $(QUAD_COPIES)/rte_quadrant_slow.lib $(QUAD_COPIES)/rte_quadrant_fast.lib: $(QUAD_COPIES)/rte_quadrant_typ.lib ;
+
+export CORNERS = slow fast
+
+# synthesis
+export ABC_AREA = 1
+
+# floorplan: outline and bands in microns, derived from the quadrant outline.
+# Spine, FIFO gap and north band are wider than first planned, because about
+# 320 signals pass between the northern quadrants and 80 um of spine holds
+# about 200 routing tracks after derating (see the run notes).
+export NORTH_BAND = 320
+export SOUTH_BAND = 300
+export SPINE_WIDTH = 160
+export QUAD_CHANNEL = 30
+export FIFO_GAP = 120
+export EDGE_MARGIN = 20
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.6
+export MAX_PLACE_STEP_COEF = 1.02
+export GPL_TIMING_DRIVEN = 0
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 800}
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl

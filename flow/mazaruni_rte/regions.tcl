@@ -1,0 +1,109 @@
+source $::env(FLOW_DIR)/plan.tcl
+
+# Each group of the top's logic is fenced into its part of the floorplan.
+# The placer keeps every other cell out of a fence, so each one leaves a free
+# margin along the core edge and towards its neighbours, where port, repair
+# and clock buffers can go.
+set margin 10.0
+set target 0.6
+set block [ord::get_db_block]
+
+# groups by register name, without the netlist's escapes; the active
+# configuration sets feed all four quadrants, so they sit with the crossbar
+set patterns [list \
+  register_file {^u_(axi_regs|status_counts|clk_div|rst_cfg)\.} \
+  lane_select {^(gen_lane\[[0-7]\]\.u_window|u_allocator|u_crossbar|u_barrier|u_cfg_sets)\.} \
+  spine {^spine_} \
+  stream {^u_(merge|out_fifo|rst_out|rst_out_ptr)\.}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend patterns lane_$lane "^gen_lane\\\[$lane\\\]\\.u_(port|fifo)\\."
+}
+
+set member [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {group pattern} $patterns {
+    if {[regexp $pattern $name]} {
+      dict set member $inst $group
+      break
+    }
+  }
+}
+
+# Synthesis leaves no name on the gates, so each gate joins the group that
+# most of its loads belong to, working back from the registers. Registers
+# outside every pattern stay free.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [sta::sta_to_db_inst $cell] 1
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $member $inst] || [dict exists $registers $inst]} continue
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set other [$load getInst]
+        if {[$load isInputSignal] && [dict exists $member $other]} { dict incr votes [dict get $member $other] }
+      }
+    }
+    if {![dict size $votes]} continue
+    dict set member $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set changed 1
+  }
+}
+
+set used [dict create]
+dict for {inst group} $member {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  dict set used $group [expr {([dict exists $used $group] ? [dict get $used $group] : 0) + $area}]
+}
+foreach {group pattern} $patterns {
+  if {![dict exists $used $group]} { error "group $group: no register matches $pattern" }
+}
+
+# north band: lane FIFOs under their pins in the upper part, the register
+# file at the west end and the lane select logic centred over the spine below,
+# each as wide as its cells need at the target density
+set lane_span [expr {$core_width / 8.0}]
+set lane_area [tcl::mathfunc::max {*}[lmap lane {0 1 2 3 4 5 6 7} {dict get $used lane_$lane}]]
+set band_split [expr {$core_y1 - 1.5 * $margin - $lane_area / ($target * ($lane_span - $margin))}]
+set band_bottom [expr {$band_y + $::env(QUAD_CHANNEL) / 2.0}]
+set lower_height [expr {$band_split - $margin / 2 - $band_bottom}]
+set file_x1 [expr {$core_x0 + $margin + [dict get $used register_file] / ($target * $lower_height)}]
+set select_half [expr {[dict get $used lane_select] / ($target * $lower_height) / 2}]
+set select_x0 [expr {max($file_x1 + $margin, $center_x - $select_half)}]
+set select_x1 [expr {min($core_x1 - $margin, $center_x + $select_half)}]
+set boxes [dict create \
+  register_file [list [expr {$core_x0 + $margin}] $band_bottom $file_x1 [expr {$band_split - $margin / 2}]] \
+  lane_select [list $select_x0 $band_bottom $select_x1 [expr {$band_split - $margin / 2}]] \
+  spine [list [expr {$spine_x0 + 15}] [expr {$south_y + $margin}] [expr {$spine_x1 - 15}] [expr {$band_y - $margin}]] \
+  stream [list [expr {$core_x0 + $margin}] [expr {$core_y0 + $margin}] [expr {$core_x1 - $margin}] [expr {$fifo_y - $margin}]]]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set x0 [expr {$core_x0 + $lane * $lane_span}]
+  dict set boxes lane_$lane [list [expr {$x0 + $margin / 2}] [expr {$band_split + $margin / 2}] \
+    [expr {$x0 + $lane_span - $margin / 2}] [expr {$core_y1 - $margin}]]
+}
+
+set groups [dict create]
+foreach {group pattern} $patterns {
+  set region [odb::dbRegion_create $block $group]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [dict get $boxes $group] {ord::microns_to_dbu $value}]
+  dict set groups $group [odb::dbGroup_create $region $group]
+}
+dict for {inst group} $member {
+  [dict get $groups $group] addInst $inst
+  odb::dbStringProperty_create $inst region $group
+}
+foreach {group pattern} $patterns {
+  lassign [dict get $boxes $group] x0 y0 x1 y1
+  puts [format "region %-14s %6d instances, %5.1f%% of %.0f x %.0f um" $group \
+    [llength [[dict get $groups $group] getInsts]] [expr {100.0 * [dict get $used $group] / (($x1 - $x0) * ($y1 - $y0))}] \
+    [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}

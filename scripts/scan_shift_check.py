@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+"""Shift a random sequence through every scan chain of a gate-level netlist.
+
+The chains are traced in the netlist from each scan_out bit back to its
+scan_in bit, and the netlist is then simulated in Icarus in shift mode with
+cell models that Yosys builds from the kit's Liberty.  Each scan_out bit must
+repeat its scan_in bit's sequence exactly as many cycles later as its chain
+has flops, and every scan flop must sit on exactly one chain.
+"""
+
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+CELL_LIB = f"{FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+SRAM_LIB = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
+SCAN_FLOP = re.compile(r"sg13g2_sdf")
+
+# Read from the Liberty's function, a latch is dropped, so the stop gate's
+# cell is written here.
+CLOCK_GATE = """module sg13g2_slgcp_1(CLK, GATE, SCE, GCLK);
+  input CLK;
+  input GATE;
+  input SCE;
+  output GCLK;
+  reg enable;
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable <= GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
+
+
+def run(command, log):
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode:
+        sys.exit(f"{command[0]} failed, see {log}")
+
+
+def build_models(work):
+    cells = os.path.join(work, "cells.v")
+    srams = os.path.join(work, "srams.v")
+    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {CELL_LIB}; "
+         f"write_verilog -noattr {cells}"], os.path.join(work, "cells.log"))
+    reads = "; ".join(f"read_liberty -lib {SRAM_LIB}/{name}_typ_1p20V_25C.lib" for name in SRAMS)
+    run(["yosys", "-q", "-p", f"{reads}; write_verilog -blackboxes -noattr {srams}"],
+        os.path.join(work, "srams.log"))
+    with open(os.path.join(work, "clock_gate.v"), "w") as handle:
+        handle.write(CLOCK_GATE)
+    outputs = {}
+    for path in (cells, srams, os.path.join(work, "clock_gate.v")):
+        module = None
+        for line in open(path):
+            found = re.match(r"\s*module\s+(\S+)\s*\(", line)
+            if found:
+                module = found.group(1)
+                outputs[module] = set()
+            found = re.match(r"\s*output\s+(?:\[[^\]]*\]\s*)?(\S+);", line)
+            if found and module:
+                outputs[module].add(found.group(1))
+    return [cells, srams, os.path.join(work, "clock_gate.v")], outputs
+
+
+def parse_netlist(path, top):
+    text = open(path).read()
+    body = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule", text, re.S)
+    if not body:
+        sys.exit(f"no module {top} in {path}")
+    body = body.group(1)
+    ports = []
+    for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+        for name in names.split(","):
+            ports.append((direction, width, name.strip()))
+    assigns = {}
+    for left, right in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", body, re.M):
+        assigns[norm(left)] = norm(right)
+    instances = []
+    pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+    for cell, name, pins in pattern.findall(body):
+        if cell in ("wire", "input", "output", "assign", "module"):
+            continue
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*,|\s*$)", pins, re.S):
+            connections[pin] = norm(net)
+        instances.append((cell, name.lstrip("\\"), connections))
+    return ports, assigns, instances
+
+
+def norm(net):
+    net = net.strip()
+    if net.startswith("\\"):
+        net = net[1:].strip()
+    return net
+
+
+def trace_chains(assigns, instances, outputs, chains):
+    drivers = {}
+    for cell, name, connections in instances:
+        for pin, net in connections.items():
+            if pin in outputs.get(cell, ()):
+                drivers[net] = (cell, name, pin, connections)
+    flops = {name for cell, name, _ in instances if SCAN_FLOP.match(cell)}
+    traced = {}
+    problems = []
+    seen = set()
+    for chain in range(chains):
+        net = f"scan_out[{chain}]"
+        inverted = False
+        members = []
+        while net != f"scan_in[{chain}]":
+            if net in assigns:
+                net = assigns[net]
+                continue
+            if net not in drivers:
+                problems.append(f"chain {chain}: net {net} has no driver after {len(members)} flops")
+                break
+            cell, name, pin, connections = drivers[net]
+            if SCAN_FLOP.match(cell):
+                if name in seen:
+                    problems.append(f"chain {chain}: flop {name} is on a chain twice")
+                    break
+                seen.add(name)
+                members.append(name)
+                net = connections["SCD"]
+            elif re.match(r"sg13g2_(buf|dlygate)", cell):
+                net = connections["A"]
+            elif re.match(r"sg13g2_inv", cell):
+                net = connections["A"]
+                inverted = not inverted
+            else:
+                problems.append(f"chain {chain}: {cell} {name} on the chain")
+                break
+        else:
+            traced[chain] = (len(members), inverted, list(reversed(members)))
+    missing = flops - seen
+    if missing:
+        problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    return traced, problems
+
+
+def read_chain_file(path):
+    lengths = {}
+    for line in open(path):
+        chain, position, _ = line.split(maxsplit=2)
+        lengths[int(chain)] = max(lengths.get(int(chain), 0), int(position) + 1)
+    return lengths
+
+
+def write_bench(path, top, ports, traced, chains, cycles, seed):
+    generator = random.Random(seed)
+    sequence = [[generator.randint(0, 1) for _ in range(cycles)] for _ in range(chains)]
+    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
+    for direction, width, name in ports:
+        kind = "reg" if direction == "input" else "wire"
+        lines.append(f"  {kind} {width} {name};")
+    lines.append("  integer cycle;")
+    lines.append("  integer errors;")
+    lines.append(f"  reg [{chains - 1}:0] pattern [0:{cycles - 1}];")
+    lines.append(f"  {top} dut (")
+    lines.append(",\n".join(f"    .{name}({name})" for _, _, name in ports))
+    lines.append("  );")
+    lines.append("  always #20 clk_core = ~clk_core;")
+    lines.append("  initial begin")
+    for direction, width, name in ports:
+        if direction == "input":
+            lines.append(f"    {name} = 0;")
+    for cycle in range(cycles):
+        word = "".join(str(sequence[chain][cycle]) for chain in reversed(range(chains)))
+        lines.append(f"    pattern[{cycle}] = {chains}'b{word};")
+    lines.append("    errors = 0;")
+    lines.append("    test_mode = 1;")
+    lines.append("    scan_en = 1;")
+    lines.append("    #35 rst_n = 1;")
+    lines.append(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
+    lines.append("      @(negedge clk_core);")
+    lines.append("      scan_in = pattern[cycle];")
+    lines.append("      @(posedge clk_core);")
+    lines.append("      #10;")
+    for chain in range(chains):
+        length, inverted = traced[chain]
+        flip = "~" if inverted else ""
+        lines.append(f"      if (cycle >= {length} && scan_out[{chain}] !== {flip}pattern[cycle - {length - 1}][{chain}]) begin")
+        lines.append(f"        if (errors < 10)")
+        lines.append(f"          $display(\"chain {chain} cycle %0d: scan_out %b, expected %b\", cycle, "
+                     f"scan_out[{chain}], {flip}pattern[cycle - {length - 1}][{chain}]);")
+        lines.append("        errors = errors + 1;")
+        lines.append("      end")
+    lines.append("    end")
+    lines.append("    if (errors == 0)")
+    lines.append("      $display(\"SHIFT PASS\");")
+    lines.append("    else")
+    lines.append("      $display(\"SHIFT FAIL %0d mismatches\", errors);")
+    lines.append("    $finish;")
+    lines.append("  end")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="rte_quadrant")
+    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--work", required=True, help="folder for models, bench and logs")
+    parser.add_argument("--extra", type=int, default=64, help="cycles shifted past the longest chain")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--chain-file", help="the flow's chain order, whose lengths are then expected")
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    models, outputs = build_models(args.work)
+    ports, assigns, instances = parse_netlist(args.netlist, args.top)
+    traced, problems = trace_chains(assigns, instances, outputs, args.chains)
+    for chain, (length, inverted, members) in sorted(traced.items()):
+        print(f"chain {chain}: {length} flops{' inverted' if inverted else ''}, "
+              f"{members[0]} to {members[-1]}")
+    for problem in problems:
+        print(problem)
+
+    # expected lengths
+    # the flow's chain order, where given, so that a cut chain still reaches
+    # the simulation and fails there
+    expected = {chain: entry[:2] for chain, entry in traced.items()}
+    if args.chain_file:
+        planned = read_chain_file(args.chain_file)
+        for chain in range(args.chains):
+            inverted = expected.get(chain, (0, False))[1]
+            if chain in expected and expected[chain][0] != planned.get(chain):
+                problems.append(f"chain {chain}: {expected[chain][0]} flops traced, {planned.get(chain)} planned")
+            expected[chain] = (planned.get(chain, 0), inverted)
+    if len(expected) < args.chains or min(length for length, _ in expected.values()) < 1:
+        sys.exit("SHIFT FAIL: a chain has no length to check against")
+
+    cycles = max(length for length, _ in expected.values()) + args.extra
+    bench = os.path.join(args.work, "scan_shift_tb.v")
+    write_bench(bench, args.top, ports, expected, args.chains, cycles, args.seed)
+    binary = os.path.join(args.work, "scan_shift.vvp")
+    run(["iverilog", "-g2005", "-o", binary, "-s", "scan_shift_tb", bench, args.netlist] + models,
+        os.path.join(args.work, "iverilog.log"))
+    log = os.path.join(args.work, "simulation.log")
+    run(["vvp", "-n", binary], log)
+    result = open(log).read()
+    print(result.strip())
+    if "SHIFT PASS" not in result or problems:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
