@@ -49,5 +49,26 @@ record says otherwise. A blank cell was not measured in that run.
      -
      - ``quad_cts_trial.rst``
 
+   * - back end and first full sign-off
+     - quadrant
+     - GDS, SIGNOFF FAIL (21 pass, 8 fail)
+     - -0.999
+     -
+     - +0.057
+     - 0
+     - 0 (drc pass)
+     - 590,550 um2 cells
+     - ``quad_backend.rst``
+   * - placement on an earlier abstract
+     - top
+     - detailed placement
+     - -1.02
+     - -77.65
+     -
+     - not finished
+     -
+     -
+     - ``top_place.rst``
+
 Function and the project's own checks: ``bench_bring_up.rst`` and
 ``checks_seen_failing.rst``.

@@ -46,3 +46,10 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 against = "mean"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer; shift mode bypasses it with test_mode"
