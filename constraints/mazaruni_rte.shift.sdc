@@ -85,7 +85,7 @@ set_false_path -hold -to $quad_resets
 # clock domain crossings
 set first_stages [get_pins -hierarchical *.stage1*/D]
 if {![llength $first_stages]} { error "no synchronizer first stage found" }
-set lane_entries [get_cells -hierarchical *.u_fifo.mem*]
+set lane_entries [get_cells -hierarchical *.u_fifo.store*]
 if {![llength $lane_entries]} { error "no lane FIFO entry found" }
 
 # Gray pointers between clk_tdc and clk_core, and between clk_out and

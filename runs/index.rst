@@ -59,11 +59,11 @@ record says otherwise. A blank cell was not measured in that run.
      - 0 (drc pass)
      - 590,550 um2 cells
      - ``quad_backend.rst``
-   * - placement on an earlier abstract
+   * - placement, real RTL on the routed quadrant abstract
      - top
      - detailed placement
-     - -1.02
-     - -77.65
+     - -6.16
+     - -5,848
      -
      - not finished
      -

@@ -4,48 +4,34 @@ export PLATFORM = ihp-sg13g2
 export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export FLOW_DIR := $(PROJECT_DIR)/flow/mazaruni_rte
 
-# sources, as the design description lists them; the quadrant's RTL gives its
-# ports only, since its Liberty view makes it a black box
+# sources as the design description lists them, with the quadrant a black
+# box from its Liberty view
 DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/mazaruni_rte.json)
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/mazaruni_rte.func.sdc
 
 # macros: the quadrant abstract, one Liberty view per corner, and the output
-# FIFO SRAM; the partition's build gives the views
+# FIFO SRAM
 QUAD_WORK ?= $(PROJECT_DIR)/build/rte_quadrant
 QUAD_VIEWS ?= $(QUAD_WORK)/views
-QUAD_GDS ?= $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/base/6_final.gds
-QUAD_COPIES = $(WORK_HOME)/quadrant
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FIFO_RAM = RM_IHPSG13_2P_512x32_c2_bm_bist
-
-ifeq ($(wildcard $(QUAD_VIEWS)/rte_quadrant.lef),)
-# Before the partition has views, only synthesis can run: the quadrant is a
-# black box with the ports of its RTL.
-# The track SRAM's view lets the quadrant's RTL elaborate.
-export SYNTH_BLACKBOXES = rte_quadrant
-export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(FIFO_RAM).lef
-export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(FIFO_RAM)_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
-export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(FIFO_RAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(FIFO_RAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(FIFO_RAM).gds
-else
-export ADDITIONAL_LEFS = $(QUAD_COPIES)/rte_quadrant.lef $(SRAM_VIEWS)/lef/$(FIFO_RAM).lef
-export ADDITIONAL_LIBS = $(QUAD_COPIES)/rte_quadrant_typ.lib $(SRAM_VIEWS)/lib/$(FIFO_RAM)_typ_1p20V_25C.lib
-export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
-export ADDITIONAL_SLOW_LIBS = $(QUAD_COPIES)/rte_quadrant_slow.lib $(SRAM_VIEWS)/lib/$(FIFO_RAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(QUAD_COPIES)/rte_quadrant_fast.lib $(SRAM_VIEWS)/lib/$(FIFO_RAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_GDS = $(QUAD_GDS) $(SRAM_VIEWS)/gds/$(FIFO_RAM).gds
-endif
-
-# run-time copies of the abstract with bus bits that the tools can match
-$(QUAD_COPIES)/rte_quadrant_typ.lib: $(wildcard $(QUAD_VIEWS)/rte_quadrant.lef $(QUAD_VIEWS)/rte_quadrant_*.lib)
-	tclsh $(FLOW_DIR)/abstract_views.tcl $(QUAD_VIEWS) $(QUAD_COPIES)
-$(QUAD_COPIES)/rte_quadrant.lef $(QUAD_COPIES)/rte_quadrant_slow.lib $(QUAD_COPIES)/rte_quadrant_fast.lib: $(QUAD_COPIES)/rte_quadrant_typ.lib ;
+export ADDITIONAL_LEFS = $(QUAD_VIEWS)/rte_quadrant.lef $(SRAM_VIEWS)/lef/$(FIFO_RAM).lef
+export ADDITIONAL_SLOW_LIBS = $(QUAD_VIEWS)/rte_quadrant_slow.lib $(SRAM_VIEWS)/lib/$(FIFO_RAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(QUAD_VIEWS)/rte_quadrant_fast.lib $(SRAM_VIEWS)/lib/$(FIFO_RAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/base/6_final.gds $(SRAM_VIEWS)/gds/$(FIFO_RAM).gds
 
 export CORNERS = slow fast
+
+# Synthesis takes the quadrant as a black box from its RTL, whose local
+# parameters Yosys would not find on the Liberty cell. The quadrant's files
+# also need the track SRAM that they instantiate.
+export SYNTH_BLACKBOXES = rte_quadrant
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(FIFO_RAM)_typ_1p20V_25C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # synthesis
 export ABC_AREA = 1

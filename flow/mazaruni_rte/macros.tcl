@@ -23,7 +23,7 @@ set order {}
 foreach ram $fifo_rams {
   set net [get_full_name [get_nets -of_objects [get_pins [get_full_name $ram]/A_DIN\[0\]]]]
   if {![regexp {\[([0-9]+)\]$} $net -> bit]} { error "no word bit in net $net on [get_full_name $ram]/A_DIN\[0\]" }
-  lappend order [list $bit [get_full_name $ram]]
+  lappend order [list $bit [[sta::sta_to_db_inst $ram] getName]]
 }
 lassign [lsort -integer -index 0 $order] low high
 place_macro -macro_name [lindex $low 1] -location [list $fifo_west_x $fifo_y] -orientation R0 -exact

@@ -8,15 +8,17 @@ set margin 10.0
 set target 0.6
 set block [ord::get_db_block]
 
-# groups by register name, without the netlist's escapes; the active
-# configuration sets feed all four quadrants, so they sit with the crossbar
+# groups by register name, without the netlist's escapes, first match
+# first; the spine holds the southern quadrants' registers each way, and the
+# active configuration sets feed all four quadrants, so they sit with the
+# crossbar
 set patterns [list \
+  spine {^u_crossbar\.(ev_valid|ev_data|quad_res_ack|back_[a-z]+)\[} \
   register_file {^u_(axi_regs|status_counts|clk_div|rst_cfg)\.} \
-  lane_select {^(gen_lane\[[0-7]\]\.u_window|u_allocator|u_crossbar|u_barrier|u_cfg_sets)\.} \
-  spine {^spine_} \
-  stream {^u_(merge|out_fifo|rst_out|rst_out_ptr)\.}]
+  lane_select {^(g_lane\[[0-7]\]\.u_window|u_allocator|u_crossbar|u_barrier|u_cfg_sets)\.} \
+  stream {^u_(merge|out_fifo|rst_out_fifo|rst_stream)\.}]
 for {set lane 0} {$lane < 8} {incr lane} {
-  lappend patterns lane_$lane "^gen_lane\\\[$lane\\\]\\.u_(port|fifo)\\."
+  lappend patterns lane_$lane "^g_lane\\\[$lane\\\]\\.u_(port|fifo)\\."
 }
 
 set member [dict create]
@@ -67,7 +69,8 @@ foreach {group pattern} $patterns {
   if {![dict exists $used $group]} { error "group $group: no register matches $pattern" }
 }
 
-# north band: lane FIFOs under their pins in the upper part, the register
+# south band: merge and stream around the FIFO macros, which the placer
+# keeps clear of; north band: lane FIFOs under their pins in the upper part, the register
 # file at the west end and the lane select logic centred over the spine below,
 # each as wide as its cells need at the target density
 set lane_span [expr {$core_width / 8.0}]
@@ -83,7 +86,7 @@ set boxes [dict create \
   register_file [list [expr {$core_x0 + $margin}] $band_bottom $file_x1 [expr {$band_split - $margin / 2}]] \
   lane_select [list $select_x0 $band_bottom $select_x1 [expr {$band_split - $margin / 2}]] \
   spine [list [expr {$spine_x0 + 15}] [expr {$south_y + $margin}] [expr {$spine_x1 - 15}] [expr {$band_y - $margin}]] \
-  stream [list [expr {$core_x0 + $margin}] [expr {$core_y0 + $margin}] [expr {$core_x1 - $margin}] [expr {$fifo_y - $margin}]]]
+  stream [list [expr {$core_x0 + $margin}] [expr {$core_y0 + $margin}] [expr {$core_x1 - $margin}] [expr {$south_y - $margin}]]]
 for {set lane 0} {$lane < 8} {incr lane} {
   set x0 [expr {$core_x0 + $lane * $lane_span}]
   dict set boxes lane_$lane [list [expr {$x0 + $margin / 2}] [expr {$band_split + $margin / 2}] \

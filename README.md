@@ -17,7 +17,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 The design is not signed off. The quadrant partition has been routed to GDS
 and run through `signoff` once (SIGNOFF FAIL, 21 checks pass, 8 fail); the
-top has been placed on an earlier quadrant abstract. Each known miss stands
+top has been placed on the routed quadrant's abstract. Each known miss stands
 in `signoff/pending` or below. Figures come from commit 2f9b7f5's
 configuration on 2026-12-22; the run records in `runs/` name each run.
 
@@ -32,14 +32,16 @@ configuration on 2026-12-22; the run records in `runs/` name each run.
 | quadrant routed setup, sign-off | 0 | -0.999 ns (14 endpoints) | `runs/quad_backend.rst` |
 | quadrant clock insertion, skew | 2.5 ns, 0.6 ns | 2.024 ns, 0.270 ns (flow's extraction) | `runs/quad_backend.rst` |
 | quadrant DRC, LVS | no marker | pass, pass | `runs/quad_backend.rst` |
-| top placed WNS, slow corner | no worse than -0.42 ns | -1.02 ns (estimate, earlier abstract) | `runs/top_place.rst` |
+| top placed WNS, slow corner | no worse than -0.42 ns | -6.16 ns (real RTL on the routed quadrant abstract) | `runs/top_place.rst` |
 | mutants, top and quadrant | 26 of 30, 14 of 20 | 27/30 and 20/20, 27/30 and 19/20 | `runs/bench_bring_up.rst` |
 | four-state reset | no control output unknown | pass | `make four-state` |
 
 Open work, most important first:
 
-* The top's placed timing misses the -0.42 ns target by 0.6 ns on the loop
-  from the allocator back to the eastern lane windows (`runs/top_place.rst`).
+* The top's placed timing misses the -0.42 ns target by far (-6.16 ns, worst
+  at a stop controller's grant enable); repair drove repeaters across the
+  quadrants, and the top synthesizes to 41,861 cells against the locked
+  22,000 (`runs/top_place.rst`).
 * The top's `signoff run --early` is not in CI: before the partition has
   views, the top's synthesized netlist keeps the quadrant black box with its
   parameters, which OpenSTA cannot read, and CI does not place the top.
