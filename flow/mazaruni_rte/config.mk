@@ -37,21 +37,27 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export ABC_AREA = 1
 
 # floorplan: outline and bands in microns, derived from the quadrant outline.
-# Spine and FIFO gap are wider than first planned, because about 320 signals
-# pass between the northern quadrants and 80 um of spine holds about 200
-# routing tracks after derating (see the run notes). The lanes take 250 um
-# each about the centre of the north edge, so that the allocator reaches
-# every lane FIFO in its cycle. The north band is 640 um deep rather than
+# Every signal between the north and south halves of the die passes through
+# the spine, since the quadrants fill the die from edge to edge below the
+# top's highest routing layer: 1,160 nets on the placed top, against the 320
+# that the first plan counted. A 160 um spine overflowed global routing by
+# 307,969 (run 10), and 440 um with feedthrough buffers in the spine
+# brought it to 10,519 (see the back end run record). The FIFO gap below the
+# spine is as wide as the stream logic's fence needs at half density, so
+# that the feedthroughs reach the merge without passing under a macro. The
+# lanes take 250 um each about the centre of the north edge, so that the
+# allocator reaches every lane FIFO in its cycle. The north band is 640 um deep rather than
 # the 440 um that its cells need, because the lane select logic below the
 # lane FIFOs then spans about 1.1 mm instead of 2 mm, which took 4.5 ns off
-# the allocation loop before repair. The south band leaves 180 um
-# under the FIFO macros for the merge and the output FIFO's logic.
+# the allocation loop before repair. The south band holds the FIFO macros
+# against the southern quadrants, the stream logic between them and repair
+# buffers under them.
 export NORTH_BAND = 640
 export LANE_SPAN = 250
 export SOUTH_BAND = 420
-export SPINE_WIDTH = 160
+export SPINE_WIDTH = 440
 export QUAD_CHANNEL = 30
-export FIFO_GAP = 120
+export FIFO_GAP = 1000
 export EDGE_MARGIN = 20
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
@@ -80,9 +86,8 @@ export TNS_END_PERCENT = 20
 export SCAN_CHAIN_CLOCKS = clk_cfg clk_core clk_core clk_core clk_core clk_core clk_out clk_tdc clk_tdc clk_tdc
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # Buffers in the spine for every signal between the halves of the die
-# (spine_feedthrough.tcl), tried with a 440 um spine and FIFO gap; see the
-# back end run record. Off until the floorplan takes them.
-export SPINE_FEEDTHROUGH ?= 0
+# (spine_feedthrough.tcl), so that no net of the top crosses a quadrant.
+export SPINE_FEEDTHROUGH ?= 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 

@@ -21,7 +21,7 @@ foreach region [$block getRegions] {
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
-# trial of the spine feedthroughs, off in the present floorplan
+# buffers in the spine for every signal between the halves of the die
 if {$::env(SPINE_FEEDTHROUGH)} {
   source $::env(FLOW_DIR)/spine_feedthrough.tcl
 }

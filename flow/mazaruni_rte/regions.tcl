@@ -68,6 +68,79 @@ while {$changed} {
   }
 }
 
+# A gate whose cone reaches more than one group joins the group of the
+# registers that feed it, where they all lie in one group and that group is
+# among those it reaches: its own group's paths then stay local, and the
+# others cross once, as they must. By loads alone, the trailer push, which
+# the merge shares with the lane statistics, went to the north band with the
+# eight lanes' loads, and the merge's own lost test crossed the die twice in
+# its cycle. Ports, macros and free registers count as sources of their own.
+proc cone_sources {inst} {
+  global cone_member cone_registers cone_sources
+  if {[dict exists $cone_sources $inst]} { return [dict get $cone_sources $inst] }
+  set found [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} { dict set found port 1 }
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [$other getInst]
+      if {[[$driver getMaster] isBlock]} {
+        dict set found macro 1
+      } elseif {[dict exists $cone_registers $driver]} {
+        dict set found [expr {[dict exists $cone_member $driver] ? [dict get $cone_member $driver] : "free"}] 1
+      } else {
+        foreach key [cone_sources $driver] { dict set found $key 1 }
+      }
+    }
+  }
+  dict set cone_sources $inst [dict keys $found]
+  return [dict keys $found]
+}
+proc cone_sinks {inst} {
+  global cone_member cone_registers cone_sinks
+  if {[dict exists $cone_sinks $inst]} { return [dict get $cone_sinks $inst] }
+  set found [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} { dict set found port 1 }
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      set load [$other getInst]
+      if {[[$load getMaster] isBlock]} {
+        dict set found macro 1
+      } elseif {[dict exists $cone_registers $load]} {
+        dict set found [expr {[dict exists $cone_member $load] ? [dict get $cone_member $load] : "free"}] 1
+      } else {
+        foreach key [cone_sinks $load] { dict set found $key 1 }
+      }
+    }
+  }
+  dict set cone_sinks $inst [dict keys $found]
+  return [dict keys $found]
+}
+# the procedures read the grouping through globals, since the flow sources
+# this script inside a procedure
+set ::cone_member $member
+set ::cone_registers $registers
+set ::cone_sources [dict create]
+set ::cone_sinks [dict create]
+set moved 0
+foreach inst [dict keys $member] {
+  if {[dict exists $registers $inst]} continue
+  set from [cone_sources $inst]
+  set to [cone_sinks $inst]
+  if {[llength $from] != 1 || [llength $to] < 2} continue
+  set group [lindex $from 0]
+  if {$group ne [dict get $member $inst] && $group in $to && [dict exists $patterns $group]} {
+    dict set member $inst $group
+    incr moved
+  }
+}
+puts "regions: $moved gates moved to the group that feeds them"
+
 set used [dict create]
 dict for {inst group} $member {
   set master [$inst getMaster]
@@ -90,13 +163,16 @@ set file_x1 [expr {$core_x0 + $margin + [dict get $used register_file] / ($targe
 set select_half [expr {[dict get $used lane_select] / ($target * $lower_height) / 2}]
 set select_x0 [expr {max($file_x1 + $margin, $center_x - $select_half)}]
 set select_x1 [expr {min($core_x1 - $margin, $center_x + $select_half)}]
-# The stream logic is fenced under the FIFO macros, whose pins face down,
-# across the width of the two macros and their gap, which keeps the merge
-# compact and below the spine. The fence must not cover a macro: the placer
-# spreads a fence's members over every part of its bounding box, macros
-# included, and legalizing 11,000 cells off the macros in an earlier run
-# moved them by up to 1.4 mm.
-set stream_box [list $fifo_west_x [expr {$core_y0 + $margin}] [expr {$fifo_east_x + $fifo_width}] [expr {$fifo_y - $margin}]]
+# The stream logic is fenced in the gap between the FIFO macros, over the
+# band's full depth and straight below the spine, whose feedthroughs bring it
+# the four quadrants' results. Fenced in the strips under the macros, as
+# first planned, it left horizontal overflow where the feedthrough nets fan
+# out from the gap under the western macro. The fence must not cover a macro:
+# the placer spreads a fence's members over every part of its bounding box,
+# macros included, and legalizing 11,000 cells off the macros in an earlier
+# run moved them by up to 1.4 mm.
+set stream_box [list [expr {$fifo_west_x + $fifo_width + $margin}] [expr {$core_y0 + $margin}] \
+  [expr {$fifo_east_x - $margin}] [expr {$south_y - $margin}]]
 
 set boxes [dict create \
   register_file [list [list [expr {$core_x0 + $margin}] $band_bottom $file_x1 [expr {$band_split - $margin / 2}]]] \
