@@ -6,6 +6,7 @@ TOP_WORK = $(CURDIR)/build/mazaruni_rte
 QUAD_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/base
 QUAD_ECO_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/eco
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/base
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/eco
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 QUAD_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rte_quadrant/config.mk WORK_HOME=$(QUAD_WORK)
@@ -15,6 +16,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mazaruni_rte/config.mk WORK_HOME
 	early-top-netlist check-floorplan check-top-floorplan top-clock-report \
 	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-eco-spef quad-eco quad-views \
 	quad-views-early top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
+	top-eco-spef top-eco \
 	signoff signoff-quad signoff-top flat-timing clean
 
 all: quad-place top-place
@@ -98,6 +100,20 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
+# ECO round on the routed top, by the partition's ECO script, against
+# sign-off's parasitics of the top's base database
+TOP_ECO_SPEF ?= $(CURDIR)/build/signoff/mazaruni_rte.base/parasitics
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+
+top-eco-spef: top-final
+	signoff run signoff/mazaruni_rte.toml -D variant=base --only parasitics --out build/signoff/mazaruni_rte.base
+
+top-eco: top-eco-spef
+	$(TOP_ECO_FLOW) ECO_BASE=$(TOP_RESULTS) ECO_SPEF=$(TOP_ECO_SPEF) \
+	  RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_ECO_FLOW) do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+
 # constraints and taps on the placed partition and the synthesized top
 early: early-quad early-top-netlist
 
@@ -135,7 +151,7 @@ check-top-floorplan:
 signoff-quad: quad-views
 	signoff run signoff/rte_quadrant.toml
 
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/mazaruni_rte.toml
 
 signoff: signoff-quad signoff-top

@@ -5,11 +5,14 @@ design = "designs/mazaruni_rte.json"
 # the quadrant's views; CI's early run points this at views written from the
 # placed quadrant (make quad-views-early)
 quad_views = "build/rte_quadrant/views"
+# the flow variant of the final database: base, or eco for the scripted ECO
+# round on the routed database
+variant = "eco"
 
 [files]
 synth = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/base/1_2_yosys.v"
-odb = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/base/6_final.odb"
-gds = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/base/6_final.gds"
+odb = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/$variant/6_final.odb"
+gds = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -10,6 +10,8 @@ DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/mazaruni_rte.func.sdc
+# the functional constraints, which the scripted ECO round reads
+export FUNC_SDC = $(SDC_FILE)
 
 # macros: the quadrant abstract, one Liberty view per corner, and the output
 # FIFO SRAM
