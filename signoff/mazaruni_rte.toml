@@ -1,5 +1,8 @@
 include = "signoff/mazaruni_rte.limits.toml"
 design = "designs/mazaruni_rte.json"
+# the die holds four partitions flat, so every tool gets three times its
+# standard time-out
+patience = 3
 
 [vars]
 # the quadrant's views; CI's early run points this at views written from the
@@ -46,3 +49,10 @@ reason = "scan chains are stitched by the flow after placement; functional mode 
 # adds its own run's power.
 [power]
 mode = "func"
+
+# The kit's extra rules are left out at the top, as a release run leaves them
+# out above 10,000 cells. With them, DRC of the partition alone (1.9 mm2)
+# took 3.3 hours in its sign-off run, which passed them; the main rules run
+# here over the whole 12.5 mm2 die, partitions included.
+[decks]
+extra_rules = false
