@@ -107,6 +107,7 @@ export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
