@@ -7,6 +7,8 @@ options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [platform + "/lef/sg13g2_tech.lef", platform + "/lef/sg13g2_stdcell.lef",
                     sram + "/RM_IHPSG13_1P_256x64_c2_bm_bist.lef", sram + "/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"]
+# a hardened block's abstract, for a picture of the top
+config.lef_files += os.environ.get("PICTURE_LEFS", "").split()
 config.produce_cell_outlines = True
 options.lefdef_config = config
 
@@ -30,4 +32,4 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(pngname, 640, 654)
+view.save_image(pngname, int(os.environ.get("PICTURE_WIDTH", "640")), int(os.environ.get("PICTURE_HEIGHT", "654")))
