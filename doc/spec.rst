@@ -973,13 +973,15 @@ supply pins. The quadrant's supply pins are on TopMetal1.
 The top places the quadrants in a 2 x 2 array, R0 in the west and MY in the
 east, under a north band of 640 um and over a south band of 420 um. The
 plain channel between a northern and a southern quadrant is 30 um (26.5 um
-once snapped to rows). The spine, 160 um wide, runs between the western and
-eastern quadrants and holds only repeaters, trunk buffers and the spine
-registers, because about 320 signals pass between the northern quadrants and
-the south band and 80 um of spine holds about 200 tracks once derated. The
-placed top of the first back end pass has 1,160 nets crossing between the
-halves, far more than the 160 um spine holds, so the spine and the FIFO gap
-below it are under revision (run record Top back end, first pass). Lane
+once snapped to rows). The spine, 440 um wide, runs between the western and
+eastern quadrants. The quadrants fill the die from edge to edge below the
+top's highest routing layer, so every signal between the north and south
+halves of the die passes through the spine: 1,160 nets on the placed top,
+against the 320 of the first plan, for which 160 um had been set aside.
+Each such net passes a feedthrough buffer at the spine's north end, at its
+south end, or in the spine at channel height for a port on the channel, so
+that no top net crosses a quadrant. The spine also holds the trunk buffers
+and the spine registers (run record Top back end, second pass). Lane
 pins run west to east along the middle 2,000 um of the north edge, 250 um a
 lane, with ``clk_tdc`` at the middle and each lane FIFO below its pins, so
 that the allocator reaches every lane FIFO in its cycle. The register file
@@ -990,9 +992,11 @@ rather than the 440 um its cells need, so that this lane select logic spans
 about 1.1 mm and not 2 mm. ``clk_core`` and the resets are on
 the west edge facing the plain channel, and the AXI4-Lite, ``cfg_phase`` and
 ``quad_*`` pins at its north end. The two output FIFO macros sit in the south
-band either side of a 120 um gap below the spine, pins facing south, with the
-merge, FIFO control and stream registers in the 180 um between them and the
-south edge.
+band either side of a 1,000 um gap below the spine, against the southern
+quadrants with their pins facing south. The merge, FIFO control and stream
+registers fill the gap over the band's full depth, where the spine's
+feedthroughs reach them without passing under a macro; the strips under the
+macros hold repair and clock buffers.
 The test pins are on the east edge. The top adds TopMetal2 straps, joined to
 the quadrants' TopMetal1 pins, and a TopMetal1 and TopMetal2 ring that feeds
 the grid.
@@ -1070,11 +1074,11 @@ The top's core is two quadrant dies and the spine wide, and two quadrant
 dies, the plain channel and both bands high, with a margin of 20 um at every
 edge:
 
-* width 2 x 1,357.92 + 160 + 2 x 20 = 2,916 um,
+* width 2 x 1,357.92 + 440 + 2 x 20 = 3,196 um,
 * height 420 + 2 x 1,387.26 + 30 + 640 + 2 x 20 = 3,905 um.
 
-Snapped to sites and rows, the die is 2,916.48 x 3,912.30 um (11.41 mm2),
-1.34:1 and taller than wide. Outside the quadrants the top has about 3.9 mm2
+Snapped to sites and rows, the die is 3,196.32 x 3,912.30 um (12.50 mm2),
+1.22:1 and taller than wide. Outside the quadrants the top has about 5.0 mm2
 for about 1.1 mm2 of cells and macros after scan replacement; the bands are
 deeper than the cells need, so that the lane select logic and the merge stay
 compact (run record Top placement on the quadrant abstract).
