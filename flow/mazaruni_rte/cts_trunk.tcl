@@ -47,7 +47,9 @@ proc clock_buffer {name cell x y input} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   lassign [clear_of_macros $x $y] x y
-  set inst [odb::dbInst_create $block $master $name]
+  # the buffer takes a name of its own, since a netlist declares instances
+  # and nets in one scope
+  set inst [odb::dbInst_create $block $master ${name}_buf]
   $inst setLocation [ord::microns_to_dbu [expr {$x - [ord::dbu_to_microns [$master getWidth]] / 2}]] \
     [ord::microns_to_dbu [expr {$y - [ord::dbu_to_microns [$master getHeight]] / 2}]]
   $inst setPlacementStatus PLACED

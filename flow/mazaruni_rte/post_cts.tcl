@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
       set buffer [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_macro]
       $buffer setLocation {*}[$leaf getLocation]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block [$buffer getName]]
+      set net [odb::dbNet_create $block [$buffer getName]_net]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $parent
       [$buffer findITerm X] connect $net
