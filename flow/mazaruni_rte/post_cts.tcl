@@ -157,7 +157,7 @@ utl::report [format "quadrant pins %s ns, insertion %.3f to %.3f ns, target %.3f
 # placement is legalized before every measurement.
 set taps {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_core_tap_([0-9]+|cfg)$} [$inst getName]]} {
+  if {[regexp {^clk_core_tap_([0-9]+|cfg)_buf$} [$inst getName]]} {
     lappend taps $inst
   }
 }
@@ -179,7 +179,8 @@ proc add_pads {tap cell count} {
   for {set index 0} {$index < $count} {incr index} {
     set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] -buffer_name ${name}_pad \
       -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4}]]]
-    [sta::sta_to_db_inst $pad] rename ${name}_pad_[dict incr ::pads $name]
+    dict incr ::pads $name
+    [sta::sta_to_db_inst $pad] rename ${name}_pad_[dict get $::pads $name]
   }
 }
 
