@@ -169,6 +169,65 @@ record says otherwise. A blank cell was not measured in that run.
      -
      - die 3,196.32 x 3,912.30 um
      - ``top_backend.rst``
-
+   * - run 14, stream logic in a 1,000 um FIFO gap
+     - top
+     - detailed placement and a global route probe
+     - -0.97
+     - -6.87
+     -
+     - 62 (10 iterations)
+     -
+     - die 3,196.32 x 3,912.30 um
+     - ``top_routed.rst``
+   * - run 15, gates with their source fence
+     - top
+     - global route (flow step, 0.2 on Metal2)
+     - -0.022
+     - -0.0
+     - +0.05
+     - 0 (30 iterations)
+     -
+     - die 3,196.32 x 3,912.30 um
+     - ``top_routed.rst``
+   * - run 15, band derating trial
+     - top
+     - global route, stopped
+     -
+     -
+     -
+     - not converged (60 iterations)
+     -
+     -
+     - ``top_routed.rst``
+   * - run 16, north feedthroughs off the corners
+     - top
+     - global route (flow step)
+     - -0.16 (clock tree)
+     -
+     - +0.05
+     - 0 (30 iterations)
+     -
+     - die 3,196.32 x 3,912.30 um
+     - ``top_routed.rst``
+   * - run 15, detailed routing at 12 threads
+     - top
+     - detailed route, running
+     -
+     -
+     -
+     - 0
+     - 5,639 router violations after 4 passes
+     - die 3,196.32 x 3,912.30 um
+     - ``top_routed.rst``
+   * - run 17, fixed clock names
+     - top
+     - detailed route, running
+     - -0.20 (clock tree)
+     -
+     - +0.05
+     - 0 (30 iterations)
+     -
+     - die 3,196.32 x 3,912.30 um
+     - ``top_routed.rst``
 Function and the project's own checks: ``bench_bring_up.rst`` and
 ``checks_seen_failing.rst``.

@@ -19,14 +19,22 @@ The design is not signed off. The partition `rte_quadrant` is signed off:
 routed to GDS, repaired by a scripted ECO on its routed database, and passed
 by a full `signoff run` (SIGNOFF PASS, 28 checks at commit 299d351,
 recorded in `runs/signoff.csv`, and 29 checks when repeated in a fresh build
-on 2026-12-22 with the same layout figures). The top is placed with its
-clock trees built on the quadrant's abstract, but it does not route: global
-routing overflows in the 160 um spine and over the quadrant abstracts
-(`runs/top_backend.rst`), so the top has no GDS and no full sign-off run.
-Figures for the top come from the runs named in the table.
-The top's RTL changed after the quadrant's sign-off run (merge, crossbar,
-barrier, allocator); the bench, coverage and mutants were repeated on it
-and pass, and the quadrant's own RTL is unchanged.
+on 2026-12-22 with the same layout figures). The top has a routable
+floorplan since commit 4028f4a: a 440 um spine in which every signal between
+the halves of the die passes a feedthrough buffer, and the stream logic in
+a 1,000 um gap between the output FIFO macros, on a die of 3,196.32 x
+3,912.30 um. Its global route has no overflow, with -0.022 ns of setup slack
+and hold met after the flow's repair (run 15, `runs/top_routed.rst`).
+Detailed routing of that global route is not yet clean: 5,639 router
+violations after four passes (46,887 after the first), mostly Metal2 shorts
+where the spine's feedthrough buffers meet the lane select logic and the
+stream logic. Run 15's netlist also carries clock cell names that no
+Verilog reader takes (fixed since; run 17 repeats the top with the fix).
+The top has no GDS and no full sign-off run. Figures for the top come from
+the runs named in the table. The top's RTL changed after the quadrant's
+sign-off run (merge, crossbar, barrier, allocator); the bench, coverage and
+mutants were repeated on it and pass, and the quadrant's own RTL is
+unchanged.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,29 +50,29 @@ and pass, and the quadrant's own RTL is unchanged.
 | quadrant DRC, LVS, antenna | no marker | pass | `runs/quad_signoff.rst` |
 | quadrant coverage, lines and branches | 90% | 98.5%, 95.6% | `runs/quad_signoff.rst` |
 | mutants, top and quadrant | 26 of 30, 14 of 20 | pass at both levels, 4 survivors at the top listed | `make bench`, `runs/bench_bring_up.rst` |
-| top placed WNS, slow corner | no worse than -0.42 ns | -1.15 ns (run 10, merge lost test); -0.25 ns with the merge change and a 440 um spine (trial) | `runs/top_backend.rst` |
-| top clk_core to quadrant pins | at most 2.2 ns | 1.345 ns (tree, placement parasitics) | `make top-clock-report`, run 10 |
-| top clk_core latest arrival, skew | 5.1 ns, 0.8 ns | 3.239 ns, 0.280 ns (tree, placement parasitics) | `make top-clock-report`, run 10 |
-| clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.284/0.031 ns, 1.054/0.307 ns (tree, placement parasitics) | `make top-clock-report`, run 10 |
-| top global route overflow | 0 | 307,969 (run 10); 10,519 with a 440 um spine and FIFO gap and spine feedthroughs (trial) | `runs/top_backend.rst` |
-| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); top netlist of placement run 2 pass (10 chains, at most 757 flops) | `scripts/scan_shift_check.py` |
-| top scan chains | one clock each, at most 1,000 flops | 10 chains, 407 to 770 flops | `make check-top-floorplan`, run 10 |
+| top placed WNS, slow corner | no worse than -0.42 ns | -0.33 ns (run 15); -0.022 ns after global route repair | `runs/top_routed.rst` |
+| top clk_core to quadrant pins | at most 2.2 ns | 1.410 ns (tree, placement parasitics) | `make top-clock-report`, run 15 |
+| top clk_core latest arrival, skew | 5.1 ns, 0.8 ns | 3.386 ns, 0.462 ns (tree, placement parasitics) | `make top-clock-report`, run 15 |
+| clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.288/0.146 ns, 0.781/0.160 ns (tree, placement parasitics) | `make top-clock-report`, run 15 |
+| top global route overflow | 0 | 0 (run 15, flow step, 30 iterations) | `runs/top_routed.rst` |
+| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); top clock tree netlist of run 17 pass (10 chains, at most 774 flops) | `scripts/scan_shift_check.py`, `runs/top_routed.rst` |
+| top scan chains | one clock each, at most 1,000 flops | 10 chains, 407 to 774 flops | `make check-top-floorplan`, run 15 |
 | four-state reset | no control output unknown | pass | `make four-state` |
 
 Open work, most important first:
 
-* The top does not route. All signals between the north and south halves
-  of the die (1,160 nets in run 10) pass through the spine, and the
-  resizer's long-wire repeaters, placed on straight lines, route across the
-  quadrant abstracts. Trials with a 440 um spine and FIFO gap and buffers in
-  the spine for every crossing signal (`flow/mazaruni_rte/spine_feedthrough.tcl`,
-  off by default) cut the global route overflow from 307,969 to 10,519; the
-  rest lies in the south band, the spine and over the quadrants
-  (`runs/top_backend.rst`).
-* Not done at the top: detailed routing, GDS, a full `signoff run`, IR drop
-  from its ring, flat timing across the hierarchy on final netlists, and the
-  restart run on the final netlist. The RTL is not frozen, because the
-  floorplan change may still call for spine registers.
+* The top does not yet route in detail. Run 15's detailed routing was at
+  5,639 violations after four passes, in the densest cell areas
+  (`runs/top_routed.rst`), with run 17 following it with fixed clock cell
+  names. Candidates, not yet tried, are written in that record.
+* Not done at the top: GDS, the ECO round (`make top-eco`, written and not
+  yet run), a full `signoff run`, IR drop from its ring, flat timing across
+  the hierarchy on final netlists, the scan shift check and the restart run
+  on the final netlist. The RTL is not frozen.
+* The top's flow places no antenna diodes beside the gates that the
+  quadrants drive. Those nets rely on the flow's antenna repair, which reads
+  no antenna values from the quadrant's abstract; the quadrant's own inputs
+  have diodes inside it.
 * The top's synthesized size is 32,635 cells against the ceiling of 33,000.
 * Lane buffering is sized for the workload. A stopped quadrant reopens its
   gate while work waits, so a stop never holds the lanes, but the barrier
@@ -85,7 +93,7 @@ reference model's tests.
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make quad-place`, `make quad-route`, `make quad-final` | partition flow by stage (`synth`, `floorplan`, `gpl`, `place`, `cts`, `route`, `final`) |
 | `make quad-eco`, `make quad-views` | sign-off extraction of the routed partition, the ECO round on it, and the partition's abstract and Liberty views per corner |
-| `make top-place`, `make top-cts`, `make top-final` | top flow by stage, on the partition's views |
+| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | top flow by stage, on the partition's views, and the scripted ECO round on the routed top (not yet run) |
 | `make four-state`, `make latency`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report`, `make flat-timing` | the project's own checks (flat timing needs both levels' sign-off runs and has not yet run on a routed top) |
 | `make signoff` | both levels to GDS and a full `signoff run` of each |
 
