@@ -216,7 +216,7 @@ record says otherwise. A blank cell was not measured in that run.
      -
      -
      - 0
-     - 5,639 router violations after 4 passes
+     - 1,271 router violations after 8 passes
      - die 3,196.32 x 3,912.30 um
      - ``top_routed.rst``
    * - run 17, fixed clock names

@@ -198,6 +198,21 @@ one that continues. Violations after each pass:
    * - 4
      - 5,639 (2,356 Metal2 shorts, 1,565 Metal2 spacing, 879 Metal3 shorts)
      - 17
+   * - 5
+     - 2,480
+     - 13
+   * - 6
+     - 1,756
+     - 9
+   * - 7
+     - 1,442
+     - 10
+   * - 8
+     - 1,271 (566 Metal2 shorts, 389 Metal2 spacing, 171 Metal3 shorts)
+     - 10
+
+The passes from the fifth on run beside run 17's routing (24 threads on 15
+cores), so their minutes are longer than alone.
 
 It was still running when this record was written; the row for the
 detailed routing in the run table gives the last pass read.
@@ -234,8 +249,9 @@ run 15 to the picosecond. ``scripts/scan_shift_check.py`` on the netlist
 written from its clock tree database compiles and passes: 10 chains of 100,
 5 x 774, 407, 721, 721 and 722 flops, each shifted through with the flow's
 chain order (``SHIFT PASS``). Its global routing at 12 threads routed without
-overflow in 3 min 40 s, and its detailed routing was still running when this
-record was written.
+overflow in 3 min 40 s, with the same -0.022 ns after repair. Its detailed
+routing met the same 46,887 violations in its first pass, and was still
+running when this record was written.
 
 Not done at the top: a clean detailed route, GDS, the ECO round, a full
 sign-off run, flat timing, IR drop, and the restart run on the final

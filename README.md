@@ -25,8 +25,8 @@ the halves of the die passes a feedthrough buffer, and the stream logic in
 a 1,000 um gap between the output FIFO macros, on a die of 3,196.32 x
 3,912.30 um. Its global route has no overflow, with -0.022 ns of setup slack
 and hold met after the flow's repair (run 15, `runs/top_routed.rst`).
-Detailed routing of that global route is not yet clean: 5,639 router
-violations after four passes (46,887 after the first), mostly Metal2 shorts
+Detailed routing of that global route is not yet clean: 1,271 router
+violations after eight passes (46,887 after the first), mostly Metal2 shorts
 where the spine's feedthrough buffers meet the lane select logic and the
 stream logic. Run 15's netlist also carries clock cell names that no
 Verilog reader takes (fixed since; run 17 repeats the top with the fix).
@@ -62,7 +62,8 @@ unchanged.
 Open work, most important first:
 
 * The top does not yet route in detail. Run 15's detailed routing was at
-  5,639 violations after four passes, in the densest cell areas
+  1,271 violations after eight passes, falling more slowly with each, in
+  the densest cell areas
   (`runs/top_routed.rst`), with run 17 following it with fixed clock cell
   names. Candidates, not yet tried, are written in that record.
 * Not done at the top: GDS, the ECO round (`make top-eco`, written and not
