@@ -5,7 +5,8 @@
 # itself routes straight across a quadrant. A buffer at the spine's north
 # end takes the sinks that lie south of the band, one at its south end the
 # sinks in the south band, and one in the spine at channel height the sinks
-# of a port on the channel.
+# of a port on the channel. The north and south buffers stand inside the
+# spine, below and above its ends.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_buf_4]
 
@@ -73,25 +74,34 @@ proc add_buffer {net sinks x y} {
       $sink disconnect
       $sink connect $out
     } else {
+      # A netlist names a port's net after the port, so the net that the
+      # port leaves must not keep the port's name: written as Verilog, it
+      # would merge with the port and give it two drivers.
+      if {[$net getName] eq [$sink getName]} {
+        $net rename "${name}_in"
+      }
       $sink connect $out
     }
   }
   return $out
 }
 
-# spread the buffers over the spine's width in a few rows at each point
+# The buffers stand in the spine itself, clear of the bands' logic, in
+# columns 25 um in from the quadrants' edges and on every other site row, so
+# that the router reaches each buffer's pins between its neighbours.
 set slots [dict create north 0 south 0 channel 0]
 proc slot_xy {point} {
   upvar slots slots spine_x0 spine_x0 spine_x1 spine_x1 north_y0 north_y0 south_y1 south_y1 channel_y channel_y
   set index [dict get $slots $point]
   dict incr slots $point
-  set columns 40
-  set pitch [expr {($spine_x1 - $spine_x0) / double($columns + 1)}]
-  set x [expr {$spine_x0 + $pitch * (1 + $index % $columns)}]
-  set row [ord::microns_to_dbu [expr {3.78 * ($index / $columns)}]]
+  set columns 32
+  set inset [ord::microns_to_dbu 25.0]
+  set pitch [expr {($spine_x1 - $spine_x0 - 2 * $inset) / double($columns - 1)}]
+  set x [expr {$spine_x0 + $inset + $pitch * ($index % $columns)}]
+  set row [ord::microns_to_dbu [expr {2 * 3.78 * ($index / $columns)}]]
   switch $point {
-    north { set y [expr {$north_y0 + [ord::microns_to_dbu 4.0] + $row}] }
-    south { set y [expr {$south_y1 - [ord::microns_to_dbu 8.0] - $row}] }
+    north { set y [expr {$north_y0 - [ord::microns_to_dbu 20.0] - $row}] }
+    south { set y [expr {$south_y1 + [ord::microns_to_dbu 20.0] + $row}] }
     channel { set y [expr {$channel_y - [ord::microns_to_dbu 40.0] - $row}] }
   }
   list $x $y
