@@ -221,13 +221,23 @@ record says otherwise. A blank cell was not measured in that run.
      - ``top_routed.rst``
    * - run 17, fixed clock names
      - top
-     - detailed route, running
-     - -0.20 (clock tree)
+     - GDS, sign-off FAIL (no ECO round; DRC and LVS not run)
+     - -1.54 (sign-off)
+     - -400.4 (711 endpoints)
+     - -0.0013 (sign-off)
+     - 0 (30 iterations)
+     - 1,756 router violations after 6 passes (stopped)
+     - die 3,196.32 x 3,912.30 um
+     - ``top_routed.rst``, ``top_signoff.rst``
+   * - run 18, feedthrough buffers in the spine (trial)
+     - top
+     - detailed route
+     - -0.177 (global route, after repair)
      -
      - +0.05
-     - 0 (30 iterations)
-     -
+     - 0 (3 extra iterations)
+     - 41 router violations after 7 passes
      - die 3,196.32 x 3,912.30 um
-     - ``top_routed.rst``
+     - ``top_signoff.rst``
 Function and the project's own checks: ``bench_bring_up.rst`` and
 ``checks_seen_failing.rst``.

@@ -43,6 +43,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; functional mode holds the test inputs low"
 
+# Configuration port: the interface manual (Configuration port, Reads and
+# writes) answers only OKAY or SLVERR, decodes word addresses and takes byte
+# 0 of a write with its strobe alone.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10), so bit 0 of each is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are decoded on word addresses; the two byte-address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[*]", "s_axi_wstrb[*]"]
+reason = "a write takes byte 0 of the write data when strobe 0 is set, and bytes 1 to 3 and their strobes are ignored"
+
+# Crossings, after the specification's Clocks and modes and Resets. The
+# partition's reset pin comes first, since rst_n and rst_quad_n reach it raw.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_quad_n"]
+to = ["u_quad_ne.rst_n", "u_quad_nw.rst_n", "u_quad_se.rst_n", "u_quad_sw.rst_n"]
+modes = ["func"]
+reason = "rst_n AND rst_quad_n[q] enters each partition raw; the partition releases it through its own two-flop reset synchronizer on clk_core, which its own sign-off run checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_quad_n", "rst_tdc_n", "rst_out_n"]
+to = ["u_rst_core.stage*", "u_rst_cfg.stage*", "u_rst_tdc_fifo.stage*", "u_rst_lane.stage*", "u_rst_out_fifo.stage*", "u_rst_stream.stage*", "g_stage[*].u_stage.u_quad_rst_sync.stage*"]
+modes = ["func"]
+reason = "every reset is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets; shift mode bypasses them with test_mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_fifo.read_gray", "g_lane[*].u_fifo.write_gray", "u_out_fifo.commit_gray", "u_out_fifo.commit_bin[9]", "u_out_fifo.write_gray"]
+reason = "Gray pointers of the lane FIFOs (clk_tdc and clk_core) and of the output FIFO (clk_core and clk_out), each bit into a two-flop synchronizer; commit_bin[9] is the top bit of the committed count, equal to the Gray code's top bit, which synthesis merged with it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["quad_stop_req"]
+to = ["g_stop[*].u_stop.u_request_sync.stage1"]
+reason = "quad_stop_req[q] is asynchronous and passes a two-flop synchronizer on clk_core (specification, Clock stop and restart)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_fifo.store"]
+to = ["g_lane[*].u_window.head", "g_lane[*].u_window.head_bank", "g_lane[*].u_window.head_request", "g_lane[*].u_window.second", "g_lane[*].u_window.second_bank"]
+reason = "lane FIFO words, written on clk_tdc and read on clk_core only at slots that the synchronized write pointer shows as filled"
+
 # Static drop is judged from the supply pins that the grid puts on the
 # TopMetal1/TopMetal2 ring, so the ring is the feed and no other sources are
 # named. The top's share of the drop is 1.0% of the supply, and each quadrant

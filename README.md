@@ -20,21 +20,24 @@ routed to GDS, repaired by a scripted ECO on its routed database, and passed
 by a full `signoff run` (SIGNOFF PASS, 28 checks at commit 299d351,
 recorded in `runs/signoff.csv`, and 29 checks when repeated in a fresh build
 on 2026-12-22 with the same layout figures). The top has a routable
-floorplan since commit 4028f4a: a 440 um spine in which every signal between
-the halves of the die passes a feedthrough buffer, and the stream logic in
-a 1,000 um gap between the output FIFO macros, on a die of 3,196.32 x
-3,912.30 um. Its global route has no overflow, with -0.022 ns of setup slack
-and hold met after the flow's repair (run 15, `runs/top_routed.rst`).
-Detailed routing of that global route is not yet clean: 1,271 router
-violations after eight passes (46,887 after the first), mostly Metal2 shorts
-where the spine's feedthrough buffers meet the lane select logic and the
-stream logic. Run 15's netlist also carries clock cell names that no
-Verilog reader takes (fixed since; run 17 repeats the top with the fix).
-The top has no GDS and no full sign-off run. Figures for the top come from
-the runs named in the table. The top's RTL changed after the quadrant's
-sign-off run (merge, crossbar, barrier, allocator); the bench, coverage and
-mutants were repeated on it and pass, and the quadrant's own RTL is
-unchanged.
+floorplan since commit 4028f4a (440 um spine with feedthrough buffers,
+1,000 um FIFO gap, die 3,196.32 x 3,912.30 um). Run 17 took it to GDS with
+its detailed routing stopped after six passes (1,756 router violations) and
+no ECO round, and a full `signoff run` on it gave SIGNOFF FAIL: bench,
+gatesim (the restart run on the final netlist), coverage, mutants, power,
+IR, clocks and constraints pass; routing, antenna, setup slack (-1.54 ns at
+the slow corner with maximum RC), electrical, crossings (no entries then),
+structure, equiv and rtl (16 scan outputs whose nets merged in the written
+netlist) fail, and DRC and LVS did not run (`runs/top_signoff.rst`; the
+misses are in `signoff/pending`). Trial run 18, with the feedthrough buffers
+inside the spine, routed to 41 violations after seven passes; that change
+and the netlist name fix are committed and not yet taken to GDS.
+
+RTL freeze: the RTL is frozen at commit 4f42b80, the RTL of runs 15 to 18
+and of the quadrant's sign-off. After the freeze an RTL change needs a
+reason from a report, a review or a failing test. The outline that 53%
+quadrant utilization gives: quadrant 1,357.92 x 1,387.26 um (1.884 mm2),
+die 3,196.32 x 3,912.30 um (12.50 mm2).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,21 +58,29 @@ unchanged.
 | top clk_core latest arrival, skew | 5.1 ns, 0.8 ns | 3.386 ns, 0.462 ns (tree, placement parasitics) | `make top-clock-report`, run 15 |
 | clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.288/0.146 ns, 0.781/0.160 ns (tree, placement parasitics) | `make top-clock-report`, run 15 |
 | top global route overflow | 0 | 0 (run 15, flow step, 30 iterations) | `runs/top_routed.rst` |
+| top detailed routing | no violation | 1,756 after six passes (run 17, stopped); 41 after seven (trial run 18) | `runs/top_signoff.rst` |
+| top setup and hold, sign-off | 0 | -1.54 ns, -0.0013 ns (run 17, no ECO round) | `runs/top_signoff.rst` |
+| top IR drop | 1.0% | ir PASS (run 17, fed at the ring) | `runs/top_signoff.rst` |
+| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 17) | `runs/top_signoff.rst` |
+| top coverage, lines and branches | 90% | coverage PASS (run 17's sign-off run) | `runs/top_signoff.rst` |
 | scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); top clock tree netlist of run 17 pass (10 chains, at most 774 flops) | `scripts/scan_shift_check.py`, `runs/top_routed.rst` |
 | top scan chains | one clock each, at most 1,000 flops | 10 chains, 407 to 774 flops | `make check-top-floorplan`, run 15 |
 | four-state reset | no control output unknown | pass | `make four-state` |
 
 Open work, most important first:
 
-* The top does not yet route in detail. Run 15's detailed routing was at
-  1,271 violations after eight passes, falling more slowly with each, in
-  the densest cell areas
-  (`runs/top_routed.rst`), with run 17 following it with fixed clock cell
-  names. Candidates, not yet tried, are written in that record.
-* Not done at the top: GDS, the ECO round (`make top-eco`, written and not
-  yet run), a full `signoff run`, IR drop from its ring, flat timing across
-  the hierarchy on final netlists, the scan shift check and the restart run
-  on the final netlist. The RTL is not frozen.
+* The top is not yet clean: run 17's sign-off misses are listed in
+  `signoff/pending` with their figures. Next: repeat the top from global
+  placement with the committed feedthrough placement (trial run 18 routed to
+  41 violations), route it to the end with the router's antenna repair, run
+  the ECO round (`make top-eco`), then a full `signoff run` including DRC
+  and LVS, flat timing (`make flat-timing`) and the scan shift check on the
+  final netlist with the quadrants' chains traced through the top.
+* Setup at sign-off reads far worse than in the flow (-1.54 ns against
+  -0.022 ns at global route): the top's flow estimates wire RC at nominal
+  while sign-off extracts the slow corner at maximum RC.
+* Two register taps (26 and 27) got first-level clock buffers with a fanout
+  of 32, over the Liberty limit of 8.
 * The top's flow places no antenna diodes beside the gates that the
   quadrants drive. Those nets rely on the flow's antenna repair, which reads
   no antenna values from the quadrant's abstract; the quadrant's own inputs
