@@ -88,8 +88,9 @@ Counts per violation class:
    * - crossings
      - 6,528 unlisted
      - the top's configuration had no crossing entries. Entries are now
-       written (resets, Gray pointers, stop requests, lane FIFO words) and
-       not yet judged.
+       written (resets, Gray pointers, stop requests, lane FIFO words); the
+       second run passed crossings, 7 of 7 items, with the partition's
+       reset pin taken on its reason alone.
    * - routing
      - Metal2: 615 shorts, 374 spacing; Metal3: 175 shorts, 31 spacing;
        Metal4: 88 shorts, 22 spacing; Metal5: 29 shorts; 373 shorts by net
@@ -124,9 +125,10 @@ coverage, mutants, placement, grid, macros, parasitics, corners, power
 exceptions, ir (static, fed at the TopMetal2 ring pins), levels and goals.
 
 A second full run with the allow and crossing entries was started on the
-same database and was stopped when the work ended; it had passed structure's
-configuration port items and shown the same loops before it stopped. Its
-other checks did not finish.
+same database and was stopped when the work ended; before it stopped it had
+passed structure's configuration port items, crossings (7 of 7), gatesim,
+placement and power, and shown the same loops in structure, equiv and rtl.
+Its other checks did not finish.
 
 Trial run 18: feedthrough buffers in the spine
 ----------------------------------------------

@@ -26,8 +26,8 @@ its detailed routing stopped after six passes (1,756 router violations) and
 no ECO round, and a full `signoff run` on it gave SIGNOFF FAIL: bench,
 gatesim (the restart run on the final netlist), coverage, mutants, power,
 IR, clocks and constraints pass; routing, antenna, setup slack (-1.54 ns at
-the slow corner with maximum RC), electrical, crossings (no entries then),
-structure, equiv and rtl (16 scan outputs whose nets merged in the written
+the slow corner with maximum RC), electrical, crossings (no entries then; passed with the entries
+now listed), structure, equiv and rtl (16 scan outputs whose nets merged in the written
 netlist) fail, and DRC and LVS did not run (`runs/top_signoff.rst`; the
 misses are in `signoff/pending`). Trial run 18, with the feedthrough buffers
 inside the spine, routed to 41 violations after seven passes; that change
