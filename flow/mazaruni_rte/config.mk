@@ -99,8 +99,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 # repeats the cluster settings as flags, so that the Liberty fanout limit of
 # 8 holds on clock nets too. The leaves are sg13g2_buf_8 without dummy loads,
 # because the strip under the output FIFO and the channel have little room.
+# Buffers stand at most 75 um apart along the tree's branches: at 300 um the
+# branches under a tap were too short for any buffer, and each tap's first
+# buffer drove 16 or 32 cluster buffers (13 taps of run 17, fanout limit 8).
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 150 -distance_between_buffers 300 -buf_list sg13g2_buf_8 -dont_use_dummy_load
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 150 -distance_between_buffers 75 -buf_list sg13g2_buf_8 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 export FLOW_SDC = $(SDC_FILE)

@@ -38,6 +38,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # leaves the estimator with stale nets and stops repair (EST-0104)
 remove_fillers
 
+# floorplan repairs that a level needs on an older database
+if {[info exists ::env(ECO_FLOORPLAN_TCL)]} {
+  source $::env(ECO_FLOORPLAN_TCL)
+}
+
 # parasitics and constraints
 # every net is estimated first and then annotated from the sign-off
 # extraction, so that the nets which repair changes are estimated again from
