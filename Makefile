@@ -17,7 +17,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mazaruni_rte/config.mk WORK_HOME
 	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-eco-spef quad-eco quad-views \
 	quad-views-early top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
 	top-eco-spef top-eco \
-	signoff signoff-quad signoff-top flat-timing clean
+	signoff signoff-quad signoff-top scan-shift flat-timing clean
 
 all: quad-place top-place
 
@@ -156,6 +156,16 @@ signoff-top: top-eco
 	signoff run signoff/mazaruni_rte.toml
 
 signoff: signoff-quad signoff-top
+	$(MAKE) scan-shift flat-timing
+
+# scan shift through every chain of the final netlists, the partition alone
+# and the top with the partition's netlist in each quadrant
+scan-shift:
+	$(PYTHON) scripts/scan_shift_check.py $(QUAD_ECO_RESULTS)/6_final.v --top rte_quadrant --chains 8 \
+	  --chain-file $(QUAD_WORK)/reports/ihp-sg13g2/rte_quadrant/base/scan_chains.txt --work build/scan-shift/rte_quadrant
+	$(PYTHON) scripts/scan_shift_check.py $(TOP_ECO_RESULTS)/6_final.v --top mazaruni_rte --chains 42 \
+	  --block $(QUAD_ECO_RESULTS)/6_final.v --chain-file $(TOP_WORK)/reports/ihp-sg13g2/mazaruni_rte/base/scan_chains.txt \
+	  --work build/scan-shift/mazaruni_rte
 
 # flat timing of the top with the quadrants read as netlists and SPEF from
 # both levels' sign-off runs, one sta session for each mode and corner

@@ -7,7 +7,9 @@ cell models that Yosys builds from the kit's Liberty.  Each scan_out bit must
 repeat its scan_in bit's sequence exactly as many cycles later as its chain
 has flops, and every scan flop must sit on exactly one chain.  Hardened
 blocks given by their Liberty view are black boxes, and only the chains of
-the level itself are shifted.
+the level itself are shifted.  Hardened blocks given by their own netlist are
+simulated with the level, and a chain is traced through each instance of
+them from its scan_out pin back to its scan_in pin.
 """
 
 import argparse
@@ -84,7 +86,23 @@ def parse_netlist(path, top):
     body = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule", text, re.S)
     if not body:
         sys.exit(f"no module {top} in {path}")
-    body = body.group(1)
+    return parse_module(body.group(1))
+
+
+def parse_blocks(paths):
+    modules = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            sys.exit(f"no block netlist {path}")
+        found = re.findall(r"\bmodule\s+(\w+)\b(.*?)\bendmodule", open(path).read(), re.S)
+        if not found:
+            sys.exit(f"no module in {path}")
+        for name, body in found:
+            modules[name] = parse_module(body)
+    return modules
+
+
+def parse_module(body):
     ports = []
     for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
         for name in names.split(","):
@@ -104,6 +122,39 @@ def parse_netlist(path, top):
     return ports, assigns, instances
 
 
+def port_bits(width, name):
+    if not width:
+        return [name]
+    first, last = (int(index) for index in width[1:-1].split(":"))
+    step = 1 if last >= first else -1
+    return [f"{name}[{index}]" for index in range(first, last + step, step)]
+
+
+def bit_nets(connection):
+    items = re.findall(r"\\\S+|[^\s,{}]+", connection) if connection.startswith("{") else [connection]
+    bits = []
+    for item in items:
+        sliced = re.fullmatch(r"(\w+)\[(\d+:\d+)\]", item)
+        if sliced:
+            bits += port_bits(f"[{sliced.group(2)}]", sliced.group(1))
+        else:
+            bits.append(norm(item))
+    return bits
+
+
+def pin_nets(cell, name, connections, ports):
+    nets = {}
+    for direction, width, port in ports:
+        if port not in connections:
+            continue
+        bits = bit_nets(connections[port])
+        names = port_bits(width, port)
+        if len(bits) != len(names):
+            sys.exit(f"{cell} {name} pin {port}: {len(bits)} nets for {len(names)} bits")
+        nets.update(zip(names, bits))
+    return nets
+
+
 def norm(net):
     net = net.strip()
     if net.startswith("\\"):
@@ -111,34 +162,93 @@ def norm(net):
     return net
 
 
-def trace_chains(assigns, instances, outputs, chains):
-    drivers = {}
-    for cell, name, connections in instances:
-        for pin, net in connections.items():
-            if pin in outputs.get(cell, ()):
-                drivers[net] = (cell, name, pin, connections)
-    flops = {name for cell, name, _ in instances if SCAN_FLOP.match(cell)}
+def trace_chains(modules, top, outputs, chains):
+    # drivers and scan flops of every module, blocks included
+    levels = {}
+    for module, (ports, assigns, instances) in modules.items():
+        drivers = {}
+        for left, right in assigns.items():
+            drivers.setdefault(left, []).append(("assign", right, None, None))
+        for cell, name, connections in instances:
+            if cell in modules:
+                nets = pin_nets(cell, name, connections, modules[cell][0])
+                for direction, width, port in modules[cell][0]:
+                    for bit in port_bits(width, port):
+                        if direction == "output" and bit in nets:
+                            drivers.setdefault(nets[bit], []).append((cell, name, bit, nets))
+                continue
+            for pin, connection in connections.items():
+                if pin in outputs.get(cell, ()):
+                    for net in bit_nets(connection):
+                        drivers.setdefault(net, []).append((cell, name, pin, connections))
+        inputs = {bit for direction, width, port in ports if direction == "input" for bit in port_bits(width, port)}
+        levels[module] = (drivers, inputs, instances)
+
+    def scan_flops(module, prefix):
+        flops = set()
+        for cell, name, _ in levels[module][2]:
+            if cell in modules:
+                flops |= scan_flops(cell, f"{prefix}{name}/")
+            elif SCAN_FLOP.match(cell):
+                flops.add(prefix + name)
+        return flops
+
+    flops = scan_flops(top, "")
     traced = {}
     problems = []
     seen = set()
     for chain in range(chains):
         net = f"scan_out[{chain}]"
+        module = top
+        prefix = ""
+        stack = []
+        visited = set()
         inverted = False
         members = []
-        while net != f"scan_in[{chain}]":
-            if net in assigns:
-                net = assigns[net]
-                continue
-            if net not in drivers:
-                problems.append(f"chain {chain}: net {net} has no driver after {len(members)} flops")
+        blocks = []
+        while stack or net != f"scan_in[{chain}]":
+            drivers, inputs, _ = levels[module]
+            if (prefix, net) in visited:
+                problems.append(f"chain {chain}: loop through net {prefix}{net} after {len(members)} flops")
                 break
-            cell, name, pin, connections = drivers[net]
-            if SCAN_FLOP.match(cell):
-                if name in seen:
-                    problems.append(f"chain {chain}: flop {name} is on a chain twice")
+            visited.add((prefix, net))
+            found = drivers.get(net, [])
+            if len(found) > 1:
+                names = ", ".join(f"assign from {name}" if cell == "assign" else f"{cell} {prefix}{name}"
+                                  for cell, name, _, _ in found)
+                problems.append(f"chain {chain}: net {prefix}{net} has {len(found)} drivers ({names}) "
+                                f"after {len(members)} flops")
+                break
+
+            # out of a block through its input pin
+            if not found and stack and net in inputs:
+                module, prefix, nets = stack.pop()
+                if net not in nets:
+                    problems.append(f"chain {chain}: pin {net} of {prefix}{blocks[-1]} is not connected")
                     break
-                seen.add(name)
-                members.append(name)
+                net = nets[net]
+                continue
+            if not found and net in inputs:
+                problems.append(f"chain {chain}: reaches input {prefix}{net} after {len(members)} flops")
+                break
+            if not found:
+                problems.append(f"chain {chain}: net {prefix}{net} has no driver after {len(members)} flops")
+                break
+            cell, name, pin, connections = found[0]
+            if cell == "assign":
+                net = name
+            elif cell in modules:
+                stack.append((module, prefix, connections))
+                blocks.append(name)
+                module = cell
+                prefix = f"{prefix}{name}/"
+                net = pin
+            elif SCAN_FLOP.match(cell):
+                if prefix + name in seen:
+                    problems.append(f"chain {chain}: flop {prefix}{name} is on a chain twice")
+                    break
+                seen.add(prefix + name)
+                members.append(prefix + name)
                 net = connections["SCD"]
             elif re.match(r"sg13g2_(buf|dlygate)", cell):
                 net = connections["A"]
@@ -146,10 +256,10 @@ def trace_chains(assigns, instances, outputs, chains):
                 net = connections["A"]
                 inverted = not inverted
             else:
-                problems.append(f"chain {chain}: {cell} {name} on the chain")
+                problems.append(f"chain {chain}: {cell} {prefix}{name} on the chain")
                 break
         else:
-            traced[chain] = (len(members), inverted, list(reversed(members)))
+            traced[chain] = (len(members), inverted, list(reversed(members)), blocks)
     missing = flops - seen
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
@@ -233,23 +343,34 @@ def main():
     parser.add_argument("--chain-file", help="the flow's chain order, whose lengths are then expected")
     parser.add_argument("--blackbox", action="append", default=[], metavar="LIB",
                         help="Liberty view of a hardened block, whose chains are left out")
+    parser.add_argument("--block", action="append", default=[], metavar="NETLIST",
+                        help="netlist of a hardened block, simulated and traced through")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
     models, outputs = build_models(args.work, args.blackbox)
-    ports, assigns, instances = parse_netlist(args.netlist, args.top)
-    traced, problems = trace_chains(assigns, instances, outputs, args.chains)
-    for chain, (length, inverted, members) in sorted(traced.items()):
-        print(f"chain {chain}: {length} flops{' inverted' if inverted else ''}, "
-              f"{members[0]} to {members[-1]}")
+    modules = parse_blocks(args.block)
+    for module in modules:
+        if module in outputs or module == args.top:
+            sys.exit(f"module {module} of a block netlist is also a black box, a cell or the top")
+    modules[args.top] = parse_netlist(args.netlist, args.top)
+    ports = modules[args.top][0]
+    traced, problems = trace_chains(modules, args.top, outputs, args.chains)
+    for chain, (length, inverted, members, _) in sorted(traced.items()):
+        ends = f", {members[0]} to {members[-1]}" if members else ""
+        print(f"chain {chain}: {length} flops{' inverted' if inverted else ''}{ends}")
 
     # expected lengths
-    # the flow's chain order, where given, so that a cut chain still reaches
-    # the simulation and fails there
+    # The flow's chain order, where given, so that a cut chain still reaches
+    # the simulation and fails there. The order covers the level's own
+    # stitching, so a chain traced through a block that it does not list
+    # keeps its traced length.
     expected = {chain: entry[:2] for chain, entry in traced.items()}
     if args.chain_file:
         planned = read_chain_file(args.chain_file)
         for chain in range(args.chains):
+            if chain not in planned and chain in traced and traced[chain][3]:
+                continue
             inverted = expected.get(chain, (0, False))[1]
             if chain in expected and expected[chain][0] != planned.get(chain):
                 problems.append(f"chain {chain}: {expected[chain][0]} flops traced, {planned.get(chain)} planned")
@@ -263,7 +384,7 @@ def main():
     bench = os.path.join(args.work, "scan_shift_tb.v")
     write_bench(bench, args.top, ports, expected, args.chains, cycles, args.seed)
     binary = os.path.join(args.work, "scan_shift.vvp")
-    run(["iverilog", "-g2005", "-o", binary, "-s", "scan_shift_tb", bench, args.netlist] + models,
+    run(["iverilog", "-g2005", "-o", binary, "-s", "scan_shift_tb", bench, args.netlist] + args.block + models,
         os.path.join(args.work, "iverilog.log"))
     log = os.path.join(args.work, "simulation.log")
     run(["vvp", "-n", binary], log)
