@@ -72,7 +72,18 @@ set pins_before [connections $block]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20
+# The top sets ECO_MAX_WIRE_LENGTH to 0, since repeaters on its nets across
+# the quadrants would fall inside the quadrant abstracts (run 19's ECO added
+# 13,993 of them at 300 um and then stopped in global routing).
+set max_wire_length 300
+if {[info exists ::env(ECO_MAX_WIRE_LENGTH)]} {
+  set max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+}
+if {$max_wire_length > 0} {
+  repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+} else {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 
