@@ -144,14 +144,25 @@ detailed_route {*}$route_args
 # antennas
 # a rerouted long net can break the antenna rule again, so each repair is
 # followed by another detailed route
+# The top allows one round and leaves what remains to sign-off, because in
+# run 19 a net that the flow's five rounds could not mend kept each round's
+# new diode and cost a full detailed route a round.
+set rounds 3
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+  set rounds $::env(ECO_ANTENNA_ROUNDS)
+}
 set round 0
-while {[check_antennas] && $round < 3} {
+while {[check_antennas] && $round < $rounds} {
   repair_antennas
   detailed_route {*}$route_args
   incr round
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
-  utl::error FLW 961 "antenna violations remain after $round repairs"
+  if {[info exists ::env(ECO_ANTENNA_LEFT)] && $::env(ECO_ANTENNA_LEFT)} {
+    utl::warn FLW 964 "antenna violations remain after $round repairs, see eco_antennas.log"
+  } else {
+    utl::error FLW 961 "antenna violations remain after $round repairs"
+  }
 }
 if {[detailed_route_num_drvs]} {
   utl::error FLW 962 "[detailed_route_num_drvs] routing violations remain"
