@@ -58,3 +58,37 @@ netlist in a scratch folder. Each bad input below made it fail.
 With a stand-in top, the slack and the clock arrivals are not meaningful,
 because its clock and reset nets have no buffers. Every run also failed on
 negative slack, and no run has yet printed ``FLAT PASS``.
+
+Scan shift through the hierarchy
+--------------------------------
+
+``scripts/scan_shift_check.py`` with ``--block`` (the partition's netlist
+simulated in each quadrant) was run on 2026-12-23 on scratch copies of run
+17's top netlist and the quadrant's ECO netlist. Each bad input failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - outcome
+   * - run 17's top netlist as written, where 16 scan output nets kept the
+       port's name
+     - ``chain 26: net scan_out[26] has 2 drivers (assign from
+       spine_feed_2206_net, sg13g2_buf_1 output4714)`` and the same for
+       chains 27 to 41, ``SHIFT FAIL``, exit 1
+   * - a quadrant netlist with one scan flop's SCD moved to a flop of the
+       next chain
+     - ``chain 14: reaches input scan_in[15] after 311 flops``, ``flop
+       u_quad_nw/u_bank0/w_counts[7]$_DFF_PN0_ is on a chain twice``,
+       ``SHIFT FAIL``, exit 1
+   * - the same flop with its SCE tied low, which only the simulation sees
+     - 442 mismatches on chains 14, 22, 30 and 38, ``SHIFT FAIL``, exit 1
+   * - the feed buffers' inputs put back on the port
+     - ``loop through net scan_out[26] after 0 flops``, ``SHIFT FAIL``,
+       exit 1
+   * - no block netlist at the given path
+     - ``no block netlist ...``, exit 1
+
+With the 16 nets renamed in a scratch copy of run 17's netlist, all 42
+chains traced and shifted (``SHIFT PASS``), and the check passed on run
+19's base netlist without any edit (see ``top_run19.rst``).

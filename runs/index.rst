@@ -239,5 +239,16 @@ record says otherwise. A blank cell was not measured in that run.
      - 41 router violations after 7 passes
      - die 3,196.32 x 3,912.30 um
      - ``top_signoff.rst``
+   * - run 19, committed flow from global placement
+     - top
+     - GDS, sign-off FAIL on the base database (ECO round not completed)
+     - -0.977 (sign-off)
+     - -163.8 (601 endpoints)
+     - +0.033 (sign-off)
+     - 0 (5 extra iterations)
+     - 0 router violations after 5 passes; DRC pass; 1 antenna net
+     - die 3,196.32 x 3,912.30 um
+     - ``top_run19.rst``
+
 Function and the project's own checks: ``bench_bring_up.rst`` and
 ``checks_seen_failing.rst``.

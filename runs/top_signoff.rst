@@ -130,6 +130,35 @@ passed structure's configuration port items, crossings (7 of 7), gatesim,
 placement and power, and shown the same loops in structure, equiv and rtl.
 Its other checks did not finish.
 
+Run 17: DRC and LVS
+-------------------
+
+DRC and LVS were run afterwards on run 17's GDS in a folder of their own
+(``signoff run signoff/mazaruni_rte.toml -D variant=base --only drc,lvs -j 4``).
+DRC took 54 minutes and LVS 56, side by side. Both checked the quadrants and
+the output FIFO macros as black boxes. Tool lines, shortened::
+
+    OPEN  drc          3 of 7 items passed, 3232 s
+            fail rule/M2.a: 11 ... at (1398.32, 3263.11) in mazaruni_rte ...
+            fail rule/M2.b: 198 ... at (1559.84, 3309.79) in mazaruni_rte ...
+            fail rule/M3.b: 25 ... at (1419.48, 427.99) in mazaruni_rte ...
+            fail rule/M4.b: 19 ... at (1455.03, 429.47) in mazaruni_rte ...
+    OPEN  lvs          9 of 11 items passed, 3344 s
+            fail macro/rte_quadrant: 1 faults at the macro's edge: a wire
+              touches its inner Metal1 at (1238.16, 449.82)
+            fail shorts: 93 shorts: VDD ... with _19418_ ...
+
+Every DRC marker lies at the ends of the spine, where the router stopped
+with shorts, and the 93 LVS shorts are the same unfinished routes. The
+macro fault is a floorplan error. ``cut_rows`` cut every row at the six
+macros' outlines and 5 um halo except the three row segments between the
+output FIFO macros just below the south quadrants, and the top one of those
+(y 446.04 to 449.82 um) ran 275 um into ``u_quad_sw``. No cell was placed
+there, but its VDD followpin lay on the quadrant's own Metal1 rail. The top's
+tapcell step now clips every row at the quadrants' outlines and halo
+(commit b5e446f), and the ECO round removes that row and rail from a
+database that was placed before the fix.
+
 Trial run 18: feedthrough buffers in the spine
 ----------------------------------------------
 
@@ -176,8 +205,7 @@ into further. Run 18 was not taken to GDS.
 Not done
 --------
 
-A clean top route, the ECO round, DRC and LVS of the top, a full sign-off
-run to its end, flat timing across the hierarchy, and the scan shift check
-on the final netlist (the chains through the quadrants also pass the top's feedthrough
-buffers, and the check has so far traced only the top's own ten chains,
-with the quadrants as black boxes).
+A clean top route, the ECO round, a full sign-off run to its end, flat
+timing and the scan shift check through the quadrants were left for run 19
+(``top_run19.rst``), which routed clean, passed DRC and the scan shift
+check, and did not complete the ECO round.

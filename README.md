@@ -21,19 +21,22 @@ by a full `signoff run` (SIGNOFF PASS, 28 checks at commit 299d351,
 recorded in `runs/signoff.csv`, and 29 checks when repeated in a fresh build
 on 2026-12-22 with the same layout figures). The top has a routable
 floorplan since commit 4028f4a (440 um spine with feedthrough buffers,
-1,000 um FIFO gap, die 3,196.32 x 3,912.30 um). Run 17 took it to GDS with
-its detailed routing stopped after six passes (1,756 router violations) and
-no ECO round, and a full `signoff run` on it gave SIGNOFF FAIL: bench,
-gatesim (the restart run on the final netlist), coverage, mutants, power,
-IR, clocks and constraints pass; routing, antenna, setup slack (-1.54 ns at
-the slow corner with maximum RC), electrical, crossings (no entries then; passed with the entries
-now listed), structure, equiv and rtl (16 scan outputs whose nets merged in the written
-netlist) fail, and DRC and LVS did not run (`runs/top_signoff.rst`; the
-misses are in `signoff/pending`). Trial run 18, with the feedthrough buffers
-inside the spine, routed to 41 violations after seven passes; that change
-and the netlist name fix are committed and not yet taken to GDS.
+1,000 um FIFO gap, die 3,196.32 x 3,912.30 um). Run 19, the committed flow
+from global placement, routed to no router violation with one antenna net
+left, and a full `signoff run` on its base database (before the ECO round)
+gave SIGNOFF FAIL with these misses: setup -0.977 ns and an output budget
+-0.256 ns at the slow corner with maximum RC, slew and capacitance on long
+nets, one antenna net, and one row segment inside a south quadrant whose
+rail touches the quadrant's Metal1 (a routing short and an LVS fault at the
+macro edge). DRC of the top passed, with the quadrants and the output FIFO
+macros as black boxes. The ECO round, which removes that row
+and repairs timing against sign-off's parasitics, stopped twice in its
+timing repair (GRT-0703), and a third try, with incremental global routing
+started ahead of the estimate, had not ended when this was written. Records:
+`runs/top_run19.rst`, `runs/top_signoff.rst` (run 17); the misses are in
+`signoff/pending`.
 
-RTL freeze: the RTL is frozen at commit 4f42b80, the RTL of runs 15 to 18
+RTL freeze: the RTL is frozen at commit 4f42b80, the RTL of runs 15 to 19
 and of the quadrant's sign-off. After the freeze an RTL change needs a
 reason from a report, a review or a failing test. The outline that 53%
 quadrant utilization gives: quadrant 1,357.92 x 1,387.26 um (1.884 mm2),
@@ -51,36 +54,37 @@ die 3,196.32 x 3,912.30 um (12.50 mm2).
 | quadrant clock insertion, skew | 2.5 ns, 0.6 ns | 2.116 ns, 0.307 ns (`scripts/clock_tree_report.tcl`) | `runs/quad_signoff.rst` |
 | quadrant IR drop | 2.0% | 0.151% | `runs/quad_signoff.rst` |
 | quadrant DRC, LVS, antenna | no marker | pass | `runs/quad_signoff.rst` |
+| top DRC, LVS | no marker | DRC pass; LVS 1 fault at a quadrant's edge (run 19 base) | `runs/top_run19.rst` |
 | quadrant coverage, lines and branches | 90% | 98.5%, 95.6% | `runs/quad_signoff.rst` |
 | mutants, top and quadrant | 26 of 30, 14 of 20 | pass at both levels, 4 survivors at the top listed | `make bench`, `runs/bench_bring_up.rst` |
 | top placed WNS, slow corner | no worse than -0.42 ns | -0.33 ns (run 15); -0.022 ns after global route repair | `runs/top_routed.rst` |
-| top clk_core to quadrant pins | at most 2.2 ns | 1.410 ns (tree, placement parasitics) | `make top-clock-report`, run 15 |
-| top clk_core latest arrival, skew | 5.1 ns, 0.8 ns | 3.386 ns, 0.462 ns (tree, placement parasitics) | `make top-clock-report`, run 15 |
-| clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.288/0.146 ns, 0.781/0.160 ns (tree, placement parasitics) | `make top-clock-report`, run 15 |
-| top global route overflow | 0 | 0 (run 15, flow step, 30 iterations) | `runs/top_routed.rst` |
-| top detailed routing | no violation | 1,756 after six passes (run 17, stopped); 41 after seven (trial run 18) | `runs/top_signoff.rst` |
-| top setup and hold, sign-off | 0 | -1.54 ns, -0.0013 ns (run 17, no ECO round) | `runs/top_signoff.rst` |
-| top IR drop | 1.0% | ir PASS (run 17, fed at the ring) | `runs/top_signoff.rst` |
-| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 17) | `runs/top_signoff.rst` |
-| top coverage, lines and branches | 90% | coverage PASS (run 17's sign-off run) | `runs/top_signoff.rst` |
-| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); top clock tree netlist of run 17 pass (10 chains, at most 774 flops) | `scripts/scan_shift_check.py`, `runs/top_routed.rst` |
+| top clk_core to quadrant pins | at most 2.2 ns | 1.406 ns (tree, placement parasitics) | `make top-clock-report`, run 19 in `runs/top_run19.rst` |
+| top clk_core latest arrival, skew | 5.1 ns, 0.8 ns | 3.409 ns, 0.398 ns (tree, placement parasitics); quadrant skew 0.279 ns | `make top-clock-report`, run 19 |
+| clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.346/0.032 ns, 0.983/0.130 ns (tree, placement parasitics) | `make top-clock-report`, run 19 |
+| top global route overflow | 0 | 0 (run 19, 5 extra iterations) | `runs/top_run19.rst` |
+| top detailed routing | no violation | 0 router violations after five passes (run 19); sign-off routing: 1 short, a row inside a quadrant | `runs/top_run19.rst` |
+| top setup and hold, sign-off | 0 | -0.977 ns, hold pass (run 19 base, no ECO round) | `runs/top_run19.rst` |
+| top IR drop | 1.0% | ir PASS (run 19 base, fed at the ring) | `runs/top_run19.rst` |
+| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 19 base) | `runs/top_run19.rst` |
+| top coverage, lines and branches | 90% | coverage PASS (run 19's sign-off run) | `runs/top_run19.rst` |
+| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); run 19's top netlist with the quadrant netlist in each quadrant pass (42 chains, 26,349 flops) | `make scan-shift`, `runs/top_run19.rst` |
 | top scan chains | one clock each, at most 1,000 flops | 10 chains, 407 to 774 flops | `make check-top-floorplan`, run 15 |
 | four-state reset | no control output unknown | pass | `make four-state` |
 
 Open work, most important first:
 
-* The top is not yet clean: run 17's sign-off misses are listed in
-  `signoff/pending` with their figures. Next: repeat the top from global
-  placement with the committed feedthrough placement (trial run 18 routed to
-  41 violations), route it to the end with the router's antenna repair, run
-  the ECO round (`make top-eco`), then a full `signoff run` including DRC
-  and LVS, flat timing (`make flat-timing`) and the scan shift check on the
-  final netlist with the quadrants' chains traced through the top.
-* Setup at sign-off reads far worse than in the flow (-1.54 ns against
-  -0.022 ns at global route): the top's flow estimates wire RC at nominal
+* The top's ECO round stopped twice in `repair_timing` with GRT-0703 (no
+  routing segment reaches a pin position) at its first move, with
+  incremental global routing started after the estimate; the committed
+  script now starts it ahead of the estimate. Until a round completes,
+  the top keeps the setup, slew, capacitance, row and LVS misses of its base
+  database. Then: the ECO's GDS, a full `signoff run` with `--record`, and
+  flat timing (`make flat-timing`), which has not yet run on a routed top.
+* Setup at sign-off reads worse than in the flow (-0.977 ns against
+  -0.072 ns at global route): the top's flow estimates wire RC at nominal
   while sign-off extracts the slow corner at maximum RC.
-* Two register taps (26 and 27) got first-level clock buffers with a fanout
-  of 32, over the Liberty limit of 8.
+* One antenna net (`spine_feed_2064_net`) stays over the ratio after five
+  diode rounds.
 * The top's flow places no antenna diodes beside the gates that the
   quadrants drive. Those nets rely on the flow's antenna repair, which reads
   no antenna values from the quadrant's abstract; the quadrant's own inputs
@@ -105,8 +109,8 @@ reference model's tests.
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make quad-place`, `make quad-route`, `make quad-final` | partition flow by stage (`synth`, `floorplan`, `gpl`, `place`, `cts`, `route`, `final`) |
 | `make quad-eco`, `make quad-views` | sign-off extraction of the routed partition, the ECO round on it, and the partition's abstract and Liberty views per corner |
-| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | top flow by stage, on the partition's views, and the scripted ECO round on the routed top (not yet run) |
-| `make four-state`, `make latency`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report`, `make flat-timing` | the project's own checks (flat timing needs both levels' sign-off runs and has not yet run on a routed top) |
+| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | top flow by stage, on the partition's views, and the scripted ECO round on the routed top (not yet completed on the top) |
+| `make four-state`, `make latency`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report`, `make scan-shift`, `make flat-timing` | the project's own checks (flat timing needs both levels' sign-off runs and has not yet run on a routed top) |
 | `make signoff` | both levels to GDS and a full `signoff run` of each |
 
 Results go to `build/`, which is not part of the repository.
