@@ -151,10 +151,10 @@ changed nets estimated from placement, no legalization or routing) repaired
 the base database to setup -0.08 ns and hold +0.05 ns (TNS -0.30 ns) with 241
 buffers, 391 upsized cells and 34 hold buffers. Its hold repair also mended
 -0.436 ns on ``u_cfg_sets.committed_cfg[30]`` from ``clk_cfg``, a miss that
-sign-off, timing one corner at a time, does not see (hold +0.033 ns). The
-committed ECO now starts incremental global routing before the estimate
-(``ECO_GRT_FIRST=1`` for the top); that try was started on run 19 and had
-not ended when this record was written.
+sign-off, timing one corner at a time, does not see (hold +0.033 ns). A third
+try started incremental global routing ahead of the estimate and stopped at
+the same point, so that change was taken back. The GRT-0703 net was not
+found, because the message names none.
 
 Not done
 --------

@@ -49,14 +49,6 @@ if {[info exists ::env(ECO_FLOORPLAN_TCL)]} {
 # placement while the rest keep the extracted values. The extraction is read
 # again after the constraints, because the port budgets take the clock
 # arrival from the parasitics that are loaded when the file is read.
-# The top starts incremental global routing before the estimate, because
-# started after it, run 19's repair_timing took its first changed net's
-# parasitics from a global route that reached no pin (GRT-0703).
-set routing_first [expr {[info exists ::env(ECO_GRT_FIRST)] && $::env(ECO_GRT_FIRST)}]
-if {$routing_first} {
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-}
 source $::env(FLOW_DIR)/set_rc.tcl
 estimate_parasitics -placement
 read_signoff_parasitics
@@ -77,10 +69,8 @@ foreach inst [$block getInsts] {
 }
 set pins_before [connections $block]
 
-if {!$routing_first} {
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 # The top sets ECO_MAX_WIRE_LENGTH to 0, since repeaters on its nets across
 # the quadrants would fall inside the quadrant abstracts (run 19's ECO added
