@@ -153,8 +153,12 @@ buffers, 391 upsized cells and 34 hold buffers. Its hold repair also mended
 -0.436 ns on ``u_cfg_sets.committed_cfg[30]`` from ``clk_cfg``, a miss that
 sign-off, timing one corner at a time, does not see (hold +0.033 ns). A third
 try started incremental global routing ahead of the estimate and stopped at
-the same point, so that change was taken back. The GRT-0703 net was not
-found, because the message names none.
+the same point, so that change was taken back. A fourth try from a
+scratch copy of the script ran a plain ``global_route`` (which routed no
+net, since every net had wires) before starting incremental routing; its
+first repair move ran for some minutes and then stopped with GRT-0703 as
+well. The net behind GRT-0703 was not found, because the message names
+none.
 
 Not done
 --------

@@ -30,8 +30,8 @@ nets, one antenna net, and one row segment inside a south quadrant whose
 rail touches the quadrant's Metal1 (a routing short and an LVS fault at the
 macro edge). DRC of the top passed, with the quadrants and the output FIFO
 macros as black boxes. The ECO round, which removes that row
-and repairs timing against sign-off's parasitics, stopped three times in
-its timing repair (GRT-0703) and has not completed on the top. Records:
+and repairs timing against sign-off's parasitics, stopped in its timing
+repair (GRT-0703) in each of four tries and has not completed on the top. Records:
 `runs/top_run19.rst`, `runs/top_signoff.rst` (run 17); the misses are in
 `signoff/pending`.
 
@@ -75,7 +75,7 @@ Open work, most important first:
 * The top's ECO round stops in `repair_timing` with GRT-0703 (no routing
   segment reaches a pin position) at its first move whenever incremental
   global routing is running, started before or after the parasitic
-  estimate. Without incremental routing the same repair reached -0.08 ns
+  estimate or after a plain global route. Without incremental routing the same repair reached -0.08 ns
   setup and +0.05 ns hold, so the next step is to find the net whose global
   route misses its pin, or to route the repaired nets by a full global route
   with the other nets' wires kept. Until a round completes,
