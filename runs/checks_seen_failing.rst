@@ -27,8 +27,9 @@ on 2026-12-22, to show that it fails.
 Flat timing
 -----------
 
-``scripts/flat_timing.tcl`` (``make flat-timing``) has not yet been run on a
-routed top. It was run with the quadrant's sign-off netlist and SPEF and, in
+``scripts/flat_timing.tcl`` (``make flat-timing``) was shown failing before
+any top was routed (its first run on a routed top is in ``top_run19.rst``).
+It was run with the quadrant's sign-off netlist and SPEF and, in
 place of the top's ``layout/final.v``, the top's synthesized netlist, once
 without a SPEF and once with a test SPEF of lumped wires written for that
 netlist in a scratch folder. Each bad input below made it fail.

@@ -160,13 +160,29 @@ first repair move ran for some minutes and then stopped with GRT-0703 as
 well. The net behind GRT-0703 was not found, because the message names
 none.
 
+Flat timing
+-----------
+
+``make flat-timing`` on the base database's sign-off folder
+(``TOP_OUT=build/signoff/mazaruni_rte.run19base``, the quadrant's sign-off
+netlist and SPEF in each of the four quadrants, 193,948 instances) gave for
+func at the slow corner::
+
+    FLAT func slow setup path 1 -0.977 u_crossbar.hit_block$_DFF_PN0_/Q -> u_crossbar.ev_data[1]$_DFF_PN0_/D (clk_core)
+    FLAT func slow hold path 1 0.180 tdc_data[111] -> g_lane[4].u_port.fifo_word[3]$_DFF_P_/D (clk_tdc)
+    FLAT func slow setup_wns -0.977 tns -164.218 hold_wns 0.180 unconstrained 4 latest_clk_core_ns quadrant 3.344 top 3.145
+    FLAT func slow FAIL, 1 problems
+
+Flat setup equals the top's sign-off figure, so the partition's views
+hide nothing at this corner. The session took 20 minutes. The fast corner
+and the shift mode were still running when this record was written.
+
 Not done
 --------
 
 The ECO round on the top, its GDS and sign-off (with ``--record``, which
-writes the top's row in ``runs/signoff.csv``), and flat timing across the
-hierarchy, which needs a routed top's sign-off run and has not yet run on
-one. The trunk buffer ``clk_core_trunk_south_band_buf`` drives 9 pins and
+writes the top's row in ``runs/signoff.csv``), and flat timing of the
+repaired top in both modes and corners. The trunk buffer ``clk_core_trunk_south_band_buf`` drives 9 pins and
 ``_51136_`` 12 in the STA reports, against Liberty's limit of 8. Sign-off's
 fanout items passed, since it counts antenna diodes as capacitance and not
 as fanout; whether diodes make up the difference was not checked.
