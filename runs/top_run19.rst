@@ -173,9 +173,16 @@ func at the slow corner::
     FLAT func slow setup_wns -0.977 tns -164.218 hold_wns 0.180 unconstrained 4 latest_clk_core_ns quadrant 3.344 top 3.145
     FLAT func slow FAIL, 1 problems
 
-Flat setup equals the top's sign-off figure, so the partition's views
-hide nothing at this corner. The session took 20 minutes. The fast corner
-and the shift mode were still running when this record was written.
+and for func at the fast corner::
+
+    FLAT func fast hold path 1 0.033 u_out_fifo.write_word[59]$_DFF_P_/Q -> u_out_fifo.g_macro[1].u_sram.u_macro/A_DIN[27] (clk_core)
+    FLAT func fast setup_wns 2.353 tns 0.000 hold_wns 0.033 unconstrained 4 latest_clk_core_ns quadrant 1.452 top 1.340
+    FLAT func fast PASS
+
+Flat setup and hold equal the top's sign-off figures (-0.977 ns, +0.033 ns),
+so the partition's views hide nothing in func. Each session took about 10
+to 20 minutes. The shift mode was still running when this record was
+written.
 
 Not done
 --------

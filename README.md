@@ -67,7 +67,7 @@ die 3,196.32 x 3,912.30 um (12.50 mm2).
 | top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 19 base) | `runs/top_run19.rst` |
 | top coverage, lines and branches | 90% | coverage PASS (run 19's sign-off run) | `runs/top_run19.rst` |
 | scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); run 19's top netlist with the quadrant netlist in each quadrant pass (42 chains, 26,349 flops) | `make scan-shift`, `runs/top_run19.rst` |
-| flat timing, func, slow corner | 0 | setup -0.977 ns, hold +0.180 ns (run 19 base; fast corner and shift mode not finished) | `make flat-timing`, `runs/top_run19.rst` |
+| flat timing, func | 0 | slow: setup -0.977 ns, hold +0.180 ns; fast: setup +2.353 ns, hold +0.033 ns (run 19 base; shift mode not finished) | `make flat-timing`, `runs/top_run19.rst` |
 | top scan chains | one clock each, at most 1,000 flops | 10 chains, 407 to 774 flops | `make check-top-floorplan`, run 15 |
 | four-state reset | no control output unknown | pass | `make four-state` |
 
@@ -83,7 +83,7 @@ Open work, most important first:
   the top keeps the setup, slew, capacitance, row and LVS misses of its base
   database. Then: the ECO's GDS, a full `signoff run` with `--record`, and
   flat timing (`make flat-timing`) in both modes and corners; on run 19's
-  base only func at the slow corner has finished (setup -0.977 ns).
+  base only func has finished (slow setup -0.977 ns, fast PASS).
 * Setup at sign-off reads worse than in the flow (-0.977 ns against
   -0.072 ns at global route): the top's flow estimates wire RC at nominal
   while sign-off extracts the slow corner at maximum RC.
