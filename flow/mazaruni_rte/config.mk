@@ -25,6 +25,11 @@ export ADDITIONAL_FAST_LIBS = $(QUAD_VIEWS)/rte_quadrant_fast.lib $(SRAM_VIEWS)/
 export ADDITIONAL_GDS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/eco/6_final.gds $(SRAM_VIEWS)/gds/$(FIFO_RAM).gds
 
 export CORNERS = slow fast
+# Wire RC at every stage: the platform's values, scaled to sign-off's
+# maximum RC at the slow corner and its minimum at the fast one, as in the
+# partition. Run 19 estimated the top at nominal RC and read -0.07 ns after
+# repair at global route against -0.98 ns at sign-off.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # Synthesis takes the quadrant as a black box from its RTL, whose local
 # parameters Yosys would not find on the Liberty cell. The quadrant's files
@@ -106,6 +111,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 150 -distance_between_buffers 75 -buf_list sg13g2_buf_8 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
+# Repair margins as in the partition, with more on slew and capacitance:
+# after detailed routing and its antenna diodes run 19 had 18 pins over the
+# slew limit (up to 12% over) and 49 over the capacitance limit (up to 47%).
+export SETUP_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
@@ -114,3 +125,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Antenna repair after detailed routing: three rounds. In run 19 the fourth
+# and fifth rounds each cost a detailed routing pass for one net that
+# diodes could not mend; the ECO round has a round of its own.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
