@@ -69,8 +69,23 @@ foreach inst [$block getInsts] {
 }
 set pins_before [connections $block]
 
+# Global routing of the changed nets: incremental by default. The top sets
+# ECO_GRT to plain, since on its routed database incremental global routing
+# stopped at the first repair move in four tries (GRT-0703, run 19). Repair
+# then estimates the nets that it changes from placement. After the changed
+# nets' wires are destroyed, a plain global_route gives every net a guide,
+# and detailed routing keeps the wires that are left and routes the rest.
+set eco_grt incremental
+if {[info exists ::env(ECO_GRT)]} {
+  set eco_grt $::env(ECO_GRT)
+}
+if {$eco_grt ni {incremental plain}} {
+  utl::error FLW 965 "ECO_GRT is incremental or plain, not $eco_grt"
+}
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+if {$eco_grt eq "incremental"} {
+  global_route -start_incremental
+}
 
 # The top sets ECO_MAX_WIRE_LENGTH to 0, since repeaters on its nets across
 # the quadrants would fall inside the quadrant abstracts (run 19's ECO added
@@ -137,7 +152,11 @@ foreach name [dict keys $touched] {
 utl::report "[llength $changed] cells added or resized, [dict size $touched] nets to route again"
 
 # routing
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+if {$eco_grt eq "incremental"} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+} else {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+}
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
 detailed_route {*}$route_args
 
