@@ -95,3 +95,30 @@ took about three hours of the total.
 
 .. image:: img/rte_quadrant_routed.png
    :width: 320
+
+Second repeat, and the record rewritten
+---------------------------------------
+
+The build folder was lost again before 2026-12-23's fourth session. ``make
+NUM_CORES=8 quad-views`` rebuilt the partition from committed files in 35
+minutes (22:42 to 23:17), and ``signoff run signoff/rte_quadrant.toml -j 5``
+took 35 minutes (DRC 2,079 s). The layout figures equal the recorded ones
+(setup +0.078968 ns, hold +0.055945 ns, cell area 603,386 um2, wire length
+1,622,230 um), but the run failed its ``record`` check on power: 59.961 mW
+against the recorded 69.417 mW. The recorded figures date from commit 299d351.
+Since then the top's RTL, the bench (``tb/rte_tb.sv``) and its passing case
+changed, and the quadrant's bench runs inside the top, so the activity that
+the power check reads changed with them (bench events per cycle 5.386
+against 5.456). The partition's netlist did not change. A second full run
+with ``--record`` (-j 5, about 35 minutes) gave SIGNOFF PASS with 28 checks
+passed and wrote the new figures to ``runs/signoff.csv``. Only three figures
+changed: power, events per cycle and saturated bank rate.
+
+The same session tried the ECO round's new ``ECO_GRT=plain`` mode on a
+scratch copy of this partition (variant ``ecoplain``, not kept). It read the
+base database's sign-off parasitics (setup -0.56 ns), added or resized 121
+cells and rerouted 238 nets, and routed clean in 2 min 47 s. Sign-off's
+``parasitics`` and ``slack`` on it gave setup -0.028 ns on one endpoint
+(``u_filter/land_valid[1]`` to ``u_filter/s1_amp[5]``) and hold +0.054 ns,
+against +0.079 ns and +0.056 ns with the partition's incremental mode. The
+partition keeps incremental routing.

@@ -1,7 +1,7 @@
 name,figure,value
-rte_quadrant,bench_events_per_cycle,5.456
+rte_quadrant,bench_events_per_cycle,5.386
 rte_quadrant,bench_restart_cycles_max,7
-rte_quadrant,bench_saturated_bank_rate,0.867
+rte_quadrant,bench_saturated_bank_rate,0.864
 rte_quadrant,cell_area_um2,603386
 rte_quadrant,core_area_um2,1.86028e+06
 rte_quadrant,die_area_um2,1.88379e+06
@@ -10,7 +10,7 @@ rte_quadrant,exceptions,8
 rte_quadrant,hold_slack_ns,0.055945
 rte_quadrant,max_delays_ns,48.333
 rte_quadrant,period_ns,8.333
-rte_quadrant,power_mw,69.4168
+rte_quadrant,power_mw,59.961
 rte_quadrant,setup_slack_ns,0.078968
 rte_quadrant,synth_cells,28680
 rte_quadrant,timed_endpoints,30277
