@@ -249,6 +249,27 @@ record says otherwise. A blank cell was not measured in that run.
      - 0 router violations after 5 passes; DRC pass; 1 antenna net
      - die 3,196.32 x 3,912.30 um
      - ``top_run19.rst``
+   * - run 20, committed flow from synthesis, sign-off's RC in the flow
+     - top
+     - GDS, recorded sign-off FAIL on the base database (antenna, slack,
+       electrical open)
+     - -0.957 (sign-off)
+     - -244.1 (627 endpoints)
+     - +0.003 (sign-off)
+     - 0 (4 extra iterations)
+     - 0 router violations; DRC, LVS and routing pass; 5 antenna nets
+     - cell area 891,906 um2
+     - ``top_run20.rst``
+   * - run 20 ECO round, plain global routing
+     - top
+     - GDS, sign-off stopped after slack
+     - -1.426 (sign-off)
+     - -283 (636 endpoints)
+     - pass
+     -
+     - 0 router violations; 2 antenna nets
+     -
+     - ``top_run20.rst``
 
 Function and the project's own checks: ``bench_bring_up.rst`` and
 ``checks_seen_failing.rst``.

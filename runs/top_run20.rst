@@ -1,0 +1,166 @@
+Top run 20: rebuilt machine, sign-off's RC in the flow, and a plain-routing ECO
+==============================================================================
+
+The build folder was lost before 2026-12-23's fourth session. The partition
+was rebuilt first (``make NUM_CORES=8 quad-views``, 35 minutes, see
+``quad_signoff.rst``), and run 20 took the top from synthesis to GDS at 8
+threads with the flow of commit 82e3629:
+
+* every stage estimates wires with the platform's RC scaled to sign-off's
+  maximum RC at the slow corner and minimum at the fast one
+  (``LAYER_PARASITICS_FILE``), as the partition does;
+* setup margin 0.1 ns, slew and capacitance margins 30%;
+* at most three antenna rounds after detailed routing.
+
+The RTL is that of commit 4f42b80.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 19 (nominal RC)
+     - run 20 (sign-off's RC)
+   * - placed WNS
+     - -0.27 ns
+     - -0.03 ns (global placement 3 min, resize 1.5 min, detailed placement
+       with repair 2 min)
+   * - tree WNS, hold
+     - -0.13 ns, +0.05 ns
+     - -0.39 ns, +0.05 ns (7 min; 486 hold buffers)
+   * - global route
+     - 5 extra iterations, 8,014,838 um, no overflow
+     - 4 extra iterations, 7,969,118 um, no overflow; 191 diodes and 11
+       jumpers before detailed routing (13 min)
+   * - WNS after the flow's repair at global route
+     - -0.072 ns
+     - -0.56 ns, TNS -55.9 ns
+   * - router violations by pass
+     - 41,419; 21,410; 18,874; 1,066; 15; 0
+     - 39,644; ...; 866 after the third pass; 0
+   * - antenna rounds after routing
+     - five (216, 29, 6, 1, 1 nets)
+     - 11 nets and 12 diodes in the first round; 5 nets left (see below)
+   * - detailed routing time
+     - 2 h 15 min
+     - 55 min
+   * - flow's final report (its own extraction)
+     -
+     - WNS -0.58 ns, TNS -82.0 ns; no slew or capacitance miss
+
+After the first antenna round the flow's loop ended with 5 nets over the
+ratio, although three rounds were allowed; ``check_antennas`` on
+``5_2_route.odb`` returns 5 in a session of its own. Why the flow's loop did
+not run again was not found.
+
+Clock trees after the tree step (``make top-clock-report``, slow corner with
+5% derate, placement parasitics)::
+
+    top registers and macros: 3972 sinks, 2.986 to 3.424 ns, spread 0.438 ns
+    u_quad_ne pin arrival                         1.407 ns  limit 2.20  pass
+    u_quad_ne latest sink after its pin           1.893 ns  limit 2.50  pass
+    u_quad_ne skew                                0.279 ns  limit 0.60  pass
+    block-wide latest arrival                     3.424 ns  limit 5.10  pass
+    block-wide skew                               0.438 ns  limit 0.80  pass
+    clk_tdc latest arrival                        1.343 ns  limit 2.70  pass
+    clk_tdc skew                                  0.146 ns  limit 0.50  pass
+    clk_out latest arrival                        0.976 ns  limit 2.70  pass
+    clk_out skew                                  0.126 ns  limit 0.50  pass
+
+The other quadrants read within 8 ps of ``u_quad_ne``.
+
+.. image:: img/mazaruni_rte_routed_run20.png
+   :width: 320
+
+Sign-off of the base database
+-----------------------------
+
+``signoff run signoff/mazaruni_rte.toml -D variant=base -j 5`` into a folder
+of its own, 30 minutes (DRC 1,798 s). Tool lines, shortened::
+
+    OPEN  antenna      0 of 1 items passed
+            fail nets: 5 nets break an antenna rule: spine_feed_1058_net on
+              Metal2 at wire6852/A (ratio 259.80), net6293 at spine_feed_937/A
+              (213.38), net6303 at spine_feed_917/A (787.18) and 2 more
+    OPEN  electrical   13 of 19 items passed
+            fail fanout (each mode and corner): 1 pins over; worst _62570_/X 9
+              (at most 8)
+    OPEN  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.95735 ns,
+              g_lane[1].u_window.head_request to u_barrier.waiting[3];
+              627 of 13758 endpoints miss, by 244.1 ns in all
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row
+    FAIL  lvs          11 of 12 items passed
+            fail pending/*: nothing fails under the pending row
+    PASS  drc          3 of 3 items passed, 1798 s
+    PASS  levels, clocks, ir, power, gatesim, crossings, equiv, rtl,
+          structure, coverage, mutants, sdc, constrained, exceptions, ...
+    figures: cell_area_um2=8.9191e+05 wire_length_um=7.0405e+06
+      power_mw=297.23 setup_slack_ns=-0.95735 hold_slack_ns=0.002731
+    SIGNOFF FAIL mazaruni_rte (not signed off): 25 passed; failed: routing,
+      lvs; open: antenna, slack, electrical, record
+
+Routing and LVS are clean: the row inside ``u_quad_sw`` is gone, and both
+failed only on their stale pending rows, which are now removed. The slew
+and capacitance misses of run 19 (18 and 49 pins) are gone. One fanout miss
+is left. Hold passes by 2.7 ps.
+
+Setup still reads about 0.4 ns worse at sign-off than in the flow's own
+final report (-0.96 ns against -0.58 ns) and is worse than run 19's -0.98 ns
+only by the path that leads. The worst path runs from a lane window's
+``head_request`` through 8 ns of logic into the barrier, and its largest
+delays are weak gates on long nets: ``sg13g2_xnor2_1`` on 76.6 fF (0.80 ns,
+1.0 ns slew), ``sg13g2_nand4_1`` on 41.2 fF (0.77 ns), ``sg13g2_nand3_1`` on
+43.1 fF (0.57 ns). Over the whole top the sign-off extraction holds 1,456 pF
+of wire capacitance at the slow corner on 7,040,549 um of routed wire, 0.207
+fF/um. The flow's per-layer values, scaled by 1.11 and weighted by the
+routed length per layer, give about 1,288 pF on the routed wires, 13% less.
+The flow's global routes are 13% longer than the routed wires (7,969,118
+um), so in total the estimate at global route comes out close to the
+extraction; the gap lies on single nets, such as those above.
+
+ECO round with plain global routing
+-----------------------------------
+
+The ECO round (``ECO_GRT=plain``, commit 55a39c8) read sign-off's parasitics
+of the base database and ran to GDS in 22 minutes: repair_design buffered 10
+nets; repair_timing went from -1.276 to -0.671 ns in its own estimate
+(384 cells upsized, 293 buffers inserted, 5 removed, 165 pin swaps), and
+hold repair added 11 buffers. 613 cells were added or resized and 1,264
+nets rerouted; detailed routing reached 0 violations, and one antenna round
+left 2 nets. Wire length moved from 7,040,549 to 7,052,845 um.
+
+The result was worse. The flow's final report read -1.14 ns (TNS -132.8
+ns), and ``signoff run signoff/mazaruni_rte.toml -j 8 --record`` on the ECO
+variant, stopped once ``slack`` had reported, read setup -1.4261 ns from
+``u_crossbar.hit_block`` to ``u_allocator.first_lane[13]`` (636 of 13,759
+endpoints, 283 ns in all), with the same fanout miss and two antenna nets
+(``back_data[9]`` on Metal4, ratio 296; ``spine_feed_1058_net``, 260). Its
+DRC, LVS and routing checks did not run. Repair in this mode estimates the
+nets that it changes from placement, which the base run shows to be light
+at the top, and so it traded extracted delay for estimated delay. The
+partition's trial of the same mode (``quad_signoff.rst``) also ended below
+its incremental round (-0.028 ns against +0.079 ns).
+
+Recorded sign-off
+-----------------
+
+With the configuration's variant set to base, ``signoff run
+signoff/mazaruni_rte.toml -j 8 --record`` ran in full from 01:47 to 02:25 on
+2026-12-24 (DRC 1,594 s) and gave the same figures and misses as the run
+above, and wrote the top's 16 figures to ``runs/signoff.csv`` (setup
+-0.957355 ns, hold +0.002731 ns, power 297.228 mW, cell area 891,906 um2,
+wire length 7,040,550 um). Routing, LVS and record failed only on their
+stale pending rows (``nothing fails under the pending row``), which were
+removed after it: SIGNOFF FAIL with 25 passed; open: antenna, slack,
+electrical.
+
+Scan shift (``make scan-shift``) on run 20's ``6_final.v`` with the
+partition's ECO netlist in each quadrant: ``SHIFT PASS`` at both levels.
+
+The top therefore signs off its base database: the configuration's
+``variant`` is now ``base``, ``make signoff-top`` depends on ``top-final``,
+and ``make top-eco`` stays as the experimental round.

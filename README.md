@@ -17,23 +17,21 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 The design is not signed off. The partition `rte_quadrant` is signed off:
 routed to GDS, repaired by a scripted ECO on its routed database, and passed
-by a full `signoff run` (SIGNOFF PASS, 28 checks at commit 299d351,
-recorded in `runs/signoff.csv`, and 29 checks when repeated in a fresh build
-on 2026-12-22 with the same layout figures). The top has a routable
-floorplan since commit 4028f4a (440 um spine with feedthrough buffers,
-1,000 um FIFO gap, die 3,196.32 x 3,912.30 um). Run 19, the committed flow
-from global placement, routed to no router violation with one antenna net
-left, and a full `signoff run` on its base database (before the ECO round)
-gave SIGNOFF FAIL with these misses: setup -0.977 ns and an output budget
--0.256 ns at the slow corner with maximum RC, slew and capacitance on long
-nets, one antenna net, and one row segment inside a south quadrant whose
-rail touches the quadrant's Metal1 (a routing short and an LVS fault at the
-macro edge). DRC of the top passed, with the quadrants and the output FIFO
-macros as black boxes. The ECO round, which removes that row
-and repairs timing against sign-off's parasitics, stopped in its timing
-repair (GRT-0703) in each of four tries and has not completed on the top. Records:
-`runs/top_run19.rst`, `runs/top_signoff.rst` (run 17); the misses are in
-`signoff/pending`.
+by a full `signoff run` (SIGNOFF PASS, 28 checks). It was rebuilt from
+committed files on 2026-12-23 with the same layout figures, and its record in
+`runs/signoff.csv` was written again because its power figure follows the
+bench's activity, which changed with the top's RTL (`runs/quad_signoff.rst`).
+The top has a routable floorplan since commit 4028f4a (440 um spine with
+feedthrough buffers, 1,000 um FIFO gap, die 3,196.32 x 3,912.30 um). Run 20,
+the committed flow from synthesis with sign-off's wire RC at every stage,
+routed to no router violation in 55 minutes, and the top signs off its base
+database. A full `signoff run` on it gives SIGNOFF FAIL with DRC, LVS,
+routing, clocks, IR, power, gate-level simulation, crossings and
+equivalence passing, and these misses: setup -0.957 ns at the slow corner
+with maximum RC (hold passes), five antenna nets into spine buffers, and one
+fanout of 9. The scripted ECO round on the top made setup worse (-1.43 ns)
+and is not part of the sign-off flow. Records: `runs/top_run20.rst`,
+`runs/top_run19.rst`; the misses are in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 4f42b80, the RTL of runs 15 to 19
 and of the quadrant's sign-off. After the freeze an RTL change needs a
