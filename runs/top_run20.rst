@@ -161,6 +161,32 @@ electrical.
 Scan shift (``make scan-shift``) on run 20's ``6_final.v`` with the
 partition's ECO netlist in each quadrant: ``SHIFT PASS`` at both levels.
 
+Flat timing
+-----------
+
+``make flat-timing``'s four sta sessions (``scripts/flat_timing.tcl``, run
+side by side at 3 threads each on the recorded sign-off folders, 195,117
+instances, about 7 minutes each) on run 20's base database with the
+partition's sign-off netlist and SPEF in each quadrant::
+
+    FLAT func slow setup path 1 -0.957 g_lane[1].u_window.head_request$_DFF_PN0_/Q -> u_barrier.waiting[3]$_DFF_PN0_/D (clk_core)
+    FLAT func slow setup_wns -0.957 tns -244.073 hold_wns 0.164 unconstrained 4 latest_clk_core_ns quadrant 3.295 top 3.098
+    FLAT func slow FAIL, 1 problems
+    FLAT func fast hold path 1 0.003 u_out_fifo.write_word[11]$_DFF_P_/Q -> u_out_fifo.g_macro[0].u_sram.u_macro/A_DIN[11] (clk_core)
+    FLAT func fast setup_wns 2.441 tns 0.000 hold_wns 0.003 unconstrained 4 latest_clk_core_ns quadrant 1.438 top 1.328
+    FLAT func fast PASS
+    FLAT shift slow setup_wns 14.351 tns 0.000 hold_wns 0.164 unconstrained 8 latest_clk_core_ns quadrant 3.295 top 3.098
+    FLAT shift slow PASS
+    FLAT shift fast setup_wns 17.612 tns 0.000 hold_wns 0.003 unconstrained 8 latest_clk_core_ns quadrant 1.438 top 1.328
+    FLAT shift fast PASS
+
+Flat setup (-0.957 ns, TNS -244.07 ns) and hold (+0.003 ns) equal the top's
+sign-off figures, so the partition's views hide nothing here. Shift mode ran
+to the end for the first time and passes at both corners. The worst hold,
+3 ps at an output FIFO SRAM's data input at the fast corner, is inside the
+sign-off limit but leaves no margin, although the flow repairs hold with a
+margin of 0.05 ns.
+
 The top therefore signs off its base database: the configuration's
 ``variant`` is now ``base``, ``make signoff-top`` depends on ``top-final``,
 and ``make top-eco`` stays as the experimental round.

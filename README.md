@@ -51,42 +51,41 @@ die 3,196.32 x 3,912.30 um (12.50 mm2).
 | quadrant clock insertion, skew | 2.5 ns, 0.6 ns | 2.116 ns, 0.307 ns (`scripts/clock_tree_report.tcl`) | `runs/quad_signoff.rst` |
 | quadrant IR drop | 2.0% | 0.151% | `runs/quad_signoff.rst` |
 | quadrant DRC, LVS, antenna | no marker | pass | `runs/quad_signoff.rst` |
-| top DRC, LVS | no marker | DRC pass; LVS 1 fault at a quadrant's edge (run 19 base) | `runs/top_run19.rst` |
+| top DRC, LVS | no marker | DRC and LVS pass, quadrants and FIFO macros as black boxes (run 20 base) | `runs/top_run20.rst` |
 | quadrant coverage, lines and branches | 90% | 98.5%, 95.6% | `runs/quad_signoff.rst` |
 | mutants, top and quadrant | 26 of 30, 14 of 20 | pass at both levels, 4 survivors at the top listed | `make bench`, `runs/bench_bring_up.rst` |
 | top placed WNS, slow corner | no worse than -0.42 ns | -0.33 ns (run 15); -0.022 ns after global route repair | `runs/top_routed.rst` |
-| top clk_core to quadrant pins | at most 2.2 ns | 1.406 ns (tree, placement parasitics) | `make top-clock-report`, run 19 in `runs/top_run19.rst` |
-| top clk_core latest arrival, skew | 5.1 ns, 0.8 ns | 3.409 ns, 0.398 ns (tree, placement parasitics); quadrant skew 0.279 ns | `make top-clock-report`, run 19 |
-| clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.346/0.032 ns, 0.983/0.130 ns (tree, placement parasitics) | `make top-clock-report`, run 19 |
-| top global route overflow | 0 | 0 (run 19, 5 extra iterations) | `runs/top_run19.rst` |
-| top detailed routing | no violation | 0 router violations after five passes (run 19); sign-off routing: 1 short, a row inside a quadrant | `runs/top_run19.rst` |
-| top setup and hold, sign-off | 0 | -0.977 ns, hold pass (run 19 base, no ECO round) | `runs/top_run19.rst` |
-| top IR drop | 1.0% | ir PASS (run 19 base, fed at the ring) | `runs/top_run19.rst` |
-| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 19 base) | `runs/top_run19.rst` |
-| top coverage, lines and branches | 90% | coverage PASS (run 19's sign-off run) | `runs/top_run19.rst` |
-| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); run 19's top netlist with the quadrant netlist in each quadrant pass (42 chains, 26,349 flops) | `make scan-shift`, `runs/top_run19.rst` |
-| flat timing, func | 0 | slow: setup -0.977 ns, hold +0.180 ns; fast: setup +2.353 ns, hold +0.033 ns (run 19 base; shift mode not finished) | `make flat-timing`, `runs/top_run19.rst` |
+| top clk_core to quadrant pins | at most 2.2 ns | 1.407 ns (tree, placement parasitics) | `make top-clock-report`, run 20 in `runs/top_run20.rst` |
+| top clk_core latest arrival, skew | 5.1 ns, 0.8 ns | 3.424 ns, 0.438 ns (tree, placement parasitics); quadrant skew 0.279 ns | `make top-clock-report`, run 20 |
+| clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.343/0.146 ns, 0.976/0.126 ns (tree, placement parasitics) | `make top-clock-report`, run 20 |
+| top global route overflow | 0 | 0 (run 20, 4 extra iterations) | `runs/top_run20.rst` |
+| top detailed routing | no violation | 0 router violations (run 20, 55 min); sign-off routing clean | `runs/top_run20.rst` |
+| top setup and hold, sign-off | 0 | -0.957 ns, +0.003 ns (run 20 base, recorded) | `runs/top_run20.rst` |
+| top IR drop | 1.0% | ir PASS (run 20 base, fed at the ring) | `runs/top_run20.rst` |
+| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 20 base) | `runs/top_run20.rst` |
+| top coverage, lines and branches | 90% | coverage PASS (run 20's sign-off run) | `runs/top_run20.rst` |
+| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); run 20's top netlist with the quadrant netlist in each quadrant pass (42 chains) | `make scan-shift`, `runs/top_run20.rst` |
+| flat timing, func and shift | 0 | func slow: setup -0.957 ns, hold +0.164 ns; func fast: setup +2.441 ns, hold +0.003 ns; shift: pass at both corners (run 20 base) | `make flat-timing`, `runs/top_run20.rst` |
 | top scan chains | one clock each, at most 1,000 flops | 10 chains, 407 to 774 flops | `make check-top-floorplan`, run 15 |
 | four-state reset | no control output unknown | pass | `make four-state` |
 
 Open work, most important first:
 
-* The top's ECO round stops in `repair_timing` with GRT-0703 (no routing
-  segment reaches a pin position) at its first move whenever incremental
-  global routing is running, started before or after the parasitic
-  estimate or after a plain global route. Without incremental routing the same repair reached -0.08 ns
-  setup and +0.05 ns hold, so the next step is to find the net whose global
-  route misses its pin, or to route the repaired nets by a full global route
-  with the other nets' wires kept. Until a round completes,
-  the top keeps the setup, slew, capacitance, row and LVS misses of its base
-  database. Then: the ECO's GDS, a full `signoff run` with `--record`, and
-  flat timing (`make flat-timing`) in both modes and corners; on run 19's
-  base only func has finished (slow setup -0.977 ns, fast PASS).
-* Setup at sign-off reads worse than in the flow (-0.977 ns against
-  -0.072 ns at global route): the top's flow estimates wire RC at nominal
-  while sign-off extracts the slow corner at maximum RC.
-* One antenna net (`spine_feed_2064_net`) stays over the ratio after five
-  diode rounds.
+* Setup at the top: -0.957 ns at sign-off on run 20's base database, on
+  long logic paths from the lane windows into the barrier and from the
+  crossbar into the allocator, whose largest delays are weak gates on long
+  nets. The flow now estimates wires at sign-off's RC, yet its own final
+  report reads -0.58 ns, because single nets extract heavier than their
+  global routes. Hold passes by 3 ps.
+* The top's ECO round does not help yet. With incremental global routing it
+  stops with GRT-0703 at its first repair move; with plain global routing
+  (`ECO_GRT=plain`) it completes, but repair estimates the changed nets from
+  placement and the result read -1.43 ns at sign-off. The top therefore
+  signs off its base database.
+* Five antenna nets into spine feedthrough buffers stay over the ratio after
+  the flow's antenna rounds (Metal2, ratios 213 to 1,011); a diode beside
+  each spine buffer's input before global routing was not tried. One
+  fanout of 9 is left (`_62570_/X`).
 * The top's flow places no antenna diodes beside the gates that the
   quadrants drive. Those nets rely on the flow's antenna repair, which reads
   no antenna values from the quadrant's abstract; the quadrant's own inputs
