@@ -156,7 +156,10 @@ above, and wrote the top's 16 figures to ``runs/signoff.csv`` (setup
 wire length 7,040,550 um). Routing, LVS and record failed only on their
 stale pending rows (``nothing fails under the pending row``), which were
 removed after it: SIGNOFF FAIL with 25 passed; open: antenna, slack,
-electrical.
+electrical. ``signoff run signoff/mazaruni_rte.toml --only routing,lvs``
+with the rows removed then passed both (routing 6 of 6 items, LVS 11 of 11,
+840 s). The full run with the rows removed, which would show the record
+check comparing rather than writing, was not repeated.
 
 Scan shift (``make scan-shift``) on run 20's ``6_final.v`` with the
 partition's ECO netlist in each quadrant: ``SHIFT PASS`` at both levels.
