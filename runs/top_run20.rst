@@ -190,6 +190,35 @@ to the end for the first time and passes at both corners. The worst hold,
 sign-off limit but leaves no margin, although the flow repairs hold with a
 margin of 0.05 ns.
 
+Sizing-only ECO round
+---------------------
+
+A scratch copy of the ECO script with plain global routing and setup repair
+by upsizing alone (``repair_timing -skip_buffering -skip_gate_cloning
+-skip_pin_swap -skip_buffer_removal -skip_size_down``, no hold repair)
+first stopped with signal 11 in ``grt::GlobalRouter::addDirtyNet``, called
+from ``dbInst::swapMaster`` at the first size-up move. That happened with
+the router's settings read before repair and without ``repair_design``
+ahead of it, and again once the settings were read only before routing. With
+``repair_design`` first (8 buffers in 10 nets) it ran through:
+
+* repair upsized 538 cells and moved the estimate from -0.957 to -0.940 ns
+  (TNS at the failing endpoints -244 to -176 ns);
+* 466 cells were added or resized and 930 nets rerouted; detailed routing
+  reached 0 violations, and one antenna round left 2 nets;
+* the flow's final report read -0.53 ns (TNS -70.6 ns);
+* ``signoff run signoff/mazaruni_rte.toml -D variant=ecosize --only
+  parasitics,slack``: setup -0.84942 ns from ``u_crossbar.hit_block`` to
+  ``u_crossbar.bank_ready[1]`` (391 of 13,759 endpoints, 177.4 ns in all),
+  against -0.957 ns (627 endpoints, 244.1 ns) on the base database; hold
+  +0.002825 ns.
+
+Upsizing keeps each net's wire, so repair times it on the extracted values,
+while a new buffer's nets are estimated from placement. The committed ECO
+script now has this mode as ``ECO_REPAIR=size``, which ``make top-eco``
+sets, and it reads the router's settings only just before plain global
+routing.
+
 The top therefore signs off its base database: the configuration's
 ``variant`` is now ``base``, ``make signoff-top`` depends on ``top-final``,
 and ``make top-eco`` stays as the experimental round.

@@ -82,8 +82,11 @@ if {[info exists ::env(ECO_GRT)]} {
 if {$eco_grt ni {incremental plain}} {
   utl::error FLW 965 "ECO_GRT is incremental or plain, not $eco_grt"
 }
-source $::env(FASTROUTE_TCL)
+# In plain mode the global router's settings are read only before routing:
+# on the top's routed database a size-up move then crashed in the router's
+# net callback (signal 11 in GlobalRouter::addDirtyNet).
 if {$eco_grt eq "incremental"} {
+  source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 }
 
@@ -94,13 +97,31 @@ set max_wire_length 300
 if {[info exists ::env(ECO_MAX_WIRE_LENGTH)]} {
   set max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
 }
+# ECO_REPAIR: full (the default) repairs setup by every move and then hold;
+# size repairs setup by upsizing alone and leaves hold, which the top uses.
+# At the top, the full repair's 293 buffers on nets estimated from placement
+# read -1.43 ns at sign-off against the base database's -0.96 ns (run 20);
+# upsizing keeps each net's wire, so repair times it on the extracted values.
+set eco_repair full
+if {[info exists ::env(ECO_REPAIR)]} {
+  set eco_repair $::env(ECO_REPAIR)
+}
+if {$eco_repair ni {full size}} {
+  utl::error FLW 966 "ECO_REPAIR is full or size, not $eco_repair"
+}
 if {$max_wire_length > 0} {
   repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 } else {
   repair_design -slew_margin 20 -cap_margin 20
 }
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05
+if {$eco_repair eq "full"} {
+  repair_timing -setup -setup_margin 0.1
+  repair_timing -hold -hold_margin 0.05
+} else {
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # legalization
 # the cells that repair left alone are locked, so that only the new and the
@@ -155,6 +176,7 @@ utl::report "[llength $changed] cells added or resized, [dict size $touched] net
 if {$eco_grt eq "incremental"} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 } else {
+  source $::env(FASTROUTE_TCL)
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 }
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
