@@ -77,11 +77,14 @@ Open work, most important first:
   nets. The flow now estimates wires at sign-off's RC, yet its own final
   report reads -0.58 ns, because single nets extract heavier than their
   global routes. Hold passes by 3 ps.
-* The top's ECO round does not help yet. With incremental global routing it
-  stops with GRT-0703 at its first repair move; with plain global routing
-  (`ECO_GRT=plain`) it completes, but repair estimates the changed nets from
-  placement and the result read -1.43 ns at sign-off. The top therefore
-  signs off its base database.
+* The top's ECO round. With incremental global routing it stops with
+  GRT-0703 at its first repair move. With plain global routing
+  (`ECO_GRT=plain`) and the full repair it completes, but the new buffers'
+  nets are estimated from placement and the result read -1.43 ns at
+  sign-off. Upsizing alone (`ECO_REPAIR=size`, which `make top-eco` now
+  sets) read -0.849 ns at sign-off in a scratch trial (`--only
+  parasitics,slack`), against the base database's -0.957 ns. Until a full
+  sign-off of that round is recorded, the top signs off its base database.
 * Five antenna nets into spine feedthrough buffers stay over the ratio after
   the flow's antenna rounds (Metal2, ratios 213 to 1,011); a diode beside
   each spine buffer's input before global routing was not tried. One
