@@ -153,9 +153,7 @@ check-top-floorplan:
 signoff-quad: quad-views
 	signoff run signoff/rte_quadrant.toml
 
-# the top signs off its base database (see the variant in its configuration);
-# make top-eco runs the ECO round, which does not yet improve the top
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/mazaruni_rte.toml
 
 signoff: signoff-quad signoff-top
@@ -166,7 +164,7 @@ signoff: signoff-quad signoff-top
 scan-shift:
 	$(PYTHON) scripts/scan_shift_check.py $(QUAD_ECO_RESULTS)/6_final.v --top rte_quadrant --chains 8 \
 	  --chain-file $(QUAD_WORK)/reports/ihp-sg13g2/rte_quadrant/base/scan_chains.txt --work build/scan-shift/rte_quadrant
-	$(PYTHON) scripts/scan_shift_check.py $(TOP_RESULTS)/6_final.v --top mazaruni_rte --chains 42 \
+	$(PYTHON) scripts/scan_shift_check.py $(TOP_ECO_RESULTS)/6_final.v --top mazaruni_rte --chains 42 \
 	  --block $(QUAD_ECO_RESULTS)/6_final.v --chain-file $(TOP_WORK)/reports/ihp-sg13g2/mazaruni_rte/base/scan_chains.txt \
 	  --work build/scan-shift/mazaruni_rte
 

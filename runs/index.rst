@@ -252,7 +252,7 @@ record says otherwise. A blank cell was not measured in that run.
    * - run 20, committed flow from synthesis, sign-off's RC in the flow
      - top
      - GDS, recorded sign-off FAIL on the base database (antenna, slack,
-       electrical open)
+       electrical open; stale pending rows), later replaced by the ECO round
      - -0.957 (sign-off)
      - -244.1 (627 endpoints)
      - +0.003 (sign-off)
@@ -260,7 +260,17 @@ record says otherwise. A blank cell was not measured in that run.
      - 0 router violations; DRC, LVS and routing pass; 5 antenna nets
      - cell area 891,906 um2
      - ``top_run20.rst``
-   * - run 20 ECO round, plain global routing
+   * - run 20 ECO round, plain global routing, sizing only (ECO_REPAIR=size)
+     - top
+     - GDS, recorded sign-off OPEN (antenna, slack, electrical)
+     - -0.849 (sign-off)
+     - -177.4 (391 endpoints)
+     - +0.003 (sign-off)
+     - 0
+     - 0 router violations; DRC, LVS and routing pass; 2 antenna nets
+     - cell area 895,806 um2
+     - ``top_run20.rst``
+   * - run 20 ECO round, plain global routing, full repair
      - top
      - GDS, sign-off stopped after slack
      - -1.426 (sign-off)

@@ -213,12 +213,42 @@ ahead of it, and again once the settings were read only before routing. With
   against -0.957 ns (627 endpoints, 244.1 ns) on the base database; hold
   +0.002825 ns.
 
+The committed round (``make top-eco`` commands with ``ECO_REPAIR=size``, 8
+threads, from 03:35 to 03:59 on 2026-12-24 with its GDS) gave the same
+repair, routing and final report as the scratch trial. ``signoff run
+signoff/mazaruni_rte.toml -D variant=eco -j 12 --record`` then ran in full
+(03:59 to 04:26) and wrote the top's figures to ``runs/signoff.csv``.
+Tool lines, shortened::
+
+    OPEN  antenna      0 of 1 items passed
+            fail nets: 2 nets break an antenna rule: back_data[9] on Metal4 at
+              g_stage[0].u_stage.capture_data[9]$_DFF_P_/D (ratio 296.14),
+              spine_feed_1058_net on Metal2 at wire6852/A (ratio 260.07)
+    OPEN  electrical   13 of 19 items passed
+            fail fanout (each mode and corner): 1 pins over; worst _62570_/X 9
+    OPEN  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.84942 ns,
+              u_crossbar.hit_block to u_crossbar.bank_ready[1];
+              391 of 13759 endpoints miss, by 177.4 ns in all
+    PASS  routing, lvs, drc, levels, clocks, ir, power, gatesim, crossings,
+          equiv, rtl, structure, coverage, mutants, sdc, constrained, ...
+    figures: cell_area_um2=8.9581e+05 wire_length_um=7.0458e+06
+      power_mw=297.33 setup_slack_ns=-0.84942 hold_slack_ns=0.002825
+    SIGNOFF OPEN mazaruni_rte (not signed off): 27 passed; open: antenna,
+      slack, electrical
+
+The top's configuration now signs off the ECO variant, and ``make
+signoff-top`` follows ``top-eco``. Flat timing and scan shift in this
+record were run on the base database, not on the ECO variant.
+
+.. image:: img/mazaruni_rte_routed_run20_eco.png
+   :width: 320
+
 Upsizing keeps each net's wire, so repair times it on the extracted values,
 while a new buffer's nets are estimated from placement. The committed ECO
 script now has this mode as ``ECO_REPAIR=size``, which ``make top-eco``
 sets, and it reads the router's settings only just before plain global
 routing.
 
-The top therefore signs off its base database: the configuration's
-``variant`` is now ``base``, ``make signoff-top`` depends on ``top-final``,
-and ``make top-eco`` stays as the experimental round.
+After the full repair's result, the top signed off its base database for a
+time (the recorded run above), until the sizing-only round replaced it.

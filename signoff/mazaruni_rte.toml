@@ -9,10 +9,10 @@ patience = 3
 # placed quadrant (make quad-views-early)
 quad_views = "build/rte_quadrant/views"
 # the flow variant of the final database: base, or eco for the scripted ECO
-# round on the routed database. The top signs off its base database: its ECO
-# round (plain global routing) made setup worse in run 20, -1.43 ns against
-# the base database's -0.96 ns.
-variant = "base"
+# round on the routed database. The top signs off its ECO round with
+# sizing-only repair: -0.849 ns against the base database's -0.957 ns in
+# run 20 (the full repair with buffers read -1.43 ns).
+variant = "eco"
 
 [files]
 synth = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/base/1_2_yosys.v"

@@ -24,13 +24,13 @@ bench's activity, which changed with the top's RTL (`runs/quad_signoff.rst`).
 The top has a routable floorplan since commit 4028f4a (440 um spine with
 feedthrough buffers, 1,000 um FIFO gap, die 3,196.32 x 3,912.30 um). Run 20,
 the committed flow from synthesis with sign-off's wire RC at every stage,
-routed to no router violation in 55 minutes, and the top signs off its base
-database. A full `signoff run` on it gives SIGNOFF FAIL with DRC, LVS,
-routing, clocks, IR, power, gate-level simulation, crossings and
-equivalence passing, and these misses: setup -0.957 ns at the slow corner
-with maximum RC (hold passes), five antenna nets into spine buffers, and one
-fanout of 9. The scripted ECO round on the top made setup worse (-1.43 ns)
-and is not part of the sign-off flow. Records: `runs/top_run20.rst`,
+routed to no router violation in 55 minutes, and its scripted ECO round
+(plain global routing, setup repair by upsizing alone) took sign-off setup
+from -0.957 to -0.849 ns. The recorded `signoff run` on the ECO database
+gives SIGNOFF OPEN with 27 checks passing, DRC, LVS, routing, clocks, IR,
+power, gate-level simulation, crossings and equivalence among them. Open
+are setup -0.849 ns at the slow corner with maximum RC (hold passes by
+3 ps), two antenna nets and one fanout of 9. Records: `runs/top_run20.rst`,
 `runs/top_run19.rst`; the misses are in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 4f42b80, the RTL of runs 15 to 19
@@ -51,7 +51,7 @@ die 3,196.32 x 3,912.30 um (12.50 mm2).
 | quadrant clock insertion, skew | 2.5 ns, 0.6 ns | 2.116 ns, 0.307 ns (`scripts/clock_tree_report.tcl`) | `runs/quad_signoff.rst` |
 | quadrant IR drop | 2.0% | 0.151% | `runs/quad_signoff.rst` |
 | quadrant DRC, LVS, antenna | no marker | pass | `runs/quad_signoff.rst` |
-| top DRC, LVS | no marker | DRC and LVS pass, quadrants and FIFO macros as black boxes (run 20 base) | `runs/top_run20.rst` |
+| top DRC, LVS | no marker | DRC and LVS pass, quadrants and FIFO macros as black boxes (run 20 ECO and base) | `runs/top_run20.rst` |
 | quadrant coverage, lines and branches | 90% | 98.5%, 95.6% | `runs/quad_signoff.rst` |
 | mutants, top and quadrant | 26 of 30, 14 of 20 | pass at both levels, 4 survivors at the top listed | `make bench`, `runs/bench_bring_up.rst` |
 | top placed WNS, slow corner | no worse than -0.42 ns | -0.33 ns (run 15); -0.022 ns after global route repair | `runs/top_routed.rst` |
@@ -60,9 +60,9 @@ die 3,196.32 x 3,912.30 um (12.50 mm2).
 | clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.343/0.146 ns, 0.976/0.126 ns (tree, placement parasitics) | `make top-clock-report`, run 20 |
 | top global route overflow | 0 | 0 (run 20, 4 extra iterations) | `runs/top_run20.rst` |
 | top detailed routing | no violation | 0 router violations (run 20, 55 min); sign-off routing clean | `runs/top_run20.rst` |
-| top setup and hold, sign-off | 0 | -0.957 ns, +0.003 ns (run 20 base, recorded) | `runs/top_run20.rst` |
-| top IR drop | 1.0% | ir PASS (run 20 base, fed at the ring) | `runs/top_run20.rst` |
-| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 20 base) | `runs/top_run20.rst` |
+| top setup and hold, sign-off | 0 | -0.849 ns, +0.003 ns (run 20 ECO, recorded); base database -0.957 ns | `runs/top_run20.rst` |
+| top IR drop | 1.0% | ir PASS (run 20 ECO, fed at the ring) | `runs/top_run20.rst` |
+| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 20 ECO) | `runs/top_run20.rst` |
 | top coverage, lines and branches | 90% | coverage PASS (run 20's sign-off run) | `runs/top_run20.rst` |
 | scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); run 20's top netlist with the quadrant netlist in each quadrant pass (42 chains) | `make scan-shift`, `runs/top_run20.rst` |
 | flat timing, func and shift | 0 | func slow: setup -0.957 ns, hold +0.164 ns; func fast: setup +2.441 ns, hold +0.003 ns; shift: pass at both corners (run 20 base) | `make flat-timing`, `runs/top_run20.rst` |
@@ -71,24 +71,21 @@ die 3,196.32 x 3,912.30 um (12.50 mm2).
 
 Open work, most important first:
 
-* Setup at the top: -0.957 ns at sign-off on run 20's base database, on
-  long logic paths from the lane windows into the barrier and from the
-  crossbar into the allocator, whose largest delays are weak gates on long
-  nets. The flow now estimates wires at sign-off's RC, yet its own final
-  report reads -0.58 ns, because single nets extract heavier than their
-  global routes. Hold passes by 3 ps.
-* The top's ECO round. With incremental global routing it stops with
-  GRT-0703 at its first repair move. With plain global routing
-  (`ECO_GRT=plain`) and the full repair it completes, but the new buffers'
-  nets are estimated from placement and the result read -1.43 ns at
-  sign-off. Upsizing alone (`ECO_REPAIR=size`, which `make top-eco` now
-  sets) read -0.849 ns at sign-off in a scratch trial (`--only
-  parasitics,slack`), against the base database's -0.957 ns. Until a full
-  sign-off of that round is recorded, the top signs off its base database.
-* Five antenna nets into spine feedthrough buffers stay over the ratio after
-  the flow's antenna rounds (Metal2, ratios 213 to 1,011); a diode beside
-  each spine buffer's input before global routing was not tried. One
-  fanout of 9 is left (`_62570_/X`).
+* Setup at the top: -0.849 ns at sign-off on run 20's ECO database, on
+  long logic paths from the crossbar into the allocator and from the lane
+  windows into the barrier, whose largest delays are weak gates on long
+  nets. The flow estimates wires at sign-off's RC, yet single nets extract
+  heavier than their global routes. Hold passes by 3 ps. Flat timing and
+  scan shift were run on the base database (func slow -0.957 ns), not yet on
+  the ECO database.
+* The top's ECO round with incremental global routing stops with GRT-0703;
+  with plain global routing and the full repair, the new buffers' nets are
+  estimated from placement and the result read -1.43 ns. The top uses plain
+  routing with upsizing alone (`ECO_REPAIR=size`).
+* Two antenna nets are over the ratio (`back_data[9]` on Metal4, 296;
+  `spine_feed_1058_net` on Metal2, 260). The base database had five, all
+  into spine buffers; a diode beside each spine buffer's input before global
+  routing was not tried. One fanout of 9 is left (`_62570_/X`).
 * The top's flow places no antenna diodes beside the gates that the
   quadrants drive. Those nets rely on the flow's antenna repair, which reads
   no antenna values from the quadrant's abstract; the quadrant's own inputs
