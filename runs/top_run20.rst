@@ -238,8 +238,20 @@ Tool lines, shortened::
       slack, electrical
 
 The top's configuration now signs off the ECO variant, and ``make
-signoff-top`` follows ``top-eco``. Flat timing and scan shift in this
-record were run on the base database, not on the ECO variant.
+signoff-top`` follows ``top-eco``. On the ECO database, ``make scan-shift``
+gave ``SHIFT PASS`` at both levels. The four flat timing sessions (as above,
+on the recorded sign-off folders) gave::
+
+    FLAT func slow setup_wns -0.849 tns -177.446 hold_wns 0.164 unconstrained 4 latest_clk_core_ns quadrant 3.295 top 3.098
+    FLAT func slow FAIL, 1 problems
+    FLAT func fast setup_wns 2.437 tns 0.000 hold_wns 0.003 unconstrained 4 latest_clk_core_ns quadrant 1.438 top 1.328
+    FLAT func fast PASS
+    FLAT shift slow setup_wns 14.353 tns 0.000 hold_wns 0.164 unconstrained 8 latest_clk_core_ns quadrant 3.295 top 3.098
+    FLAT shift slow PASS
+    FLAT shift fast setup_wns 17.614 tns 0.000 hold_wns 0.003 unconstrained 8 latest_clk_core_ns quadrant 1.438 top 1.328
+    FLAT shift fast PASS
+
+Flat setup and hold again equal the sign-off figures.
 
 .. image:: img/mazaruni_rte_routed_run20_eco.png
    :width: 320

@@ -64,8 +64,8 @@ die 3,196.32 x 3,912.30 um (12.50 mm2).
 | top IR drop | 1.0% | ir PASS (run 20 ECO, fed at the ring) | `runs/top_run20.rst` |
 | top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 20 ECO) | `runs/top_run20.rst` |
 | top coverage, lines and branches | 90% | coverage PASS (run 20's sign-off run) | `runs/top_run20.rst` |
-| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); run 20's top netlist with the quadrant netlist in each quadrant pass (42 chains) | `make scan-shift`, `runs/top_run20.rst` |
-| flat timing, func and shift | 0 | func slow: setup -0.957 ns, hold +0.164 ns; func fast: setup +2.441 ns, hold +0.003 ns; shift: pass at both corners (run 20 base) | `make flat-timing`, `runs/top_run20.rst` |
+| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); run 20's top ECO netlist with the quadrant netlist in each quadrant pass (42 chains) | `make scan-shift`, `runs/top_run20.rst` |
+| flat timing, func and shift | 0 | func slow: setup -0.849 ns, hold +0.164 ns; func fast: setup +2.437 ns, hold +0.003 ns; shift: pass at both corners (run 20 ECO) | `make flat-timing`, `runs/top_run20.rst` |
 | top scan chains | one clock each, at most 1,000 flops | 10 chains, 407 to 774 flops | `make check-top-floorplan`, run 15 |
 | four-state reset | no control output unknown | pass | `make four-state` |
 
@@ -75,9 +75,9 @@ Open work, most important first:
   long logic paths from the crossbar into the allocator and from the lane
   windows into the barrier, whose largest delays are weak gates on long
   nets. The flow estimates wires at sign-off's RC, yet single nets extract
-  heavier than their global routes. Hold passes by 3 ps. Flat timing and
-  scan shift were run on the base database (func slow -0.957 ns), not yet on
-  the ECO database.
+  heavier than their global routes. Hold passes by 3 ps. Flat timing on the
+  ECO database equals sign-off (func slow -0.849 ns; func fast and shift
+  pass).
 * The top's ECO round with incremental global routing stops with GRT-0703;
   with plain global routing and the full repair, the new buffers' nets are
   estimated from placement and the result read -1.43 ns. The top uses plain
