@@ -111,7 +111,7 @@ top-eco-spef: top-final
 top-eco: top-eco-spef
 	$(TOP_ECO_FLOW) ECO_BASE=$(TOP_RESULTS) ECO_SPEF=$(TOP_ECO_SPEF) \
 	  ECO_FLOORPLAN_TCL=$(CURDIR)/flow/mazaruni_rte/eco_floorplan.tcl ECO_MAX_WIRE_LENGTH=0 \
-	  ECO_ANTENNA_ROUNDS=1 ECO_ANTENNA_LEFT=1 ECO_GRT=plain ECO_REPAIR=size \
+	  ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_LEFT=1 ECO_GRT=plain ECO_REPAIR=size \
 	  RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc

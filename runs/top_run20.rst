@@ -42,7 +42,7 @@ Stages
      - 39,644; ...; 866 after the third pass; 0
    * - antenna rounds after routing
      - five (216, 29, 6, 1, 1 nets)
-     - 11 nets and 12 diodes in the first round; 5 nets left (see below)
+     - three (290, 39, 11 nets; 354, 40, 12 diodes); 5 nets left
    * - detailed routing time
      - 2 h 15 min
      - 55 min
@@ -50,10 +50,11 @@ Stages
      -
      - WNS -0.58 ns, TNS -82.0 ns; no slew or capacitance miss
 
-After the first antenna round the flow's loop ended with 5 nets over the
-ratio, although three rounds were allowed; ``check_antennas`` on
-``5_2_route.odb`` returns 5 in a session of its own. Why the flow's loop did
-not run again was not found.
+The flow's loop ran its three antenna rounds, each followed by a detailed
+routing pass, and ended with 5 nets over the ratio; ``check_antennas`` on
+``5_2_route.odb`` returns 5 in a session of its own. (An earlier reading of
+the log took the last round for the first and said that the loop had stopped
+early; the log of ``5_2_route`` shows the three rounds.)
 
 Clock trees after the tree step (``make top-clock-report``, slow corner with
 5% derate, placement parasitics)::

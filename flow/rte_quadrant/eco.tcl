@@ -1,10 +1,27 @@
+# Corners to load: both by default. The top loads the slow corner alone
+# (ECO_CORNERS=slow) and repairs setup only: with both loaded, its divided
+# clocks take latency from both corners, and run 20's ECO session read setup
+# -1.276 ns at u_merge.stat_mismatch where sign-off, one corner at a time,
+# read -0.957 ns at u_crossbar.bank_ready[1].
+set eco_corners {slow fast}
+if {[info exists ::env(ECO_CORNERS)]} {
+  set eco_corners $::env(ECO_CORNERS)
+}
+foreach corner $eco_corners {
+  if {$corner ni {slow fast}} {
+    utl::error FLW 967 "ECO_CORNERS lists slow and fast, not $corner"
+  }
+}
+
 # sign-off parasitics of the base database
 set spef_dir $::env(ECO_SPEF)
-set spef_files {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef}
-foreach {corner name} $spef_files {
+set spef_files {}
+foreach {corner name} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+  if {$corner ni $eco_corners} continue
   if {![file readable $spef_dir/$name]} {
     utl::error FLW 960 "no sign-off parasitics $spef_dir/$name, which a sign-off run on the base variant writes"
   }
+  lappend spef_files $corner $name
 }
 
 proc read_signoff_parasitics {} {
@@ -24,12 +41,11 @@ proc connections {block} {
 
 # libraries and the routed database
 set base $::env(ECO_BASE)
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
+define_corners {*}$eco_corners
+foreach corner $eco_corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $base/6_final.odb
 set block [ord::get_db_block]
@@ -109,11 +125,126 @@ if {[info exists ::env(ECO_REPAIR)]} {
 if {$eco_repair ni {full size}} {
   utl::error FLW 966 "ECO_REPAIR is full or size, not $eco_repair"
 }
+if {$eco_repair eq "full" && "fast" ni $eco_corners} {
+  utl::error FLW 968 "ECO_REPAIR=full repairs hold, which needs the fast corner in ECO_CORNERS"
+}
 if {$max_wire_length > 0} {
   repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 } else {
   repair_design -slew_margin 20 -cap_margin 20
 }
+# Fanout above the Liberty's default_max_fanout of 8 that repair_design
+# leaves: on run 20's top it fixed three of four such drivers and left
+# _62570_/X at 9. Each such net is split here: the loads farthest from the
+# driver, as many as exceed the limit plus one, move behind one new buffer
+# at their centroid, so that the driver keeps at most the limit. Antenna
+# diodes are no fanout.
+set fanout_limit 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $fanout_limit} continue
+  if {[[[$driver getInst] getMaster] isBlock]} continue
+  lassign [$driver getAvgXY] found dx dy
+  set far {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $far] 0 [expr {[llength $loads] - $fanout_limit}]]
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach entry $far {
+    lassign $entry distance iterm x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins [sta::find_pin [$iterm getName]]
+  }
+  set n [llength $far]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]] \
+    -buffer_name eco_fanout_$split -net_name eco_fanout_${split}_net
+  incr split
+}
+utl::report "$split nets split for fanout above $fanout_limit"
+
+# Weak drivers on long wires. Some of the kit's gates come in one size only
+# (nand3, nand4, nor4, xnor2, xor2, a22oi, o21ai, a221oi among them), so
+# upsizing cannot mend one that drives a long wire. On run 20's top such
+# gates on the worst paths drove 40 to 70 fF over 140 to 330 um and took
+# 0.55 to 0.75 ns each, and the buffer after each another 0.35 ns from the
+# slow edge. With ECO_DRIVER_BUFFER_LENGTH above 0, each such gate on the
+# worst path to a failing endpoint, whose net spans more than that many
+# microns (half the perimeter of its pins' box), gets an sg13g2_buf_4 beside
+# it that takes over the wire; setup repair may then upsize the buffer.
+set driver_length 0
+if {[info exists ::env(ECO_DRIVER_BUFFER_LENGTH)]} {
+  set driver_length $::env(ECO_DRIVER_BUFFER_LENGTH)
+}
+if {$driver_length > 0} {
+  # largest size of each function in the libraries
+  set largest [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(.+)_([0-9]+)$} [$master getName] all function size]} {
+        if {![dict exists $largest $function] || [dict get $largest $function] < $size} {
+          dict set largest $function $size
+        }
+      }
+    }
+  }
+  set chosen [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    # from the endpoint back to the startpoint's output; the clock path
+    # before it is left alone
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} break
+      if {![$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} break
+      if {![regexp {^(.+)_([0-9]+)$} [$master getName] all function size]} continue
+      if {[string match *buf* $function] || [string match *inv* $function] || $size < [dict get $largest $function]} continue
+      set net [$iterm getNet]
+      if {[dict exists $chosen [$net getName]] || [llength [$net getBTerms]]} continue
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      if {$span > $driver_length} {
+        lassign [$iterm getAvgXY] found x y
+        dict set chosen [$net getName] [list [$pin net] $x $y [$iterm getName] [$master getName] $span]
+      }
+    }
+  }
+  set count 0
+  set listing [open $::env(REPORTS_DIR)/eco_driver_buffers.txt w]
+  puts $listing "# net driver cell span_um"
+  dict for {name entry} $chosen {
+    lassign $entry net x y driver cell span
+    puts $listing [format "%s %s %s %.1f" $name $driver $cell $span]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$count -net_name eco_drive_${count}_net
+    incr count
+  }
+  close $listing
+  utl::report "$count weak drivers on wires over $driver_length um buffered, see eco_driver_buffers.txt"
+}
+
 if {$eco_repair eq "full"} {
   repair_timing -setup -setup_margin 0.1
   repair_timing -hold -hold_margin 0.05
@@ -185,9 +316,10 @@ detailed_route {*}$route_args
 # antennas
 # a rerouted long net can break the antenna rule again, so each repair is
 # followed by another detailed route
-# The top allows one round and leaves what remains to sign-off, because in
-# run 19 a net that the flow's five rounds could not mend kept each round's
-# new diode and cost a full detailed route a round.
+# The top allows three rounds and leaves what remains to sign-off: in run 19
+# a net that the flow's five rounds could not mend kept each round's new
+# diode and cost a full detailed route a round, and in run 20's ECO one round
+# took the violations from 12 nets to 2, which sign-off then read.
 set rounds 3
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
   set rounds $::env(ECO_ANTENNA_ROUNDS)

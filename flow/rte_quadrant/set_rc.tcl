@@ -11,6 +11,8 @@ set layers {
 }
 if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
   foreach {corner scale} {slow 1.11 fast 0.89} {
+    # a session that loads one corner (the top's ECO round) skips the other
+    if {[sta::find_scene $corner] eq "NULL"} continue
     foreach {layer resistance capacitance} $layers {
       set_layer_rc -corner $corner -layer $layer \
         -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
