@@ -178,6 +178,12 @@ foreach net [$block getNets] {
 }
 utl::report "$split nets split for fanout above $fanout_limit"
 
+# useful skew: a later clock for the registers that ECO_LATE_CLOCK names
+if {[info exists ::env(ECO_LATE_CLOCK)] && [llength $::env(ECO_LATE_CLOCK)]} {
+  source [file join [file dirname [info script]] eco_late_clock.tcl]
+  eco_late_clock $::env(ECO_LATE_CLOCK) $::env(ECO_LATE_CLOCK_CELLS)
+}
+
 # Weak drivers on long wires. Some of the kit's gates come in one size only
 # (nand3, nand4, nor4, xnor2, xor2, a22oi, o21ai, a221oi among them), so
 # upsizing cannot mend one that drives a long wire. On run 20's top such
