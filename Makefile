@@ -16,7 +16,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mazaruni_rte/config.mk WORK_HOME
 	early-top-netlist check-floorplan check-top-floorplan top-clock-report \
 	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-eco-spef quad-eco quad-views \
 	quad-views-early top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
-	top-eco-spef top-eco1 top-eco1-spef top-eco \
+	top-eco-spef top-eco1 top-eco1-spef top-eco2 top-eco2-spef top-eco \
 	signoff signoff-quad signoff-top scan-shift flat-timing clean
 
 all: quad-place top-place
@@ -100,20 +100,24 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
-# Two ECO rounds on the routed top, by the partition's ECO script, each
+# Three ECO rounds on the routed top, by the partition's ECO script, each
 # against sign-off's parasitics of the database before it, since repair
-# estimates the nets that it changes from placement. Both time the slow
+# estimates the nets that it changes from placement. All time the slow
 # corner alone and repair setup by upsizing and by a buffer after each
 # one-size gate on a long wire of a failing path: over 100 um in the first
-# round, over 60 um in the second. The second also gives the barrier's
-# registers a later clock through two buffers, which their hold at the fast
-# corner allows (0.18 ns on run 20's second trial round). Run 20's trials of
-# the two rounds read -0.469 and -0.186 ns at sign-off, from -0.957 ns.
+# round, over 60 um in the others. The second round gives the barrier's
+# registers a later clock through two buffers, the third the crossbar's
+# grant counts and ready flags and the allocator's pointers one buffer; their
+# launch paths have the slack and their hold at the fast corner 0.13 ns or
+# more. A fourth round, upsizing alone, stopped with signal 11 at its first
+# move (runs/top_run21.rst).
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/eco1
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/eco2
 TOP_ECO_ARGS = ECO_FLOORPLAN_TCL=$(CURDIR)/flow/mazaruni_rte/eco_floorplan.tcl ECO_MAX_WIRE_LENGTH=0 \
   ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_LEFT=1 ECO_GRT=plain ECO_REPAIR=size ECO_CORNERS=slow \
   RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 BARRIER_REGISTERS = u_barrier.waiting* u_barrier.open_slot* u_barrier.open_pulse* u_barrier.started* u_barrier.next_started*
+ALLOCATION_REGISTERS = u_crossbar.g_bank*granted* u_allocator.first_lane* u_crossbar.bank_ready*
 
 top-eco-spef: top-final
 	signoff run signoff/mazaruni_rte.toml -D variant=base --only parasitics --out build/signoff/mazaruni_rte.base
@@ -127,10 +131,20 @@ top-eco1: top-eco-spef
 top-eco1-spef: top-eco1
 	signoff run signoff/mazaruni_rte.toml -D variant=eco1 --only parasitics --out build/signoff/mazaruni_rte.eco1
 
-top-eco: top-eco1-spef
-	$(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE=$(TOP_ECO1_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.eco1/parasitics \
+top-eco2: top-eco1-spef
+	$(TOP_FLOW) FLOW_VARIANT=eco2 ECO_BASE=$(TOP_ECO1_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.eco1/parasitics \
 	  $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 \
 	  ECO_LATE_CLOCK="$(BARRIER_REGISTERS)" ECO_LATE_CLOCK_CELLS="sg13g2_buf_2 sg13g2_buf_2" run
+	$(TOP_FLOW) FLOW_VARIANT=eco2 do-6_report
+	cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc
+
+top-eco2-spef: top-eco2
+	signoff run signoff/mazaruni_rte.toml -D variant=eco2 --only parasitics --out build/signoff/mazaruni_rte.eco2
+
+top-eco: top-eco2-spef
+	$(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE=$(TOP_ECO2_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.eco2/parasitics \
+	  $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 \
+	  ECO_LATE_CLOCK="$(ALLOCATION_REGISTERS)" ECO_LATE_CLOCK_CELLS="sg13g2_buf_2" run
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 

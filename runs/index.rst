@@ -280,6 +280,37 @@ record says otherwise. A blank cell was not measured in that run.
      - 0 router violations; 2 antenna nets
      -
      - ``top_run20.rst``
+   * - run 20, four trial ECO rounds (buffers after one-size gates, later
+       clocks), 4 threads
+     - top
+     - sign-off of parasitics, slack, electrical and antenna after each
+     - -0.469, -0.186, -0.044, +0.029 (sign-off)
+     - -16.8, -2.16, -0.116, 0
+     - +0.003 (sign-off)
+     -
+     - antenna and fanout clean from the second round
+     -
+     - ``top_run21.rst``
+   * - run 21, run 20's tree routed again with quadrant input diodes
+     - top
+     - GDS; sign-off timing of the base from the ECO's parasitics step
+     - -1.197 (sign-off)
+     - -340.8 (626 endpoints)
+     -
+     - 0 (6 extra iterations)
+     - 0 router violations; 5 antenna nets after the flow
+     -
+     - ``top_run21.rst``
+   * - run 21, three ECO rounds (``make top-eco``)
+     - top
+     - GDS, recorded sign-off OPEN (slack alone; 29 checks pass)
+     - -0.021 (sign-off)
+     - -0.021 (1 endpoint)
+     - +0.030 (sign-off)
+     - 0
+     - 0 router violations; DRC, LVS, routing and antenna pass
+     - cell area 900,600 um2
+     - ``top_run21.rst``
 
 Function and the project's own checks: ``bench_bring_up.rst`` and
 ``checks_seen_failing.rst``.

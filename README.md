@@ -22,16 +22,15 @@ committed files on 2026-12-23 with the same layout figures, and its record in
 `runs/signoff.csv` was written again because its power figure follows the
 bench's activity, which changed with the top's RTL (`runs/quad_signoff.rst`).
 The top has a routable floorplan since commit 4028f4a (440 um spine with
-feedthrough buffers, 1,000 um FIFO gap, die 3,196.32 x 3,912.30 um). Run 20,
-the committed flow from synthesis with sign-off's wire RC at every stage,
-routed to no router violation in 55 minutes, and its scripted ECO round
-(plain global routing, setup repair by upsizing alone) took sign-off setup
-from -0.957 to -0.849 ns. The recorded `signoff run` on the ECO database
-gives SIGNOFF OPEN with 27 checks passing, DRC, LVS, routing, clocks, IR,
-power, gate-level simulation, crossings and equivalence among them. Open
-are setup -0.849 ns at the slow corner with maximum RC (hold passes by
-3 ps), two antenna nets and one fanout of 9. Records: `runs/top_run20.rst`,
-`runs/top_run19.rst`; the misses are in `signoff/pending`.
+feedthrough buffers, 1,000 um FIFO gap, die 3,196.32 x 3,912.30 um). Run 21
+is run 20's database after the tree, routed again with an antenna diode at
+each quadrant input, followed by three scripted ECO rounds (`make
+top-eco`): upsizing, a buffer after each one-size gate on a long wire of a
+failing path, and a later clock for the barrier's registers and then for
+the crossbar's and allocator's. They took sign-off setup from -1.197 ns to
+-0.021 ns at one endpoint; hold passes by 30 ps. The recorded `signoff run`
+on the ECO database: SIGNOFF OPEN with 29 checks passing, DRC, LVS, antenna, routing, electrical, clocks, IR, power, gate-level simulation, crossings and equivalence among them; open is setup alone. Records: `runs/top_run21.rst`,
+`runs/top_run20.rst`; the miss is in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 4f42b80, the RTL of runs 15 to 19
 and of the quadrant's sign-off. After the freeze an RTL change needs a
@@ -51,45 +50,50 @@ die 3,196.32 x 3,912.30 um (12.50 mm2).
 | quadrant clock insertion, skew | 2.5 ns, 0.6 ns | 2.116 ns, 0.307 ns (`scripts/clock_tree_report.tcl`) | `runs/quad_signoff.rst` |
 | quadrant IR drop | 2.0% | 0.151% | `runs/quad_signoff.rst` |
 | quadrant DRC, LVS, antenna | no marker | pass | `runs/quad_signoff.rst` |
-| top DRC, LVS | no marker | DRC and LVS pass, quadrants and FIFO macros as black boxes (run 20 ECO and base) | `runs/top_run20.rst` |
+| top DRC, LVS | no marker | DRC and LVS pass, quadrants and FIFO macros as black boxes (run 21 ECO) | `runs/top_run21.rst` |
+| top antenna | no marker | sign-off antenna pass (run 21 ECO); `scripts/strict_antenna.sh` (explicit diodes only): fails, 7 places at 200.2 to 241.7 (run 21 ECO; 18 places up to 708 on run 20's) | `runs/top_run21.rst` |
 | quadrant coverage, lines and branches | 90% | 98.5%, 95.6% | `runs/quad_signoff.rst` |
 | mutants, top and quadrant | 26 of 30, 14 of 20 | pass at both levels, 4 survivors at the top listed | `make bench`, `runs/bench_bring_up.rst` |
 | top placed WNS, slow corner | no worse than -0.42 ns | -0.33 ns (run 15); -0.022 ns after global route repair | `runs/top_routed.rst` |
-| top clk_core to quadrant pins | at most 2.2 ns | 1.407 ns (tree, placement parasitics) | `make top-clock-report`, run 20 in `runs/top_run20.rst` |
+| top clk_core to quadrant pins | at most 2.2 ns | 1.407 ns (tree, placement parasitics) | `make top-clock-report`, run 20 in `runs/top_run20.rst` (run 21 keeps that tree) |
 | top clk_core latest arrival, skew | 5.1 ns, 0.8 ns | 3.424 ns, 0.438 ns (tree, placement parasitics); quadrant skew 0.279 ns | `make top-clock-report`, run 20 |
 | clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.343/0.146 ns, 0.976/0.126 ns (tree, placement parasitics) | `make top-clock-report`, run 20 |
-| top global route overflow | 0 | 0 (run 20, 4 extra iterations) | `runs/top_run20.rst` |
-| top detailed routing | no violation | 0 router violations (run 20, 55 min); sign-off routing clean | `runs/top_run20.rst` |
-| top setup and hold, sign-off | 0 | -0.849 ns, +0.003 ns (run 20 ECO, recorded); base database -0.957 ns | `runs/top_run20.rst` |
-| top IR drop | 1.0% | ir PASS (run 20 ECO, fed at the ring) | `runs/top_run20.rst` |
-| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 20 ECO) | `runs/top_run20.rst` |
-| top coverage, lines and branches | 90% | coverage PASS (run 20's sign-off run) | `runs/top_run20.rst` |
-| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); run 20's top ECO netlist with the quadrant netlist in each quadrant pass (42 chains) | `make scan-shift`, `runs/top_run20.rst` |
-| flat timing, func and shift | 0 | func slow: setup -0.849 ns, hold +0.164 ns; func fast: setup +2.437 ns, hold +0.003 ns; shift: pass at both corners (run 20 ECO) | `make flat-timing`, `runs/top_run20.rst` |
+| top global route overflow | 0 | 0 (run 21, 6 extra iterations) | `runs/top_run21.rst` |
+| top detailed routing | no violation | 0 router violations (run 21, about 55 min); sign-off routing pass | `runs/top_run21.rst` |
+| top setup and hold, sign-off | 0 | -0.021 ns at 1 of 13,760 endpoints, +0.030 ns (run 21 after three ECO rounds, recorded); base database -1.197 ns | `runs/top_run21.rst` |
+| top IR drop | 1.0% | ir PASS (run 21 ECO, fed at the ring) | `runs/top_run21.rst` |
+| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 21 ECO) | `runs/top_run21.rst` |
+| top coverage, lines and branches | 90% | coverage PASS (run 21's sign-off run) | `runs/top_run21.rst` |
+| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); run 21's top ECO netlist with the quadrant netlist in each quadrant pass (42 chains) | `make scan-shift`, `runs/top_run21.rst` |
+| flat timing, func and shift | 0 | func slow: setup -0.021 ns, hold +0.188 ns; func fast: setup +2.504 ns, hold +0.030 ns; shift: pass at both corners (run 21 ECO) | `make flat-timing`, `runs/top_run21.rst` |
 | top scan chains | one clock each, at most 1,000 flops | 10 chains, 407 to 774 flops | `make check-top-floorplan`, run 15 |
 | four-state reset | no control output unknown | pass | `make four-state` |
 
 Open work, most important first:
 
-* Setup at the top: -0.849 ns at sign-off on run 20's ECO database, on
-  long logic paths from the crossbar into the allocator and from the lane
-  windows into the barrier, whose largest delays are weak gates on long
-  nets. The flow estimates wires at sign-off's RC, yet single nets extract
-  heavier than their global routes. Hold passes by 3 ps. Flat timing on the
-  ECO database equals sign-off (func slow -0.849 ns; func fast and shift
-  pass).
-* The top's ECO round with incremental global routing stops with GRT-0703;
-  with plain global routing and the full repair, the new buffers' nets are
-  estimated from placement and the result read -1.43 ns. The top uses plain
-  routing with upsizing alone (`ECO_REPAIR=size`).
-* Two antenna nets are over the ratio (`back_data[9]` on Metal4, 296;
-  `spine_feed_1058_net` on Metal2, 260). The base database had five, all
-  into spine buffers; a diode beside each spine buffer's input before global
-  routing was not tried. One fanout of 9 is left (`_62570_/X`).
+* Setup at the top: -0.021 ns at one endpoint at sign-off on run 21's ECO
+  database (`u_crossbar.hit_block` to `u_crossbar.g_bank[1].granted[0]`),
+  on the allocation loop from the crossbar through the allocator. The base
+  database read -1.197 ns; the flow places without timing weights, and
+  timing-driven placement stopped with RSZ-2008 in two tries. A fourth ECO
+  round of upsizing alone stopped with signal 11 in the global router's
+  callback at its first move, as run 20's first sizing trial did when
+  nothing had changed the database before it. The next levers are a round
+  that changes the database before it sizes, placement that keeps the loop
+  short, or a shorter allocation loop in the RTL, which after the freeze
+  needs the sign-off report as its reason.
+* Hold at the top passes by 30 ps; the ECO rounds time the slow corner
+  alone and do not repair hold.
+* Inside the partition, repair buffers some inputs for hold, and the
+  partition's input diode stays on the buffered net, so the port's own net
+  has no diode in the partition. The top's diode at each quadrant input
+  covers it in this die; the partition itself is unchanged.
+* `scripts/strict_antenna.sh` (explicit diodes only) fails on run 21's
+  GDS with 7 places at ratios of 200.2 to 241.7, not yet traced to nets;
+  sign-off's antenna check passes.
 * The top's flow places no antenna diodes beside the gates that the
   quadrants drive. Those nets rely on the flow's antenna repair, which reads
-  no antenna values from the quadrant's abstract; the quadrant's own inputs
-  have diodes inside it.
+  no antenna values from the quadrant's abstract.
 * The top's synthesized size is 32,635 cells against the ceiling of 33,000.
 * Lane buffering is sized for the workload. A stopped quadrant reopens its
   gate while work waits, so a stop never holds the lanes, but the barrier
@@ -110,8 +114,9 @@ reference model's tests.
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make quad-place`, `make quad-route`, `make quad-final` | partition flow by stage (`synth`, `floorplan`, `gpl`, `place`, `cts`, `route`, `final`) |
 | `make quad-eco`, `make quad-views` | sign-off extraction of the routed partition, the ECO round on it, and the partition's abstract and Liberty views per corner |
-| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | top flow by stage, on the partition's views, and the scripted ECO round on the routed top (not yet completed on the top) |
+| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | top flow by stage, on the partition's views, and the three scripted ECO rounds on the routed top, each from sign-off's extraction of the database before it |
 | `make four-state`, `make latency`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report`, `make scan-shift`, `make flat-timing` | the project's own checks (flat timing needs both levels' sign-off runs) |
+| `scripts/strict_antenna.sh GDS TOP DIR` | the kit's antenna deck with explicit diodes as the only protection, on a whole GDS (about 40 minutes at the top) |
 | `make signoff` | both levels to GDS and a full `signoff run` of each |
 
 Results go to `build/`, which is not part of the repository.
