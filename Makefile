@@ -16,7 +16,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mazaruni_rte/config.mk WORK_HOME
 	early-top-netlist check-floorplan check-top-floorplan top-clock-report \
 	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-eco-spef quad-eco quad-views \
 	quad-views-early top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
-	top-eco-spef top-eco1 top-eco1-spef top-eco2 top-eco2-spef top-eco \
+	top-eco-spef top-eco1 top-eco1-spef top-eco2 top-eco2-spef top-eco3 top-eco3-spef top-eco \
 	signoff signoff-quad signoff-top scan-shift flat-timing clean
 
 all: quad-place top-place
@@ -100,24 +100,28 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
-# Three ECO rounds on the routed top, by the partition's ECO script, each
+# Four ECO rounds on the routed top, by the partition's ECO script, each
 # against sign-off's parasitics of the database before it, since repair
 # estimates the nets that it changes from placement. All time the slow
 # corner alone and repair setup by upsizing and by a buffer after each
 # one-size gate on a long wire of a failing path: over 100 um in the first
 # round, over 60 um in the others. The second round gives the barrier's
 # registers a later clock through two buffers, the third the crossbar's
-# grant counts and ready flags and the allocator's pointers one buffer; their
-# launch paths have the slack and their hold at the fast corner 0.13 ns or
-# more. A fourth round, upsizing alone, stopped with signal 11 at its first
-# move (runs/top_run21.rst).
+# grant counts and ready flags and the allocator's pointers one buffer, the
+# fourth bank 1's first two grant counts one buffer more; before its round,
+# each group's launch paths had the slack and its hold at the fast corner
+# 0.13 ns or more (runs/top_run21.rst). The fourth round's late clock changes
+# the database before upsizing starts: a round of upsizing alone stopped
+# with signal 11 at its first move.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/eco1
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/eco2
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/eco3
 TOP_ECO_ARGS = ECO_FLOORPLAN_TCL=$(CURDIR)/flow/mazaruni_rte/eco_floorplan.tcl ECO_MAX_WIRE_LENGTH=0 \
   ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_LEFT=1 ECO_GRT=plain ECO_REPAIR=size ECO_CORNERS=slow \
   RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 BARRIER_REGISTERS = u_barrier.waiting* u_barrier.open_slot* u_barrier.open_pulse* u_barrier.started* u_barrier.next_started*
 ALLOCATION_REGISTERS = u_crossbar.g_bank*granted* u_allocator.first_lane* u_crossbar.bank_ready*
+BANK1_GRANT_REGISTERS = u_crossbar.g_bank?1?.granted?0?* u_crossbar.g_bank?1?.granted?1?*
 
 top-eco-spef: top-final
 	signoff run signoff/mazaruni_rte.toml -D variant=base --only parasitics --out build/signoff/mazaruni_rte.base
@@ -141,10 +145,20 @@ top-eco2: top-eco1-spef
 top-eco2-spef: top-eco2
 	signoff run signoff/mazaruni_rte.toml -D variant=eco2 --only parasitics --out build/signoff/mazaruni_rte.eco2
 
-top-eco: top-eco2-spef
-	$(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE=$(TOP_ECO2_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.eco2/parasitics \
+top-eco3: top-eco2-spef
+	$(TOP_FLOW) FLOW_VARIANT=eco3 ECO_BASE=$(TOP_ECO2_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.eco2/parasitics \
 	  $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 \
 	  ECO_LATE_CLOCK="$(ALLOCATION_REGISTERS)" ECO_LATE_CLOCK_CELLS="sg13g2_buf_2" run
+	$(TOP_FLOW) FLOW_VARIANT=eco3 do-6_report
+	cp $(TOP_ECO3_RESULTS)/6_1_fill.sdc $(TOP_ECO3_RESULTS)/6_final.sdc
+
+top-eco3-spef: top-eco3
+	signoff run signoff/mazaruni_rte.toml -D variant=eco3 --only parasitics --out build/signoff/mazaruni_rte.eco3
+
+top-eco: top-eco3-spef
+	$(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE=$(TOP_ECO3_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.eco3/parasitics \
+	  $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 \
+	  ECO_LATE_CLOCK="$(BANK1_GRANT_REGISTERS)" ECO_LATE_CLOCK_CELLS="sg13g2_buf_2" run
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 

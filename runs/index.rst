@@ -301,7 +301,7 @@ record says otherwise. A blank cell was not measured in that run.
      - 0 router violations; 5 antenna nets after the flow
      -
      - ``top_run21.rst``
-   * - run 21, three ECO rounds (``make top-eco``)
+   * - run 21, three ECO rounds (now ``make top-eco3``)
      - top
      - GDS, recorded sign-off OPEN (slack alone; 29 checks pass)
      - -0.021 (sign-off)
@@ -310,6 +310,16 @@ record says otherwise. A blank cell was not measured in that run.
      - 0
      - 0 router violations; DRC, LVS, routing and antenna pass
      - cell area 900,600 um2
+     - ``top_run21.rst``
+   * - run 21, fourth ECO round (``make top-eco``)
+     - top
+     - GDS, recorded sign-off PASS (30 checks)
+     - +0.019 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0 router violations; DRC, LVS, routing and antenna pass
+     - cell area 900,672 um2
      - ``top_run21.rst``
 
 Function and the project's own checks: ``bench_bring_up.rst`` and

@@ -2,16 +2,16 @@ name,figure,value
 mazaruni_rte,bench_events_per_cycle,5.386
 mazaruni_rte,bench_restart_cycles_max,7
 mazaruni_rte,bench_saturated_bank_rate,0.864
-mazaruni_rte,cell_area_um2,900605
+mazaruni_rte,cell_area_um2,900672
 mazaruni_rte,core_area_um2,1.22041e+07
 mazaruni_rte,die_area_um2,1.2505e+07
 mazaruni_rte,excepted_endpoints,8220
 mazaruni_rte,exceptions,24
-mazaruni_rte,hold_slack_ns,0.029945
+mazaruni_rte,hold_slack_ns,0.030035
 mazaruni_rte,max_delays_ns,48.333
 mazaruni_rte,period_ns,8.333
-mazaruni_rte,power_mw,297.454
-mazaruni_rte,setup_slack_ns,-0.021011
+mazaruni_rte,power_mw,297.457
+mazaruni_rte,setup_slack_ns,0.019273
 mazaruni_rte,synth_cells,42179
 mazaruni_rte,timed_endpoints,33370
 mazaruni_rte,wire_length_um,7.04249e+06

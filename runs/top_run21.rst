@@ -1,6 +1,9 @@
 Top run 21: quadrant input diodes, and ECO rounds that buffer one-size gates
 ==========================================================================
 
+Sessions of 2026-12-24 (second and third). The third session's fourth ECO
+round and its SIGNOFF PASS are in the last sections.
+
 Session of 2026-12-24 (second). Run 20's ECO database read setup -0.849 ns
 at sign-off, with two antenna nets and one fanout of 9 open
 (``top_run20.rst``). This record covers what was tried on it, run 21 and
@@ -148,10 +151,12 @@ ECO rounds on run 21
 
 ``make NUM_CORES=8 top-eco`` commands at 8 threads. The first two ran under
 a two-round form of the target, the second as variant ``eco``, renamed
-``eco2`` for the third round, which ran with the committed target's command
-line. Each round's figure is sign-off's (the parasitics step of the next
-round writes sign-off's timing reports too); the next round's session, on
-the slow corner alone, read the same worst slack each time.
+``eco2`` for the third round, which ran with the then committed target's
+command line as variant ``eco``; it was renamed ``eco3`` for the fourth
+round (``make top-eco3`` now names it so). Each round's figure is
+sign-off's (the parasitics step of the next round writes sign-off's timing
+reports too); the next round's session, on the slow corner alone, read the
+same worst slack each time.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +176,13 @@ the slow corner alone, read the same worst slack each time.
      - barrier registers (8 on 3 clock nets) two ``sg13g2_buf_2`` later; 23
        buffers over 60 um; 42 cells upsized; 64 cells, 129 nets
      - -0.166 ns, 32 endpoints, TNS -1.47 ns
-   * - 3 (``eco``)
+   * - 3 (``eco3``)
      - crossbar and allocator registers (104 on 29 clock nets) one
        ``sg13g2_buf_2`` later; 5 buffers over 60 um; 12 cells upsized; 43
        cells, 86 nets; no antenna violation after routing
      - -0.021 ns at one endpoint (``u_crossbar.hit_block`` to
        ``u_crossbar.g_bank[1].granted[0]``); hold +0.030 ns
-   * - 4 (stopped)
+   * - 4, first try (stopped)
      - upsizing alone from round 3's extraction: ``repair_design``, the
        fanout split and the buffer search changed nothing, and the first
        size-up move stopped the session with signal 11 in
@@ -186,20 +191,21 @@ the slow corner alone, read the same worst slack each time.
 
 Round 4's stop is the crash that run 20's first sizing trial met when
 nothing had changed the database before the first size-up. Rounds 1 to 3
-each changed it first. The top therefore takes three rounds, and the 21 ps
-at one endpoint stays open.
+each changed it first. The fourth round that the target now runs changes
+the database before it sizes (below).
 
 Run 20's trial line, one round further, closed setup (+0.029 ns) on a
 database without the quadrant input diodes. It is not the one signed off:
 the committed flow no longer builds it, and its GDS carries the antenna
 risk above.
 
-Recorded sign-off
------------------
+Recorded sign-off after three rounds
+------------------------------------
 
 ``signoff run signoff/mazaruni_rte.toml -j 12 --record`` on run 21's ECO
 database ran in full from 09:10 to 09:45 on 2026-12-24 (DRC 1,518 s) and
-wrote the top's figures to ``runs/signoff.csv``. The pending list holds the
+wrote the top's figures to ``runs/signoff.csv`` (since replaced by the fourth
+round's). The pending list then held the
 slack row alone; the antenna and electrical rows were removed, since both
 checks pass. Tool lines, shortened::
 
@@ -260,4 +266,126 @@ sign-off read are gone::
 
 Five lie in the south band near the output FIFO macros, one inside the
 south-west quadrant (233, the same place as on run 20) and one in the north
-band. They were not traced to their nets in this session and stay open.
+band. They were traced in the third session (below).
+
+The three places at the output FIFO macros lie inside the outlines of
+``u_out_fifo.g_macro[0]`` and ``g_macro[1]`` (``RM_IHPSG13_2P_512x32``),
+12 to 50 um above their pin row; each marker is a pair of gates, with
+Metal2 ratios of 30 to 81 and Metal3 ratios of 149 to 181. The place at
+233.3 is inside the partition: the strict check on the partition's ECO GDS
+alone (third session, about 25 minutes) fails with that one place, at the
+same cell coordinates, inside ``u_bank0/u_counter/u_macro`` (the same macro
+type). The strict check on the macro's GDS alone passes (0 places). So the
+four are the macros' own input gates, reached by the route of the level
+that holds them; the macro's LEF gives antenna gate areas, the flow's
+antenna check and sign-off's pass them, and the strict deck counts no
+protection inside the macro. Which of the macro's pins feeds each marked
+gate was not traced. The other three are a scan flop's input in the
+crossbar (``u_crossbar.back_data[199]``, 204.7), ``sg13g2_a22oi_1`` gates on
+spine feedthrough nets near x = 1,196 um (200.5) and a gate
+beside ``g_lane[7].u_window.shots[43]`` in the north band (200.2).
+
+Fourth ECO round (third session)
+--------------------------------
+
+Round 3's worst path, read in an sta session on the recorded sign-off's
+slow extraction, runs 57 cells from ``u_crossbar.hit_block`` (clock arrival
+2.990 ns) to ``u_crossbar.g_bank[1].granted[0]`` (2.852 ns, one buffer
+later already), with no gate over 0.22 ns and no wire that the buffer search
+takes. The registers of bank 1 read, on that extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - setup at its D
+     - worst setup of paths it launches
+     - hold at the fast corner (func and shift, D and SCD)
+   * - ``g_bank[1].granted[0]``
+     - -0.021 ns
+     - 3.20 ns
+     - 0.23 ns
+   * - ``g_bank[1].granted[1]``
+     - +0.01 ns
+     - 3.32 ns
+     - 0.13 ns
+   * - ``g_bank[1].granted[2]``, ``[3]``
+     - +0.07, +0.08 ns
+     - 3.23, 4.06 ns
+     - 0.08, 0.09 ns
+   * - ``bank_ready[1]``
+     - +0.02 ns
+     - 0.12 ns
+     - 0.18 ns
+
+``granted[0]`` and ``granted[1]`` of bank 1 have the launch slack and the
+hold for one more ``sg13g2_buf_2``; ``granted[2]`` and ``[3]`` lack the
+hold, and ``bank_ready[1]`` the launch slack. ``make top-eco`` now runs a
+fourth round (variant ``eco``) after round 3 (variant ``eco3``): the two
+registers (one clock net) one ``sg13g2_buf_2`` later, then the buffer
+search over 60 um (nothing found) and upsizing (9 cells). Because the late
+clock changes the database first, the upsizing ran; the session read
++0.019 ns after it (worst endpoint ``u_crossbar.bank_ready[1]``). 10 cells
+added or resized, 20 nets routed again; detailed routing 356, 295, 295 and
+0 violations by pass; no antenna violation; 7,042,556 um of wire. It ran at
+8 threads from 11:19 to 11:32 on 2026-12-24, GDS included, by
+``/var/cache``'s copy of the target's command lines on round 3's database
+and its recorded extraction (the target's upstream steps would have built
+rounds 1 to 3 again).
+
+Recorded sign-off after four rounds: SIGNOFF PASS
+-------------------------------------------------
+
+The slack row was taken off the pending list after ``signoff run ...
+--only parasitics,slack,electrical,antenna`` read +0.019 ns and asked for
+its removal. ``signoff run signoff/mazaruni_rte.toml -j 12 --record`` then
+ran in full from 11:52 to 12:20 on 2026-12-24 (DRC 1,659 s) and wrote the
+top's figures to ``runs/signoff.csv``. Tool lines, shortened::
+
+    PASS  lock, design, size, bench, structure, equiv, coverage, crossings,
+          placement, gatesim (18 items), antenna, mutants, grid, parasitics,
+          electrical (19), slack (39 of 39), power, corners, rtl, macros,
+          ir, clocks (28), constrained, exceptions, sdc, routing, lvs (11),
+          drc (3), levels, goals
+    PASS  antenna      1 of 1 items passed
+            note: not checked, for want of ANTENNAGATEAREA in the LEF: the
+              inputs of rte_quadrant
+    PASS  lvs, drc     black boxes, not checked inside: rte_quadrant (passed
+              in its own sign-off), RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note (drc): the kit's extra rules were not run
+              (decks.extra_rules is false above 10,000 cells); density was
+              not checked
+    figures: cell_area_um2=9.0067e+05 wire_length_um=7.0425e+06
+      power_mw=297.46 setup_slack_ns=0.019273 hold_slack_ns=0.030035
+      timed_endpoints=33370
+    SIGNOFF PASS mazaruni_rte: 30 passed; not applicable: frozen, rebuilt,
+      faults, record
+
+The worst setup path is ``u_crossbar.hit_block`` to
+``u_crossbar.bank_ready[1]`` (+0.019 ns); hold is the output FIFO SRAM's
+data input at the fast corner (+0.030 ns).
+
+On this database ``make scan-shift`` gave ``SHIFT PASS`` at both levels (42
+chains at the top, the partition's ECO netlist in each quadrant), and the
+four flat timing sessions (``make flat-timing
+FLAT_OUT=build/flat-timing-run21e4``) gave::
+
+    FLAT func slow setup_wns 0.019 tns 0.000 hold_wns 0.187 unconstrained 4 latest_clk_core_ns quadrant 3.417 top 3.265
+    FLAT func slow PASS
+    FLAT func fast setup_wns 2.505 tns 0.000 hold_wns 0.030 unconstrained 4 latest_clk_core_ns quadrant 1.483 top 1.396
+    FLAT func fast PASS
+    FLAT shift slow setup_wns 14.407 tns 0.000 hold_wns 0.187 unconstrained 8 latest_clk_core_ns quadrant 3.417 top 3.265
+    FLAT shift slow PASS
+    FLAT shift fast setup_wns 17.626 tns 0.000 hold_wns 0.030 unconstrained 8 latest_clk_core_ns quadrant 1.483 top 1.396
+    FLAT shift fast PASS
+    FLAT PASS
+
+Flat setup and hold equal the top's sign-off figures.
+
+.. image:: img/mazaruni_rte_routed_run21_eco4.png
+   :width: 320
+
+The strict antenna check of this GDS, ``scripts/strict_antenna.sh`` (12:05 to
+12:50 on 2026-12-24) fails with the same 7 places and ratios as on round
+3's GDS (the coordinates of the place at 233.3 are the partition's own,
+since it lies inside the partition's cell). They stay open, as above.

@@ -15,22 +15,25 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The design is not signed off. The partition `rte_quadrant` is signed off:
-routed to GDS, repaired by a scripted ECO on its routed database, and passed
-by a full `signoff run` (SIGNOFF PASS, 28 checks). It was rebuilt from
-committed files on 2026-12-23 with the same layout figures, and its record in
+Both levels are signed off. The partition `rte_quadrant` is routed to GDS,
+repaired by a scripted ECO on its routed database, and passed by a full
+`signoff run` (SIGNOFF PASS, 28 checks). It was rebuilt from committed
+files on 2026-12-23 with the same layout figures, and its record in
 `runs/signoff.csv` was written again because its power figure follows the
 bench's activity, which changed with the top's RTL (`runs/quad_signoff.rst`).
 The top has a routable floorplan since commit 4028f4a (440 um spine with
 feedthrough buffers, 1,000 um FIFO gap, die 3,196.32 x 3,912.30 um). Run 21
 is run 20's database after the tree, routed again with an antenna diode at
-each quadrant input, followed by three scripted ECO rounds (`make
-top-eco`): upsizing, a buffer after each one-size gate on a long wire of a
-failing path, and a later clock for the barrier's registers and then for
-the crossbar's and allocator's. They took sign-off setup from -1.197 ns to
--0.021 ns at one endpoint; hold passes by 30 ps. The recorded `signoff run`
-on the ECO database: SIGNOFF OPEN with 29 checks passing, DRC, LVS, antenna, routing, electrical, clocks, IR, power, gate-level simulation, crossings and equivalence among them; open is setup alone. Records: `runs/top_run21.rst`,
-`runs/top_run20.rst`; the miss is in `signoff/pending`.
+each quadrant input, followed by four scripted ECO rounds (`make top-eco`):
+upsizing, a buffer after each one-size gate on a long wire of a failing
+path, and a later clock for the barrier's registers, then for the
+crossbar's and allocator's, then for two grant counts of bank 1. They took
+sign-off setup from -1.197 ns to +0.019 ns; hold passes by 30 ps. The
+recorded `signoff run` on the fourth round's database: SIGNOFF PASS with 30
+checks passing, DRC, LVS, antenna, routing, slack, electrical, clocks, IR,
+power, gate-level simulation, crossings and equivalence among them.
+Records: `runs/top_run21.rst`, `runs/top_run20.rst`; `signoff/pending` is
+empty.
 
 RTL freeze: the RTL is frozen at commit 4f42b80, the RTL of runs 15 to 19
 and of the quadrant's sign-off. After the freeze an RTL change needs a
@@ -50,8 +53,8 @@ die 3,196.32 x 3,912.30 um (12.50 mm2).
 | quadrant clock insertion, skew | 2.5 ns, 0.6 ns | 2.116 ns, 0.307 ns (`scripts/clock_tree_report.tcl`) | `runs/quad_signoff.rst` |
 | quadrant IR drop | 2.0% | 0.151% | `runs/quad_signoff.rst` |
 | quadrant DRC, LVS, antenna | no marker | pass | `runs/quad_signoff.rst` |
-| top DRC, LVS | no marker | DRC and LVS pass, quadrants and FIFO macros as black boxes (run 21 ECO) | `runs/top_run21.rst` |
-| top antenna | no marker | sign-off antenna pass (run 21 ECO); `scripts/strict_antenna.sh` (explicit diodes only): fails, 7 places at 200.2 to 241.7 (run 21 ECO; 18 places up to 708 on run 20's) | `runs/top_run21.rst` |
+| top DRC, LVS | no marker | DRC and LVS pass, quadrants and FIFO macros as black boxes (run 21, fourth ECO round) | `runs/top_run21.rst` |
+| top antenna | no marker | sign-off antenna pass (run 21, fourth ECO round); `scripts/strict_antenna.sh` (explicit diodes only): fails, 7 places at 200.2 to 241.7, four of them gates inside the dual-port SRAM macros (run 21, fourth ECO round; 18 places up to 708 on run 20's) | `runs/top_run21.rst` |
 | quadrant coverage, lines and branches | 90% | 98.5%, 95.6% | `runs/quad_signoff.rst` |
 | mutants, top and quadrant | 26 of 30, 14 of 20 | pass at both levels, 4 survivors at the top listed | `make bench`, `runs/bench_bring_up.rst` |
 | top placed WNS, slow corner | no worse than -0.42 ns | -0.33 ns (run 15); -0.022 ns after global route repair | `runs/top_routed.rst` |
@@ -60,37 +63,43 @@ die 3,196.32 x 3,912.30 um (12.50 mm2).
 | clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.343/0.146 ns, 0.976/0.126 ns (tree, placement parasitics) | `make top-clock-report`, run 20 |
 | top global route overflow | 0 | 0 (run 21, 6 extra iterations) | `runs/top_run21.rst` |
 | top detailed routing | no violation | 0 router violations (run 21, about 55 min); sign-off routing pass | `runs/top_run21.rst` |
-| top setup and hold, sign-off | 0 | -0.021 ns at 1 of 13,760 endpoints, +0.030 ns (run 21 after three ECO rounds, recorded); base database -1.197 ns | `runs/top_run21.rst` |
-| top IR drop | 1.0% | ir PASS (run 21 ECO, fed at the ring) | `runs/top_run21.rst` |
-| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 21 ECO) | `runs/top_run21.rst` |
+| top setup and hold, sign-off | 0 | +0.019 ns, +0.030 ns (run 21 after four ECO rounds, recorded); base database -1.197 ns | `runs/top_run21.rst` |
+| top IR drop | 1.0% | ir PASS (run 21, fourth ECO round, fed at the ring) | `runs/top_run21.rst` |
+| top restart run on the final netlist | no lost event, 8 cycles | gatesim PASS, 18 items (run 21, fourth ECO round) | `runs/top_run21.rst` |
 | top coverage, lines and branches | 90% | coverage PASS (run 21's sign-off run) | `runs/top_run21.rst` |
-| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); run 21's top ECO netlist with the quadrant netlist in each quadrant pass (42 chains) | `make scan-shift`, `runs/top_run21.rst` |
-| flat timing, func and shift | 0 | func slow: setup -0.021 ns, hold +0.188 ns; func fast: setup +2.504 ns, hold +0.030 ns; shift: pass at both corners (run 21 ECO) | `make flat-timing`, `runs/top_run21.rst` |
+| scan shift through every chain | pass | quadrant ECO netlist pass (8 x 619); the top netlist of run 21's fourth ECO round with the quadrant netlist in each quadrant pass (42 chains) | `make scan-shift`, `runs/top_run21.rst` |
+| flat timing, func and shift | 0 | func slow: setup +0.019 ns, hold +0.187 ns; func fast: setup +2.505 ns, hold +0.030 ns; shift: pass at both corners (run 21, fourth ECO round) | `make flat-timing`, `runs/top_run21.rst` |
 | top scan chains | one clock each, at most 1,000 flops | 10 chains, 407 to 774 flops | `make check-top-floorplan`, run 15 |
 | four-state reset | no control output unknown | pass | `make four-state` |
 
 Open work, most important first:
 
-* Setup at the top: -0.021 ns at one endpoint at sign-off on run 21's ECO
-  database (`u_crossbar.hit_block` to `u_crossbar.g_bank[1].granted[0]`),
-  on the allocation loop from the crossbar through the allocator. The base
-  database read -1.197 ns; the flow places without timing weights, and
-  timing-driven placement stopped with RSZ-2008 in two tries. A fourth ECO
-  round of upsizing alone stopped with signal 11 in the global router's
-  callback at its first move, as run 20's first sizing trial did when
-  nothing had changed the database before it. The next levers are a round
-  that changes the database before it sizes, placement that keeps the loop
-  short, or a shorter allocation loop in the RTL, which after the freeze
-  needs the sign-off report as its reason.
+* Setup at the top has 19 ps of margin at sign-off (`u_crossbar.hit_block`
+  to `u_crossbar.bank_ready[1]`), reached by four ECO rounds on a database
+  whose base read -1.197 ns. The allocation loop from the crossbar through
+  the allocator is about 57 cells deep and crosses the lane select area;
+  the flow places without timing weights, since timing-driven placement
+  stopped with RSZ-2008 in two tries. A new route of the top would start
+  from there again. The levers are placement that keeps the loop short, or
+  a shorter loop in the RTL, which after the freeze needs a report as its
+  reason.
+* An ECO round of upsizing alone stopped with signal 11 in the global
+  router's callback at its first move, twice, when nothing had changed the
+  database before it. Each committed round changes it first. The cause was
+  not found.
 * Hold at the top passes by 30 ps; the ECO rounds time the slow corner
   alone and do not repair hold.
 * Inside the partition, repair buffers some inputs for hold, and the
   partition's input diode stays on the buffered net, so the port's own net
   has no diode in the partition. The top's diode at each quadrant input
   covers it in this die; the partition itself is unchanged.
-* `scripts/strict_antenna.sh` (explicit diodes only) fails on run 21's
-  GDS with 7 places at ratios of 200.2 to 241.7, not yet traced to nets;
-  sign-off's antenna check passes.
+* `scripts/strict_antenna.sh` (explicit diodes only) fails on the top's
+  GDS with 7 places at ratios of 200.2 to 241.7 (run 21, fourth ECO round). Four places are input gates inside the
+  `RM_IHPSG13_2P_512x32` macros (three in the output FIFO at the top, one
+  in the partition, where the check on the partition's GDS alone finds it),
+  up to 241.7; the macro's GDS alone passes. Sign-off's antenna check and
+  the flow's pass them. Diodes beside those macros' inputs would need the
+  pins traced and both levels routed again.
 * The top's flow places no antenna diodes beside the gates that the
   quadrants drive. Those nets rely on the flow's antenna repair, which reads
   no antenna values from the quadrant's abstract.
@@ -114,7 +123,7 @@ reference model's tests.
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make quad-place`, `make quad-route`, `make quad-final` | partition flow by stage (`synth`, `floorplan`, `gpl`, `place`, `cts`, `route`, `final`) |
 | `make quad-eco`, `make quad-views` | sign-off extraction of the routed partition, the ECO round on it, and the partition's abstract and Liberty views per corner |
-| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | top flow by stage, on the partition's views, and the three scripted ECO rounds on the routed top, each from sign-off's extraction of the database before it |
+| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | top flow by stage, on the partition's views, and the four scripted ECO rounds on the routed top, each from sign-off's extraction of the database before it |
 | `make four-state`, `make latency`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report`, `make scan-shift`, `make flat-timing` | the project's own checks (flat timing needs both levels' sign-off runs) |
 | `scripts/strict_antenna.sh GDS TOP DIR` | the kit's antenna deck with explicit diodes as the only protection, on a whole GDS (about 40 minutes at the top) |
 | `make signoff` | both levels to GDS and a full `signoff run` of each |
