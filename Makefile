@@ -16,7 +16,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mazaruni_rte/config.mk WORK_HOME
 	early-top-netlist check-floorplan check-top-floorplan top-clock-report \
 	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-eco-spef quad-eco quad-views \
 	quad-views-early top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
-	top-eco-spef top-eco1 top-eco1-spef top-eco2 top-eco2-spef top-eco3 top-eco3-spef top-eco \
+	top-eco-spef top-eco1 top-eco1-spef top-eco2 top-eco2-spef top-eco3 top-eco3-spef top-eco top-views \
 	signoff signoff-quad signoff-top scan-shift flat-timing clean
 
 all: quad-place top-place
@@ -71,11 +71,11 @@ quad-eco: quad-eco-spef
 	cp $(QUAD_ECO_RESULTS)/6_1_fill.sdc $(QUAD_ECO_RESULTS)/6_final.sdc
 
 quad-views: quad-eco
-	$(PYTHON) scripts/write_quadrant_views.py --results $(QUAD_ECO_RESULTS) --out $(QUAD_WORK)/views
+	$(PYTHON) scripts/write_views.py --results $(QUAD_ECO_RESULTS) --out $(QUAD_WORK)/views
 
 # early views of the placed quadrant (ideal clock), for the top's early run
 quad-views-early: quad-place
-	$(PYTHON) scripts/write_quadrant_views.py --stage place --results $(QUAD_RESULTS) --out $(QUAD_WORK)/views-early
+	$(PYTHON) scripts/write_views.py --stage place --results $(QUAD_RESULTS) --out $(QUAD_WORK)/views-early
 
 # the top's synthesized netlist alone, which needs no quadrant views
 top-netlist:
@@ -162,6 +162,11 @@ top-eco: top-eco3-spef
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
+# the top's abstract and Liberty views per corner, from the last ECO round
+top-views: top-eco
+	$(PYTHON) scripts/write_views.py --design mazaruni_rte --results $(TOP_ECO_RESULTS) --out $(TOP_WORK)/views \
+	  --quad-views $(QUAD_WORK)/views
+
 # constraints and taps on the placed partition and the synthesized top
 early: early-quad early-top-netlist
 
@@ -203,6 +208,8 @@ signoff-top: top-eco
 	signoff run signoff/mazaruni_rte.toml
 
 signoff: signoff-quad signoff-top
+	$(PYTHON) scripts/write_views.py --design mazaruni_rte --results $(TOP_ECO_RESULTS) --out $(TOP_WORK)/views \
+	  --quad-views $(QUAD_WORK)/views
 	$(MAKE) scan-shift flat-timing
 
 # scan shift through every chain of the final netlists, the partition alone

@@ -124,11 +124,27 @@ reference model's tests.
 | `make quad-place`, `make quad-route`, `make quad-final` | partition flow by stage (`synth`, `floorplan`, `gpl`, `place`, `cts`, `route`, `final`) |
 | `make quad-eco`, `make quad-views` | sign-off extraction of the routed partition, the ECO round on it, and the partition's abstract and Liberty views per corner |
 | `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | top flow by stage, on the partition's views, and the four scripted ECO rounds on the routed top, each from sign-off's extraction of the database before it |
+| `make top-views` | the top's abstract LEF and Liberty per corner from the last ECO round, each corner in an openroad run of its own (`scripts/write_views.py`) |
 | `make four-state`, `make latency`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report`, `make scan-shift`, `make flat-timing` | the project's own checks (flat timing needs both levels' sign-off runs) |
 | `scripts/strict_antenna.sh GDS TOP DIR` | the kit's antenna deck with explicit diodes as the only protection, on a whole GDS (about 40 minutes at the top) |
-| `make signoff` | both levels to GDS and a full `signoff run` of each |
+| `make signoff` | both levels to GDS, a full `signoff run` of each, the top's views, scan shift and flat timing |
 
 Results go to `build/`, which is not part of the repository.
+
+Hand-off views, by level (all under `build/`, written by the commands
+above; DESIGN is `rte_quadrant` or `mazaruni_rte`, VARIANT `eco` for both):
+
+| view | where |
+|---|---|
+| GDS, netlist, flow SPEF | `DESIGN/results/ihp-sg13g2/DESIGN/VARIANT/6_final.{gds,v,spef}` |
+| sign-off SPEF per corner | `signoff/DESIGN/parasitics/*.spef` |
+| LEF abstract, Liberty slow, typical and fast | `DESIGN/views/DESIGN.lef`, `DESIGN/views/DESIGN_{slow,typ,fast}.lib` |
+| SDC, func and shift | `constraints/DESIGN.{func,shift}.sdc` in the repository |
+
+The Liberty views are timed on the flow's SPEF with `scan_en` free and
+without the board's driving cell. In the third session of 2026-12-24 the
+top's view sessions read setup +0.14, +1.68 and +2.44 ns and hold +0.18,
++0.09 and +0.05 ns (slow, typical, fast) on run 21's fourth ECO round.
 
 ## Layout of the repository
 
