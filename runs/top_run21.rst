@@ -363,7 +363,10 @@ top's figures to ``runs/signoff.csv``. Tool lines, shortened::
 
 The worst setup path is ``u_crossbar.hit_block`` to
 ``u_crossbar.bank_ready[1]`` (+0.019 ns); hold is the output FIFO SRAM's
-data input at the fast corner (+0.030 ns).
+data input at the fast corner (+0.030 ns). In an sta session on this run's fast
+extraction (func and shift alike), the two later registers' hold reads
++0.08 ns (``granted[1]``, its scan input; 0.13 before the round) and
++0.18 ns (``granted[0]``; 0.23 before).
 
 On this database ``make scan-shift`` gave ``SHIFT PASS`` at both levels (42
 chains at the top, the partition's ECO netlist in each quadrant), and the
