@@ -83,3 +83,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 5.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 12505000

@@ -20,3 +20,7 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"
+max = 1884000
