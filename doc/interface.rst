@@ -178,6 +178,52 @@ at the fourth. A word accepted at the last edge before the assertion is
 still written. Words presented during the reset are not accepted and set no
 drop flag, and a drop flag that was pending at the assertion is cleared.
 
+Lane buffering
+--------------
+
+Each lane holds 10 words that the engine has not yet taken, and a word
+presented while they are all in use is dropped. The sensor may rely on the
+durations below at the sustained rate of 0.75 word per ``clk_tdc`` cycle on
+every lane (5 events per core cycle). Their derivation is given in the
+specification, section "Lane buffering".
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - longest duration with no loss
+     - beyond it
+     - flagged and counted
+   * - the barrier holds a sub-frame, because the sub-frame before it was
+       shorter than the filter pass of the one before that
+     - 10 words of the held sub-frame per lane, 78 ns from the acceptance of
+       the lane's first word of it to the barrier's release
+     - from the eleventh word on, each word presented is dropped until the
+       lane has room again
+     - the drop flag on the lane's next accepted word, which sets the lane's
+       drop flag in the trailer of that word's sub-frame and adds 1 to
+       ``LANE_DROPS``
+   * - ``clk_out`` stopped, starting with the stream drained
+     - 6,998 ns (524 ``clk_out`` cycles) with every pixel tracked and
+       sub-frames of 16,400 hits, the sum of all stops counting, and longer
+       with fewer results
+     - the lanes are held at the barrier and drop as in the row above
+     - as in the row above
+   * - ``rst_quad_n[q]`` asserted, and the SRAM clear after its release
+     - no limit, because no lane waits for quadrant q
+     - no lane word is dropped, and the hits of q are discarded
+     - lost flag of q in the trailers of the sub-frames concerned, no lane
+       drop flag
+   * - continuous traffic, no sub-frame held and no clock stopped
+     - no limit at 0.66 word per ``clk_tdc`` cycle on uniform pixels, the
+       highest rate run without loss
+     - from 0.67 word per ``clk_tdc`` cycle, occasional drops
+     - as in the first row
+
+``LANE_DROPS`` counts flagged words, not dropped words, so a run of drops on
+one lane counts once, when the lane's next word is accepted. A lane that
+never presents another word leaves its last drops unflagged.
+
 Stream port
 -----------
 

@@ -772,6 +772,111 @@ whose sub-frame is not C is stale and is dropped.
 The trailer of C takes its shot counts, error flags and drop flags from the
 lanes' slot for C and its generation from the barrier's record of C.
 
+Lane buffering
+~~~~~~~~~~~~~~
+
+The lanes cannot wait, so a word that the engine does not take at once is
+held in its lane. A lane holds 10 words: eight in the lane FIFO, the input
+register's word included because ``tdc_ready`` counts it, and two in the
+lane window. Past the windows the engine holds results rather than lane
+words. The output FIFO holds 512 words, counted against its committed read
+pointer, so the read-ahead and stream registers are within the 512. A
+quadrant sends its end-of-pass word, and so finishes its pass, with up to
+three of its results still in the merge's receive FIFO. With the stream
+stopped, a pass therefore ends only if no more than 512 + 4 x 3 = 524 of its
+results are left to be streamed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - rate
+   * - lane, sustained (5 events per core cycle over eight lanes)
+     - 0.75 word per ``clk_tdc`` cycle, 75 M words/s
+   * - lane, peak
+     - 1 word per ``clk_tdc`` cycle, 100 M words/s
+   * - lane window to the banks
+     - at most 1 word per core cycle, 120 M words/s
+   * - stream
+     - 1 word per ``clk_out`` cycle, 75 M words/s (0.625 per core cycle)
+
+The figures below are derived for the sustained lane rate. The bench run
+``lane_bound`` checks the word counts, and the release and restart paths
+are taken from the RTL.
+
+While the barrier holds sub-frame S, each lane takes its first 10 words of
+S and drops the eleventh. At 0.75 word per ``clk_tdc`` cycle the eleventh
+word arrives 13.3 ``clk_tdc`` cycles (133 ns, 16 core cycles) after
+the first. The release reaches the lane port after at most 3 core cycles
+(open limit, window request, grant and FIFO read) and 3 ``clk_tdc`` cycles
+(two synchronizer flops and the ``tdc_ready`` register), 55 ns in all. The
+longest barrier wait with no loss, from the acceptance of a lane's first word
+of S to the advance of the open limit, is therefore 133 - 55 = 78 ns
+(9 core cycles, 7 ``clk_tdc`` cycles). At the peak lane rate it is
+100 - 55 = 45 ns. The barrier holds S only while the pass for S-2 runs, so
+sub-frame S-1 must last at least as long as the pass for S-2, less 78 ns.
+That pass takes 810 core cycles (6.75 us) when its results are few (run
+record Testbench bring-up and mutants). A pass with R results, where
+R > 524, ends no earlier than (R - 524) x 13.333 ns after its first word
+reaches the stream.
+
+A ``clk_out`` stop that begins with the stream drained holds the lanes once
+the words written since the stop exceed what the output FIFO and the
+receive FIFOs take. The pass that cannot end then holds the sub-frame
+two after its own. The worst case has every pixel tracked (R = 2,048) and
+the stop beginning as the lanes end sub-frame S. The lanes reach S+2 one
+sub-frame later, 3,280 core cycles (27,333 ns) for the shortest sustained
+sub-frame of 16,400 hits. The pass for S ends when the stream has taken
+2,048 - 524 = 1,524 of its results after the stop, 20,320 ns, and
+``out_valid`` returns at the seventh ``clk_out`` edge, 93 ns. The longest
+stop with no loss is therefore 27,333 + 78 - 20,320 - 93 = 6,998 ns (839
+core cycles, 524 ``clk_out`` cycles). The stream has less than 2 spare core
+cycles in such a sub-frame, so stops that follow one another add up against
+this figure.
+With fewer results the pass for S ends during the stop and the lanes go on,
+so the stop can last longer. In the run ``lane_bound``, with 56 to 149
+results per sub-frame, the results of six and of three sub-frames fit after
+the stop (460 and 430 words), and the lanes held 10 words of the third
+sub-frame after the last trailer written 58.7 us and 38.5 us after
+``clk_out`` stopped.
+
+A reset of quadrant q and the 256-cycle SRAM clear after it hold no lane.
+While q is not ready, the crossbar grants its banks and drops
+their hits, its end markers are taken as delivered, the barrier follows the
+markers sent to q, and the merge takes q as lost for every sub-frame whose
+marker has been sent. A quadrant reset of any length loses only q's hits,
+which the lost flags report, and no lane word. The runs ``resets`` and
+``resets_rst_n`` cover resets of up to 20 core cycles with lanes that never
+wait. A longer reset is not run.
+
+A word dropped at a lane sets the drop flag of the lane's next accepted word.
+That word sets the lane's drop flag in the trailer of its sub-frame and
+counts once in ``LANE_DROPS``, however many words were dropped before it.
+The run ``lane_bound`` holds the barrier twice with ``clk_out`` stopped. In
+the first hold every lane offers 10 words of the held sub-frame, and no word
+is dropped and every ``tdc_ready`` is 0 afterwards. In the second, lanes 0 to
+7 offer 0, 1, 2, 0, 1, 2, 0 and 1 words more. The run expects 7 dropped
+words, drop flags 0xB6 in that sub-frame's trailer and none in any other,
+and ``LANE_DROPS`` of 5, and it measures exactly these.
+
+The following limits are known and not met:
+
+* At the sustained rate of 5 events per core cycle, lanes that never wait
+  lose words on uniform traffic even with the barrier open and no clock
+  stopped. The 10 words of a lane do not cover the short-term variation of
+  the allocation. Case ``workload``, run as ``lane_bound`` with
+  ``+flow_percent=N`` (lanes paced evenly, waiting only in sub-frames 0 to
+  2), loses no word at 66% of the ``clk_tdc`` rate (4.4 events per core
+  cycle), one at 67% and seven at 70%. The workload run reaches 5.386 events
+  per core cycle only because its lanes wait for ``tdc_ready``.
+* The requirements treat a ``clk_out`` stop while the link idles as normal
+  operation and give it no length. With every pixel tracked at the
+  sustained rate, a stop or a sum of stops longer than 6,998 ns loses lane
+  words.
+* The requirements give no shortest sub-frame. A sub-frame shorter than the
+  pass of the one before it, by more than 78 ns, loses lane words at the
+  barrier.
+
 Configuration
 ~~~~~~~~~~~~~
 

@@ -275,6 +275,23 @@ def case_quad_reset(rng):
     return traffic, notes
 
 
+def case_lane_bound(rng):
+    frames = 25
+    pixels = 40
+    echoes = []
+    for quadrant in range(pkg.QUADS):
+        for local in range(pixels):
+            pixel = model.join_pixel(quadrant, local)
+            echoes.append(Echo(pixel, echo_target(rng, rng.randrange(2, 62)), 12))
+    traffic = [Traffic(scene(rng, echoes, number, 240)) for number in range(frames)]
+    notes = (f"{frames} sub-frames of about 2,150 hits. Local pixels 0 to {pixels - 1} of every quadrant carry one echo "
+             "of about 12 hits per sub-frame from the start, over 240 uniform background hits. The scan reaches them in "
+             "order, so every pass spawns two tracks per quadrant and the results grow by 8 per sub-frame up to "
+             f"{pixels * pkg.QUADS}, so that with clk_out stopped the 512-word output FIFO fills within a few sub-frames "
+             "and the barrier holds the lanes.")
+    return traffic, notes
+
+
 PASSING_GROUPS = 24
 PASSING_RUN = 8
 PASSING_HOT_HITS = 60
@@ -390,6 +407,7 @@ CASES_BY_NAME = {
     "saturate": (case_saturate, 9),
     "scan": (case_scan, 10),
     "passing": (case_passing, 11),
+    "lane_bound": (case_lane_bound, 12),
 }
 
 CASE_CONFIGS = {"scan": SCAN_CONFIG}

@@ -10,6 +10,8 @@
 //   +test=lane_errors    corrupted and lost end markers
 //   +test=stops          stop and restart of six domains, restart_cycles_max
 //   +test=scan           a full round of the acquisition scan, passes beside busy banks
+//   +test=lane_bound     10 words per lane at a barrier held by a stopped clk_out, then drops past them
+//   +test=restart        each domain's stop and each reset alone, one pass each, for the netlist run
 //
 // design review cases
 //   R1  workload, backpressure (saturate pass)
@@ -1915,6 +1917,177 @@ module rte_tb;
     end
   endtask
 
+  // lane buffering against a held barrier
+  localparam int HELD_WORDS = LANE_FIFO_DEPTH + 2;
+  localparam int OUT_FIFO_WORDS = 512;
+  // an end-of-pass word leaves the quadrant with up to three results of its quadrant still in the merge's receive FIFO
+  localparam int RECEIVE_SPARE = 3 * QUADS;
+
+  bit [LANES-1:0] bound_flags [int];
+  int bound_drops = 0;
+  int bound_flagged = 0;
+
+  function automatic int subframe_words(input int sf);
+    return trailer_index(base_words, sf) - (sf == 0 ? -1 : trailer_index(base_words, sf - 1));
+  endfunction
+
+  // clk_out stops with the stream drained after sub-frame streamed. Each lane then offers its first HELD_WORDS
+  // words of the held sub-frame without waiting, and extra[lane] shot-end markers after them, which must be dropped
+  task automatic bound_hold(input int streamed, input int extra [LANES]);
+    logic [31:0] status;
+    int last = streamed;
+    int room = OUT_FIFO_WORDS;
+    int held;
+    int most = 0;
+    int drops = 0;
+    int dropped_before;
+    int tries = 0;
+    real stop_ns;
+    bit [LANES-1:0] flags = '0;
+
+    // last trailer that fits, and the pass after it, which cannot end
+    while (last + 1 < pass_subframes && subframe_words(last + 1) <= room) begin
+      room -= subframe_words(last + 1);
+      last++;
+    end
+    held = last + 3;
+    if (held >= pass_subframes || subframe_words(last + 1) - 1 - room <= RECEIVE_SPARE) begin
+      complain($sformatf("case %s: sub-frame %0d cannot be held after sub-frame %0d", case_name, held, streamed));
+      return;
+    end
+
+    // stream drained, lanes at a sub-frame boundary
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_stop[lane] = lane_sf_start[lane][streamed + 1];
+    end
+    wait_trailers(streamed + 1, 60000);
+    do begin
+      @(negedge clk_out);
+    end while (out_valid);
+    out_enable = 1'b0;
+    stop_ns = $realtime;
+    $display("clk_out stopped after trailer %0d; %0d words fit up to trailer %0d, so sub-frame %0d is held", streamed,
+             OUT_FIFO_WORDS - room, last, held);
+
+    // up to the held sub-frame, lanes wait for tdc_ready
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_stop[lane] = lane_sf_start[lane][held];
+    end
+    while (!lanes_done()) begin
+      @(negedge clk_core);
+    end
+    do begin
+      axi_read(REG_STATUS, status);
+      tries++;
+    end while (status[31:16] != 16'(last) && tries < 2000);
+    core_wait(1000);
+    axi_read(REG_STATUS, status);
+    if (status[31:16] != 16'(last)) begin
+      complain($sformatf("last trailer written with clk_out stopped is %0d, expected %0d", status[31:16], last));
+    end
+
+    // at the bound, then past it
+    lane_honour = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_stop[lane] = lane_sf_start[lane][held] + HELD_WORDS;
+    end
+    while (!lanes_done()) begin
+      @(negedge clk_core);
+    end
+    repeat (4) @(negedge clk_tdc);
+    if (tdc_ready != '0) begin
+      complain($sformatf("tdc_ready %b with %0d words of held sub-frame %0d in every lane", tdc_ready, HELD_WORDS, held));
+    end
+    $display("%0d words of held sub-frame %0d in every lane after clk_out stopped for %0.1f ns, tdc_ready %b",
+             HELD_WORDS, held, $realtime - stop_ns, tdc_ready);
+
+    lane_hold = '1;
+    dropped_before = junk_dropped;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_stop[lane] = lane_sf_start[lane][pass_subframes];
+      if (extra[lane] > 0) begin
+        flags[lane] = 1'b1;
+      end
+      if (extra[lane] > most) begin
+        most = extra[lane];
+      end
+      drops += extra[lane];
+    end
+    @(posedge clk_tdc);
+    for (int step = 0; step < most; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_junk_now[lane] = step < extra[lane];
+      end
+      @(posedge clk_tdc);
+    end
+    lane_junk_now = '0;
+    repeat (2) @(negedge clk_tdc);
+    if (junk_dropped - dropped_before != drops) begin
+      complain($sformatf("held sub-frame %0d: %0d words dropped, expected %0d", held, junk_dropped - dropped_before, drops));
+    end
+    bound_drops += drops;
+    bound_flags[held] = flags;
+    bound_flagged += $countones(flags);
+
+    // clk_out restarts, and the lanes go on waiting for tdc_ready
+    out_enable = 1'b1;
+    lane_honour = 1'b1;
+    resume_lanes();
+  endtask
+
+  // after the pass: drop flags and LANE_DROPS against the words offered past the bound
+  task automatic check_bound();
+    logic [31:0] data;
+    if (junk_dropped != bound_drops) begin
+      complain($sformatf("%0d words dropped in the pass, expected %0d", junk_dropped, bound_drops));
+    end
+    if (drop_count != bound_flagged) begin
+      complain($sformatf("%0d words taken with the drop flag, expected %0d", drop_count, bound_flagged));
+    end
+    axi_read(REG_LANE_DROPS, data);
+    if (data != 32'(bound_flagged)) begin
+      complain($sformatf("LANE_DROPS %0d, expected %0d", data, bound_flagged));
+    end
+    for (int sf = 0; sf < got_trailers; sf++) begin
+      logic [RESULT_W-1:0] trailer = got_words[trailer_index(got_words, sf)];
+      bit [LANES-1:0] want = bound_flags.exists(sf) ? bound_flags[sf] : '0;
+      if (trailer[TRL_LANE_DROP_LSB+:LANES] != want) begin
+        complain($sformatf("sub-frame %0d: lane drop flags %b, expected %b", sf, trailer[TRL_LANE_DROP_LSB+:LANES], want));
+      end
+    end
+    $display("lane bound: %0d words dropped past the bound, %0d flagged words, LANE_DROPS %0d", junk_dropped,
+             drop_count, data);
+  endtask
+
+  task automatic test_lane_bound();
+    int at_bound [LANES] = '{default: 0};
+    int past [LANES] = '{0, 1, 2, 0, 1, 2, 0, 1};
+    int flow_percent = 0;
+    watchdog_cycles = 200000;
+    reset_engine(1'b0);
+    lane_even = 1'b1;
+    sink_mode = SINK_ALWAYS;
+
+    // +flow_percent=N measures instead: case workload with lanes that never wait from sub-frame 3 on
+    if ($value$plusargs("flow_percent=%d", flow_percent)) begin
+      lane_honour = 1'b0;
+      lane_honour_sf = 3;
+      lane_percent = flow_percent;
+      begin_pass("workload", 0, $sformatf("workload, lanes that never wait at %0d percent", flow_percent));
+      end_pass();
+      lane_honour_sf = 0;
+      return;
+    end
+
+    lane_honour = 1'b1;
+    lane_percent = 75;
+    begin_pass("lane_bound", 0, "lane buffering at a held barrier");
+    bound_hold(7, at_bound);
+    bound_hold(17, past);
+    end_pass();
+    check_bound();
+  endtask
+
   // from the last end marker of a sub-frame taken at the lanes to its trailer on the stream
   task automatic check_pass_times();
     longint longest = 0;
@@ -2084,6 +2257,369 @@ module rte_tb;
     pass_mode = MODE_COMMIT;
   endtask
 
+  // restart record: one pass for each stop and each reset of a domain alone
+  bit record_on = 1'b0;
+  real record_stop_ns = 0.0;
+  real record_restart_ns = 0.0;
+  int record_cycles = -1;
+  longint record_release_cycle = 0;
+  longint record_lane_start = 0;
+  longint record_hits_start [QUADS];
+  longint record_hits_sent [QUADS];
+
+  // written by a probe at the quadrant pins, which the restart script binds into every rte_quadrant
+  bit probe_present [QUADS] = '{default: 1'b0};
+  longint probe_hits [QUADS] = '{default: 0};
+  longint probe_ready_cycle [QUADS] = '{default: 0};
+  longint probe_first_hit_cycle [QUADS] = '{default: 0};
+
+  for (genvar q = 0; q < QUADS; q++) begin : g_record_quad
+    always @(negedge quad_running[q]) begin
+      if (record_on) begin
+        record_stop_ns = $realtime;
+      end
+    end
+
+    initial begin
+      forever begin
+        int cycles;
+        @(negedge quad_stop_req[q]);
+        if (record_on) begin
+          record_restart_ns = $realtime;
+          cycles = 0;
+          do begin
+            @(posedge clk_core);
+            cycles++;
+            @(negedge clk_core);
+          end while (!quad_running[q] && cycles < 64);
+          record_cycles = cycles;
+        end
+      end
+    end
+
+    initial begin
+      forever begin
+        @(negedge rst_quad_n[q]);
+        if (record_on) begin
+          record_stop_ns = $realtime;
+        end
+        @(posedge rst_quad_n[q]);
+        if (record_on) begin
+          record_restart_ns = $realtime;
+          record_release_cycle = core_cycles;
+        end
+      end
+    end
+  end
+
+  // clk_tdc and clk_out count from the first edge of the restarted clock
+  real tdc_edge_ns = 0.0;
+  real out_edge_ns = 0.0;
+
+  always @(posedge clk_tdc) tdc_edge_ns = $realtime;
+  always @(posedge clk_out) out_edge_ns = $realtime;
+
+  initial begin
+    forever begin
+      int cycles;
+      @(negedge tdc_enable);
+      if (record_on) begin
+        record_stop_ns = tdc_edge_ns;
+      end
+      @(posedge tdc_enable);
+      @(posedge clk_tdc);
+      if (record_on) begin
+        record_restart_ns = $realtime;
+        cycles = 1;
+        @(negedge clk_tdc);
+        while (tdc_ready != '1 && cycles < 64) begin
+          @(posedge clk_tdc);
+          cycles++;
+          @(negedge clk_tdc);
+        end
+        record_cycles = cycles;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      int cycles;
+      @(negedge out_enable);
+      if (record_on) begin
+        record_stop_ns = out_edge_ns;
+      end
+      @(posedge out_enable);
+      @(posedge clk_out);
+      if (record_on) begin
+        record_restart_ns = $realtime;
+        cycles = 1;
+        @(negedge clk_out);
+        while (!out_valid && cycles < 64) begin
+          @(posedge clk_out);
+          cycles++;
+          @(negedge clk_out);
+        end
+        record_cycles = cycles;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      int cycles;
+      @(negedge rst_tdc_n);
+      if (record_on) begin
+        record_stop_ns = $realtime;
+      end
+      @(posedge rst_tdc_n);
+      if (record_on) begin
+        record_restart_ns = $realtime;
+        cycles = 0;
+        do begin
+          @(posedge clk_tdc);
+          cycles++;
+          @(negedge clk_tdc);
+        end while (tdc_ready != '1 && cycles < 64);
+        record_cycles = cycles;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      int cycles;
+      @(negedge rst_out_n);
+      if (record_on) begin
+        record_stop_ns = $realtime;
+      end
+      @(posedge rst_out_n);
+      if (record_on) begin
+        record_restart_ns = $realtime;
+        cycles = 0;
+        do begin
+          @(posedge clk_out);
+          cycles++;
+          @(negedge clk_out);
+        end while (!out_valid && cycles < 64);
+        record_cycles = cycles;
+      end
+    end
+  end
+
+  // +restart_drop_word discards one received stream word, to show that the record catches a lost event
+  initial begin
+    if ($test$plusargs("restart_drop_word")) begin
+      while (!record_on || got_words.size() < 10) begin
+        @(negedge clk_out);
+      end
+      void'(got_words.pop_back());
+      $display("stream word %0d discarded by +restart_drop_word", got_words.size());
+    end
+  end
+
+  // as stop_quad, with the gate held closed for a while before the restart
+  task automatic record_stop_quad(input int quad, input int hold_cycles, input int closed_cycles);
+    logic [31:0] status;
+    @(posedge clk_core);
+    #(core_period * 0.37);
+    quad_stop_req[quad] = 1'b1;
+    $display("quadrant %0d stop requested at %0d ns, lane 0 in sub-frame %0d", quad, $time, lane_sf[0]);
+    core_wait(hold_cycles);
+    pause_lanes();
+    wait_stopped(quad, 20000);
+    core_wait(closed_cycles);
+    axi_read(REG_STATUS, status);
+    if (status[12 + quad] || quad_running[quad]) begin
+      complain($sformatf("quadrant %0d running again while idle and requested to stop, STATUS %08h", quad, status));
+    end
+    restart_quad(quad);
+    resume_lanes();
+  endtask
+
+  task automatic record_begin(input string name, input int subframes, input string label, input bit odd_release);
+    reset_engine(odd_release);
+    for (int quad = 0; quad < QUADS; quad++) begin
+      record_hits_start[quad] = probe_hits[quad];
+      probe_first_hit_cycle[quad] = 0;
+    end
+    record_lane_start = lane_accepted;
+    record_stop_ns = 0.0;
+    record_restart_ns = 0.0;
+    record_cycles = -1;
+    record_release_cycle = 0;
+    record_on = 1'b1;
+    begin_pass(name, subframes, label);
+    for (int quad = 0; quad < QUADS; quad++) begin
+      record_hits_sent[quad] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < lane_stop[lane]; k++) begin
+        logic [PIXEL_W-1:0] pixel = lane_words[lane][k][LANE_PIXEL_LSB+:PIXEL_W];
+        if (is_hit(lane_words[lane][k])) begin
+          record_hits_sent[{pixel[10], pixel[5]}]++;
+        end
+      end
+    end
+  endtask
+
+  // stream words against the model's: a word short is lost, a word over is duplicated
+  task automatic count_stream_differences(output int missing, output int extra);
+    int last = got_trailers > 0 ? trailer_index(got_words, got_trailers - 1) : -1;
+    missing = 0;
+    extra = got_words.size() - last - 1;
+    if (got_trailers > pass_subframes) begin
+      extra += got_trailers - pass_subframes;
+    end
+    for (int sf = 0; sf < pass_subframes; sf++) begin
+      logic [RESULT_W-1:0] got [$];
+      logic [RESULT_W-1:0] want [$];
+      int balance [logic [RESULT_W-1:0]];
+      int skip = -1;
+      balance.delete();
+      slice(got_words, sf, got);
+      if (pass_mode == MODE_QUAD && lost_last >= 0) begin
+        slice(variant_words, sf, want);
+      end else begin
+        slice(base_words, sf, want);
+      end
+      if (pass_mode == MODE_QUAD && lost_first >= 0 && sf >= lost_first && (lost_last < 0 || sf <= lost_last)) begin
+        skip = pass_quad;
+      end
+      if (got.size() == 0) begin
+        missing += want.size();
+        continue;
+      end
+      for (int k = 0; k < want.size() - 1; k++) begin
+        balance[want[k]] = balance.exists(want[k]) ? balance[want[k]] + 1 : 1;
+      end
+      for (int k = 0; k < got.size() - 1; k++) begin
+        balance[got[k]] = balance.exists(got[k]) ? balance[got[k]] - 1 : -1;
+      end
+      foreach (balance[word]) begin
+        if (balance[word] < 0) begin
+          extra -= balance[word];
+        end else if (balance[word] > 0 && result_quad(word) != skip) begin
+          missing += balance[word];
+        end
+      end
+    end
+  endtask
+
+  task automatic record_end(input string domain, input string event_name, input int errors_before);
+    int missing;
+    int extra;
+    int lost;
+    int duplicated;
+    int dropped = 0;
+    int reset_quad_index = -1;
+    string model;
+    longint sent;
+    longint hits = 0;
+    longint taken = 0;
+    end_pass();
+    record_on = 1'b0;
+    count_stream_differences(missing, extra);
+    sent = lane_accepted - record_lane_start;
+    lost = int'(pass_words - sent) + missing;
+    duplicated = extra;
+    if (pass_mode == MODE_QUAD) begin
+      reset_quad_index = pass_quad;
+    end
+
+    // hits at the quadrant pins; the reset quadrant's hits are dropped by design until it is ready
+    for (int quad = 0; quad < QUADS; quad++) begin
+      longint delivered = probe_hits[quad] - record_hits_start[quad];
+      hits += record_hits_sent[quad];
+      taken += delivered;
+      if (!probe_present[quad]) begin
+        complain($sformatf("no probe at the pins of quadrant %0d", quad));
+      end else if (delivered > record_hits_sent[quad]) begin
+        duplicated += int'(delivered - record_hits_sent[quad]);
+      end else if (quad == reset_quad_index) begin
+        dropped += int'(record_hits_sent[quad] - delivered);
+      end else begin
+        lost += int'(record_hits_sent[quad] - delivered);
+      end
+    end
+
+    // a quadrant reset counts from its ready level to the first hit taken at its pins
+    if (reset_quad_index >= 0) begin
+      longint ready = probe_ready_cycle[reset_quad_index];
+      longint first = probe_first_hit_cycle[reset_quad_index];
+      record_cycles = ready > record_release_cycle && first >= ready ? int'(first - ready) : -1;
+      $display("%s: ctl_ready %0d core cycles after the release, first hit %0d cycles later", domain,
+               ready - record_release_cycle, first - ready);
+    end
+
+    if (record_cycles < 0) begin
+      complain($sformatf("%s %s: no restart seen at the ports", domain, event_name));
+    end else if (record_cycles > RESTART_LIMIT) begin
+      complain($sformatf("%s %s: %0d cycles to accept work again", domain, event_name, record_cycles));
+    end
+    if (lost != 0 || duplicated != 0) begin
+      complain($sformatf("%s %s: %0d events lost, %0d duplicated", domain, event_name, lost, duplicated));
+    end
+    model = errors == errors_before ? "match" : $sformatf("differs (%0d)", errors - errors_before);
+    $display("RESTART %s %s: stop %0.3f ns, restart %0.3f ns, %0d cycles, sent %0d, received %0d, hits %0d, taken %0d, dropped %0d, lost %0d, duplicated %0d, model %s",
+             domain, event_name, record_stop_ns, record_restart_ns, record_cycles, sent, got_words.size(), hits, taken,
+             dropped, lost, duplicated, model);
+  endtask
+
+  task automatic test_restart();
+    int errors_before;
+    watchdog_cycles = 1000000;
+
+    // stops in the sustained sub-frames of case workload, paced as in test stops
+    lane_honour = 1'b0;
+    lane_honour_sf = 3;
+    lane_even = 1'b1;
+    lane_percent = 55;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 90;
+    for (int quad = 0; quad < QUADS; quad++) begin
+      errors_before = errors;
+      record_begin("workload", 4, $sformatf("stop of quadrant %0d", quad), quad[0]);
+      wait_progress(3, 30);
+      record_stop_quad(quad, 300, 200);
+      record_end($sformatf("clk_core_q%0d", quad), "stop", errors_before);
+    end
+    errors_before = errors;
+    record_begin("workload", 4, "stop of clk_tdc", 1'b0);
+    wait_progress(3, 20);
+    @(negedge clk_tdc);
+    stop_tdc(60, "below capacity");
+    record_end("clk_tdc", "stop", errors_before);
+    errors_before = errors;
+    record_begin("workload", 4, "stop of clk_out", 1'b1);
+    wait_progress(3, 60);
+    stop_out();
+    record_end("clk_out", "stop", errors_before);
+    lane_honour_sf = 0;
+
+    // each reset alone in case quad_reset, paced as in test resets
+    lane_percent = 35;
+    sink_percent = 80;
+    for (int quad = 0; quad < QUADS; quad++) begin
+      errors_before = errors;
+      record_begin("quad_reset", 8, $sformatf("rst_quad_n[%0d] in mid-traffic", quad), quad[0]);
+      wait_progress(3, 40);
+      reset_quad(quad, 20);
+      record_end($sformatf("rst_quad_n[%0d]", quad), "reset", errors_before);
+    end
+    errors_before = errors;
+    record_begin("quad_reset", 8, "rst_tdc_n in mid-traffic", 1'b0);
+    wait_progress(1, 50);
+    reset_tdc_port();
+    record_end("rst_tdc_n", "reset", errors_before);
+    errors_before = errors;
+    record_begin("quad_reset", 8, "rst_out_n in mid-traffic", 1'b1);
+    wait_progress(5, 50);
+    reset_out_port();
+    record_end("rst_out_n", "reset", errors_before);
+    $display("FIGURE restart_cycles_max %0d", restart_max);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
@@ -2105,6 +2641,8 @@ module rte_tb;
       "registers": test_registers();
       "lane_errors": test_lane_errors();
       "scan": test_scan();
+      "lane_bound": test_lane_bound();
+      "restart": test_restart();
       default: complain($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s done at core cycle %0d", test_name, core_cycles);
