@@ -8,11 +8,9 @@ patience = 3
 # the quadrant's views; CI's early run points this at views written from the
 # placed quadrant (make quad-views-early)
 quad_views = "build/rte_quadrant/views"
-# the flow variant of the final database: base, or eco for the scripted ECO
-# round on the routed database. The top signs off its ECO round with
-# sizing-only repair: -0.849 ns against the base database's -0.957 ns in
-# run 20 (the full repair with buffers read -1.43 ns).
-variant = "eco"
+# the flow variant of the final database: the antenna round that follows
+# the timing ECO rounds (make top-eco)
+variant = "antenna"
 
 [files]
 synth = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/base/1_2_yosys.v"
@@ -28,7 +26,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "rte_quadrant"
 lef = "$quad_views/rte_quadrant.lef"
-gds = "build/rte_quadrant/results/ihp-sg13g2/rte_quadrant/eco/6_final.gds"
+gds = "build/rte_quadrant/results/ihp-sg13g2/rte_quadrant/antenna/6_final.gds"
 lib = { slow = "$quad_views/rte_quadrant_slow.lib", typical = "$quad_views/rte_quadrant_typ.lib", fast = "$quad_views/rte_quadrant_fast.lib" }
 
 [[mode]]

@@ -2,9 +2,9 @@ include = "signoff/rte_quadrant.limits.toml"
 design = "designs/rte_quadrant.json"
 
 [vars]
-# the flow variant of the final database: base, or eco for the scripted ECO
-# round on the routed database
-variant = "eco"
+# the flow variant of the final database: base, eco for the scripted timing
+# round on the routed database, antenna for the diode round after it
+variant = "antenna"
 
 [files]
 synth = "build/rte_quadrant/results/ihp-sg13g2/rte_quadrant/base/1_2_yosys.v"

@@ -22,7 +22,9 @@ FIFO_RAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(QUAD_VIEWS)/rte_quadrant.lef $(SRAM_VIEWS)/lef/$(FIFO_RAM).lef
 export ADDITIONAL_SLOW_LIBS = $(QUAD_VIEWS)/rte_quadrant_slow.lib $(SRAM_VIEWS)/lib/$(FIFO_RAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(QUAD_VIEWS)/rte_quadrant_fast.lib $(SRAM_VIEWS)/lib/$(FIFO_RAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_GDS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/eco/6_final.gds $(SRAM_VIEWS)/gds/$(FIFO_RAM).gds
+# the partition's layout after its antenna round
+QUAD_VARIANT ?= antenna
+export ADDITIONAL_GDS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/$(QUAD_VARIANT)/6_final.gds $(SRAM_VIEWS)/gds/$(FIFO_RAM).gds
 
 export CORNERS = slow fast
 # Wire RC at every stage: the platform's values, scaled to sign-off's
