@@ -1,17 +1,12 @@
-# usage: CLOCK_REPORT_ODB=X.odb [CLOCK_REPORT_SPEF=X.spef] [CLOCK_REPORT_SDC=X.sdc]
-#   [CLOCK_REPORT_VIEW=rte_quadrant_slow.lib] openroad -exit -no_splash scripts/top_clock_report.tcl
-# arrivals at the slow corner with the SDC's derates; without a SPEF the
-# wires are estimated from placement
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set sdc_file $root/constraints/mazaruni_rte.func.sdc
-if {[info exists ::env(CLOCK_REPORT_SDC)]} {
-  set sdc_file $::env(CLOCK_REPORT_SDC)
-}
-set view $root/build/rte_quadrant/views/rte_quadrant_slow.lib
-if {[info exists ::env(CLOCK_REPORT_VIEW)]} {
-  set view $::env(CLOCK_REPORT_VIEW)
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
 }
 
 proc fail {message} {
@@ -19,20 +14,34 @@ proc fail {message} {
   exit 1
 }
 
-if {![info exists ::env(CLOCK_REPORT_ODB)]} {
+# inputs
+set corner [setting CLOCK_REPORT_CORNER slow]
+set corners {
+  slow {cells sg13g2_stdcell_slow_1p08V_125C sram slow_1p08V_125C}
+  fast {cells sg13g2_stdcell_fast_1p32V_m40C sram fast_1p32V_m55C}
+}
+if {![dict exists $corners $corner]} {
+  fail "unknown corner $corner, expected one of [dict keys $corners]"
+}
+set odb [setting CLOCK_REPORT_ODB ""]
+if {$odb eq ""} {
   fail "CLOCK_REPORT_ODB names no database"
 }
-set inputs [list $::env(CLOCK_REPORT_ODB) $sdc_file $view]
-if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
-  lappend inputs $::env(CLOCK_REPORT_SPEF)
-}
-foreach file $inputs {
+set spef [setting CLOCK_REPORT_SPEF ""]
+set sdc_file [setting CLOCK_REPORT_SDC $root/constraints/mazaruni_rte.func.sdc]
+set view [setting CLOCK_REPORT_VIEW $root/build/rte_quadrant/views/rte_quadrant_$corner.lib]
+set libraries [list $platform/lib/[dict get $corners $corner cells].lib \
+  $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $corners $corner sram].lib]
+foreach file [concat $libraries [list $odb $sdc_file $view] [expr {$spef eq "" ? {} : [list $spef]}]] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
 }
+puts "database $odb"
+puts "parasitics [expr {$spef eq "" ? "estimated from placement" : $spef}]"
+puts "constraints $sdc_file, corner $corner, quadrant view $view"
 
-# limits of the specification
+# limits of the specification, and the plan's budgets for the quadrant
 set core_latest_limit 5.1
 set core_skew_limit 0.8
 set quadrant_pin_limit 2.2
@@ -40,6 +49,26 @@ set quadrant_latest_limit 2.5
 set quadrant_skew_limit 0.6
 set edge_latest_limit 2.7
 set edge_skew_limit 0.5
+
+# on-chip variation comes from the SDC
+set handle [open $sdc_file]
+set sdc_text [read $handle]
+close $handle
+set derates {}
+foreach {line arguments} [regexp -all -inline -line {^\s*set_timing_derate\s+(.*)$} $sdc_text] {
+  set index [lsearch $arguments -late]
+  if {$index >= 0} {
+    foreach kind {-cell_delay -net_delay} {
+      if {$kind in $arguments} {
+        dict set derates $kind [lindex $arguments $index+1]
+      }
+    }
+  }
+}
+if {[dict size $derates] != 2} {
+  fail "$sdc_file sets no late derate on both cell and net delays"
+}
+set derate [join [lsort -unique [dict values $derates]] /]
 
 # quadrant insertion from its view
 # the view's clock tree paths are the latest and the earliest sink after the
@@ -58,18 +87,30 @@ if {[dict size $insertion] != 2} {
   fail "$view has no min and max clock tree path on clk_core"
 }
 
-# slow corner
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $view
-read_db $::env(CLOCK_REPORT_ODB)
+foreach library [concat $libraries [list $view]] {
+  read_liberty $library
+}
+read_db $odb
 source $platform/setRC.tcl
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
-  read_spef $::env(CLOCK_REPORT_SPEF)
+
+# parasitics
+# a net that the reader cannot find means a SPEF of another database
+if {$spef ne ""} {
+  sta::redirect_string_begin
+  set failed [catch {read_spef $spef} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    fail "read_spef stopped: $message"
+  }
+  set warnings [regexp -all -line {^\[?WARNING|^Warning} $text]
+  if {$warnings} {
+    fail "$warnings warnings while reading $spef"
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -86,10 +127,14 @@ proc late_arrival {pin} {
 # clk_cfg registers count with clk_core, whose tree they share
 set sinks [dict create clk_core {} clk_tdc {} clk_out {}]
 set quadrant_pins {}
+set divided {}
 foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {[llength $clocks] != 1} {
     fail "[get_full_name $pin] is reached by [llength $clocks] clocks"
+  }
+  if {$clocks eq "clk_cfg"} {
+    lappend divided [late_arrival $pin]
   }
   set clock [expr {$clocks eq "clk_cfg" ? "clk_core" : $clocks}]
   if {![dict exists $sinks $clock]} {
@@ -126,9 +171,13 @@ set top_latest [lindex $top end]
 set top_earliest [lindex $top 0]
 set latest $top_latest
 set earliest $top_earliest
-puts "clk_core, slow corner, late arrivals with 5% derate"
+puts "clk_core, $corner corner, late arrivals with a late derate of $derate"
 puts [format "  top registers and macros: %d sinks, %.3f to %.3f ns, spread %.3f ns" [llength $top] \
   [lindex $top_earliest 1] [lindex $top_latest 1] [expr {[lindex $top_latest 1] - [lindex $top_earliest 1]}]]
+if {[llength $divided]} {
+  set divided [lsort -real $divided]
+  puts [format "  of which clk_cfg registers: %d sinks, %.3f to %.3f ns" [llength $divided] [lindex $divided 0] [lindex $divided end]]
+}
 puts [format "  quadrant insertion from the view: %.3f to %.3f ns" [dict get $insertion min] [dict get $insertion max]]
 foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $quadrant_pins] {
   set name [get_full_name [get_cells -of_objects $pin]]
@@ -154,7 +203,7 @@ check "block-wide skew" [expr {[lindex $latest 1] - [lindex $earliest 1]}] $core
 # clk_tdc and clk_out
 foreach clock {clk_tdc clk_out} {
   set rows [lsort -real -index 1 [dict get $sinks $clock]]
-  puts "$clock, slow corner, late arrivals with 5% derate"
+  puts "$clock, $corner corner, late arrivals with a late derate of $derate"
   puts [format "  %d sinks, earliest %.3f ns  %s" [llength $rows] [lindex $rows 0 1] [lindex $rows 0 0]]
   puts [format "  latest %.3f ns  %s" [lindex $rows end 1] [lindex $rows end 0]]
   check "$clock latest arrival" [lindex $rows end 1] $edge_latest_limit
