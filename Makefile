@@ -5,19 +5,30 @@ QUAD_WORK = $(CURDIR)/build/rte_quadrant
 TOP_WORK = $(CURDIR)/build/mazaruni_rte
 QUAD_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/base
 QUAD_ECO_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/eco
+QUAD_FINAL_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/antenna
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/base
-TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/antenna
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
-QUAD_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rte_quadrant/config.mk WORK_HOME=$(QUAD_WORK)
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mazaruni_rte/config.mk WORK_HOME=$(TOP_WORK) QUAD_WORK=$(QUAD_WORK)
+# Flow stages run at fixed thread counts, since the router's result depends
+# on them. Each stage skips when the content of its inputs is unchanged
+# (scripts/stage.py, stamps and times in build/stamps).
+QUAD_THREADS = 8
+QUAD_ANTENNA_THREADS = 4
+TOP_THREADS = 8
+STAGE_MODE ?= run
+STAGE = $(PYTHON) scripts/stage.py $(STAGE_MODE) --stamps build/stamps --times build/stamps/times.csv
+
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
+QUAD_FLOW = $(ORFS) NUM_CORES=$(QUAD_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/rte_quadrant/config.mk WORK_HOME=$(QUAD_WORK)
+TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/mazaruni_rte/config.mk WORK_HOME=$(TOP_WORK) QUAD_WORK=$(QUAD_WORK)
 
 .PHONY: all test ci cases model-test bench four-state latency early early-quad early-top \
-	early-top-netlist check-floorplan check-top-floorplan top-clock-report \
-	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-eco-spef quad-eco quad-views \
-	quad-views-early top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
-	top-eco-spef top-eco1 top-eco1-spef top-eco2 top-eco2-spef top-eco3 top-eco3-spef top-eco top-views \
-	signoff signoff-quad signoff-top scan-shift flat-timing clean
+	early-top-netlist check-floorplan check-top-floorplan top-clock-report clock-figures \
+	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-eco-spef quad-eco \
+	quad-antenna quad-views-flow quad-views-spef quad-views quad-views-early \
+	top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
+	top-eco-spef top-eco1 top-eco1-spef top-late1 top-late1-spef top-late2 top-late2-spef top-antenna top-eco top-views \
+	signoff signoff-quad signoff-top scan-shift flat-timing reset-timing restart-netlist handoff clean
 
 all: quad-place top-place
 
@@ -26,52 +37,115 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 model-test:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model tests/stage
 
 # function: lock, design description, bench, coverage and mutants at both levels
 bench:
 	signoff run signoff/rte_quadrant.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff-ci/rte_quadrant
 	signoff run signoff/mazaruni_rte.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff-ci/mazaruni_rte
 
+# stage inputs
+# the flow's own scripts and platform, the SRAM views, each level's hooks
+# and constraints; the ECO and view scripts count only for their own stages
+PLATFORM_INPUTS = $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+QUAD_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+FIFO_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_INPUTS = $(foreach m,$(QUAD_SRAMS),$(SRAM_DIR)/lef/$(m).lef $(SRAM_DIR)/gds/$(m).gds $(wildcard $(SRAM_DIR)/lib/$(m)_*.lib))
+ECO_SCRIPTS = flow/rte_quadrant/eco.tcl flow/rte_quadrant/eco_late_clock.tcl
+QUAD_HOOKS = $(filter-out $(ECO_SCRIPTS) flow/rte_quadrant/eco_antenna.tcl flow/rte_quadrant/views.tcl \
+  flow/rte_quadrant/views_flow.tcl,$(wildcard flow/rte_quadrant/*))
+QUAD_INPUTS = $(QUAD_HOOKS) constraints/rte_quadrant.func.sdc constraints/rte_quadrant.shift.sdc \
+  $(PLATFORM_INPUTS) $(SRAM_INPUTS)
+RTL_INPUTS = rtl designs
+QUAD_SIGNOFF_CONFIG = signoff/rte_quadrant.toml signoff/rte_quadrant.limits.toml
+TOP_SIGNOFF_CONFIG = signoff/mazaruni_rte.toml signoff/mazaruni_rte.limits.toml
+
+# stage NAME, inputs, outputs, threads, then the command
+stage = $(STAGE) $(1) --threads $(4) --input $(2) --output $(3) --
+
 # partition flow, one target per stage
 quad-synth:
-	$(QUAD_FLOW) synth
+	@$(call stage,quad-synth,$(QUAD_INPUTS) $(RTL_INPUTS),$(QUAD_RESULTS)/1_synth.odb $(QUAD_RESULTS)/1_synth.sdc \
+	  $(QUAD_RESULTS)/1_2_yosys.v,$(QUAD_THREADS)) $(QUAD_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 
 quad-floorplan: quad-synth
-	$(QUAD_FLOW) floorplan
-
-quad-gpl: quad-floorplan
-	$(QUAD_FLOW) $(QUAD_RESULTS)/3_3_place_gp.odb
+	@$(call stage,quad-floorplan,$(QUAD_INPUTS) $(QUAD_RESULTS)/1_synth.odb $(QUAD_RESULTS)/1_synth.sdc,\
+	  $(QUAD_RESULTS)/2_floorplan.odb $(QUAD_RESULTS)/2_floorplan.sdc,$(QUAD_THREADS)) $(QUAD_FLOW) do-floorplan
 
 quad-place: quad-floorplan
-	$(QUAD_FLOW) place
+	@$(call stage,quad-place,$(QUAD_INPUTS) $(QUAD_RESULTS)/2_floorplan.odb $(QUAD_RESULTS)/2_floorplan.sdc,\
+	  $(QUAD_RESULTS)/3_place.odb $(QUAD_RESULTS)/3_place.sdc,$(QUAD_THREADS)) $(QUAD_FLOW) do-place
 
 quad-cts: quad-place
-	$(QUAD_FLOW) cts
+	@$(call stage,quad-cts,$(QUAD_INPUTS) $(QUAD_RESULTS)/3_place.odb $(QUAD_RESULTS)/3_place.sdc,\
+	  $(QUAD_RESULTS)/4_cts.odb $(QUAD_RESULTS)/4_cts.sdc,$(QUAD_THREADS)) $(QUAD_FLOW) do-cts
 
 quad-route: quad-cts
-	$(QUAD_FLOW) route
+	@$(call stage,quad-route,$(QUAD_INPUTS) $(QUAD_RESULTS)/4_cts.odb $(QUAD_RESULTS)/4_cts.sdc,\
+	  $(QUAD_RESULTS)/5_route.odb $(QUAD_RESULTS)/5_route.sdc,$(QUAD_THREADS)) $(QUAD_FLOW) do-route
 
 quad-final: quad-route
-	$(QUAD_FLOW) finish
+	@$(call stage,quad-final,$(QUAD_INPUTS) $(QUAD_RESULTS)/5_route.odb $(QUAD_RESULTS)/5_route.sdc,\
+	  $(QUAD_RESULTS)/6_final.odb $(QUAD_RESULTS)/6_final.gds $(QUAD_RESULTS)/6_1_fill.sdc,$(QUAD_THREADS)) \
+	  $(QUAD_FLOW) do-finish do-gds
 
 # ECO round on the routed partition, repaired against sign-off's parasitics
-# of the base database, which quad-eco-spef extracts into a folder of its own
-# (a plain sign-off run extracts the eco variant into build/signoff)
-QUAD_ECO_SPEF ?= $(CURDIR)/build/signoff/rte_quadrant.base/parasitics
-QUAD_ECO_FLOW = $(QUAD_FLOW) FLOW_VARIANT=eco
-
+# of the base database
 quad-eco-spef: quad-final
-	signoff run signoff/rte_quadrant.toml -D variant=base --only parasitics --out build/signoff/rte_quadrant.base
+	@$(call stage,quad-eco-spef,$(QUAD_SIGNOFF_CONFIG) $(QUAD_RESULTS)/6_final.odb $(QUAD_RESULTS)/6_final.gds,\
+	  build/signoff/rte_quadrant.base/parasitics,1) \
+	  signoff run signoff/rte_quadrant.toml -D variant=base --only parasitics --out build/signoff/rte_quadrant.base
 
 quad-eco: quad-eco-spef
-	$(QUAD_ECO_FLOW) ECO_BASE=$(QUAD_RESULTS) ECO_SPEF=$(QUAD_ECO_SPEF) \
-	  RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(QUAD_ECO_FLOW) do-6_report do-gds
-	cp $(QUAD_ECO_RESULTS)/6_1_fill.sdc $(QUAD_ECO_RESULTS)/6_final.sdc
+	@$(call stage,quad-eco,$(QUAD_INPUTS) $(ECO_SCRIPTS) $(QUAD_RESULTS)/6_final.odb $(QUAD_RESULTS)/6_1_fill.sdc \
+	  build/signoff/rte_quadrant.base/parasitics,$(QUAD_ECO_RESULTS)/6_final.odb $(QUAD_ECO_RESULTS)/6_final.gds \
+	  $(QUAD_ECO_RESULTS)/6_final.sdc,$(QUAD_THREADS)) sh -ec '\
+	  $(QUAD_FLOW) FLOW_VARIANT=eco ECO_BASE=$(QUAD_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/rte_quadrant.base/parasitics \
+	    RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run; \
+	  $(QUAD_FLOW) FLOW_VARIANT=eco do-6_report do-gds; \
+	  cp $(QUAD_ECO_RESULTS)/6_1_fill.sdc $(QUAD_ECO_RESULTS)/6_final.sdc'
 
-quad-views: quad-eco
-	$(PYTHON) scripts/write_views.py --results $(QUAD_ECO_RESULTS) --out $(QUAD_WORK)/views
+# Antenna round on the ECO database: a diode beside each SRAM input whose
+# net holds more metal than 200 times the pin's gate area (the kit's SRAM
+# LEFs give 0.20085 um2), since the router's check and the kit's deck count
+# a driver that only a higher metal joins as protection. Input diodes that
+# are not on their port's net are moved there.
+quad-antenna: quad-eco
+	@$(call stage,quad-antenna,$(QUAD_INPUTS) flow/rte_quadrant/eco_antenna.tcl $(QUAD_ECO_RESULTS)/6_final.odb \
+	  $(QUAD_ECO_RESULTS)/6_1_fill.sdc,$(QUAD_FINAL_RESULTS)/6_final.odb $(QUAD_FINAL_RESULTS)/6_final.gds \
+	  $(QUAD_FINAL_RESULTS)/6_final.v $(QUAD_FINAL_RESULTS)/6_final.sdc,$(QUAD_ANTENNA_THREADS)) sh -ec '\
+	  $(ORFS) NUM_CORES=$(QUAD_ANTENNA_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/rte_quadrant/config.mk WORK_HOME=$(QUAD_WORK) \
+	    FLOW_VARIANT=antenna ECO_BASE=$(QUAD_ECO_RESULTS) ECO_PORT_DIODES=1 ECO_ANTENNA_LIMIT=200 \
+	    ECO_DIODE_MACROS="$(QUAD_SRAMS)" RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna run; \
+	  $(ORFS) NUM_CORES=$(QUAD_ANTENNA_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/rte_quadrant/config.mk WORK_HOME=$(QUAD_WORK) \
+	    FLOW_VARIANT=antenna do-6_report do-gds; \
+	  cp $(QUAD_FINAL_RESULTS)/6_1_fill.sdc $(QUAD_FINAL_RESULTS)/6_final.sdc'
+
+# The views that the top's placement, routing and first ECO round read: the
+# timing ECO database on the flow's SPEF. The later rounds and sign-off read
+# the hand-off views of the final database, each corner timed on sign-off's
+# extraction of that corner.
+QUAD_FLOW_VIEWS = $(QUAD_WORK)/views-flow
+QUAD_VIEWS = $(QUAD_WORK)/views
+VIEW_INPUTS = scripts/write_views.py constraints/rte_quadrant.func.sdc constraints/rte_quadrant.shift.sdc
+
+quad-views-flow: quad-eco
+	@$(call stage,quad-views-flow,$(VIEW_INPUTS) flow/rte_quadrant/views_flow.tcl $(QUAD_ECO_RESULTS)/6_final.odb \
+	  $(QUAD_ECO_RESULTS)/6_final.spef,$(QUAD_FLOW_VIEWS)/rte_quadrant.lef $(QUAD_FLOW_VIEWS)/rte_quadrant_slow.lib,4) \
+	  $(PYTHON) scripts/write_views.py --flow --results $(QUAD_ECO_RESULTS) --out $(QUAD_FLOW_VIEWS)
+
+quad-views-spef: quad-antenna
+	@$(call stage,quad-views-spef,$(QUAD_SIGNOFF_CONFIG) $(QUAD_FINAL_RESULTS)/6_final.odb $(QUAD_FINAL_RESULTS)/6_final.gds,\
+	  build/signoff/rte_quadrant.views/parasitics,1) \
+	  signoff run signoff/rte_quadrant.toml -D variant=antenna --only parasitics --out build/signoff/rte_quadrant.views
+
+quad-views: quad-views-spef
+	@$(call stage,quad-views,$(VIEW_INPUTS) flow/rte_quadrant/views.tcl $(QUAD_FINAL_RESULTS)/6_final.odb \
+	  build/signoff/rte_quadrant.views/parasitics,$(QUAD_VIEWS)/rte_quadrant.lef $(QUAD_VIEWS)/rte_quadrant_slow.lib \
+	  $(QUAD_VIEWS)/rte_quadrant_typ.lib $(QUAD_VIEWS)/rte_quadrant_fast.lib,3) \
+	  $(PYTHON) scripts/write_views.py --results $(QUAD_FINAL_RESULTS) --signoff build/signoff/rte_quadrant.views \
+	    --out $(QUAD_VIEWS) --modes func shift --threads 3
 
 # early views of the placed quadrant (ideal clock), for the top's early run
 quad-views-early: quad-place
@@ -81,91 +155,127 @@ quad-views-early: quad-place
 top-netlist:
 	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
 
-# top flow on the partition's abstract
-top-synth:
-	$(TOP_FLOW) synth
+# top flow on the partition's flow views and its timing ECO layout
+TOP_BASE_FLOW = $(TOP_FLOW) QUAD_VIEWS=$(QUAD_FLOW_VIEWS) QUAD_VARIANT=eco
+TOP_HOOKS = $(filter-out flow/mazaruni_rte/views.tcl flow/mazaruni_rte/eco_floorplan.tcl,$(wildcard flow/mazaruni_rte/*))
+TOP_INPUTS = $(TOP_HOOKS) flow/rte_quadrant/set_rc.tcl constraints/mazaruni_rte.func.sdc constraints/mazaruni_rte.shift.sdc \
+  $(PLATFORM_INPUTS) $(SRAM_DIR)/lef/$(FIFO_SRAM).lef $(SRAM_DIR)/gds/$(FIFO_SRAM).gds $(wildcard $(SRAM_DIR)/lib/$(FIFO_SRAM)_*.lib)
+TOP_BASE_INPUTS = $(TOP_INPUTS) $(QUAD_FLOW_VIEWS)/rte_quadrant.lef $(QUAD_FLOW_VIEWS)/rte_quadrant_slow.lib \
+  $(QUAD_FLOW_VIEWS)/rte_quadrant_fast.lib
+
+top-synth: quad-views-flow
+	@$(call stage,top-synth,$(TOP_BASE_INPUTS) $(RTL_INPUTS),$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
+	  $(TOP_RESULTS)/1_2_yosys.v,$(TOP_THREADS)) $(TOP_BASE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 
 top-floorplan: top-synth
-	$(TOP_FLOW) floorplan
+	@$(call stage,top-floorplan,$(TOP_BASE_INPUTS) $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc,\
+	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc,$(TOP_THREADS)) $(TOP_BASE_FLOW) do-floorplan
 
 top-place: top-floorplan
-	$(TOP_FLOW) place
+	@$(call stage,top-place,$(TOP_BASE_INPUTS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc,\
+	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc,$(TOP_THREADS)) $(TOP_BASE_FLOW) do-place
 
 top-cts: top-place
-	$(TOP_FLOW) cts
+	@$(call stage,top-cts,$(TOP_BASE_INPUTS) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc,\
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc,$(TOP_THREADS)) $(TOP_BASE_FLOW) do-cts
 
 top-route: top-cts
-	$(TOP_FLOW) route
+	@$(call stage,top-route,$(TOP_BASE_INPUTS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc,\
+	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc,$(TOP_THREADS)) $(TOP_BASE_FLOW) do-route
 
 top-final: top-route
-	$(TOP_FLOW) finish
+	@$(call stage,top-final,$(TOP_BASE_INPUTS) $(QUAD_ECO_RESULTS)/6_final.gds $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_RESULTS)/5_route.sdc,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_1_fill.sdc,\
+	  $(TOP_THREADS)) $(TOP_BASE_FLOW) do-finish do-gds
 
-# Four ECO rounds on the routed top, by the partition's ECO script, each
-# against sign-off's parasitics of the database before it, since repair
-# estimates the nets that it changes from placement. All time the slow
-# corner alone and repair setup by upsizing and by a buffer after each
-# one-size gate on a long wire of a failing path: over 100 um in the first
-# round, over 60 um in the others. The second round gives the barrier's
-# registers a later clock through two buffers, the third the crossbar's
-# grant counts and ready flags and the allocator's pointers one buffer, the
-# fourth bank 1's first two grant counts one buffer more; before its round,
-# each group's launch paths had the slack and its hold at the fast corner
-# 0.13 ns or more (runs/top_run21.rst). The fourth round's late clock changes
-# the database before upsizing starts: a round of upsizing alone stopped
-# with signal 11 at its first move.
-TOP_ECO1_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/eco1
-TOP_ECO2_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/eco2
-TOP_ECO3_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/eco3
+# ECO rounds on the routed top, each against sign-off's parasitics of the
+# database before it, since repair estimates the nets that it changes from
+# placement. All time the slow corner alone and repair setup by upsizing and
+# by a buffer after each one-size gate on a long wire of a failing path:
+# over 100 um in the first round, over 60 um in the others. A round of
+# upsizing alone stopped with signal 11 at its first move, so each later
+# round changes the database first, by its late clock.
 TOP_ECO_ARGS = ECO_FLOORPLAN_TCL=$(CURDIR)/flow/mazaruni_rte/eco_floorplan.tcl ECO_MAX_WIRE_LENGTH=0 \
   ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_LEFT=1 ECO_GRT=plain ECO_REPAIR=size ECO_CORNERS=slow \
   RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-BARRIER_REGISTERS = u_barrier.waiting* u_barrier.open_slot* u_barrier.open_pulse* u_barrier.started* u_barrier.next_started*
-ALLOCATION_REGISTERS = u_crossbar.g_bank*granted* u_allocator.first_lane* u_crossbar.bank_ready*
-BANK1_GRANT_REGISTERS = u_crossbar.g_bank?1?.granted?0?* u_crossbar.g_bank?1?.granted?1?*
+TOP_ECO_INPUTS = $(TOP_INPUTS) $(ECO_SCRIPTS) flow/mazaruni_rte/eco_floorplan.tcl
+TOP_VARIANT = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte
+
+# sign-off's extraction of a top variant, for the round after it
+top_spef = $(call stage,top-$(1)-spef,$(TOP_SIGNOFF_CONFIG) $(TOP_VARIANT)/$(1)/6_final.odb,\
+  build/signoff/mazaruni_rte.$(1)/parasitics build/signoff/mazaruni_rte.$(1)/layout/final.v,1) \
+  signoff run signoff/mazaruni_rte.toml -D variant=$(1) --only parasitics --out build/signoff/mazaruni_rte.$(1)
 
 top-eco-spef: top-final
-	signoff run signoff/mazaruni_rte.toml -D variant=base --only parasitics --out build/signoff/mazaruni_rte.base
+	@$(call top_spef,base)
 
 top-eco1: top-eco-spef
-	$(TOP_FLOW) FLOW_VARIANT=eco1 ECO_BASE=$(TOP_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.base/parasitics \
-	  $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=100 run
-	$(TOP_FLOW) FLOW_VARIANT=eco1 do-6_report
-	cp $(TOP_ECO1_RESULTS)/6_1_fill.sdc $(TOP_ECO1_RESULTS)/6_final.sdc
+	@$(call stage,top-eco1,$(TOP_ECO_INPUTS) $(TOP_BASE_INPUTS) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_1_fill.sdc \
+	  build/signoff/mazaruni_rte.base/parasitics,$(TOP_VARIANT)/eco1/6_final.odb $(TOP_VARIANT)/eco1/6_final.sdc,\
+	  $(TOP_THREADS)) sh -ec '\
+	  $(TOP_BASE_FLOW) FLOW_VARIANT=eco1 ECO_BASE=$(TOP_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.base/parasitics \
+	    $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=100 run; \
+	  $(TOP_BASE_FLOW) FLOW_VARIANT=eco1 do-6_report; \
+	  cp $(TOP_VARIANT)/eco1/6_1_fill.sdc $(TOP_VARIANT)/eco1/6_final.sdc'
 
 top-eco1-spef: top-eco1
-	signoff run signoff/mazaruni_rte.toml -D variant=eco1 --only parasitics --out build/signoff/mazaruni_rte.eco1
+	@$(call top_spef,eco1)
 
-top-eco2: top-eco1-spef
-	$(TOP_FLOW) FLOW_VARIANT=eco2 ECO_BASE=$(TOP_ECO1_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.eco1/parasitics \
-	  $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 \
-	  ECO_LATE_CLOCK="$(BARRIER_REGISTERS)" ECO_LATE_CLOCK_CELLS="sg13g2_buf_2 sg13g2_buf_2" run
-	$(TOP_FLOW) FLOW_VARIANT=eco2 do-6_report
-	cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc
+# Late-clock rounds. Each clocks one sg13g2_buf_2 later every top register
+# whose data inputs miss setup at the slow corner in either mode, while the
+# paths that it launches keep 0.5 ns of setup slack at the slow corner and
+# its data inputs 0.15 ns of hold slack at both corners, in both modes
+# (scripts/late_clock_select.py on sign-off's netlist and extraction of the
+# round before).
+LATE_INPUTS = $(TOP_ECO_INPUTS) scripts/late_clock_select.py scripts/late_clock_figures.tcl \
+  $(QUAD_VIEWS)/rte_quadrant_slow.lib $(QUAD_VIEWS)/rte_quadrant_fast.lib
+late_round = $(call stage,top-$(1),$(LATE_INPUTS) $(TOP_VARIANT)/$(2)/6_final.odb $(TOP_VARIANT)/$(2)/6_1_fill.sdc \
+  build/signoff/mazaruni_rte.$(2)/parasitics build/signoff/mazaruni_rte.$(2)/layout/final.v,\
+  $(TOP_VARIANT)/$(1)/6_final.odb $(TOP_VARIANT)/$(1)/6_final.sdc,$(TOP_THREADS)) sh -ec '\
+  $(PYTHON) scripts/late_clock_select.py --signoff build/signoff/mazaruni_rte.$(2) --quad-views $(QUAD_VIEWS) \
+    --work build/late-clock/$(1) --out build/late-clock/$(1)/registers.txt; \
+  $(TOP_FLOW) FLOW_VARIANT=$(1) ECO_BASE=$(TOP_VARIANT)/$(2) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.$(2)/parasitics \
+    $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 ECO_LATE_CLOCK="$$(cat build/late-clock/$(1)/registers.txt)" \
+    ECO_LATE_CLOCK_CELLS=sg13g2_buf_2 run; \
+  $(TOP_FLOW) FLOW_VARIANT=$(1) do-6_report; \
+  cp $(TOP_VARIANT)/$(1)/6_1_fill.sdc $(TOP_VARIANT)/$(1)/6_final.sdc'
 
-top-eco2-spef: top-eco2
-	signoff run signoff/mazaruni_rte.toml -D variant=eco2 --only parasitics --out build/signoff/mazaruni_rte.eco2
+top-late1: top-eco1-spef quad-views
+	@$(call late_round,late1,eco1)
 
-top-eco3: top-eco2-spef
-	$(TOP_FLOW) FLOW_VARIANT=eco3 ECO_BASE=$(TOP_ECO2_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.eco2/parasitics \
-	  $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 \
-	  ECO_LATE_CLOCK="$(ALLOCATION_REGISTERS)" ECO_LATE_CLOCK_CELLS="sg13g2_buf_2" run
-	$(TOP_FLOW) FLOW_VARIANT=eco3 do-6_report
-	cp $(TOP_ECO3_RESULTS)/6_1_fill.sdc $(TOP_ECO3_RESULTS)/6_final.sdc
+top-late1-spef: top-late1
+	@$(call top_spef,late1)
 
-top-eco3-spef: top-eco3
-	signoff run signoff/mazaruni_rte.toml -D variant=eco3 --only parasitics --out build/signoff/mazaruni_rte.eco3
+top-late2: top-late1-spef
+	@$(call late_round,late2,late1)
 
-top-eco: top-eco3-spef
-	$(TOP_FLOW) FLOW_VARIANT=eco ECO_BASE=$(TOP_ECO3_RESULTS) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.eco3/parasitics \
-	  $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 \
-	  ECO_LATE_CLOCK="$(BANK1_GRANT_REGISTERS)" ECO_LATE_CLOCK_CELLS="sg13g2_buf_2" run
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+top-late2-spef: top-late2
+	@$(call top_spef,late2)
 
-# the top's abstract and Liberty views per corner, from the last ECO round
-top-views: top-eco
-	$(PYTHON) scripts/write_views.py --design mazaruni_rte --results $(TOP_ECO_RESULTS) --out $(TOP_WORK)/views \
-	  --quad-views $(QUAD_WORK)/views
+# Antenna round on the last timing round: the partition's antenna values from
+# its hand-off abstract copied into the routed top, a diode beside each FIFO
+# SRAM input over the metal bound and beside each gate that a quadrant
+# drives, whose driver the top cannot see, then the partition's final layout
+# in the GDS.
+TOP_LAST_TIMING = late2
+top-antenna: top-$(TOP_LAST_TIMING)-spef quad-views
+	@$(call stage,top-antenna,$(TOP_INPUTS) flow/rte_quadrant/eco_antenna.tcl $(QUAD_VIEWS)/rte_quadrant.lef \
+	  $(QUAD_FINAL_RESULTS)/6_final.gds $(TOP_VARIANT)/$(TOP_LAST_TIMING)/6_final.odb \
+	  $(TOP_VARIANT)/$(TOP_LAST_TIMING)/6_1_fill.sdc,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds \
+	  $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.sdc,$(TOP_THREADS)) sh -ec '\
+	  $(TOP_FLOW) FLOW_VARIANT=antenna ECO_BASE=$(TOP_VARIANT)/$(TOP_LAST_TIMING) ECO_GRT=plain \
+	    ECO_ABSTRACT_LEFS=$(QUAD_VIEWS)/rte_quadrant.lef ECO_ANTENNA_LIMIT=200 ECO_ANTENNA_LEFT=1 \
+	    ECO_DIODE_MACROS=$(FIFO_SRAM) ECO_DRIVING_BLOCK=rte_quadrant \
+	    RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna run; \
+	  $(TOP_FLOW) FLOW_VARIANT=antenna do-6_report do-gds; \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc'
+
+top-eco: top-antenna
+
+# the top's abstract LEF and Liberty views per corner, from its sign-off run
+top-views: signoff-top
+	$(PYTHON) scripts/write_views.py --design mazaruni_rte --results $(TOP_ECO_RESULTS) --signoff build/signoff/mazaruni_rte \
+	  --out $(TOP_WORK)/views --quad-views $(QUAD_VIEWS)
 
 # constraints and taps on the placed partition and the synthesized top
 early: early-quad early-top-netlist
@@ -192,7 +302,7 @@ check-floorplan:
 # clock arrivals and skew of the top after its tree, slow corner with OCV
 top-clock-report: TOP_CTS_DB ?= $(TOP_RESULTS)/4_cts.odb
 top-clock-report:
-	CLOCK_REPORT_ODB=$(TOP_CTS_DB) CLOCK_REPORT_VIEW=$(QUAD_WORK)/views/rte_quadrant_slow.lib \
+	CLOCK_REPORT_ODB=$(TOP_CTS_DB) CLOCK_REPORT_VIEW=$(QUAD_FLOW_VIEWS)/rte_quadrant_slow.lib \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/top_clock_report.tcl
 
 check-top-floorplan: TOP_DB ?= $(TOP_RESULTS)/3_place.odb
@@ -201,25 +311,63 @@ check-top-floorplan:
 	  timeout 1200 openroad -exit -no_init -threads $(NUM_CORES) scripts/check_top_floorplan.tcl
 
 # full sign-off of both levels, partition first
+SIGNOFF_INPUTS = rtl designs tb tests/cases model constraints doc/spec.rst
 signoff-quad: quad-views
-	signoff run signoff/rte_quadrant.toml
+	@$(call stage,signoff-quad,$(SIGNOFF_INPUTS) $(QUAD_SIGNOFF_CONFIG) $(QUAD_RESULTS)/1_2_yosys.v \
+	  $(QUAD_FINAL_RESULTS)/6_final.odb $(QUAD_FINAL_RESULTS)/6_final.gds,build/signoff/rte_quadrant/report.json,\
+	  $(NUM_CORES)) signoff run signoff/rte_quadrant.toml -j $(NUM_CORES)
 
-signoff-top: top-eco
-	signoff run signoff/mazaruni_rte.toml
+signoff-top: top-eco signoff-quad
+	@$(call stage,signoff-top,$(SIGNOFF_INPUTS) $(TOP_SIGNOFF_CONFIG) $(TOP_RESULTS)/1_2_yosys.v $(QUAD_VIEWS) \
+	  build/signoff/rte_quadrant/report.json $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds,\
+	  build/signoff/mazaruni_rte/report.json,$(NUM_CORES)) signoff run signoff/mazaruni_rte.toml -j $(NUM_CORES)
 
 signoff: signoff-quad signoff-top
-	$(PYTHON) scripts/write_views.py --design mazaruni_rte --results $(TOP_ECO_RESULTS) --out $(TOP_WORK)/views \
-	  --quad-views $(QUAD_WORK)/views
-	$(MAKE) scan-shift flat-timing
+	$(MAKE) top-views scan-shift flat-timing clock-figures reset-timing restart-netlist
 
 # scan shift through every chain of the final netlists, the partition alone
 # and the top with the partition's netlist in each quadrant
 scan-shift:
-	$(PYTHON) scripts/scan_shift_check.py $(QUAD_ECO_RESULTS)/6_final.v --top rte_quadrant --chains 8 \
+	$(PYTHON) scripts/scan_shift_check.py $(QUAD_FINAL_RESULTS)/6_final.v --top rte_quadrant --chains 8 \
 	  --chain-file $(QUAD_WORK)/reports/ihp-sg13g2/rte_quadrant/base/scan_chains.txt --work build/scan-shift/rte_quadrant
 	$(PYTHON) scripts/scan_shift_check.py $(TOP_ECO_RESULTS)/6_final.v --top mazaruni_rte --chains 42 \
-	  --block $(QUAD_ECO_RESULTS)/6_final.v --chain-file $(TOP_WORK)/reports/ihp-sg13g2/mazaruni_rte/base/scan_chains.txt \
+	  --block $(QUAD_FINAL_RESULTS)/6_final.v --chain-file $(TOP_WORK)/reports/ihp-sg13g2/mazaruni_rte/base/scan_chains.txt \
 	  --work build/scan-shift/mazaruni_rte
+
+# clock insertion and skew at the slow corner on sign-off's extraction: the
+# partition alone, the top with the partition's view, and flat
+clock-figures: TOP_OUT ?= build/signoff/mazaruni_rte
+clock-figures: QUAD_OUT ?= build/signoff/rte_quadrant
+clock-figures: CLOCK_OUT ?= build/clock-figures
+clock-figures:
+	@mkdir -p $(CLOCK_OUT); failed=0; spef=parasitics/slow_1p08V_125C.spef; \
+	CLOCK_REPORT_ODB=$(QUAD_FINAL_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(QUAD_OUT)/$$spef \
+	  timeout 1800 openroad -exit -no_splash -threads $(NUM_CORES) scripts/clock_tree_report.tcl \
+	  > $(CLOCK_OUT)/quadrant.log 2>&1 || failed=1; \
+	CLOCK_REPORT_ODB=$(TOP_ECO_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(TOP_OUT)/$$spef \
+	  CLOCK_REPORT_VIEW=$(QUAD_VIEWS)/rte_quadrant_slow.lib \
+	  timeout 1800 openroad -exit -no_splash -threads $(NUM_CORES) scripts/top_clock_report.tcl \
+	  > $(CLOCK_OUT)/top.log 2>&1 || failed=1; \
+	CLOCK_TOP_NETLIST=$(TOP_OUT)/layout/final.v CLOCK_TOP_SPEF=$(TOP_OUT)/$$spef \
+	  CLOCK_QUAD_NETLIST=$(QUAD_OUT)/layout/final.v CLOCK_QUAD_SPEF=$(QUAD_OUT)/$$spef \
+	  timeout 3600 sta -no_splash -threads $(NUM_CORES) -exit scripts/clock_figures.tcl \
+	  > $(CLOCK_OUT)/flat.log 2>&1 || failed=1; \
+	grep -h '^CLOCK [A-Z]\|FAIL\|within the limits' $(CLOCK_OUT)/quadrant.log $(CLOCK_OUT)/top.log $(CLOCK_OUT)/flat.log; \
+	if [ $$failed = 0 ]; then echo "CLOCK PASS"; else echo "CLOCK FAIL, see $(CLOCK_OUT)"; exit 1; fi
+
+# recovery and removal per reset, at each level and flat
+reset-timing:
+	$(PYTHON) scripts/reset_timing.py --quad-out build/signoff/rte_quadrant --top-out build/signoff/mazaruni_rte \
+	  --quad-views $(QUAD_VIEWS) --out build/reset-timing/reset_timing.rst
+
+# the restart test on the top's final netlist with the partition's in every quadrant
+restart-netlist:
+	$(PYTHON) scripts/restart_netlist.py --top-netlist $(TOP_ECO_RESULTS)/6_final.v \
+	  --quad-netlist $(QUAD_FINAL_RESULTS)/6_final.v --work build/restart-netlist --threads $(NUM_CORES)
+
+# hand-off folder with a manifest of sources, runs and commit
+handoff:
+	$(PYTHON) scripts/handoff.py --out build/handoff
 
 # flat timing of the top with the quadrants read as netlists and SPEF from
 # both levels' sign-off runs, one sta session for each mode and corner
