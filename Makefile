@@ -7,7 +7,7 @@ QUAD_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/base
 QUAD_ECO_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/eco
 QUAD_FINAL_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/rte_quadrant/antenna
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/base
-TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/antenna
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/skew
 
 # Flow stages run at fixed thread counts, since the router's result depends
 # on them. Each stage skips when the content of its inputs is unchanged
@@ -27,7 +27,8 @@ TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/mazarun
 	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-eco-spef quad-eco \
 	quad-antenna quad-views-flow quad-views-spef quad-views quad-views-early \
 	top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
-	top-eco-spef top-eco1 top-eco1-spef top-late1 top-late1-spef top-late2 top-late2-spef top-antenna top-eco top-views \
+	top-eco-spef top-eco1 top-eco1-spef top-eco2 top-eco2-spef top-eco3 top-eco3-spef top-eco4 \
+	top-antenna top-antenna-spef top-skew top-eco top-views late-clock-select \
 	signoff signoff-quad signoff-top scan-shift flat-timing reset-timing restart-netlist handoff clean
 
 all: quad-place top-place
@@ -221,56 +222,85 @@ top-eco1: top-eco-spef
 top-eco1-spef: top-eco1
 	@$(call top_spef,eco1)
 
-# Late-clock rounds. Each clocks one sg13g2_buf_2 later every top register
-# whose data inputs miss setup at the slow corner in either mode, while the
-# paths that it launches keep 0.5 ns of setup slack at the slow corner and
-# its data inputs 0.15 ns of hold slack at both corners, in both modes
-# (scripts/late_clock_select.py on sign-off's netlist and extraction of the
-# round before).
-LATE_INPUTS = $(TOP_ECO_INPUTS) scripts/late_clock_select.py scripts/late_clock_figures.tcl \
-  $(QUAD_VIEWS)/rte_quadrant_slow.lib $(QUAD_VIEWS)/rte_quadrant_fast.lib
-late_round = $(call stage,top-$(1),$(LATE_INPUTS) $(TOP_VARIANT)/$(2)/6_final.odb $(TOP_VARIANT)/$(2)/6_1_fill.sdc \
-  build/signoff/mazaruni_rte.$(2)/parasitics build/signoff/mazaruni_rte.$(2)/layout/final.v,\
-  $(TOP_VARIANT)/$(1)/6_final.odb $(TOP_VARIANT)/$(1)/6_final.sdc,$(TOP_THREADS)) sh -ec '\
-  $(PYTHON) scripts/late_clock_select.py --signoff build/signoff/mazaruni_rte.$(2) --quad-views $(QUAD_VIEWS) \
-    --work build/late-clock/$(1) --out build/late-clock/$(1)/registers.txt; \
-  $(TOP_FLOW) FLOW_VARIANT=$(1) ECO_BASE=$(TOP_VARIANT)/$(2) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.$(2)/parasitics \
-    $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 ECO_LATE_CLOCK="$$(cat build/late-clock/$(1)/registers.txt)" \
-    ECO_LATE_CLOCK_CELLS=sg13g2_buf_2 run; \
-  $(TOP_FLOW) FLOW_VARIANT=$(1) do-6_report; \
-  cp $(TOP_VARIANT)/$(1)/6_1_fill.sdc $(TOP_VARIANT)/$(1)/6_final.sdc'
+# Rounds two to four give chosen registers a later clock before upsizing:
+# the barrier's two buffers later, then the crossbar's grant counts and ready
+# flags and the allocator's pointers one buffer, then bank 1's first two
+# grant counts one buffer more. Before each round, each group's launch paths
+# had the slack and its hold at the fast corner 0.13 ns or more (runs/top_run21.rst).
+BARRIER_REGISTERS = u_barrier.waiting* u_barrier.open_slot* u_barrier.open_pulse* u_barrier.started* u_barrier.next_started*
+ALLOCATION_REGISTERS = u_crossbar.g_bank*granted* u_allocator.first_lane* u_crossbar.bank_ready*
+BANK1_GRANT_REGISTERS = u_crossbar.g_bank?1?.granted?0?* u_crossbar.g_bank?1?.granted?1?*
+late_clock_round = $(call stage,top-$(1),$(TOP_ECO_INPUTS) $(TOP_BASE_INPUTS) $(TOP_VARIANT)/$(2)/6_final.odb \
+  $(TOP_VARIANT)/$(2)/6_1_fill.sdc build/signoff/mazaruni_rte.$(3)/parasitics,\
+  $(TOP_VARIANT)/$(4)/6_final.odb $(TOP_VARIANT)/$(4)/6_final.sdc,$(TOP_THREADS)) sh -ec '\
+  $(TOP_BASE_FLOW) FLOW_VARIANT=$(4) ECO_BASE=$(TOP_VARIANT)/$(2) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.$(3)/parasitics \
+    $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 ECO_LATE_CLOCK="$(5)" ECO_LATE_CLOCK_CELLS="$(6)" run; \
+  $(TOP_BASE_FLOW) FLOW_VARIANT=$(4) do-6_report; \
+  cp $(TOP_VARIANT)/$(4)/6_1_fill.sdc $(TOP_VARIANT)/$(4)/6_final.sdc'
 
-top-late1: top-eco1-spef quad-views
-	@$(call late_round,late1,eco1)
+top-eco2: top-eco1-spef
+	@$(call late_clock_round,eco2,eco1,eco1,eco2,$(BARRIER_REGISTERS),sg13g2_buf_2 sg13g2_buf_2)
 
-top-late1-spef: top-late1
-	@$(call top_spef,late1)
+top-eco2-spef: top-eco2
+	@$(call top_spef,eco2)
 
-top-late2: top-late1-spef
-	@$(call late_round,late2,late1)
+top-eco3: top-eco2-spef
+	@$(call late_clock_round,eco3,eco2,eco2,eco3,$(ALLOCATION_REGISTERS),sg13g2_buf_2)
 
-top-late2-spef: top-late2
-	@$(call top_spef,late2)
+top-eco3-spef: top-eco3
+	@$(call top_spef,eco3)
 
-# Antenna round on the last timing round: the partition's antenna values from
-# its hand-off abstract copied into the routed top, a diode beside each FIFO
-# SRAM input over the metal bound and beside each gate that a quadrant
-# drives, whose driver the top cannot see, then the partition's final layout
+top-eco4: top-eco3-spef
+	@$(call late_clock_round,eco4,eco3,eco3,eco,$(BANK1_GRANT_REGISTERS),sg13g2_buf_2)
+
+# Antenna round on the fourth timing round: the partition's antenna values
+# from its hand-off abstract copied into the routed top, a diode beside each
+# FIFO SRAM input over the metal bound and beside each gate that a quadrant
+# drives, whose driver the top cannot see, and the partition's final layout
 # in the GDS.
-TOP_LAST_TIMING = late2
-top-antenna: top-$(TOP_LAST_TIMING)-spef quad-views
+top-antenna: top-eco4 quad-views
 	@$(call stage,top-antenna,$(TOP_INPUTS) flow/rte_quadrant/eco_antenna.tcl $(QUAD_VIEWS)/rte_quadrant.lef \
-	  $(QUAD_FINAL_RESULTS)/6_final.gds $(TOP_VARIANT)/$(TOP_LAST_TIMING)/6_final.odb \
-	  $(TOP_VARIANT)/$(TOP_LAST_TIMING)/6_1_fill.sdc,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds \
-	  $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.sdc,$(TOP_THREADS)) sh -ec '\
-	  $(TOP_FLOW) FLOW_VARIANT=antenna ECO_BASE=$(TOP_VARIANT)/$(TOP_LAST_TIMING) ECO_GRT=plain \
+	  $(QUAD_FINAL_RESULTS)/6_final.gds $(TOP_VARIANT)/eco/6_final.odb $(TOP_VARIANT)/eco/6_1_fill.sdc,\
+	  $(TOP_VARIANT)/antenna/6_final.odb $(TOP_VARIANT)/antenna/6_final.gds $(TOP_VARIANT)/antenna/6_final.sdc,\
+	  $(TOP_THREADS)) sh -ec '\
+	  $(TOP_FLOW) FLOW_VARIANT=antenna ECO_BASE=$(TOP_VARIANT)/eco ECO_GRT=plain \
 	    ECO_ABSTRACT_LEFS=$(QUAD_VIEWS)/rte_quadrant.lef ECO_ANTENNA_LIMIT=200 ECO_ANTENNA_LEFT=1 \
 	    ECO_DIODE_MACROS=$(FIFO_SRAM) ECO_DRIVING_BLOCK=rte_quadrant \
 	    RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna run; \
 	  $(TOP_FLOW) FLOW_VARIANT=antenna do-6_report do-gds; \
+	  cp $(TOP_VARIANT)/antenna/6_1_fill.sdc $(TOP_VARIANT)/antenna/6_final.sdc'
+
+top-antenna-spef: top-antenna
+	@$(call top_spef,antenna)
+
+# Last round, timed on the hand-off views. The clk_cfg tap was padded on
+# placement parasitics, and routed it reached the divider's clock gate 0.78 ns
+# earlier than at the tree, so the 100 clk_cfg registers arrived at 2.216 ns
+# against 2.74 to 3.42 ns for clk_core's sinks. The gate's clock input gets
+# two sg13g2_dlygate4sd1_1 and an sg13g2_buf_2, about 0.55 ns at the slow
+# corner. Upsizing then repairs what the diodes of the antenna round cost
+# (scan_out[18] from u_quad_ne read -0.036 ns).
+top-skew: top-antenna-spef quad-views
+	@$(call stage,top-skew,$(TOP_ECO_INPUTS) $(TOP_INPUTS) $(QUAD_VIEWS)/rte_quadrant_slow.lib \
+	  $(QUAD_VIEWS)/rte_quadrant_fast.lib $(QUAD_VIEWS)/rte_quadrant.lef $(QUAD_FINAL_RESULTS)/6_final.gds \
+	  $(TOP_VARIANT)/antenna/6_final.odb $(TOP_VARIANT)/antenna/6_1_fill.sdc build/signoff/mazaruni_rte.antenna/parasitics,\
+	  $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v \
+	  $(TOP_ECO_RESULTS)/6_final.sdc,$(TOP_THREADS)) sh -ec '\
+	  $(TOP_FLOW) FLOW_VARIANT=skew ECO_BASE=$(TOP_VARIANT)/antenna ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.antenna/parasitics \
+	    $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 ECO_LATE_CLOCK=u_clk_div.u_cfg_gate.u_cell \
+	    ECO_LATE_CLOCK_CELLS="sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2" run; \
+	  $(TOP_FLOW) FLOW_VARIANT=skew do-6_report do-gds; \
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc'
 
-top-eco: top-antenna
+top-eco: top-skew
+
+# The late-clock rule on the final database's sign-off extraction: every top
+# register that misses setup at the slow corner and keeps hold margin, moved
+# alone or with the registers that its launched paths need (a report only)
+late-clock-select: LATE_SIGNOFF ?= build/signoff/mazaruni_rte
+late-clock-select:
+	$(PYTHON) scripts/late_clock_select.py --signoff $(LATE_SIGNOFF) --quad-views $(QUAD_VIEWS) \
+	  --work build/late-clock/select --out build/late-clock/select/registers.txt
 
 # the top's abstract LEF and Liberty views per corner, from its sign-off run
 top-views: signoff-top

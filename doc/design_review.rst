@@ -7,7 +7,8 @@ failing case that the review worked through, its severity, the fix as built
 (or the reason for none) and the testbench run or script that covers it.
 Testbench runs are named by their ``+test`` argument in ``tb/rte_tb.sv``:
 ``workload``, ``acquire``, ``backpressure``, ``registers``, ``resets``,
-``resets_rst_n``, ``lane_errors`` and ``stops``. Figures are those of the run
+``resets_rst_n``, ``lane_errors``, ``stops``, ``scan``, ``restart`` and
+``lane_bound``. Figures are those of the run
 record Testbench bring-up and mutants unless a row names another source.
 
 First review
@@ -31,7 +32,8 @@ First review
        credit flag makes the round trip 7 cycles for a southern bank, which
        leaves one credit in hand. Workload sub-frames carry at least 16,400
        hits, so that the link does not set the rate.
-     - ``workload`` (5.494 events per cycle against at least 5.0),
+     - ``workload`` (5.386 events per cycle against at least 5.0, sign-off
+       bench figure of the final runs),
        ``backpressure`` part ``saturate`` (0.864 hits per cycle in each of
        two banks against at least 0.80), ``model/throughput.py``
    * - R2
@@ -119,10 +121,10 @@ First review
        5.46 ns at the latest sink with OCV, over the limit of 5.1 ns.
      - Trunk at most 2.2 ns to the quadrant pins and the latest quadrant
        sink at most 2.5 ns, 4.94 ns derated.
-     - ``scripts/clock_tree_report.tcl`` (latest quadrant sink and skew).
-       The item is open, because the stock tree reached 3.14 ns (run record
-       Quadrant clock tree and global route trial) and the top trunk is not
-       yet built.
+     - ``make clock-figures`` on the final databases with sign-off's slow
+       extraction: quadrant pins 1.311 ns, latest quadrant sink 2.107 ns
+       after its pin, 3.418 ns at the latest partition flop or macro (run
+       record Clock trees and IR drop)
    * - R12
      - minor
      - The quadrants' results must pass the output FIFO macros, which block
@@ -182,11 +184,13 @@ Second review
        lane.
      - A stopped quadrant's gate reopens while work waits for it, and the
        top drops hits for a quadrant that is not ready. A word presented
-       while ``tdc_ready`` is low is dropped and flagged. Lane buffering
-       against the barrier and a stopped ``clk_out`` is sized for the
-       workload, not proven for every input rate.
+       while ``tdc_ready`` is low is dropped and flagged. The lanes hold 10
+       words each, which bounds a barrier wait at 78 ns and a ``clk_out``
+       stop at 6,998 ns in the worst case at the specified rate
+       (specification, Lane buffering).
      - ``stops`` (valid-only lanes during every stop, no word lost,
-       restart in at most 7 cycles of each domain)
+       restart in at most 7 cycles of each domain), ``lane_bound`` (no loss
+       at the bound, exactly the predicted drops past it)
    * - S4
      - serious
      - A commit at an idle point between two shots of one sub-frame changed
@@ -212,3 +216,74 @@ Second review
        port registers, which the integrator's clock tree balances to, so the
        insertion is not part of the output budget.
      - Sign-off timing of the output ports after clock tree synthesis
+
+Review of the layout
+--------------------
+
+The layout was reviewed after both levels first signed off (run 21, fourth
+timing round). Each row names the run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - serious
+     - The strict antenna deck (diodes only, layer by layer) marked 233.3 at
+       ``B_ADDR[5]`` of bank 0's counter SRAM in the partition and 241.7 at
+       ``A_ADDR[5]`` of an output FIFO SRAM at the top. The router and the
+       kit's deck count a driver's drain joined only through Metal4 as
+       protection. The top also had no diode beside the gates that the
+       quadrants drive, and the partition's abstract no antenna values.
+     - An antenna round at each level: a diode beside every SRAM input whose
+       net's metal exceeds 200 times the pin's gate area, a diode beside
+       each of the 384 gates that a quadrant drives, and antenna values in
+       the partition's abstract, copied into the routed top.
+     - ``scripts/strict_antenna.sh``: partition 0 places over 200, top 2
+       places at 200.5 and 200.2 (run record Run 21 closure)
+   * - L2
+     - serious
+     - The partition's Liberty views were timed on the flow's SPEF with
+       ``scan_en`` free, while the top's sign-off times the quadrant
+       boundary through them and does not judge them against the layout.
+     - Each corner's view from that corner's sign-off extraction, in the
+       mode's case values, without the driving cell.
+     - ``make quad-views`` (session slack equal to sign-off's), ``make
+       flat-timing`` (top setup +0.020 ns flat and at sign-off)
+   * - L3
+     - serious
+     - With the new views and the diodes, ``scan_out[18]`` from
+       ``u_quad_ne`` missed setup by 36 ps. The clock figures put the 100
+       clk_cfg registers at 2.216 ns and the block-wide spread at 1.202 ns
+       against 0.8 ns, because the clk_cfg tap was padded on placement
+       parasitics.
+     - A last round: the divider's clock gate two delay cells and a buffer
+       later, then upsizing.
+     - recorded sign-off of the final round, ``make clock-figures``
+       (0.675 ns block-wide)
+   * - L4
+     - minor
+     - The late-clock rounds chose their registers by name, so they do not
+       repeat on a changed database.
+     - A rule on sign-off's figures (``scripts/late_clock_select.py``). It
+       stalled at -0.150 ns on the allocation loop, so the rounds keep
+       their name lists. Open.
+     - run record Run 21 closure, trial rounds late1 and late2
+   * - L5
+     - minor
+     - A restored build folder reran every stage, because the flow decides
+       by file dates, and the top's rebuild takes longer than a session.
+     - Stages keyed on the content of their inputs (``scripts/stage.py``).
+     - ``tests/stage``, ``runs/stage_times.csv``
+   * - L6
+     - minor
+     - Lanes that never wait for ``tdc_ready`` lose words from 0.67 word per
+       ``clk_tdc`` cycle without any barrier hold or stopped clock.
+     - No change after the RTL freeze. The bound and the behaviour beyond
+       it are stated in the interface manual. Open.
+     - ``lane_bound``, ``+test=lane_bound +flow_percent=N``

@@ -1,7 +1,10 @@
 Clock trees and IR drop on the signed-off databases
 ===================================================
 
-Session of 2026-12-24. The clock figures in the README came from run 20's
+Session of 2026-12-24. The first sections were run on run 21's fourth
+timing round; the section Final databases gives the figures of the
+databases that signed off last, after the clk_cfg round. The clock figures
+in the README had come from run 20's
 tree stage (``4_cts.odb``) with placement parasitics and the quadrant's
 Liberty view. Run 21 routed that tree again and its four ECO rounds clocked
 112 top registers one or two buffers later (``top_run21.rst``). Here the
@@ -228,6 +231,68 @@ Before and after
    * - clk_out latest, skew
      - 0.976 ns, 0.126 ns
      - 0.964 ns, 0.112 ns
+
+Final databases
+---------------
+
+``make clock-figures TOP_OUT=build/signoff/mazaruni_rte.skew`` (2 threads,
+17:55 on 2026-12-24) on the partition's antenna round
+(``build/signoff/rte_quadrant``, its recorded sign-off) and the top's last
+round (variant ``skew``, sign-off's extraction of it), slow corner with OCV.
+All three scripts passed (``CLOCK PASS``)::
+
+    top clk_core          3872 sinks  2.743 to 3.265 ns
+    top clk_cfg            100 sinks  2.751 to 2.762 ns
+    ECO late clock         112 sinks  3.049 to 3.265 ns
+    latest at partition flops and macros            3.418 ns  limit 5.10  pass
+    block-wide skew                                 0.675 ns  limit 0.80  pass
+    CLOCK slow partition_latest 3.418 block_skew 0.675 core_only_skew 0.675 clk_tdc 1.346/0.171 clk_out 0.977/0.125
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - run 21, fourth round
+     - final
+   * - clk_core at the quadrant pins (first cells behind the pin)
+     - 2.2 ns
+     - 1.310, 1.282 ns
+     - 1.311, 1.279 ns
+   * - latest sink after the quadrant's clock input
+     - 2.5 ns
+     - 2.107 ns
+     - 2.107 ns
+   * - clk_core latest at the partition's flops and macros
+     - 5.1 ns
+     - 3.417 ns
+     - 3.418 ns
+   * - skew within each quadrant
+     - 0.6 ns
+     - 0.307 ns
+     - 0.307 ns
+   * - clk_cfg registers
+     - none
+     - 2.216 ns
+     - 2.751 to 2.762 ns
+   * - skew block-wide, clk_cfg and late-clocked registers included
+     - 0.8 ns
+     - 1.202 ns, fails
+     - 0.675 ns
+   * - clk_tdc latest, skew
+     - 2.7, 0.5 ns
+     - 1.353, 0.171 ns
+     - 1.346, 0.171 ns
+   * - clk_out latest, skew
+     - 2.7, 0.5 ns
+     - 0.964, 0.112 ns
+     - 0.977, 0.125 ns
+
+The partition alone (``scripts/clock_tree_report.tcl`` on its antenna
+database) reads 2.111 ns latest and 0.307 ns skew; the top with the view
+(``scripts/top_clock_report.tcl``) reads 0.551 ns block-wide, because the
+view gives the quadrants' insertion about 0.12 ns below their netlist and
+SPEF. The fast corner was not run on the final databases.
 
 IR drop and power
 -----------------

@@ -16,18 +16,20 @@ ahead of its synchronizer. The top holds six synchronizers (``u_rst_core``,
 pins of the quadrant's flops. In shift, ``test_mode`` bypasses every synchronizer, so the
 ports reach the reset pins directly.
 
-The table was written by ``scripts/reset_timing.py`` on 2026-12-24. It ran
-``scripts/reset_timing.tcl`` in twelve sta sessions (three levels, two
-modes, two corners), two at a time with two threads each, on the databases
-and extraction of the sign-off runs:
+The table was written by ``scripts/reset_timing.py`` (``make reset-timing``)
+on 2026-12-24 at 17:40. It ran ``scripts/reset_timing.tcl`` in twelve sta
+sessions (three levels, two modes, two corners), two at a time with two
+threads each, on the final databases:
 
 * partition: ``build/signoff/rte_quadrant/layout/final.v`` with its
   ``parasitics/slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``, written
-  by the partition's sign-off run of 2026-12-23.
-* top: ``build/signoff/mazaruni_rte/layout/final.v`` with its SPEF, written
-  by the recorded sign-off run of run 21 after its fourth ECO round. The
-  quadrants are the views ``build/rte_quadrant/views/rte_quadrant_slow.lib``
-  and ``rte_quadrant_fast.lib``.
+  by the partition's recorded sign-off run of its antenna round
+  (2026-12-24, 17:00 to 17:38).
+* top: the last round's netlist and SPEF from sign-off's extraction of it
+  (``build/signoff/mazaruni_rte.skew``, the ``parasitics,slack`` run of
+  17:19). The quadrants are the hand-off views
+  ``build/rte_quadrant/views/rte_quadrant_slow.lib`` and
+  ``rte_quadrant_fast.lib``.
 * flat: both netlists, with the top's SPEF and the partition's SPEF read
   into each quadrant by ``read_spef -path``, as in
   ``scripts/flat_timing.tcl``.
@@ -71,7 +73,7 @@ parasitics.
      - partition
      - func
      - +1.377
-     - +2.786
+     - +2.787
      - not timed
      - not timed
      - 2
@@ -79,8 +81,8 @@ parasitics.
    * - ``rst_n``
      - partition
      - shift
-     - +17.627
-     - +19.036
+     - +17.628
+     - +19.037
      - not timed
      - not timed
      - 2
@@ -88,8 +90,8 @@ parasitics.
    * - ``rst_n``
      - top
      - func
-     - +1.065 (recovery, setup)
-     - +5.580 (recovery, setup)
+     - +1.068 (recovery, setup)
+     - +5.581 (recovery, setup)
      - not timed
      - not timed
      - 24
@@ -97,8 +99,8 @@ parasitics.
    * - ``rst_n``
      - top
      - shift
-     - +32.732 (recovery, setup)
-     - +37.247 (recovery, setup)
+     - +32.735 (recovery, setup)
+     - +37.248 (recovery, setup)
      - not timed
      - not timed
      - 24
@@ -106,8 +108,8 @@ parasitics.
    * - ``rst_n``
      - flat
      - func
-     - +1.019
-     - +5.580
+     - +1.028
+     - +5.581
      - not timed
      - not timed
      - 28
@@ -115,8 +117,8 @@ parasitics.
    * - ``rst_n``
      - flat
      - shift
-     - +32.686
-     - +37.247
+     - +32.695
+     - +37.248
      - not timed
      - not timed
      - 28
@@ -124,7 +126,7 @@ parasitics.
    * - ``rst_quad_n[0]``
      - top
      - func
-     - +2.134 (recovery, setup)
+     - +2.135 (recovery, setup)
      - +6.091 (recovery, setup)
      - not timed
      - not timed
@@ -133,7 +135,7 @@ parasitics.
    * - ``rst_quad_n[0]``
      - top
      - shift
-     - +33.801 (recovery, setup)
+     - +33.802 (recovery, setup)
      - +37.758 (recovery, setup)
      - not timed
      - not timed
@@ -142,8 +144,8 @@ parasitics.
    * - ``rst_quad_n[0]``
      - flat
      - func
-     - +1.547
-     - +5.849
+     - +1.527
+     - +5.841
      - not timed
      - not timed
      - 4
@@ -151,8 +153,8 @@ parasitics.
    * - ``rst_quad_n[0]``
      - flat
      - shift
-     - +33.214
-     - +37.516
+     - +33.194
+     - +37.508
      - not timed
      - not timed
      - 4
@@ -160,7 +162,7 @@ parasitics.
    * - ``rst_quad_n[1]``
      - top
      - func
-     - +2.539 (recovery, setup)
+     - +2.540 (recovery, setup)
      - +6.238 (recovery, setup)
      - not timed
      - not timed
@@ -169,7 +171,7 @@ parasitics.
    * - ``rst_quad_n[1]``
      - top
      - shift
-     - +34.206 (recovery, setup)
+     - +34.207 (recovery, setup)
      - +37.905 (recovery, setup)
      - not timed
      - not timed
@@ -178,8 +180,8 @@ parasitics.
    * - ``rst_quad_n[1]``
      - flat
      - func
-     - +1.914
-     - +5.982
+     - +1.916
+     - +5.983
      - not timed
      - not timed
      - 4
@@ -187,8 +189,8 @@ parasitics.
    * - ``rst_quad_n[1]``
      - flat
      - shift
-     - +33.581
-     - +37.649
+     - +33.583
+     - +37.650
      - not timed
      - not timed
      - 4
@@ -196,8 +198,8 @@ parasitics.
    * - ``rst_quad_n[2]``
      - top
      - func
-     - +2.305 (recovery, setup)
-     - +6.143 (recovery, setup)
+     - +2.309 (recovery, setup)
+     - +6.145 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -205,8 +207,8 @@ parasitics.
    * - ``rst_quad_n[2]``
      - top
      - shift
-     - +33.972 (recovery, setup)
-     - +37.810 (recovery, setup)
+     - +33.976 (recovery, setup)
+     - +37.812 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -214,8 +216,8 @@ parasitics.
    * - ``rst_quad_n[2]``
      - flat
      - func
-     - +1.108
-     - +5.610
+     - +1.112
+     - +5.612
      - not timed
      - not timed
      - 4
@@ -223,8 +225,8 @@ parasitics.
    * - ``rst_quad_n[2]``
      - flat
      - shift
-     - +32.775
-     - +37.277
+     - +32.779
+     - +37.279
      - not timed
      - not timed
      - 4
@@ -232,8 +234,8 @@ parasitics.
    * - ``rst_quad_n[3]``
      - top
      - func
-     - +2.287 (recovery, setup)
-     - +6.161 (recovery, setup)
+     - +2.296 (recovery, setup)
+     - +6.164 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -241,8 +243,8 @@ parasitics.
    * - ``rst_quad_n[3]``
      - top
      - shift
-     - +33.954 (recovery, setup)
-     - +37.828 (recovery, setup)
+     - +33.963 (recovery, setup)
+     - +37.831 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -250,8 +252,8 @@ parasitics.
    * - ``rst_quad_n[3]``
      - flat
      - func
-     - +1.019
-     - +5.587
+     - +1.028
+     - +5.590
      - not timed
      - not timed
      - 4
@@ -259,8 +261,8 @@ parasitics.
    * - ``rst_quad_n[3]``
      - flat
      - shift
-     - +32.686
-     - +37.254
+     - +32.695
+     - +37.257
      - not timed
      - not timed
      - 4
@@ -268,8 +270,8 @@ parasitics.
    * - ``rst_tdc_n``
      - top
      - func
-     - +3.213
-     - +6.450
+     - +3.214
+     - +6.451
      - not timed
      - not timed
      - 2
@@ -277,8 +279,8 @@ parasitics.
    * - ``rst_tdc_n``
      - top
      - shift
-     - +34.880
-     - +38.117
+     - +34.881
+     - +38.118
      - not timed
      - not timed
      - 2
@@ -286,8 +288,8 @@ parasitics.
    * - ``rst_tdc_n``
      - flat
      - func
-     - +3.213
-     - +6.450
+     - +3.214
+     - +6.451
      - not timed
      - not timed
      - 2
@@ -295,8 +297,8 @@ parasitics.
    * - ``rst_tdc_n``
      - flat
      - shift
-     - +34.880
-     - +38.117
+     - +34.881
+     - +38.118
      - not timed
      - not timed
      - 2
@@ -304,8 +306,8 @@ parasitics.
    * - ``rst_out_n``
      - top
      - func
-     - +1.065
-     - +5.580
+     - +1.068
+     - +5.581
      - not timed
      - not timed
      - 2
@@ -313,8 +315,8 @@ parasitics.
    * - ``rst_out_n``
      - top
      - shift
-     - +32.732
-     - +37.247
+     - +32.735
+     - +37.248
      - not timed
      - not timed
      - 2
@@ -322,8 +324,8 @@ parasitics.
    * - ``rst_out_n``
      - flat
      - func
-     - +1.065
-     - +5.580
+     - +1.068
+     - +5.581
      - not timed
      - not timed
      - 2
@@ -331,8 +333,8 @@ parasitics.
    * - ``rst_out_n``
      - flat
      - shift
-     - +32.732
-     - +37.247
+     - +32.735
+     - +37.248
      - not timed
      - not timed
      - 2
@@ -349,7 +351,7 @@ parasitics.
    * - ``u_reset_sync`` from ``rst_n``
      - partition
      - shift
-     - +13.161
+     - +13.162
      - +17.301
      - not timed
      - not timed
@@ -358,7 +360,7 @@ parasitics.
    * - ``u_rst_core`` from ``rst_n``
      - top
      - func
-     - +0.772
+     - +0.778
      - +5.277
      - +0.437
      - +1.280
@@ -367,8 +369,8 @@ parasitics.
    * - ``u_rst_core`` from ``rst_n``
      - top
      - shift
-     - +27.257
-     - +35.267
+     - +27.265
+     - +35.270
      - not timed
      - not timed
      - 2368
@@ -376,7 +378,7 @@ parasitics.
    * - ``u_rst_core`` from ``rst_n``
      - flat
      - func
-     - +0.772
+     - +0.778
      - +5.277
      - +0.437
      - +1.280
@@ -385,8 +387,8 @@ parasitics.
    * - ``u_rst_core`` from ``rst_n``
      - flat
      - shift
-     - +27.257
-     - +35.267
+     - +27.265
+     - +35.270
      - not timed
      - not timed
      - 2368
@@ -397,13 +399,13 @@ parasitics.
      - +13.824
      - +15.420
      - +0.481
-     - +1.370
+     - +1.369
      - 98
      - ``u_axi_regs.pending_cfg[7]$_DFFE_PN0P_/RESET_B`` (removal, fast)
    * - ``u_rst_cfg`` from ``rst_n``
      - top
      - shift
-     - +32.002
+     - +32.001
      - +37.029
      - not timed
      - not timed
@@ -415,13 +417,13 @@ parasitics.
      - +13.824
      - +15.420
      - +0.481
-     - +1.370
+     - +1.369
      - 98
      - ``u_axi_regs.pending_cfg[7]$_DFFE_PN0P_/RESET_B`` (removal, fast)
    * - ``u_rst_cfg`` from ``rst_n``
      - flat
      - shift
-     - +32.002
+     - +32.001
      - +37.029
      - not timed
      - not timed
@@ -431,9 +433,9 @@ parasitics.
      - top
      - func
      - +6.264
-     - +8.451
-     - +0.644
-     - +1.729
+     - +8.450
+     - +0.642
+     - +1.723
      - 120
      - ``g_lane[1].u_fifo.write_gray[3]$_DFFE_PN0P_/RESET_B`` (removal, fast)
    * - ``u_rst_tdc_fifo`` from ``rst_n``
@@ -449,9 +451,9 @@ parasitics.
      - flat
      - func
      - +6.264
-     - +8.451
-     - +0.644
-     - +1.729
+     - +8.450
+     - +0.642
+     - +1.723
      - 120
      - ``g_lane[1].u_fifo.write_gray[3]$_DFFE_PN0P_/RESET_B`` (removal, fast)
    * - ``u_rst_tdc_fifo`` from ``rst_n``
@@ -466,8 +468,8 @@ parasitics.
    * - ``u_rst_lane`` from ``rst_n``, ``rst_tdc_n``
      - top
      - func
-     - +7.559
-     - +8.907
+     - +7.565
+     - +8.909
      - +0.491
      - +1.454
      - 16
@@ -475,8 +477,8 @@ parasitics.
    * - ``u_rst_lane`` from ``rst_n``, ``rst_tdc_n``
      - top
      - shift
-     - +33.453
-     - +37.572
+     - +33.454
+     - +37.573
      - not timed
      - not timed
      - 16
@@ -484,8 +486,8 @@ parasitics.
    * - ``u_rst_lane`` from ``rst_n``, ``rst_tdc_n``
      - flat
      - func
-     - +7.559
-     - +8.907
+     - +7.565
+     - +8.909
      - +0.491
      - +1.454
      - 16
@@ -493,8 +495,8 @@ parasitics.
    * - ``u_rst_lane`` from ``rst_n``, ``rst_tdc_n``
      - flat
      - shift
-     - +33.453
-     - +37.572
+     - +33.454
+     - +37.573
      - not timed
      - not timed
      - 16
@@ -502,10 +504,10 @@ parasitics.
    * - ``u_rst_out_fifo`` from ``rst_n``
      - top
      - func
-     - +10.856
-     - +12.241
-     - +0.470
-     - +1.342
+     - +10.845
+     - +12.237
+     - +0.471
+     - +1.344
      - 49
      - ``u_out_fifo.write_out[4]$_DFF_PN0_/RESET_B`` (removal, fast)
    * - ``u_rst_out_fifo`` from ``rst_n``
@@ -520,10 +522,10 @@ parasitics.
    * - ``u_rst_out_fifo`` from ``rst_n``
      - flat
      - func
-     - +10.856
-     - +12.241
-     - +0.470
-     - +1.342
+     - +10.845
+     - +12.237
+     - +0.471
+     - +1.344
      - 49
      - ``u_out_fifo.write_out[4]$_DFF_PN0_/RESET_B`` (removal, fast)
    * - ``u_rst_out_fifo`` from ``rst_n``
@@ -538,16 +540,16 @@ parasitics.
    * - ``u_rst_stream`` from ``rst_n``, ``rst_out_n``
      - top
      - func
-     - +9.692
-     - +11.839
+     - +9.675
+     - +11.833
      - +0.584
-     - +1.750
+     - +1.753
      - 97
      - ``u_out_fifo.read_addr[8]$_DFF_PN0_/RESET_B`` (removal, fast)
    * - ``u_rst_stream`` from ``rst_n``, ``rst_out_n``
      - top
      - shift
-     - +30.245
+     - +30.246
      - +36.347
      - not timed
      - not timed
@@ -556,16 +558,16 @@ parasitics.
    * - ``u_rst_stream`` from ``rst_n``, ``rst_out_n``
      - flat
      - func
-     - +9.692
-     - +11.839
+     - +9.675
+     - +11.833
      - +0.584
-     - +1.750
+     - +1.753
      - 97
      - ``u_out_fifo.read_addr[8]$_DFF_PN0_/RESET_B`` (removal, fast)
    * - ``u_rst_stream`` from ``rst_n``, ``rst_out_n``
      - flat
      - shift
-     - +30.245
+     - +30.246
      - +36.347
      - not timed
      - not timed
@@ -574,17 +576,17 @@ parasitics.
    * - ``g_stage[0].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[0]``
      - top
      - func
-     - +1.982 (setup)
-     - +5.682 (setup)
-     - +0.412 (hold)
-     - +1.235 (hold)
+     - +2.040 (setup)
+     - +5.699 (setup)
+     - +0.400 (hold)
+     - +1.189 (hold)
      - 5 data pins
      - ``g_stage[0].u_stage.reset_seen_n$_DFF_P_/D`` (removal, fast)
    * - ``g_stage[0].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[0]``
      - top
      - shift
-     - +28.462 (setup)
-     - +35.632 (setup)
+     - +28.521 (setup)
+     - +35.650 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -592,17 +594,17 @@ parasitics.
    * - ``g_stage[0].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[0]``
      - flat
      - func
-     - +1.982 (setup)
-     - +5.682 (setup)
-     - +0.412 (hold)
-     - +1.235 (hold)
+     - +2.040 (setup)
+     - +5.699 (setup)
+     - +0.400 (hold)
+     - +1.189 (hold)
      - 5 data pins
      - ``g_stage[0].u_stage.reset_seen_n$_DFF_P_/D`` (removal, fast)
    * - ``g_stage[0].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[0]``
      - flat
      - shift
-     - +28.462 (setup)
-     - +35.632 (setup)
+     - +28.521 (setup)
+     - +35.650 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -610,17 +612,17 @@ parasitics.
    * - ``g_stage[1].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[1]``
      - top
      - func
-     - +1.355 (setup)
-     - +5.478 (setup)
+     - +1.357 (setup)
+     - +5.480 (setup)
      - +0.411 (hold)
-     - +1.233 (hold)
+     - +1.234 (hold)
      - 5 data pins
      - ``g_stage[1].u_stage.reset_seen_n$_DFF_P_/D`` (removal, fast)
    * - ``g_stage[1].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[1]``
      - top
      - shift
-     - +28.232 (setup)
-     - +35.580 (setup)
+     - +28.235 (setup)
+     - +35.582 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -628,17 +630,17 @@ parasitics.
    * - ``g_stage[1].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[1]``
      - flat
      - func
-     - +1.355 (setup)
-     - +5.478 (setup)
+     - +1.357 (setup)
+     - +5.480 (setup)
      - +0.411 (hold)
-     - +1.233 (hold)
+     - +1.234 (hold)
      - 5 data pins
      - ``g_stage[1].u_stage.reset_seen_n$_DFF_P_/D`` (removal, fast)
    * - ``g_stage[1].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[1]``
      - flat
      - shift
-     - +28.232 (setup)
-     - +35.580 (setup)
+     - +28.235 (setup)
+     - +35.582 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -646,17 +648,17 @@ parasitics.
    * - ``g_stage[2].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[2]``
      - top
      - func
-     - +1.901 (setup)
-     - +5.684 (setup)
-     - +0.400 (hold)
-     - +1.167 (hold)
+     - +1.894 (setup)
+     - +5.681 (setup)
+     - +0.402 (hold)
+     - +1.172 (hold)
      - 5 data pins
      - ``g_stage[2].u_stage.reset_seen_n$_DFF_P_/D`` (removal, fast)
    * - ``g_stage[2].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[2]``
      - top
      - shift
-     - +28.562 (setup)
-     - +35.686 (setup)
+     - +28.559 (setup)
+     - +35.684 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -664,17 +666,17 @@ parasitics.
    * - ``g_stage[2].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[2]``
      - flat
      - func
-     - +1.901 (setup)
-     - +5.684 (setup)
-     - +0.400 (hold)
-     - +1.167 (hold)
+     - +1.894 (setup)
+     - +5.681 (setup)
+     - +0.402 (hold)
+     - +1.172 (hold)
      - 5 data pins
      - ``g_stage[2].u_stage.reset_seen_n$_DFF_P_/D`` (removal, fast)
    * - ``g_stage[2].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[2]``
      - flat
      - shift
-     - +28.562 (setup)
-     - +35.686 (setup)
+     - +28.559 (setup)
+     - +35.684 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -691,8 +693,8 @@ parasitics.
    * - ``g_stage[3].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[3]``
      - top
      - shift
-     - +28.012 (setup)
-     - +35.545 (setup)
+     - +28.020 (setup)
+     - +35.548 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -709,8 +711,8 @@ parasitics.
    * - ``g_stage[3].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[3]``
      - flat
      - shift
-     - +28.012 (setup)
-     - +35.545 (setup)
+     - +28.020 (setup)
+     - +35.548 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -727,8 +729,8 @@ parasitics.
    * - ``u_quad_nw/u_reset_sync`` from ``rst_n``, ``rst_quad_n[0]``
      - flat
      - shift
-     - +28.681
-     - +35.760
+     - +28.661
+     - +35.752
      - not timed
      - not timed
      - 4762
@@ -745,7 +747,7 @@ parasitics.
    * - ``u_quad_ne/u_reset_sync`` from ``rst_n``, ``rst_quad_n[1]``
      - flat
      - shift
-     - +29.049
+     - +29.050
      - +35.895
      - not timed
      - not timed
@@ -763,8 +765,8 @@ parasitics.
    * - ``u_quad_sw/u_reset_sync`` from ``rst_n``, ``rst_quad_n[2]``
      - flat
      - shift
-     - +28.233
-     - +35.513
+     - +28.237
+     - +35.515
      - not timed
      - not timed
      - 4762
@@ -781,8 +783,8 @@ parasitics.
    * - ``u_quad_se/u_reset_sync`` from ``rst_n``, ``rst_quad_n[3]``
      - flat
      - shift
-     - +28.145
-     - +35.490
+     - +28.155
+     - +35.493
      - not timed
      - not timed
      - 4762
@@ -801,13 +803,12 @@ as data by the staging flops (``ready``, ``in_reset``, ``reset_seen_n``) and,
 through ``ready_next``, by the crossbar's ``bank_ready``. Their rows give
 setup and hold on the paths from the synchronizer to those five pins.
 
-Every figure is positive. The smallest recovery margin is +0.772 ns
-(``u_rst_core`` to ``u_merge.stat_shots[1]``, slow corner) and the smallest
-removal margin is +0.299 ns (``u_result_port/done_sf[9]`` in the quadrant,
-fast corner), both in func. Recovery and removal are therefore met at both
-corners on every reset of these two databases. The worst of each level and
-mode equals sign-off's own figure for the same database (its
-``timing/MODE/CORNER/sta.tsv``) to the picosecond:
+Every figure is positive. The smallest recovery margin is +0.778 ns
+(``u_rst_core`` from ``rst_n``, at ``u_status_counts.lane_errors[0]``, slow
+corner, top and flat) and the smallest removal margin is +0.299 ns
+(``u_result_port/done_sf[9]`` in the quadrant, fast corner), both in func.
+Recovery and removal are therefore met at both corners on every reset of the
+final databases. The worst of each level and mode:
 
 .. list-table::
    :header-rows: 1
@@ -819,47 +820,57 @@ mode equals sign-off's own figure for the same database (its
      - removal, slow (ns)
    * - partition, func
      - +1.377
-     - +2.786
+     - +2.787
      - +0.299
      - +0.836
    * - partition, shift
-     - +13.161
+     - +13.162
      - +17.301
      - not timed
      - not timed
    * - top, func
-     - +0.772
+     - +0.778
      - +5.277
      - +0.437
      - +1.280
    * - top, shift
-     - +27.257
-     - +35.267
+     - +27.265
+     - +35.270
+     - not timed
+     - not timed
+   * - flat, func
+     - +0.778
+     - +5.277
+     - +0.300
+     - +0.840
+   * - flat, shift
+     - +27.265
+     - +35.270
      - not timed
      - not timed
 
 The worst removal path in the flat session, fast corner, is the quadrant's
-own reset tree against a later clock leaf (``build/reset-timing/flat.func.fast.rpt``,
-shortened)::
+own reset tree against a later clock leaf (the session's worst-path report,
+shortened; the same path in ``u_quad_se`` reads the same)::
 
-    0.002    1.200 ^ u_quad_se/u_reset_sync/stage2$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-    0.145    1.346 ^ u_quad_se/u_reset_sync/stage2$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
-    0.042    1.387 v u_quad_se/u_reset_sync/_5_/Y (sg13g2_nand2_2)
-    0.031    1.418 ^ u_quad_se/u_reset_sync/_7_/Y (sg13g2_nand2_2)
-    0.064    1.482 ^ u_quad_se/u_result_port/place15398/X (sg13g2_buf_1)
-    0.000    1.483 ^ u_quad_se/u_result_port/done_sf[9]$_DFFE_PN1P_/RESET_B (sg13g2_sdfrbpq_1)
+    0.002    1.207 ^ u_quad_nw/u_reset_sync/stage2$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    0.145    1.353 ^ u_quad_nw/u_reset_sync/stage2$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    0.042    1.395 v u_quad_nw/u_reset_sync/_5_/Y (sg13g2_nand2_2)
+    0.031    1.425 ^ u_quad_nw/u_reset_sync/_7_/Y (sg13g2_nand2_2)
+    0.064    1.490 ^ u_quad_nw/u_result_port/place15398/X (sg13g2_buf_1)
+    0.000    1.490 ^ u_quad_nw/u_result_port/done_sf[9]$_DFFE_PN1P_/RESET_B (sg13g2_sdfrbpq_1)
     ...
-    0.002    1.325 ^ u_quad_se/u_result_port/done_sf[9]$_DFFE_PN1P_/CLK (sg13g2_sdfrbpq_1)
-    0.050    1.375   clock uncertainty
-   -0.120    1.255   clock reconvergence pessimism
-   -0.072    1.183   library removal time
+    0.002    1.333 ^ u_quad_nw/u_result_port/done_sf[9]$_DFFE_PN1P_/CLK (sg13g2_sdfrbpq_1)
+    0.050    1.383   clock uncertainty
+   -0.121    1.262   clock reconvergence pessimism
+   -0.072    1.190   library removal time
              0.300   slack (MET)
 
 The flat rows are the figures to quote for the quadrant reset pins. From
-``rst_quad_n[3]`` to ``u_quad_se/u_reset_sync`` the bound reads +1.019 ns
+``rst_quad_n[3]`` to ``u_quad_se/u_reset_sync`` the bound reads +1.028 ns
 flat, against +1.377 ns for the partition alone with its 55% port budget
-and at least +2.287 ns at the top with the view. The view times ``rst_n``
-by a setup arc of -1.277 ns at the slow corner, which nets the quadrant's
+and +2.296 ns at the top with the view. The view times ``rst_n``
+by a negative setup arc at the slow corner (-1.346 ns in the hand-off view), which nets the quadrant's
 clock insertion against the pin's own path. The bound ignores clock
 latency, so at the top level it is credited with that insertion.
 
@@ -885,5 +896,332 @@ parasitics``. Both exited 1.
 
 Restart run on the final netlist
 --------------------------------
+Run of 2026-12-24 at 17:55: ``make restart-netlist`` (``scripts/restart_netlist.py
+--threads 2``) on the final netlists. The top is the netlist of its last
+round (``build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/skew/6_final.v``),
+and each of the four quadrant instances is the partition's netlist after its
+antenna round
+(``build/rte_quadrant/results/ihp-sg13g2/rte_quadrant/antenna/6_final.v``). No
+part of the design is RTL in this run. The same test on run 21's fourth
+round with the partition's ECO netlist, earlier that day, gave every figure
+below unchanged.
 
-This section follows.
+Simulation
+~~~~~~~~~~
+
+The two netlists are compiled together with Verilator 5.046 (``--timing``,
+two-state). Standard cells are modelled from the functions in the kit's
+typical Liberty by Yosys 0.69, without delays. The clock gate cell
+``sg13g2_slgcp_1`` (the stop gate in every quadrant and the ``clk_cfg``
+gate at the top) has no function in the Liberty, so the latch and AND
+model of ``scripts/scan_shift_check.py`` is used. The SRAMs are the kit's
+functional models (``FUNCTIONAL``), whose two-port core is the ideal one.
+Every flop and memory starts from a random value
+(``+verilator+rand+reset+2``, seed 1), and every pass begins with ``rst_n``.
+
+The script binds a probe into every ``rte_quadrant`` instance. It counts the
+hit words on ``ev_valid`` and ``ev_data`` at each ``clk_core`` edge at which
+``ctl_clk_en`` opens the stop gate, and notes when ``ctl_ready`` rises. A
+hit granted into a closed gate therefore counts as lost.
+
+Test
+~~~~
+
+The test runs one pass for every event, twelve in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - case and traffic
+     - what is done
+   * - quadrant stop
+     - ``workload``, sub-frames 0 to 3 (two of 16,400 hits), lanes at 55%
+       paced evenly, ``out_ready`` 90%
+     - ``quad_stop_req[q]`` rises at 30% of sub-frame 3. The quadrant runs
+       on while hits wait for it. After 300 core cycles the lanes are held
+       until the restart. The quadrant stops, its gate stays closed for 200
+       core cycles, and the request falls at a random point of a cycle.
+   * - ``clk_tdc`` stop
+     - as above
+     - ``clk_tdc`` is held low for 60 core cycles at 20% of sub-frame 3.
+   * - ``clk_out`` stop
+     - as above
+     - ``clk_out`` is held low from the drained stream at 60% of sub-frame 3
+       until the merge has written a new trailer.
+   * - ``rst_quad_n[q]``
+     - ``quad_reset``, 8 sub-frames, lanes at 35% paced evenly,
+       ``out_ready`` 80%
+     - Asserted for 20 core cycles at 40% of sub-frame 3 on a running
+       quadrant. Lanes run on, so hits for q arrive from its first ready
+       cycle.
+   * - ``rst_tdc_n``
+     - as above
+     - As in the test ``resets``. Every lane offers a word at the edge
+       before the assertion and its next word at the first edge after the
+       release.
+   * - ``rst_out_n``
+     - as above
+     - As in the test ``resets``, with at least two trailers waiting and
+       ``out_ready`` high from the release.
+
+For a quadrant the stop time is the fall of ``quad_running`` and the
+restart time the fall of ``quad_stop_req``. For ``clk_tdc`` and ``clk_out``
+they are the last rising edge before the gap and the first after it, and for
+a reset its assertion and release. The latency is counted in the
+domain's own cycles up to the port at which work is taken again
+(``quad_running``, ``tdc_ready`` on all lanes, ``out_valid``). For
+``rst_quad_n[q]`` it is counted from the rise of ``ctl_ready`` to the first
+hit taken at q's pins. The release to ``ctl_ready`` took 258 core cycles in
+every quadrant, which is the counter SRAM clear.
+
+A lane word that was offered and not accepted, a hit that never reached its
+quadrant, and a result or trailer of the model's stream that was not
+received are counted as lost. More hits taken at a quadrant's pins than
+were sent for it, a result not in the model's stream and a word after the
+last trailer are counted as duplicated.
+The hits of a reset quadrant that the top drops until the quadrant is ready
+are listed apart, because the specification drops them. The model column is
+the testbench's own check of every sub-frame against the stream that the
+reference model wrote into ``tests/cases``, with the status registers.
+
+Results
+~~~~~~~
+
+Every pass sent 34,800 hits (stops) or 25,284 hits (resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - event
+     - stop (ns)
+     - restart (ns)
+     - own cycles
+     - words sent
+     - words received
+     - hits taken
+     - hits dropped
+     - lost
+     - duplicated
+     - model
+   * - ``clk_core`` q0
+     - stop
+     - 64,101.6
+     - 65,842.0
+     - 4
+     - 34,954
+     - 16
+     - 34,800
+     - 0
+     - 0
+     - 0
+     - match
+   * - ``clk_core`` q1
+     - stop
+     - 162,951.1
+     - 164,686.0
+     - 4
+     - 34,954
+     - 16
+     - 34,800
+     - 0
+     - 0
+     - 0
+     - match
+   * - ``clk_core`` q2
+     - stop
+     - 261,817.4
+     - 263,556.6
+     - 4
+     - 34,954
+     - 16
+     - 34,800
+     - 0
+     - 0
+     - 0
+     - match
+   * - ``clk_core`` q3
+     - stop
+     - 360,633.6
+     - 362,371.2
+     - 4
+     - 34,954
+     - 16
+     - 34,800
+     - 0
+     - 0
+     - 0
+     - match
+   * - ``clk_tdc``
+     - stop
+     - 453,067.9
+     - 453,572.9
+     - 1
+     - 34,954
+     - 16
+     - 34,800
+     - 0
+     - 0
+     - 0
+     - match
+   * - ``clk_out``
+     - stop
+     - 565,946.8
+     - 587,214.5
+     - 7
+     - 34,954
+     - 16
+     - 34,800
+     - 0
+     - 0
+     - 0
+     - match
+   * - ``rst_quad_n[0]``
+     - reset
+     - 634,440.9
+     - 634,607.6
+     - 4
+     - 25,582
+     - 72
+     - 25,111
+     - 173
+     - 0
+     - 0
+     - match
+   * - ``rst_quad_n[1]``
+     - reset
+     - 743,849.7
+     - 744,016.4
+     - 4
+     - 25,582
+     - 80
+     - 25,150
+     - 134
+     - 0
+     - 0
+     - match
+   * - ``rst_quad_n[2]``
+     - reset
+     - 853,250.1
+     - 853,416.8
+     - 5
+     - 25,582
+     - 79
+     - 25,148
+     - 136
+     - 0
+     - 0
+     - match
+   * - ``rst_quad_n[3]``
+     - reset
+     - 962,642.2
+     - 962,808.9
+     - 6
+     - 25,582
+     - 74
+     - 25,127
+     - 157
+     - 0
+     - 0
+     - match
+   * - ``rst_tdc_n``
+     - reset
+     - 1,048,885.4
+     - 1,048,925.4
+     - 3
+     - 25,582
+     - 90
+     - 25,284
+     - 0
+     - 0
+     - 0
+     - match
+   * - ``rst_out_n``
+     - reset
+     - 1,220,182.8
+     - 1,220,262.8
+     - 6
+     - 25,582
+     - 90
+     - 25,284
+     - 0
+     - 0
+     - 0
+     - match
+
+The limit of 8 own cycles holds in every row, and no event was lost or
+duplicated. Lines from the log (``build/restart-netlist-final/netlist/restart.log``)::
+
+    restart of quadrant 0: 4 cycles
+    RESTART clk_core_q0 stop: stop 64101.571 ns, restart 65842.009 ns, 4 cycles, sent 34954, received 16, hits 34800, taken 34800, dropped 0, lost 0, duplicated 0, model match
+    clk_out stopped until trailer 3 was written, out_valid 0
+    restart of clk_out: 7 cycles
+    quadrant 3 lost sub-frames 2 to 3
+    rst_quad_n[3]: ctl_ready 258 core cycles after the release, first hit 6 cycles later
+    rst_tdc_n: tdc_ready back 3 clk_tdc edges after the release
+    rst_out_n after 5 trailers: out_valid back 6 clk_out edges after the release
+    FIGURE restart_cycles_max 7
+    0 mismatches in test restart
+    BENCH PASS
+
+The same test on the RTL (``--rtl``, the files of the design description)
+gave every figure above unchanged. The two runs share the seed, so the
+netlist run repeats the RTL run cycle for cycle. On run 21's fourth round,
+seeds 2 and 3 (``--no-build --seed N``) also passed every row, with the same
+latencies except 7 cycles for ``rst_quad_n[3]`` with seed 2. A seed moves
+the request phases, the stream sink and the start state, not the lane
+words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - compile
+     - simulation
+   * - netlists
+     - 186 s, 2,006 MiB peak (2 jobs)
+     - 15 s, 16 MiB peak, about 1.22 ms simulated
+   * - RTL
+     - 25 s, 487 MiB peak (3 jobs, on run 21's fourth round)
+     - 3 s
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+With ``--plusarg restart_drop_word`` the testbench discards the tenth
+stream word of the first pass. The script then ended with ``RESTART FAIL``,
+the row of ``clk_core`` q0 read lost 1 and model "differs (2)", and the log
+read ``mismatch at 98743 ns: sub-frame 3: missing result 182000034c000008``.
+
+A copy of the top netlist with the ``ev_valid[0]`` pin of ``u_quad_se``
+tied to 0 held the first pass until the watchdog ended it at 1,000,001 core
+cycles. The script reported no record for any domain, "the testbench did not
+pass" and ``RESTART FAIL``.
+
+What the run does not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Timing. No delay is simulated, so setup, hold, recovery and removal at the
+  stop gates and reset synchronizers rest on static timing alone.
+* Unknown values. The simulation is two-state and starts from random
+  values, so X-propagation after power-up is not shown here. The four-state
+  reset check covers the reset values.
+* A clock stopped mid-pulse, a runt pulse, or a request at the very edge of
+  a synchronizer flop. ``clk_tdc`` and ``clk_out`` stop low after a whole
+  cycle.
+* A stop with hits in flight. A quadrant closes its gate only when no work
+  waits for it, and here the lanes are held before that. A copy of the top
+  netlist in which ``u_quad_se`` takes its ``ctl_clk_en`` from
+  ``quad_running[3]``, so that the gate closes three cycles early, also
+  passed. The drain cycles of the stop controller are therefore not shown
+  to be needed by this run.
+* Losses inside a quadrant beyond its input pins, which show only through
+  the comparison of results with the model.
+* Read and write collisions in the two-port SRAMs, which the kit's ideal
+  model does not corrupt.
+* The second half of case ``workload``, and the sustained rate while a
+  domain is stopped.
+* A fixed bound for a quadrant reset. Its figure depends on when the next
+  hit for that quadrant arrives.
+

@@ -105,6 +105,29 @@ foreach cell [all_registers -cells] {
   incr count
 }
 close $out
+
+# endpoints of the launched paths below the launch margin, so that a register
+# can be moved with the registers that it launches to
+set margin 0.5
+if {[info exists ::env(LATE_MARGIN)]} {
+  set margin $::env(LATE_MARGIN)
+}
+set links [open $::env(LATE_OUT).links w]
+puts $links "register\tendpoint"
+foreach cell [all_registers -cells] {
+  set ref [get_property $cell ref_name]
+  if {$ref eq "rte_quadrant" || [string match RM_* $ref]} continue
+  set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  set launch [worst $outputs slack_max]
+  if {$launch eq "NA" || $launch >= $margin} continue
+  foreach path_end [find_timing_paths -from $cell -path_delay max -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set end_cell [get_cells -quiet -of_objects $pin]
+    set name [expr {$end_cell eq "" ? [get_full_name $pin] : [get_full_name $end_cell]}]
+    puts $links "[get_full_name $cell]\t$name"
+  }
+}
+close $links
 if {$count == 0} {
   fail "no registers found"
 }

@@ -2,11 +2,12 @@
 """Choose the top-level registers that an ECO round clocks one buffer later.
 
 A register is chosen when its data inputs miss setup at the slow corner in
-either mode, every path that it launches keeps the launch margin at the slow
-corner in both modes, and its data inputs keep the hold margin at both
-corners in both modes.  The figures come from sign-off's netlist and
-extraction of the database before the round (scripts/late_clock_figures.tcl,
-one sta session for each mode and corner).
+either mode and keep the hold margin at both corners in both modes, and when
+every path that it launches keeps the launch margin at the slow corner in
+both modes, or else ends at a register that is moved with it (a loop such as
+the crossbar's allocation moves as a whole).  The figures come from
+sign-off's netlist and extraction of the database before the round
+(scripts/late_clock_figures.tcl, one sta session for each mode and corner).
 """
 
 import argparse
@@ -72,23 +73,46 @@ def main():
         if set(table) != registers:
             sys.exit(f"late clock: {session[0]} {session[1]} lists other registers than func slow")
 
-    chosen = []
-    rejected = {"launch": 0, "hold": 0}
-    for name in sorted(registers):
-        setups = [value(tables[(mode, "slow")][name], "end_setup") for mode in ("func", "shift")]
-        setups = [s for s in setups if s is not None]
-        if not setups or min(setups) >= args.setup_below:
-            continue
-        launches = [value(tables[(mode, "slow")][name], "launch_setup") for mode in ("func", "shift")]
-        holds = [value(tables[session][name], "end_hold") for session in SESSIONS]
-        if any(s is not None and s < args.launch_margin for s in launches):
-            rejected["launch"] += 1
-            continue
-        if any(h is not None and h < args.hold_margin for h in holds):
-            rejected["hold"] += 1
-            continue
-        chosen.append((name, min(setups), min(s for s in launches if s is not None) if any(s is not None for s in launches) else None,
-                       min(h for h in holds if h is not None) if any(h is not None for h in holds) else None))
+    # registers whose launched paths lack the margin, and their endpoints
+    links = {}
+    for mode in ("func", "shift"):
+        with open(os.path.join(args.work, f"{mode}.slow.tsv.links")) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                links.setdefault(row["register"], set()).add(row["endpoint"])
+
+    def worst(name, key, sessions):
+        figures = [value(tables[session][name], key) for session in sessions]
+        figures = [f for f in figures if f is not None]
+        return min(figures) if figures else None
+
+    slow = [(mode, "slow") for mode in ("func", "shift")]
+    failing = {name for name in registers
+               if (worst(name, "end_setup", slow) is not None and worst(name, "end_setup", slow) < args.setup_below)}
+    holds_ok = {name for name in registers
+                if worst(name, "end_hold", SESSIONS) is None or worst(name, "end_hold", SESSIONS) >= args.hold_margin}
+
+    # A register whose launched paths lack the margin is moved only together
+    # with every endpoint of those paths, so that they keep their timing; the
+    # set grows by those endpoints and shrinks by any register that needs a
+    # port or a register without hold margin, until it no longer changes.
+    rejected = {"launch": 0, "hold": len(failing - holds_ok)}
+    chosen_set = failing & holds_ok
+    while True:
+        before = set(chosen_set)
+        for name in sorted(chosen_set):
+            launch = worst(name, "launch_setup", slow)
+            if launch is None or launch >= args.launch_margin:
+                continue
+            needed = links.get(name, set())
+            if not needed or any(end not in registers or end not in holds_ok for end in needed):
+                chosen_set.discard(name)
+                continue
+            chosen_set |= needed
+        if chosen_set == before:
+            break
+    rejected["launch"] = len((failing & holds_ok) - chosen_set)
+    chosen = [(name, worst(name, "end_setup", slow), worst(name, "launch_setup", slow), worst(name, "end_hold", SESSIONS))
+              for name in sorted(chosen_set)]
 
     with open(args.out, "w") as handle:
         for name, setup, launch, hold in chosen:
@@ -96,12 +120,10 @@ def main():
     with open(os.path.join(args.work, "chosen.tsv"), "w") as handle:
         handle.write("register\tend_setup_slow\tlaunch_setup_slow\tend_hold_worst\n")
         for name, setup, launch, hold in chosen:
-            handle.write(f"{name}\t{setup:.4f}\t{launch if launch is None else f'{launch:.4f}'}\t"
+            handle.write(f"{name}\t{setup if setup is None else f'{setup:.4f}'}\t{launch if launch is None else f'{launch:.4f}'}\t"
                          f"{hold if hold is None else f'{hold:.4f}'}\n")
-    failing = sum(1 for name in registers
-                  if min([s for s in (value(tables[(m, "slow")][name], "end_setup") for m in ("func", "shift"))
-                          if s is not None] or [1e9]) < args.setup_below)
-    print(f"late clock: {failing} registers below {args.setup_below} ns setup, {len(chosen)} chosen, "
+    print(f"late clock: {len(failing)} registers below {args.setup_below} ns setup, {len(chosen)} chosen "
+          f"({len(chosen_set - failing)} of them to keep paths that they launch), "
           f"{rejected['launch']} kept for launch margin, {rejected['hold']} kept for hold margin")
 
 

@@ -2,7 +2,7 @@
 # Without PIN_MAP_DOC the tables go to standard output. With it each block
 # replaces the lines between its two markers in that document.
 set root [file normalize [file join [file dirname [info script]] ..]]
-set odb_file $root/build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/eco/6_final.odb
+set odb_file $root/build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/skew/6_final.odb
 if {[info exists ::env(PIN_MAP_ODB)]} {
   set odb_file $::env(PIN_MAP_ODB)
 }

@@ -8,9 +8,9 @@ patience = 3
 # the quadrant's views; CI's early run points this at views written from the
 # placed quadrant (make quad-views-early)
 quad_views = "build/rte_quadrant/views"
-# the flow variant of the final database: the antenna round that follows
-# the timing ECO rounds (make top-eco)
-variant = "antenna"
+# the flow variant of the final database: the round after the antenna round
+# (make top-eco)
+variant = "skew"
 
 [files]
 synth = "build/mazaruni_rte/results/ihp-sg13g2/mazaruni_rte/base/1_2_yosys.v"
