@@ -29,7 +29,7 @@ TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/mazarun
 	top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
 	top-eco-spef top-eco1 top-eco1-spef top-eco2 top-eco2-spef top-eco3 top-eco3-spef top-eco4 \
 	top-antenna top-antenna-spef top-skew top-eco top-views late-clock-select \
-	signoff signoff-quad signoff-top scan-shift flat-timing reset-timing restart-netlist handoff clean
+	signoff signoff-quad signoff-top scan-shift flat-timing reset-timing restart-netlist strict-antenna handoff clean
 
 all: quad-place top-place
 
@@ -394,6 +394,12 @@ reset-timing:
 restart-netlist:
 	$(PYTHON) scripts/restart_netlist.py --top-netlist $(TOP_ECO_RESULTS)/6_final.v \
 	  --quad-netlist $(QUAD_FINAL_RESULTS)/6_final.v --work build/restart-netlist --threads $(NUM_CORES)
+
+# the kit's antenna deck with diodes as the only protection, on each level's
+# final GDS (about 11 and 40 minutes)
+strict-antenna:
+	scripts/strict_antenna.sh $(QUAD_FINAL_RESULTS)/6_final.gds rte_quadrant build/strict-antenna/rte_quadrant
+	scripts/strict_antenna.sh $(TOP_ECO_RESULTS)/6_final.gds mazaruni_rte build/strict-antenna/mazaruni_rte
 
 # hand-off folder with a manifest of sources, runs and commit
 handoff:

@@ -93,3 +93,56 @@ simulated in each quadrant) was run on 2026-12-23 on scratch copies of run
 With the 16 nets renamed in a scratch copy of run 17's netlist, all 42
 chains traced and shifted (``SHIFT PASS``), and the check passed on run
 19's base netlist without any edit (see ``top_run19.rst``).
+
+Checks added on 2026-12-24
+--------------------------
+
+Each was run once on a bad input in the session that added it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - outcome
+   * - ``scripts/stage.py`` (``tests/stage``)
+     - eight broken copies of the script (hash of the length only, folder
+       names only, environment left out of the key, stale stamp kept on
+       failure, cache ignoring size and date, missing input hashed as a
+       word, untouched outputs accepted, no warning for an input edited
+       during the run), and one with the SPEF date line hashed
+     - every copy failed at least one test
+   * - ``scripts/strict_antenna.sh``
+     - the report of run 21's fourth round, read again
+       (``STRICT_REPORT``)
+     - ``7 places over a ratio of 200, 2 over 220``, exit 1
+   * - ``scripts/write_views.py`` (abstract antenna check)
+     - the abstract without the values of ``ev_data[5]`` and the diffusion
+       of ``res_data[0]``; a SPEF older than the database
+     - ``ANTENNA FAIL``, exit 1; ``older than`` the database, exit 1
+   * - ``scripts/reset_timing.py``
+     - a reset port and a synchronizer that do not exist; ``scan_en`` as a
+       reset; a SPEF without the synchronizer's output net
+     - ``reset port rst_spare_n not found``, ``RESET TIMING FAIL``, exit 1;
+       ``no timed pin in its fan-out``; ``1 drivers on the reset nets have no
+       parasitics``
+   * - ``scripts/restart_netlist.py``
+     - a stream word dropped by the testbench (``+restart_drop_word``); a
+       top netlist with ``ev_valid[0]`` of ``u_quad_se`` tied low
+     - ``RESTART FAIL`` with lost 1 and model "differs"; no record,
+       ``RESTART FAIL``
+   * - ``scripts/clock_figures.tcl``, ``clock_tree_report.tcl``,
+       ``top_clock_report.tcl``
+     - a SPEF of another database, a missing SPEF, an SDC without derate, no
+       database; run 21's fourth round (block-wide skew 1.202 ns)
+     - ``CLOCK FAIL`` with the count of SPEF warnings, ``cannot read``,
+       ``sets no late derate``, exit 1; ``block-wide skew ... FAIL``
+   * - ``scripts/handoff.py``
+     - a missing SPEF, a report that says OPEN, a variant that sign-off did
+       not judge, a changed SDC, the synthesized netlist for the final one
+     - ``HANDOFF FAIL`` naming the file, nothing copied, exit 1
+   * - test ``lane_bound``
+     - one drop fewer expected; an eleventh real word in place of the junk
+       words
+     - ``7 words dropped, expected 6``, ``BENCH FAIL``; ``dropped, tdc_ready
+       low`` on every lane, ``BENCH FAIL``

@@ -311,7 +311,7 @@ record says otherwise. A blank cell was not measured in that run.
      - 0 router violations; DRC, LVS, routing and antenna pass
      - cell area 900,600 um2
      - ``top_run21.rst``
-   * - run 21, fourth ECO round (``make top-eco``)
+   * - run 21, fourth ECO round (``make top-eco4``, variant ``eco``)
      - top
      - GDS, recorded sign-off PASS (30 checks)
      - +0.019 (sign-off)
@@ -322,5 +322,48 @@ record says otherwise. A blank cell was not measured in that run.
      - cell area 900,672 um2
      - ``top_run21.rst``
 
+   * - partition antenna round (``make quad-antenna``)
+     - partition
+     - GDS, recorded sign-off PASS (29 checks)
+     - +0.080 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 router violations; strict antenna 0 places over 200
+     - cell area 604,153 um2
+     - ``run21_closure.rst``
+   * - run 21, antenna round (``make top-antenna``)
+     - top
+     - GDS, sign-off parasitics and slack
+     - -0.036 (sign-off, new views)
+     - -0.036 (1 endpoint)
+     - +0.023 (sign-off)
+     - 0
+     - 0 router violations, 0 antenna; strict antenna 2 places (200.5, 200.2)
+     -
+     - ``run21_closure.rst``
+   * - run 21, late-clock rounds by rule from round 1 (trial, not kept)
+     - top
+     - sign-off parasitics and slack
+     - -0.147, -0.150 (sign-off)
+     -
+     - +0.030 (sign-off)
+     - 0
+     - 0 router violations
+     -
+     - ``run21_closure.rst``
+   * - run 21, last round (``make top-eco``, variant ``skew``)
+     - top
+     - GDS, recorded sign-off PASS (30 checks)
+     - +0.020 (sign-off)
+     - 0
+     - +0.023 (sign-off)
+     - 0
+     - 0 router violations; DRC, LVS, routing and antenna pass; strict
+       antenna 2 places (200.5, 200.2)
+     - cell area 905,680 um2
+     - ``run21_closure.rst``
+
 Function and the project's own checks: ``bench_bring_up.rst`` and
-``checks_seen_failing.rst``.
+``checks_seen_failing.rst``; restart results ``restart.rst``; clock trees and
+IR drop ``clock_and_ir.rst``; stage times ``stage_times.csv``.

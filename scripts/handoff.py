@@ -217,8 +217,8 @@ def collect(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "handoff"))
-    parser.add_argument("--partition-variant", default="eco", help="flow variant of rte_quadrant")
-    parser.add_argument("--top-variant", default="eco", help="flow variant of mazaruni_rte")
+    parser.add_argument("--partition-variant", default="antenna", help="flow variant of rte_quadrant")
+    parser.add_argument("--top-variant", default="skew", help="flow variant of mazaruni_rte")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="flow work folders")
     parser.add_argument("--signoff", default=os.path.join(ROOT, "build", "signoff"),
                         help="sign-off run folders, one per design")

@@ -30,10 +30,14 @@ record `runs/run21_closure.rst`):
 * The top, run 21 after four timing rounds, an antenna round and a last round
   that delays the clk_cfg tap and upsizes (variant `skew`): TOP_VERDICT.
 
-`signoff/pending` is empty. The strict antenna check
-(`scripts/strict_antenna.sh`) finds no place over a ratio of 200 in the
-partition and two at the top (200.5 and 200.2), under the bar of 220 that
-stands for it. Every figure below names its run.
+`signoff/pending` holds one row of the project's own, `strict-antenna`, whose
+reason starts with 'tool:': sign-off's antenna check, like the kit's deck,
+counts a driver's drain as protection also where only a higher metal joins
+it, so it cannot see such nets. The strict antenna check
+(`scripts/strict_antenna.sh`, `make strict-antenna`) stands in for it. It
+finds no place over a ratio of 200 in the partition and two at the top
+(200.5 and 200.2), under the bar of 220 that stands for it. Every figure
+below names its run.
 
 RTL freeze: the RTL is frozen at commit 4f42b80, the RTL of every layout run
 since run 15. After the freeze an RTL change needs a reason from a report, a
@@ -127,7 +131,7 @@ model's tests and the tests of the stage script.
 | `make scan-shift`, `make flat-timing`, `make clock-figures`, `make reset-timing`, `make restart-netlist` | the project's own checks on the final databases and both levels' sign-off runs |
 | `make late-clock-select` | the late-clock rule on the final database's extraction, a report |
 | `make handoff` | the hand-off folder `build/handoff` with its manifest |
-| `scripts/strict_antenna.sh GDS TOP DIR` | the kit's antenna deck with explicit diodes as the only protection, layer by layer, on a whole GDS (about 40 minutes at the top). Sign-off's antenna check and the kit's deck count a driver's drain joined only through a higher metal as protection, so this script stands in for that blind spot; a ratio up to 220 may stand |
+| `make strict-antenna`, `scripts/strict_antenna.sh GDS TOP DIR` | the kit's antenna deck with explicit diodes as the only protection, layer by layer, on a whole GDS (about 40 minutes at the top). Sign-off's antenna check and the kit's deck count a driver's drain joined only through a higher metal as protection, so this script stands in for that blind spot; a ratio up to 220 may stand |
 | `scripts/stage_times.py --out FILE` | each flow stage's wall-clock time and thread count (`runs/stage_times.csv`) |
 
 Results go to `build/`, which is not part of the repository.
