@@ -304,4 +304,9 @@ Not checked
 * The fast corner of the clock figures, and the typical corner of the reset
   timing, on the final databases.
 * A rebuild of either level from a clean checkout with the stage stamps.
-* ``signoff run --release`` at either level.
+
+``signoff run --release`` on the same databases, each with its own
+``--out``: partition SIGNOFF PASS, 30 checks (18:17 to 18:29), top SIGNOFF
+PASS, 31 checks, ``record`` 18 of 18 within 2% (18:17 to 18:52). CI
+(``.ci/run`` in a fresh clone of commit 9bfc630, empty HOME) passed in 14 min
+41 s.

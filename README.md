@@ -77,6 +77,12 @@ quadrant 1,357.92 x 1,387.26 um (1.884 mm2), die 3,196.32 x 3,912.30 um
 | coverage, lines and branches | 90% | quadrant 98.5%, 95.6%; coverage PASS at the top | `runs/quad_signoff.rst`, final runs |
 | mutants, top and quadrant | 26 of 30, 14 of 20 | pass at both levels, 4 survivors at the top listed | `make bench`, `runs/bench_bring_up.rst` |
 
+Release bars: `signoff run --release` passed at both levels on the final
+databases (partition SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks,
+record within 2% of `runs/signoff.csv`; 2026-12-24, `runs/run21_closure.rst`).
+Release 1.0 is not declared, because no clean checkout has yet rebuilt both
+levels through `make signoff` and reproduced these figures.
+
 Open work, most important first:
 
 * Setup at the top has 20 ps of margin and hold 23 ps at sign-off. The base
