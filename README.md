@@ -28,7 +28,7 @@ record `runs/run21_closure.rst`):
 * The partition, after its timing ECO round and an antenna round (variant
   `antenna`): SIGNOFF PASS, 29 checks, setup +0.080 ns, hold +0.052 ns.
 * The top, run 21 after four timing rounds, an antenna round and a last round
-  that delays the clk_cfg tap and upsizes (variant `skew`): TOP_VERDICT.
+  that delays the clk_cfg tap and upsizes (variant `skew`): SIGNOFF PASS, 30 checks, setup +0.020 ns, hold +0.023 ns.
 
 `signoff/pending` holds one row of the project's own, `strict-antenna`, whose
 reason starts with 'tool:': sign-off's antenna check, like the kit's deck,
@@ -60,15 +60,15 @@ quadrant 1,357.92 x 1,387.26 um (1.884 mm2), die 3,196.32 x 3,912.30 um
 | quadrant clock insertion, skew | 2.5 ns, 0.6 ns | 2.111 ns, 0.307 ns (sign-off slow extraction, OCV) | `make clock-figures`, `runs/clock_and_ir.rst` |
 | quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition antenna round, recorded sign-off |
 | quadrant DRC, LVS, antenna | no marker | pass; strict antenna check 0 places over 200 (233.3 before the antenna round) | recorded sign-off; `runs/run21_closure.rst` |
-| top DRC, LVS | no marker | TOP_DRC | final round, recorded sign-off |
+| top DRC, LVS | no marker | pass; LVS with the quadrants and FIFO macros as black boxes | final round, recorded sign-off |
 | top antenna | no marker | sign-off antenna pass, quadrant inputs judged through the abstract's antenna values; strict check 2 places, 200.5 and 200.2 (241.7 before) | final round, `runs/run21_closure.rst` |
-| top setup and hold, sign-off | 0 | TOP_SLACK | final round, recorded sign-off |
+| top setup and hold, sign-off | 0 | +0.020 ns, +0.023 ns (fast) | final round, recorded sign-off |
 | flat timing, func and shift | 0 | func slow: setup +0.020 ns, hold +0.187 ns; func fast: setup +2.496 ns, hold +0.023 ns; shift slow +14.407/+0.187 ns; shift fast +17.626/+0.023 ns | `make flat-timing` on the final databases, `runs/run21_closure.rst` |
 | top clk_core to quadrant pins | at most 2.2 ns | 1.311 ns north, 1.279 ns south | `make clock-figures`, `runs/clock_and_ir.rst` |
 | top clk_core latest arrival, skew | 5.1 ns, 0.8 ns | 3.418 ns at the partition's flops and macros; 0.675 ns block-wide with the clk_cfg registers (2.751 to 2.762 ns) and the 112 late-clocked registers; quadrant skew 0.307 ns | `make clock-figures` (flat, sign-off slow extraction, OCV), `runs/clock_and_ir.rst` |
 | clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.346/0.171 ns, 0.977/0.125 ns | `make clock-figures`, `runs/clock_and_ir.rst` |
-| top IR drop per rail | 1.0% | TOP_IR | final round, recorded sign-off, `runs/clock_and_ir.rst` |
-| power at the workload, typical corner | none | quadrant 59.96 mW; top TOP_POWER with the four quadrants | recorded sign-off runs, `runs/clock_and_ir.rst` |
+| top IR drop per rail | 1.0% | VDD 0.272% (3.26 mV), VSS 0.200% (2.40 mV) | final round, recorded sign-off, `runs/clock_and_ir.rst` |
+| power at the workload, typical corner | none | quadrant 59.96 mW; top 297.48 mW with the four quadrants | recorded sign-off runs, `runs/clock_and_ir.rst` |
 | top global route overflow | 0 | 0 (run 21, 6 extra iterations) | `runs/top_run21.rst` |
 | top detailed routing | no violation | 0 router violations in every round; sign-off routing pass | `runs/top_run21.rst`, `runs/run21_closure.rst` |
 | scan shift through every chain | pass | quadrant netlist pass (8 x 619); the top's final netlist with the quadrant netlist in each quadrant pass (42 chains) | `make scan-shift`, `runs/run21_closure.rst` |
