@@ -38,7 +38,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 model-test:
-	$(PYTHON) -m pytest -q model tests/stage
+	$(PYTHON) -m pytest -q model tests/stage tests/late_clock
 
 # function: lock, design description, bench, coverage and mutants at both levels
 bench:
@@ -222,36 +222,49 @@ top-eco1: top-eco-spef
 top-eco1-spef: top-eco1
 	@$(call top_spef,eco1)
 
-# Rounds two to four give chosen registers a later clock before upsizing:
-# the barrier's two buffers later, then the crossbar's grant counts and ready
-# flags and the allocator's pointers one buffer, then bank 1's first two
-# grant counts one buffer more. Before each round, each group's launch paths
-# had the slack and its hold at the fast corner 0.13 ns or more (runs/top_run21.rst).
-BARRIER_REGISTERS = u_barrier.waiting* u_barrier.open_slot* u_barrier.open_pulse* u_barrier.started* u_barrier.next_started*
-ALLOCATION_REGISTERS = u_crossbar.g_bank*granted* u_allocator.first_lane* u_crossbar.bank_ready*
-BANK1_GRANT_REGISTERS = u_crossbar.g_bank?1?.granted?0?* u_crossbar.g_bank?1?.granted?1?*
-late_clock_round = $(call stage,top-$(1),$(TOP_ECO_INPUTS) $(TOP_BASE_INPUTS) $(TOP_VARIANT)/$(2)/6_final.odb \
-  $(TOP_VARIANT)/$(2)/6_1_fill.sdc build/signoff/mazaruni_rte.$(3)/parasitics,\
-  $(TOP_VARIANT)/$(4)/6_final.odb $(TOP_VARIANT)/$(4)/6_final.sdc,$(TOP_THREADS)) sh -ec '\
-  $(TOP_BASE_FLOW) FLOW_VARIANT=$(4) ECO_BASE=$(TOP_VARIANT)/$(2) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.$(3)/parasitics \
-    $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 ECO_LATE_CLOCK="$(5)" ECO_LATE_CLOCK_CELLS="$(6)" run; \
-  $(TOP_BASE_FLOW) FLOW_VARIANT=$(4) do-6_report; \
-  cp $(TOP_VARIANT)/$(4)/6_1_fill.sdc $(TOP_VARIANT)/$(4)/6_final.sdc'
+# Rounds two to four give a later clock, one sg13g2_buf_2 in the leaf clock
+# net, to the registers that scripts/late_clock_select.py chooses from the
+# sign-off netlist and extraction of the round before, and then upsize. The
+# rule (in the script's header): a register misses setup at the slow corner
+# in either mode, keeps 0.10 ns of hold at both corners in both modes, and
+# every path that it launches keeps 0.20 ns of setup or ends at a register
+# that moves with it. The chosen list is kept in build/late-clock/ROUND. A
+# round stops when registers miss setup and the rule can move none of them.
+# With no register below 0 the round passes the database on unchanged,
+# because upsizing alone on an unchanged database stops with signal 11 in
+# the global router's callback at its first move.
+LATE_SELECT_INPUTS = scripts/late_clock_select.py scripts/late_clock_figures.tcl $(QUAD_VIEWS)/rte_quadrant_slow.lib \
+  $(QUAD_VIEWS)/rte_quadrant_fast.lib
+late_clock_round = $(call stage,top-$(1),$(TOP_ECO_INPUTS) $(TOP_BASE_INPUTS) $(LATE_SELECT_INPUTS) \
+  $(TOP_VARIANT)/$(2)/6_final.odb $(TOP_VARIANT)/$(2)/6_1_fill.sdc build/signoff/mazaruni_rte.$(2)/parasitics \
+  build/signoff/mazaruni_rte.$(2)/layout/final.v,$(TOP_VARIANT)/$(3)/6_final.odb $(TOP_VARIANT)/$(3)/6_final.sdc \
+  build/late-clock/$(1)/registers.txt,$(TOP_THREADS)) sh -ec '\
+  $(PYTHON) scripts/late_clock_select.py --signoff build/signoff/mazaruni_rte.$(2) --quad-views $(QUAD_VIEWS) \
+    --work build/late-clock/$(1) --out build/late-clock/$(1)/registers.txt --threads 2 --parallel 2; \
+  if [ -s build/late-clock/$(1)/registers.txt ]; then \
+    $(TOP_BASE_FLOW) FLOW_VARIANT=$(3) ECO_BASE=$(TOP_VARIANT)/$(2) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.$(2)/parasitics \
+      $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 ECO_LATE_CLOCK="$$(cat build/late-clock/$(1)/registers.txt)" \
+      ECO_LATE_CLOCK_CELLS=sg13g2_buf_2 run; \
+    $(TOP_BASE_FLOW) FLOW_VARIANT=$(3) do-6_report; \
+    cp $(TOP_VARIANT)/$(3)/6_1_fill.sdc $(TOP_VARIANT)/$(3)/6_final.sdc; \
+  else \
+    rm -rf $(TOP_VARIANT)/$(3); cp -r $(TOP_VARIANT)/$(2) $(TOP_VARIANT)/$(3); \
+  fi'
 
-top-eco2: top-eco1-spef
-	@$(call late_clock_round,eco2,eco1,eco1,eco2,$(BARRIER_REGISTERS),sg13g2_buf_2 sg13g2_buf_2)
+top-eco2: top-eco1-spef quad-views
+	@$(call late_clock_round,eco2,eco1,eco2)
 
 top-eco2-spef: top-eco2
 	@$(call top_spef,eco2)
 
-top-eco3: top-eco2-spef
-	@$(call late_clock_round,eco3,eco2,eco2,eco3,$(ALLOCATION_REGISTERS),sg13g2_buf_2)
+top-eco3: top-eco2-spef quad-views
+	@$(call late_clock_round,eco3,eco2,eco3)
 
 top-eco3-spef: top-eco3
 	@$(call top_spef,eco3)
 
-top-eco4: top-eco3-spef
-	@$(call late_clock_round,eco4,eco3,eco3,eco,$(BANK1_GRANT_REGISTERS),sg13g2_buf_2)
+top-eco4: top-eco3-spef quad-views
+	@$(call late_clock_round,eco4,eco3,eco)
 
 # Antenna round on the fourth timing round: the partition's antenna values
 # from its hand-off abstract copied into the routed top, a diode beside each

@@ -112,6 +112,14 @@ Each was run once on a bad input in the session that added it.
        word, untouched outputs accepted, no warning for an input edited
        during the run), and one with the SPEF date line hashed
      - every copy failed at least one test
+   * - ``scripts/late_clock_select.py`` (``tests/late_clock``)
+     - two broken copies of the script: refusal not passed back to the
+       registers that need a refused one; exit status 0 when registers miss
+       setup and none can move
+     - the first never settles and its test times out at 60 s
+       (``test_refusal_passes_back_along_the_chain``); the second fails
+       ``test_register_without_hold_margin_stops_the_round`` and
+       ``test_launch_to_a_port_refuses_the_register``
    * - ``scripts/strict_antenna.sh``
      - the report of run 21's fourth round, read again
        (``STRICT_REPORT``)
