@@ -26,6 +26,8 @@ deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -r "$gds" ] || { echo "strict antenna: no GDS $gds" >&2; exit 2; }
 [ -r "$deck_dir/antenna.drc" ] || { echo "strict antenna: no kit deck in $deck_dir" >&2; exit 2; }
 mkdir -p "$work"
+# klayout resolves a relative report path against the GDS folder
+work=$(cd "$work" && pwd)
 deck=$work/strict_antenna.drc
 report=$work/strict_antenna.lyrdb
 rm -f "$report"
