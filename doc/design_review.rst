@@ -270,10 +270,16 @@ timing round). Each row names the run record that covers it.
      - minor
      - The late-clock rounds chose their registers by name, so they do not
        repeat on a changed database.
-     - A rule on sign-off's figures (``scripts/late_clock_select.py``). It
-       stalled at -0.150 ns on the allocation loop, so the rounds keep
-       their name lists. Open.
-     - run record Run 21 closure, trial rounds late1 and late2
+     - A rule on sign-off's figures (``scripts/late_clock_select.py``) that
+       moves a register together with the endpoints of the paths that it
+       launches below the margin, and refuses a group that holds a port, a
+       macro or a register without hold margin. The margins are one buffer's
+       delay and 0.05 ns (0.20 ns launch, 0.10 ns hold). Rounds 2 to 4 of
+       ``make top-eco`` run it in place of the name lists. Fixed.
+     - ``tests/late_clock``; run record Clean rebuild for release 1.0
+       (rounds 2 to 4 by the rule); the first trial, which stalled at
+       -0.150 ns with a 0.15 ns hold margin and no group moves, in run
+       record Run 21 closure
    * - L5
      - minor
      - A restored build folder reran every stage, because the flow decides

@@ -363,6 +363,18 @@ record says otherwise. A blank cell was not measured in that run.
        antenna 2 places (200.5, 200.2)
      - cell area 905,680 um2
      - ``run21_closure.rst``
+   * - clean rebuild of both levels for release 1.0 (``make signoff``
+       from an empty build, late-clock rounds by rule)
+     - quadrant; top
+     - quadrant: GDS, sign-off PASS (30 checks) and ``--release`` PASS;
+       top: rounds 2 to 4 by rule
+     - quadrant +0.080; top +0.004 before round 4 (sign-off)
+     - 0
+     - quadrant +0.052 (sign-off)
+     -
+     - quadrant 0 DRC; strict antenna 0 places over 200
+     - quadrant figures equal to the recorded ones
+     - ``release_rebuild.rst``
 
 Function and the project's own checks: ``bench_bring_up.rst`` and
 ``checks_seen_failing.rst``; restart results ``restart.rst``; clock trees and

@@ -23,10 +23,16 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 Both levels are signed off on their final databases (runs of 2026-12-24,
-record `runs/run21_closure.rst`):
+record `runs/run21_closure.rst`), built with the late-clock name lists that
+commit f049436 replaced by a rule. A clean checkout of that commit rebuilt
+the partition through `make signoff` to the same sign-off figures
+(`runs/release_rebuild.rst`); the top's rebuild with the rule was still
+running at this commit, so the top's figures below are those of the name
+lists:
 
 * The partition, after its timing ECO round and an antenna round (variant
-  `antenna`): SIGNOFF PASS, 29 checks, setup +0.080 ns, hold +0.052 ns.
+  `antenna`): SIGNOFF PASS, 30 checks (29 and `record` not applicable in
+  the recorded run), setup +0.080 ns, hold +0.052 ns.
 * The top, run 21 after four timing rounds, an antenna round and a last round
   that delays the clk_cfg tap and upsizes (variant `skew`): SIGNOFF PASS, 30 checks, setup +0.020 ns, hold +0.023 ns.
 
@@ -91,11 +97,13 @@ Open work, most important first:
   of the lane select area, because placement runs without timing weights
   (timing-driven placement stopped with RSZ-2008 in two tries, cause not
   found). A new route of the top would start from there again.
-* The late-clock rounds 2 to 4 choose their registers from name lists. A
-  rule on sign-off's figures (`scripts/late_clock_select.py`, `make
-  late-clock-select`) was tried from round 1 and reached -0.150 ns after two
-  rounds, because it cannot move the allocation loop as a whole within its
-  hold margin (`runs/run21_closure.rst`). It is kept as a report.
+* The late-clock rounds 2 to 4 choose their registers by a rule on the
+  sign-off figures of the round before (`scripts/late_clock_select.py`): a
+  register that misses setup and keeps 0.10 ns of hold moves one buffer
+  later, together with the endpoints of the paths that it launches below
+  0.20 ns. The rule has no figure for the antenna and last rounds, which
+  change the database after it; a register that they push below 0 would
+  need another round.
 * Lanes that never wait for `tdc_ready` lose words from 0.67 word per
   `clk_tdc` cycle (about 4.4 events per core cycle) with no barrier hold and
   no clock stopped; the 5.386 events per cycle of the workload rely on the
@@ -109,9 +117,9 @@ Open work, most important first:
   router's callback at its first move. Each committed round changes the
   database first, by a late clock or by diodes. The cause was not found.
 * The top's synthesized size is 32,635 cells against the ceiling of 33,000.
-* No clean checkout has rebuilt both levels with the stage stamps yet; the
-  results in build/ were adopted by `scripts/stage.py adopt` after the checks
-  that `runs/run21_closure.rst` lists.
+* A clean checkout has rebuilt the partition through `make signoff` with
+  the stage stamps (`runs/release_rebuild.rst`); the top's rebuild was
+  still running at this commit.
 
 ## Using the repository
 
