@@ -254,7 +254,8 @@ timing round). Each row names the run record that covers it.
      - Each corner's view from that corner's sign-off extraction, in the
        mode's case values, without the driving cell.
      - ``make quad-views`` (session slack equal to sign-off's), ``make
-       flat-timing`` (top setup +0.020 ns flat and at sign-off)
+       flat-timing`` (top setup +0.020 ns flat and at sign-off; +0.003 ns
+       both ways in the clean rebuild)
    * - L3
      - serious
      - With the new views and the diodes, ``scan_out[18]`` from

@@ -235,6 +235,12 @@ Before and after
 Final databases
 ---------------
 
+The clean rebuild (run record Clean rebuild for release 1.0, ``make
+clock-figures`` at 03:20 on 2026-12-25) replaced these databases. On it the
+figures below are unchanged except clk_tdc's latest arrival, 1.350 ns, and
+the clk_cfg registers, 2.749 to 2.760 ns; its top power is 297.64 mW and
+its IR drop is unchanged. The README quotes the rebuild.
+
 ``make clock-figures TOP_OUT=build/signoff/mazaruni_rte.skew`` (2 threads,
 17:55 on 2026-12-24) on the partition's antenna round
 (``build/signoff/rte_quadrant``, its recorded sign-off) and the top's last

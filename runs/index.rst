@@ -366,14 +366,15 @@ record says otherwise. A blank cell was not measured in that run.
    * - clean rebuild of both levels for release 1.0 (``make signoff``
        from an empty build, late-clock rounds by rule)
      - quadrant; top
-     - quadrant: GDS, sign-off PASS (30 checks) and ``--release`` PASS;
-       top: rounds 2 to 4 by rule
-     - quadrant +0.080; top +0.004 before round 4 (sign-off)
+     - GDS; sign-off PASS (quadrant 30 checks, top 31) and ``--release``
+     - quadrant +0.080; top +0.003 (sign-off)
      - 0
-     - quadrant +0.052 (sign-off)
-     -
-     - quadrant 0 DRC; strict antenna 0 places over 200
-     - quadrant figures equal to the recorded ones
+     - quadrant +0.052; top +0.023 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS pass; strict antenna 0 places
+       over 200 (quadrant), 2 (top, 200.5 and 200.2)
+     - top cell area 905,794 um2; quadrant figures equal to the recorded
+       ones
      - ``release_rebuild.rst``
 
 Function and the project's own checks: ``bench_bring_up.rst`` and

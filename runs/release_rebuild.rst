@@ -19,7 +19,10 @@ Stage times
 
 From ``build/stamps/times.csv`` of this run (wall-clock seconds, at the
 thread count given). The machine was shared at times with CI (``.ci/run``,
-22:27 to 22:42) and with the partition's ``--release`` run.
+22:27 to 22:42), with the ``--release`` runs and with the strict antenna
+checks, so the times are not a benchmark of the flow.
+``runs/stage_times.csv`` was written again from this run's step logs
+(``scripts/stage_times.py``).
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +139,22 @@ thread count given). The machine was shared at times with CI (``.ci/run``,
      - 8
      - 209
      - 12-25 01:44
+   * - ``top-antenna``
+     - 8
+     - 1,874
+     - 12-25 02:16
+   * - ``top-antenna-spef``
+     - 1
+     - 328
+     - 12-25 02:21
+   * - ``top-skew``
+     - 8
+     - 1,354
+     - 12-25 02:44
+   * - ``signoff-top``
+     - 6
+     - 1,846
+     - 12-25 03:15
 
 Partition
 ---------
@@ -209,6 +228,137 @@ database.
 Top: antenna round, last round and sign-off
 -------------------------------------------
 
-At the commit that first carried this record (02:50 on 2026-12-25) the
-top's antenna round was done and its last round and sign-off were running;
-the stage table above ends where the run stood then.
+The antenna round (``make top-antenna``, 8 threads) and the last round
+(``make top-skew``: the clk_cfg tap two ``sg13g2_dlygate4sd1_1`` and an
+``sg13g2_buf_2`` later, then upsizing) ran as committed. Global route of the
+base had no overflow after 6 extra iterations (``Total ... 0 / 0 / 0``);
+detailed routing ended with 0 violations. ``make signoff-top``
+(``signoff run signoff/mazaruni_rte.toml -j 6``, 02:44 to 03:16)::
+
+    figures: bench_events_per_cycle=5.386 bench_saturated_bank_rate=0.864 bench_restart_cycles_max=7
+      synth_cells=42179 die_area_um2=1.2505e+07 core_area_um2=1.2204e+07 cell_area_um2=9.0579e+05
+      wire_length_um=7.0522e+06 power_mw=297.64 period_ns=8.333 setup_slack_ns=0.002876
+      hold_slack_ns=0.023321 timed_endpoints=33370 exceptions=24 excepted_endpoints=8220
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS mazaruni_rte: 31 passed; not applicable: frozen, rebuilt, faults
+
+IR drop: VDD 0.272% (3.26 mV), VSS 0.200% (2.40 mV). The ``record`` check
+compares with ``runs/signoff.csv``, whose top figures were recorded on the
+earlier build with the name lists; all 18 lie within 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - earlier build, name lists (recorded 2026-12-24)
+     - clean rebuild, rule
+   * - setup, hold at sign-off
+     - +0.020 ns, +0.023 ns
+     - +0.003 ns, +0.023 ns
+   * - late-clocked registers (rounds 2 to 4)
+     - 112
+     - 223, 4 of them moved in both rounds 2 and 3
+   * - cell area, wire length
+     - 905,683 um2, 7,050,700 um
+     - 905,794 um2, 7,052,246 um
+   * - power at the workload, typical
+     - 297.48 mW
+     - 297.64 mW
+   * - IR drop VDD, VSS
+     - 0.272%, 0.200%
+     - 0.272%, 0.200%
+   * - strict antenna, places over 200
+     - 2 (200.5, 200.2)
+     - 2 (200.5, 200.2)
+
+The worst setup path is still ``u_crossbar.hit_block`` to
+``u_crossbar.bank_ready[1]`` (+0.003 ns). The rule moves more registers
+than the name lists did and ends 17 ps lower: it stops at the first round
+with no register below 0, where the name lists had pushed the allocation
+loop one buffer further.
+
+``make strict-antenna`` on the top's GDS (02:45 to 03:31)::
+
+       1196.0     435.2  ratio   200.5  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+       1102.9    3410.0  ratio   200.2  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+    strict antenna: 2 places over a ratio of 200, 0 over 220
+
+The rest of ``make signoff``
+----------------------------
+
+``make top-views scan-shift flat-timing clock-figures reset-timing
+restart-netlist``, run by ``make signoff`` after the two sign-off runs:
+
+* ``SHIFT PASS`` at both levels (the partition's 8 chains; the top's 42
+  chains with the partition's netlist in each quadrant).
+* ``make flat-timing``::
+
+    FLAT func slow setup_wns 0.003 tns 0.000 hold_wns 0.132 unconstrained 4 latest_clk_core_ns quadrant 3.418 top 3.283
+    FLAT func fast setup_wns 2.496 tns 0.000 hold_wns 0.023 unconstrained 4 latest_clk_core_ns quadrant 1.483 top 1.401
+    FLAT shift slow setup_wns 14.407 tns 0.000 hold_wns 0.132 unconstrained 8 latest_clk_core_ns quadrant 3.418 top 3.283
+    FLAT shift fast setup_wns 17.626 tns 0.000 hold_wns 0.023 unconstrained 8 latest_clk_core_ns quadrant 1.483 top 1.401
+    FLAT PASS
+
+  Flat setup and hold equal the top's sign-off figures (+0.003 ns,
+  +0.023 ns), so the partition's views give the quadrant boundary the slack
+  that the netlists give.
+
+* ``make clock-figures`` (sign-off's slow extraction, OCV)::
+
+    u_quad_ne pin arrival                         1.311 ns  limit 2.20  pass
+    u_quad_se pin arrival                         1.279 ns  limit 2.20  pass
+    top clk_cfg            100 sinks  2.749 to 2.760 ns
+    CLOCK quadrant latest 2.111 ns skew 0.307 ns sinks 4958
+    CLOCK slow partition_latest 3.418 block_skew 0.675 core_only_skew 0.675 clk_tdc 1.350/0.171 clk_out 0.977/0.125
+    CLOCK PASS
+
+  Against the earlier build: clk_tdc's latest arrival 1.350 ns (1.346),
+  the clk_cfg registers 2.749 to 2.760 ns (2.751 to 2.762); every other
+  figure is unchanged.
+* ``make reset-timing``: ``RESET TIMING PASS``, 80 rows. Smallest recovery
+  margin +0.804 ns (``u_rst_core`` from ``rst_n``, slow, top and flat; it
+  was +0.778 ns on the earlier build), smallest removal margin +0.299 ns
+  (the quadrant's ``u_result_port/done_sf[9]``, fast). The table is in
+  ``runs/restart.rst``.
+* ``make restart-netlist`` (Verilator, zero delay, the top's final netlist
+  with the partition's in every quadrant)::
+
+    domain         event       stop ns   restart ns cycles    sent received    hits   taken dropped lost  dup  model
+    clk_core_q0    stop      64101.571    65842.009      4   34954       16   34800   34800       0    0    0  match
+    clk_core_q1    stop     162951.145   164685.984      4   34954       16   34800   34800       0    0    0  match
+    clk_core_q2    stop     261817.387   263556.559      4   34954       16   34800   34800       0    0    0  match
+    clk_core_q3    stop     360633.625   362371.197      4   34954       16   34800   34800       0    0    0  match
+    clk_tdc        stop     453067.930   453572.930      1   34954       16   34800   34800       0    0    0  match
+    clk_out        stop     565946.799   587214.529      7   34954       16   34800   34800       0    0    0  match
+    rst_quad_n[0]  reset    634440.944   634607.624      4   25582       72   25284   25111     173    0    0  match
+    rst_quad_n[1]  reset    743849.696   744016.376      4   25582       80   25284   25150     134    0    0  match
+    rst_quad_n[2]  reset    853250.114   853416.794      5   25582       79   25284   25148     136    0    0  match
+    rst_quad_n[3]  reset    962642.198   962808.878      6   25582       74   25284   25127     157    0    0  match
+    rst_tdc_n      reset   1048885.430  1048925.430      3   25582       90   25284   25284       0    0    0  match
+    rst_out_n      reset   1220182.842  1220262.846      6   25582       90   25284   25284       0    0    0  match
+    restart_cycles_max 7
+    RESTART PASS
+
+  The stop and restart times of all twelve rows equal those of the run on
+  the earlier build's final netlists (``runs/restart.rst``) to the 0.1 ns
+  kept there.
+* ``make handoff`` after it: ``HANDOFF PASS: 23 files in build/handoff``.
+
+Release bars
+------------
+
+``signoff run signoff/rte_quadrant.toml --release -j 4`` passed (above).
+``signoff run signoff/mazaruni_rte.toml --release -j 6`` (own ``--out``)
+first started at 02:46 beside ``make signoff-top`` and was stopped at 03:07,
+when the two runs' LVS and DRC left under 2 GB of free memory; it started
+again at 03:16 and was still running at this commit.
+
+Not checked
+-----------
+
+* The fast and typical corners of the clock figures.
+* The top's figures were not recorded again into ``runs/signoff.csv``; the
+  ``record`` check passed against the earlier build's figures.
+
+.. image:: img/mazaruni_rte_routed_release.png
+   :width: 320

@@ -17,17 +17,19 @@ pins of the quadrant's flops. In shift, ``test_mode`` bypasses every synchronize
 ports reach the reset pins directly.
 
 The table was written by ``scripts/reset_timing.py`` (``make reset-timing``)
-on 2026-12-24 at 17:40. It ran ``scripts/reset_timing.tcl`` in twelve sta
-sessions (three levels, two modes, two corners), two at a time with two
-threads each, on the final databases:
+at 03:30 on 2026-12-25, as part of ``make signoff`` in the clean rebuild
+(run record Clean rebuild for release 1.0). It ran
+``scripts/reset_timing.tcl`` in twelve sta sessions (three levels, two
+modes, two corners), two at a time with two threads each, on the final
+databases of that rebuild:
 
 * partition: ``build/signoff/rte_quadrant/layout/final.v`` with its
   ``parasitics/slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``, written
-  by the partition's recorded sign-off run of its antenna round
-  (2026-12-24, 17:00 to 17:38).
-* top: the last round's netlist and SPEF from sign-off's extraction of it
-  (``build/signoff/mazaruni_rte.skew``, the ``parasitics,slack`` run of
-  17:19). The quadrants are the hand-off views
+  by the partition's sign-off run of its antenna round (22:44 to 23:24 on
+  2026-12-24).
+* top: the last round's netlist and SPEF from the top's sign-off run
+  (``build/signoff/mazaruni_rte``, 02:44 to 03:16 on 2026-12-25). The
+  quadrants are the hand-off views
   ``build/rte_quadrant/views/rte_quadrant_slow.lib`` and
   ``rte_quadrant_fast.lib``.
 * flat: both netlists, with the top's SPEF and the partition's SPEF read
@@ -51,7 +53,7 @@ group is empty, if any pin of a group has no recovery check, if removal is
 timed at part of a group only, or if a driver on a reset net has no
 parasitics.
 
-.. written by scripts/reset_timing.py on 2026-12-24
+.. written by scripts/reset_timing.py on 2026-12-25
 
 .. partition: build/signoff/rte_quadrant/layout/final.v build/signoff/rte_quadrant/parasitics/fast_1p32V_m40C.spef build/signoff/rte_quadrant/parasitics/slow_1p08V_125C.spef
 .. top: build/signoff/mazaruni_rte/layout/final.v build/signoff/mazaruni_rte/parasitics/fast_1p32V_m40C.spef build/signoff/mazaruni_rte/parasitics/slow_1p08V_125C.spef
@@ -90,8 +92,8 @@ parasitics.
    * - ``rst_n``
      - top
      - func
-     - +1.068 (recovery, setup)
-     - +5.581 (recovery, setup)
+     - +1.071 (recovery, setup)
+     - +5.582 (recovery, setup)
      - not timed
      - not timed
      - 24
@@ -99,8 +101,8 @@ parasitics.
    * - ``rst_n``
      - top
      - shift
-     - +32.735 (recovery, setup)
-     - +37.248 (recovery, setup)
+     - +32.738 (recovery, setup)
+     - +37.249 (recovery, setup)
      - not timed
      - not timed
      - 24
@@ -108,8 +110,8 @@ parasitics.
    * - ``rst_n``
      - flat
      - func
-     - +1.028
-     - +5.581
+     - +1.032
+     - +5.582
      - not timed
      - not timed
      - 28
@@ -117,8 +119,8 @@ parasitics.
    * - ``rst_n``
      - flat
      - shift
-     - +32.695
-     - +37.248
+     - +32.699
+     - +37.249
      - not timed
      - not timed
      - 28
@@ -126,8 +128,8 @@ parasitics.
    * - ``rst_quad_n[0]``
      - top
      - func
-     - +2.135 (recovery, setup)
-     - +6.091 (recovery, setup)
+     - +2.139 (recovery, setup)
+     - +6.093 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -135,8 +137,8 @@ parasitics.
    * - ``rst_quad_n[0]``
      - top
      - shift
-     - +33.802 (recovery, setup)
-     - +37.758 (recovery, setup)
+     - +33.806 (recovery, setup)
+     - +37.760 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -144,8 +146,8 @@ parasitics.
    * - ``rst_quad_n[0]``
      - flat
      - func
-     - +1.527
-     - +5.841
+     - +1.531
+     - +5.842
      - not timed
      - not timed
      - 4
@@ -153,8 +155,8 @@ parasitics.
    * - ``rst_quad_n[0]``
      - flat
      - shift
-     - +33.194
-     - +37.508
+     - +33.198
+     - +37.509
      - not timed
      - not timed
      - 4
@@ -162,8 +164,8 @@ parasitics.
    * - ``rst_quad_n[1]``
      - top
      - func
-     - +2.540 (recovery, setup)
-     - +6.238 (recovery, setup)
+     - +2.543 (recovery, setup)
+     - +6.240 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -171,8 +173,8 @@ parasitics.
    * - ``rst_quad_n[1]``
      - top
      - shift
-     - +34.207 (recovery, setup)
-     - +37.905 (recovery, setup)
+     - +34.210 (recovery, setup)
+     - +37.907 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -180,8 +182,8 @@ parasitics.
    * - ``rst_quad_n[1]``
      - flat
      - func
-     - +1.916
-     - +5.983
+     - +1.912
+     - +5.981
      - not timed
      - not timed
      - 4
@@ -189,8 +191,8 @@ parasitics.
    * - ``rst_quad_n[1]``
      - flat
      - shift
-     - +33.583
-     - +37.650
+     - +33.579
+     - +37.648
      - not timed
      - not timed
      - 4
@@ -198,8 +200,8 @@ parasitics.
    * - ``rst_quad_n[2]``
      - top
      - func
-     - +2.309 (recovery, setup)
-     - +6.145 (recovery, setup)
+     - +2.312 (recovery, setup)
+     - +6.146 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -207,8 +209,8 @@ parasitics.
    * - ``rst_quad_n[2]``
      - top
      - shift
-     - +33.976 (recovery, setup)
-     - +37.812 (recovery, setup)
+     - +33.979 (recovery, setup)
+     - +37.813 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -216,8 +218,8 @@ parasitics.
    * - ``rst_quad_n[2]``
      - flat
      - func
-     - +1.112
-     - +5.612
+     - +1.115
+     - +5.613
      - not timed
      - not timed
      - 4
@@ -225,8 +227,8 @@ parasitics.
    * - ``rst_quad_n[2]``
      - flat
      - shift
-     - +32.779
-     - +37.279
+     - +32.782
+     - +37.280
      - not timed
      - not timed
      - 4
@@ -234,8 +236,8 @@ parasitics.
    * - ``rst_quad_n[3]``
      - top
      - func
-     - +2.296 (recovery, setup)
-     - +6.164 (recovery, setup)
+     - +2.300 (recovery, setup)
+     - +6.165 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -243,8 +245,8 @@ parasitics.
    * - ``rst_quad_n[3]``
      - top
      - shift
-     - +33.963 (recovery, setup)
-     - +37.831 (recovery, setup)
+     - +33.967 (recovery, setup)
+     - +37.832 (recovery, setup)
      - not timed
      - not timed
      - 3
@@ -252,8 +254,8 @@ parasitics.
    * - ``rst_quad_n[3]``
      - flat
      - func
-     - +1.028
-     - +5.590
+     - +1.032
+     - +5.591
      - not timed
      - not timed
      - 4
@@ -261,8 +263,8 @@ parasitics.
    * - ``rst_quad_n[3]``
      - flat
      - shift
-     - +32.695
-     - +37.257
+     - +32.699
+     - +37.258
      - not timed
      - not timed
      - 4
@@ -270,8 +272,8 @@ parasitics.
    * - ``rst_tdc_n``
      - top
      - func
-     - +3.214
-     - +6.451
+     - +3.218
+     - +6.452
      - not timed
      - not timed
      - 2
@@ -279,8 +281,8 @@ parasitics.
    * - ``rst_tdc_n``
      - top
      - shift
-     - +34.881
-     - +38.118
+     - +34.885
+     - +38.119
      - not timed
      - not timed
      - 2
@@ -288,8 +290,8 @@ parasitics.
    * - ``rst_tdc_n``
      - flat
      - func
-     - +3.214
-     - +6.451
+     - +3.218
+     - +6.452
      - not timed
      - not timed
      - 2
@@ -297,8 +299,8 @@ parasitics.
    * - ``rst_tdc_n``
      - flat
      - shift
-     - +34.881
-     - +38.118
+     - +34.885
+     - +38.119
      - not timed
      - not timed
      - 2
@@ -306,8 +308,8 @@ parasitics.
    * - ``rst_out_n``
      - top
      - func
-     - +1.068
-     - +5.581
+     - +1.071
+     - +5.582
      - not timed
      - not timed
      - 2
@@ -315,8 +317,8 @@ parasitics.
    * - ``rst_out_n``
      - top
      - shift
-     - +32.735
-     - +37.248
+     - +32.738
+     - +37.249
      - not timed
      - not timed
      - 2
@@ -324,8 +326,8 @@ parasitics.
    * - ``rst_out_n``
      - flat
      - func
-     - +1.068
-     - +5.581
+     - +1.071
+     - +5.582
      - not timed
      - not timed
      - 2
@@ -333,8 +335,8 @@ parasitics.
    * - ``rst_out_n``
      - flat
      - shift
-     - +32.735
-     - +37.248
+     - +32.738
+     - +37.249
      - not timed
      - not timed
      - 2
@@ -360,53 +362,53 @@ parasitics.
    * - ``u_rst_core`` from ``rst_n``
      - top
      - func
-     - +0.778
-     - +5.277
+     - +0.804
+     - +5.291
      - +0.437
-     - +1.280
+     - +1.287
      - 2368
      - ``u_status_counts.lane_errors[0]$_DFF_PN0_/RESET_B`` (removal, fast)
    * - ``u_rst_core`` from ``rst_n``
      - top
      - shift
-     - +27.265
-     - +35.270
+     - +27.279
+     - +35.280
      - not timed
      - not timed
      - 2368
-     - ``u_merge.stat_shots[1]$_DFF_PN0_/RESET_B`` (recovery, slow)
+     - ``u_merge.stat_mismatch$_DFF_PN0_/RESET_B`` (recovery, slow)
    * - ``u_rst_core`` from ``rst_n``
      - flat
      - func
-     - +0.778
-     - +5.277
+     - +0.804
+     - +5.291
      - +0.437
-     - +1.280
+     - +1.287
      - 2368
      - ``u_status_counts.lane_errors[0]$_DFF_PN0_/RESET_B`` (removal, fast)
    * - ``u_rst_core`` from ``rst_n``
      - flat
      - shift
-     - +27.265
-     - +35.270
+     - +27.279
+     - +35.280
      - not timed
      - not timed
      - 2368
-     - ``u_merge.stat_shots[1]$_DFF_PN0_/RESET_B`` (recovery, slow)
+     - ``u_merge.stat_mismatch$_DFF_PN0_/RESET_B`` (recovery, slow)
    * - ``u_rst_cfg`` from ``rst_n``
      - top
      - func
-     - +13.824
+     - +13.823
      - +15.420
      - +0.481
-     - +1.369
+     - +1.370
      - 98
      - ``u_axi_regs.pending_cfg[7]$_DFFE_PN0P_/RESET_B`` (removal, fast)
    * - ``u_rst_cfg`` from ``rst_n``
      - top
      - shift
-     - +32.001
-     - +37.029
+     - +31.997
+     - +37.027
      - not timed
      - not timed
      - 98
@@ -414,17 +416,17 @@ parasitics.
    * - ``u_rst_cfg`` from ``rst_n``
      - flat
      - func
-     - +13.824
+     - +13.823
      - +15.420
      - +0.481
-     - +1.369
+     - +1.370
      - 98
      - ``u_axi_regs.pending_cfg[7]$_DFFE_PN0P_/RESET_B`` (removal, fast)
    * - ``u_rst_cfg`` from ``rst_n``
      - flat
      - shift
-     - +32.001
-     - +37.029
+     - +31.997
+     - +37.027
      - not timed
      - not timed
      - 98
@@ -434,15 +436,15 @@ parasitics.
      - func
      - +6.264
      - +8.450
-     - +0.642
-     - +1.723
+     - +0.643
+     - +1.724
      - 120
      - ``g_lane[1].u_fifo.write_gray[3]$_DFFE_PN0P_/RESET_B`` (removal, fast)
    * - ``u_rst_tdc_fifo`` from ``rst_n``
      - top
      - shift
-     - +31.634
-     - +37.002
+     - +31.635
+     - +37.003
      - not timed
      - not timed
      - 120
@@ -452,15 +454,15 @@ parasitics.
      - func
      - +6.264
      - +8.450
-     - +0.642
-     - +1.723
+     - +0.643
+     - +1.724
      - 120
      - ``g_lane[1].u_fifo.write_gray[3]$_DFFE_PN0P_/RESET_B`` (removal, fast)
    * - ``u_rst_tdc_fifo`` from ``rst_n``
      - flat
      - shift
-     - +31.634
-     - +37.002
+     - +31.635
+     - +37.003
      - not timed
      - not timed
      - 120
@@ -468,8 +470,8 @@ parasitics.
    * - ``u_rst_lane`` from ``rst_n``, ``rst_tdc_n``
      - top
      - func
-     - +7.565
-     - +8.909
+     - +7.564
+     - +8.908
      - +0.491
      - +1.454
      - 16
@@ -477,8 +479,8 @@ parasitics.
    * - ``u_rst_lane`` from ``rst_n``, ``rst_tdc_n``
      - top
      - shift
-     - +33.454
-     - +37.573
+     - +33.458
+     - +37.574
      - not timed
      - not timed
      - 16
@@ -486,8 +488,8 @@ parasitics.
    * - ``u_rst_lane`` from ``rst_n``, ``rst_tdc_n``
      - flat
      - func
-     - +7.565
-     - +8.909
+     - +7.564
+     - +8.908
      - +0.491
      - +1.454
      - 16
@@ -495,8 +497,8 @@ parasitics.
    * - ``u_rst_lane`` from ``rst_n``, ``rst_tdc_n``
      - flat
      - shift
-     - +33.454
-     - +37.573
+     - +33.458
+     - +37.574
      - not timed
      - not timed
      - 16
@@ -504,16 +506,16 @@ parasitics.
    * - ``u_rst_out_fifo`` from ``rst_n``
      - top
      - func
-     - +10.845
+     - +10.847
      - +12.237
-     - +0.471
-     - +1.344
+     - +0.470
+     - +1.343
      - 49
      - ``u_out_fifo.write_out[4]$_DFF_PN0_/RESET_B`` (removal, fast)
    * - ``u_rst_out_fifo`` from ``rst_n``
      - top
      - shift
-     - +31.178
+     - +31.177
      - +36.636
      - not timed
      - not timed
@@ -522,16 +524,16 @@ parasitics.
    * - ``u_rst_out_fifo`` from ``rst_n``
      - flat
      - func
-     - +10.845
+     - +10.847
      - +12.237
-     - +0.471
-     - +1.344
+     - +0.470
+     - +1.343
      - 49
      - ``u_out_fifo.write_out[4]$_DFF_PN0_/RESET_B`` (removal, fast)
    * - ``u_rst_out_fifo`` from ``rst_n``
      - flat
      - shift
-     - +31.178
+     - +31.177
      - +36.636
      - not timed
      - not timed
@@ -540,17 +542,17 @@ parasitics.
    * - ``u_rst_stream`` from ``rst_n``, ``rst_out_n``
      - top
      - func
-     - +9.675
-     - +11.833
-     - +0.584
-     - +1.753
+     - +9.672
+     - +11.832
+     - +0.586
+     - +1.757
      - 97
      - ``u_out_fifo.read_addr[8]$_DFF_PN0_/RESET_B`` (removal, fast)
    * - ``u_rst_stream`` from ``rst_n``, ``rst_out_n``
      - top
      - shift
-     - +30.246
-     - +36.347
+     - +30.249
+     - +36.348
      - not timed
      - not timed
      - 97
@@ -558,17 +560,17 @@ parasitics.
    * - ``u_rst_stream`` from ``rst_n``, ``rst_out_n``
      - flat
      - func
-     - +9.675
-     - +11.833
-     - +0.584
-     - +1.753
+     - +9.672
+     - +11.832
+     - +0.586
+     - +1.757
      - 97
      - ``u_out_fifo.read_addr[8]$_DFF_PN0_/RESET_B`` (removal, fast)
    * - ``u_rst_stream`` from ``rst_n``, ``rst_out_n``
      - flat
      - shift
-     - +30.246
-     - +36.347
+     - +30.249
+     - +36.348
      - not timed
      - not timed
      - 97
@@ -576,17 +578,17 @@ parasitics.
    * - ``g_stage[0].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[0]``
      - top
      - func
-     - +2.040 (setup)
-     - +5.699 (setup)
-     - +0.400 (hold)
-     - +1.189 (hold)
+     - +1.934 (setup)
+     - +5.666 (setup)
+     - +0.417 (hold)
+     - +1.254 (hold)
      - 5 data pins
      - ``g_stage[0].u_stage.reset_seen_n$_DFF_P_/D`` (removal, fast)
    * - ``g_stage[0].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[0]``
      - top
      - shift
-     - +28.521 (setup)
-     - +35.650 (setup)
+     - +28.428 (setup)
+     - +35.622 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -594,17 +596,17 @@ parasitics.
    * - ``g_stage[0].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[0]``
      - flat
      - func
-     - +2.040 (setup)
-     - +5.699 (setup)
-     - +0.400 (hold)
-     - +1.189 (hold)
+     - +1.934 (setup)
+     - +5.666 (setup)
+     - +0.417 (hold)
+     - +1.254 (hold)
      - 5 data pins
      - ``g_stage[0].u_stage.reset_seen_n$_DFF_P_/D`` (removal, fast)
    * - ``g_stage[0].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[0]``
      - flat
      - shift
-     - +28.521 (setup)
-     - +35.650 (setup)
+     - +28.428 (setup)
+     - +35.622 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -612,8 +614,8 @@ parasitics.
    * - ``g_stage[1].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[1]``
      - top
      - func
-     - +1.357 (setup)
-     - +5.480 (setup)
+     - +1.236 (setup)
+     - +5.430 (setup)
      - +0.411 (hold)
      - +1.234 (hold)
      - 5 data pins
@@ -621,7 +623,7 @@ parasitics.
    * - ``g_stage[1].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[1]``
      - top
      - shift
-     - +28.235 (setup)
+     - +28.234 (setup)
      - +35.582 (setup)
      - not timed
      - not timed
@@ -630,8 +632,8 @@ parasitics.
    * - ``g_stage[1].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[1]``
      - flat
      - func
-     - +1.357 (setup)
-     - +5.480 (setup)
+     - +1.236 (setup)
+     - +5.430 (setup)
      - +0.411 (hold)
      - +1.234 (hold)
      - 5 data pins
@@ -639,7 +641,7 @@ parasitics.
    * - ``g_stage[1].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[1]``
      - flat
      - shift
-     - +28.235 (setup)
+     - +28.234 (setup)
      - +35.582 (setup)
      - not timed
      - not timed
@@ -648,8 +650,8 @@ parasitics.
    * - ``g_stage[2].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[2]``
      - top
      - func
-     - +1.894 (setup)
-     - +5.681 (setup)
+     - +1.725 (setup)
+     - +5.615 (setup)
      - +0.402 (hold)
      - +1.172 (hold)
      - 5 data pins
@@ -657,8 +659,8 @@ parasitics.
    * - ``g_stage[2].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[2]``
      - top
      - shift
-     - +28.559 (setup)
-     - +35.684 (setup)
+     - +28.542 (setup)
+     - +35.681 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -666,8 +668,8 @@ parasitics.
    * - ``g_stage[2].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[2]``
      - flat
      - func
-     - +1.894 (setup)
-     - +5.681 (setup)
+     - +1.725 (setup)
+     - +5.615 (setup)
      - +0.402 (hold)
      - +1.172 (hold)
      - 5 data pins
@@ -675,8 +677,8 @@ parasitics.
    * - ``g_stage[2].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[2]``
      - flat
      - shift
-     - +28.559 (setup)
-     - +35.684 (setup)
+     - +28.542 (setup)
+     - +35.681 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -684,7 +686,7 @@ parasitics.
    * - ``g_stage[3].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[3]``
      - top
      - func
-     - +1.328 (setup)
+     - +1.329 (setup)
      - +5.513 (setup)
      - +0.470 (hold)
      - +1.422 (hold)
@@ -693,8 +695,8 @@ parasitics.
    * - ``g_stage[3].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[3]``
      - top
      - shift
-     - +28.020 (setup)
-     - +35.548 (setup)
+     - +28.017 (setup)
+     - +35.547 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -702,7 +704,7 @@ parasitics.
    * - ``g_stage[3].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[3]``
      - flat
      - func
-     - +1.328 (setup)
+     - +1.329 (setup)
      - +5.513 (setup)
      - +0.470 (hold)
      - +1.422 (hold)
@@ -711,8 +713,8 @@ parasitics.
    * - ``g_stage[3].u_stage.u_quad_rst_sync`` from ``rst_n``, ``rst_quad_n[3]``
      - flat
      - shift
-     - +28.020 (setup)
-     - +35.548 (setup)
+     - +28.017 (setup)
+     - +35.547 (setup)
      - not timed
      - not timed
      - 5 data pins
@@ -721,7 +723,7 @@ parasitics.
      - flat
      - func
      - +2.868
-     - +6.047
+     - +6.048
      - +0.300
      - +0.840
      - 4762
@@ -729,8 +731,8 @@ parasitics.
    * - ``u_quad_nw/u_reset_sync`` from ``rst_n``, ``rst_quad_n[0]``
      - flat
      - shift
-     - +28.661
-     - +35.752
+     - +28.666
+     - +35.754
      - not timed
      - not timed
      - 4762
@@ -747,8 +749,8 @@ parasitics.
    * - ``u_quad_ne/u_reset_sync`` from ``rst_n``, ``rst_quad_n[1]``
      - flat
      - shift
-     - +29.050
-     - +35.895
+     - +29.048
+     - +35.894
      - not timed
      - not timed
      - 4762
@@ -765,8 +767,8 @@ parasitics.
    * - ``u_quad_sw/u_reset_sync`` from ``rst_n``, ``rst_quad_n[2]``
      - flat
      - shift
-     - +28.237
-     - +35.515
+     - +28.242
+     - +35.516
      - not timed
      - not timed
      - 4762
@@ -775,7 +777,7 @@ parasitics.
      - flat
      - func
      - +2.864
-     - +6.044
+     - +6.045
      - +0.300
      - +0.840
      - 4762
@@ -783,8 +785,8 @@ parasitics.
    * - ``u_quad_se/u_reset_sync`` from ``rst_n``, ``rst_quad_n[3]``
      - flat
      - shift
-     - +28.155
-     - +35.493
+     - +28.160
+     - +35.495
      - not timed
      - not timed
      - 4762
@@ -803,11 +805,11 @@ as data by the staging flops (``ready``, ``in_reset``, ``reset_seen_n``) and,
 through ``ready_next``, by the crossbar's ``bank_ready``. Their rows give
 setup and hold on the paths from the synchronizer to those five pins.
 
-Every figure is positive. The smallest recovery margin is +0.778 ns
-(``u_rst_core`` from ``rst_n``, at ``u_status_counts.lane_errors[0]``, slow
-corner, top and flat) and the smallest removal margin is +0.299 ns
-(``u_result_port/done_sf[9]`` in the quadrant, fast corner), both in func.
-Recovery and removal are therefore met at both corners on every reset of the
+Every figure is positive. The smallest recovery margin is +0.804 ns
+(``u_rst_core`` from ``rst_n``, slow corner, top and flat) and the smallest
+removal margin is +0.299 ns (``u_result_port/done_sf[9]`` in the quadrant,
+fast corner), both in func. Recovery and removal are therefore met at both
+corners on every reset of the
 final databases. The worst of each level and mode:
 
 .. list-table::
@@ -829,23 +831,23 @@ final databases. The worst of each level and mode:
      - not timed
      - not timed
    * - top, func
-     - +0.778
-     - +5.277
-     - +0.437
-     - +1.280
+     - +0.804
+     - +5.291
+     - +0.402
+     - +1.172
    * - top, shift
-     - +27.265
-     - +35.270
+     - +27.279
+     - +35.280
      - not timed
      - not timed
    * - flat, func
-     - +0.778
-     - +5.277
+     - +0.804
+     - +5.291
      - +0.300
      - +0.840
    * - flat, shift
-     - +27.265
-     - +35.270
+     - +27.279
+     - +35.280
      - not timed
      - not timed
 
@@ -904,7 +906,11 @@ antenna round
 (``build/rte_quadrant/results/ihp-sg13g2/rte_quadrant/antenna/6_final.v``). No
 part of the design is RTL in this run. The same test on run 21's fourth
 round with the partition's ECO netlist, earlier that day, gave every figure
-below unchanged.
+below unchanged. In the clean rebuild (run record Clean rebuild for release
+1.0), ``make restart-netlist`` ran again at 03:25 on 2026-12-25 on that
+rebuild's final netlists, whose top came from the late-clock rule: ``RESTART
+PASS``, ``restart_cycles_max 7``, and the stop and restart times of all
+twelve rows equal those below to the 0.1 ns kept here.
 
 Simulation
 ~~~~~~~~~~
