@@ -351,7 +351,11 @@ Release bars
 ``signoff run signoff/mazaruni_rte.toml --release -j 6`` (own ``--out``)
 first started at 02:46 beside ``make signoff-top`` and was stopped at 03:07,
 when the two runs' LVS and DRC left under 2 GB of free memory; it started
-again at 03:16 and was still running at this commit.
+again at 03:16 and ended at 03:46::
+
+    SIGNOFF PASS mazaruni_rte: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both levels therefore pass the release bars on the rebuilt databases.
 
 Not checked
 -----------

@@ -94,7 +94,8 @@ scripts and configuration are those of commit f049436 and the script fix of
   those recorded in `runs/signoff.csv`; the top's lie within its 2% and are
   the figures of the table above (`runs/release_rebuild.rst`).
 * Release bars: `signoff run --release` on the rebuilt databases, each with
-  its own `--out`: partition SIGNOFF PASS, 30 checks; the top's run was still going at this commit.
+  its own `--out`: partition SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31
+  checks, `record` within 2% of `runs/signoff.csv`.
 * Hand-off: `make handoff` writes `build/handoff` with its manifest
   (section Hand-off views).
 * Closed: timing, DRC, LVS, antenna, IR drop, clock figures, flat timing in
