@@ -84,9 +84,12 @@ quadrant 1,357.92 x 1,387.26 um (1.884 mm2), die 3,196.32 x 3,912.30 um
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its make targets,
-scripts and configuration are those of commit f049436 and the script fix of
-3b6f85f; the rest of what it adds over them is records and documents.
+Release 1.0 is commit dd315f6; the commit after it only names it here. Its
+make targets, scripts and configuration are those of commit f049436 and the
+script fix of 3b6f85f; the rest of what it adds over them is records and
+documents. CI (`.ci/run` in a fresh clone with an empty HOME) passed on
+4a21214, whose tests and build files are those of dd315f6, on 2026-12-25
+(03:37 to 03:52).
 
 * Rebuilt: a fresh checkout of f049436 with an empty `build/` ran `make -j3
   signoff NUM_CORES=6` to the end (2026-12-24 21:53 to 2026-12-25 03:40),
