@@ -1,6 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 22000
+# twice the top's planned size as the specification corrected it after the
+# first synthesis (26,000 cells); the first setting, 22,000, was twice the
+# first estimate of 11,000
+cells = 52000
 
 [[timing.clock]]
 name = ["clk_core"]
@@ -87,3 +90,13 @@ min = 5.0
 [[goal]]
 figure = "die_area_um2"
 max = 12505000
+
+# The lanes deliver valid-only events: the workload run offers every word
+# without waiting for tdc_ready, and counts what the block did not take.
+[[goal]]
+figure = "bench_lane_words_dropped"
+max = 0
+
+[[goal]]
+figure = "bench_lane_wait_cycles"
+max = 0
