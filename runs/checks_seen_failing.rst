@@ -154,3 +154,13 @@ Each was run once on a bad input in the session that added it.
        words
      - ``7 words dropped, expected 6``, ``BENCH FAIL``; ``dropped, tdc_ready
        low`` on every lane, ``BENCH FAIL``
+   * - ``scripts/handoff_sdc.py check`` (``tests/handoff_sdc``), on
+       2026-12-25
+     - a copy of the partition's written func SDC that gives ``ev_valid``
+       and ``ev_data`` the clock pin of ``u_bank1/counter_write$_DFF_PN0_``
+       at the fast corner; the same copy with the slow corner's register at
+       every port of the fast corner; in the tests, a small netlist's SDC
+       with another register, a changed delay, the helper left in, no file
+     - ``96 of 493 figures differ`` (0.138 ns at ``ev_data[0]``), ``SDC
+       CHECK FAIL``, exit 1; ``487 of 493 figures differ`` by up to
+       0.0031 ns, exit 1; every test saw its failure

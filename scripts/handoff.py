@@ -73,7 +73,7 @@ def read_report(signoff, design):
     return report, run
 
 
-def level_files(design, variant, build, signoff, corners, liberty_modes):
+def level_files(design, variant, build, signoff, corners, liberty_modes, sdc):
     results = os.path.join(build, design, "results", "ihp-sg13g2", design, variant)
     views = os.path.join(build, design, "views")
     files = [
@@ -86,9 +86,49 @@ def level_files(design, variant, build, signoff, corners, liberty_modes):
     for mode in liberty_modes:
         name = design if mode == "func" else f"{design}_{mode}"
         files += [(os.path.join(views, f"{name}_{corner}.lib"), f"{name}_{corner}.lib") for corner in VIEW_CORNERS]
-    files += [(os.path.join(ROOT, "constraints", f"{design}.{mode}.sdc"), f"{design}.{mode}.sdc")
-              for mode in MODES]
+    files += [(os.path.join(sdc, f"{design}.{mode}.sdc"), f"{design}.{mode}.sdc") for mode in MODES]
     return [(source, os.path.join(design, name)) for source, name in files]
+
+
+def written_sdc(sdc, design, variant, build, signed):
+    """The written SDC of each mode: from the committed one that sign-off read, on this database, checked."""
+    summary_path = os.path.join(sdc, "check.json")
+    if not os.path.isfile(summary_path):
+        raise HandoffError(f"missing {relative(summary_path)} (make handoff-sdc)")
+    with open(summary_path) as handle:
+        summary = json.load(handle)
+    if summary.get("verdict") != "PASS":
+        raise HandoffError(f"{relative(summary_path)} says {summary.get('verdict')!r}, not PASS")
+    database = os.path.join(build, design, "results", "ihp-sg13g2", design, variant, "6_final.odb")
+    if not os.path.isfile(database):
+        raise HandoffError(f"missing {relative(database)}")
+    database_digest = sha256(database)
+    notes = {}
+    for mode in MODES:
+        written = os.path.join(sdc, f"{design}.{mode}.sdc")
+        record_path = os.path.join(sdc, f"{design}.{mode}.json")
+        if not os.path.isfile(record_path):
+            raise HandoffError(f"missing {relative(record_path)}")
+        with open(record_path) as handle:
+            record = json.load(handle)
+        digest = sha256(written)
+        if record.get("sha256") != digest or summary.get("files", {}).get(relative(written)) != digest:
+            raise HandoffError(f"{relative(written)} is not the file that was written and checked")
+        source = os.path.join(ROOT, "constraints", f"{design}.{mode}.sdc")
+        if record.get("source") != relative(source) or record.get("source_sha256") != sha256(source):
+            raise HandoffError(f"{relative(written)} was written from another {relative(source)}")
+        if dict(signed.get(relative(source), [])).get(design) != record["source_sha256"]:
+            raise HandoffError(f"{relative(source)} changed since the sign-off run of {design}")
+        if record.get("database") != relative(database) or record.get("database_sha256") != database_digest:
+            raise HandoffError(f"{relative(written)} was written on another database than {relative(database)}")
+        notes[os.path.abspath(written)] = {
+            "generator": record.get("generator"),
+            "written_from": record["source"],
+            "written_from_sha256": record["source_sha256"],
+            "check": relative(summary_path),
+            "corner_variable": record.get("corner_variable"),
+        }
+    return notes
 
 
 def check_netlist(path, design):
@@ -146,7 +186,7 @@ def collect(args):
     for design, variant in levels:
         files += [(design, source, target)
                   for source, target in level_files(design, variant, build, signoff, runs[design]["corners"],
-                                                         args.liberty_modes)]
+                                                         args.liberty_modes, os.path.abspath(args.sdc))]
     files.append((None, os.path.abspath(args.restart_record), "restart.rst"))
     missing = [relative(source) for _, source, _ in files if not os.path.isfile(source)]
     if missing:
@@ -154,6 +194,11 @@ def collect(args):
 
     for design, variant in levels:
         check_netlist(os.path.join(build, design, "results", "ihp-sg13g2", design, variant, "6_final.v"), design)
+
+    # the SDC is written out from the committed one and checked against it
+    generated = {}
+    for design, variant in levels:
+        generated.update(written_sdc(os.path.abspath(args.sdc), design, variant, build, signed))
 
     # a view written before its database is from an earlier layout
     for design, variant in levels:
@@ -176,7 +221,7 @@ def collect(args):
         entries.append({"file": target, "source": relative(source), "sha256": digest,
                         "bytes": os.path.getsize(source), "level": design,
                         "run": runs[design]["report"] if design else None,
-                        "hash_in_signoff_report": checked})
+                        "hash_in_signoff_report": checked, **generated.get(source, {})})
 
     git = git_state()
 
@@ -224,6 +269,8 @@ def main():
                         help="sign-off run folders, one per design")
     parser.add_argument("--liberty-modes", nargs="+", choices=MODES, default=["func"],
                         help="modes with Liberty views; func is DESIGN_CORNER.lib, shift DESIGN_shift_CORNER.lib")
+    parser.add_argument("--sdc", default=os.path.join(ROOT, "build", "handoff-sdc"),
+                        help="written SDC per level and mode with the check's summary (make handoff-sdc)")
     parser.add_argument("--restart-record", default=os.path.join(ROOT, "runs", "restart.rst"))
     args = parser.parse_args()
 
