@@ -22,14 +22,14 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 QUAD_FLOW = $(ORFS) NUM_CORES=$(QUAD_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/rte_quadrant/config.mk WORK_HOME=$(QUAD_WORK)
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/mazaruni_rte/config.mk WORK_HOME=$(TOP_WORK) QUAD_WORK=$(QUAD_WORK)
 
-.PHONY: all test ci cases model-test bench four-state latency early early-quad early-top \
+.PHONY: all test ci cases model-test bench four-state latency lane-rate early early-quad early-top \
 	early-top-netlist check-floorplan check-top-floorplan top-clock-report clock-figures \
 	quad-synth quad-floorplan quad-gpl quad-place quad-cts quad-route quad-final quad-eco-spef quad-eco \
 	quad-antenna quad-views-flow quad-views-spef quad-views quad-views-early \
 	top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
 	top-eco-spef top-eco1 top-eco1-spef top-eco2 top-eco2-spef top-eco3 top-eco3-spef top-eco4 \
 	top-antenna top-antenna-spef top-skew top-eco top-views late-clock-select \
-	signoff signoff-quad signoff-top scan-shift flat-timing reset-timing restart-netlist strict-antenna handoff clean
+	signoff signoff-quad signoff-top scan-shift flat-timing reset-timing restart-netlist strict-antenna handoff-sdc handoff clean
 
 all: quad-place top-place
 
@@ -38,7 +38,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 model-test:
-	$(PYTHON) -m pytest -q model tests/stage tests/late_clock
+	$(PYTHON) -m pytest -q model tests/stage tests/late_clock tests/handoff_sdc
 
 # function: lock, design description, bench, coverage and mutants at both levels
 bench:
@@ -59,6 +59,9 @@ QUAD_HOOKS = $(filter-out $(ECO_SCRIPTS) flow/rte_quadrant/eco_antenna.tcl flow/
 QUAD_INPUTS = $(QUAD_HOOKS) constraints/rte_quadrant.func.sdc constraints/rte_quadrant.shift.sdc \
   $(PLATFORM_INPUTS) $(SRAM_INPUTS)
 RTL_INPUTS = rtl designs
+# the partition reads only its own files, so a change to the top's RTL
+# leaves its stages alone
+QUAD_RTL_INPUTS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rte_quadrant.json"))["files"]))')
 QUAD_SIGNOFF_CONFIG = signoff/rte_quadrant.toml signoff/rte_quadrant.limits.toml
 TOP_SIGNOFF_CONFIG = signoff/mazaruni_rte.toml signoff/mazaruni_rte.limits.toml
 
@@ -67,7 +70,7 @@ stage = $(STAGE) $(1) --threads $(4) --input $(2) --output $(3) --
 
 # partition flow, one target per stage
 quad-synth:
-	@$(call stage,quad-synth,$(QUAD_INPUTS) $(RTL_INPUTS),$(QUAD_RESULTS)/1_synth.odb $(QUAD_RESULTS)/1_synth.sdc \
+	@$(call stage,quad-synth,$(QUAD_INPUTS) $(QUAD_RTL_INPUTS),$(QUAD_RESULTS)/1_synth.odb $(QUAD_RESULTS)/1_synth.sdc \
 	  $(QUAD_RESULTS)/1_2_yosys.v,$(QUAD_THREADS)) $(QUAD_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 
 quad-floorplan: quad-synth
@@ -338,6 +341,11 @@ four-state:
 latency:
 	scripts/event_latency.sh
 
+# lanes that never wait, 10^7 lane words at 0.75 and 0.80 word per clk_tdc
+# cycle, on the RTL
+lane-rate:
+	scripts/lane_rate.sh 750 800
+
 check-floorplan:
 	QUAD_DB=$(QUAD_RESULTS)/3_place.odb QUAD_CONFIG=flow/rte_quadrant/config.mk \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -373,7 +381,7 @@ signoff: signoff-quad signoff-top
 scan-shift:
 	$(PYTHON) scripts/scan_shift_check.py $(QUAD_FINAL_RESULTS)/6_final.v --top rte_quadrant --chains 8 \
 	  --chain-file $(QUAD_WORK)/reports/ihp-sg13g2/rte_quadrant/base/scan_chains.txt --work build/scan-shift/rte_quadrant
-	$(PYTHON) scripts/scan_shift_check.py $(TOP_ECO_RESULTS)/6_final.v --top mazaruni_rte --chains 42 \
+	$(PYTHON) scripts/scan_shift_check.py $(TOP_ECO_RESULTS)/6_final.v --top mazaruni_rte --chains 49 \
 	  --block $(QUAD_FINAL_RESULTS)/6_final.v --chain-file $(TOP_WORK)/reports/ihp-sg13g2/mazaruni_rte/base/scan_chains.txt \
 	  --work build/scan-shift/mazaruni_rte
 
@@ -414,9 +422,28 @@ strict-antenna:
 	scripts/strict_antenna.sh $(QUAD_FINAL_RESULTS)/6_final.gds rte_quadrant build/strict-antenna/rte_quadrant
 	scripts/strict_antenna.sh $(TOP_ECO_RESULTS)/6_final.gds mazaruni_rte build/strict-antenna/mazaruni_rte
 
+# The hand-off SDC of each level and mode, with the helper's reference pins
+# written out for every sign-off corner and timed against the block's own SDC
+# on the final database at the slow and fast corners (about 7 minutes)
+HANDOFF_SDC = build/handoff-sdc
+HANDOFF_SDC_THREADS = 4
+HANDOFF_SDC_LEVELS = --level rte_quadrant=$(QUAD_FINAL_RESULTS)/6_final.odb --level mazaruni_rte=$(TOP_ECO_RESULTS)/6_final.odb
+HANDOFF_SDC_INPUTS = scripts/handoff_sdc.py scripts/handoff_sdc.tcl constraints /opt/signoff/sdc.tcl \
+  $(QUAD_FINAL_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb $(QUAD_VIEWS) \
+  $(foreach design,rte_quadrant mazaruni_rte,build/signoff/$(design)/report.json build/signoff/$(design)/parasitics)
+
+handoff-sdc:
+	@$(call stage,handoff-sdc,$(HANDOFF_SDC_INPUTS),$(foreach design,rte_quadrant mazaruni_rte,\
+	  $(HANDOFF_SDC)/$(design).func.sdc $(HANDOFF_SDC)/$(design).shift.sdc) $(HANDOFF_SDC)/check.json,\
+	  $(HANDOFF_SDC_THREADS)) sh -ec '\
+	  $(PYTHON) scripts/handoff_sdc.py write $(HANDOFF_SDC_LEVELS) --out $(HANDOFF_SDC) \
+	    --work $(HANDOFF_SDC)/work --threads $(HANDOFF_SDC_THREADS); \
+	  $(PYTHON) scripts/handoff_sdc.py check $(HANDOFF_SDC_LEVELS) --written $(HANDOFF_SDC) \
+	    --work $(HANDOFF_SDC)/work --summary $(HANDOFF_SDC)/check.json --threads $(HANDOFF_SDC_THREADS)'
+
 # hand-off folder with a manifest of sources, runs and commit
-handoff:
-	$(PYTHON) scripts/handoff.py --out build/handoff
+handoff: handoff-sdc
+	$(PYTHON) scripts/handoff.py --out build/handoff --sdc $(HANDOFF_SDC)
 
 # flat timing of the top with the quadrants read as netlists and SPEF from
 # both levels' sign-off runs, one sta session for each mode and corner
@@ -436,7 +463,7 @@ flat-timing:
 	if [ $$failed = 0 ]; then echo "FLAT PASS"; else echo "FLAT FAIL"; exit 1; fi
 
 # continuous integration: what .ci/run calls
-test ci: model-test bench four-state latency quad-place early check-floorplan
+test ci: model-test bench four-state latency lane-rate quad-place early check-floorplan
 
 clean:
 	rm -rf build/rte_quadrant build/mazaruni_rte build/signoff-ci

@@ -65,11 +65,11 @@ set core [at_mean_arrival clk_core]
 set_output_delay {*}$core -max $half_shift [get_ports {cfg_phase quad_running[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {cfg_phase quad_running[*]}]
 
-# scan: the top's chains 0 to 9 each run on one clock, as the flow stitches
+# scan: the top's chains 0 to 16 each run on one clock, as the flow stitches
 # them (SCAN_CHAIN_CLOCKS), and the quadrants' chains on clk_core; each port
 # has half its chain clock's period
 set half_periods {clk_cfg 20.0 clk_core 20.0 clk_out 20.0 clk_tdc 20.0}
-set chain_clocks {clk_cfg clk_core clk_core clk_core clk_core clk_core clk_out clk_tdc clk_tdc clk_tdc}
+set chain_clocks {clk_cfg clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_out clk_tdc clk_tdc clk_tdc clk_tdc clk_tdc clk_tdc clk_tdc clk_tdc}
 for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
   set clock [expr {$chain < [llength $chain_clocks] ? [lindex $chain_clocks $chain] : "clk_core"}]
   set scan [at_mean_arrival $clock]

@@ -15,6 +15,7 @@
     "rtl/rte_quadrant.sv",
     "rtl/rte_lane_port.sv",
     "rtl/rte_lane_fifo.sv",
+    "rtl/rte_lane_queue.sv",
     "rtl/rte_lane_window.sv",
     "rtl/rte_allocator.sv",
     "rtl/rte_crossbar.sv",
@@ -81,6 +82,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=lane_overload",
       "+test=acquire",
       "+test=backpressure",
       "+test=registers",
@@ -88,7 +90,8 @@
       "+test=resets_rst_n",
       "+test=lane_errors",
       "+test=stops",
-      "+test=scan"
+      "+test=scan",
+      "+test=lane_bound"
     ]
   },
   "spec": "doc/spec.rst",

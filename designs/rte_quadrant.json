@@ -32,6 +32,7 @@
     "files": [
       "rtl/rte_lane_port.sv",
       "rtl/rte_lane_fifo.sv",
+      "rtl/rte_lane_queue.sv",
       "rtl/rte_lane_window.sv",
       "rtl/rte_allocator.sv",
       "rtl/rte_crossbar.sv",
@@ -55,6 +56,7 @@
     "instance": "dut.u_quad_nw",
     "plusargs": [
       "+test=workload",
+      "+test=lane_overload",
       "+test=acquire",
       "+test=backpressure",
       "+test=registers",
@@ -62,7 +64,8 @@
       "+test=resets_rst_n",
       "+test=lane_errors",
       "+test=stops",
-      "+test=scan"
+      "+test=scan",
+      "+test=lane_bound"
     ]
   },
   "spec": "doc/spec.rst",

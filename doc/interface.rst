@@ -164,10 +164,16 @@ word of that lane carries the drop flag, which sets the lane's drop flag in
 the trailer of the sub-frame that the flagged word belongs to and is counted
 in ``LANE_DROPS``.
 
+``tdc_ready[i]`` is a status output, and the sensor need not honour it. The
+lanes deliver valid-only words, and within the rates and durations of Lane
+buffering below the engine takes every word. A source that does hold a word
+back while ``tdc_ready[i]`` is 0 loses nothing, which the testbench uses to
+fill the lanes at a held barrier.
+
 ``tdc_ready[i]`` is registered. It is 1 after an edge when the lane FIFO, as
 seen through its synchronized read pointer, with the word in the input
 register and the word accepted at that edge, still has a free entry of its
-eight. A lane that the core drains as fast as it writes therefore sees
+32. A lane that the core drains as fast as it writes therefore sees
 ``tdc_ready`` stay 1. An accepted word is written into the lane FIFO at the
 next ``clk_tdc`` edge.
 
@@ -181,11 +187,12 @@ drop flag, and a drop flag that was pending at the assertion is cleared.
 Lane buffering
 --------------
 
-Each lane holds 10 words that the engine has not yet taken, and a word
-presented while they are all in use is dropped. The sensor may rely on the
-durations below at the sustained rate of 0.75 word per ``clk_tdc`` cycle on
-every lane (5 events per core cycle). Their derivation is given in the
-specification, section "Lane buffering".
+Each lane holds 33 words of a sub-frame that the barrier holds, and fewer
+than that of traffic that it takes, and a word presented while they are all
+in use is dropped. The sensor may rely on the durations below at the
+sustained rate of 0.75 word per ``clk_tdc`` cycle on every lane (5 events
+per core cycle). Their derivation is given in the specification, section
+"Lane buffering".
 
 .. list-table::
    :header-rows: 1
@@ -194,31 +201,33 @@ specification, section "Lane buffering".
      - longest duration with no loss
      - beyond it
      - flagged and counted
-   * - the barrier holds a sub-frame, because the sub-frame before it was
-       shorter than the filter pass of the one before that
-     - 10 words of the held sub-frame per lane, 78 ns from the acceptance of
-       the lane's first word of it to the barrier's release
-     - from the eleventh word on, each word presented is dropped until the
-       lane has room again
+   * - continuous traffic, uniform pixels, no sub-frame held and no clock
+       stopped
+     - no limit up to 0.82 word per ``clk_tdc`` cycle on every lane (5.46
+       events per core cycle), the highest rate run without loss over 10^7
+       lane words
+     - from about 0.83 word per ``clk_tdc`` cycle, occasional drops
      - the drop flag on the lane's next accepted word, which sets the lane's
        drop flag in the trailer of that word's sub-frame and adds 1 to
        ``LANE_DROPS``
+   * - the barrier holds a sub-frame, because the sub-frame before it was
+       shorter than the filter pass of the one before that
+     - 33 words of the held sub-frame per lane, 393 ns from the acceptance of
+       the lane's first word of it to the barrier's release
+     - from the 34th word on, each word presented is dropped until the
+       lane has room again
+     - as in the row above
    * - ``clk_out`` stopped, starting with the stream drained
-     - 6,998 ns (524 ``clk_out`` cycles) with every pixel tracked and
+     - 7,313 ns (548 ``clk_out`` cycles) with every pixel tracked and
        sub-frames of 16,400 hits, the sum of all stops counting, and longer
        with fewer results
      - the lanes are held at the barrier and drop as in the row above
-     - as in the row above
+     - as in the first row
    * - ``rst_quad_n[q]`` asserted, and the SRAM clear after its release
      - no limit, because no lane waits for quadrant q
      - no lane word is dropped, and the hits of q are discarded
      - lost flag of q in the trailers of the sub-frames concerned, no lane
        drop flag
-   * - continuous traffic, no sub-frame held and no clock stopped
-     - no limit at 0.66 word per ``clk_tdc`` cycle on uniform pixels, the
-       highest rate run without loss
-     - from 0.67 word per ``clk_tdc`` cycle, occasional drops
-     - as in the first row
 
 ``LANE_DROPS`` counts flagged words, not dropped words, so a run of drops on
 one lane counts once, when the lane's next word is accepted. A lane that
@@ -488,14 +497,24 @@ Requests that meet
      - outcome
    * - two lanes with a hit for one bank in one cycle
      - The bank grants the lowest lane at or after its round-robin pointer,
-       and the pointer moves past it. The other lane keeps its head word
-       and may send its second word, a hit of the same parity, to a bank
-       that no head word took in that cycle.
-   * - a lane's head and second word both grantable
-     - At most one word of a lane leaves in a cycle, the head first.
-   * - an end marker pending and hits waiting
-     - No hit is granted while the marker is pending. The marker goes to
-       all eight banks in one cycle once every bank has a credit.
+       and the pointer moves past it. The other lane's hit stays at the
+       head of its queue for that bank.
+   * - one lane with hits for several banks in one cycle
+     - Each bank grants on its own, so the lane can send a hit to every
+       one of them in that cycle. Hits of one lane for one bank go in
+       lane order.
+   * - a lane's head word for a bank whose queue in the lane is full
+     - The word stays at the head, and the lane's later words wait behind
+       it in the lane FIFO.
+   * - an end marker pending and hits of the next sub-frame waiting
+     - The marker of S is pending once every lane has passed the end of S
+       and holds no hit of S. From the next cycle no hit is granted, and
+       the marker goes to all eight banks in one cycle once every bank is
+       ready. Hits of S+1 may reach a bank before the marker of S.
+   * - an end marker pending while a quadrant is stopped
+     - A pending marker is waiting work for every quadrant, so the stop
+       gate opens, and the marker goes once the quadrant's grants are
+       enabled again.
    * - a hit and the filter pass on one SRAM word
      - The hit takes stage A first. The pass uses the next free cycle, or
        takes one after 8 cycles without one while it has work for that

@@ -60,16 +60,16 @@ Units
    * - lane FIFO, one per lane
      - ``rte_lane_fifo``
      - ``clk_tdc`` to ``clk_core``
-     - eight entries in flops, Gray pointers
+     - 32 entries in flops, Gray pointers
    * - lane window, one per lane
-     - ``rte_lane_window``
+     - ``rte_lane_window``, ``rte_lane_queue``
      - ``clk_core``
-     - two-entry window, sub-frame tracking, shot count, error and drop
-       flags of the last four sub-frames
+     - head register, sub-frame tracking, one four-entry queue per bank,
+       shot count, error and drop flags of the last four sub-frames
    * - allocator
      - ``rte_allocator``
      - ``clk_core``
-     - two-iteration separable allocation, second iteration beside the first, round robin per bank
+     - one round-robin arbiter per bank over the lanes' queues for it
    * - crossbar
      - ``rte_crossbar``
      - ``clk_core``
@@ -131,9 +131,10 @@ Units
      - four-entry result FIFO, ``res_count``, ``ctl_done``
 
 A lane word is accepted by its lane port, written into the lane FIFO one
-``clk_tdc`` cycle later and read on ``clk_core`` into the lane window. The
-allocator matches window words to banks each cycle, and the crossbar
-registers the granted words onto the eight bank buses. The buses of the
+``clk_tdc`` cycle later and read on ``clk_core`` into the head register of
+the lane window, which sorts hits into the lane's queue for their bank. Each
+cycle every bank takes one hit from one lane's queue for it, and the
+crossbar registers the granted words onto the eight bank buses. The buses of the
 southern quadrants pass one more register in the spine. In the quadrant a
 word enters the input register and the bank queue, then the bank pipeline,
 which classifies the hit and increments a counter word. At the end of a
@@ -479,11 +480,11 @@ and every clock has a period of 40 ns. ``test_mode`` holds every clock gate
 open, the ``clk_cfg`` gate and the stop gates included, and bypasses every
 reset synchronizer to its reset input. A chain stays within one clock domain
 and one quadrant, holds at most 1,000 flops, and never ends on a
-synchronizer's first stage. Each quadrant has 8 chains. The top has 10,
-because its flops split over four clocks (about 3,800 on ``clk_core``, 2,200
-on ``clk_tdc``, 400 on ``clk_out`` and 100 on ``clk_cfg``) and need nine
-chains at the 1,000-flop limit, so ``scan_in`` and ``scan_out`` are 42 bits
-wide. The chains are stitched by the
+synchronizer's first stage. Each quadrant has 8 chains. The top has 15,
+because its flops split over four clocks (about 9,500 on ``clk_core``, most
+of them in the lanes' bank queues, 2,200 on ``clk_tdc``, 400 on ``clk_out``
+and 100 on ``clk_cfg``) and need 15 chains at the 1,000-flop limit, so
+``scan_in`` and ``scan_out`` are 47 bits wide. The chains are stitched by the
 flow, and the RTL ties the chain outputs to 0.
 
 Resets
@@ -568,7 +569,8 @@ asynchronous and passes a two-flop synchronizer on ``clk_core`` in the top's
 stop controller. The controller stops when the request is high and no work
 waits for the quadrant. Work waits while any of these holds:
 
-* a hit for one of the quadrant's banks is at the head of a lane window,
+* a hit for one of the quadrant's banks is at the head of a lane window or
+  at the head of a lane's queue for one of them,
 * an end marker is pending for all banks,
 * a marker has been sent to the quadrant whose pass is not yet reported
   done,
@@ -638,59 +640,67 @@ correct traffic. This is a stated limit of the design.
 Lane window
 ~~~~~~~~~~~
 
-Each lane FIFO feeds a two-entry window. The head word is looked at only
+Each lane FIFO feeds a head register, and behind it the lane keeps one queue
+of four hits for each of the eight banks. The head word is looked at only
 while the barrier admits the lane's sub-frame, and is classified in this
 order:
 
 #. A word whose parity differs from the lane's sub-frame parity ends the
    lane's sub-frame by inference, as above. It stays at the head.
-#. A kind 3 word counts a shot and ends the lane's sub-frame. It leaves the
-   window without going to a bank.
-#. A kind 2 word counts a shot and leaves the window.
-#. A kind 0 or 1 word is a hit for bank ``{q, col[0]}``. It leaves when the
-   allocator grants it, and a kind 1 word then counts a shot.
+#. A kind 3 word counts a shot, ends the lane's sub-frame and leaves the
+   head.
+#. A kind 2 word counts a shot and leaves the head.
+#. A kind 0 or 1 word is a hit for bank ``{q, col[0]}``. It leaves the head
+   into that bank's queue if the queue had room at the start of the cycle,
+   and a kind 1 word then counts a shot.
 
-The second word may leave ahead of the head only when both are hits of the
-same parity for different banks, and only in a cycle in which the head is
-not granted, so a lane sends at most one word per cycle. No word passes a
-marker, and no word of one parity passes a word of the other. A lost marker
-is inferred only at the head, so a word of the new parity is never processed
-while an older word of the lane remains.
+The head takes the next FIFO word in the cycle that its word leaves. Within
+a queue the hits keep their lane order, so a bank receives a lane's hits of
+one sub-frame before those of the next. Hits for different banks leave a
+lane in any order. A lost marker is inferred only at the head, so a word of
+the new parity is never processed while an older word of the lane remains at
+the head. A queue holds hits of at most two sub-frames, because the head
+takes no word two sub-frames ahead of the next end marker to be inserted,
+and the two differ in parity.
 
 Each window keeps the shot count, error flag and drop flag of four
 sub-frames in a ring indexed by the low two bits of the sub-frame number. A
 word that carries the drop flag sets the drop flag of the sub-frame in which
-it leaves the window and is counted in ``LANE_DROPS`` then. That is the
+it leaves the head and is counted in ``LANE_DROPS`` then. That is the
 sub-frame the word belongs to, after any inference at the head. The ring
-takes each event one cycle after the word leaves, which keeps it out of the
-allocation cycle. A ring slot is cleared when the merge writes the trailer
-that reads it, long after the lane has left that sub-frame.
+takes each event one cycle after the word leaves, which keeps it off the
+head's path. A ring slot is cleared when the merge writes the trailer that
+reads it, long after the lane has left that sub-frame.
 
 Allocation and end markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In each cycle the allocator offers every bank to the head words, and each
-bank grants the lowest requesting lane at or after its round-robin pointer.
-In the same cycle, beside that first iteration rather than after it, the
-banks that no head asks for are offered to second words. A lane offers its
-second word there only when its head is not sure of a grant, that is, unless
-its head asks a ready bank alone. A lane offered both its head and
-its second word sends its head, and the bank of its second word stays idle
-in that cycle. Running the two iterations side by side keeps one
-arbitration in the allocation cycle instead of two, at a small cost in rate
-(see Throughput). A bank's pointer moves past the lane it granted. A bank takes a word
-only while it has a credit, its quadrant runs (grant enable) and its quadrant
-was ready in the previous cycle. That condition is registered at the crossbar
-from the next values of its three terms, so allocation starts from a flop.
+Each bank has its own round-robin arbiter over the eight lanes. In each
+cycle a bank that is ready grants the lowest lane at or after its pointer
+whose queue for the bank holds a hit, and the pointer moves past that lane.
+The banks choose independently, so a lane can send hits to several banks in
+one cycle. A granted hit leaves its queue at the clock edge that registers
+it on the bank bus.
 
-When all eight lanes have passed their end marker for S, the top appends an
-end-of-S marker to every bank bus behind S's hits. No hit is granted while a
-marker is pending, so the markers go alone in their cycle. The eight markers
-are granted in one cycle, once every bank has a credit, and each takes a
-credit like a hit. Both banks of a quadrant therefore receive the marker in
-the same cycle, and a quadrant reset loses either both or neither. Banks of
-a quadrant that is not ready count as having a credit, and a hit or marker
-granted to them is dropped.
+A bank is ready while its quadrant is ready and was ready in the previous
+cycle, the quadrant runs (grant enable) and the bank has a credit. While its
+quadrant is not ready a bank counts as ready, and a hit or marker granted to
+it is dropped, so that no lane waits for a quadrant in reset. The condition
+is registered at the crossbar from the next values of its terms, so
+allocation starts from flops: the ready flag and the queue heads.
+
+A lane is done with sub-frame S, the sub-frame of the next end marker to be
+inserted, once its head has passed the end of S and none of its queues holds
+a hit of S's parity. When all eight lanes are done with S, every hit of S
+has gone to its bank, and the top appends an end-of-S marker to every bank
+bus. Hits of S+1 may reach a bank before that marker. They count into the
+other parity, which the barrier has already released. From the cycle after
+the marker becomes pending no hit is granted, so the markers go alone in
+their cycle. They go in one cycle once every bank is ready, and each takes a
+credit like a hit. The condition stays true until the markers go, because no
+lane takes a word of S+2 before then. Both banks of a quadrant therefore
+receive the marker in the same cycle, and a quadrant reset loses either both
+or neither.
 
 Credits
 ~~~~~~~
@@ -776,15 +786,17 @@ Lane buffering
 ~~~~~~~~~~~~~~
 
 The lanes cannot wait, so a word that the engine does not take at once is
-held in its lane. A lane holds 10 words: eight in the lane FIFO, the input
-register's word included because ``tdc_ready`` counts it, and two in the
-lane window. Past the windows the engine holds results rather than lane
-words. The output FIFO holds 512 words, counted against its committed read
-pointer, so the read-ahead and stream registers are within the 512. A
-quadrant sends its end-of-pass word, and so finishes its pass, with up to
-three of its results still in the merge's receive FIFO. With the stream
-stopped, a pass therefore ends only if no more than 512 + 4 x 3 = 524 of its
-results are left to be streamed.
+held in its lane. Each lane FIFO holds 32 words, the input register's word
+included because ``tdc_ready`` counts it. Behind it the head register holds
+one word and the lane's eight bank queues two hits each. The queues take
+hits only from the head, so while the barrier holds the lane's sub-frame they
+drain and the lane holds 33 words of the held sub-frame. Past the queues the
+engine holds results rather than lane words. The output FIFO holds 512 words,
+counted against its committed read pointer, so the read-ahead and stream
+registers are within the 512. A quadrant sends its end-of-pass word, and so
+finishes its pass, with up to three of its results still in the merge's
+receive FIFO. With the stream stopped, a pass therefore ends only if no more
+than 512 + 4 x 3 = 524 of its results are left to be streamed.
 
 .. list-table::
    :header-rows: 1
@@ -795,30 +807,38 @@ results are left to be streamed.
      - 0.75 word per ``clk_tdc`` cycle, 75 M words/s
    * - lane, peak
      - 1 word per ``clk_tdc`` cycle, 100 M words/s
-   * - lane window to the banks
+   * - lane head to its queues
      - at most 1 word per core cycle, 120 M words/s
+   * - bank queues of all lanes to one bank
+     - at most 1 word per core cycle
    * - stream
      - 1 word per ``clk_out`` cycle, 75 M words/s (0.625 per core cycle)
 
-The figures below are derived for the sustained lane rate. The bench run
-``lane_bound`` checks the word counts, and the release and restart paths
-are taken from the RTL.
+The per-bank queues and the 32-word lane FIFO were chosen with the
+throughput model and measured on the RTL (run record Lane buffering
+structure). With the two-entry window of the first release, lanes that never
+wait lost 80,255 of 10^7 words at 0.75 word per ``clk_tdc`` cycle. The
+chosen structure loses none up to 0.82 and begins to lose at 0.83 (5.53
+events per core cycle).
 
-While the barrier holds sub-frame S, each lane takes its first 10 words of
-S and drops the eleventh. At 0.75 word per ``clk_tdc`` cycle the eleventh
-word arrives 13.3 ``clk_tdc`` cycles (133 ns, 16 core cycles) after
-the first. The release reaches the lane port after at most 3 core cycles
-(open limit, window request, grant and FIFO read) and 3 ``clk_tdc`` cycles
-(two synchronizer flops and the ``tdc_ready`` register), 55 ns in all. The
-longest barrier wait with no loss, from the acceptance of a lane's first word
-of S to the advance of the open limit, is therefore 133 - 55 = 78 ns
-(9 core cycles, 7 ``clk_tdc`` cycles). At the peak lane rate it is
-100 - 55 = 45 ns. The barrier holds S only while the pass for S-2 runs, so
-sub-frame S-1 must last at least as long as the pass for S-2, less 78 ns.
-That pass takes 810 core cycles (6.75 us) when its results are few (run
-record Testbench bring-up and mutants). A pass with R results, where
-R > 524, ends no earlier than (R - 524) x 13.333 ns after its first word
-reaches the stream.
+The figures below are derived for the sustained lane rate, evenly paced. The
+bench run ``lane_bound`` checks the word counts, and the release and restart
+paths are taken from the RTL.
+
+While the barrier holds sub-frame S, each lane takes its first 33 words of
+S and drops the 34th. At 0.75 word per ``clk_tdc`` cycle the 34th word
+arrives 44 ``clk_tdc`` cycles (440 ns, 52.8 core cycles) after the first.
+The release reaches the lane port after at most 2 core cycles (open limit,
+head and FIFO read) and 3 ``clk_tdc`` cycles (two synchronizer flops and
+the ``tdc_ready`` register), 47 ns in all. The longest barrier wait with no
+loss, from the acceptance of a lane's first word of S to the advance of the
+open limit, is therefore 440 - 47 = 393 ns (47 core cycles, 39 ``clk_tdc``
+cycles). At the peak lane rate it is 330 - 47 = 283 ns. The barrier holds S
+only while the pass for S-2 runs, so sub-frame S-1 must last at least as
+long as the pass for S-2, less 393 ns. That pass takes 810 core cycles
+(6.75 us) when its results are few (run record Testbench bring-up and
+mutants). A pass with R results, where R > 524, ends no earlier than
+(R - 524) x 13.333 ns after its first word reaches the stream.
 
 A ``clk_out`` stop that begins with the stream drained holds the lanes once
 the words written since the stop exceed what the output FIFO and the
@@ -829,52 +849,34 @@ sub-frame later, 3,280 core cycles (27,333 ns) for the shortest sustained
 sub-frame of 16,400 hits. The pass for S ends when the stream has taken
 2,048 - 524 = 1,524 of its results after the stop, 20,320 ns, and
 ``out_valid`` returns at the seventh ``clk_out`` edge, 93 ns. The longest
-stop with no loss is therefore 27,333 + 78 - 20,320 - 93 = 6,998 ns (839
-core cycles, 524 ``clk_out`` cycles). The stream has less than 2 spare core
+stop with no loss is therefore 27,333 + 393 - 20,320 - 93 = 7,313 ns (877
+core cycles, 548 ``clk_out`` cycles). The stream has less than 2 spare core
 cycles in such a sub-frame, so stops that follow one another add up against
-this figure.
-With fewer results the pass for S ends during the stop and the lanes go on,
-so the stop can last longer. In the run ``lane_bound``, with 56 to 149
-results per sub-frame, the results of six and of three sub-frames fit after
-the stop (460 and 430 words), and the lanes held 10 words of the third
-sub-frame after the last trailer written 58.7 us and 38.5 us after
-``clk_out`` stopped.
+this figure. With fewer results the pass for S ends during the stop and the
+lanes go on, so the stop can last longer.
 
 A reset of quadrant q and the 256-cycle SRAM clear after it hold no lane.
 While q is not ready, the crossbar grants its banks and drops
 their hits, its end markers are taken as delivered, the barrier follows the
 markers sent to q, and the merge takes q as lost for every sub-frame whose
 marker has been sent. A quadrant reset of any length loses only q's hits,
-which the lost flags report, and no lane word. The runs ``resets`` and
-``resets_rst_n`` cover resets of up to 20 core cycles with lanes that never
-wait. A longer reset is not run.
+which the lost flags report, and no lane word.
 
 A word dropped at a lane sets the drop flag of the lane's next accepted word.
 That word sets the lane's drop flag in the trailer of its sub-frame and
 counts once in ``LANE_DROPS``, however many words were dropped before it.
-The run ``lane_bound`` holds the barrier twice with ``clk_out`` stopped. In
-the first hold every lane offers 10 words of the held sub-frame, and no word
-is dropped and every ``tdc_ready`` is 0 afterwards. In the second, lanes 0 to
-7 offer 0, 1, 2, 0, 1, 2, 0 and 1 words more. The run expects 7 dropped
-words, drop flags 0xB6 in that sub-frame's trailer and none in any other,
-and ``LANE_DROPS`` of 5, and it measures exactly these.
 
-The following limits are known and not met:
+The following limits are known:
 
-* At the sustained rate of 5 events per core cycle, lanes that never wait
-  lose words on uniform traffic even with the barrier open and no clock
-  stopped. The 10 words of a lane do not cover the short-term variation of
-  the allocation. Case ``workload``, run as ``lane_bound`` with
-  ``+flow_percent=N`` (lanes paced evenly, waiting only in sub-frames 0 to
-  2), loses no word at 66% of the ``clk_tdc`` rate (4.4 events per core
-  cycle), one at 67% and seven at 70%. The workload run reaches 5.386 events
-  per core cycle only because its lanes wait for ``tdc_ready``.
+* Lanes that never wait lose words on uniform traffic from about 0.83 word
+  per ``clk_tdc`` cycle (5.53 events per core cycle), with the barrier open
+  and no clock stopped.
 * The requirements treat a ``clk_out`` stop while the link idles as normal
   operation and give it no length. With every pixel tracked at the
-  sustained rate, a stop or a sum of stops longer than 6,998 ns loses lane
+  sustained rate, a stop or a sum of stops longer than 7,313 ns loses lane
   words.
 * The requirements give no shortest sub-frame. A sub-frame shorter than the
-  pass of the one before it, by more than 78 ns, loses lane words at the
+  pass of the one before it, by more than 393 ns, loses lane words at the
   barrier.
 
 Configuration
@@ -1087,14 +1089,16 @@ Each such net passes a feedthrough buffer at the spine's north end, at its
 south end, or in the spine at channel height for a port on the channel, so
 that no top net crosses a quadrant. The spine also holds the trunk buffers
 and the spine registers (run record Top back end, second pass). Lane
-pins run west to east along the middle 2,000 um of the north edge, 250 um a
-lane, with ``clk_tdc`` at the middle and each lane FIFO below its pins, so
-that the allocator reaches every lane FIFO in its cycle. The register file
-sits at the west end of the north band, and the windows with the lane FIFOs'
-read pointers, the allocator, crossbar, quadrant staging registers and stop
-controllers below the lane FIFOs above the spine. The band is 640 um deep
-rather than the 440 um its cells need, so that this lane select logic spans
-about 1.1 mm and not 2 mm. ``clk_core`` and the resets are on
+pins run west to east along the middle 3,040 um of the north edge, 380 um a
+lane, with ``clk_tdc`` at the middle and each lane FIFO below its pins. The
+32-word lane FIFOs are flop arrays of about 83,000 um2 each, and at 380 um a
+lane their fences, at 70% density, take 300 um of the band's depth. The
+register file sits at the west end of the north band, and the windows with
+their per-bank queues and the lane FIFOs' read pointers, the allocator,
+crossbar, quadrant staging registers and stop controllers below the lane
+FIFOs, across the band's width, at 66% density. Each bank's arbiter reads
+only its own column of queues, so this logic need not be compact, as the
+first release's two-iteration allocator had to be. ``clk_core`` and the resets are on
 the west edge facing the plain channel, and the AXI4-Lite, ``cfg_phase`` and
 ``quad_*`` pins at its north end. The two output FIFO macros sit in the south
 band either side of a 1,000 um gap below the spine, against the southern
@@ -1129,9 +1133,10 @@ Cell counts are from Yosys with the IHP slow library, without the buffers
 that ABC inserts (the flow removes them at the floorplan) and without tie
 cells. Areas use scan flops, because every flop is replaced by one before
 placement. The quadrant's figures are from the run record Quadrant first
-synthesis and the slot count. The top's figures are from a trial synthesis
-of the top with the quadrant as a black box, which has no run record yet, so
-they are estimates.
+synthesis and the slot count. The top's figures are from the first synthesis
+with the 32-word lane FIFOs and per-bank lane queues (run record Lane
+buffering and allocation structures), and its cell area from that run's
+floorplan, after buffer removal and scan replacement.
 
 .. list-table::
    :header-rows: 1
@@ -1141,16 +1146,16 @@ they are estimates.
      - top
    * - flops
      - 4,958
-     - 6,483
+     - 14,709
    * - other cells
      - 21,096
-     - about 19,300
-   * - estimated cells, corrected after the first synthesis
+     - 52,635
+   * - planned cells, corrected after the first synthesis
      - 26,000
-     - 26,000
+     - 67,300
    * - cell area after scan replacement
      - 498,826 um2
-     - about 630,000 um2
+     - 1,476,200 um2
    * - SRAM area
      - 487,661 um2 (four macros)
      - 301,300 um2 (two macros)
@@ -1165,6 +1170,11 @@ is 2 and a cold quadrant locks its 512 pixels in 256 sub-frames. The first
 estimate of 17,000 cells per quadrant and 11,000 at the top counted 20 um2
 per cell and left out the lane FIFO storage, the lanes' statistics ring and
 the merge's receive FIFOs, which together hold about 4,200 flops at the top.
+The top's first release was planned at 26,000 cells and synthesized to
+32,635. The lane FIFOs of 32 words and the 64 bank queues of lanes that never
+wait add 7,168 and 2,944 flops with a multiplexer in front of each, which
+brings the plan to 67,300 cells. The sign-off ceiling of the top is 78,000
+cells, 1.5 times twice the first release's plan.
 
 The quadrant's core is sized for 53% utilization of standard cells and
 macros, which needs (498,826 + 487,661) / 0.53 = 1,861,296 um2. At the first
@@ -1198,7 +1208,9 @@ Latency
      - core cycles
    * - Gray write pointer through two ``clk_core`` flops, worst phase
      - 2
-   * - lane window register
+   * - lane window head register
+     - 1
+   * - bank queue of the lane
      - 1
    * - allocation and crossbar register
      - 1
@@ -1207,35 +1219,59 @@ Latency
    * - stages A, R, I and the write edge W
      - 5
    * - total
-     - 10
+     - 11
 
 The lane input register (one ``clk_tdc`` cycle, 1.2 core cycles) and the
 spine register of the southern quadrants bring the worst case from the
-accepting edge to 12.2 core cycles, against the limit of 16.
-``scripts/event_latency.sh`` measures 10.2 to 11.2 core cycles for the
-northern banks and 11.2 to 12.2 for the southern ones, from the accepting
+accepting edge to 13.2 core cycles, against the limit of 16.
+``scripts/event_latency.sh`` measures 11.2 to 12.2 core cycles for the
+northern banks and 12.2 to 13.2 for the southern ones, from the accepting
 ``clk_tdc`` edge to the counter write edge.
 
 Throughput
 ~~~~~~~~~~
 
-``model/throughput.py`` runs eight saturated lanes at 100/120 words per core
-cycle with uniform banks over two-entry windows and the credit loop of the
-RTL, 7 cycles for a southern bank and 6 for a northern one. With eight
-credits and the two iterations one after the other it gives 5.86 events per
-core cycle without bank bubbles, 5.29 with 10% of bubbles that refuse a
-grant, and 5.72 with 10% that hold the bank queue. Four credits lower these
-to 3.96, 3.83 and 3.85, and six to 5.58, 5.12 and 5.28. With the second
-iteration beside the first, as the RTL allocates, eight credits give 5.68,
-5.11 and 5.57. The model leaves out the filter passes, the markers and the
-barrier. The workload run of the testbench measures the RTL's rate over sub-
+Lanes that never wait must lose no word at 0.75 word per ``clk_tdc`` cycle
+on every lane (5 events per core cycle), and the rate at which loss begins
+sets the margin. ``scripts/lane_rate.sh`` runs the RTL with Bernoulli lanes
+over 10^7 lane words, uniform pixels and sub-frames of 2,733 ``clk_tdc``
+cycles that every lane ends in the same cycle. It counts every word offered
+while ``tdc_ready`` was low. ``model/throughput.py`` models the same traffic
+with the filter passes, the end markers, the barrier and the credit loop,
+for the first release's structure and the alternatives (run record Lane
+buffering structure). The RTL figures at seed 1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes offer, per ``clk_tdc`` cycle
+     - events per core cycle
+     - words lost, first release
+     - words lost, per-bank queues
+   * - 0.75
+     - 4.998
+     - 80,255
+     - 0
+   * - 0.80
+     - 5.330
+     - not run
+     - 0
+   * - 0.82
+     - 5.464
+     - not run
+     - 0
+   * - 0.83
+     - 5.531
+     - not run
+     - 2
+
+A bank takes at most one word per cycle, and a running pass takes a bank
+cycle when the bank has a free one, or one after 8 busy cycles. The workload
+run of the testbench measures the rate with lanes that never wait over sub-
 frames of at least 16,400 hits, so that the link, at 0.625 words per core
-cycle, does not set it. It gives 5.386 events per core cycle against the
-limit of 5.0 (5.456 with the iterations one after the other), and the
-saturate part of the backpressure run gives 0.864 hits per cycle in each of
-two saturated banks (run record Testbench bring-up and mutants, and Top
-placement on the quadrant abstract for the allocator change). A running pass
-can take one bank cycle in nine.
+cycle, does not set it, and the saturate part of the backpressure run gives
+the rate of two saturated banks (run record Testbench for lanes that never
+wait).
 
 Clock insertion
 ~~~~~~~~~~~~~~~

@@ -43,6 +43,9 @@ module mazaruni_rte
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  // words each lane can hold for one bank, past its head register
+  localparam int LANE_QUEUE_DEPTH = 2;
+
   logic rst_core_n;
   logic rst_cfg_n;
   logic rst_tdc_fifo_n;
@@ -55,21 +58,15 @@ module mazaruni_rte
 
   logic [LANES-1:0]                      fifo_write;
   logic [LANES-1:0][LANE_FIFO_W-1:0]     fifo_write_word;
-  logic [LANES-1:0][3:0]                 fifo_used;
+  logic [LANES-1:0][LANE_USED_W-1:0]    fifo_used;
   logic [LANES-1:0]                      fifo_read;
   logic [LANES-1:0]                      fifo_valid;
   logic [LANES-1:0][LANE_FIFO_W-1:0]     fifo_word;
 
-  logic [LANES-1:0]                      at_marker;
-  logic [LANES-1:0]                      ahead_next;
-  logic [LANES-1:0]                      head_request;
-  logic [LANES-1:0][BANKS-1:0]           head_bank;
-  logic [LANES-1:0][BANK_WORD_W-1:0]     head_word;
-  logic [LANES-1:0]                      second_request;
-  logic [LANES-1:0][BANKS-1:0]           second_bank;
-  logic [LANES-1:0][BANK_WORD_W-1:0]     second_word;
-  logic [LANES-1:0]                      head_grant;
-  logic [LANES-1:0]                      second_grant;
+  logic [LANES-1:0][BANKS-1:0]           queue_hit;
+  logic [LANES-1:0]                      sf_done;
+  logic [LANES-1:0][BANKS-1:0][BANK_WORD_W-1:0] queue_word;
+  logic [LANES-1:0][BANKS-1:0]           queue_grant;
   logic [LANES-1:0][QUADS-1:0]           hit_quadrant;
   logic [LANES-1:0][SF_W-1:0]            lane_shots;
   logic [LANES-1:0]                      lane_error;
@@ -83,8 +80,7 @@ module mazaruni_rte
   logic [3:0]                            error_increment;
   logic [3:0]                            drop_increment;
 
-  logic [BANKS-1:0][LANES-1:0]           head_pick;
-  logic [BANKS-1:0][LANES-1:0]           second_pick;
+  logic [BANKS-1:0][LANES-1:0]           pick;
   logic [BANKS-1:0]                      hit_ready;
   logic [SF_W-1:0]                       marker;
   logic [SF_W-1:0]                       marker_last;
@@ -232,7 +228,9 @@ module mazaruni_rte
       .read_word(fifo_word[l])
     );
 
-    rte_lane_window u_window (
+    rte_lane_window #(
+      .QUEUE_DEPTH(LANE_QUEUE_DEPTH)
+    ) u_window (
       .clk(clk_core),
       .rst_n(rst_core_n),
       .fifo_valid(fifo_valid[l]),
@@ -242,16 +240,10 @@ module mazaruni_rte
       .marker_go(marker_go),
       .marker_open(marker_open),
       .next_open(next_open),
-      .at_marker(at_marker[l]),
-      .ahead_next(ahead_next[l]),
-      .head_request(head_request[l]),
-      .head_bank(head_bank[l]),
-      .head_word(head_word[l]),
-      .second_request(second_request[l]),
-      .second_bank(second_bank[l]),
-      .second_word(second_word[l]),
-      .head_grant(head_grant[l]),
-      .second_grant(second_grant[l]),
+      .sf_done(sf_done[l]),
+      .queue_hit(queue_hit[l]),
+      .queue_word(queue_word[l]),
+      .queue_grant(queue_grant[l]),
       .hit_quadrant(hit_quadrant[l]),
       .trailer_slot(merge_sf[1:0]),
       .trailer_clear(trailer_clear),
@@ -269,27 +261,18 @@ module mazaruni_rte
   rte_allocator u_allocator (
     .clk(clk_core),
     .rst_n(rst_core_n),
-    .head_request(head_request),
-    .head_bank(head_bank),
-    .second_request(second_request),
-    .second_bank(second_bank),
+    .queue_hit(queue_hit),
     .bank_ready(hit_ready),
-    .head_grant(head_grant),
-    .second_grant(second_grant),
-    .head_pick(head_pick),
-    .second_pick(second_pick)
+    .pick(pick),
+    .queue_grant(queue_grant)
   );
 
   rte_crossbar u_crossbar (
     .clk(clk_core),
     .rst_n(rst_core_n),
-    .head_word(head_word),
-    .second_word(second_word),
-    .head_grant(head_grant),
-    .head_pick(head_pick),
-    .second_pick(second_pick),
-    .at_marker(at_marker),
-    .ahead_next(ahead_next),
+    .queue_word(queue_word),
+    .sf_done(sf_done),
+    .pick(pick),
     .open_sf(open_sf),
     .marker(marker),
     .marker_last(marker_last),

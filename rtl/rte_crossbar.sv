@@ -3,13 +3,9 @@ module rte_crossbar
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic [LANES-1:0][BANK_WORD_W-1:0]     head_word,
-  input  logic [LANES-1:0][BANK_WORD_W-1:0]     second_word,
-  input  logic [LANES-1:0]                      head_grant,
-  input  logic [BANKS-1:0][LANES-1:0]           head_pick,
-  input  logic [BANKS-1:0][LANES-1:0]           second_pick,
-  input  logic [LANES-1:0]                      at_marker,
-  input  logic [LANES-1:0]                      ahead_next,
+  input  logic [LANES-1:0][BANKS-1:0][BANK_WORD_W-1:0] queue_word,
+  input  logic [LANES-1:0]                      sf_done,
+  input  logic [BANKS-1:0][LANES-1:0]           pick,
   input  logic [SF_W-1:0]                       open_sf,
   output logic [SF_W-1:0]                       marker,
   output logic [SF_W-1:0]                       marker_last,
@@ -50,12 +46,15 @@ module rte_crossbar
   logic [BANKS-1:0]                    outstanding;
   logic [BANKS-1:0]                    bank_valid;
   logic [BANKS-1:0][BANK_WORD_W-1:0]   bank_word;
-  logic [BANK_WORD_W-1:0]              lane_word [LANES];
   logic [BANKS-1:0][BANK_WORD_W-1:0]   pick_word;
 
-  // end-of-sub-frame marker, sent to all eight banks in one cycle
-  assign marker_pending = ~|at_marker;
-  assign marker_go = marker_pending & (&bank_ready);
+  // End-of-sub-frame marker, sent to all eight banks in one cycle once every
+  // lane has passed the sub-frame's end and sent all its hits. Hits wait
+  // from the cycle after the marker becomes pending, so that the marker goes
+  // alone in its cycle; the condition holds until the marker goes, because
+  // no lane takes a word two sub-frames ahead of it.
+  assign marker_pending = &sf_done;
+  assign marker_go = hit_block & (&bank_ready);
   assign marker_next = marker + SF_W'(marker_go);
 
   always_comb begin
@@ -87,27 +86,25 @@ module rte_crossbar
     end
   end
 
-  // bank selection; a lane without a head grant can only have won its second word
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign lane_word[l] = head_grant[l] ? head_word[l] : second_word[l];
-  end
-
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [LANES-1:0]       pick;
     logic [COUNT_W-1:0]     granted;
     logic [COUNT_W-1:0]     taken;
     logic                   credit;
     logic                   credit_next;
     logic                   reload;
+    logic [BANK_WORD_W-1:0] offered [LANES];
 
-    assign pick = head_pick[b] | second_pick[b];
-    assign picked[b] = pick != '0;
+    assign picked[b] = pick[b] != '0;
     assign sent[b] = (picked[b] | marker_go) & quad_ready[b/2];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_offer
+      assign offered[l] = queue_word[l][b];
+    end
 
     always_comb begin
       pick_word[b] = '0;
       for (int l = 0; l < LANES; l++) begin
-        pick_word[b] = pick_word[b] | ({BANK_WORD_W{pick[l]}} & lane_word[l]);
+        pick_word[b] = pick_word[b] | ({BANK_WORD_W{pick[b][l]}} & offered[l]);
       end
     end
 
@@ -170,13 +167,12 @@ module rte_crossbar
     end
   end
 
-  // hits wait while a marker is pending, so the markers go alone in their
-  // cycle; the pending flag is registered from the lanes' next state
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_block <= 1'b0;
     end else begin
-      hit_block <= &ahead_next;
+      hit_block <= marker_pending & ~marker_go;
     end
   end
 

@@ -5,7 +5,7 @@ module rte_lane_fifo
   input  logic                   rst_tdc_n,
   input  logic                   write,
   input  logic [LANE_FIFO_W-1:0] write_word,
-  output logic [3:0]             used,
+  output logic [LANE_USED_W-1:0] used,
   input  logic                   clk_core,
   input  logic                   rst_core_n,
   input  logic                   read,

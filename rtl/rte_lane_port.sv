@@ -6,14 +6,14 @@ module rte_lane_port
   input  logic                   tdc_valid,
   output logic                   tdc_ready,
   input  logic [LANE_W-1:0]      tdc_data,
-  input  logic [3:0]             fifo_used,
+  input  logic [LANE_USED_W-1:0] fifo_used,
   output logic                   fifo_write,
   output logic [LANE_FIFO_W-1:0] fifo_word
 );
 
   logic       accept;
   logic       drop_pending;
-  logic [4:0] committed;
+  logic [LANE_USED_W:0] committed;
 
   assign accept = tdc_valid & tdc_ready;
 
@@ -26,14 +26,14 @@ module rte_lane_port
   end
 
   // entries that may be taken by words already accepted, plus one more
-  assign committed = {1'b0, fifo_used} + {4'd0, fifo_write} + {4'd0, accept};
+  assign committed = {1'b0, fifo_used} + (LANE_USED_W + 1)'(fifo_write) + (LANE_USED_W + 1)'(accept);
 
   always_ff @(posedge clk_tdc or negedge rst_n) begin
     if (!rst_n) begin
       tdc_ready <= 1'b0;
       drop_pending <= 1'b0;
     end else begin
-      tdc_ready <= committed < 5'(LANE_FIFO_DEPTH);
+      tdc_ready <= committed < (LANE_USED_W + 1)'(LANE_FIFO_DEPTH);
       if (accept) begin
         drop_pending <= 1'b0;
       end else if (tdc_valid) begin

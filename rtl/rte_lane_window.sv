@@ -1,76 +1,66 @@
 module rte_lane_window
   import rte_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 3
+)
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   fifo_valid,
-  input  logic [LANE_FIFO_W-1:0] fifo_word,
-  output logic                   fifo_read,
-  input  logic [1:0]             marker_low,
-  input  logic                   marker_go,
-  input  logic                   marker_open,
-  input  logic                   next_open,
-  output logic                   at_marker,
-  output logic                   ahead_next,
-  output logic                   head_request,
-  output logic [BANKS-1:0]       head_bank,
-  output logic [BANK_WORD_W-1:0] head_word,
-  output logic                   second_request,
-  output logic [BANKS-1:0]       second_bank,
-  output logic [BANK_WORD_W-1:0] second_word,
-  input  logic                   head_grant,
-  input  logic                   second_grant,
-  output logic [QUADS-1:0]       hit_quadrant,
-  input  logic [1:0]             trailer_slot,
-  input  logic                   trailer_clear,
-  output logic [SF_W-1:0]        slot_shots,
-  output logic                   slot_error,
-  output logic                   slot_drop,
-  output logic                   error_event,
-  output logic                   drop_event,
-  output logic                   left_at_marker,
-  output logic                   left_next
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              fifo_valid,
+  input  logic [LANE_FIFO_W-1:0]            fifo_word,
+  output logic                              fifo_read,
+  input  logic [1:0]                        marker_low,
+  input  logic                              marker_go,
+  input  logic                              marker_open,
+  input  logic                              next_open,
+  output logic                              sf_done,
+  output logic [BANKS-1:0]                  queue_hit,
+  output logic [BANKS-1:0][BANK_WORD_W-1:0] queue_word,
+  input  logic [BANKS-1:0]                  queue_grant,
+  output logic [QUADS-1:0]                  hit_quadrant,
+  input  logic [1:0]                        trailer_slot,
+  input  logic                              trailer_clear,
+  output logic [SF_W-1:0]                   slot_shots,
+  output logic                              slot_error,
+  output logic                              slot_drop,
+  output logic                              error_event,
+  output logic                              drop_event,
+  output logic                              left_at_marker,
+  output logic                              left_next
 );
 
-  logic                   head_valid;
-  logic [LANE_FIFO_W-1:0] head;
-  logic                   second_valid;
-  logic [LANE_FIFO_W-1:0] second;
-  logic [1:0]             lead;
-  logic [SF_W-1:0]        shots [4];
-  logic [3:0]             errors;
-  logic [3:0]             drops;
+  logic                        head_valid;
+  logic [LANE_FIFO_W-1:0]      head;
+  logic [BANKS-1:0]            head_bank;
+  logic [1:0]                  lead;
+  logic [SF_W-1:0]             shots [4];
+  logic [3:0]                  errors;
+  logic [3:0]                  drops;
 
-  logic [1:0]             head_kind;
-  logic [1:0]             second_kind;
-  logic [1:0]             sf_low;
-  logic                   sf_open;
-  logic                   parity_match;
-  logic                   infer;
-  logic                   consume;
-  logic                   sf_end;
-  logic                   head_leaves;
-  logic                   shot;
-  logic [SF_W-1:0]        shots_up;
-  logic [1:0]             stat_slot;
-  logic                   stat_shot;
-  logic                   stat_error;
-  logic                   stat_drop;
-  logic [BANKS-1:0]       fifo_bank;
-  logic                   take_fifo;
-  logic                   refill_second;
-  logic                   head_valid_next;
-  logic [LANE_FIFO_W-1:0] head_next;
-  logic [BANKS-1:0]       head_bank_next;
-  logic                   second_valid_next;
-  logic [1:0]             lead_next;
-  logic                   parity_next;
-  logic                   open_next;
-  logic                   request_next;
+  logic [1:0]                  head_kind;
+  logic [1:0]                  sf_low;
+  logic                        sf_open;
+  logic                        parity_match;
+  logic [BANKS-1:0]            room;
+  logic                        infer;
+  logic                        consume;
+  logic                        hit_leaves;
+  logic                        sf_end;
+  logic                        head_leaves;
+  logic                        shot;
+  logic [SF_W-1:0]             shots_up;
+  logic [1:0]                  stat_slot;
+  logic                        stat_shot;
+  logic                        stat_error;
+  logic                        stat_drop;
+  logic                        take_fifo;
+  logic [BANK_MARKER_BIT-1:0]  push_word;
+  logic [BANKS-1:0][1:0]       holds_parity;
+  logic [BANKS-1:0]            holds_marker_sf;
 
   // bank bus word: parity, bank address {row[3:0], col[4:1]} and range bin
-  function automatic logic [BANK_WORD_W-1:0] bus_word(input logic [LANE_FIFO_W-1:0] word);
-    logic [BANK_WORD_W-1:0] bus;
+  function automatic logic [BANK_MARKER_BIT-1:0] bus_word(input logic [LANE_FIFO_W-1:0] word);
+    logic [BANK_MARKER_BIT-1:0] bus;
     bus = '0;
     bus[BANK_RANGE_LSB +: RANGE_W] = word[LANE_RANGE_LSB +: RANGE_W];
     bus[BANK_ADDR_LSB +: BANK_ADDR_W] = {word[LANE_PIXEL_LSB+6 +: 4], word[LANE_PIXEL_LSB+1 +: 4]};
@@ -79,111 +69,91 @@ module rte_lane_window
   endfunction
 
   assign head_kind = head[LANE_KIND_LSB +: 2];
-  assign second_kind = second[LANE_KIND_LSB +: 2];
-  assign head_word = bus_word(head);
-  assign second_word = bus_word(second);
 
   // sub-frame of the lane, as its lead over the next end marker to insert;
   // the barrier keeps that marker within one sub-frame of the open limit on
   // either side, so the lead never exceeds 2
   assign sf_low = marker_low + lead;
-  assign at_marker = lead == 2'd0;
-  assign sf_open = at_marker ? marker_open : (lead == 2'd1) & next_open;
+  assign sf_open = (lead == 2'd0) ? marker_open : (lead == 2'd1) & next_open;
 
   // head classification
   assign parity_match = head[LANE_PARITY_BIT] == sf_low[0];
   assign infer = head_valid & sf_open & ~parity_match;
   assign consume = head_valid & sf_open & parity_match & head_kind[1];
-  assign sf_end = infer | (consume & (head_kind == KIND_SF_END));
+  assign hit_leaves = head_valid & sf_open & parity_match & ~head_kind[1] & ((head_bank & room) != '0);
+  assign sf_end = infer | (consume & head_kind[0]);
 
-  // the second word passes only a hit of its own parity for another bank
-  assign second_request = head_request & second_valid & ~second_kind[1] &
-                          (second[LANE_PARITY_BIT] == head[LANE_PARITY_BIT]) &
-                          ((second_bank & head_bank) == '0);
+  // per-bank queues
+  assign push_word = bus_word(head);
 
+  for (genvar b = 0; b < BANKS; b++) begin : g_queue
+    logic [BANK_MARKER_BIT-1:0] word;
+
+    rte_lane_queue #(
+      .DEPTH(QUEUE_DEPTH)
+    ) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .push(hit_leaves & head_bank[b]),
+      .push_word(push_word),
+      .pop(queue_grant[b]),
+      .room(room[b]),
+      .head_valid(queue_hit[b]),
+      .head_word(word),
+      .holds_parity(holds_parity[b])
+    );
+
+    assign queue_word[b] = {1'b0, word};
+    assign holds_marker_sf[b] = marker_low[0] ? holds_parity[b][1] : holds_parity[b][0];
+  end
+
+  // The lane is done with the next marker's sub-frame once it has passed
+  // that sub-frame's end and no hit of it is left in a queue. A queue holds
+  // hits of at most two sub-frames, which differ in parity, because the
+  // head takes no word two sub-frames ahead of the next marker.
+  assign sf_done = (lead != 2'd0) & (holds_marker_sf == '0);
+
+  // a quadrant stays awake while a hit for it waits at the head or in a queue
   always_comb begin
     for (int q = 0; q < QUADS; q++) begin
-      hit_quadrant[q] = head_valid & ~head_kind[1] & (head_bank[2*q +: 2] != '0);
+      hit_quadrant[q] = (head_valid & ~head_kind[1] & (head_bank[2*q +: 2] != '0)) |
+                        (queue_hit[2*q +: 2] != '0);
     end
   end
 
   // leaving words
-  assign head_leaves = consume | head_grant;
-  assign shot = consume | (head_grant & head_kind[0]) | (second_grant & second_kind[0]);
+  assign head_leaves = consume | hit_leaves;
+  assign shot = consume | (hit_leaves & head_kind[0]);
   assign error_event = infer;
-  assign left_at_marker = (head_leaves | second_grant) & (lead == 2'd0);
-  assign left_next = (head_leaves | second_grant) & (lead == 2'd1);
-  assign drop_event = (head_leaves & head[LANE_W]) | (second_grant & second[LANE_W]);
+  assign left_at_marker = head_leaves & (lead == 2'd0);
+  assign left_next = head_leaves & (lead == 2'd1);
+  assign drop_event = head_leaves & head[LANE_W];
 
-  // window refill
-  // global bank {row[4], col[5], col[0]}, one-hot
-  assign fifo_bank = BANKS'(1) << {fifo_word[LANE_PIXEL_LSB+10], fifo_word[LANE_PIXEL_LSB+5], fifo_word[LANE_PIXEL_LSB]};
-  assign take_fifo = ~head_valid | (head_leaves & ~second_valid);
-  assign refill_second = head_valid & (second_valid ? (head_leaves | second_grant) : ~head_leaves);
-  assign fifo_read = fifo_valid & (take_fifo | refill_second);
-
-  always_comb begin
-    head_valid_next = head_valid;
-    head_next = head;
-    head_bank_next = head_bank;
-    if (take_fifo) begin
-      head_valid_next = fifo_valid;
-      if (fifo_valid) begin
-        head_next = fifo_word;
-        head_bank_next = fifo_bank;
-      end
-    end else if (head_leaves) begin
-      head_next = second;
-      head_bank_next = second_bank;
-    end
-    second_valid_next = refill_second ? fifo_valid : second_valid;
-  end
-
-  // head request registered from the next state, so allocation starts from
-  // flops; taking the open flags of this cycle can hold a hit back by one
-  // cycle but never release one early
-  assign lead_next = lead + 2'(sf_end) - 2'(marker_go);
-  assign parity_next = marker_low[0] ^ marker_go ^ lead_next[0];
-  assign ahead_next = lead_next != 2'd0;
-
-  always_comb begin
-    case (lead_next)
-      2'd0: open_next = marker_go ? next_open : marker_open;
-      2'd1: open_next = ~marker_go & next_open;
-      default: open_next = 1'b0;
-    endcase
-  end
-
-  assign request_next = head_valid_next & ~head_next[LANE_KIND_LSB+1] &
-                        (head_next[LANE_PARITY_BIT] == parity_next) & open_next;
+  // head refill
+  assign take_fifo = ~head_valid | head_leaves;
+  assign fifo_read = fifo_valid & take_fifo;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head <= '0;
       head_bank <= '0;
-      second_valid <= 1'b0;
-      second <= '0;
-      second_bank <= '0;
       lead <= '0;
-      head_request <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      head <= head_next;
-      head_bank <= head_bank_next;
-      second_valid <= second_valid_next;
-      if (refill_second && fifo_valid) begin
-        second <= fifo_word;
-        second_bank <= fifo_bank;
+      if (take_fifo) begin
+        head_valid <= fifo_valid;
+        if (fifo_valid) begin
+          head <= fifo_word;
+          // global bank {row[4], col[5], col[0]}, one-hot
+          head_bank <= BANKS'(1) << {fifo_word[LANE_PIXEL_LSB+10], fifo_word[LANE_PIXEL_LSB+5], fifo_word[LANE_PIXEL_LSB]};
+        end
       end
-      lead <= lead_next;
-      head_request <= request_next;
+      lead <= lead + 2'(sf_end) - 2'(marker_go);
     end
   end
 
   // statistics of the last four sub-frames, kept until their trailer; the
-  // events are applied one cycle after the grant that causes them, which
-  // keeps the ring's enables out of the allocation cycle, and a trailer reads
+  // events are applied one cycle after the word leaves, and a trailer reads
   // a slot long after the lane has left its sub-frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

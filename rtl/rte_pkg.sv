@@ -6,7 +6,7 @@ package rte_pkg;
   localparam int BANKS = 8;
   localparam int QUADS = 4;
   localparam int QUAD_CHAINS = 8;
-  localparam int TOP_CHAINS = 10;
+  localparam int TOP_CHAINS = 17;
   localparam int SCAN_CHAINS = TOP_CHAINS + QUADS * QUAD_CHAINS;
 
   // lane word
@@ -29,7 +29,8 @@ package rte_pkg;
 
   // lane FIFO entry: lane word and the flag of a dropped word ahead of it
   localparam int LANE_FIFO_W = LANE_W + 1;
-  localparam int LANE_FIFO_DEPTH = 8;
+  localparam int LANE_FIFO_DEPTH = 32;
+  localparam int LANE_USED_W = $clog2(LANE_FIFO_DEPTH) + 1;
 
   // bank bus word
   localparam int BANK_WORD_W = 23;

@@ -350,9 +350,9 @@ foreach {interface pattern edge rule} $interfaces {
 check pins_assigned [expr {[llength $unassigned] == 0}] \
   "[llength $unassigned] ports outside every interface[expr {[llength $unassigned] ? ", such as [lindex $unassigned 0]" : ""}]"
 
-# scan ports: the top's ten chains and the quadrants' eight each
+# scan ports: the top's 17 chains and the quadrants' eight each
 set scan_ports [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
-check scan_ports [expr {$scan_ports == 42}] "scan_in and scan_out $scan_ports bits wide, 42 wanted"
+check scan_ports [expr {$scan_ports == 49}] "scan_in and scan_out $scan_ports bits wide, 49 wanted"
 check scan_flops [expr {$flops > 0 && [llength $scan_flops] == $flops}] "[llength $scan_flops] of $flops flops are scan flops"
 
 # scan chains
@@ -377,7 +377,7 @@ proc scan_source {net} {
   return NULL
 }
 
-set chains 10
+set chains 17
 set chain_limit 1000
 set is_scan_flop [dict create]
 foreach inst $scan_flops {

@@ -44,6 +44,10 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # synthesis
 export ABC_AREA = 1
+# ABC's buffers are placed blind; the lanes' bank queues gave 48,600 of them
+# on 49,000 other cells, so the floorplan removes them all and repair after
+# placement buffers by wire length instead
+export REMOVE_ABC_BUFFERS = 1
 
 # floorplan: outline and bands in microns, derived from the quadrant outline.
 # Every signal between the north and south halves of the die passes through
@@ -54,15 +58,17 @@ export ABC_AREA = 1
 # brought it to 10,519 (see the back end run record). The FIFO gap below the
 # spine is as wide as the stream logic's fence needs at half density, so
 # that the feedthroughs reach the merge without passing under a macro. The
-# lanes take 250 um each about the centre of the north edge, so that the
-# allocator reaches every lane FIFO in its cycle. The north band is 640 um deep rather than
-# the 440 um that its cells need, because the lane select logic below the
-# lane FIFOs then spans about 1.1 mm instead of 2 mm, which took 4.5 ns off
-# the allocation loop before repair. The south band holds the FIFO macros
+# lanes take 380 um each about the centre of the north edge, nearly its full
+# width, because each lane FIFO holds 32 words in flops under its pins; at
+# 250 um the lane fences took 520 um of the band's depth. The north band is
+# 640 um deep; the lane select logic below the lane FIFOs holds the lanes'
+# per-bank queues, whose allocation loop stays within one bank and so does
+# not need the compact 1.1 mm span that the two-iteration allocator of the
+# first release did. The south band holds the FIFO macros
 # against the southern quadrants, the stream logic between them and repair
 # buffers under them.
 export NORTH_BAND = 640
-export LANE_SPAN = 250
+export LANE_SPAN = 380
 export SOUTH_BAND = 420
 export SPINE_WIDTH = 440
 export QUAD_CHANNEL = 30
@@ -92,7 +98,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 800}
 export TNS_END_PERCENT = 20
 # scan: the clock of each of the top's chains, in chain order, which the
 # stitching follows and both mode files time the scan ports against
-export SCAN_CHAIN_CLOCKS = clk_cfg clk_core clk_core clk_core clk_core clk_core clk_out clk_tdc clk_tdc clk_tdc
+export SCAN_CHAIN_CLOCKS = clk_cfg clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_out clk_tdc clk_tdc clk_tdc clk_tdc clk_tdc clk_tdc clk_tdc clk_tdc
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # Buffers in the spine for every signal between the halves of the die
 # (spine_feedthrough.tcl), so that no net of the top crosses a quadrant.

@@ -6,6 +6,9 @@ source $::env(FLOW_DIR)/plan.tcl
 # and clock buffers can go.
 set margin 10.0
 set target 0.6
+# The lane FIFOs are flop arrays of 32 words under their pins, and denser
+# fences there leave the lane select logic below them near the target.
+set lane_target 0.7
 set block [ord::get_db_block]
 
 # groups by register name, without the netlist's escapes, first match
@@ -19,8 +22,10 @@ set block [ord::get_db_block]
 # the staging registers in the south band beside the merge, 3 mm from the
 # allocator. The staged result counts and reset flags feed only the merge.
 # The lane FIFOs' read pointers and write pointer synchronizers move with the
-# windows, since a grant steps the read pointer in its cycle; only the
-# storage and the clk_tdc side stay under the lane pins.
+# windows, since the window's head register steps the read pointer in its
+# cycle; only the storage and the clk_tdc side stay under the lane pins. The
+# windows hold the per-bank queues, which the allocator and the crossbar's
+# bank multiplexers read in the same cycle.
 set patterns [list \
   spine {^u_crossbar\.(ev_valid\[[4-7]\]|ev_data\[(9[2-9]|1[0-9][0-9])\]|quad_res_ack\[([89]|1[0-5])\]|back_[a-z]+\[)} \
   register_file {^u_(axi_regs|status_counts|clk_div|rst_cfg)\.} \
@@ -153,10 +158,10 @@ foreach {group pattern} $patterns {
 
 # north band: lane FIFOs under their pins in the upper part, the register
 # file at the west end and the lane select logic centred over the spine below,
-# each as wide as its cells need at the target density
+# each as wide as its cells need at its target density
 set lane_span $::env(LANE_SPAN)
 set lane_area [tcl::mathfunc::max {*}[lmap lane {0 1 2 3 4 5 6 7} {dict get $used lane_$lane}]]
-set band_split [expr {$core_y1 - 1.5 * $margin - $lane_area / ($target * ($lane_span - $margin))}]
+set band_split [expr {$core_y1 - 1.5 * $margin - $lane_area / ($lane_target * ($lane_span - $margin))}]
 set band_bottom [expr {$band_y + $::env(QUAD_CHANNEL) / 2.0}]
 set lower_height [expr {$band_split - $margin / 2 - $band_bottom}]
 set file_x1 [expr {$core_x0 + $margin + [dict get $used register_file] / ($target * $lower_height)}]

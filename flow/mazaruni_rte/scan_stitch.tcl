@@ -1,7 +1,7 @@
 # scan chains by location, stitched after global placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chains 10
+set chains 17
 set chain_limit 1000
 set strip [expr {20 * $dbu}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
@@ -242,9 +242,13 @@ foreach entry $chain_orders {
       odb::dbNet_destroy $input
     }
   }
+  # with the floorplan's buffer removal the tie cell drives the port net
+  # itself, and destroying that net would take the port with it
   if {[llength [$net getITerms]] == 1} {
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    if {$net ne $port_net} {
+      odb::dbNet_destroy $net
+    }
   }
   port_buffer $block $buffer_master "scan_out_buffer_$chain" $scan_out $previous $port_net
 

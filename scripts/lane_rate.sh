@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# usage: scripts/lane_rate.sh [PERMILLE ...]
+# each lane offers a hit in PERMILLE of its clk_tdc cycles and never waits;
+# every rate given must lose no word over 10,000,000 lane words
+set -u -o pipefail
+
+cd "$(dirname "$0")/.."
+work=build/scripts/lane_rate
+mkdir -p "$work"
+words=${LANE_RATE_WORDS:-1250000}
+seed=${LANE_RATE_SEED:-1}
+rates=("$@")
+[ ${#rates[@]} -gt 0 ] || rates=(750 800)
+
+fail() {
+  echo "LANE RATE FAIL: $1"
+  exit 1
+}
+
+command -v verilator > /dev/null || fail "verilator not found"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+list=$(python3 -c 'import json; print("\n".join(json.load(open("designs/mazaruni_rte.json"))["files"]))') \
+  || fail "cannot read the file list of designs/mazaruni_rte.json"
+mapfile -t rtl <<< "$list"
+
+# FUNCTIONAL selects the zero-delay branch of the SRAM models
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -DFUNCTIONAL \
+  --top-module lane_rate_tb --Mdir "$work/obj" -o lane_rate \
+  "${rtl[@]}" \
+  tests/lane_rate/lane_rate_tb.sv \
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$cells/sg13g2_udp.v" \
+  "$cells/sg13g2_stdcell.v" \
+  > "$work/build.log" 2>&1 || fail "build failed, see $work/build.log"
+
+failed=0
+for rate in "${rates[@]}"; do
+  [[ $rate =~ ^[0-9]+$ ]] && [ "$rate" -le 1000 ] || fail "rate $rate is not a number of words per thousand clk_tdc cycles"
+  log=$work/rate_$rate.log
+  timeout 1800 "$work/obj/lane_rate" +permille="$rate" +words="$words" +seed="$seed" > "$log" 2>&1
+  status=$?
+  [ $status -eq 0 ] || fail "run at $rate per mille ended with status $status, see $log"
+  dropped=$(sed -n 's/^FIGURE lane_rate_words_dropped \([0-9]*\)$/\1/p' "$log")
+  rate_figure=$(sed -n 's/^FIGURE lane_rate_events_per_cycle \([0-9.]*\)$/\1/p' "$log")
+  [ -n "$dropped" ] && [ -n "$rate_figure" ] || fail "no figures in $log"
+  grep -h "^offered" "$log"
+  echo "rate $rate per mille: $rate_figure events per core cycle, $dropped words dropped"
+  [ "$dropped" -eq 0 ] || failed=1
+done
+[ $failed -eq 0 ] || fail "words dropped, see $work"
+echo "LANE RATE PASS"
