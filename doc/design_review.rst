@@ -291,6 +291,96 @@ timing round). Each row names the run record that covers it.
      - minor
      - Lanes that never wait for ``tdc_ready`` lose words from 0.67 word per
        ``clk_tdc`` cycle without any barrier hold or stopped clock.
-     - No change after the RTL freeze. The bound and the behaviour beyond
-       it are stated in the interface manual. Open.
-     - ``lane_bound``, ``+test=lane_bound +flow_percent=N``
+     - Fixed in release 1.1, see V1.
+     - ``lane_bound``, ``+test=lane_bound +flow_percent=N`` (release 1.0)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 changed the lane buffering and allocation so that lanes that
+never wait lose no word at the sustained rate. The change was reviewed from
+the requirements and the specification alone before the layout, and the
+hand-off and run records of release 1.0 were reviewed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - serious
+     - Lanes that never wait lose words at the sustained rate on uniform
+       traffic with no barrier hold and no stopped clock:
+       ``+test=lane_bound +flow_percent=70`` lost seven words, and 10^7
+       Bernoulli lane words at 0.75 word per ``clk_tdc`` cycle lost 80,255
+       on release 1.0's RTL. The two-entry window blocks a lane behind a
+       busy bank, and eight words of FIFO do not cover the wait.
+     - Per-bank queues of two hits in each lane behind a head register, one
+       arbiter per bank, and 32-word lane FIFOs, chosen with the throughput
+       model and measured on the RTL. No word lost up to 0.82.
+     - ``make lane-rate`` (0.75 and 0.80, 10^7 words each), bench run
+       ``workload`` with lanes that never wait, run record Lane buffering
+       and allocation structures
+   * - V2
+     - serious
+     - With end markers passing through the per-bank queues, as first
+       planned, a lane that ends its sub-frame first holds its next
+       sub-frame's hits behind the marker in every queue until the last lane
+       ends. Lanes that end a sub-frame 90 core cycles apart, as Bernoulli
+       lanes of 2,050 words do, hold about 56 words, more than a lane can.
+     - End markers no longer enter the queues. A lane is done with a
+       sub-frame when it has passed the end and holds no hit of that
+       parity, and hits of the next sub-frame may reach a bank before the
+       marker, as in release 1.0.
+     - ``make lane-rate``, bench runs ``workload`` and ``lane_overload``
+   * - V3
+     - minor
+     - The specification said a bank is ready only with its quadrant ready,
+       which would stall every lane behind a quadrant in reset.
+     - The text now states that a bank of a quadrant that is not ready
+       counts as ready and its hits are dropped, as the RTL does.
+     - ``resets``, ``resets_rst_n``
+   * - V4
+     - minor
+     - The specification sent the end marker once every bank had a credit,
+       without the grant enable, so a marker could reach a stopped
+       quadrant.
+     - The marker waits for every bank to be ready, grant enable included,
+       and a pending marker wakes a stopped quadrant (interface manual,
+       Requests that meet).
+     - ``stops``, ``restart``
+   * - V5
+     - minor
+     - A held sub-frame was stated as 10 words per lane, but the queues take
+       no word of a held sub-frame, so the new structure holds the lane
+       FIFO and the head register only.
+     - Restated as 33 words with the 32-word FIFO, 393 ns at the sustained
+       rate.
+     - ``lane_bound``
+   * - V6
+     - minor
+     - The sizes table, the floorplan text and the throughput section still
+       gave release 1.0's figures.
+     - Redone from the first synthesis of release 1.1 (14,709 flops, 67,300
+       planned cells) and the RTL and model runs.
+     - Specification, Sizes and margins and Throughput
+   * - V7
+     - serious
+     - The hand-off SDC sourced the sign-off helper by a path of this
+       machine, which the sensor's integration team does not have.
+     - ``scripts/handoff_sdc.py`` writes each level's SDC per mode with
+       every reference pin written out per corner and checks that it times
+       the final database as the source SDC does, to 1 ps.
+     - ``make handoff-sdc``, ``tests/handoff_sdc``
+   * - V8
+     - minor
+     - The recorded top figures in ``runs/signoff.csv`` came from the build
+       before release 1.0's rebuild (setup +0.020 ns where the released
+       database read +0.003 ns).
+     - Recorded again from the released databases of release 1.1 with
+       ``signoff run --record``.
+     - ``runs/signoff.csv``

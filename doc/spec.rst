@@ -64,7 +64,7 @@ Units
    * - lane window, one per lane
      - ``rte_lane_window``, ``rte_lane_queue``
      - ``clk_core``
-     - head register, sub-frame tracking, one four-entry queue per bank,
+     - head register, sub-frame tracking, one two-entry queue per bank,
        shot count, error and drop flags of the last four sub-frames
    * - allocator
      - ``rte_allocator``
@@ -641,7 +641,7 @@ Lane window
 ~~~~~~~~~~~
 
 Each lane FIFO feeds a head register, and behind it the lane keeps one queue
-of four hits for each of the eight banks. The head word is looked at only
+of two hits for each of the eight banks. The head word is looked at only
 while the barrier admits the lane's sub-frame, and is classified in this
 order:
 
@@ -816,7 +816,7 @@ than 512 + 4 x 3 = 524 of its results are left to be streamed.
 
 The per-bank queues and the 32-word lane FIFO were chosen with the
 throughput model and measured on the RTL (run record Lane buffering
-structure). With the two-entry window of the first release, lanes that never
+and allocation structures). With the two-entry window of the first release, lanes that never
 wait lost 80,255 of 10^7 words at 0.75 word per ``clk_tdc`` cycle. The
 chosen structure loses none up to 0.82 and begins to lose at 0.83 (5.53
 events per core cycle).
@@ -1239,7 +1239,7 @@ cycles that every lane ends in the same cycle. It counts every word offered
 while ``tdc_ready`` was low. ``model/throughput.py`` models the same traffic
 with the filter passes, the end markers, the barrier and the credit loop,
 for the first release's structure and the alternatives (run record Lane
-buffering structure). The RTL figures at seed 1 are:
+buffering and allocation structures). The RTL figures at seed 1 are:
 
 .. list-table::
    :header-rows: 1

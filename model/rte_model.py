@@ -27,7 +27,8 @@ def evaluate(expression, values, widths):
             result = (result << widths[name]) | values[name]
         return result
     expression = LITERAL.sub(lambda match: str(int(match.group(3).replace("_", ""), RADIX[match.group(2)])), expression)
-    return eval(expression, {"__builtins__": {}}, dict(values))
+    expression = expression.replace("$clog2", "clog2")
+    return eval(expression, {"__builtins__": {}, "clog2": lambda value: (value - 1).bit_length()}, dict(values))
 
 
 def read_package(path):

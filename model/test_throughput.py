@@ -1,0 +1,94 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import throughput
+from throughput import Structure, lowest_after, simulate_lanes
+
+RELEASE = Structure("A", 8, 2)
+DEEP = Structure("B", 8, 4)
+QUEUES = Structure("C", 16, 2)
+
+
+def test_round_robin_starts_at_pointer():
+    assert lowest_after(0b1010_0110, 0) == 1
+    assert lowest_after(0b1010_0110, 3) == 5
+    assert lowest_after(0b1010_0110, 8) == 1
+    assert lowest_after(0b0000_0001, 5) == 0
+
+
+# a barrier that never opens: every lane keeps exactly what its buffering holds
+@pytest.mark.parametrize("structure, held", [
+    (Structure("A", 8, 2), 10),
+    (Structure("A", 16, 2), 18),
+    (Structure("B", 8, 4), 12),
+    (Structure("C", 8, 2), 9),
+    (Structure("C", 16, 3), 17),
+    (Structure("C", 32, 2), 33),
+])
+def test_held_barrier_fills_the_lane(structure, held):
+    result = simulate_lanes(structure, rate=0.75, paced=True, words=2400, seed=1, hold=(0, 10**6))
+    assert result["held"] == held
+    assert result["lost"] == result["offered"] - held * throughput.pkg.LANES
+
+
+def test_release_loses_words_at_sustained_rate():
+    result = simulate_lanes(RELEASE, rate=0.75, words=100_000, seed=1)
+    assert result["lost"] > 0
+
+
+def test_queues_keep_every_word_at_sustained_rate():
+    result = simulate_lanes(QUEUES, rate=0.75, words=200_000, seed=1)
+    assert result["lost"] == 0
+    assert result["rate"] == pytest.approx(5.0, abs=0.05)
+
+
+def test_markers_follow_the_sub_frames():
+    for structure in (RELEASE, DEEP, QUEUES):
+        result = simulate_lanes(structure, rate=0.4, words=4 * 8 * 2050 + 6000, seed=2)
+        assert result["lost"] == 0
+        assert result["markers"] == 4
+
+
+def test_saturated_release_matches_the_window_model():
+    lanes = simulate_lanes(RELEASE, saturated=True, cycles=40_000, warmup=2_000, seed=1, frame_words=10**9)
+    window = throughput.simulate(throughput.WINDOW, throughput.PARALLEL, throughput.pkg.BANK_CREDITS,
+                                 0.0, False, 38_000, 2_000, 1)
+    assert lanes["markers"] == 0
+    assert lanes["rate"] == pytest.approx(window, abs=0.1)
+
+
+def test_onset_bracket():
+    onset, runs = throughput.loss_onset(RELEASE, 50_000, 1)
+    assert onset is not None and onset <= 75
+    assert runs[onset] is True
+    assert runs.get(onset - 1) is False
+
+
+def test_legacy_table_runs(capsys):
+    assert throughput.main(["--cycles", "300", "--warmup", "50"]) == 0
+    assert "parallel second" in capsys.readouterr().out
+
+
+# as built: hits of S+1 may pass the end-of-S marker, hits of S never
+@pytest.mark.parametrize("structure", [Structure("C", 32, 2), Structure("C", 8, 2)])
+def test_parity_rule_orders_hits_and_markers(structure):
+    trace = []
+    result = simulate_lanes(structure, rate=0.8, words=6 * 8 * 2200, seed=1, subframe_cycles=2733, trace=trace)
+    markers = {frame: cycle for cycle, kind, frame, _ in trace if kind == "marker"}
+    assert result["markers"] == len(markers) >= 4
+    assert all(left == 0 for _, kind, _, left in trace if kind == "marker")
+
+    early = 0
+    for cycle, kind, frame, _ in trace:
+        if kind != "hit":
+            continue
+        assert cycle not in markers.values()
+        if frame in markers:
+            assert cycle < markers[frame]
+        if frame - 1 in markers and cycle < markers[frame - 1]:
+            early += 1
+    assert early > 0

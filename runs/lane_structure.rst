@@ -1,0 +1,425 @@
+Lane buffering and allocation structures
+========================================
+
+Each lane is buffered by a 32-word lane FIFO, a head register and eight
+per-bank queues of two hits (structure C), and its end markers follow the
+parity rule below. Release 1.0, with a two-entry window behind an 8-word
+FIFO, lost lane words at the sustained rate when the lanes never wait. This
+record gives the lane model's figures for the structures compared, the
+changes made to the model to match the RTL as built, and the model against
+the RTL. Every figure is a model figure from ``model/throughput.py`` unless
+it is marked as RTL.
+
+Model
+-----
+
+The model steps in core cycles, with ``clk_tdc`` edges placed by an exact
+100/120 phase accumulator. The lane port and lane FIFO follow the RTL,
+including the registered ``tdc_ready`` and the two-flop pointer
+synchronizers. A word offered while ``tdc_ready`` is 0 is counted as lost,
+and a lost end marker is offered again at the next edge in place of the
+inference at the head. Each lane offers a word in each ``clk_tdc`` cycle
+with probability p (Bernoulli), or at exactly p with the lanes an eighth of
+a word apart (paced) or together (aligned). Banks are uniform. Every lane
+offers its end marker in the last cycle of each sub-frame of 2,733
+``clk_tdc`` cycles, at every rate, as in the RTL run. The saturated runs
+count 2,049 hits and the marker per lane instead, because their lanes wait.
+
+The bank side has eight credits per bank, a round trip of 7 cycles for
+banks 4 to 7 and 6 for the others, and one word per cycle out of each bank
+queue. The pass for S starts 5 cycles after both banks of the quadrant have
+taken the marker. The barrier lets a word of S leave 11 cycles after the
+last quadrant has finished the pass for S-2.
+
+The structures are these:
+
+* A, release 1.0: two-entry window and the allocator with the second
+  iteration beside the first.
+* B: four-entry window in which a hit may pass older hits of its sub-frame
+  for other banks, one separable iteration.
+* C: a head register per lane sends each hit into the lane's queue for its
+  bank if that queue had room at the start of the cycle. Each bank grants
+  round robin one lane whose queue for it holds a hit, so a lane can send
+  to several banks in one cycle.
+
+Two end-marker rules are modelled for C:
+
+* Markers through the queues, as first studied. The head puts the end
+  marker into all eight of its lane's queues at once, and the end-of-S
+  marker goes to the banks when all 64 queue heads hold it.
+* Parity rule, as built. The head consumes the end marker and increments
+  the lane's lead. A lane is done with S once its lead is at least 1 and
+  none of its queues holds a hit of S's parity. When all eight lanes are
+  done the marker is pending, from the next cycle no hit is granted, and
+  the marker goes to all eight banks in one cycle once every bank has a
+  credit. Hits of S+1 may reach a bank ahead of the end-of-S marker. The
+  head takes no word two sub-frames ahead of the next marker.
+
+Changes since the first study
+-----------------------------
+
+The first study modelled C with markers through the queues. There, a lane
+that ends its sub-frame first holds its next sub-frame's hits behind the
+marker in every queue until the last lane ends. The RTL was built with the
+parity rule instead, so the parity rule is now the model's default for C
+and the first rule is kept as ``--markers queues``. The two rules lose the
+same number of words at p = 0.75 from FIFO 8 with queues of 4 upwards, and
+they have the same loss onset at every size. The parity rule loses 76 fewer
+words at FIFO 8 with queues of 2, and its saturated rate is 0.04 to 0.11
+events per core cycle higher, because hits of S+1 no longer wait behind a
+marker in the queues.
+
+The model's pass took every ninth cycle of its banks for 810 cycles, which
+is harsher than the RTL. It now follows the RTL's rule. The pass reads in a
+bank cycle in which no hit leaves the bank queue, and after 8 cycles of
+hits in a row it takes the next cycle while it has a read due. Its reads
+start after the 131 cycles of slot evaluation and come at most every other
+cycle per bank, on an even schedule that ends an unloaded pass after 810
+cycles (256 reads per bank, then 10 cycles to the end of the pass). Under
+load the pass lasts longer. Pass writes are left out, because with uniform
+pixels no acquisition slot reaches its threshold of 8 and no pixel is
+tracked. The new rule lowered every Bernoulli loss count at 0.75 that was
+not 0, release 1.0's from 82,000 to 80,336 words and the others by 1% to
+24%. The old rule is kept as ``--pass-rule ninth``.
+
+Sub-frames lasted 2,050 / p ``clk_tdc`` cycles in the first study. They now
+last 2,733 cycles at every rate, as in the RTL run. Both give 2,733 cycles
+at p = 0.75, so only the loss onsets and the runs at other rates are
+affected. Together the two changes raised some onsets by 0.01 to 0.05 and
+left the others unchanged.
+
+Results
+-------
+
+Loss counts are over 10^7 lane words at p = 0.75, which offers 5.0 events
+per core cycle, with seed 1. The saturated rate is in events per core
+cycle. The loss onset is the lowest p, in steps of 0.01, at which a
+Bernoulli run of 10^7 words loses a word. The search runs 0.75 and 1.00
+first and bisects between them, or bisects from 0.50 up when 0.75 already
+loses. Flops count the lane port, FIFO, window or head and queues, and the
+round-robin pointers. The area adds a 2:1 multiplexer per flop and the read
+multiplexers, with ``sg13g2_dfrbpq_1`` and ``sg13g2_mux2_1`` from the
+typical library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - end markers
+     - saturated
+     - lost, Bernoulli
+     - lost, paced
+     - lost, aligned
+     - loss onset
+     - flops
+     - area (mm2)
+   * - A, FIFO 8 (release 1.0)
+     - window
+     - 5.645
+     - 80,336
+     - 25,073
+     - 28,130
+     - below 0.50
+     - 2,976
+     - 0.23
+   * - A, FIFO 16
+     - window
+     - 5.669
+     - 897
+     - 118
+     - 107
+     - 0.62
+     - 4,832
+     - 0.39
+   * - A, FIFO 32
+     - window
+     - 5.666
+     - 0
+     - 0
+     - 0
+     - 0.77
+     - 8,480
+     - 0.70
+   * - B, FIFO 8
+     - window
+     - 5.520
+     - 26,198
+     - 4,154
+     - 4,513
+     - 0.54
+     - 3,624
+     - 0.31
+   * - B, FIFO 16
+     - window
+     - 5.523
+     - 547
+     - 31
+     - 33
+     - 0.68
+     - 5,480
+     - 0.47
+   * - B, FIFO 32
+     - window
+     - 5.523
+     - 0
+     - 0
+     - 0
+     - 0.77
+     - 9,128
+     - 0.78
+   * - C, FIFO 8, queues of 2
+     - parity rule
+     - 6.355
+     - 5,262
+     - 1,527
+     - 1,854
+     - below 0.50
+     - 5,616
+     - 0.43
+   * - C, FIFO 8, queues of 3
+     - parity rule
+     - 6.505
+     - 472
+     - 108
+     - 175
+     - 0.57
+     - 7,088
+     - 0.56
+   * - C, FIFO 8, queues of 4
+     - parity rule
+     - 6.571
+     - 44
+     - 7
+     - 22
+     - 0.62
+     - 8,560
+     - 0.68
+   * - C, FIFO 16, queues of 2
+     - parity rule
+     - 6.482
+     - 39
+     - 0
+     - 7
+     - 0.62
+     - 7,472
+     - 0.59
+   * - C, FIFO 16, queues of 3
+     - parity rule
+     - 6.577
+     - 13
+     - 0
+     - 0
+     - 0.74
+     - 8,944
+     - 0.71
+   * - C, FIFO 16, queues of 4
+     - parity rule
+     - 6.614
+     - 6
+     - 0
+     - 0
+     - 0.75
+     - 10,416
+     - 0.84
+   * - C, FIFO 32, queues of 2 (as built)
+     - parity rule
+     - 6.537
+     - 0
+     - 0
+     - 0
+     - 0.84
+     - 11,120
+     - 0.90
+   * - C, FIFO 32, queues of 3
+     - parity rule
+     - 6.624
+     - 0
+     - 0
+     - 0
+     - 0.84
+     - 12,592
+     - 1.02
+   * - C, FIFO 32, queues of 2
+     - through the queues
+     - 6.426
+     - 0
+     - 0
+     - 0
+     - 0.84
+     - 11,312
+     - 0.91
+   * - C, FIFO 32, queues of 3
+     - through the queues
+     - 6.573
+     - 0
+     - 0
+     - 0
+     - 0.84
+     - 12,912
+     - 1.05
+
+The targets are no lost word at p = 0.75 and a loss onset of 0.80 or
+above. Every C row delivers 4.996 to 4.999 hits per core cycle at 0.75 and
+5.194 to 5.199 at 0.78, and release 1.0 delivers 4.959 at 0.75. The
+structure as built also loses no word at 0.75 and 0.80 with seeds 2 and 3.
+With counted sub-frames (``--counted-frames``), in which independent
+Bernoulli lanes drift apart without bound, it loses 42,459 words at 0.75
+from core cycle 1,231,911. With markers through the queues the same run
+loses 2,157,648 words from the first sub-frame end, which is the case that
+the parity rule was built for.
+
+Model against RTL
+-----------------
+
+The RTL figures come from the RTL run ``scripts/lane_rate.sh`` (Verilator,
+10^7 lane words, seed 1, Bernoulli lanes that all end each sub-frame in the
+same ``clk_tdc`` cycle every 2,733 cycles). The model runs the same traffic
+with its own random numbers, the parity rule and the RTL's pass rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - p
+     - lost, RTL
+     - lost, model seed 1
+     - lost, model seeds 2 and 3
+   * - A, FIFO 8 (release 1.0)
+     - 0.75
+     - 80,255
+     - 80,336
+     -
+   * - C, FIFO 8, queues of 4
+     - 0.75
+     - 40
+     - 44
+     -
+   * - C, FIFO 16, queues of 2, 3, 4
+     - 0.75
+     - 21, 3, 0
+     - 39, 13, 6
+     - 14 and 34, 1 and 0, 0 and 0
+   * - C, FIFO 16, queues of 2, 3, 4
+     - 0.80
+     - 125, 24, 1
+     - 136, 22, 3
+     -
+   * - C, FIFO 32, queues of 2 (as built)
+     - 0.75, 0.79, 0.80, 0.81, 0.82
+     - 0 at each
+     - 0 at each
+     - 0 at 0.75 and 0.80
+   * - C, FIFO 32, queues of 2 (as built)
+     - 0.83
+     - 2
+     - 0
+     - 0 and 2
+   * - C, FIFO 32, queues of 2 (as built)
+     - 0.84
+     - 0
+     - 23
+     - 0 and 13
+   * - C, FIFO 32, queues of 2 (as built)
+     - 0.85
+     - 13
+     - 0
+     - 4 and 1
+
+The two agree within the spread between seeds. At FIFO 16 and p = 0.75
+the model's seed 1 loses more than the RTL. One burst near core cycle
+397,170 of that seed costs queues of 3 nine of their 13 words and queues of
+4 five of their 6. Seeds 2 and 3 give counts on both sides of the RTL's. For the structure as built,
+the RTL and the model both lose a few words at some rates between 0.83 and
+0.85 and none at others. The first loss falls at 0.83 to 0.85 depending on
+the seed, in the model as in the RTL. Seed 1 of the model loses 7 words at
+0.86.
+
+Chosen structure
+----------------
+
+C with queues of 2 behind a 32-word lane FIFO, with the parity rule, is
+chosen for the following reasons:
+
+* Loss onset. It loses no word at 0.75 or from 0.79 to 0.82 in either the
+  RTL or the model, and its first loss among the rates run is at 0.83 in
+  the RTL and 0.84 in the model. A and B with a 32-word FIFO lose from
+  0.77. Every 16-word C loses words at 0.80 in the RTL, and with queues of
+  2 and 3 at 0.75 as well.
+* Area. It is the smallest configuration that meets both targets. Queues
+  of 3 add 1,472 flops (0.12 mm2) and give the same onset in the model.
+  Note that the FIFO flops alone (32 x 28 bits per lane) take about
+  0.6 mm2 of the 0.90 mm2, and that the north band was planned for about
+  2,900 flops of lane buffering.
+* Loop depth. The allocation loop of C (queue head valid flag and bank
+  ready flag, arbitration over 8 lanes, queue pop, next head) is local to
+  one bank and about 11 gate levels deep, against about 22 for A. The
+  pending marker adds no level to it, because the flag that blocks the
+  grants is registered.
+
+Barrier hold
+------------
+
+While the barrier holds S, each lane of the structure as built holds 33
+words of S, 32 in the FIFO and one in the head register. The model holds
+sub-frame 0 or 3 at a stepped wait with paced lanes at 0.75 and finds the
+longest wait with no loss::
+
+    C, queues of 2, FIFO 32, parity rule  sub-frame 3, seeds 1 to 4   384.8  384.2  377.5  377.5 ns
+    C, queues of 2, FIFO 32, parity rule  sub-frame 0, seeds 1 to 4   324.8  357.5  384.2  384.2 ns
+
+They equal the figures found with the first rule. In the shorter runs no
+lane held more than 27 to 30 words of S when the first word was lost, so
+the loss came after the release, while all eight lanes drained their held
+words together. The best runs stay 8 ns, about one core cycle, below the
+393 ns that the specification derives from the buffer count (section "Lane
+buffering"), and the difference was not traced.
+
+Commands
+--------
+
+All runs are from the repository root with Python 3.11, seed 1 unless
+given, and five worker processes. A run of 10^7 words takes about 40 s,
+and the table takes 26 minutes.
+
+.. code-block:: sh
+
+    # every structure, both marker rules for C
+    python3 model/throughput.py table --words 10000000 --seed 1 --workers 5
+
+    # structure as built, seed 1 at R from 0.79 to 0.86, seeds 2 and 3 at 0.75, 0.80 and 0.83 to 0.85
+    python3 model/throughput.py run --structure C --fifo 32 --entries 2 --rate R --seed S
+    python3 model/throughput.py run --structure C --fifo 32 --entries 2 --rate 0.75 --counted-frames
+
+    # 16-word FIFO, E from 2 to 4
+    python3 model/throughput.py run --structure C --fifo 16 --entries E --rate 0.80
+    python3 model/throughput.py run --structure C --fifo 16 --entries E --rate 0.75 --seed S
+    python3 model/throughput.py run --structure C --fifo 16 --entries E --rate 0.75 --pass-rule ninth
+
+    # old pass rule
+    python3 model/throughput.py onset --structure C --fifo 32 --entries 2 --pass-rule ninth
+
+    # barrier hold, F of 0 and 3, S from 1 to 4
+    python3 model/throughput.py hold --structure C --fifo 32 --entries 2 --frame F --seed S
+
+With the old pass rule the 16-word C rows lose 45, 16 and 10 words at 0.75
+and the structure as built has an onset of 0.85. With ``--markers queues
+--pass-rule ninth --subframe-cycles 0`` the model gives the first study's
+figures again, for example 82,000 lost words for release 1.0, 46 for C with
+FIFO 16 and queues of 2, and an onset of 0.82 for C with FIFO 32 and queues
+of 2.
+
+Not run or not checked
+----------------------
+
+* No RTL was run for this record. The RTL figures are quoted from the RTL
+  run, and the loop depths are estimates that were not synthesized.
+* The pass's read schedule is fitted to the 810-cycle pass of the bench
+  bring-up, not derived from the result FIFO's reservations in the RTL.
+* The barrier latency of 11 cycles and the pass start 5 cycles after the
+  marker are taken from the RTL's register chain, not measured.
+* The onset search bisects and assumes that losses rise with p, which does
+  not hold near the onset. Only seed 1 was searched.
+* The model counts the end markers among its 10^7 words, and the RTL run
+  counts only hits. The difference is 0.05% of the words.
+* FIFO depths between 16 and 32 were not run, since the Gray pointers need
+  a power of two.
