@@ -36,6 +36,8 @@ class Traffic:
     silent: tuple = ()
     # hits of each lane in a fixed order, in place of hits spread at random
     lanes: list = None
+    # every lane opens the sub-frame with an empty shot
+    empty_first: bool = False
 
 
 def echo_target(rng, coarse):
@@ -55,9 +57,10 @@ def scene(rng, echoes, number, background, jitter=2):
     return hits
 
 
-def shot_words(rng, parity, hits):
-    cuts = sorted(rng.randint(0, len(hits)) for _ in range(SHOTS - 1))
-    bounds = [0] + cuts + [len(hits)]
+def shot_words(rng, parity, hits, empty_first=False):
+    first = 1 if empty_first else 0
+    cuts = sorted(rng.randint(0, len(hits)) for _ in range(SHOTS - 1 - first))
+    bounds = [0] * (first + 1) + cuts + [len(hits)]
     words = []
     for shot in range(SHOTS):
         part = [model.lane_word(parity, pkg.KIND_HIT, pixel, range_bin) for pixel, range_bin in hits[bounds[shot]:bounds[shot + 1]]]
@@ -99,7 +102,7 @@ def lane_streams(rng, traffic):
         for hit in frame.hits:
             shares[rng.choice(carriers)].append(hit)
         for lane in range(pkg.LANES):
-            lanes[lane].extend(shot_words(rng, number & 1, shares[lane]))
+            lanes[lane].extend(shot_words(rng, number & 1, shares[lane], frame.empty_first))
     return lanes
 
 
@@ -125,24 +128,59 @@ def pick_pixels(rng, count, share):
 
 # cases
 
+def sustained_hits(rng, targets, count, dark=()):
+    hits = []
+    while len(hits) < count:
+        pixel = rng.randrange(model.PIXELS)
+        if model.split_pixel(pixel)[0] in dark:
+            continue
+        if rng.random() < 0.85:
+            range_bin = targets[pixel] + rng.randint(-6, 6)
+        else:
+            range_bin = rng.randrange(RANGE_BINS)
+        hits.append((pixel, range_bin))
+    return hits
+
+
+# The testbench's lanes that never wait deal these hits out by time, and use about 97.5% of each sub-frame's hits, so
+# that a sustained sub-frame still carries more than 16,400. A warm-up sub-frame then lasts about 1,600 core cycles at
+# 0.78 word per clk_tdc cycle and lane, longer than the filter pass of the sub-frame before it.
+WARM_UP_HITS = 8600
+SUSTAINED_HITS = 17000
+
+
 def case_workload(rng):
     targets = [echo_target(rng, rng.randrange(1, 63)) for _ in range(model.PIXELS)]
-    sizes = [1000, 1000] + [16400] * 6
-    traffic = []
-    for hits_in_frame in sizes:
-        hits = []
-        for _ in range(hits_in_frame):
-            pixel = rng.randrange(model.PIXELS)
-            if rng.random() < 0.85:
-                range_bin = targets[pixel] + rng.randint(-6, 6)
-            else:
-                range_bin = rng.randrange(RANGE_BINS)
-            hits.append((pixel, range_bin))
-        traffic.append(Traffic(hits))
-    notes = ("Two warm-up sub-frames of 1,000 hits are followed by six sustained sub-frames of 16,400 hits. "
-             "Pixels are uniform over all 2,048. Each pixel has one echo at a fixed range, which takes 85% of its hits "
-             "within 6 bins, and the other 15% are uniform over the range. Every lane carries 8 shots in every sub-frame. "
-             "The sustained window for the throughput figure is sub-frames 2 to 7.")
+    sizes = [WARM_UP_HITS] * 2 + [SUSTAINED_HITS] * 6
+    traffic = [Traffic(sustained_hits(rng, targets, size)) for size in sizes]
+    notes = (f"Two warm-up sub-frames of {WARM_UP_HITS:,} hits are followed by six sustained sub-frames of "
+             f"{SUSTAINED_HITS:,} hits. Pixels are uniform over all 2,048. Each pixel has one echo at a fixed range, which "
+             "takes 85% of its hits within 6 bins, and the other 15% are uniform over the range. Every lane carries 8 "
+             "shots in every sub-frame. The runs with lanes that never wait take only the hits of each sub-frame from "
+             "this case and deal them out to the lanes by time, with the shot and sub-frame ends at fixed clk_tdc "
+             "cycles. A warm-up sub-frame then lasts longer than the filter pass of the sub-frame before it, so the "
+             "barrier holds no lane. The sustained window for the throughput figure is sub-frames 2 to 7.")
+    return traffic, notes
+
+
+DARK_FIRST = 3
+
+
+def case_dark_zones(rng):
+    targets = [echo_target(rng, rng.randrange(1, 63)) for _ in range(model.PIXELS)]
+    traffic = [Traffic(sustained_hits(rng, targets, WARM_UP_HITS)) for _ in range(2)]
+    traffic.append(Traffic(sustained_hits(rng, targets, SUSTAINED_HITS)))
+    for quadrant in range(pkg.QUADS):
+        lit_hits = SUSTAINED_HITS * (pkg.QUADS - 1) // pkg.QUADS
+        traffic.append(Traffic(sustained_hits(rng, targets, lit_hits, dark=(quadrant,))))
+    traffic += [Traffic(sustained_hits(rng, targets, SUSTAINED_HITS)) for _ in range(2)]
+    last_dark = DARK_FIRST + pkg.QUADS - 1
+    notes = (f"Traffic as in case workload, over {len(traffic)} sub-frames: two warm-up sub-frames of {WARM_UP_HITS:,} "
+             f"hits, then sustained sub-frames of {SUSTAINED_HITS:,} hits, except that in sub-frame {DARK_FIRST} + q "
+             f"(sub-frames {DARK_FIRST} to {last_dark}) the emitter zone of quadrant q is dark. Such a sub-frame carries "
+             f"{SUSTAINED_HITS * 3 // 4:,} hits, uniform over the other three quadrants. The testbench deals them out at "
+             "three quarters of the lane rate, so that the sub-frame lasts as long as a lit one. Quadrant q can stop "
+             "in its dark sub-frame once its filter pass of the sub-frame before has ended.")
     return traffic, notes
 
 
@@ -277,18 +315,27 @@ def case_quad_reset(rng):
 
 def case_lane_bound(rng):
     frames = 25
-    pixels = 40
+    pixels = 54
+    lit = range(1, pkg.QUADS)
     echoes = []
-    for quadrant in range(pkg.QUADS):
+    for quadrant in lit:
         for local in range(pixels):
             pixel = model.join_pixel(quadrant, local)
             echoes.append(Echo(pixel, echo_target(rng, rng.randrange(2, 62)), 12))
-    traffic = [Traffic(scene(rng, echoes, number, 240)) for number in range(frames)]
-    notes = (f"{frames} sub-frames of about 2,150 hits. Local pixels 0 to {pixels - 1} of every quadrant carry one echo "
-             "of about 12 hits per sub-frame from the start, over 240 uniform background hits. The scan reaches them in "
-             "order, so every pass spawns two tracks per quadrant and the results grow by 8 per sub-frame up to "
-             f"{pixels * pkg.QUADS}, so that with clk_out stopped the 512-word output FIFO fills within a few sub-frames "
-             "and the barrier holds the lanes.")
+    traffic = []
+    for number in range(frames):
+        hits = scene(rng, echoes, number, 0)
+        hits += [(model.join_pixel(rng.choice(lit), rng.randrange(model.QUAD_PIXELS)), rng.randrange(RANGE_BINS))
+                 for _ in range(240)]
+        rng.shuffle(hits)
+        traffic.append(Traffic(hits, empty_first=True))
+    notes = (f"{frames} sub-frames of about 2,200 hits. Quadrant 0 is dark. Local pixels 0 to {pixels - 1} of quadrants "
+             "1 to 3 carry one echo of about 12 hits per sub-frame from the start, over 240 background hits uniform over "
+             "those quadrants. The scan reaches them in order, so every pass spawns two tracks in each of them and the "
+             f"results grow by 6 per sub-frame up to {pixels * len(lit)}, so that with clk_out stopped the 512-word output "
+             "FIFO fills within a few sub-frames and the barrier holds the lanes. Every lane opens every sub-frame with an "
+             "empty shot, so that while the barrier holds a sub-frame every lane's head holds a shot-end marker, and "
+             "quadrant 0, which has no work, can stop.")
     return traffic, notes
 
 
@@ -408,9 +455,11 @@ CASES_BY_NAME = {
     "scan": (case_scan, 10),
     "passing": (case_passing, 11),
     "lane_bound": (case_lane_bound, 12),
+    "dark_zones": (case_dark_zones, 13),
 }
 
 CASE_CONFIGS = {"scan": SCAN_CONFIG}
+RESET_VARIANTS = {"quad_reset": range(2, 15)}
 
 
 def write_hex(path, values, digits):
@@ -431,9 +480,9 @@ def variants(name, config):
     base = model.default_schedule(config)
     if name == "commit":
         return {f"commit_at_{first}": (base + [Activation(first, SECOND_CONFIG, 2)], ()) for first in range(3, 13)}
-    if name == "quad_reset":
+    if name in RESET_VARIANTS:
         return {f"reset_q{quadrant}_cold_{first}": (base, (QuadReset(quadrant, first),))
-                for quadrant in range(pkg.QUADS) for first in range(2, 15)}
+                for quadrant in range(pkg.QUADS) for first in RESET_VARIANTS[name]}
     return {}
 
 
@@ -476,7 +525,8 @@ def case_text(name, seed, notes, lanes, frames, expect, config):
         f"{results} results and {len(frames)} trailers.",
         f"config.hex is 0x{config.word():010x}, written and committed before the first lane word, so every trailer "
         "shows configuration generation 1 unless a variant says otherwise.",
-        "Lane drop flags are 0 in the trailers of the expect files and are masked by the testbench.",
+        "Lane drop flags are 0 in the trailers of the expect files. The testbench sets those that its own record of "
+        "dropped and flagged words predicts, and masks those that it cannot predict.",
     ]
     if name == "commit":
         lines += [
@@ -485,11 +535,13 @@ def case_text(name, seed, notes, lanes, frames, expect, config):
             "generation 2. expect_commit_at_S.hex is the stream in which sub-frames S and later use it, for S from 3 to 12. "
             "The testbench picks S as the first trailer with generation 2.",
         ]
-    if name == "quad_reset":
+    if name in RESET_VARIANTS:
+        first = RESET_VARIANTS[name]
         lines += [
             "",
             "expect_reset_qQ_cold_R.hex is the stream of a run in which quadrant Q restarts cold (tracks, counts, slots, "
-            "tracked map and scan pointer at their reset values) from sub-frame R, for R from 2 to 14. R is the last "
+            f"tracked map and scan pointer at their reset values) from sub-frame R, for R from {first[0]} to {first[-1]}. "
+            "R is the last "
             "sub-frame after the reset whose trailer flags Q as lost, the first that Q finished itself after its reset. "
             "Sub-frames before R are as in expect.hex, "
             "with 0 in the quadrant lost flags. In every sub-frame whose trailer flags Q, the results of Q seen on the "

@@ -1,17 +1,23 @@
 `timescale 1ns / 1ps
 
 // runs
-//   +test=workload       sustained workload, events_per_cycle, then second words past a hot bank
+//   +test=workload       sustained workload on lanes that never wait: events_per_cycle, lane_words_dropped,
+//                        lane_wait_cycles
+//   +test=lane_overload  lanes that never wait offered past the loss-free rate, every loss flagged and counted
 //   +test=acquire        acquisition from cold, then case retire under two timings
-//   +test=backpressure   marker-only lane, uneven quadrants, long stream stalls, saturated banks
+//   +test=backpressure   marker-only lane, uneven quadrants, long stream stalls, saturated banks, hits past a
+//                        hot bank
 //   +test=registers      register access, rst_n in both clk_cfg phases, commit during traffic
 //   +test=resets         stopped quadrant reset, reset at end markers, rst_tdc_n, rst_out_n
 //   +test=resets_rst_n   quadrant resets, rst_n in mid-traffic
 //   +test=lane_errors    corrupted and lost end markers
 //   +test=stops          stop and restart of six domains, restart_cycles_max
 //   +test=scan           a full round of the acquisition scan, passes beside busy banks
-//   +test=lane_bound     10 words per lane at a barrier held by a stopped clk_out, then drops past them
+//   +test=lane_bound     the words a lane holds at a barrier held by a stopped clk_out, then drops past them
 //   +test=restart        each domain's stop and each reset alone, one pass each, for the netlist run
+//
+// lanes that never wait offer the next hit in each clk_tdc cycle with probability +lane_rate (+overload_rate in the
+// overloaded sub-frames of lane_overload), drawn from +seed, and end their shots together at fixed cycles
 //
 // design review cases
 //   R1  workload, backpressure (saturate pass)
@@ -35,6 +41,11 @@ module rte_tb;
   localparam int READY_LIMIT = 4;
   localparam int SUSTAINED_HITS = 16400;
   localparam real SUSTAINED_RATE = 5.0;
+  localparam real LANE_RATE = 0.78;
+  localparam real OVERLOAD_RATE = 0.95;
+  localparam int OVERLOAD_FIRST_SF = 2;
+  localparam int OVERLOAD_LAST_SF = 5;
+  localparam int DARK_FIRST_SF = 3;
   localparam real TDC_PERIOD = 10.0;
   localparam real OUT_PERIOD = 13.333;
   // four credits would hold a bank to 0.67 hits per cycle; a running pass takes one bank cycle in nine
@@ -42,14 +53,15 @@ module rte_tb;
   // a pass takes a bank cycle after eight without one, so its 256 reads and 256 writes in a bank end within
   // 4,608 cycles whatever the hits; 1,000 more cover the slot evaluation, the scan, the merge and the stream
   localparam int PASS_LIMIT = 5608;
-  // a probe lane's head for the hot bank waits behind six or seven lanes that always ask for it, while its second
-  // words pass to a bank that no head asks for, so the lane sends a word in every cycle and is held only by its
-  // clk_tdc rate of 0.833 per core cycle. Without the second iteration its eight words for its own bank go as heads,
-  // and its next head for the hot bank can miss its round-robin turn and wait a further round, so that nine words
+  // A probe lane's hit for the hot bank waits behind six or seven lanes that always ask for it, while its hits for
+  // its own bank, which no other lane asks for, go past it. The lane then sends a word in every cycle and is held
+  // only by its clk_tdc rate of 0.833 per core cycle. When a hit for the hot bank holds the others back, nine words
   // take 13 to 15 cycles (0.6 to 0.69). The bound leaves 4% for clock phases
   localparam real PASSING_RATE = 0.80;
-  // words taken into the lane port, FIFO and window while the barrier holds a sub-frame, and a few more
-  localparam int PASSING_SKIP = 16;
+  // words of a sub-frame that a lane takes while the barrier holds it
+  localparam int HELD_WORDS = 33;
+  // the words taken while the barrier holds a sub-frame, and a few more
+  localparam int PASSING_SKIP = HELD_WORDS + 6;
   localparam int PASSING_FIRST_SF = 2;
 
   localparam int MODE_BASE = 0;
@@ -227,6 +239,11 @@ module rte_tb;
   logic [CFG_W:0] config_load [1];
 
   string case_name = "";
+  int pass_subframes = 0;
+  int pass_mode = MODE_BASE;
+  int pass_quad = 0;
+  longint pass_words = 0;
+  string pass_label = "";
   logic [LANE_W-1:0] lane_words [LANES][$];
   logic [RESULT_W-1:0] base_words [$];
   logic [RESULT_W-1:0] variant_words [$];
@@ -236,6 +253,7 @@ module rte_tb;
   int case_subframes = 0;
   int case_inferred = 0;
   longint sf_hits [int];
+  bit [QUADS-1:0] sf_lit [int];
 
   function automatic string case_file(input string name);
     return {case_root, "/", case_name, "/", name};
@@ -316,6 +334,7 @@ module rte_tb;
   function automatic void index_lanes(input int subframes);
     case_inferred = 0;
     sf_hits.delete();
+    sf_lit.delete();
     for (int lane = 0; lane < LANES; lane++) begin
       int sf = 0;
       bit parity = 1'b0;
@@ -335,7 +354,12 @@ module rte_tb;
           break;
         end
         if (is_hit(word)) begin
+          logic [PIXEL_W-1:0] pixel = word[LANE_PIXEL_LSB+:PIXEL_W];
           sf_hits[sf] = sf_hits.exists(sf) ? sf_hits[sf] + 1 : 1;
+          if (!sf_lit.exists(sf)) begin
+            sf_lit[sf] = '0;
+          end
+          sf_lit[sf][{pixel[10], pixel[5]}] = 1'b1;
         end
         if (word[LANE_KIND_LSB+:2] == KIND_SF_END) begin
           sf++;
@@ -375,12 +399,14 @@ module rte_tb;
   bit [LANES-1:0] lane_force = '0;
   bit [LANES-1:0] lane_junk_now = '0;
   bit lane_junk_on_stall = 1'b0;
-  bit lane_junk_unknown = 1'b0;
   logic [LANES-1:0] ready_seen = '0;
+  bit port_reset_seen = 1'b0;
+  bit [LANES-1:0] lane_released = '0;
   bit [LANES-1:0] drive_junk = '0;
   bit [LANES-1:0] drop_pending = '0;
-  bit drops_uncertain = 1'b0;
+  bit [LANES-1:0] drop_pending_unknown = '0;
   int drop_count = 0;
+  int drops_unknown = 0;
   int junk_dropped = 0;
   bit [LANES-1:0] drop_flags [int];
   bit [LANES-1:0] drop_unknown [int];
@@ -388,10 +414,40 @@ module rte_tb;
   int lane_last_accept_cycle [LANES] = '{default: 0};
   longint marker_cycle [int];
 
+  // Lanes that never wait replay words dealt out by time at the start of the pass: each offers the next hit of the
+  // sub-frame with probability lane_rate in each clk_tdc cycle (sf_rate for the sub-frames that it names, scaled by
+  // the share of quadrants that a sub-frame lights), and every lane ends each shot at the same cycle, as the
+  // sensor's shots end on all lanes together.
+  localparam int SHOTS = 8;
+  localparam real POOL_SHARE = 0.975;
+
+  bit lane_random = 1'b0;
+  real lane_rate = LANE_RATE;
+  real sf_rate [int];
+  int lane_seed = 1;
+  int unsigned lane_state [LANES];
+  int lane_time [LANES][$];
+  longint lane_cycle = 0;
+  int pool_short = 0;
+  int dealt_shortest = 0;
+  int dealt_longest = 0;
+  bit drops_allowed = 1'b0;
+
+  // port counts of the pass, and the clk_tdc cycles in which a lane held back a word that was due
+  longint words_offered = 0;
+  longint words_taken = 0;
+  longint words_dropped = 0;
+  longint words_reset_lost = 0;
+  longint wait_cycles = 0;
+  int taken_inferred = 0;
+  logic [LANE_W:0] taken_words [LANES][$];
+
   real window_first_ns = 0.0;
   real window_last_ns = 0.0;
   longint window_hits = 0;
   bit window_all = 1'b0;
+  int window_from_sf = -1;
+  int window_to_sf = -1;
   longint bank_hits [BANKS] = '{default: 0};
   bit record_accepts = 1'b0;
   real accept_ns [LANES][int];
@@ -400,23 +456,51 @@ module rte_tb;
     return !rst_tdc_n || !rst_n;
   endfunction
 
+  function automatic bit in_window(input int sf);
+    if (window_all) begin
+      return 1'b1;
+    end
+    if (window_from_sf >= 0) begin
+      return sf >= window_from_sf && sf <= window_to_sf;
+    end
+    return sf_hits.exists(sf) && sf_hits[sf] >= SUSTAINED_HITS;
+  endfunction
+
+  // a word taken at the port, with the drop flag that it carries by the port's rule
   function automatic void lane_take(input int lane);
     logic [LANE_W-1:0] word = lane_words[lane][lane_pos[lane]];
+    bit flagged = drop_pending[lane];
     int sf;
     if (word[LANE_PARITY_BIT] != lane_parity[lane]) begin
+      if (lane_sf[lane] < pass_subframes) begin
+        taken_inferred++;
+      end
       lane_sf[lane]++;
       lane_parity[lane] = word[LANE_PARITY_BIT];
     end
     sf = lane_sf[lane];
-    if (drop_pending[lane]) begin
+    if (flagged) begin
       drop_count++;
-      drop_pending[lane] = 1'b0;
+      if (!drop_flags.exists(sf)) begin
+        drop_flags[sf] = '0;
+      end
+      drop_flags[sf][lane] = 1'b1;
+    end else if (drop_pending_unknown[lane]) begin
+      drops_unknown++;
+      if (!drop_unknown.exists(sf)) begin
+        drop_unknown[sf] = '0;
+      end
+      drop_unknown[sf][lane] = 1'b1;
     end
+    drop_pending[lane] = 1'b0;
+    drop_pending_unknown[lane] = 1'b0;
+    taken_words[lane].push_back({flagged, word});
+    words_taken++;
     if (is_hit(word)) begin
       logic [PIXEL_W-1:0] pixel = word[LANE_PIXEL_LSB+:PIXEL_W];
       int bank = {pixel[10], pixel[5], pixel[0]};
       bank_hits[bank]++;
-      if (window_all || (sf_hits.exists(sf) && sf_hits[sf] >= SUSTAINED_HITS)) begin
+      if (in_window(sf)) begin
         real accept_ns = $realtime - TDC_PERIOD / 2.0;
         if (window_hits == 0) begin
           window_first_ns = accept_ns;
@@ -440,34 +524,147 @@ module rte_tb;
     lane_last_accept_cycle[lane] = int'(core_cycles);
   endfunction
 
-  function automatic void lane_mark_drop(input int lane, input bit known);
-    int sf = lane_sf[lane];
-    if (!drop_flags.exists(sf)) begin
-      drop_flags[sf] = '0;
-      drop_unknown[sf] = '0;
-    end
-    if (!drop_flags.exists(sf + 1)) begin
-      drop_flags[sf + 1] = '0;
-      drop_unknown[sf + 1] = '0;
-    end
-    if (known) begin
-      drop_flags[sf][lane] = 1'b1;
+  // A word offered with tdc_ready low. While the lane port is in reset it sets no drop flag. Whether one offered
+  // between the release and the first tdc_ready does is left open, so the flag of the lane's next word is not judged.
+  function automatic void lane_miss(input int lane);
+    if (port_reset_seen) begin
+      words_reset_lost++;
+    end else if (!lane_released[lane]) begin
+      words_reset_lost++;
+      drop_pending_unknown[lane] = 1'b1;
     end else begin
-      drop_unknown[sf][lane] = 1'b1;
-      drop_unknown[sf + 1][lane] = 1'b1;
-      drops_uncertain = 1'b1;
+      words_dropped++;
+      drop_pending[lane] = 1'b1;
+      if (!drops_allowed) begin
+        complain($sformatf("lane %0d: word %0d dropped, tdc_ready low", lane, lane_pos[lane]));
+      end
     end
-    drop_pending[lane] = 1'b1;
+    lane_pos[lane]++;
+  endfunction
+
+  // a junk marker is offered only with tdc_ready low, and inside a sub-frame
+  function automatic void lane_mark_drop(input int lane);
+    if (port_reset_seen) begin
+      return;
+    end
+    junk_dropped++;
+    if (lane_released[lane]) begin
+      drop_pending[lane] = 1'b1;
+    end else begin
+      drop_pending_unknown[lane] = 1'b1;
+    end
   endfunction
 
   // evenly paced lanes keep sub-frames in step, as the sensor's frames do: the lane with the most words in a
   // sub-frame runs at lane_percent and the others in proportion, in words per thousand clk_tdc cycles
-  function automatic int lane_rate(input int lane);
+  function automatic int lane_rate_even(input int lane);
     int sf = lane_sf[lane];
     if (sf >= sf_longest.size()) begin
       return lane_percent * 10;
     end
     return lane_percent * 10 * (lane_sf_start[lane][sf + 1] - lane_sf_start[lane][sf]) / sf_longest[sf];
+  endfunction
+
+  // xorshift, one state per lane, so that every pass of a seed offers the same words in the same cycles
+  function automatic bit lane_draw(input int lane, input real chance);
+    int unsigned state = lane_state[lane];
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    lane_state[lane] = state;
+    return real'(state) < chance * 4294967296.0;
+  endfunction
+
+  function automatic void seed_lanes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_state[lane] = 32'(lane_seed) * 32'h9E37_79B9 + 32'(lane + 1) * 32'h85EB_CA6B;
+      if (lane_state[lane] == 0) begin
+        lane_state[lane] = 32'(lane + 1);
+      end
+    end
+  endfunction
+
+  function automatic logic [LANE_W-1:0] marker_word(input int sf, input logic [1:0] kind);
+    logic [LANE_W-1:0] word = '0;
+    word[LANE_PARITY_BIT] = sf[0];
+    word[LANE_KIND_LSB+:2] = kind;
+    return word;
+  endfunction
+
+  // A dark quadrant sends no hits, so its sub-frame lasts as long as a lit one at a lower word rate. Each sub-frame
+  // uses POOL_SHARE of the case's hits on average, so that a lane never runs short of them.
+  function automatic void deal_lanes();
+    logic [LANE_W-1:0] words [LANES][$];
+    int start = 0;
+    pool_short = 0;
+    dealt_shortest = 0;
+    dealt_longest = 0;
+    for (int sf = 0; sf < pass_subframes; sf++) begin
+      logic [LANE_W-1:0] pool [$];
+      int used = 0;
+      int longest = 0;
+      real rate = sf_rate.exists(sf) ? sf_rate[sf] : lane_rate;
+      int duration;
+      if (sf_lit.exists(sf)) begin
+        rate = rate * real'($countones(sf_lit[sf])) / real'(QUADS);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_sf_start[lane][sf + 1] - lane_sf_start[lane][sf] > longest) begin
+          longest = lane_sf_start[lane][sf + 1] - lane_sf_start[lane][sf];
+        end
+      end
+      for (int k = 0; k < longest; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_sf_start[lane][sf] + k < lane_sf_start[lane][sf + 1]) begin
+            logic [LANE_W-1:0] word = lane_words[lane][lane_sf_start[lane][sf] + k];
+            if (is_hit(word)) begin
+              word[LANE_KIND_LSB+:2] = KIND_HIT;
+              pool.push_back(word);
+            end
+          end
+        end
+      end
+      duration = int'(real'(pool.size()) * POOL_SHARE / (real'(LANES) * rate));
+      if (duration < SHOTS) begin
+        duration = SHOTS;
+      end
+      if (dealt_shortest == 0 || duration < dealt_shortest) begin
+        dealt_shortest = duration;
+      end
+      if (duration > dealt_longest) begin
+        dealt_longest = duration;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        int shot = 0;
+        for (int cycle = 0; cycle < duration; cycle++) begin
+          bit draw = lane_draw(lane, rate);
+          if (cycle == (shot + 1) * duration / SHOTS - 1) begin
+            if (shot == SHOTS - 1) begin
+              words[lane].push_back(marker_word(sf, KIND_SF_END));
+            end else if (draw && used < pool.size()) begin
+              logic [LANE_W-1:0] word = pool[used];
+              word[LANE_KIND_LSB+:2] = KIND_HIT_SHOT_END;
+              words[lane].push_back(word);
+              used++;
+            end else begin
+              words[lane].push_back(marker_word(sf, KIND_SHOT_END));
+            end
+            lane_time[lane].push_back(start + cycle);
+            shot++;
+          end else if (draw && used < pool.size()) begin
+            words[lane].push_back(pool[used]);
+            lane_time[lane].push_back(start + cycle);
+            used++;
+          end else if (draw) begin
+            pool_short++;
+          end
+        end
+      end
+      start += duration;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_words[lane] = words[lane];
+    end
   endfunction
 
   function automatic logic [LANE_W-1:0] junk_word(input int lane);
@@ -488,25 +685,33 @@ module rte_tb;
     // outcome of the edge just passed
     for (int lane = 0; lane < LANES; lane++) begin
       if (tdc_valid[lane]) begin
+        words_offered++;
         if (drive_junk[lane]) begin
           if (ready_seen[lane]) begin
             complain($sformatf("lane %0d: junk marker offered while tdc_ready was high", lane));
           end else begin
-            junk_dropped++;
-            lane_mark_drop(lane, !lane_junk_unknown);
+            lane_mark_drop(lane);
           end
         end else if (ready_seen[lane]) begin
           lane_take(lane);
         end else begin
-          complain($sformatf("lane %0d: word %0d dropped, tdc_ready low", lane, lane_pos[lane]));
-          lane_mark_drop(lane, 1'b1);
-          lane_pos[lane]++;
+          lane_miss(lane);
         end
       end
     end
 
+    // a reset of the lane port clears the drop flags pending at its assertion
     ready_seen = tdc_ready;
-    if (tdc_port_reset() && tdc_ready != '0) begin
+    if (tdc_port_reset()) begin
+      if (!port_reset_seen) begin
+        drop_pending = '0;
+      end
+      lane_released = '0;
+    end else begin
+      lane_released |= ready_seen;
+    end
+    port_reset_seen = tdc_port_reset();
+    if (port_reset_seen && tdc_ready != '0) begin
       complain($sformatf("tdc_ready %b during a lane port reset", tdc_ready));
     end
 
@@ -521,9 +726,15 @@ module rte_tb;
         lane_hold[lane] = 1'b0;
         lane_force[lane] = 1'b1;
       end
+      if (lane_active && lane_hold[lane] && lane_pos[lane] < lane_stop[lane]
+          && (!lane_random || lane_time[lane][lane_pos[lane]] <= lane_cycle)) begin
+        wait_cycles++;
+      end
       if (lane_active && !lane_hold[lane] && lane_pos[lane] < lane_stop[lane]) begin
-        if (lane_even) begin
-          lane_credit[lane] += lane_rate(lane);
+        if (lane_random) begin
+          go = lane_force[lane] || lane_time[lane][lane_pos[lane]] <= lane_cycle;
+        end else if (lane_even) begin
+          lane_credit[lane] += lane_rate_even(lane);
           go = lane_force[lane] || lane_credit[lane] >= 1000;
           if (go && lane_credit[lane] >= 1000) begin
             lane_credit[lane] -= 1000;
@@ -532,6 +743,9 @@ module rte_tb;
           go = lane_force[lane] || lane_percent >= 100 || $urandom_range(99) < lane_percent;
         end
         if ((lane_honour || lane_sf[lane] < lane_honour_sf) && !ready_seen[lane]) begin
+          if (go) begin
+            wait_cycles++;
+          end
           go = 1'b0;
           junk = lane_junk_on_stall && junk_fits(lane) && $urandom_range(7) == 0;
         end
@@ -552,6 +766,9 @@ module rte_tb;
       end else begin
         tdc_data[lane*LANE_W+:LANE_W] = '0;
       end
+    end
+    if (lane_active) begin
+      lane_cycle++;
     end
   end
 
@@ -939,17 +1156,43 @@ module rte_tb;
       lane_parity[lane] = 1'b0;
       lane_last_accept_cycle[lane] = 0;
       accept_ns[lane].delete();
+      taken_words[lane].delete();
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_hits[bank] = 0;
     end
     drop_pending = '0;
+    drop_pending_unknown = '0;
     drop_count = 0;
-    drops_uncertain = 1'b0;
+    drops_unknown = 0;
+    junk_dropped = 0;
     drop_flags.delete();
     drop_unknown.delete();
     marker_cycle.delete();
     window_hits = 0;
+    words_offered = 0;
+    words_taken = 0;
+    words_dropped = 0;
+    words_reset_lost = 0;
+    wait_cycles = 0;
+    taken_inferred = 0;
+  endtask
+
+  // lane modes
+  task automatic lanes_never_wait(input real rate);
+    lane_honour = 1'b0;
+    lane_honour_sf = 0;
+    lane_even = 1'b0;
+    lane_random = 1'b1;
+    lane_rate = rate;
+    sf_rate.delete();
+  endtask
+
+  task automatic lanes_wait();
+    lane_honour = 1'b1;
+    lane_honour_sf = 0;
+    lane_random = 1'b0;
+    sf_rate.delete();
   endtask
 
   task automatic clear_stream();
@@ -1034,17 +1277,24 @@ module rte_tb;
   endtask
 
   // pass
-  int pass_subframes = 0;
-  int pass_mode = MODE_BASE;
-  int pass_quad = 0;
-  longint pass_words = 0;
-  string pass_label = "";
 
   task automatic begin_pass_body(input string name, input int subframes, input string label);
     pass_label = label;
     load_case(name);
     pass_subframes = (subframes == 0 || subframes > case_subframes) ? case_subframes : subframes;
     index_lanes(pass_subframes);
+    seed_lanes();
+    lane_cycle = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_time[lane].delete();
+    end
+    if (lane_random) begin
+      deal_lanes();
+      index_lanes(pass_subframes);
+      if (pool_short > 0) begin
+        complain($sformatf("case %s ran short of hits %0d times while the lanes were dealt", name, pool_short));
+      end
+    end
     pass_words = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_stop[lane] = lane_sf_start[lane][pass_subframes];
@@ -1060,6 +1310,10 @@ module rte_tb;
     sink_active = 1'b1;
     $display("pass %s: case %s, %0d sub-frames, %0d lane words, start at core cycle %0d", label, name,
              pass_subframes, pass_words, core_cycles);
+    if (lane_random) begin
+      $display("pass %s: lanes never wait, each offers the next hit in a clk_tdc cycle with probability %0.3f, seed %0d, sub-frames of %0d to %0d clk_tdc cycles",
+               label, lane_rate, lane_seed, dealt_shortest, dealt_longest);
+    end
     lane_active = 1'b1;
   endtask
 
@@ -1075,32 +1329,377 @@ module rte_tb;
     end
   endtask
 
+  // a lost end marker of the last sub-frame leaves that sub-frame open, so the count follows the words taken
   task automatic end_pass_body();
     int saved_mode = sink_mode;
-    wait_trailers(pass_subframes, pass_words + 20000);
+    int subframes = pass_subframes;
     while (!lanes_done()) begin
       @(negedge clk_core);
     end
+    if (!pass_exact()) begin
+      model_split();
+      subframes = model_frames < pass_subframes ? model_frames : pass_subframes;
+    end
+    wait_trailers(subframes, pass_words + 20000);
     sink_mode = SINK_ALWAYS;
     repeat (200) @(negedge clk_out);
     sink_mode = saved_mode;
     $display("pass %s: %0d words received, %0d trailers, end at core cycle %0d", pass_label, got_words.size(),
              got_trailers, core_cycles);
-    check_stream(pass_subframes, 1'b0);
-    check_counters();
+    $display("pass %s: lane words offered %0d, taken %0d, dropped %0d, lost in a lane port reset %0d, junk markers %0d, flagged %0d (%0d more not judged), wait cycles %0d",
+             pass_label, words_offered, words_taken, words_dropped, words_reset_lost, junk_dropped, drop_count, drops_unknown,
+             wait_cycles);
+    check_stream(subframes, 1'b0);
+    check_counters(subframes);
   endtask
 
-  task automatic check_counters();
+  function automatic bit pass_exact();
+    return words_dropped == 0 && words_reset_lost == 0;
+  endfunction
+
+  // LANE_DROPS counts flagged words, and a flag that the bench cannot predict may or may not count
+  task automatic check_counters(input int subframes);
     logic [31:0] data;
-    expect_register(REG_LANE_ERRORS, 32'(case_inferred), "LANE_ERRORS");
-    if (!drops_uncertain) begin
-      expect_register(REG_LANE_DROPS, 32'(drop_count), "LANE_DROPS");
+    expect_register(REG_LANE_ERRORS, 32'(taken_inferred), "LANE_ERRORS");
+    axi_read(REG_LANE_DROPS, data);
+    if (data < 32'(drop_count) || data > 32'(drop_count + drops_unknown)) begin
+      complain($sformatf("LANE_DROPS %0d, expected %0d flagged words%s", data, drop_count,
+                         drops_unknown > 0 ? $sformatf(" and up to %0d more", drops_unknown) : ""));
     end
     axi_read(REG_STATUS, data);
-    if (data[31:16] != 16'(pass_subframes - 1) || data[15:8] != 8'hFF || data[0] || data[5:4] != generation[1:0]) begin
+    if (data[31:16] != 16'(subframes - 1) || data[15:8] != 8'hFF || data[0] || data[5:4] != generation[1:0]) begin
       complain($sformatf("STATUS %08h at the end of pass %s", data, pass_label));
     end
   endtask
+
+  // reference model
+  localparam int MODEL_FRAMES = 512;
+  localparam int QUAD_PIXELS = 1 << LOCAL_PIXEL_W;
+  localparam int COUNT_MAX = (1 << CNT_W) - 1;
+  localparam int HIST_MAX = (1 << HIST_W) - 1;
+  localparam int GATE_MAX = (1 << GATE_W) - 1;
+  localparam int MISS_MAX = (1 << MISS_W) - 1;
+  localparam int EARLY0 = 0;
+  localparam int BACKGROUND = 4;
+
+  int model_frames = 0;
+  int model_shots [MODEL_FRAMES][LANES];
+  bit [LANES-1:0] model_errors [MODEL_FRAMES];
+  bit [LANES-1:0] model_drops [MODEL_FRAMES];
+  int model_frame_first [MODEL_FRAMES + 1];
+  int model_hits [];
+  int model_gate [2][QUADS][QUAD_PIXELS][2];
+  bit model_valid [2][QUADS][QUAD_PIXELS][2];
+  int model_miss [QUADS][QUAD_PIXELS][2];
+  int model_count [2][QUADS][QUAD_PIXELS][5];
+  int model_slot [2][QUADS][ACQ_SLOTS];
+  int model_histogram [2][QUADS][ACQ_SLOTS][HIST_BINS];
+  bit model_tracked [QUADS][QUAD_PIXELS];
+  int model_scan [QUADS];
+  logic [RESULT_W-1:0] model_words [$];
+
+  // sub-frames of the taken words, with the design's rule for a lost end marker
+  function automatic void model_split();
+    int finished = MODEL_FRAMES - 1;
+    int hit_frame [$];
+    int hit_value [$];
+    int fill [MODEL_FRAMES];
+    foreach (model_shots[frame, lane]) begin
+      model_shots[frame][lane] = 0;
+    end
+    for (int frame = 0; frame < MODEL_FRAMES; frame++) begin
+      model_errors[frame] = '0;
+      model_drops[frame] = '0;
+      fill[frame] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int number = 0;
+      foreach (taken_words[lane][k]) begin
+        logic [LANE_W-1:0] word = taken_words[lane][k][LANE_W-1:0];
+        logic [1:0] kind = word[LANE_KIND_LSB+:2];
+        if (word[LANE_PARITY_BIT] != number[0]) begin
+          model_errors[number][lane] = 1'b1;
+          number++;
+        end
+        if (number >= MODEL_FRAMES - 1) begin
+          break;
+        end
+        if (taken_words[lane][k][LANE_W]) begin
+          model_drops[number][lane] = 1'b1;
+        end
+        if (kind == KIND_SF_END) begin
+          model_shots[number][lane]++;
+          number++;
+        end else if (kind == KIND_SHOT_END) begin
+          model_shots[number][lane]++;
+        end else begin
+          logic [PIXEL_W-1:0] pixel = word[LANE_PIXEL_LSB+:PIXEL_W];
+          hit_frame.push_back(number);
+          hit_value.push_back({pixel[10], pixel[5], pixel[9:6], pixel[4:0], word[LANE_RANGE_LSB+:RANGE_W]});
+          fill[number]++;
+          if (kind == KIND_HIT_SHOT_END) begin
+            model_shots[number][lane]++;
+          end
+        end
+      end
+      if (number < finished) begin
+        finished = number;
+      end
+    end
+    model_frames = finished;
+
+    // hits sorted by sub-frame
+    model_frame_first[0] = 0;
+    for (int frame = 0; frame < MODEL_FRAMES; frame++) begin
+      model_frame_first[frame + 1] = model_frame_first[frame] + fill[frame];
+      fill[frame] = model_frame_first[frame];
+    end
+    model_hits = new[hit_value.size()];
+    foreach (hit_value[k]) begin
+      model_hits[fill[hit_frame[k]]] = hit_value[k];
+      fill[hit_frame[k]]++;
+    end
+  endfunction
+
+  function automatic void model_cold(input int quad);
+    for (int pixel = 0; pixel < QUAD_PIXELS; pixel++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int echo = 0; echo < 2; echo++) begin
+          model_gate[parity][quad][pixel][echo] = 0;
+          model_valid[parity][quad][pixel][echo] = 1'b0;
+        end
+        for (int index = 0; index < 5; index++) begin
+          model_count[parity][quad][pixel][index] = 0;
+        end
+      end
+      model_miss[quad][pixel][0] = 0;
+      model_miss[quad][pixel][1] = 0;
+      model_tracked[quad][pixel] = 1'b0;
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int slot = 0; slot < ACQ_SLOTS; slot++) begin
+        model_slot[parity][quad][slot] = -1;
+        for (int bin = 0; bin < HIST_BINS; bin++) begin
+          model_histogram[parity][quad][slot][bin] = 0;
+        end
+      end
+    end
+    model_scan[quad] = 0;
+  endfunction
+
+  function automatic void model_count_hit(input int parity, input int hit, input logic [CFG_W-1:0] set);
+    int quad = hit >> (LOCAL_PIXEL_W + RANGE_W);
+    int pixel = (hit >> RANGE_W) & (QUAD_PIXELS - 1);
+    int range_bin = hit & ((1 << RANGE_W) - 1);
+    int width = int'(set[CFG_GATE_WIDTH_LSB+:8]);
+    int index = BACKGROUND;
+    for (int echo = 1; echo >= 0; echo--) begin
+      int gate = model_gate[parity][quad][pixel][echo];
+      if (model_valid[parity][quad][pixel][echo]) begin
+        if (gate - width <= range_bin && range_bin < gate) begin
+          index = EARLY0 + 2 * echo;
+        end else if (gate <= range_bin && range_bin < gate + width) begin
+          index = EARLY0 + 2 * echo + 1;
+        end
+      end
+    end
+    if (model_count[parity][quad][pixel][index] < COUNT_MAX) begin
+      model_count[parity][quad][pixel][index]++;
+    end
+    for (int slot = 0; slot < ACQ_SLOTS; slot++) begin
+      if (model_slot[parity][quad][slot] == pixel) begin
+        int bin = range_bin >> HIST_SHIFT;
+        if (model_histogram[parity][quad][slot][bin] < HIST_MAX) begin
+          model_histogram[parity][quad][slot][bin]++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void model_pass(input int number, input int quad, input logic [CFG_W-1:0] set,
+                                     inout logic [RESULT_W-1:0] results [$]);
+    int parity = number % 2;
+    int other = 1 - parity;
+    int bg_scale = int'(set[CFG_BG_SCALE_LSB+:8]);
+    int gain = int'(set[CFG_GAIN_LSB+:4]);
+    int track_min = int'(set[CFG_TRACK_MIN_LSB+:7]);
+    int miss_limit = int'(set[CFG_MISS_LIMIT_LSB+:4]);
+    int threshold = int'(set[CFG_ACQ_THRESH_LSB+:8]);
+    int peaks [ACQ_SLOTS][2];
+    int peak_count [ACQ_SLOTS];
+    bit taken [QUAD_PIXELS];
+
+    // slot peaks
+    for (int slot = 0; slot < ACQ_SLOTS; slot++) begin
+      int first = 0;
+      int second = -1;
+      peak_count[slot] = 0;
+      if (model_slot[parity][quad][slot] < 0) begin
+        continue;
+      end
+      for (int bin = 1; bin < HIST_BINS; bin++) begin
+        if (model_histogram[parity][quad][slot][bin] > model_histogram[parity][quad][slot][first]) begin
+          first = bin;
+        end
+      end
+      for (int bin = 0; bin < HIST_BINS; bin++) begin
+        if ((bin - first >= PEAK_SEPARATION || first - bin >= PEAK_SEPARATION)
+            && (second < 0 || model_histogram[parity][quad][slot][bin] > model_histogram[parity][quad][slot][second])) begin
+          second = bin;
+        end
+      end
+      if (model_histogram[parity][quad][slot][first] != 0 && model_histogram[parity][quad][slot][first] >= threshold) begin
+        peaks[slot][0] = first;
+        peak_count[slot] = 1;
+        if (model_histogram[parity][quad][slot][second] != 0
+            && model_histogram[parity][quad][slot][second] >= threshold) begin
+          peaks[slot][1] = second;
+          peak_count[slot] = 2;
+        end
+      end
+      for (int bin = 0; bin < HIST_BINS; bin++) begin
+        model_histogram[parity][quad][slot][bin] = 0;
+      end
+    end
+
+    // steer, miss, retire and spawn
+    for (int pixel = 0; pixel < QUAD_PIXELS; pixel++) begin
+      int background = model_count[parity][quad][pixel][BACKGROUND];
+      int bgsub = (background * bg_scale) >> BG_SHIFT;
+      int gates [2] = '{0, 0};
+      bit valid [2] = '{1'b0, 1'b0};
+      int miss [2] = '{0, 0};
+      int amplitude [2] = '{0, 0};
+      int next_echo = 0;
+      logic [PIXEL_W-1:0] address;
+      logic [RESULT_W-1:0] word;
+      if (bgsub > COUNT_MAX) begin
+        bgsub = COUNT_MAX;
+      end
+      for (int echo = 0; echo < 2; echo++) begin
+        int early;
+        int late;
+        int misses;
+        int step;
+        int gate;
+        if (!model_valid[other][quad][pixel][echo]) begin
+          continue;
+        end
+        early = model_count[parity][quad][pixel][EARLY0 + 2 * echo] - bgsub;
+        late = model_count[parity][quad][pixel][EARLY0 + 2 * echo + 1] - bgsub;
+        early = early < 0 ? 0 : early;
+        late = late < 0 ? 0 : late;
+        misses = 0;
+        if (early + late < track_min) begin
+          misses = model_miss[quad][pixel][echo] + 1;
+          misses = misses > MISS_MAX ? MISS_MAX : misses;
+        end
+        if (misses >= miss_limit) begin
+          continue;
+        end
+        step = ((late - early) * gain) >>> GAIN_SHIFT;
+        gate = model_gate[other][quad][pixel][echo] + step;
+        gates[echo] = gate < 0 ? 0 : (gate > GATE_MAX ? GATE_MAX : gate);
+        valid[echo] = 1'b1;
+        miss[echo] = misses;
+        amplitude[echo] = early + late;
+      end
+      for (int slot = 0; slot < ACQ_SLOTS; slot++) begin
+        if (model_slot[parity][quad][slot] == pixel) begin
+          for (int peak = 0; peak < peak_count[slot]; peak++) begin
+            while (next_echo < 2 && valid[next_echo]) begin
+              next_echo++;
+            end
+            if (next_echo < 2) begin
+              gates[next_echo] = (peaks[slot][peak] << HIST_SHIFT) + (1 << (HIST_SHIFT - 1));
+              valid[next_echo] = 1'b1;
+            end
+          end
+        end
+      end
+      for (int echo = 0; echo < 2; echo++) begin
+        model_gate[parity][quad][pixel][echo] = gates[echo];
+        model_valid[parity][quad][pixel][echo] = valid[echo];
+        model_miss[quad][pixel][echo] = miss[echo];
+      end
+      for (int index = 0; index < 5; index++) begin
+        model_count[parity][quad][pixel][index] = 0;
+      end
+      model_tracked[quad][pixel] = valid[0] || valid[1];
+      if (model_tracked[quad][pixel]) begin
+        address = {quad[1], pixel[8:5], quad[0], pixel[4:0]};
+        word = '0;
+        word[63:62] = TYPE_RESULT;
+        word[RES_SF_LSB+:3] = number[2:0];
+        word[RES_PIXEL_LSB+:PIXEL_W] = address;
+        word[RES_VALID1_BIT] = valid[1];
+        word[RES_GATE1_LSB+:GATE_W] = gates[1][GATE_W-1:0];
+        word[RES_VALID0_BIT] = valid[0];
+        word[RES_GATE0_LSB+:GATE_W] = gates[0][GATE_W-1:0];
+        word[RES_AMP1_LSB+:AMP_W] = amplitude[1][AMP_W-1:0];
+        word[RES_AMP0_LSB+:AMP_W] = amplitude[0][AMP_W-1:0];
+        word[RES_BG_LSB+:CNT_W] = background[CNT_W-1:0];
+        results.push_back(word);
+      end
+    end
+
+    // slots of this parity watch the next untracked pixels in the scan
+    for (int pixel = 0; pixel < QUAD_PIXELS; pixel++) begin
+      taken[pixel] = 1'b0;
+    end
+    for (int slot = 0; slot < ACQ_SLOTS; slot++) begin
+      model_slot[parity][quad][slot] = -1;
+      for (int offset = 0; offset < QUAD_PIXELS; offset++) begin
+        int pixel = (model_scan[quad] + offset) % QUAD_PIXELS;
+        if (!model_tracked[quad][pixel] && !taken[pixel]) begin
+          model_slot[parity][quad][slot] = pixel;
+          taken[pixel] = 1'b1;
+          model_scan[quad] = (pixel + 1) % QUAD_PIXELS;
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // the stream of the taken words, with quadrant cold_quad restarted cold from sub-frame cold_from
+  function automatic void model_run(input logic [CFG_W-1:0] set, input int cold_quad, input int cold_from);
+    model_words.delete();
+    model_split();
+    for (int quad = 0; quad < QUADS; quad++) begin
+      model_cold(quad);
+    end
+    for (int number = 0; number < model_frames; number++) begin
+      logic [RESULT_W-1:0] results [$];
+      logic [RESULT_W-1:0] trailer = '0;
+      bit differ = 1'b0;
+      if (cold_quad >= 0 && number == cold_from) begin
+        model_cold(cold_quad);
+      end
+      for (int k = model_frame_first[number]; k < model_frame_first[number + 1]; k++) begin
+        model_count_hit(number % 2, model_hits[k], set);
+      end
+      for (int quad = 0; quad < QUADS; quad++) begin
+        model_pass(number, quad, set, results);
+      end
+      results.sort();
+      foreach (results[k]) begin
+        model_words.push_back(results[k]);
+      end
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (model_shots[number][lane] != model_shots[number][0]) begin
+          differ = 1'b1;
+        end
+      end
+      trailer[63:62] = TYPE_TRAILER;
+      trailer[TRL_SF_LSB+:SF_W] = SF_W'(number);
+      trailer[TRL_SHOTS_LSB+:16] = 16'(model_shots[number][0]);
+      trailer[TRL_MISMATCH_BIT] = differ;
+      trailer[TRL_LANE_ERR_LSB+:LANES] = model_errors[number];
+      trailer[TRL_LANE_DROP_LSB+:LANES] = model_drops[number];
+      trailer[TRL_CFG_GEN_LSB+:2] = generation[1:0];
+      model_words.push_back(trailer);
+    end
+  endfunction
 
   // stream compare
   function automatic int trailer_index(input logic [RESULT_W-1:0] words [$], input int sf);
@@ -1225,7 +1824,9 @@ module rte_tb;
       complain($sformatf("quadrant %0d reset: no trailer of %0d flags it", quad, received));
     end else if (lost_first >= 0 && (lost_closed || !partial)) begin
       $display("quadrant %0d lost sub-frames %0d to %0d", quad, lost_first, lost_last);
-      load_variant($sformatf("reset_q%0d_cold_%0d", quad, lost_last));
+      if (!lane_random) begin
+        load_variant($sformatf("reset_q%0d_cold_%0d", quad, lost_last));
+      end
     end else begin
       $display("quadrant %0d reset: lost flags from %0d, no sub-frame without one before rst_n", quad, lost_first);
       lost_last = -1;
@@ -1290,6 +1891,7 @@ module rte_tb;
     if (pass_mode == MODE_COMMIT) begin
       choose_commit_variant(count);
     end
+    choose_expectation();
     for (int sf = 0; sf < count; sf++) begin
       logic [RESULT_W-1:0] got [$];
       logic [RESULT_W-1:0] want [$];
@@ -1302,11 +1904,7 @@ module rte_tb;
       if (pass_mode == MODE_COMMIT && double_commit) begin
         mask[TRL_CFG_GEN_LSB+:2] = 2'b00;
       end
-      if (pass_mode == MODE_COMMIT || (pass_mode == MODE_QUAD && lost_last >= 0)) begin
-        slice(variant_words, sf, want);
-      end else begin
-        slice(base_words, sf, want);
-      end
+      slice(expect_words, sf, want);
       if (pass_mode == MODE_QUAD && lost_first >= 0 && sf >= lost_first && (lost_last < 0 || sf <= lost_last)) begin
         skip = pass_quad;
         mask[TRL_QUAD_LOST_LSB+pass_quad] = 1'b0;
@@ -1316,6 +1914,53 @@ module rte_tb;
       end else begin
         compare_subframe(sf, got, want, skip, mask, drop_field(flags & ~unknown));
       end
+    end
+  endtask
+
+  // The stream is judged against the model fed with the words taken. When they are the case's own words the model's
+  // stream must also equal the case's file, which the Python model wrote, drop flags aside. Lanes dealt out by time
+  // carry words of their own, which only the model judges.
+  logic [RESULT_W-1:0] expect_words [$];
+
+  task automatic choose_expectation();
+    logic [RESULT_W-1:0] file_words [$];
+    logic [RESULT_W-1:0] drop_mask = ~drop_field('1);
+    int cold_quad = pass_mode == MODE_QUAD && lost_last >= 0 ? pass_quad : -1;
+    if (pass_mode == MODE_COMMIT || cold_quad >= 0) begin
+      file_words = variant_words;
+    end else begin
+      file_words = base_words;
+    end
+    if (pass_mode == MODE_COMMIT) begin
+      if (!pass_exact()) begin
+        complain($sformatf("pass %s: lane words lost in a commit pass, which the bench's model does not cover", pass_label));
+      end
+      expect_words = file_words;
+      return;
+    end
+    model_run(case_config[0], cold_quad, lost_last);
+    if (pass_exact() && !lane_random) begin
+      int words = model_words.size() < file_words.size() ? model_words.size() : file_words.size();
+      if (model_frames > count_trailers(file_words)) begin
+        complain($sformatf("pass %s: the bench's model gives %0d sub-frames, the case file %0d", pass_label, model_frames,
+                           count_trailers(file_words)));
+      end
+      for (int k = 0; k < words; k++) begin
+        logic [RESULT_W-1:0] word = model_words[k];
+        if (word[63:62] == TYPE_TRAILER) begin
+          word &= drop_mask;
+        end
+        if (word !== file_words[k]) begin
+          complain($sformatf("pass %s: the bench's model gives %016h as word %0d, the case file %016h", pass_label,
+                             model_words[k], k, file_words[k]));
+          break;
+        end
+      end
+      expect_words = file_words;
+    end else begin
+      $display("pass %s: %0d lane words not taken, the stream is judged against the model fed with the %0d words taken",
+               pass_label, words_dropped + words_reset_lost, words_taken);
+      expect_words = model_words;
     end
   endtask
 
@@ -1397,12 +2042,6 @@ module rte_tb;
     end
   endtask
 
-  task automatic pause_lanes();
-    lane_hold = '1;
-    @(negedge clk_tdc);
-    @(negedge clk_tdc);
-  endtask
-
   task automatic resume_lanes();
     lane_hold = '0;
   endtask
@@ -1445,21 +2084,67 @@ module rte_tb;
     end
   endtask
 
-  task automatic stop_quad(input int quad, input int hold_cycles);
+  function automatic bit lanes_in(input int sf);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_sf[lane] != sf) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A quadrant stops in the sub-frame in which its zone is dark, once its pass of the sub-frame before has ended,
+  // while the lanes run on. Until the first lane leaves that sub-frame no work can wait for it, so it stays stopped.
+  task automatic stop_quad(input int quad, input int closed_cycles);
     logic [31:0] status;
+    int dark = DARK_FIRST_SF + quad;
+    int woken = 0;
+    wait_progress(dark, 5);
     @(posedge clk_core);
     #(core_period * 0.37);
     quad_stop_req[quad] = 1'b1;
     $display("quadrant %0d stop requested at %0d ns, lane 0 in sub-frame %0d", quad, $time, lane_sf[0]);
-    core_wait(hold_cycles);
-    pause_lanes();
-    wait_stopped(quad, 20000);
+    wait_stopped(quad, PASS_LIMIT);
+    $display("quadrant %0d stopped at %0d ns", quad, $time);
+    for (int cycle = 0; cycle < closed_cycles; cycle++) begin
+      @(negedge clk_core);
+      if (quad_running[quad] && lanes_in(dark)) begin
+        woken++;
+      end
+    end
+    if (woken > 0 || !lanes_in(dark)) begin
+      complain($sformatf("quadrant %0d running for %0d cycles of its dark sub-frame %0d while requested to stop, or the sub-frame ended first",
+                         quad, woken, dark));
+    end
     axi_read(REG_STATUS, status);
     if (status[12 + quad] || quad_running[quad]) begin
       complain($sformatf("quadrant %0d running again while idle and requested to stop, STATUS %08h", quad, status));
     end
     restart_quad(quad);
-    resume_lanes();
+  endtask
+
+  // the request stays high from late in the dark sub-frame into the next, lit one, so that the end marker and then
+  // the hits for the quadrant wake it, and the lanes never wait for it
+  task automatic stop_across(input int quad);
+    int dark = DARK_FIRST_SF + quad;
+    int target;
+    int running = 0;
+    wait_progress(dark, 80);
+    target = lane_point(0, dark + 1, 30);
+    @(posedge clk_core);
+    #(core_period * 0.53);
+    quad_stop_req[quad] = 1'b1;
+    while (lane_pos[0] < target) begin
+      @(negedge clk_core);
+      running += int'(quad_running[quad]);
+    end
+    quad_stop_req[quad] = 1'b0;
+    $display("quadrant %0d stop requested from 80%% of sub-frame %0d to 30%% of the next, running in %0d cycles of it",
+             quad, dark, running);
+    if (running == 0) begin
+      complain($sformatf("quadrant %0d never woke while its stop was requested across sub-frames %0d and %0d", quad, dark,
+                         dark + 1));
+    end
   endtask
 
   // called just after a falling edge of clk_tdc, which then stays low
@@ -1501,31 +2186,29 @@ module rte_tb;
     note_restart("clk_out", cycles);
   endtask
 
-  // lane port reset in mid-traffic: every lane offers a word at the edge before the assertion, junk markers
-  // during it, and its next word in the first cycle that tdc_ready is back
+  // lane port reset in mid-traffic: every lane offers a word at the edge before the assertion and at the first edge
+  // after the release, and offers words during the reset as ever
   task automatic reset_tdc_port();
     int cycles = 0;
+    longint lost_before = words_reset_lost;
     lane_force = '1;
     @(negedge clk_tdc);
     @(posedge clk_tdc);
     #(TDC_PERIOD / 4.0);
     rst_tdc_n = 1'b0;
-    lane_hold = '1;
-    lane_junk_unknown = 1'b1;
-    lane_junk_now = 8'b0010_0001;
     repeat (4) @(negedge clk_tdc);
-    lane_junk_now = '0;
     @(posedge clk_tdc);
     #(TDC_PERIOD / 4.0);
     rst_tdc_n = 1'b1;
-    lane_resume = '1;
+    lane_force = '1;
     do begin
       @(posedge clk_tdc);
       cycles++;
       @(negedge clk_tdc);
     end while (tdc_ready != '1 && cycles < 64);
-    lane_junk_unknown = 1'b0;
-    $display("rst_tdc_n: tdc_ready back %0d clk_tdc edges after the release", cycles);
+    #(TDC_PERIOD / 4.0);
+    $display("rst_tdc_n: tdc_ready back %0d clk_tdc edges after the release, %0d lane words presented and not taken",
+             cycles, words_reset_lost - lost_before);
     if (cycles > READY_LIMIT) begin
       complain($sformatf("tdc_ready back %0d clk_tdc edges after rst_tdc_n", cycles));
     end
@@ -1583,19 +2266,22 @@ module rte_tb;
     rst_quad_n[quad] = 1'b1;
   endtask
 
-  // the quadrant is reset while stopped, and must stop again once ready and idle
+  // the quadrant is reset while stopped in its dark sub-frame, runs during its reset and clear, and must stop again
+  // once ready and idle
   task automatic reset_stopped_quad(input int quad);
-    pause_lanes();
+    wait_progress(DARK_FIRST_SF + quad, 5);
     @(posedge clk_core);
     #(core_period * 0.41);
     quad_stop_req[quad] = 1'b1;
-    wait_stopped(quad, 20000);
+    wait_stopped(quad, PASS_LIMIT);
     reset_quad(quad, 12);
     core_wait(40);
+    if (!quad_running[quad]) begin
+      complain($sformatf("quadrant %0d not running during the clear after its reset, with its stop requested", quad));
+    end
     wait_stopped(quad, 5000);
     core_wait(40);
     restart_quad(quad);
-    resume_lanes();
   endtask
 
   // the reset follows the last end marker of a sub-frame by the lane-to-bank latency
@@ -1702,8 +2388,7 @@ module rte_tb;
     int sustained = 0;
     watchdog_cycles = 80000;
     reset_engine(1'b0);
-    lane_honour = 1'b1;
-    lane_percent = 100;
+    lanes_never_wait(lane_rate);
     sink_mode = SINK_ALWAYS;
     begin_pass("workload", 0, "workload");
     foreach (sf_hits[sf]) begin
@@ -1714,27 +2399,66 @@ module rte_tb;
     if (sustained < 4) begin
       complain($sformatf("case workload has %0d sub-frames of at least %0d hits", sustained, SUSTAINED_HITS));
     end
-    // stop clk_tdc once in a warm-up sub-frame, while a lane FIFO is full if one fills up there
-    do begin
-      @(negedge clk_tdc);
-    end while (tdc_ready == '1 && lane_sf[0] < 2);
-    stop_tdc(60, tdc_ready == '1 ? "warm-up" : "lane FIFO full");
+
+    // clk_tdc stops once in a warm-up sub-frame, and the lanes with it
+    wait_progress(0, 50);
+    @(negedge clk_tdc);
+    stop_tdc(60, "warm-up");
     end_pass();
+
     // window from the first to the last accepted hit of the sub-frames of at least 16,400 hits
     $display("sustained window: %0d hits from %0.1f ns to %0.1f ns", window_hits, window_first_ns, window_last_ns);
     $display("FIGURE events_per_cycle %0.3f", window_rate());
+    $display("FIGURE lane_words_dropped %0d", words_dropped + words_reset_lost);
+    $display("FIGURE lane_wait_cycles %0d", wait_cycles);
     if (window_rate() < SUSTAINED_RATE) begin
       complain($sformatf("%0.3f events per core cycle in the sustained window, under %0.1f", window_rate(),
                          SUSTAINED_RATE));
     end
+    if (words_dropped + words_reset_lost != 0) begin
+      complain($sformatf("%0d of %0d lane words offered were not taken, at %0.3f words per clk_tdc cycle and lane",
+                         words_dropped + words_reset_lost, words_offered, lane_rate));
+    end
+    if (wait_cycles != 0) begin
+      complain($sformatf("lanes held words back in %0d clk_tdc cycles", wait_cycles));
+    end
+  endtask
 
-    // second words past heads that wait at a hot bank
+  // Sub-frames 2 to 5 of case workload are offered past the loss-free rate. Every dropped word must show as the drop
+  // flag of the lane's next word taken, in the trailer of that word's sub-frame, once in LANE_DROPS, and as a word
+  // missing from the stream of the model fed with the words taken.
+  task automatic test_lane_overload();
+    real overload = OVERLOAD_RATE;
+    int flagged_trailers = 0;
+    watchdog_cycles = 80000;
+    void'($value$plusargs("overload_rate=%f", overload));
     reset_engine(1'b1);
-    record_accepts = 1'b1;
-    begin_pass("passing", 0, "second words past a hot bank");
+    lanes_never_wait(lane_rate);
+    drops_allowed = 1'b1;
+    for (int sf = OVERLOAD_FIRST_SF; sf <= OVERLOAD_LAST_SF; sf++) begin
+      sf_rate[sf] = overload;
+    end
+    window_from_sf = OVERLOAD_FIRST_SF;
+    window_to_sf = OVERLOAD_LAST_SF;
+    sink_mode = SINK_ALWAYS;
+    begin_pass("workload", 0, "overload");
+    $display("pass overload: sub-frames %0d to %0d offered with probability %0.3f", OVERLOAD_FIRST_SF, OVERLOAD_LAST_SF,
+             overload);
     end_pass();
-    record_accepts = 1'b0;
-    check_passing();
+    foreach (drop_flags[sf]) begin
+      if (drop_flags[sf] != '0) begin
+        flagged_trailers++;
+      end
+    end
+    $display("overload at %0.3f: %0d words dropped, %0d flagged words in %0d trailers, %0d end markers inferred, %0.3f events per core cycle taken in sub-frames %0d to %0d",
+             overload, words_dropped, drop_count, flagged_trailers, taken_inferred, window_rate(), OVERLOAD_FIRST_SF,
+             OVERLOAD_LAST_SF);
+    $display("FIGURE overload_words_dropped %0d", words_dropped);
+    if (words_dropped == 0) begin
+      complain($sformatf("no word dropped at %0.3f words per clk_tdc cycle and lane, so no loss was counted", overload));
+    end
+    window_from_sf = -1;
+    drops_allowed = 1'b0;
   endtask
 
   task automatic test_acquire();
@@ -1773,75 +2497,77 @@ module rte_tb;
   // lanes that may not wait run at 35 percent: a 3,000-hit sub-frame of case quad_reset must outlast the
   // filter pass of the one before, or the barrier rightly holds the lanes
   task automatic test_resets();
-    watchdog_cycles = 80000;
+    watchdog_cycles = 150000;
     reset_engine(1'b0);
-    lane_honour = 1'b0;
-    lane_even = 1'b1;
-    lane_percent = 35;
+    lanes_never_wait(lane_rate);
     sink_mode = SINK_RANDOM;
     sink_percent = 80;
-    begin_pass("quad_reset", 10, "stopped quadrant");
+    begin_pass("dark_zones", 0, "stopped quadrant");
     wait_progress(1, 50);
     reset_tdc_port();
-    wait_progress(3, 30);
     reset_stopped_quad(0);
     wait_progress(7, 50);
     reset_out_port();
     end_pass();
     reset_engine(1'b1);
-    begin_pass("quad_reset", 10, "reset at end markers");
+    begin_pass("dark_zones", 0, "reset at end markers");
     reset_quad_at_marker(1, 3);
     end_pass();
   endtask
 
   task automatic test_resets_rst_n();
-    watchdog_cycles = 100000;
+    watchdog_cycles = 150000;
     reset_engine(1'b0);
-    lane_honour = 1'b0;
-    lane_even = 1'b1;
-    lane_percent = 35;
+    lanes_never_wait(lane_rate);
     sink_mode = SINK_STALLS;
     sink_stall_min = 10;
     sink_stall_max = 100;
     sink_run_min = 20;
     sink_run_max = 200;
-    begin_pass("quad_reset", 0, "mid-traffic rst_n");
+    begin_pass("dark_zones", 0, "mid-traffic rst_n");
     wait_progress(3, 40);
     reset_quad(2, 20);
-    wait_progress(9, 50);
+    wait_progress(7, 50);
     abort_pass();
     reset_engine(1'b1);
     sink_mode = SINK_ALWAYS;
-    begin_pass("quad_reset", 0, "after rst_n");
+    begin_pass("dark_zones", 0, "after rst_n");
     wait_progress(5, 70);
     reset_quad(3, 5);
+    end_pass();
+
+    // Many tracked pixels, on lanes paced evenly at 35% that never wait: a 3,000-hit sub-frame of case quad_reset
+    // must outlast the filter pass of the one before, or the barrier rightly holds the lanes
+    reset_engine(1'b0);
+    lanes_wait();
+    lane_honour = 1'b0;
+    lane_even = 1'b1;
+    lane_percent = 35;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 80;
+    begin_pass("quad_reset", 10, "tracked pixels");
+    wait_progress(3, 40);
+    reset_quad(1, 20);
     end_pass();
   endtask
 
   task automatic test_stops();
     watchdog_cycles = 80000;
     reset_engine(1'b1);
-    // the two warm-up sub-frames are shorter than a pass, so the lanes wait for tdc_ready until the first
-    // sustained sub-frame has started; lanes that may not wait are paced evenly, since random bursts at the
-    // same mean rate can overfill one lane FIFO for a moment
-    lane_honour = 1'b0;
-    lane_honour_sf = 3;
-    lane_even = 1'b1;
-    lane_percent = 55;
+    lanes_never_wait(lane_rate);
     sink_mode = SINK_RANDOM;
     sink_percent = 90;
-    begin_pass("workload", 0, "stops");
+    begin_pass("dark_zones", 0, "stops");
     for (int quad = 0; quad < QUADS; quad++) begin
-      wait_progress(3 + quad, 30);
       stop_quad(quad, 300);
     end
-    wait_progress(7, 20);
+    stop_across(QUADS - 1);
+    wait_progress(DARK_FIRST_SF + QUADS, 50);
     @(negedge clk_tdc);
-    stop_tdc(60, "below capacity");
-    wait_progress(7, 60);
+    stop_tdc(60, "sustained");
+    wait_progress(DARK_FIRST_SF + QUADS + 1, 20);
     stop_out();
     end_pass();
-    lane_honour_sf = 0;
     $display("FIGURE restart_cycles_max %0d", restart_max);
   endtask
 
@@ -1850,7 +2576,7 @@ module rte_tb;
     int idle;
     int used;
     real rate;
-    watchdog_cycles = 260000;
+    watchdog_cycles = 320000;
 
     // marker-only lane with out_ready low until the lanes stall or finish
     reset_engine(1'b0);
@@ -1915,10 +2641,20 @@ module rte_tb;
     if (used != 2 || rate < SATURATED_RATE) begin
       complain($sformatf("%0d saturated banks took %0.3f hits per core cycle each", used, rate));
     end
+
+    // hits past a hit that waits at a hot bank
+    reset_engine(1'b0);
+    lanes_wait();
+    lane_percent = 100;
+    sink_mode = SINK_ALWAYS;
+    record_accepts = 1'b1;
+    begin_pass("passing", 0, "hits past a hot bank");
+    end_pass();
+    record_accepts = 1'b0;
+    check_passing();
   endtask
 
   // lane buffering against a held barrier
-  localparam int HELD_WORDS = LANE_FIFO_DEPTH + 2;
   localparam int OUT_FIFO_WORDS = 512;
   // an end-of-pass word leaves the quadrant with up to three results of its quadrant still in the merge's receive FIFO
   localparam int RECEIVE_SPARE = 3 * QUADS;
@@ -2000,6 +2736,15 @@ module rte_tb;
     end
     $display("%0d words of held sub-frame %0d in every lane after clk_out stopped for %0.1f ns, tdc_ready %b",
              HELD_WORDS, held, $realtime - stop_ns, tdc_ready);
+
+    // Every lane's head now holds the shot-end marker that opens the held sub-frame, and quadrant 0, which is dark,
+    // has finished its passes, so no work waits for it and its stop must be granted while the lanes are held.
+    @(posedge clk_core);
+    #(core_period * 0.29);
+    quad_stop_req[0] = 1'b1;
+    wait_stopped(0, 64);
+    core_wait(100);
+    restart_quad(0);
 
     lane_hold = '1;
     dropped_before = junk_dropped;
@@ -2418,25 +3163,6 @@ module rte_tb;
     end
   end
 
-  // as stop_quad, with the gate held closed for a while before the restart
-  task automatic record_stop_quad(input int quad, input int hold_cycles, input int closed_cycles);
-    logic [31:0] status;
-    @(posedge clk_core);
-    #(core_period * 0.37);
-    quad_stop_req[quad] = 1'b1;
-    $display("quadrant %0d stop requested at %0d ns, lane 0 in sub-frame %0d", quad, $time, lane_sf[0]);
-    core_wait(hold_cycles);
-    pause_lanes();
-    wait_stopped(quad, 20000);
-    core_wait(closed_cycles);
-    axi_read(REG_STATUS, status);
-    if (status[12 + quad] || quad_running[quad]) begin
-      complain($sformatf("quadrant %0d running again while idle and requested to stop, STATUS %08h", quad, status));
-    end
-    restart_quad(quad);
-    resume_lanes();
-  endtask
-
   task automatic record_begin(input string name, input int subframes, input string label, input bit odd_release);
     reset_engine(odd_release);
     for (int quad = 0; quad < QUADS; quad++) begin
@@ -2450,17 +3176,6 @@ module rte_tb;
     record_release_cycle = 0;
     record_on = 1'b1;
     begin_pass(name, subframes, label);
-    for (int quad = 0; quad < QUADS; quad++) begin
-      record_hits_sent[quad] = 0;
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int k = 0; k < lane_stop[lane]; k++) begin
-        logic [PIXEL_W-1:0] pixel = lane_words[lane][k][LANE_PIXEL_LSB+:PIXEL_W];
-        if (is_hit(lane_words[lane][k])) begin
-          record_hits_sent[{pixel[10], pixel[5]}]++;
-        end
-      end
-    end
   endtask
 
   // stream words against the model's: a word short is lost, a word over is duplicated
@@ -2478,11 +3193,7 @@ module rte_tb;
       int skip = -1;
       balance.delete();
       slice(got_words, sf, got);
-      if (pass_mode == MODE_QUAD && lost_last >= 0) begin
-        slice(variant_words, sf, want);
-      end else begin
-        slice(base_words, sf, want);
-      end
+      slice(expect_words, sf, want);
       if (pass_mode == MODE_QUAD && lost_first >= 0 && sf >= lost_first && (lost_last < 0 || sf <= lost_last)) begin
         skip = pass_quad;
       end
@@ -2521,10 +3232,24 @@ module rte_tb;
     record_on = 1'b0;
     count_stream_differences(missing, extra);
     sent = lane_accepted - record_lane_start;
-    lost = int'(pass_words - sent) + missing;
+    lost = int'(words_dropped) + missing;
+    dropped = int'(words_reset_lost);
     duplicated = extra;
     if (pass_mode == MODE_QUAD) begin
       reset_quad_index = pass_quad;
+    end
+
+    // hits taken at the lane ports
+    for (int quad = 0; quad < QUADS; quad++) begin
+      record_hits_sent[quad] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (taken_words[lane][k]) begin
+        logic [PIXEL_W-1:0] pixel = taken_words[lane][k][LANE_PIXEL_LSB+:PIXEL_W];
+        if (is_hit(taken_words[lane][k][LANE_W-1:0])) begin
+          record_hits_sent[{pixel[10], pixel[5]}]++;
+        end
+      end
     end
 
     // hits at the quadrant pins; the reset quadrant's hits are dropped by design until it is ready
@@ -2570,50 +3295,44 @@ module rte_tb;
     int errors_before;
     watchdog_cycles = 1000000;
 
-    // stops in the sustained sub-frames of case workload, paced as in test stops
-    lane_honour = 1'b0;
-    lane_honour_sf = 3;
-    lane_even = 1'b1;
-    lane_percent = 55;
+    // stops in the sustained sub-frames of case dark_zones, each quadrant in its dark one, with lanes that never wait
+    lanes_never_wait(lane_rate);
     sink_mode = SINK_RANDOM;
     sink_percent = 90;
     for (int quad = 0; quad < QUADS; quad++) begin
       errors_before = errors;
-      record_begin("workload", 4, $sformatf("stop of quadrant %0d", quad), quad[0]);
-      wait_progress(3, 30);
-      record_stop_quad(quad, 300, 200);
+      record_begin("dark_zones", DARK_FIRST_SF + quad + 1, $sformatf("stop of quadrant %0d", quad), quad[0]);
+      stop_quad(quad, 200);
       record_end($sformatf("clk_core_q%0d", quad), "stop", errors_before);
     end
     errors_before = errors;
-    record_begin("workload", 4, "stop of clk_tdc", 1'b0);
-    wait_progress(3, 20);
+    record_begin("dark_zones", 3, "stop of clk_tdc", 1'b0);
+    wait_progress(2, 20);
     @(negedge clk_tdc);
-    stop_tdc(60, "below capacity");
+    stop_tdc(60, "sustained");
     record_end("clk_tdc", "stop", errors_before);
     errors_before = errors;
-    record_begin("workload", 4, "stop of clk_out", 1'b1);
-    wait_progress(3, 60);
+    record_begin("dark_zones", 3, "stop of clk_out", 1'b1);
+    wait_progress(2, 60);
     stop_out();
     record_end("clk_out", "stop", errors_before);
-    lane_honour_sf = 0;
 
-    // each reset alone in case quad_reset, paced as in test resets
-    lane_percent = 35;
+    // each reset alone in a lit sustained sub-frame, so that hits for a reset quadrant come from its first ready cycle
     sink_percent = 80;
     for (int quad = 0; quad < QUADS; quad++) begin
       errors_before = errors;
-      record_begin("quad_reset", 8, $sformatf("rst_quad_n[%0d] in mid-traffic", quad), quad[0]);
-      wait_progress(3, 40);
+      record_begin("dark_zones", 6, $sformatf("rst_quad_n[%0d] in mid-traffic", quad), quad[0]);
+      wait_progress(2, 40);
       reset_quad(quad, 20);
       record_end($sformatf("rst_quad_n[%0d]", quad), "reset", errors_before);
     end
     errors_before = errors;
-    record_begin("quad_reset", 8, "rst_tdc_n in mid-traffic", 1'b0);
+    record_begin("dark_zones", 6, "rst_tdc_n in mid-traffic", 1'b0);
     wait_progress(1, 50);
     reset_tdc_port();
     record_end("rst_tdc_n", "reset", errors_before);
     errors_before = errors;
-    record_begin("quad_reset", 8, "rst_out_n in mid-traffic", 1'b1);
+    record_begin("dark_zones", 6, "rst_out_n in mid-traffic", 1'b1);
     wait_progress(5, 50);
     reset_out_port();
     record_end("rst_out_n", "reset", errors_before);
@@ -2623,6 +3342,8 @@ module rte_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", lane_seed));
+    void'($value$plusargs("lane_rate=%f", lane_rate));
     show_trailers = $test$plusargs("trailers");
     $display("test %s, clk_core period %0.3f ns, cases in %s", test_name, core_period, case_root);
     // power-on: a simulator applies an asynchronous reset on its falling edge, while a
@@ -2633,6 +3354,7 @@ module rte_tb;
     core_wait(8);
     case (test_name)
       "workload": test_workload();
+      "lane_overload": test_lane_overload();
       "acquire": test_acquire();
       "resets": test_resets();
       "resets_rst_n": test_resets_rst_n();
