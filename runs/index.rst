@@ -376,6 +376,30 @@ record says otherwise. A blank cell was not measured in that run.
      - top cell area 905,794 um2; quadrant figures equal to the recorded
        ones
      - ``release_rebuild.rst``
+   * - release 1.1, trial 1 (32-word lane FIFOs, bank queues, lane fences
+       at 70%)
+     - top
+     - global route (failed, GRT-0116)
+     - -0.18 (placed)
+     - -0.94 (placed)
+     -
+     - 86
+     -
+     - lane select fence 66.4% of 876,146 um2
+     - ``top_release11.rst``
+   * - release 1.1, trial 2 (lane fences at 80%)
+     - top
+     - global route (failed, GRT-0116)
+     - -1.60 (placed, scan port path; allocation loop -0.15)
+     - -3.63 (placed)
+     -
+     - 1
+     -
+     - design area 9,563,926 um2 after the clock tree
+     - ``top_release11.rst``
+
+Lane structure and the testbench of release 1.1: ``lane_structure.rst`` and
+``valid_only_bench.rst``.
 
 Function and the project's own checks: ``bench_bring_up.rst`` and
 ``checks_seen_failing.rst``; restart results ``restart.rst``; clock trees and

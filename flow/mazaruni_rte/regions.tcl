@@ -6,9 +6,11 @@ source $::env(FLOW_DIR)/plan.tcl
 # and clock buffers can go.
 set margin 10.0
 set target 0.6
-# The lane FIFOs are flop arrays of 32 words under their pins, and denser
-# fences there leave the lane select logic below them near the target.
-set lane_target 0.7
+# The lane FIFOs are flop arrays of 32 words under their pins. Their fences
+# are denser than the target, so that the lane select logic below them gets
+# room for its wiring: at 0.7 the lane select fence held 66% of cells and
+# global routing left 86 units of overflow inside it.
+set lane_target 0.8
 set block [ord::get_db_block]
 
 # groups by register name, without the netlist's escapes, first match

@@ -1,0 +1,81 @@
+Top layout with per-bank lane queues
+====================================
+
+Runs of 2026-12-25 on the top of release 1.1, with the partition's views
+of release 1.0 (the partition's layout is unchanged). ``make top-place``
+and ``make top-route`` at 8 threads. Timing is at the slow corner with 5%
+OCV, 250 ps setup uncertainty and scan flops, from the placement's
+estimated parasitics unless a row says otherwise.
+
+Synthesis
+---------
+
+The lane FIFOs of 32 words and the lanes' bank queues bring the top from
+6,483 to 14,709 flops and from 32,635 to 67,344 cells, ABC's buffers and
+the tie cells aside. ABC inserted 72,399 buffers, which the floorplan now
+removes (``REMOVE_ABC_BUFFERS``), so that repair after placement buffers by
+wire length. The flops need 17 scan chains at the 1,000-flop limit::
+
+    clk_cfg: 100 scan flops, chains 1
+    clk_core: 6598 scan flops, chains 7
+    clk_out: 407 scan flops, chains 1
+    clk_tdc: 7604 scan flops, chains 8
+
+With the buffers removed, synthesis' tie cell drives each of the top's own
+``scan_out`` ports directly, and the stitch destroyed that net together with
+its port (``port 'scan_out[0]' not found``, then signal 6 in
+``repair_design``). The stitch now keeps a net that carries a port.
+
+Floorplan and placement
+-----------------------
+
+At 250 um a lane, the lane fences of 32-word FIFOs took 520 um of the north
+band's 640 um, and the lane select fence was left at 82%. The lanes now take
+380 um each, across nearly the whole north edge, and the lane fences are
+filled denser than the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - lane fence density
+     - lane select fence
+     - placed WNS / TNS (ns)
+     - global route
+   * - 1
+     - 70%
+     - 66.4% of 876,146 um2
+     - -0.18 / -0.94
+     - 86 units of overflow after 30 iterations, all in the lane select
+       fence (50 horizontal, 36 vertical)
+   * - 2
+     - 80%
+     - 60.0% of 969,216 um2
+     - -1.60 / -3.63
+     - 1 unit on Metal4 after 30 iterations, at the west edge beside the
+       register file
+   * - 3
+     - 80%, Metal3 to Metal5 derated by 0.12 in place of 0.15
+     - as trial 2
+     - as trial 2
+     - see below
+
+Trial 3 changed only the global routing layer adjustment, which
+``pre_grt.tcl`` sets again before global routing, so the synthesis,
+floorplan, placement and clock tree of trial 2 were taken over with
+``make STAGE_MODE=adopt`` and only ``top-route`` ran.
+
+The allocation loop is short at placement. In trial 2 its worst paths end
+at the crossbar's bank registers at -0.15 ns (``u_crossbar.bank_word[125]``)
+and the lanes' queue entries within 0.02 ns, against -1.197 ns for release
+1.0's base route. The worst path of trial 2 is a quadrant's scan chain
+output to its top port, ``u_quad_ne/scan_out[6]`` to ``scan_out[31]`` at
+-1.60 ns, through four ``sg13g2_buf_16`` about 1 mm apart on the way from
+the spine to the east edge; the other scan ports are within -0.27 ns::
+
+    scan_out[31] (output)                   3.92    5.51   -1.60 (VIOLATED)
+    scan_out[46] (output)                   3.92    4.18   -0.27 (VIOLATED)
+    u_crossbar.bank_word[125]$_DFF_PN0_/D   7.70    7.85   -0.15 (VIOLATED)
+
+Not run in this session: the detailed route of trial 3 to the end, the ECO
+rounds, the antenna and last rounds and sign-off of the top.

@@ -8,142 +8,108 @@ streams 64-bit track results on the link clock. It is built in IHP SG13G2 at
 120 MHz as one top level, `mazaruni_rte`, holding four copies of the hardened
 partition `rte_quadrant`, with 18 SRAMs.
 
-![routed mazaruni_rte, final round of the release rebuild](runs/img/mazaruni_rte_routed_release.png)
-![routed rte_quadrant](runs/img/rte_quadrant_routed.png)
+![mazaruni_rte of release 1.1 after clock tree synthesis, cells coloured by fence](runs/img/mazaruni_rte_release11_cts.png)
 
-The top picture shows the four quadrant abstracts, the north band with the
-lanes, the spine between the quadrants and the south band with the output
-FIFO SRAMs and the stream logic.
+The picture shows the top of release 1.1 after clock tree synthesis (trial 2
+of `runs/top_release11.rst`): the four quadrant outlines (light blue), the
+lane FIFOs under their pins along the north edge (green), the lane select
+logic with the bank queues, allocator and crossbar below them (dark blue),
+the register file (purple), the spine with its registers (red) and repair
+buffers (grey), and the output FIFO SRAMs (beige) with the stream logic
+(orange) in the south band.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the notes for the sensor's integration team are in
-`doc/integration.rst`, and the review of the plan and of the layout is
-`doc/design_review.rst`.
+`doc/integration.rst`, and the reviews of the plan, the layout and release
+1.1 are in `doc/design_review.rst`.
 
 ## Status
 
-Both levels are signed off on databases that a clean checkout built from
-an empty `build/` through `make signoff` on 2026-12-24 and 25 (record
-`runs/release_rebuild.rst`):
+Release 1.0 (commit dd315f6, tag `release-1.0`) is signed off at both
+levels, with lanes that wait for `tdc_ready` (record
+`runs/release_rebuild.rst`). It stays buildable from its commit.
 
-* The partition, after its timing ECO round and an antenna round (variant
-  `antenna`): SIGNOFF PASS, 30 checks, setup +0.080 ns, hold +0.052 ns;
-  every recorded figure equal to those of the earlier build.
-* The top, after four timing rounds (rounds 2 to 4 choose their
-  late-clocked registers by rule), an antenna round and a last round that
-  delays the clk_cfg tap and upsizes (variant `skew`): SIGNOFF PASS, 31
-  checks, setup +0.003 ns, hold +0.023 ns.
-* `signoff run --release` passes at both levels on these databases.
+Release 1.1 makes lanes that never wait lose no word at the sustained rate.
+It is not signed off yet:
+
+* Done: the lane structure (per-bank queues of two hits in each lane behind
+  a 32-word lane FIFO, one arbiter per bank), chosen with the throughput
+  model and measured on the RTL (`runs/lane_structure.rst`); the testbench
+  with lanes that never wait (`runs/valid_only_bench.rst`); the partition's
+  sign-off with the new testbench, which passes every check but `record`
+  until its figures are recorded again; the self-contained hand-off SDC
+  writer and its check.
+* In progress: the top's layout on the new netlist (`runs/top_release11.rst`).
+  It placed at -0.18 ns and then -1.60 ns (a scan port path; the allocation
+  loop at -0.15 ns); global routing left 86 and then 1 unit of overflow, and
+  the third trial, with Metal3 to Metal5 derated by 0.12, was routing at
+  this commit.
+* Not run for release 1.1: the top's ECO, antenna and last rounds, the
+  top's sign-off and `--release` at both levels, flat timing, clock
+  figures, reset timing, the restart run on the final netlists, scan shift,
+  strict antenna, `make handoff` and the clean-checkout `make signoff`.
 
 `signoff/pending` holds one row of the project's own, `strict-antenna`, whose
 reason starts with 'tool:': sign-off's antenna check, like the kit's deck,
 counts a driver's drain as protection also where only a higher metal joins
-it, so it cannot see such nets. The strict antenna check
-(`scripts/strict_antenna.sh`, `make strict-antenna`) stands in for it. It
-finds no place over a ratio of 200 in the partition and two at the top
-(200.5 and 200.2), under the bar of 220 that stands for it. Every figure
-below names its run.
-
-RTL freeze: the RTL is frozen at commit 4f42b80, the RTL of every layout run
-since run 15. After the freeze an RTL change needs a reason from a report, a
-review or a failing test. The outline that 53% quadrant utilization gives:
-quadrant 1,357.92 x 1,387.26 um (1.884 mm2), die 3,196.32 x 3,912.30 um
-(12.50 mm2); both meet the die-area goals of the limits.
+it, so it cannot see such nets (signoff 1.6d, read again on 2026-12-25). The
+strict antenna check (`scripts/strict_antenna.sh`, `make strict-antenna`)
+stands in for it. Every figure below names its run; a figure of release 1.0
+says so.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, events per core cycle | at least 5.0 | 5.386 | bench `workload`, sign-off bench figure, commit 4f42b80 |
-| event latency, lane to counter write | at most 16 core cycles | 12.20 | `make latency`, `runs/latency_and_restart.rst` |
-| restart, own cycles | at most 8 | 7 (RTL bench and the final netlists) | bench `stops`, sign-off bench figure; `make restart-netlist`, `runs/restart.rst` |
-| restart run on the final netlists, six domains stopped and each reset alone | no lost or duplicated event, 8 cycles | 0 lost, 0 duplicated, model match, at most 7 cycles | `make restart-netlist` on the final netlists of the clean rebuild, `runs/restart.rst` |
-| recovery and removal on every reset | 0 | worst recovery +0.804 ns (slow), worst removal +0.299 ns (fast), 80 rows at three levels | `make reset-timing` in the clean rebuild, `runs/restart.rst` |
-| die area, quadrant and top | 1,884,000 and 12,505,000 um2 | 1,883,790 and 12,505,000 um2 | sign-off `goals`, final runs |
+| throughput, lanes that never wait | at least 5.0 events per core cycle, no word dropped, no wait cycle | 5.208, 0 dropped, 0 wait cycles (p = 0.78); release 1.0 dropped 1,908 of 116,566 | bench `workload`, `runs/valid_only_bench.rst` |
+| lanes that never wait, 10^7 Bernoulli lane words | no loss at 0.75 word per `clk_tdc` cycle, loss from 0.80 or above | 0 lost at 0.75 to 0.82 (seeds 1 to 3 at 0.75, 0.80, 0.82), 2 at 0.83; release 1.0: 80,255 at 0.75 | `make lane-rate`, `runs/lane_structure.rst` |
+| event latency, lane to counter write | at most 16 core cycles | 13.19 | `make latency` |
+| restart, own cycles | at most 8 | 7 (RTL bench, lanes that never wait) | bench `stops`, `restart` |
+| restart run on the final netlists | no lost or duplicated event, 8 cycles | release 1.0: 0 lost, 0 duplicated, at most 7 cycles; not run for release 1.1 | `make restart-netlist`, `runs/restart.rst` |
+| recovery and removal on every reset | 0 | release 1.0: worst recovery +0.804 ns, removal +0.299 ns; not run for release 1.1 | `make reset-timing`, `runs/restart.rst` |
+| die area, quadrant and top | 1,884,000 and 12,505,000 um2 | 1,883,790 and 12,505,000 um2 (outline unchanged) | sign-off `goals` |
 | quadrant cells, synthesized | at most 51,000 (34,000 planned) | 28,680 (26,257 logic) | `runs/quad_signoff.rst` |
-| top cells, synthesized, buffers and ties aside | at most 33,000 (22,000 planned) | 32,635 | sign-off `size`, run 10 in `runs/top_backend.rst` |
-| quadrant utilization | 53% at the floorplan | 53.2% at the floorplan, 58.6% routed | `runs/quad_signoff.rst` |
-| quadrant setup and hold, sign-off | 0 | +0.080 ns, +0.052 ns (fast) | partition antenna round, sign-off in the clean rebuild (equal to the recorded run of 2026-12-24) |
-| quadrant clock insertion, skew | 2.5 ns, 0.6 ns | 2.111 ns, 0.307 ns (sign-off slow extraction, OCV) | `make clock-figures`, `runs/clock_and_ir.rst` |
-| quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition antenna round, recorded sign-off; VSS 0.151% again in the clean rebuild |
-| quadrant DRC, LVS, antenna | no marker | pass; strict antenna check 0 places over 200 (233.3 before the antenna round) | sign-off and `make strict-antenna` in the clean rebuild, `runs/release_rebuild.rst` |
-| top DRC, LVS | no marker | pass; LVS with the quadrants and FIFO macros as black boxes | final round, sign-off in the clean rebuild |
-| top antenna | no marker | sign-off antenna pass, quadrant inputs judged through the abstract's antenna values; strict check 2 places, 200.5 and 200.2 (241.7 before the antenna round) | final round, `make strict-antenna` in the clean rebuild, `runs/release_rebuild.rst` |
-| top setup and hold, sign-off | 0 | +0.003 ns, +0.023 ns (fast) | final round of the clean rebuild, `runs/release_rebuild.rst` |
-| flat timing, func and shift | 0 | func slow: setup +0.003 ns, hold +0.132 ns; func fast: setup +2.496 ns, hold +0.023 ns; shift slow +14.407/+0.132 ns; shift fast +17.626/+0.023 ns | `make flat-timing` in the clean rebuild, `runs/release_rebuild.rst` |
-| top clk_core to quadrant pins | at most 2.2 ns | 1.311 ns north, 1.279 ns south | `make clock-figures`, `runs/clock_and_ir.rst` |
-| top clk_core latest arrival, skew | 5.1 ns, 0.8 ns | 3.418 ns at the partition's flops and macros; 0.675 ns block-wide with the clk_cfg registers (2.749 to 2.760 ns) and the 223 late-clocked registers (4 of them two buffers later); quadrant skew 0.307 ns | `make clock-figures` in the clean rebuild (flat, sign-off slow extraction, OCV), `runs/release_rebuild.rst` |
-| clk_tdc, clk_out insertion and skew | 2.7 ns, 0.5 ns | 1.350/0.171 ns, 0.977/0.125 ns | `make clock-figures` in the clean rebuild, `runs/release_rebuild.rst` |
-| top IR drop per rail | 1.0% | VDD 0.272% (3.26 mV), VSS 0.200% (2.40 mV) | final round, sign-off in the clean rebuild |
-| power at the workload, typical corner | none | quadrant 59.96 mW; top 297.64 mW with the four quadrants | sign-off in the clean rebuild |
-| top global route overflow | 0 | 0 after 6 extra iterations | top route of the clean rebuild, `runs/release_rebuild.rst` |
-| top detailed routing | no violation | 0 router violations; sign-off routing pass | final round, sign-off in the clean rebuild |
-| scan shift through every chain | pass | quadrant netlist pass (8 x 619); the top's final netlist with the quadrant netlist in each quadrant pass (42 chains) | `make scan-shift` in the clean rebuild |
-| top scan chains | one clock each, at most 1,000 flops | 10 chains, 407 to 774 flops | `make check-top-floorplan`, run 15 |
+| top cells, synthesized, buffers and ties aside | at most 78,000 (52,000 planned in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
+| quadrant setup and hold, sign-off | 0 | +0.080 ns, +0.052 ns (fast) | partition sign-off with the release 1.1 testbench |
+| top setup at placement, before any ECO round | -0.42 ns or better | -0.18 ns (trial 1), -1.60 ns (trial 2, scan port path; allocation loop -0.15 ns) | `runs/top_release11.rst` |
+| top global route overflow | 0 | 86 (trial 1), 1 (trial 2); trial 3 running | `runs/top_release11.rst` |
+| top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
+| quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition sign-off |
+| top IR drop per rail | 1.0% | release 1.0: VDD 0.272%, VSS 0.200% | `runs/release_rebuild.rst` |
+| clock figures, top | 5.1 ns latest, 0.8 ns skew; clk_tdc and clk_out 2.7 ns, 0.5 ns | release 1.0: 3.418 ns, 0.675 ns; 1.350/0.171 ns, 0.977/0.125 ns | `make clock-figures`, `runs/release_rebuild.rst` |
+| power at the workload, typical corner | none | quadrant 67.52 mW at the new workload; top not run for release 1.1 | partition sign-off with the release 1.1 testbench |
+| top scan chains | one clock each, at most 1,000 flops | 17 chains, 100 to 951 flops | top placement of release 1.1 |
 | four-state reset | no control output unknown | pass | `make four-state` |
-| coverage, lines and branches | 90% | quadrant 98.5%, 95.6%; coverage PASS at the top | `runs/quad_signoff.rst`, final runs |
-| mutants, top and quadrant | 26 of 30, 14 of 20 | pass at both levels, 4 survivors at the top listed | `make bench`, `runs/bench_bring_up.rst` |
+| coverage, lines and branches | 90% | top 99.34%, 97.72%; quadrant 98.54%, 95.63% | `runs/valid_only_bench.rst` |
+| mutants, top and quadrant | 26 of 30, 14 of 20 | top 28 of 30 (20 of 20 control), quadrant 27 of 30 (19 of 20) | `runs/valid_only_bench.rst` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit dd315f6; the commit after it only names it here. Its
-make targets, scripts and configuration are those of commit f049436 and the
-script fix of 3b6f85f; the rest of what it adds over them is records and
-documents. CI (`.ci/run` in a fresh clone with an empty HOME) passed on
-4a21214, whose tests and build files are those of dd315f6, on 2026-12-25
-(03:37 to 03:52).
+Release 1.1 is not yet declared. Its closed and open items:
 
-* Rebuilt: a fresh checkout of f049436 with an empty `build/` ran `make -j3
-  signoff NUM_CORES=6` to the end (2026-12-24 21:53 to 2026-12-25 03:40),
-  every stage run and none adopted. The partition's sign-off figures equal
-  those recorded in `runs/signoff.csv`; the top's lie within its 2% and are
-  the figures of the table above (`runs/release_rebuild.rst`).
-* Release bars: `signoff run --release` on the rebuilt databases, each with
-  its own `--out`: partition SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31
-  checks, `record` within 2% of `runs/signoff.csv`.
-* Hand-off: `make handoff` writes `build/handoff` with its manifest
-  (section Hand-off views).
-* Closed: timing, DRC, LVS, antenna, IR drop, clock figures, flat timing in
-  both modes at both corners, recovery and removal on every reset, the
-  restart run on the final netlists, scan shift through every chain, the
-  die-area goals.
-* Open: the items below, and the `strict-antenna` row of
-  `signoff/pending` (reason 'tool:'), which stays because sign-off still
-  cannot see such nets; the strict check stands in and passes at 220.
-
-Open work, most important first:
-
-* Setup at the top has 3 ps of margin and hold 23 ps at sign-off (clean
-  rebuild; 20 ps with the earlier name lists). The base route read -1.197
-  ns; the allocation loop from `u_crossbar.hit_block` to
-  `bank_ready` and the grant counts, about 57 cells, is placed across 1.5 mm
-  of the lane select area, because placement runs without timing weights
-  (timing-driven placement stopped with RSZ-2008 in two tries, cause not
-  found). A new route of the top would start from there again; the loop
-  was not bounded to a region in this release.
-* The late-clock rounds 2 to 4 choose their registers by a rule on the
-  sign-off figures of the round before (`scripts/late_clock_select.py`): a
-  register that misses setup and keeps 0.10 ns of hold moves one buffer
-  later, together with the endpoints of the paths that it launches below
-  0.20 ns. The rule has no figure for the antenna and last rounds, which
-  change the database after it; a register that they push below 0 would
-  need another round.
-* Lanes that never wait for `tdc_ready` lose words from 0.67 word per
-  `clk_tdc` cycle (about 4.4 events per core cycle) with no barrier hold and
-  no clock stopped; the 5.386 events per cycle of the workload rely on the
-  lanes honouring `tdc_ready`. The barrier may hold a lane for at most 78 ns
-  and `clk_out` may stop for at most 6,998 ns in the worst case without
-  loss (specification, Lane buffering). The requirements give no bound for
-  either.
-* The output FIFO SRAMs count with 0.78 uW each in the top's power; why was
-  not traced.
-* An ECO round of upsizing alone stopped with signal 11 in the global
-  router's callback at its first move. Each committed round changes the
-  database first, by a late clock or by diodes, and a late-clock round with
-  no register to move passes its database on instead. The cause was not
-  found.
-* The top's synthesized size is 32,635 cells against the ceiling of 33,000.
-* A clean checkout has rebuilt the partition through `make signoff` with
-  the stage stamps (`runs/release_rebuild.rst`); the top's rebuild was
-  still running at this commit.
+* Closed: lanes that never wait lose no word at 5 events per core cycle in
+  the workload and over 10^7 lane words on the RTL; `tdc_ready` is a status
+  the sensor need not honour; the bounds of a barrier hold (33 words, 393
+  ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
+  hand-off SDC stands alone (`make handoff-sdc`).
+* Open, most important first:
+  * The top's layout, its ECO rounds and sign-off on the new netlist, then
+    `signoff run --release` at both levels, the project's own checks on the
+    final databases, `make handoff` and a clean-checkout `make signoff`.
+  * The partition's figures in `runs/signoff.csv` are being recorded again
+    for the new testbench; the top's rows there are still those of the build
+    before release 1.0's rebuild (setup +0.020 ns where its released
+    database read +0.003 ns).
+  * A quadrant's scan chain output to its top port reads -1.60 ns at
+    placement in trial 2, to be repaired by the clock tree and routing
+    rounds.
+  * The lanes are taken to end their shots together, as the sensor's shots
+    are common to the array. With lanes whose sub-frame ends drift apart
+    without bound, the model loses 42,459 of 10^7 words at 0.75; a bound on
+    that spread is not derived.
+  * The output FIFO SRAMs count with 0.78 uW each in the top's power; why
+    was not traced.
+  * An ECO round of upsizing alone stopped with signal 11 in the global
+    router's callback at its first move (release 1.0); the cause was not
+    found.
 
 ## Using the repository
 
@@ -156,7 +122,7 @@ model's tests and the tests of the stage script.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model and stage tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state and latency scripts, the partition through detailed placement with its `signoff run --early`, the top's `signoff run --early` on its synthesized netlist against early views of the placed partition, and the floorplan check |
+| `make test` | what CI runs (`.ci/run`): model and stage tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state, latency and lane-rate scripts, the partition through detailed placement with its `signoff run --early`, the top's `signoff run --early` on its synthesized netlist against early views of the placed partition, and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make quad-place`, `make quad-route`, `make quad-final` | partition flow by stage (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
 | `make quad-eco`, `make quad-antenna` | the timing ECO round on sign-off's extraction of the routed partition, then the antenna round (`flow/rte_quadrant/eco_antenna.tcl`) |
@@ -165,9 +131,10 @@ model's tests and the tests of the stage script.
 | `make top-eco` | the top's four timing rounds, its antenna round and its last round (clk_cfg tap, upsizing), each from sign-off's extraction of the database before it |
 | `make top-views` | the top's abstract LEF and Liberty per corner from its sign-off extraction |
 | `make signoff` | both levels to GDS, a full `signoff run` of each, then the top's views, scan shift, flat timing, clock figures, reset timing and the restart run |
-| `make four-state`, `make latency`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report` | the project's own checks on the design and the floorplans |
+| `make four-state`, `make latency`, `make lane-rate`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report` | the project's own checks on the design and the floorplans; `make lane-rate` runs the RTL with lanes that never wait over 10^7 lane words at 0.75 and 0.80 word per `clk_tdc` cycle and fails on any dropped word |
 | `make scan-shift`, `make flat-timing`, `make clock-figures`, `make reset-timing`, `make restart-netlist` | the project's own checks on the final databases and both levels' sign-off runs |
 | `make late-clock-select` | the late-clock rule on the final database's extraction, a report |
+| `make handoff-sdc` | each level's func and shift SDC written out from the final database with every reference pin per corner, and the check that it times the database as the block's own SDC does |
 | `make handoff` | the hand-off folder `build/handoff` with its manifest |
 | `make strict-antenna`, `scripts/strict_antenna.sh GDS TOP DIR` | the kit's antenna deck with explicit diodes as the only protection, layer by layer, on a whole GDS (about 40 minutes at the top). Sign-off's antenna check and the kit's deck count a driver's drain joined only through a higher metal as protection, so this script stands in for that blind spot; a ratio up to 220 may stand |
 | `scripts/stage_times.py --out FILE` | each flow stage's wall-clock time and thread count (`runs/stage_times.csv`) |
@@ -209,7 +176,7 @@ commit:
 | sign-off SPEF per corner | `signoff/DESIGN/parasitics/*.spef` |
 | LEF abstract, Liberty slow, typical and fast | `DESIGN/views/DESIGN.lef`, `DESIGN/views/DESIGN_{slow,typ,fast}.lib` |
 | Liberty in shift (partition) | `rte_quadrant/views/rte_quadrant_shift_{slow,typ,fast}.lib` |
-| SDC, func and shift | `constraints/DESIGN.{func,shift}.sdc` in the repository |
+| SDC, func and shift, standing alone | `handoff-sdc/DESIGN.{func,shift}.sdc`, written by `make handoff-sdc` from `constraints/DESIGN.{func,shift}.sdc` |
 
 The partition's views are timed on sign-off's extraction of each corner,
 from the mode's SDC without the driving cell and with the test inputs at
