@@ -191,8 +191,10 @@ Each lane holds 33 words of a sub-frame that the barrier holds, and fewer
 than that of traffic that it takes, and a word presented while they are all
 in use is dropped. The sensor may rely on the durations below at the
 sustained rate of 0.75 word per ``clk_tdc`` cycle on every lane (5 events
-per core cycle). Their derivation is given in the specification, section
-"Lane buffering".
+per core cycle), with every lane ending each shot together with the
+others, as the sensor's shots are common to the array. Their derivation is
+given in the specification, section "Lane buffering". How far apart the
+lanes may end a shot without loss is not derived.
 
 .. list-table::
    :header-rows: 1

@@ -815,11 +815,14 @@ than 512 + 4 x 3 = 524 of its results are left to be streamed.
      - 1 word per ``clk_out`` cycle, 75 M words/s (0.625 per core cycle)
 
 The per-bank queues and the 32-word lane FIFO were chosen with the
-throughput model and measured on the RTL (run record Lane buffering
-and allocation structures). With the two-entry window of the first release, lanes that never
-wait lost 80,255 of 10^7 words at 0.75 word per ``clk_tdc`` cycle. The
-chosen structure loses none up to 0.82 and begins to lose at 0.83 (5.53
-events per core cycle).
+throughput model and measured on the RTL (run record Lane buffering and
+allocation structures). With the two-entry window of the first release,
+lanes that never wait lost 80,255 of 10^7 words at 0.75 word per ``clk_tdc``
+cycle. The chosen structure loses none up to 0.82 and begins to lose at
+0.83 (5.53 events per core cycle). The figures assume that every lane ends
+its shots in the same cycle, as the sensor's shots are common to the whole
+array. Lanes whose sub-frame ends drift apart without bound lose words: the
+model loses 42,459 of 10^7 words at 0.75 with such lanes.
 
 The figures below are derived for the sustained lane rate, evenly paced. The
 bench run ``lane_bound`` checks the word counts, and the release and restart
