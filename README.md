@@ -36,9 +36,9 @@ It is not signed off yet:
   a 32-word lane FIFO, one arbiter per bank), chosen with the throughput
   model and measured on the RTL (`runs/lane_structure.rst`); the testbench
   with lanes that never wait (`runs/valid_only_bench.rst`); the partition's
-  sign-off with the new testbench, which passes every check but `record`
-  until its figures are recorded again; the self-contained hand-off SDC
-  writer and its check.
+  sign-off with the new testbench, SIGNOFF PASS with 30 checks after its
+  figures were recorded again (`make signoff-quad`, 2026-12-25); the
+  self-contained hand-off SDC writer and its check.
 * In progress: the top's layout on the new netlist (`runs/top_release11.rst`).
   It placed at -0.18 ns and then -1.60 ns (a scan port path; the allocation
   loop at -0.15 ns); global routing left 86 and then 1 unit of overflow, and
@@ -68,7 +68,7 @@ says so.
 | die area, quadrant and top | 1,884,000 and 12,505,000 um2 | 1,883,790 and 12,505,000 um2 (outline unchanged) | sign-off `goals` |
 | quadrant cells, synthesized | at most 51,000 (34,000 planned) | 28,680 (26,257 logic) | `runs/quad_signoff.rst` |
 | top cells, synthesized, buffers and ties aside | at most 78,000 (52,000 planned in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
-| quadrant setup and hold, sign-off | 0 | +0.080 ns, +0.052 ns (fast) | partition sign-off with the release 1.1 testbench |
+| quadrant sign-off | SIGNOFF PASS | PASS, 30 checks; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad` with the release 1.1 testbench |
 | top setup at placement, before any ECO round | -0.42 ns or better | -0.18 ns (trial 1), -1.60 ns (trial 2, scan port path; allocation loop -0.15 ns) | `runs/top_release11.rst` |
 | top global route overflow | 0 | 86 (trial 1), 1 (trial 2); trial 3 running | `runs/top_release11.rst` |
 | top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
@@ -94,10 +94,10 @@ Release 1.1 is not yet declared. Its closed and open items:
   * The top's layout, its ECO rounds and sign-off on the new netlist, then
     `signoff run --release` at both levels, the project's own checks on the
     final databases, `make handoff` and a clean-checkout `make signoff`.
-  * The partition's figures in `runs/signoff.csv` are being recorded again
-    for the new testbench; the top's rows there are still those of the build
+  * The top's rows in `runs/signoff.csv` are still those of the build
     before release 1.0's rebuild (setup +0.020 ns where its released
-    database read +0.003 ns).
+    database read +0.003 ns); the partition's were recorded again for the
+    new testbench.
   * A quadrant's scan chain output to its top port reads -1.60 ns at
     placement in trial 2, to be repaired by the clock tree and routing
     rounds.
