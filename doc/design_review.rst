@@ -381,6 +381,7 @@ hand-off and run records of release 1.0 were reviewed with it.
      - The recorded top figures in ``runs/signoff.csv`` came from the build
        before release 1.0's rebuild (setup +0.020 ns where the released
        database read +0.003 ns).
-     - Recorded again from the released databases of release 1.1 with
-       ``signoff run --record``.
+     - To be recorded again from the released databases of release 1.1
+       with ``signoff run --record``. The partition's rows were recorded
+       again for the new testbench; the top's wait for its sign-off. Open.
      - ``runs/signoff.csv``

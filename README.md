@@ -37,15 +37,16 @@ It is not signed off yet:
   model and measured on the RTL (`runs/lane_structure.rst`); the testbench
   with lanes that never wait (`runs/valid_only_bench.rst`); the partition's
   sign-off with the new testbench, SIGNOFF PASS with 30 checks after its
-  figures were recorded again (`make signoff-quad`, 2026-12-25); the
-  self-contained hand-off SDC writer and its check.
+  figures were recorded again (`make signoff-quad`, 2026-12-25), and
+  `signoff run --release` on it (PASS, 30 checks); the self-contained
+  hand-off SDC writer and its check.
 * In progress: the top's layout on the new netlist (`runs/top_release11.rst`).
   It placed at -0.18 ns and then -1.60 ns (a scan port path; the allocation
   loop at -0.15 ns); global routing left 86 and then 1 unit of overflow, and
   the third trial, with Metal3 to Metal5 derated by 0.12, was routing at
   this commit.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
-  top's sign-off and `--release` at both levels, flat timing, clock
+  top's sign-off and `--release`, flat timing, clock
   figures, reset timing, the restart run on the final netlists, scan shift,
   strict antenna, `make handoff` and the clean-checkout `make signoff`.
 
@@ -92,15 +93,17 @@ Release 1.1 is not yet declared. Its closed and open items:
   hand-off SDC stands alone (`make handoff-sdc`).
 * Open, most important first:
   * The top's layout, its ECO rounds and sign-off on the new netlist, then
-    `signoff run --release` at both levels, the project's own checks on the
-    final databases, `make handoff` and a clean-checkout `make signoff`.
+    the top's `signoff run --release`, the project's own checks on the final
+    databases, `make handoff` and a clean-checkout `make signoff`, whose
+    partition must then reproduce this session's figures.
+  * A quadrant's scan chain output to its top port, `scan_out[31]`, reads
+    -0.556 ns after global routing (trial 3). The north band is fenced
+    across nearly its whole width, so buffers on the way from the spine to
+    the east-edge test pins find room only in the gaps between fences.
   * The top's rows in `runs/signoff.csv` are still those of the build
     before release 1.0's rebuild (setup +0.020 ns where its released
     database read +0.003 ns); the partition's were recorded again for the
     new testbench.
-  * A quadrant's scan chain output to its top port reads -1.60 ns at
-    placement in trial 2, to be repaired by the clock tree and routing
-    rounds.
   * The lanes are taken to end their shots together, as the sensor's shots
     are common to the array. With lanes whose sub-frame ends drift apart
     without bound, the model loses 42,459 of 10^7 words at 0.75; a bound on
