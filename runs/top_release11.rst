@@ -58,7 +58,7 @@ filled denser than the target.
      - 80%, Metal3 to Metal5 derated by 0.12 in place of 0.15
      - as trial 2
      - as trial 2
-     - see below
+     - no overflow after 27 iterations, 13,741,372 um
 
 Trial 3 changed only the global routing layer adjustment, which
 ``pre_grt.tcl`` sets again before global routing, so the synthesis,
@@ -76,6 +76,30 @@ the spine to the east edge; the other scan ports are within -0.27 ns::
     scan_out[31] (output)                   3.92    5.51   -1.60 (VIOLATED)
     scan_out[46] (output)                   3.92    4.18   -0.27 (VIOLATED)
     u_crossbar.bank_word[125]$_DFF_PN0_/D   7.70    7.85   -0.15 (VIOLATED)
+
+Global route and detailed route of trial 3
+------------------------------------------
+
+Global routing converged with 0 overflow and the layers at 20% to 52% use::
+
+    Metal2         1011576        521114           51.52%             0 /  0 /  0
+    Metal4         1102812        380027           34.46%             0 /  1 /  0
+    Total          4641811       1602783           34.53%             0 /  0 /  0
+
+Timing repair on the global route's parasitics, with the clock tree,
+started at -2.393 ns (``u_merge.stat_mismatch``) and ended at -0.556 ns on
+``scan_out[31]``, with 57 endpoints still below 0 and -0.7 ns of endpoint
+TNS; hold repair then cleared every hold violation. The path to
+``scan_out[31]`` runs from the spine to the test pins at the north end of
+the east edge through the north band, which the lane and lane select fences
+now cover across nearly its whole width. Repair buffers may sit only in the
+10 um gaps between fences, so the wire between them stays about 1 mm long.
+Moving the test pins to the east end of the plain channel, or leaving room
+at the east end of the band, is the fix to try next.
+
+Detailed routing started with 109,229 violations after its first pass and
+68,050 after the second, where release 1.0's top started lower; it was still
+running when this session stopped, and a stopped stage leaves no stamp.
 
 Not run in this session: the detailed route of trial 3 to the end, the ECO
 rounds, the antenna and last rounds and sign-off of the top.
