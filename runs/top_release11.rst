@@ -94,8 +94,11 @@ TNS; hold repair then cleared every hold violation. The path to
 the east edge through the north band, which the lane and lane select fences
 now cover across nearly its whole width. Repair buffers may sit only in the
 10 um gaps between fences, so the wire between them stays about 1 mm long.
-Moving the test pins to the east end of the plain channel, or leaving room
-at the east end of the band, is the fix to try next.
+The fix to try next is a free corridor of a few rows between the lane fences
+and the lane select fence, from the spine to the east edge. The plain
+channel is too short for the 64 pins of the quadrants' chains, and every
+other way to the east edge passes a quadrant, which the top cannot route
+over.
 
 Detailed routing started with 109,229 violations after its first pass and
 68,050 after the second, where release 1.0's top started lower; it was still
