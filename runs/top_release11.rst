@@ -100,9 +100,10 @@ channel is too short for the 64 pins of the quadrants' chains, and every
 other way to the east edge passes a quadrant, which the top cannot route
 over.
 
-Detailed routing started with 109,229 violations after its first pass and
-68,050 after the second, where release 1.0's top started lower; it was still
-running when this session stopped, and a stopped stage leaves no stamp.
+Detailed routing left 109,229 violations after its first pass, 68,050
+after the second and 64,022 after the third, about 15 minutes a pass; it
+was in its fourth pass when this session stopped, and a stopped stage
+leaves no stamp.
 
 Not run in this session: the detailed route of trial 3 to the end, the ECO
 rounds, the antenna and last rounds and sign-off of the top.

@@ -91,6 +91,9 @@ Release 1.1 is not yet declared. Its closed and open items:
   the sensor need not honour; the bounds of a barrier hold (33 words, 393
   ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
   hand-off SDC stands alone (`make handoff-sdc`).
+* CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
+  66804bf on 2026-12-25 (13:31 to 13:50); the commits after it change run
+  records and documents only.
 * Open, most important first:
   * The top's layout, its ECO rounds and sign-off on the new netlist, then
     the top's `signoff run --release`, the project's own checks on the final
