@@ -164,3 +164,22 @@ Each was run once on a bad input in the session that added it.
      - ``96 of 493 figures differ`` (0.138 ns at ``ev_data[0]``), ``SDC
        CHECK FAIL``, exit 1; ``487 of 493 figures differ`` by up to
        0.0031 ns, exit 1; every test saw its failure
+   * - ``scripts/lane_rate.sh`` (``make lane-rate``), on 2026-12-25
+     - release 1.0's RTL (commit dd315f6) with the script and its testbench
+       copied in, at 0.75 word per ``clk_tdc`` cycle over 10^7 lane words
+     - ``offered 10020199 words, taken 9939944, dropped 80255``, ``LANE RATE
+       FAIL: words dropped``, exit 1
+   * - testbench runs ``workload``, ``lane_overload`` and the lane counts,
+       on 2026-12-25
+     - release 1.0's RTL; a copy of the testbench whose lanes wait; an
+       expect file with one bit changed; a lane port that never sets the
+       drop flag; ``lane_overload`` at 0.5; a stop controller that raises
+       ``quad_running`` while stopped
+     - 1,908 words dropped, ``BENCH FAIL``; 4,139 wait cycles, fail; the
+       changed word reported; ``LANE_DROPS 0, expected 6151``; ``no word
+       dropped``, fail; fail
+   * - ``model/test_throughput.py`` (parity rule), on 2026-12-25
+     - a copy of the model whose marker goes with a hit of the sub-frame
+       still queued; a copy that grants while the block flag is set
+     - both fail the test; removing the gate at lead 2 is not caught, since
+       these runs never reach it
