@@ -7,8 +7,8 @@ failing case that the review worked through, its severity, the fix as built
 (or the reason for none) and the testbench run or script that covers it.
 Testbench runs are named by their ``+test`` argument in ``tb/rte_tb.sv``:
 ``workload``, ``acquire``, ``backpressure``, ``registers``, ``resets``,
-``resets_rst_n``, ``lane_errors``, ``stops``, ``scan``, ``restart`` and
-``lane_bound``. Figures are those of the run
+``resets_rst_n``, ``lane_errors``, ``stops``, ``scan``, ``restart``,
+``lane_bound`` and ``lane_overload``. Figures are those of the run
 record Testbench bring-up and mutants unless a row names another source.
 
 First review
