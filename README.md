@@ -25,7 +25,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-Release 1.0 (commit dd315f6, tag `release-1.0`) is signed off at both
+Release 1.0 (commit dd315f6) is signed off at both
 levels, with lanes that wait for `tdc_ready` (record
 `runs/release_rebuild.rst`). It stays buildable from its commit.
 
@@ -42,12 +42,12 @@ It is not signed off yet:
   hand-off SDC writer and its check.
 * In progress: the top's layout on the new netlist (`runs/top_release11.rst`).
   It placed at -0.18 ns and then -1.60 ns (a scan port path; the allocation
-  loop at -0.15 ns); global routing left 86 and then 1 unit of overflow, and
-  the third trial, with Metal3 to Metal5 derated by 0.12, was routing at
-  this commit.
+  loop at -0.15 ns); global routing left 86 and then 1 unit of overflow.
+  The third trial, with Metal3 to Metal5 derated by 0.12, routed globally
+  with no overflow at -0.556 ns after repair and was in detailed routing at
+  this commit; its stage was not finished, so it left no stamp.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
-  top's sign-off and `--release`, flat timing, clock
-  figures, reset timing, the restart run on the final netlists, scan shift,
+  top's sign-off and `--release`, flat timing, clock figures, reset timing, the restart run on the final netlists, scan shift,
   strict antenna, `make handoff` and the clean-checkout `make signoff`.
 
 `signoff/pending` holds one row of the project's own, `strict-antenna`, whose
@@ -71,12 +71,12 @@ says so.
 | top cells, synthesized, buffers and ties aside | at most 78,000 (52,000 planned in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
 | quadrant sign-off | SIGNOFF PASS | PASS, 30 checks; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad` with the release 1.1 testbench |
 | top setup at placement, before any ECO round | -0.42 ns or better | -0.18 ns (trial 1), -1.60 ns (trial 2, scan port path; allocation loop -0.15 ns) | `runs/top_release11.rst` |
-| top global route overflow | 0 | 86 (trial 1), 1 (trial 2); trial 3 running | `runs/top_release11.rst` |
+| top global route overflow | 0 | 86 (trial 1), 1 (trial 2), 0 after 27 iterations (trial 3) | `runs/top_release11.rst` |
 | top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
 | quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition sign-off |
 | top IR drop per rail | 1.0% | release 1.0: VDD 0.272%, VSS 0.200% | `runs/release_rebuild.rst` |
 | clock figures, top | 5.1 ns latest, 0.8 ns skew; clk_tdc and clk_out 2.7 ns, 0.5 ns | release 1.0: 3.418 ns, 0.675 ns; 1.350/0.171 ns, 0.977/0.125 ns | `make clock-figures`, `runs/release_rebuild.rst` |
-| power at the workload, typical corner | none | quadrant 67.52 mW at the new workload; top not run for release 1.1 | partition sign-off with the release 1.1 testbench |
+| power at the workload, typical corner | none | quadrant 67.52 mW at the new workload; top release 1.0: 297.64 mW, not run for release 1.1 | partition sign-off with the release 1.1 testbench |
 | top scan chains | one clock each, at most 1,000 flops | 17 chains, 100 to 951 flops | top placement of release 1.1 |
 | four-state reset | no control output unknown | pass | `make four-state` |
 | coverage, lines and branches | 90% | top 99.34%, 97.72%; quadrant 98.54%, 95.63% | `runs/valid_only_bench.rst` |
@@ -98,7 +98,7 @@ Release 1.1 is not yet declared. Its closed and open items:
   * The top's layout, its ECO rounds and sign-off on the new netlist, then
     the top's `signoff run --release`, the project's own checks on the final
     databases, `make handoff` and a clean-checkout `make signoff`, whose
-    partition must then reproduce this session's figures.
+    partition must then reproduce the figures recorded on 2026-12-25.
   * A quadrant's scan chain output to its top port, `scan_out[31]`, reads
     -0.556 ns after global routing (trial 3). The north band is fenced
     across nearly its whole width, so buffers on the way from the spine to
