@@ -187,9 +187,8 @@ drop flag, and a drop flag that was pending at the assertion is cleared.
 Lane buffering
 --------------
 
-Each lane holds 33 words of a sub-frame that the barrier holds, and fewer
-than that of traffic that it takes, and a word presented while they are all
-in use is dropped. The sensor may rely on the durations below at the
+While the barrier holds its sub-frame, each lane holds 33 words, and a word
+presented while they are all in use is dropped. The sensor may rely on the durations below at the
 sustained rate of 0.75 word per ``clk_tdc`` cycle on every lane (5 events
 per core cycle), with every lane ending each shot together with the
 others, as the sensor's shots are common to the array. Their derivation is
