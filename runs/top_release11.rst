@@ -94,11 +94,23 @@ TNS; hold repair then cleared every hold violation. The path to
 the east edge through the north band, which the lane and lane select fences
 now cover across nearly its whole width. Repair buffers may sit only in the
 10 um gaps between fences, so the wire between them stays about 1 mm long.
-The fix to try next is a free corridor of a few rows between the lane fences
-and the lane select fence, from the spine to the east edge. The plain
-channel is too short for the 64 pins of the quadrants' chains, and every
-other way to the east edge passes a quadrant, which the top cannot route
-over.
+The plain channel is too short for the 64 pins of the quadrants' chains,
+and every other way to the east edge passes a quadrant, which the top cannot
+route over. A fourth placement, outside the committed flow, in a scratch
+copy with trial 2's synthesis at 6 threads, left a free corridor of 20 um
+between the lane fences and the lane select fence across the band
+(``regions.tcl``: the lane select and register file fences end 20 um lower,
+the lane select fence then at 61.9% of 938,779 um2). It placed at -0.21 ns
+and -0.80 ns TNS, and the path to ``scan_out[31]`` left the list of failing
+endpoints::
+
+    u_quad_se/scan_in[5] (rte_quadrant)     7.45    7.66   -0.21 (VIOLATED)
+    scan_out[44] (output)                   3.92    4.11   -0.20 (VIOLATED)
+    u_crossbar.g_bank[1].granted[0]$_DFFE_PN0P_/D   7.72    7.74   -0.02 (VIOLATED)
+
+The corridor is not in the committed flow, because trial 3's detailed route
+was running on the committed one; its global route and clock tree were not
+run.
 
 Detailed routing left 109,229 violations after its first pass, 68,050
 after the second and 64,022 after the third, about 15 minutes a pass; it
