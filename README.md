@@ -102,7 +102,10 @@ Release 1.1 is not yet declared. Its closed and open items:
   * A quadrant's scan chain output to its top port, `scan_out[31]`, reads
     -0.556 ns after global routing (trial 3). The north band is fenced
     across nearly its whole width, so buffers on the way from the spine to
-    the east-edge test pins find room only in the gaps between fences.
+    the east-edge test pins find room only in the gaps between fences. A
+    placement with a free corridor of 20 um under the lane fences, outside
+    the committed flow, placed at -0.21 ns with that path cleared
+    (`runs/top_release11.rst`).
   * The top's rows in `runs/signoff.csv` are still those of the build
     before release 1.0's rebuild (setup +0.020 ns where its released
     database read +0.003 ns); the partition's were recorded again for the
