@@ -112,10 +112,11 @@ The corridor is not in the committed flow, because trial 3's detailed route
 was running on the committed one; its global route and clock tree were not
 run.
 
-Detailed routing left 109,229 violations after its first pass, 68,050
-after the second and 64,022 after the third, about 15 minutes a pass; it
-was in its fourth pass when this session stopped, and a stopped stage
-leaves no stamp.
+Detailed routing left 109,229 violations after its first pass, 68,050,
+64,022, 4,588, 3,110, 2,162 and 1,476 after the next six, the first three
+passes about 15 minutes each and the later ones 2 to 7 minutes. It was in
+its eighth pass when this session stopped, and a stopped stage leaves no
+stamp.
 
 Not run in this session: the detailed route of trial 3 to the end, the ECO
 rounds, the antenna and last rounds and sign-off of the top.
