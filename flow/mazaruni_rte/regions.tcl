@@ -165,7 +165,16 @@ set lane_span $::env(LANE_SPAN)
 set lane_area [tcl::mathfunc::max {*}[lmap lane {0 1 2 3 4 5 6 7} {dict get $used lane_$lane}]]
 set band_split [expr {$core_y1 - 1.5 * $margin - $lane_area / ($lane_target * ($lane_span - $margin))}]
 set band_bottom [expr {$band_y + $::env(QUAD_CHANNEL) / 2.0}]
-set lower_height [expr {$band_split - $margin / 2 - $band_bottom}]
+# A corridor free of fences runs across the band between the lane fences and
+# the fences below them. Repair buffers on the way from the spine to the test
+# pins at the north end of the east edge need it: with the lower fences
+# ending 10 um under the lane fences, they found room only in the gaps between
+# fences, and the path to scan_out[31] stayed at -0.556 ns after repair at
+# global route. With the corridor it placed at -0.21 ns worst slack (see the
+# top's run record of release 1.1).
+set corridor 20.0
+set lower_top [expr {$band_split - $margin / 2 - $corridor}]
+set lower_height [expr {$lower_top - $band_bottom}]
 set file_x1 [expr {$core_x0 + $margin + [dict get $used register_file] / ($target * $lower_height)}]
 set select_half [expr {[dict get $used lane_select] / ($target * $lower_height) / 2}]
 set select_x0 [expr {max($file_x1 + $margin, $center_x - $select_half)}]
@@ -182,8 +191,8 @@ set stream_box [list [expr {$fifo_west_x + $fifo_width + $margin}] [expr {$core_
   [expr {$fifo_east_x - $margin}] [expr {$south_y - $margin}]]
 
 set boxes [dict create \
-  register_file [list [list [expr {$core_x0 + $margin}] $band_bottom $file_x1 [expr {$band_split - $margin / 2}]]] \
-  lane_select [list [list $select_x0 $band_bottom $select_x1 [expr {$band_split - $margin / 2}]]] \
+  register_file [list [list [expr {$core_x0 + $margin}] $band_bottom $file_x1 $lower_top]] \
+  lane_select [list [list $select_x0 $band_bottom $select_x1 $lower_top]] \
   spine [list [list [expr {$spine_x0 + 15}] [expr {$south_y + $margin}] [expr {$spine_x1 - 15}] [expr {$band_y - $margin}]]] \
   stream [list $stream_box]]
 for {set lane 0} {$lane < 8} {incr lane} {
