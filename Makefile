@@ -14,7 +14,9 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte/skew
 # (scripts/stage.py, stamps and times in build/stamps).
 QUAD_THREADS = 8
 QUAD_ANTENNA_THREADS = 4
-TOP_THREADS = 8
+# The top's detailed route of release 1.1 took about 15 minutes a pass at 8
+# threads, and the top is the longest chain of the build, so it runs at 12.
+TOP_THREADS = 12
 STAGE_MODE ?= run
 STAGE = $(PYTHON) scripts/stage.py $(STAGE_MODE) --stamps build/stamps --times build/stamps/times.csv
 

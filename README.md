@@ -159,9 +159,9 @@ thread count and the content of its inputs: the level's hooks and
 constraints, the RTL for synthesis, the flow's scripts and platform, the
 SRAM views and the results that the stage reads. A SPEF's date line is left
 out. A `build/` folder restored under a fresh checkout therefore resumes at
-the first stage whose inputs differ. The flows run at fixed thread counts (8,
-and 4 for the partition's antenna round), since the router's result depends
-on them.
+the first stage whose inputs differ. The flows run at fixed thread counts (8 for
+the partition, 4 for its antenna round and 12 for the top), since the
+router's result depends on them.
 
 The stamps are kept in `build/stamps/`, with one key file and one record of
 input and output hashes per stage. A stage runs again when its key differs,
