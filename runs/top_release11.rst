@@ -118,5 +118,45 @@ passes about 15 minutes each and the later ones 2 to 7 minutes. It was in
 its eighth pass when this session stopped, and a stopped stage leaves no
 stamp.
 
-Not run in this session: the detailed route of trial 3 to the end, the ECO
-rounds, the antenna and last rounds and sign-off of the top.
+Trial 3's detailed route was stopped there; the corridor replaced it.
+
+Trial 5: the corridor in the committed flow
+-------------------------------------------
+
+The corridor of trial 4 is in ``regions.tcl`` (commit c248396), and the top
+flow now runs at 12 threads. ``make top-route`` rebuilt synthesis (the
+thread count is part of each stage's key; the netlist is unchanged), the
+floorplan, placement, clock tree and route from committed files, on
+2026-12-25 from 14:49. Stage times: floorplan 113 s, placement 958 s,
+clock tree 973 s, global route with its repairs about 26 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - WNS / TNS (ns)
+     - worst endpoint
+   * - placement (``3_place``, placement parasitics)
+     - -0.21 / -0.80
+     - ``u_quad_se/scan_in[5]``, then ``scan_out[44]`` at -0.20; the
+       allocation loop at -0.02 (``u_crossbar.g_bank[1].granted[0]``)
+   * - after the tree and its repair (``post_cts.tcl``)
+     - -0.81 / -3.20
+     - ``scan_out[44]``
+   * - global route, before repair
+     - -2.118
+     - ``u_merge.stat_mismatch``
+   * - global route, after repair
+     - -0.441, 15 endpoints below 0, endpoint TNS -1.0
+     - ``u_merge.stat_mismatch``
+
+The placement is that of trial 4 to the printed digit, so the corridor
+reproduces in the committed flow, and it meets the bar of -0.42 ns at
+placement before any ECO round. Global routing converged with no overflow
+(Metal2 52.34%, Metal3 35.49%, Metal4 35.59%, Metal5 20.68% used) in
+543 s. Repair after global routing inserted 44 buffers, resized 218 cells
+and then 39 hold buffers; the scan port paths are no longer among the worst.
+
+The first pass of detailed routing left 105,330 violations (trial 3:
+109,229), 49,458 of them shorts and 14,284 spacing violations on Metal2,
+in 14 minutes 43 seconds at 12 threads.
