@@ -190,10 +190,12 @@ Lane buffering
 While the barrier holds its sub-frame, each lane holds 33 words, and a word
 presented while they are all in use is dropped. The sensor may rely on the durations below at the
 sustained rate of 0.75 word per ``clk_tdc`` cycle on every lane (5 events
-per core cycle), with every lane ending each shot together with the
-others, as the sensor's shots are common to the array. Their derivation is
-given in the specification, section "Lane buffering". How far apart the
-lanes may end a shot without loss is not derived.
+per core cycle), with the lanes' ends of a sub-frame at most 1,500
+``clk_tdc`` cycles (15.0 us) apart and the same offsets in every sub-frame.
+Their derivation is given in the specification, section "Lane buffering". A
+larger spread takes time from the filter pass, and from about 1,600 cycles
+the earliest lanes drop words while the barrier holds them. Lanes whose ends
+drift apart from one sub-frame to the next lose words at the sustained rate.
 
 .. list-table::
    :header-rows: 1

@@ -824,6 +824,21 @@ its shots in the same cycle, as the sensor's shots are common to the whole
 array. Lanes whose sub-frame ends drift apart without bound lose words: the
 model loses 42,459 of 10^7 words at 0.75 with such lanes.
 
+A fixed skew between the lanes' sub-frame ends is allowed up to 1,500
+``clk_tdc`` cycles (15.0 us) from the first lane's end of a sub-frame to the
+last lane's. The end marker of sub-frame S leaves only when the last lane
+has ended S, while the earliest lane begins S+2 one sub-frame after its own
+end of S+1. The skew therefore takes time from the filter pass of S before
+the barrier holds that lane. Under the sustained load a pass lasts far
+longer than its unloaded 810 core cycles, because it reads only in bank
+cycles with no hit or after 8 hits in a row. At 0.75 word per ``clk_tdc``
+cycle, with sub-frames of 2,733 cycles and uniform pixels, the model and the
+RTL lose no word over 10^7 lane words up to a skew of 1,590 cycles, and none
+over 8 x 10^7 words at 1,500 cycles with seeds 1 to 3 (run record Lane
+buffering and allocation structures, section Spread of sub-frame ends).
+Passes with more than 524 results are paced by the stream and leave less
+time for the skew. That case was not run.
+
 The figures below are derived for the sustained lane rate, evenly paced. The
 bench run ``lane_bound`` checks the word counts, and the release and restart
 paths are taken from the RTL.

@@ -92,3 +92,36 @@ def test_parity_rule_orders_hits_and_markers(structure):
         if frame - 1 in markers and cycle < markers[frame - 1]:
             early += 1
     assert early > 0
+
+
+# lane 7 ends each sub-frame end_spread clk_tdc cycles after lane 0
+def test_end_spread_delays_the_marker_and_loses_words():
+    structure = Structure("C", 32, 2)
+    markers = {}
+    lost = {}
+    for spread in (0, 700, 2000):
+        trace = []
+        result = simulate_lanes(structure, rate=0.75, words=60_000, seed=1, end_spread=spread, trace=trace)
+        markers[spread] = min(cycle for cycle, kind, frame, _ in trace if kind == "marker" and frame == 0)
+        lost[spread] = result["lost"]
+    delay = 700 * throughput.CORE_STEP / throughput.TDC_STEP
+    assert markers[700] - markers[0] == pytest.approx(delay, abs=20)
+    assert lost[0] == lost[700] == 0
+    assert lost[2000] > 0
+
+
+def test_no_end_spread_keeps_earlier_figures():
+    expected = {"cycles": 12028, "offered": 60001, "lost": 38, "first_loss": 429, "markers": 3}
+    for settings in ({}, {"end_spread": 0}):
+        result = simulate_lanes(Structure("C", 8, 2), rate=0.75, words=60_000, seed=1, **settings)
+        assert {name: result[name] for name in expected} == expected
+
+
+def test_end_spread_option(capsys):
+    assert throughput.main(["run", "--structure", "C", "--fifo", "32", "--entries", "2", "--words", "60000",
+                            "--end-spread", "2000"]) == 0
+    line = capsys.readouterr().out
+    assert "end spread 2000 clk_tdc cycles" in line
+    assert " lost 0 " not in line
+    with pytest.raises(ValueError):
+        simulate_lanes(Structure("C", 32, 2), words=1000, counted_frames=True, end_spread=100)

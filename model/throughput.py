@@ -247,7 +247,7 @@ def lowest_after(asking, pointer):
 
 def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=False, words=10_000_000, cycles=None,
                    seed=1, stop_at_loss=False, warmup=20_000, hold=None, counted_frames=None, frame_words=FRAME_WORDS,
-                   subframe_cycles=None, pass_rule="free", trace=None):
+                   subframe_cycles=None, pass_rule="free", trace=None, end_spread=0):
     rng = random.Random(seed)
     draw = rng.random
     bits = rng.getrandbits
@@ -262,6 +262,10 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
     if counted_frames is None:
         counted_frames = saturated
     frame_cycles = 0 if counted_frames else subframe_cycles or round(frame_words / rate)
+    if end_spread < 0 or end_spread and not frame_cycles:
+        raise ValueError("the end spread must not be negative and needs timed sub-frames")
+    # lane L ends its sub-frames round(end_spread * L / 7) clk_tdc cycles after lane 0
+    end_offsets = [round(end_spread * lane / (pkg.LANES - 1)) for lane in lanes]
     tdc_cycle = 0
     # paced lanes start an eighth of a word apart unless aligned
     pace = [0 if aligned else lane * 1000 // pkg.LANES for lane in lanes]
@@ -358,8 +362,11 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
         if phase >= CORE_STEP:
             phase -= CORE_STEP
             tdc_cycle += 1
-            if frame_cycles and tdc_cycle % frame_cycles == 0:
-                marker_due = [1] * pkg.LANES
+            if frame_cycles:
+                for lane in lanes:
+                    local_cycle = tdc_cycle - end_offsets[lane]
+                    if local_cycle > 0 and local_cycle % frame_cycles == 0:
+                        marker_due[lane] = 1
             for lane in lanes:
                 if saturated:
                     offer = True
@@ -997,6 +1004,7 @@ def main(argv=None):
     run.add_argument("--aligned", action="store_true")
     run.add_argument("--saturated", action="store_true")
     run.add_argument("--counted-frames", action="store_true")
+    run.add_argument("--end-spread", type=int, default=0)
     run.add_argument("--words", type=int, default=10_000_000)
     run.add_argument("--cycles", type=int, default=None)
 
@@ -1036,9 +1044,13 @@ def main(argv=None):
                                 paced=arguments.paced or arguments.aligned, aligned=arguments.aligned,
                                 saturated=arguments.saturated, words=arguments.words,
                                 cycles=cycles, seed=arguments.seed,
-                                counted_frames=arguments.counted_frames or arguments.saturated, **settings)
-        print(run_line(structure, result, 1.0 if arguments.saturated else arguments.rate, mode,
-                       arguments.seed, arguments.words))
+                                counted_frames=arguments.counted_frames or arguments.saturated,
+                                end_spread=arguments.end_spread, **settings)
+        line = run_line(structure, result, 1.0 if arguments.saturated else arguments.rate, mode,
+                        arguments.seed, arguments.words)
+        if arguments.end_spread:
+            line += f" end spread {arguments.end_spread} clk_tdc cycles"
+        print(line)
         return 0
 
     if arguments.command == "onset":

@@ -374,6 +374,203 @@ words together. The best runs stay 8 ns, about one core cycle, below the
 393 ns that the specification derives from the buffer count (section "Lane
 buffering"), and the difference was not traced.
 
+Spread of sub-frame ends
+------------------------
+
+The runs above end every lane's sub-frame in the same ``clk_tdc`` cycle. A
+sensor's lanes end a shot at nearly the same time, but fixed pipeline delays
+can separate them. Both the model and the RTL run therefore take a spread of
+N ``clk_tdc`` cycles, in which lane L ends each sub-frame round(N x L / 7)
+cycles after lane 0, so lane 7 ends it N cycles after lane 0. Before its
+offset a lane is in sub-frame 0 and sends no end marker, and every hit
+carries the parity of its own lane's sub-frame. The model takes the spread
+as ``end_spread`` of ``simulate_lanes`` and ``--end-spread N`` of its
+``run`` command. The RTL run takes it from ``LANE_RATE_SPREAD``, which
+``scripts/lane_rate.sh`` passes to the testbench as ``+end_spread``. With
+N = 0 both give exactly their earlier figures, which a unit test of the
+model checks. The RTL run with its default settings offers 10,020,199 words
+at 0.75 and 10,021,777 at 0.80 and drops none, as the earlier testbench
+does.
+
+The end-of-S marker reaches the banks only after the last lane has ended S,
+and the pass for S starts behind it. The earliest lane begins S+2 one
+sub-frame after its own end of S+1, which is 2,733 - N cycles after the
+last lane ended S, and the barrier holds that lane's words of S+2 until the
+pass for S has finished. A lane holds 33 words, 393 ns at 0.75 (see Barrier
+hold). Loss therefore begins when the time from the last lane's end of S to
+the release of S+2 exceeds 2,733 - N cycles plus 393 ns. Under the sustained
+load this time is much longer than the 810 core cycles of an unloaded pass,
+because the pass reads only in bank cycles with no hit or after 8 hits in a
+row. The model's limit of 1,605 cycles puts its longest value at about
+2,733 + 39 - 1,605 = 1,167 ``clk_tdc`` cycles (1,400 core cycles). The limit
+is set by the longest pass of the run, so a longer run can find a lower
+limit, and close to the limit the loss does not rise steadily with N.
+
+The model runs are ``python3 model/throughput.py run --structure C --fifo
+32 --entries 2 --rate 0.75 --seed S --end-spread N``, over 10^7 lane words.
+The RTL runs are ``LANE_RATE_SPREAD=N LANE_RATE_SEED=S LANE_RATE_JOBS=1
+scripts/lane_rate.sh 750`` with the default of 1,250,000 hits per lane
+(``LANE_RATE_WORDS``), which is 10^7 lane words, each in its own
+``LANE_RATE_WORK`` folder. Lost words at p = 0.75, Bernoulli lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spread N (``clk_tdc`` cycles)
+     - model, seed 1
+     - model, seeds 2 and 3
+     - RTL, seed 1
+     - RTL, seeds 2 and 3
+   * - 0
+     - 0
+     - 0 and 0
+     - 0
+     - 0 and 0
+   * - 1,000
+     - 0
+     - not run
+     - 0
+     - not run
+   * - 1,500
+     - 0
+     - 0 and 0
+     - 0
+     - not run
+   * - 1,590
+     - 0
+     - 0 and 0
+     - 0
+     - 0 and 0
+   * - 1,595
+     - 0
+     - not run
+     - 8
+     - not run
+   * - 1,600
+     - 0
+     - not run
+     - 12
+     - not run
+   * - 1,605
+     - 0
+     - 0 and 0
+     - 17
+     - 0 and 0
+   * - 1,608
+     - 1
+     - 0 and 0
+     - not run
+     - not run
+   * - 1,610
+     - not run
+     - 0 and 4
+     - 22
+     - not run
+   * - 1,625
+     - 0
+     - 32 and 33
+     - 55
+     - 16 and 15
+   * - 1,626
+     - 15
+     - not run
+     - not run
+     - not run
+   * - 1,650
+     - 54
+     - not run
+     - 186
+     - not run
+   * - 1,750
+     - 10,071
+     - not run
+     - 15,581
+     - not run
+   * - 2,000
+     - 106,773
+     - not run
+     - 113,700
+     - not run
+   * - 2,732
+     - 572,722
+     - not run
+     - not run
+     - not run
+
+The limit was searched with seed 1 of the model, bisecting between 1,500
+and 2,000 cycles, and then with seeds 2 and 3. Seed 1 alone allows
+1,625 cycles, but seeds 2 and 3 lose 32 and 33 words there, and seed 1
+itself loses one word at 1,608. Other model runs with no loss are at 250
+and 500 (seed 1), 1,530 (seed 3), 1,560 (seeds 2 and 3), 1,593 (seeds 1
+to 3) and 1,601 (seed 3). Seed 3 loses 5 words at 1,609. Seed 1 loses 14 to
+73 words at each spread run from 1,627 to 1,656, 516 at 1,688, 3,045 at
+1,719 and 58,412 at 1,875. The RTL also loses none at 1,550 and 1,575 with
+seed 1. The RTL's seed 1 loses from 1,595 cycles, below the model's, while
+its seeds 2 and 3 lose nothing at 1,605, as the model's do, so the two
+differ by about as much as the seeds do. Where the loss is large the RTL
+loses somewhat more words than the model (15,581 against 10,071 at
+1,750 cycles).
+
+Longer runs of 8 x 10^7 lane words use ``--words 80000000`` in the model
+and ``LANE_RATE_WORDS=10000000`` (hits per lane) in the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spread N (``clk_tdc`` cycles)
+     - model, seed 1
+     - model, seeds 2 and 3
+     - RTL, seed 1
+     - RTL, seeds 2 and 3
+   * - 0
+     - 0
+     - not run
+     - 0
+     - not run
+   * - 1,500
+     - 0
+     - 0 and 0
+     - 0
+     - 0 and 0
+   * - 1,590
+     - 0
+     - not run
+     - 18, from core cycle 8,294,907
+     - not run
+
+Over 10^7 lane words the largest spread with no loss for seeds 1 to 3 is
+1,605 ``clk_tdc`` cycles (16.05 us) in the model and 1,590 cycles
+(15.9 us) in the RTL, with the period of 10.0 ns. The longer RTL run loses
+words at 1,590 cycles, and neither the model nor the RTL loses a word at
+1,500 cycles (15.0 us) over 8 x 10^7 words with any of the three seeds.
+1,500 cycles is therefore the spread that the sensor can be given for
+sub-frames of 2,733 cycles at 0.75 word per ``clk_tdc`` cycle. A run of
+10^7 words takes about 35 s in the model and 45 s in the RTL with its
+build, and a run of 8 x 10^7 words about 4.5 minutes and 3 minutes.
+
+The following were not run or not checked:
+
+* Only the even skew of round(N x L / 7) was run, with the same offsets in
+  every sub-frame. Other orders of the lanes, several lanes ending early
+  together, and offsets that change between sub-frames were not run.
+* The runs use uniform pixels, with which the model tracks no pixel, so
+  each pass has few results and the stream never stops. A pass with more
+  than 524 results is paced by the stream (specification, section Lane
+  buffering) and lasts longer, which lowers the limit. That case was not
+  run.
+* Only sub-frames of 2,733 cycles and p = 0.75 were run. That a longer
+  sub-frame allows a larger spread follows from the cause above and was not
+  run, and neither was the loss onset with a spread.
+* The RTL run counts the words dropped at the lane ports. It does not check
+  that each hit is counted in its own sub-frame, and the testbench's own
+  runs were not run with a spread.
+* The first losses in the RTL were not traced to a pass, and the pass
+  lengths under load were not measured in the RTL.
+* ``make lane-rate`` was not run as such, because the build of the
+  script's default uses 4 threads. The script was run with its default
+  settings and ``LANE_RATE_JOBS=3``, and gave the figures at the start of
+  this section.
+
 Commands
 --------
 
@@ -411,8 +608,9 @@ of 2.
 Not run or not checked
 ----------------------
 
-* No RTL was run for this record. The RTL figures are quoted from the RTL
-  run, and the loop depths are estimates that were not synthesized.
+* No RTL was run for the comparison of structures. Its RTL figures are
+  quoted from the RTL run, and the loop depths are estimates that were not
+  synthesized.
 * The pass's read schedule is fitted to the 810-cycle pass of the bench
   bring-up, not derived from the result FIFO's reservations in the RTL.
 * The barrier latency of 11 cycles and the pass start 5 cycles after the

@@ -1,14 +1,17 @@
 #!/usr/bin/env bash
 # usage: scripts/lane_rate.sh [PERMILLE ...]
 # each lane offers a hit in PERMILLE of its clk_tdc cycles and never waits;
-# every rate given must lose no word over 10,000,000 lane words
+# every rate given must lose no word over 10,000,000 lane words;
+# LANE_RATE_SPREAD=N ends lane L's sub-frames round(N * L / 7) clk_tdc cycles after lane 0's
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
-work=build/scripts/lane_rate
+work=${LANE_RATE_WORK:-build/scripts/lane_rate}
 mkdir -p "$work"
 words=${LANE_RATE_WORDS:-1250000}
 seed=${LANE_RATE_SEED:-1}
+spread=${LANE_RATE_SPREAD:-0}
+jobs=${LANE_RATE_JOBS:-4}
 rates=("$@")
 [ ${#rates[@]} -gt 0 ] || rates=(750 800)
 
@@ -16,6 +19,9 @@ fail() {
   echo "LANE RATE FAIL: $1"
   exit 1
 }
+
+[[ $spread =~ ^[0-9]+$ ]] || fail "LANE_RATE_SPREAD $spread is not a number of clk_tdc cycles"
+[[ $jobs =~ ^[1-9][0-9]*$ ]] || fail "LANE_RATE_JOBS $jobs is not a thread count"
 
 command -v verilator > /dev/null || fail "verilator not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -27,7 +33,7 @@ list=$(python3 -c 'import json; print("\n".join(json.load(open("designs/mazaruni
 mapfile -t rtl <<< "$list"
 
 # FUNCTIONAL selects the zero-delay branch of the SRAM models
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -DFUNCTIONAL \
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -DFUNCTIONAL \
   --top-module lane_rate_tb --Mdir "$work/obj" -o lane_rate \
   "${rtl[@]}" \
   tests/lane_rate/lane_rate_tb.sv \
@@ -43,7 +49,7 @@ failed=0
 for rate in "${rates[@]}"; do
   [[ $rate =~ ^[0-9]+$ ]] && [ "$rate" -le 1000 ] || fail "rate $rate is not a number of words per thousand clk_tdc cycles"
   log=$work/rate_$rate.log
-  timeout 1800 "$work/obj/lane_rate" +permille="$rate" +words="$words" +seed="$seed" > "$log" 2>&1
+  timeout 1800 "$work/obj/lane_rate" +permille="$rate" +words="$words" +seed="$seed" +end_spread="$spread" > "$log" 2>&1
   status=$?
   [ $status -eq 0 ] || fail "run at $rate per mille ended with status $status, see $log"
   dropped=$(sed -n 's/^FIGURE lane_rate_words_dropped \([0-9]*\)$/\1/p' "$log")

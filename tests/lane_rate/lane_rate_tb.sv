@@ -92,6 +92,7 @@ module lane_rate_tb;
   int words = 1000;
   int frame_cycles = 2733;
   int seed = 1;
+  int end_spread = 0;
   bit paced = 1'b0;
 
   // counts
@@ -105,6 +106,7 @@ module lane_rate_tb;
   longint first_drop_cycle = -1;
   int lane_words [LANES];
   int pace [LANES];
+  int end_offset [LANES];
   int tdc_cycle = 0;
   bit [LANES-1:0] ready_seen = '0;
   bit [LANES-1:0] offered_hit = '0;
@@ -161,12 +163,15 @@ module lane_rate_tb;
   endfunction
 
   // Lanes that never wait: each clk_tdc cycle a lane offers a hit with the
-  // given probability, or at exactly that rate when paced, and every lane
-  // ends each sub-frame in the same cycle, as the sensor's shots do. A word
-  // offered while tdc_ready was low at the edge is dropped and counted.
+  // given probability, or at exactly that rate when paced. Lane L ends each
+  // sub-frame end_offset[L] cycles after lane 0, and in the same cycle as
+  // lane 0 unless +end_spread is given. A word offered while tdc_ready was
+  // low at the edge is dropped and counted.
   always @(negedge clk_tdc) begin
     int sf;
+    int local_cycle;
     bit last;
+    bit final_end;
     if (running) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (tdc_valid[lane]) begin
@@ -189,10 +194,23 @@ module lane_rate_tb;
     tdc_valid = '0;
     offered_hit = '0;
     if (running && !done) begin
-      sf = tdc_cycle / frame_cycles;
-      last = (tdc_cycle % frame_cycles) == frame_cycles - 1;
+      final_end = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         bit go;
+
+        // lane's own sub-frame, 0 until its offset has passed
+        local_cycle = tdc_cycle - end_offset[lane];
+        if (local_cycle < 0) begin
+          sf = 0;
+          last = 1'b0;
+        end else begin
+          sf = local_cycle / frame_cycles;
+          last = (local_cycle % frame_cycles) == frame_cycles - 1;
+        end
+        if (lane == LANES - 1) begin
+          final_end = last;
+        end
+
         if (last) begin
           tdc_valid[lane] = 1'b1;
           tdc_data[LANE_W*lane +: LANE_W] = end_word(sf);
@@ -218,7 +236,7 @@ module lane_rate_tb;
       if (tdc_cycle == frame_cycles) begin
         window_start = core_cycles;
       end
-      if (lane_words[0] >= words && last) begin
+      if (lane_words[0] >= words && final_end) begin
         done = 1'b1;
         window_end = core_cycles;
       end
@@ -231,14 +249,20 @@ module lane_rate_tb;
     void'($value$plusargs("words=%d", words));
     void'($value$plusargs("frame_cycles=%d", frame_cycles));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("end_spread=%d", end_spread));
+    if (end_spread < 0) begin
+      $fatal(1, "end_spread %0d is negative", end_spread);
+    end
     paced = $test$plusargs("paced");
     void'($urandom(seed));
     for (int lane = 0; lane < LANES; lane++) begin
       lane_words[lane] = 0;
       pace[lane] = 37 * lane;
+      end_offset[lane] = (2 * end_spread * lane + LANES - 1) / (2 * (LANES - 1));
     end
     $display("lanes offer %0d per mille of clk_tdc cycles (%s), sub-frames of %0d clk_tdc cycles, %0d hits per lane, seed %0d",
              permille, paced ? "paced" : "Bernoulli", frame_cycles, words, seed);
+    $display("lane L ends its sub-frames round(%0d * L / %0d) clk_tdc cycles after lane 0", end_spread, LANES - 1);
     #50;
     rst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge clk_core);

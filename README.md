@@ -110,10 +110,11 @@ Release 1.1 is not yet declared. Its closed and open items:
     before release 1.0's rebuild (setup +0.020 ns where its released
     database read +0.003 ns); the partition's were recorded again for the
     new testbench.
-  * The lanes are taken to end their shots together, as the sensor's shots
-    are common to the array. With lanes whose sub-frame ends drift apart
-    without bound, the model loses 42,459 of 10^7 words at 0.75; a bound on
-    that spread is not derived.
+  * The lanes may end a sub-frame up to 1,500 `clk_tdc` cycles apart
+    (model and RTL, 8 x 10^7 lane words at 0.75, seeds 1 to 3;
+    `runs/lane_structure.rst`, Spread of sub-frame ends). That bound was
+    run with uniform pixels only; passes paced by the stream, which leave
+    less time, and offsets that change between sub-frames were not run.
   * The output FIFO SRAMs count with 0.78 uW each in the top's power; why
     was not traced.
   * An ECO round of upsizing alone stopped with signal 11 in the global
