@@ -159,4 +159,26 @@ and then 39 hold buffers; the scan port paths are no longer among the worst.
 
 The first pass of detailed routing left 105,330 violations (trial 3:
 109,229), 49,458 of them shorts and 14,284 spacing violations on Metal2,
-in 14 minutes 43 seconds at 12 threads.
+in 14 minutes 43 seconds at 12 threads. The next passes left 71,743,
+65,932, 10,144, 4,586, 3,054, 2,384, 2,067, 1,826, 1,546, 932, 586, 486,
+370 and 273 violations. From the ninth pass on the violations lie in one
+cluster, so a pass keeps only one of the 12 threads busy and takes 9 to 13
+minutes.
+
+.. image:: img/mazaruni_rte_release11_drc10.png
+
+The picture (``flow/mazaruni_rte/picture.tcl`` on the clock tree database,
+with ``PICTURE_DRC`` set to the router's report after its tenth pass) marks
+each of the 932 violations left then in black. They sit where the spine
+meets the north band, from x = 1,120 um to 1,590 um and y = 3,240 um to
+3,710 um, around the top of the lane select fence, the corridor above it and
+the foot of lane 3, and along the spine's west edge below. Of the 1,472
+cells whose origin lies in x = 1,220 um to 1,420 um and y = 3,450 um to
+3,620 um, 1,056 belong to the lane select fence, 242 to no fence (repair
+and feedthrough buffers) and 174 to lane 3, with 19,987 um2 of cell area in
+34,000 um2. The density is not above the fence's own, so the cause is the
+wiring: the spine's feedthroughs rise there from the southern half and meet
+the crossbar's and the lanes' nets on Metal2, where 983 of the 1,826 violations
+after the ninth pass were shorts. Trial 3, without the corridor, slowed in
+the same way (1,476 violations after seven passes), and its report was not
+kept to compare the place.
