@@ -167,7 +167,7 @@ minutes.
 
 .. image:: img/mazaruni_rte_release11_drc10.png
 
-The picture (``flow/mazaruni_rte/picture.tcl`` on the clock tree database,
+The picture (``scripts/drc_picture.tcl`` on the clock tree database,
 with ``PICTURE_DRC`` set to the router's report after its tenth pass) marks
 each of the 932 violations left then in black. They sit where the spine
 meets the north band, from x = 1,120 um to 1,590 um and y = 3,240 um to

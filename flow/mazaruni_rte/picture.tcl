@@ -62,23 +62,6 @@ foreach inst [$block getInsts] {
   fill [$box xMin] [$box yMin] [$box xMax] [$box yMax] [dict get $colours $kind]
 }
 
-# router violations from a detailed route report, drawn at least 3 pixels wide
-if {[info exists ::env(PICTURE_DRC)]} {
-  set file [open $::env(PICTURE_DRC)]
-  set report [read $file]
-  close $file
-  set step [$block getDbUnitsPerMicron]
-  set size [expr {1.5 / $scale}]
-  set markers 0
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $report] {
-    set x [expr {($x0 + $x1) / 2.0 * $step}]
-    set y [expr {($y0 + $y1) / 2.0 * $step}]
-    fill [expr {$x - $size}] [expr {$y - $size}] [expr {$x + $size}] [expr {$y + $size}] [rgb 000000]
-    incr markers
-  }
-  puts "picture: $markers router violations drawn"
-}
-
 # PNG: one unfiltered RGB scanline per row
 proc chunk {type data} {
   set crc [zlib crc32 $type$data]
