@@ -10,13 +10,13 @@ partition `rte_quadrant`, with 18 SRAMs.
 
 ![mazaruni_rte of release 1.1 after clock tree synthesis, cells coloured by fence](runs/img/mazaruni_rte_release11_cts.png)
 
-The picture shows the top of release 1.1 after clock tree synthesis (trial 2
+The picture shows the top of release 1.1 after clock tree synthesis (trial 5
 of `runs/top_release11.rst`): the four quadrant outlines (light blue), the
 lane FIFOs under their pins along the north edge (green), the lane select
 logic with the bank queues, allocator and crossbar below them (dark blue),
-the register file (purple), the spine with its registers (red) and repair
-buffers (grey), and the output FIFO SRAMs (beige) with the stream logic
-(orange) in the south band.
+with a free corridor between the two, the register file (purple), the spine
+with its registers (red) and repair buffers (grey), and the output FIFO
+SRAMs (beige) with the stream logic (orange) in the south band.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the notes for the sensor's integration team are in
@@ -41,11 +41,13 @@ It is not signed off yet:
   `signoff run --release` on it (PASS, 30 checks); the self-contained
   hand-off SDC writer and its check.
 * In progress: the top's layout on the new netlist (`runs/top_release11.rst`).
-  It placed at -0.18 ns and then -1.60 ns (a scan port path; the allocation
-  loop at -0.15 ns); global routing left 86 and then 1 unit of overflow.
-  The third trial, with Metal3 to Metal5 derated by 0.12, routed globally
-  with no overflow at -0.556 ns after repair and was in detailed routing at
-  this commit; its stage was not finished, so it left no stamp.
+  Trial 5, the committed flow with a free corridor under the lane fences,
+  placed at -0.21 ns, routed globally with no overflow and read -0.441 ns
+  after repair at global route. Its detailed route came down from 105,330
+  violations to 242 after 18 passes, but its last violations sit in one
+  cluster where the spine meets the north band, and a pass there took one
+  thread for 15 minutes. The stage had not ended at this commit and left no
+  stamp.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
   top's sign-off and `--release`, flat timing, clock figures, reset timing, the restart run on the final netlists, scan shift,
   strict antenna, `make handoff` and the clean-checkout `make signoff`.
@@ -70,8 +72,8 @@ says so.
 | quadrant cells, synthesized | at most 51,000 (34,000 planned) | 28,680 (26,257 logic) | `runs/quad_signoff.rst` |
 | top cells, synthesized, buffers and ties aside | at most 78,000 (52,000 planned in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
 | quadrant sign-off | SIGNOFF PASS | PASS, 30 checks; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad` with the release 1.1 testbench |
-| top setup at placement, before any ECO round | -0.42 ns or better | -0.18 ns (trial 1), -1.60 ns (trial 2, scan port path; allocation loop -0.15 ns) | `runs/top_release11.rst` |
-| top global route overflow | 0 | 86 (trial 1), 1 (trial 2), 0 after 27 iterations (trial 3) | `runs/top_release11.rst` |
+| top setup at placement, before any ECO round | -0.42 ns or better | -0.21 ns (trial 5, the committed flow; allocation loop -0.02 ns); earlier trials -0.18 and -1.60 ns | `runs/top_release11.rst` |
+| top global route overflow | 0 | 0 (trial 5; -0.441 ns after repair); earlier trials 86, 1 and 0 | `runs/top_release11.rst` |
 | top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
 | quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition sign-off |
 | top IR drop per rail | 1.0% | release 1.0: VDD 0.272%, VSS 0.200% | `runs/release_rebuild.rst` |
@@ -92,20 +94,17 @@ Release 1.1 is not yet declared. Its closed and open items:
   ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
   hand-off SDC stands alone (`make handoff-sdc`).
 * CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-  66804bf on 2026-12-25 (13:31 to 13:50); the commits after it change run
-  records and documents only.
+  960fd38 on 2026-12-25 (14:51 to 15:06). The commits after it add the
+  sub-frame end spread to the model and the lane-rate run, whose tests
+  were run alone, and change run records and documents.
 * Open, most important first:
   * The top's layout, its ECO rounds and sign-off on the new netlist, then
     the top's `signoff run --release`, the project's own checks on the final
     databases, `make handoff` and a clean-checkout `make signoff`, whose
     partition must then reproduce the figures recorded on 2026-12-25.
-  * A quadrant's scan chain output to its top port, `scan_out[31]`, reads
-    -0.556 ns after global routing (trial 3). The north band is fenced
-    across nearly its whole width, so buffers on the way from the spine to
-    the east-edge test pins find room only in the gaps between fences. A
-    placement with a free corridor of 20 um under the lane fences, outside
-    the committed flow, placed at -0.21 ns with that path cleared
-    (`runs/top_release11.rst`).
+  * The top's detailed route converges slowly in one cluster where the
+    spine's feedthroughs rise into the north band (`runs/top_release11.rst`,
+    picture of the router's markers).
   * The top's rows in `runs/signoff.csv` are still those of the build
     before release 1.0's rebuild (setup +0.020 ns where its released
     database read +0.003 ns); the partition's were recorded again for the
