@@ -161,9 +161,12 @@ The first pass of detailed routing left 105,330 violations (trial 3:
 109,229), 49,458 of them shorts and 14,284 spacing violations on Metal2,
 in 14 minutes 43 seconds at 12 threads. The next passes left 71,743,
 65,932, 10,144, 4,586, 3,054, 2,384, 2,067, 1,826, 1,546, 932, 586, 486,
-370 and 273 violations. From the ninth pass on the violations lie in one
-cluster, so a pass keeps only one of the 12 threads busy and takes 9 to 13
-minutes.
+370, 273, 242, 242 and 277 violations. From the ninth pass on the
+violations lie in one cluster, so a pass keeps only one of the 12 threads
+busy and takes 9 to 15 minutes. With no progress over the last four passes
+the stage was stopped after 4 hours 4 minutes (``exit 143`` in the stage
+times), so trial 5 has no routed database and no stamp after the clock
+tree.
 
 .. image:: img/mazaruni_rte_release11_drc10.png
 
@@ -182,3 +185,25 @@ the crossbar's and the lanes' nets on Metal2, where 983 of the 1,826 violations
 after the ninth pass were shorts. Trial 3, without the corridor, slowed in
 the same way (1,476 violations after seven passes), and its report was not
 kept to compare the place.
+
+Trial 6: Metal2 derated over the cluster
+----------------------------------------
+
+Trial 6 reran global and detailed routing on trial 5's clock tree database,
+in a scratch copy of the flow at 12 threads, with Metal2 derated by 0.5 in
+place of 0.2 over the cluster (``set_global_routing_region_adjustment`` over
+x = 1,100 um to 1,650 um above the quadrants and over the spine's top from
+y = 3,100 um). A first window that reached 35 um into the north-west
+quadrant gave 44 warnings GRT-0114 (an edge with no capacity wraps to the
+full range when derated), so the windows stop at the quadrants' outlines.
+Global routing then left 5 units of overflow after 30 iterations, on Metal3
+(3) and Metal5 (2), with Metal3 at 42.50% and Metal5 at 27.96% against
+35.49% and 20.68% in trial 5::
+
+    Metal2          977478        519423           53.14%             0 /  0 /  0
+    Metal3         1270304        539854           42.50%             1 /  0 /  3
+    Metal5         1257119        351489           27.96%             1 /  0 /  2
+
+The wires that left Metal2 there found too little room on the horizontal
+layers, so the cluster is short of wiring on every layer, not on Metal2
+alone. A run with 0.35 in place of 0.5 was started on the same database.
