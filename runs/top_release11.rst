@@ -204,6 +204,28 @@ Global routing then left 5 units of overflow after 30 iterations, on Metal3
     Metal3         1270304        539854           42.50%             1 /  0 /  3
     Metal5         1257119        351489           27.96%             1 /  0 /  2
 
-The wires that left Metal2 there found too little room on the horizontal
-layers, so the cluster is short of wiring on every layer, not on Metal2
-alone. A run with 0.35 in place of 0.5 was started on the same database.
+With 0.35 in place of 0.5 global routing left 11 units of overflow (Metal3
+1, Metal4 1, Metal5 9)::
+
+    Metal3         1270304        527877           41.56%             1 /  0 /  1
+    Metal4         1102812        419565           38.05%             0 /  1 /  1
+    Metal5         1257119        326150           25.94%             1 /  0 /  9
+
+The wires that leave Metal2 there find too little room on the other layers,
+so the cluster is short of wiring on every layer, not on Metal2 alone, and
+a regional derating is not the fix. Neither run reached detailed routing.
+
+The cluster lies where the crossbar's bank multiplexers sit. Each of the
+eight banks selects one of eight lanes' queue heads, so 1,472 bits of queue
+words (8 lanes by 8 banks by the bank word) converge from the whole 3 mm of
+the north band on the crossbar near its centre, beside the spine's
+feedthroughs. The candidates for the next run are routing capacity in the
+band (the top routes on Metal2 to Metal5 only, and TopMetal1 carries only
+the straps of 2.2 um at a 75.6 um pitch there) and a crossbar whose
+multiplexers are split by half of the band, so that fewer queue bits cross
+its centre.
+
+Trial 7, started on trial 5's clock tree database in the scratch copy at 12
+threads, routes signals on Metal2 to TopMetal1 (``MAX_ROUTING_LAYER`` and
+``set_routing_layers``, TopMetal1 derated by 0.3). Its result is not part of
+this record.
