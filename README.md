@@ -44,10 +44,12 @@ It is not signed off yet:
   Trial 5, the committed flow with a free corridor under the lane fences,
   placed at -0.21 ns, routed globally with no overflow and read -0.441 ns
   after repair at global route. Its detailed route came down from 105,330
-  violations to 242 after 18 passes, but its last violations sit in one
-  cluster where the spine meets the north band, and a pass there took one
-  thread for 15 minutes. The stage had not ended at this commit and left no
-  stamp.
+  violations to 242 after 18 passes and then made no progress in four more,
+  with every violation in one cluster where the crossbar's multiplexers sit
+  beside the spine's top, so it was stopped and left no stamp after the
+  clock tree. Metal2 derated over the cluster (trial 6) overflowed globally
+  by 5 and 11 units on the other layers. Trial 7, routing also on
+  TopMetal1, had not been judged at this commit.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
   top's sign-off and `--release`, flat timing, clock figures, reset timing, the restart run on the final netlists, scan shift,
   strict antenna, `make handoff` and the clean-checkout `make signoff`.
@@ -102,9 +104,11 @@ Release 1.1 is not yet declared. Its closed and open items:
     the top's `signoff run --release`, the project's own checks on the final
     databases, `make handoff` and a clean-checkout `make signoff`, whose
     partition must then reproduce the figures recorded on 2026-12-25.
-  * The top's detailed route converges slowly in one cluster where the
-    spine's feedthroughs rise into the north band (`runs/top_release11.rst`,
-    picture of the router's markers).
+  * The top's detailed route does not converge in one cluster, where 1,472
+    bits of queue words from the eight lanes meet the crossbar's
+    multiplexers beside the spine's top (`runs/top_release11.rst`, picture
+    of the router's markers). More routing layers in the north band or a
+    crossbar split by half of the band are the candidates.
   * The top's rows in `runs/signoff.csv` are still those of the build
     before release 1.0's rebuild (setup +0.020 ns where its released
     database read +0.003 ns); the partition's were recorded again for the
