@@ -225,7 +225,24 @@ the straps of 2.2 um at a 75.6 um pitch there) and a crossbar whose
 multiplexers are split by half of the band, so that fewer queue bits cross
 its centre.
 
-Trial 7, started on trial 5's clock tree database in the scratch copy at 12
-threads, routes signals on Metal2 to TopMetal1 (``MAX_ROUTING_LAYER`` and
-``set_routing_layers``, TopMetal1 derated by 0.3). Its result is not part of
-this record.
+Trial 7, on trial 5's clock tree database in the scratch copy at 12
+threads, routed signals on Metal2 to TopMetal1 (``MAX_ROUTING_LAYER`` and
+``set_routing_layers``, TopMetal1 derated by 0.3). Global routing converged
+with no overflow in 215 s (trial 5: 543 s), with 7.14% of TopMetal1 used,
+and repair ended at -0.191 ns with 6 endpoints below 0 (trial 5: -0.441 ns,
+15 endpoints)::
+
+    Metal2         1011576        514746           50.89%             0 /  0 /  0
+    Metal5         1281996        246604           19.24%             0 /  0 /  0
+    TopMetal1       168768         12048            7.14%             0 /  0 /  0
+
+The requirements (Layers) and the locked limits (``top_layer`` Metal5)
+allow signals on Metal1 to Metal5 only, so TopMetal1 cannot carry the
+top's signals, and trial 7 was stopped in its first detailed routing pass.
+It shows only that the cluster routes once it has more wiring. The
+remaining candidate is to take wiring out of the cluster: a crossbar whose
+bank multiplexers are split by half of the band, with the split held by a
+register stage or a fence for each half, since synthesis would otherwise
+restructure the multiplexers freely. Whether the corridor adds to the
+cluster is also open, because trial 3, without it, left 1,476 violations
+after seven passes against 2,384 for trial 5.

@@ -48,8 +48,10 @@ It is not signed off yet:
   with every violation in one cluster where the crossbar's multiplexers sit
   beside the spine's top, so it was stopped and left no stamp after the
   clock tree. Metal2 derated over the cluster (trial 6) overflowed globally
-  by 5 and 11 units on the other layers. Trial 7, routing also on
-  TopMetal1, had not been judged at this commit.
+  by 5 and 11 units on the other layers. Routed also on TopMetal1 (trial
+  7), global routing converged in 215 s at -0.191 ns, but the requirements
+  allow the top's signals on Metal1 to Metal5 only, so that trial was
+  stopped.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
   top's sign-off and `--release`, flat timing, clock figures, reset timing, the restart run on the final netlists, scan shift,
   strict antenna, `make handoff` and the clean-checkout `make signoff`.
@@ -107,8 +109,9 @@ Release 1.1 is not yet declared. Its closed and open items:
   * The top's detailed route does not converge in one cluster, where 1,472
     bits of queue words from the eight lanes meet the crossbar's
     multiplexers beside the spine's top (`runs/top_release11.rst`, picture
-    of the router's markers). More routing layers in the north band or a
-    crossbar split by half of the band are the candidates.
+    of the router's markers). A crossbar whose multiplexers are split by
+    half of the band, held apart by a register stage or a fence, is the
+    candidate; more routing layers are excluded by the requirements.
   * The top's rows in `runs/signoff.csv` are still those of the build
     before release 1.0's rebuild (setup +0.020 ns where its released
     database read +0.003 ns); the partition's were recorded again for the
