@@ -397,6 +397,48 @@ record says otherwise. A blank cell was not measured in that run.
      -
      - design area 9,563,926 um2 after the clock tree
      - ``top_release11.rst``
+   * - release 1.1, trial 3 (Metal3 to Metal5 derated by 0.12)
+     - top
+     - detailed route (stopped after 7 passes)
+     - -0.556 (global route, after repair)
+     -
+     -
+     - 0
+     - 1,476 router violations after pass 7
+     -
+     - ``top_release11.rst``
+   * - release 1.1, trial 5 (committed flow, corridor under the lane fences)
+     - top
+     - detailed route (stopped after 22 passes, no convergence)
+     - -0.21 (placed); -0.441 (global route, after repair)
+     - -0.80 (placed); -1.0 endpoint TNS (global route)
+     -
+     - 0
+     - 277 router violations after pass 22, in one cluster
+     - lane select fence 61.9% of 938,779 um2
+     - ``top_release11.rst``
+   * - release 1.1, trial 6 (Metal2 derated by 0.5, then 0.35, over the
+       cluster; scratch copy)
+     - top
+     - global route (failed, GRT-0116)
+     -
+     -
+     -
+     - 5, then 11
+     -
+     -
+     - ``top_release11.rst``
+   * - release 1.1, trial 7 (signals also on TopMetal1, outside the
+       requirements; scratch copy)
+     - top
+     - global route (detailed route stopped in its first pass)
+     - -0.191 (global route, after repair)
+     -
+     -
+     - 0
+     -
+     -
+     - ``top_release11.rst``
 
 Lane structure and the testbench of release 1.1: ``lane_structure.rst`` and
 ``valid_only_bench.rst``.
