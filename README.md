@@ -98,9 +98,9 @@ Release 1.1 is not yet declared. Its closed and open items:
   ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
   hand-off SDC stands alone (`make handoff-sdc`).
 * CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-  960fd38 on 2026-12-25 (14:51 to 15:06). The commits after it add the
-  sub-frame end spread to the model and the lane-rate run, whose tests
-  were run alone, and change run records and documents.
+  e29244f on 2026-12-25 (19:53 to 20:08), with the sub-frame end spread in
+  the model and the lane-rate run. The commits after it change run records
+  and documents only.
 * Open, most important first:
   * The top's layout, its ECO rounds and sign-off on the new netlist, then
     the top's `signoff run --release`, the project's own checks on the final
