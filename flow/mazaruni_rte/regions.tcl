@@ -25,9 +25,9 @@ set block [ord::get_db_block]
 # allocator. The staged result counts and reset flags feed only the merge.
 # The lane FIFOs' read pointers and write pointer synchronizers move with the
 # windows, since the window's head register steps the read pointer in its
-# cycle; only the storage and the clk_tdc side stay under the lane pins. The
-# windows hold the per-bank queues, which the allocator and the crossbar's
-# bank multiplexers read in the same cycle.
+# cycle; the storage, its read multiplexer and the clk_tdc side stay under
+# the lane pins (see below). The windows hold the per-bank queues, which the
+# allocator and the crossbar's bank multiplexers read in the same cycle.
 set patterns [list \
   spine {^u_crossbar\.(ev_valid\[[4-7]\]|ev_data\[(9[2-9]|1[0-9][0-9])\]|quad_res_ack\[([89]|1[0-5])\]|back_[a-z]+\[)} \
   register_file {^u_(axi_regs|status_counts|clk_div|rst_cfg)\.} \
@@ -147,6 +147,33 @@ foreach inst [dict keys $member] {
   }
 }
 puts "regions: $moved gates moved to the group that feeds them"
+
+# The read multiplexer of each lane FIFO sits with its storage, so that one
+# word per lane crosses to the lane select fence in place of the storage
+# bits. Its gates read only the lane's storage and its read pointer. Left
+# with the lane select logic, the multiplexer put 908 nets of each lane
+# across the corridor (79 once it moved), and the detailed route of trial 5
+# stalled where they crossed under lane 3.
+set ::cone_member $member
+foreach inst [dict keys $registers] {
+  if {[regexp {^g_lane\[([0-7])\]\.u_fifo\.read_bin[\[$]} [string map {\\ {}} [$inst getName]] -> lane]} {
+    dict set ::cone_member $inst read_$lane
+  }
+}
+set ::cone_sources [dict create]
+set read_moved 0
+dict for {inst group} $member {
+  if {$group ne "lane_select" || [dict exists $registers $inst]} continue
+  set from [lsort [cone_sources $inst]]
+  set lanes [lsearch -all -inline -regexp $from {^lane_[0-7]$}]
+  if {[llength $lanes] != 1} continue
+  set lane [string range [lindex $lanes 0] 5 end]
+  if {$from eq [list lane_$lane] || $from eq [list lane_$lane read_$lane]} {
+    dict set member $inst lane_$lane
+    incr read_moved
+  }
+}
+puts "regions: $read_moved read multiplexer gates moved to their lane"
 
 set used [dict create]
 dict for {inst group} $member {
