@@ -246,3 +246,65 @@ register stage or a fence for each half, since synthesis would otherwise
 restructure the multiplexers freely. Whether the corridor adds to the
 cluster is also open, because trial 3, without it, left 1,476 violations
 after seven passes against 2,384 for trial 5.
+
+Trial 8: the lane FIFOs' read multiplexers in the lane fences
+-------------------------------------------------------------
+
+The router's report after trial 5's tenth pass names the nets of the
+cluster. Of the named ones, 457 are storage bits of lane 3's FIFO
+(``g_lane[3].u_fifo.store``), and the violations lie thickest from
+y = 3,500 um to 3,580 um, across the corridor and the foot of the lane
+fence. The lane FIFO's read multiplexer (``store[read_bin]``) had joined the
+lane select fence, because its gates' loads are there, so each lane took 908
+nets across the corridor, most of them storage bits. Every lane had the same
+count; lane 3's crossing lies over the top of the spine, where the
+feedthroughs and the crossbar's nets also rise, and that is where the
+router ran out of room. The crossbar's bank multiplexers, the first
+candidate, are not the cause.
+
+``regions.tcl`` now gives a lane every gate of the lane select group whose
+inputs trace back only to that lane's storage and read pointer (11,369
+gates in all). Then 79 nets of each lane cross the corridor. The fences,
+from the floorplan log::
+
+    region lane_select     25591 instances,  60.8% of 787905 um2 in 1 boxes
+    region lane_3           5238 instances,  79.9% of 119823 um2 in 1 boxes
+
+Trial 8 ran the committed flow from synthesis (``make top-route``, 12
+threads, from 2026-12-25 20:37). Stage times: synthesis 46 s, floorplan
+110 s, placement 784 s, clock tree 923 s, global route with its repairs
+714 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - trial 5
+     - trial 8
+   * - placement, WNS / TNS (ns)
+     - -0.21 / -0.80
+     - -0.10 / -1.11
+   * - after the tree and its repair, WNS / TNS (ns)
+     - -0.81 / -3.20
+     - -0.46 / -1.68
+   * - global route, overflow
+     - 0, in 543 s
+     - 0
+   * - global route, Metal2 / Metal3 / Metal4 / Metal5 use
+     - 52.34% / 35.49% / 35.59% / 20.68%
+     - 48.15% / 35.11% / 25.34% / 19.45%
+   * - global route, before and after repair (ns)
+     - -2.118, then -0.441 with 15 endpoints below 0
+     - -0.991, then -0.069 with 11 endpoints below 0
+   * - hold buffers after global route
+     - 39
+     - 51
+
+At placement the worst paths end at lane 3's bank queues (bank 3, -0.10 ns)
+and the crossbar's bank registers (-0.09 ns), both loads of the read data
+word that now comes down from the lane fence. The path to ``scan_out[44]``
+is no longer below 0. After repair at global route the worst endpoint is a
+quadrant's scan input (``u_quad_sw/scan_in[7]``, -0.069 ns). The clock tree
+is within every limit (``make top-clock-report``): clk_core latest
+3.295 ns and skew 0.293 ns block-wide, the clk_cfg registers at 3.045 to
+3.055 ns, clk_tdc 1.826 ns and 0.041 ns, clk_out 1.038 ns and 0.149 ns.
