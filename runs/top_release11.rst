@@ -308,3 +308,32 @@ quadrant's scan input (``u_quad_sw/scan_in[7]``, -0.069 ns). The clock tree
 is within every limit (``make top-clock-report``): clk_core latest
 3.295 ns and skew 0.293 ns block-wide, the clk_cfg registers at 3.045 to
 3.055 ns, clk_tdc 1.826 ns and 0.041 ns, clk_out 1.038 ns and 0.149 ns.
+
+Detailed routing of trial 8 converged to no violation in 41 passes, from
+84,255 after the first (trial 5: 105,330) through 3,181 after the fourth
+(trial 5: 10,144) and 232 after the ninth, in about 74 minutes. The last
+hundreds lay at the spine's top, from x = 1,300 um to 1,500 um and
+y = 3,200 um to 3,500 um (report after the fifth pass: 254 of 647 in the
+100 um square at 1,400 um, 3,200 um). Their nets are mostly the lanes'
+shot counts (``g_lane[*].u_window.shots``), which the next paragraph
+explains. The three antenna rounds then found 311, 34 and 8 violations and
+inserted 439, 60 and 9 diodes, and each round's detailed route came back to
+0 violations, in 22, 7 and 4 passes. The diodes of the first round moved
+cells at the spine's top, so that round began again at 17,001 violations
+and took about an hour. The stage took 2 h 51 min (``5_2_route``, 12
+threads)::
+
+    [INFO GRT-0012] Found 8 antenna violations.
+    [INFO GRT-0015] Inserted 9 diodes.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 10669324 um.
+    Total number of vias = 805764.
+
+The shot counts cross the die for the same reason as the read
+multiplexers did. The merge compares each lane's count for the slot of the
+trailer (``shots[trailer_slot]``), and the multiplexer that picks the slot
+joined the stream fence with its loads. So the four slots of the eight lanes,
+512 nets, run from the lane select fence down the spine to the south band
+(the floorplan's crossing count), where 128 would do. This was found after
+trial 8's detailed route had started and is not changed in it, because every
+file of the top's flow keys every top stage and the route converged.
