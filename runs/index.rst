@@ -439,6 +439,18 @@ record says otherwise. A blank cell was not measured in that run.
      -
      -
      - ``top_release11.rst``
+   * - release 1.1, trial 8 (lane FIFOs' read multiplexers in the lane
+       fences)
+     - top
+     - detailed route, three antenna rounds
+     - -0.10 (placed); -0.069 (global route, after repair)
+     - -1.11 (placed); -0.1 endpoint TNS (global route)
+     - +0.033 (global route, after repair)
+     - 0
+     - 0 router violations after 41 passes and 22, 7 and 4 in the antenna
+       rounds
+     - lane select fence 60.8% of 787,905 um2
+     - ``top_release11.rst``
 
 Lane structure and the testbench of release 1.1: ``lane_structure.rst`` and
 ``valid_only_bench.rst``.

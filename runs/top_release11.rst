@@ -337,3 +337,10 @@ joined the stream fence with its loads. So the four slots of the eight lanes,
 (the floorplan's crossing count), where 128 would do. This was found after
 trial 8's detailed route had started and is not changed in it, because every
 file of the top's flow keys every top stage and the route converged.
+
+.. image:: img/mazaruni_rte_release11_trial8_route.png
+
+The picture (``flow/mazaruni_rte/picture.tcl`` on trial 8's routed
+database before filler cells, ``5_2_route.odb``) shows the taller lane
+fences (green), which now hold the read multiplexers, over the lane select
+fence (dark blue), and the spine's repair and feedthrough buffers (grey).
