@@ -163,7 +163,8 @@ top-netlist:
 
 # top flow on the partition's flow views and its timing ECO layout
 TOP_BASE_FLOW = $(TOP_FLOW) QUAD_VIEWS=$(QUAD_FLOW_VIEWS) QUAD_VARIANT=eco
-TOP_HOOKS = $(filter-out flow/mazaruni_rte/views.tcl flow/mazaruni_rte/eco_floorplan.tcl,$(wildcard flow/mazaruni_rte/*))
+TOP_HOOKS = $(filter-out flow/mazaruni_rte/views.tcl flow/mazaruni_rte/eco_floorplan.tcl flow/mazaruni_rte/eco_fastroute.tcl,\
+  $(wildcard flow/mazaruni_rte/*))
 TOP_INPUTS = $(TOP_HOOKS) flow/rte_quadrant/set_rc.tcl constraints/mazaruni_rte.func.sdc constraints/mazaruni_rte.shift.sdc \
   $(PLATFORM_INPUTS) $(SRAM_DIR)/lef/$(FIFO_SRAM).lef $(SRAM_DIR)/gds/$(FIFO_SRAM).gds $(wildcard $(SRAM_DIR)/lib/$(FIFO_SRAM)_*.lib)
 TOP_BASE_INPUTS = $(TOP_INPUTS) $(QUAD_FLOW_VIEWS)/rte_quadrant.lef $(QUAD_FLOW_VIEWS)/rte_quadrant_slow.lib \
@@ -202,9 +203,10 @@ top-final: top-route
 # upsizing alone stopped with signal 11 at its first move, so each later
 # round changes the database first, by its late clock.
 TOP_ECO_ARGS = ECO_FLOORPLAN_TCL=$(CURDIR)/flow/mazaruni_rte/eco_floorplan.tcl ECO_MAX_WIRE_LENGTH=0 \
+  FASTROUTE_TCL=$(CURDIR)/flow/mazaruni_rte/eco_fastroute.tcl \
   ECO_ANTENNA_ROUNDS=3 ECO_ANTENNA_LEFT=1 ECO_GRT=plain ECO_REPAIR=size ECO_CORNERS=slow \
   RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-TOP_ECO_INPUTS = $(TOP_INPUTS) $(ECO_SCRIPTS) flow/mazaruni_rte/eco_floorplan.tcl
+TOP_ECO_INPUTS = $(TOP_INPUTS) $(ECO_SCRIPTS) flow/mazaruni_rte/eco_floorplan.tcl flow/mazaruni_rte/eco_fastroute.tcl
 TOP_VARIANT = $(TOP_WORK)/results/ihp-sg13g2/mazaruni_rte
 
 # sign-off's extraction of a top variant, for the round after it
