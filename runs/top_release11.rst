@@ -344,3 +344,57 @@ The picture (``flow/mazaruni_rte/picture.tcl`` on trial 8's routed
 database before filler cells, ``5_2_route.odb``) shows the taller lane
 fences (green), which now hold the read multiplexers, over the lane select
 fence (dark blue), and the spine's repair and feedthrough buffers (grey).
+
+Trial 8 before any ECO round
+----------------------------
+
+``make top-eco-spef`` wrote the final database (``top-final``, 422 s) and
+sign-off's extraction of it (539 s). Sign-off then timed it
+(``signoff run signoff/mazaruni_rte.toml -D variant=base --only
+parasitics,slack,clocks``), before any ECO round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup (ns)
+     - hold (ns)
+   * - func, slow
+     - -1.652, 1,357 of 30,087 endpoints, -472.1 ns in all
+     - +0.182
+   * - func, fast
+     - +2.509
+     - +0.048
+   * - shift, slow
+     - +13.653
+     - +0.182
+
+Release 1.0's base route read -1.197 ns. The worst path runs from lane 7's
+bank queue to a crossbar bank register, 1.5 mm along the band, and the
+extraction loads its gates far more than the estimate at global route did:
+an ``sg13g2_inv_1`` drives 270 fF at a slew of 1.38 ns, and an
+``sg13g2_a22oi_1`` 134 fF at 1.73 ns::
+
+    0.4303    3.6119 ^ g_lane[7].u_window.g_queue[5].u_queue.valid[0]$_DFF_PN0_/Q
+    1.0899    4.7018 v _127350_/Y (sg13g2_inv_1)
+    1.6032    9.6912 ^ _137564_/Y (sg13g2_a22oi_1)
+    1.9619   11.6530 v _137570_/Y (sg13g2_nand4_1)
+             -1.6516   slack (VIOLATED)
+
+Clock arrivals on the extraction (``make top-clock-report`` with the slow
+corner's SPEF): the clk_cfg registers are clocked at 2.409 to 2.424 ns,
+0.63 ns earlier than after the tree (3.045 to 3.055 ns), so the block-wide
+skew of clk_core with them is 0.944 ns against the limit of 0.8 ns. This is
+the shift that release 1.0's routed tap showed (0.78 ns), and the last round
+(``top-skew``) pads the divider's clock gate by about 0.55 ns for it, which
+puts the clk_cfg registers inside clk_core's own spread of 2.9 to 3.35 ns.
+The padding therefore stays as it is for this layout.
+
+The first ECO round stopped in its global route with GRT-0116, 10 units
+of overflow in gcells from x = 1,274 um to 1,533 um and y = 3,340 um to
+3,500 um, above the spine's top. Repair had buffered 194 weak drivers of
+wires over 100 um and upsized 132 gates (-1.798 ns to +0.105 ns on its own
+estimate of the changed nets). The rounds' global route only guides the
+1,091 nets that a round rips up, since detailed routing keeps every other
+wire, so the rounds now derate the layers by half of the base flow's
+(``eco_fastroute.tcl``: Metal2 0.1, Metal3 to Metal5 0.06).
