@@ -398,3 +398,19 @@ estimate of the changed nets). The rounds' global route only guides the
 1,091 nets that a round rips up, since detailed routing keeps every other
 wire, so the rounds now derate the layers by half of the base flow's
 (``eco_fastroute.tcl``: Metal2 0.1, Metal3 to Metal5 0.06).
+
+The lanes' counts at the merge
+------------------------------
+
+The hot spot of trial 8's last passes is the lanes' shot counts on their way
+to the merge. The merge picks each lane's count for the slot of the trailer
+with its own sub-frame register (``merge_sf``), so the multiplexer reads the
+lane select fence and the stream fence at once and joined the stream fence
+with its loads. A floorplan-only test in a scratch copy (``regions.tcl``
+sourced on trial 8's ``2_1_floorplan.odb``, not a flow run) gave the gates
+that read only lane select registers and ``merge_sf`` to the lane select
+fence: 803 gates moved, and the nets shared by the two fences fell from 654
+(512 of them shot counts) to 115. The stream fence then holds 44.6% and the
+lane select fence 61.2%. This change is not in the committed flow, because
+trial 8's ECO rounds run on the committed one; a trial of it is the next
+candidate for the spine's top.
