@@ -8,15 +8,16 @@ streams 64-bit track results on the link clock. It is built in IHP SG13G2 at
 120 MHz as one top level, `mazaruni_rte`, holding four copies of the hardened
 partition `rte_quadrant`, with 18 SRAMs.
 
-![mazaruni_rte of release 1.1 after clock tree synthesis, cells coloured by fence](runs/img/mazaruni_rte_release11_cts.png)
+![mazaruni_rte of release 1.1 after detailed routing, cells coloured by fence](runs/img/mazaruni_rte_release11_trial8_route.png)
 
-The picture shows the top of release 1.1 after clock tree synthesis (trial 5
-of `runs/top_release11.rst`): the four quadrant outlines (light blue), the
-lane FIFOs under their pins along the north edge (green), the lane select
-logic with the bank queues, allocator and crossbar below them (dark blue),
-with a free corridor between the two, the register file (purple), the spine
-with its registers (red) and repair buffers (grey), and the output FIFO
-SRAMs (beige) with the stream logic (orange) in the south band.
+The picture shows the top of release 1.1 after detailed routing, before
+filler cells (trial 8 of `runs/top_release11.rst`): the four quadrant
+outlines (light blue), the lane FIFOs with their read multiplexers under
+their pins along the north edge (green), the lane select logic with the
+bank queues, allocator and crossbar below them (dark blue), the register
+file (purple), the spine with its registers (red) and repair and
+feedthrough buffers (grey), and the output FIFO SRAMs (beige) with the
+stream logic (orange) in the south band.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the notes for the sensor's integration team are in
@@ -41,17 +42,15 @@ It is not signed off yet:
   `signoff run --release` on it (PASS, 30 checks); the self-contained
   hand-off SDC writer and its check.
 * In progress: the top's layout on the new netlist (`runs/top_release11.rst`).
-  Trial 5, the committed flow with a free corridor under the lane fences,
-  placed at -0.21 ns, routed globally with no overflow and read -0.441 ns
-  after repair at global route. Its detailed route came down from 105,330
-  violations to 242 after 18 passes and then made no progress in four more,
-  with every violation in one cluster where the crossbar's multiplexers sit
-  beside the spine's top, so it was stopped and left no stamp after the
-  clock tree. Metal2 derated over the cluster (trial 6) overflowed globally
-  by 5 and 11 units on the other layers. Routed also on TopMetal1 (trial
-  7), global routing converged in 215 s at -0.191 ns, but the requirements
-  allow the top's signals on Metal1 to Metal5 only, so that trial was
-  stopped.
+  Trial 5's detailed route stalled where the lane FIFOs' read multiplexers,
+  placed with the lane select logic, took 908 nets of each lane across the
+  corridor under the lane fences. In trial 8 the multiplexers sit in the
+  lane fences (79 nets cross), and the committed flow placed at -0.10 ns,
+  routed globally with no overflow (-0.069 ns after repair) and in detail to
+  no violation in 41 passes and three antenna rounds (2 h 51 min). Before
+  any ECO round sign-off reads -1.652 ns of setup at the slow corner, with
+  1,357 endpoints below 0, and +0.048 ns of hold. The ECO rounds on it are
+  running.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
   top's sign-off and `--release`, flat timing, clock figures, reset timing, the restart run on the final netlists, scan shift,
   strict antenna, `make handoff` and the clean-checkout `make signoff`.
@@ -76,8 +75,9 @@ says so.
 | quadrant cells, synthesized | at most 51,000 (34,000 planned) | 28,680 (26,257 logic) | `runs/quad_signoff.rst` |
 | top cells, synthesized, buffers and ties aside | at most 78,000 (52,000 planned in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
 | quadrant sign-off | SIGNOFF PASS | PASS, 30 checks; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad` with the release 1.1 testbench |
-| top setup at placement, before any ECO round | -0.42 ns or better | -0.21 ns (trial 5, the committed flow; allocation loop -0.02 ns); earlier trials -0.18 and -1.60 ns | `runs/top_release11.rst` |
-| top global route overflow | 0 | 0 (trial 5; -0.441 ns after repair); earlier trials 86, 1 and 0 | `runs/top_release11.rst` |
+| top setup at placement, before any ECO round | -0.42 ns or better | -0.10 ns (trial 8, the committed flow); earlier trials -0.18, -1.60 and -0.21 ns | `runs/top_release11.rst` |
+| top global route overflow | 0 | 0 (trial 8; -0.069 ns after repair); earlier trials 86, 1, 0 and 0 | `runs/top_release11.rst` |
+| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8) | `runs/top_release11.rst` |
 | top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
 | quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition sign-off |
 | top IR drop per rail | 1.0% | release 1.0: VDD 0.272%, VSS 0.200% | `runs/release_rebuild.rst` |
@@ -106,12 +106,11 @@ Release 1.1 is not yet declared. Its closed and open items:
     the top's `signoff run --release`, the project's own checks on the final
     databases, `make handoff` and a clean-checkout `make signoff`, whose
     partition must then reproduce the figures recorded on 2026-12-25.
-  * The top's detailed route does not converge in one cluster, where 1,472
-    bits of queue words from the eight lanes meet the crossbar's
-    multiplexers beside the spine's top (`runs/top_release11.rst`, picture
-    of the router's markers). A crossbar whose multiplexers are split by
-    half of the band, held apart by a register stage or a fence, is the
-    candidate; more routing layers are excluded by the requirements.
+  * The lanes' shot, error and drop multiplexers for the merge sit in the
+    stream fence, so 512 nets of shot counts run down the spine, and trial
+    8's detailed route spent its last passes where they enter it. Giving
+    those gates to the lane select fence leaves 115 nets between the two
+    fences in place of 654 (floorplan-only test, `runs/top_release11.rst`).
   * The top's rows in `runs/signoff.csv` are still those of the build
     before release 1.0's rebuild (setup +0.020 ns where its released
     database read +0.003 ns); the partition's were recorded again for the
