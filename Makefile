@@ -279,11 +279,13 @@ top-eco4: top-eco3-spef quad-views
 # drives, whose driver the top cannot see, and the partition's final layout
 # in the GDS.
 top-antenna: top-eco4 quad-views
-	@$(call stage,top-antenna,$(TOP_INPUTS) flow/rte_quadrant/eco_antenna.tcl $(QUAD_VIEWS)/rte_quadrant.lef \
+	@$(call stage,top-antenna,$(TOP_INPUTS) flow/rte_quadrant/eco_antenna.tcl flow/mazaruni_rte/eco_fastroute.tcl \
+	  $(QUAD_VIEWS)/rte_quadrant.lef \
 	  $(QUAD_FINAL_RESULTS)/6_final.gds $(TOP_VARIANT)/eco/6_final.odb $(TOP_VARIANT)/eco/6_1_fill.sdc,\
 	  $(TOP_VARIANT)/antenna/6_final.odb $(TOP_VARIANT)/antenna/6_final.gds $(TOP_VARIANT)/antenna/6_final.sdc,\
 	  $(TOP_THREADS)) sh -ec '\
 	  $(TOP_FLOW) FLOW_VARIANT=antenna ECO_BASE=$(TOP_VARIANT)/eco ECO_GRT=plain \
+	    FASTROUTE_TCL=$(CURDIR)/flow/mazaruni_rte/eco_fastroute.tcl \
 	    ECO_ABSTRACT_LEFS=$(QUAD_VIEWS)/rte_quadrant.lef ECO_ANTENNA_LIMIT=200 ECO_ANTENNA_LEFT=1 \
 	    ECO_DIODE_MACROS=$(FIFO_SRAM) ECO_DRIVING_BLOCK=rte_quadrant \
 	    RUN_SCRIPT=$(CURDIR)/flow/rte_quadrant/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_antenna run; \
