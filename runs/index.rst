@@ -451,6 +451,17 @@ record says otherwise. A blank cell was not measured in that run.
        rounds
      - lane select fence 60.8% of 787,905 um2
      - ``top_release11.rst``
+   * - release 1.1, trial 9 (lanes' count multiplexers in the lane select
+       fence; scratch copy, 3 threads)
+     - top
+     - placement (stopped in the clock tree)
+     - -1.82 (placed)
+     - -21.54 (placed)
+     -
+     -
+     -
+     - lane select fence 61.2% of 794,274 um2
+     - ``top_release11.rst``
 
 Lane structure and the testbench of release 1.1: ``lane_structure.rst`` and
 ``valid_only_bench.rst``.

@@ -411,6 +411,21 @@ sourced on trial 8's ``2_1_floorplan.odb``, not a flow run) gave the gates
 that read only lane select registers and ``merge_sf`` to the lane select
 fence: 803 gates moved, and the nets shared by the two fences fell from 654
 (512 of them shot counts) to 115. The stream fence then holds 44.6% and the
-lane select fence 61.2%. This change is not in the committed flow, because
-trial 8's ECO rounds run on the committed one; a trial of it is the next
-candidate for the spine's top.
+lane select fence 61.2%.
+
+Trial 9 ran that grouping in a scratch copy of the flow at 3 threads
+(synthesis, floorplan and placement only, while trial 8's ECO rounds ran on
+the committed flow). It placed at -1.82 ns, TNS -21.54 ns, on the merge's
+own mismatch test::
+
+    u_merge.merge_sf[1]$_DFFE_PN0P_/Q      0.34   (stream fence)
+    spine_feed_139/X ... fanout16964/X     5.12   (up the spine)
+    _146789_/X (sg13g2_or4_2)              7.31   (comparison, lane select fence)
+    u_merge.stat_mismatch$_DFF_PN0_/D      9.53   -1.82 (VIOLATED)
+
+The merge selects the slot with its own register in the cycle that it
+compares the counts, so with the multiplexers in the lane select fence the
+path crosses the die twice in one cycle. The grouping was therefore
+rejected at placement and trial 9 was stopped in its clock tree. Taking the
+512 nets off the spine needs the slot selection registered on the lanes'
+side, an RTL change to the window and the merge.

@@ -108,9 +108,11 @@ Release 1.1 is not yet declared. Its closed and open items:
     partition must then reproduce the figures recorded on 2026-12-25.
   * The lanes' shot, error and drop multiplexers for the merge sit in the
     stream fence, so 512 nets of shot counts run down the spine, and trial
-    8's detailed route spent its last passes where they enter it. Giving
-    those gates to the lane select fence leaves 115 nets between the two
-    fences in place of 654 (floorplan-only test, `runs/top_release11.rst`).
+    8's detailed route spent its last passes where they enter it. Moved to
+    the lane select fence (trial 9), they leave 115 nets between the two
+    fences in place of 654, but the merge's mismatch test then crosses the
+    die twice in a cycle and placed at -1.82 ns. The slot selection would
+    have to be registered on the lanes' side, an RTL change.
   * The top's rows in `runs/signoff.csv` are still those of the build
     before release 1.0's rebuild (setup +0.020 ns where its released
     database read +0.003 ns); the partition's were recorded again for the
