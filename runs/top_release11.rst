@@ -429,3 +429,16 @@ path crosses the die twice in one cycle. The grouping was therefore
 rejected at placement and trial 9 was stopped in its clock tree. Taking the
 512 nets off the spine needs the slot selection registered on the lanes'
 side, an RTL change to the window and the merge.
+
+The first ECO round, on the rounds' routing settings, then stopped a second
+time: its detailed route came to no violation in 7 passes, and after the
+first antenna repair the router refused the guides (DRT-0352, input route
+guides are congested), because the repair's own incremental route had
+marked them. ``eco_fastroute.tcl`` now gives antenna repair
+``-allow_congestion`` as well, and the antenna round (``top-antenna``) uses
+the rounds' routing settings too. With that the round ran through
+(``top-eco1``, 2,193 s at 12 threads): 194 weak drivers of wires over 100 um
+buffered and 132 gates upsized, 1,091 nets routed again, detailed routing
+to no violation in 7 passes, then two antenna repairs (20 violations and 22
+diodes, 4 violations and 5 diodes), each routed to no violation in 4 and 6
+passes, and no antenna violation left.
