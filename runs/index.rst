@@ -451,6 +451,18 @@ record says otherwise. A blank cell was not measured in that run.
        rounds
      - lane select fence 60.8% of 787,905 um2
      - ``top_release11.rst``
+   * - release 1.1, trial 8, base route and first ECO round (sign-off
+       extraction)
+     - top
+     - first ECO round (second round stopped, 1,144 registers chosen for a
+       later clock)
+     - -1.652 (base); -2.574 (first round)
+     - -472.1 (base); -628.1 (first round)
+     - +0.048 (base, fast corner)
+     -
+     - 0 (both, router's count)
+     -
+     - ``top_release11.rst``
    * - release 1.1, trial 9 (lanes' count multiplexers in the lane select
        fence; scratch copy, 3 threads)
      - top

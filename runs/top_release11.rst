@@ -442,3 +442,38 @@ buffered and 132 gates upsized, 1,091 nets routed again, detailed routing
 to no violation in 7 passes, then two antenna repairs (20 violations and 22
 diodes, 4 violations and 5 diodes), each routed to no violation in 4 and 6
 passes, and no antenna violation left.
+
+Sign-off timing of the first round's database (``signoff run ... -D
+variant=eco1 --only parasitics,slack``) is worse than the base route's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup, func, slow (ns)
+     - endpoints below 0
+     - recovery (ns)
+   * - base route
+     - -1.652 (-472.1 in all)
+     - 1,357 of 30,087
+     - met
+   * - first ECO round
+     - -2.574 (-628.1 in all)
+     - 1,078 of 30,087
+     - -0.230, 38 endpoints (``u_rst_core.stage2`` to ``u_merge.res_ack[1]``)
+
+The round's own estimate had read +0.04 ns after its route. Its worst path
+now runs from a crossbar bank register to lane 1's bank queue, and a net
+that the round routed again loads one ``sg13g2_buf_8`` with 630 fF::
+
+    0.2700    8.8556 v rebuffer27391/X (sg13g2_buf_8)    630.15 fF
+              -2.5738   slack (VIOLATED)
+
+The rerouted nets follow guides from a global route that was allowed to
+overflow at the spine's top, and some of them took long detours there. The
+second round then chose 1,144 registers for a later clock (1,115 below 0)
+and stopped before its ECO, because the list passed in one variable was
+too long for the shell (``Argument list too long``). A late clock on that
+many registers is not a closure that this release should rest on, so the
+rounds were not run further. The top's timing after routing needs the
+spine's top relieved in the floorplan or the RTL first.
