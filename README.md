@@ -49,8 +49,10 @@ It is not signed off yet:
   routed globally with no overflow (-0.069 ns after repair) and in detail to
   no violation in 41 passes and three antenna rounds (2 h 51 min). Before
   any ECO round sign-off reads -1.652 ns of setup at the slow corner, with
-  1,357 endpoints below 0, and +0.048 ns of hold. The ECO rounds on it are
-  running.
+  1,357 endpoints below 0, and +0.048 ns of hold. The first ECO round left
+  it at -2.574 ns, because nets that it routed again detoured around the
+  spine's top, and the second round's rule chose 1,144 registers for a
+  later clock, so the rounds were stopped there.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
   top's sign-off and `--release`, flat timing, clock figures, reset timing, the restart run on the final netlists, scan shift,
   strict antenna, `make handoff` and the clean-checkout `make signoff`.
@@ -77,7 +79,7 @@ says so.
 | quadrant sign-off | SIGNOFF PASS | PASS, 30 checks; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad` with the release 1.1 testbench |
 | top setup at placement, before any ECO round | -0.42 ns or better | -0.10 ns (trial 8, the committed flow); earlier trials -0.18, -1.60 and -0.21 ns | `runs/top_release11.rst` |
 | top global route overflow | 0 | 0 (trial 8; -0.069 ns after repair); earlier trials 86, 1, 0 and 0 | `runs/top_release11.rst` |
-| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8) | `runs/top_release11.rst` |
+| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8); after the first ECO round -2.574 ns | `runs/top_release11.rst` |
 | top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
 | quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition sign-off |
 | top IR drop per rail | 1.0% | release 1.0: VDD 0.272%, VSS 0.200% | `runs/release_rebuild.rst` |
@@ -102,6 +104,12 @@ Release 1.1 is not yet declared. Its closed and open items:
   the model and the lane-rate run. The commits after it change run records
   and documents only.
 * Open, most important first:
+  * Timing of the routed top: the base route of trial 8 misses setup by
+    1.652 ns on the allocation and crossbar paths along the band, and the
+    ECO rounds do not close it (see above). The spine's top, where the
+    lanes' counts and the crossbar's outputs enter the spine, must be
+    relieved first, in the floorplan or by registering the merge's slot
+    selection on the lanes' side.
   * The top's layout, its ECO rounds and sign-off on the new netlist, then
     the top's `signoff run --release`, the project's own checks on the final
     databases, `make handoff` and a clean-checkout `make signoff`, whose
