@@ -100,9 +100,9 @@ Release 1.1 is not yet declared. Its closed and open items:
   ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
   hand-off SDC stands alone (`make handoff-sdc`).
 * CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-  e29244f on 2026-12-25 (19:53 to 20:08), with the sub-frame end spread in
-  the model and the lane-rate run. The commits after it change run records
-  and documents only.
+  cc594db on 2026-12-26 (01:59 to 02:14), with the read multiplexers in the
+  lane fences and the ECO rounds' routing file. The commits after it change
+  run records and documents only.
 * Open, most important first:
   * Timing of the routed top: the base route of trial 8 misses setup by
     1.652 ns on the allocation and crossbar paths along the band, and the
