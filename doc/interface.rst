@@ -144,9 +144,9 @@ Top ports
      - selects scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 42 each
+     - 49 each
      - each chain's clock
-     - chains 0 to 9 in the top, 8q+10 to 8q+17 in quadrant q
+     - chains 0 to 16 in the top, 8q+17 to 8q+24 in quadrant q
 
 Every functional output is driven by a flop. ``clk_cfg`` is the internal clock of the
 configuration port. It rises at every second ``clk_core`` edge, and
@@ -181,8 +181,10 @@ next ``clk_tdc`` edge.
 once when either is asserted, and is 1 again from the third ``clk_tdc``
 edge after the release (given FIFO space), so the first word can be accepted
 at the fourth. A word accepted at the last edge before the assertion is
-still written. Words presented during the reset are not accepted and set no
-drop flag, and a drop flag that was pending at the assertion is cleared.
+still written. Words presented during the reset, and up to the second
+``clk_tdc`` edge after the release, are not accepted and set no drop flag,
+and a drop flag that was pending at the assertion is cleared. From the third
+edge, a word presented while ``tdc_ready[i]`` is 0 sets one.
 
 Lane buffering
 --------------
@@ -308,9 +310,11 @@ Clock-stop port
 
 ``quad_stop_req[q]`` is asynchronous and is synchronized on ``clk_core``.
 ``quad_running[q]`` is the grant enable of quadrant q. On a request it falls
-when grants to q stop, three core cycles before the stop gate closes, and it
+when grants to q stop, at the third ``clk_core`` edge after the request rises
+when no work waits, three core cycles before the stop gate closes, and it
 stays 0 while the gate is closed. When the request falls, ``quad_running[q]``
-rises at the fourth ``clk_core`` edge. While work waits for q, the
+rises at the fourth ``clk_core`` edge, or at the third to fifth when the
+request falls within a stop's three drain cycles. While work waits for q, the
 quadrant runs whatever the request, and so it does during a quadrant reset.
 The conditions are listed in the specification, section "Clock stop and
 restart". After ``rst_n`` every bit of ``quad_running`` is 1.
@@ -573,9 +577,10 @@ Requests that meet
      - q's tracks, counts, queued hits and results in flight are lost, and
        so are q's words in the top's receive FIFO. Hits for q are dropped
        until q is ready again. The trailers of the sub-frames that q lost,
-       and of the first sub-frame that q finished after the reset, set q's
-       lost flag. Other quadrants, the lanes and the barrier are
-       unaffected.
+       and of the first sub-frame that q finishes after the reset unless q
+       has not been ready since ``rst_n``, set q's lost flag. The reference
+       model restarts q cold from that first sub-frame. Other quadrants, the
+       lanes and the barrier are unaffected.
    * - ``rst_n`` alone
      - The whole block resets, and every register takes its value after
        ``rst_n``. The first sub-frame afterwards is number 0, with parity 0.
@@ -586,7 +591,9 @@ Requests that meet
        crossbar before the quadrants are ready are dropped. A cold quadrant
        emits no result for sub-frames 0 and 1, so this changes no result,
        and a sub-frame whose end marker passes before a quadrant is ready
-       is flagged lost for that quadrant.
+       is flagged lost for that quadrant. The first sub-frame that the
+       quadrant finishes itself is not flagged, and the reference model
+       starts it cold there.
    * - a stream access in the first cycle after ``rst_out_n`` or ``rst_n``
        ends
      - The transfer takes place at the first edge at which ``out_valid``

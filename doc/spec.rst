@@ -167,7 +167,7 @@ Memories
      - ports and clock
      - content
    * - lane FIFO, one per lane
-     - 8 x 28 flops
+     - 32 x 28 flops
      - written on ``clk_tdc``, read on ``clk_core``
      - lane FIFO entries
    * - track state, one per bank
@@ -386,9 +386,9 @@ Trailer word
    * - 61:46
      - sub-frame number
    * - 45:30
-     - shot count of lane 0 in the sub-frame
+     - shot count of lane 0 in the sub-frame, modulo 2^16
    * - 29
-     - 1 when the shot counts of the lanes differ
+     - 1 when the shot counts of the lanes, each modulo 2^16, differ
    * - 28:21
      - lane error flags, one per lane (bit 21 is lane 0)
    * - 20:13
@@ -480,11 +480,13 @@ and every clock has a period of 40 ns. ``test_mode`` holds every clock gate
 open, the ``clk_cfg`` gate and the stop gates included, and bypasses every
 reset synchronizer to its reset input. A chain stays within one clock domain
 and one quadrant, holds at most 1,000 flops, and never ends on a
-synchronizer's first stage. Each quadrant has 8 chains. The top has 15,
-because its flops split over four clocks (about 9,500 on ``clk_core``, most
-of them in the lanes' bank queues, 2,200 on ``clk_tdc``, 400 on ``clk_out``
-and 100 on ``clk_cfg``) and need 15 chains at the 1,000-flop limit, so
-``scan_in`` and ``scan_out`` are 47 bits wide. The chains are stitched by the
+synchronizer's first stage. Each quadrant has 8 chains. The top has 17,
+because its flops split over four clocks (about 6,600 on ``clk_core``, 7,600
+on ``clk_tdc``, most of them in the lane FIFOs, 400 on ``clk_out`` and 100 on
+``clk_cfg``) and need 17 chains at the 1,000-flop limit, so ``scan_in`` and
+``scan_out`` are 49 bits wide. Chain 0 runs on ``clk_cfg``, chains 1 to 7 on
+``clk_core``, chain 8 on ``clk_out`` and chains 9 to 16 on ``clk_tdc``.
+Quadrant q holds chains 8q+17 to 8q+24. The chains are stitched by the
 flow, and the RTL ties the chain outputs to 0.
 
 Resets
@@ -598,7 +600,9 @@ therefore a level or a count.
 
 When the request falls, the gate opens at the third ``clk_core`` edge and
 ``quad_running`` rises at the fourth (two synchronizer edges, one for the
-gate enable, one for the grant enable). The first edge of the gated clock is
+gate enable, one for the grant enable). A request that falls within a
+stop's three drain cycles lets the drain finish first, so ``quad_running``
+then rises at the third to fifth edge. The first edge of the gated clock is
 the edge at which ``quad_running`` rises. The stops run of the testbench
 measures 4 cycles for every quadrant, against the limit of 8.
 
@@ -1051,7 +1055,9 @@ Reset, clear and rejoin
 
 After its reset is released, a quadrant writes zero to every word of both
 SRAMs (the counter SRAM through both ports) in 256 cycles and then sets
-``ctl_ready``. Hits cannot enter stage A while the clear runs. From then on
+``ctl_ready``. A read of ``STATUS`` shows q ready from 261 to 271 core
+cycles after the release of ``rst_n`` or ``rst_quad_n[q]``, the read's own
+cycles included. Hits cannot enter stage A while the clear runs. From then on
 it counts every hit that it receives and runs a pass for every marker,
 exactly as in normal operation. Its tracks, slots, tracked map and scan
 pointer are in their reset state, so a sub-frame whose hits it received only
@@ -1067,17 +1073,17 @@ delivered) when q's ready level rose again, except a sub-frame whose
 end-of-pass word of q it had already taken. It ignores a later end-of-pass
 word of q for such a sub-frame. The trailer sets q's lost flag for every
 sub-frame whose end-of-pass word was supplied, and for the first sub-frame
-that q finished itself after its ready level fell. The flagged sub-frames are
-consecutive, so every quadrant reset in mid-run shows in the stream. A lost
-flag means that q's results for the sub-frame are missing in whole or in
-part, because results merged before the reset stay in the stream. The
-reference model restarts q cold from the last flagged sub-frame.
+that q finishes itself after the reset, unless q has not been ready since
+``rst_n``. The flagged sub-frames are consecutive, so every quadrant reset in
+mid-run shows in the stream. A lost flag means that q's results for the
+sub-frame are missing in whole or in part, because results merged before the
+reset stay in the stream. The reference model restarts q cold from the first
+sub-frame that q finishes itself after the reset.
 
 After ``rst_n`` every quadrant is cold. No trailer flags a quadrant unless
-the end marker of sub-frame 0 is sent before the quadrants have cleared their
-SRAMs (about 260 core cycles after the release). Hits that reach the
-crossbar before then are dropped, which changes no result because a cold
-quadrant emits none for sub-frames 0 and 1.
+the end marker of sub-frame 0 is sent before the quadrants are ready. Hits
+that reach the crossbar before then are dropped, which changes no result
+because a cold quadrant emits none for sub-frames 0 and 1.
 
 Floorplan and clocking
 ----------------------
