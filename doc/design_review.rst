@@ -34,8 +34,10 @@ First review
        hits, so that the link does not set the rate.
      - ``workload`` (5.386 events per cycle against at least 5.0, sign-off
        bench figure of the final runs),
-       ``backpressure`` part ``saturate`` (0.864 hits per cycle in each of
-       two banks against at least 0.80), ``model/throughput.py``
+       ``backpressure`` part ``saturate`` (1.000 hits per cycle in each of
+       two banks while no pass runs, against 1.0, and 0.906 and 0.910 while a
+       pass can run, against 8/9, bench of 2026-12-26),
+       ``model/throughput.py``
    * - R2
      - serious
      - The barrier held only hits. A lane carrying only end markers ran

@@ -1293,9 +1293,9 @@ A bank takes at most one word per cycle, and a running pass takes a bank
 cycle when the bank has a free one, or one after 8 busy cycles. The workload
 run of the testbench measures the rate with lanes that never wait over sub-
 frames of at least 16,400 hits, so that the link, at 0.625 words per core
-cycle, does not set it, and the saturate part of the backpressure run gives
-the rate of two saturated banks (run record Testbench for lanes that never
-wait).
+cycle, does not set it. The saturate part of the backpressure run feeds two
+banks from four full lanes each and holds each bank to one hit per core
+cycle while no pass runs and to 8 of 9 cycles while a pass can run.
 
 Clock insertion
 ~~~~~~~~~~~~~~~

@@ -48,8 +48,17 @@ module rte_tb;
   localparam int DARK_FIRST_SF = 3;
   localparam real TDC_PERIOD = 10.0;
   localparam real OUT_PERIOD = 13.333;
-  // four credits would hold a bank to 0.67 hits per cycle; a running pass takes one bank cycle in nine
-  localparam real SATURATED_RATE = 0.80;
+  // a saturated bank takes a hit in every cycle while no pass runs, and a running pass takes at most one bank cycle
+  // after eight busy ones
+  localparam real IDLE_BANK_RATE = 1.0;
+  localparam real PASS_BANK_RATE = 8.0 / 9.0;
+  // A lane held back by tdc_ready has at least 28 of its 32 words in its FIFO, because the read pointer reaches
+  // tdc_ready through two synchronizer flops and a register, and its head takes at most one word per core cycle. A
+  // lane held back at least once in every 28 core cycles has therefore never run dry.
+  localparam int FULL_LANE_CYCLES = LANE_FIFO_DEPTH - 4;
+  // The port learns of an entry freed in a lane FIFO two or three clk_tdc cycles later, as the read pointer crosses
+  // its synchronizer, and a window counts whole hits, so a window's count may fall up to 3 hits short of the bank's.
+  localparam int WINDOW_SHORT_HITS = 3;
   // a pass takes a bank cycle after eight without one, so its 256 reads and 256 writes in a bank end within
   // 4,608 cycles whatever the hits; 1,000 more cover the slot evaluation, the scan, the merge and the stream
   localparam int PASS_LIMIT = 5608;
@@ -451,6 +460,7 @@ module rte_tb;
   longint bank_hits [BANKS] = '{default: 0};
   bit record_accepts = 1'b0;
   real accept_ns [LANES][int];
+  real held_ns [LANES][$];
 
   function automatic bit tdc_port_reset();
     return !rst_tdc_n || !rst_n;
@@ -667,6 +677,62 @@ module rte_tb;
     end
   endfunction
 
+  // Each lane carries the hits of one bank, the lanes shared evenly among the banks that a sub-frame uses, so that no
+  // hit waits at a lane head behind a hit for another bank. Every lane keeps eight shots per sub-frame.
+  bit lane_by_bank = 1'b0;
+
+  function automatic void deal_by_bank();
+    logic [LANE_W-1:0] words [LANES][$];
+    for (int sf = 0; sf < pass_subframes; sf++) begin
+      logic [LANE_W-1:0] pool [BANKS][$];
+      logic [LANE_W-1:0] share [LANES][$];
+      int used [$];
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = lane_sf_start[lane][sf]; k < lane_sf_start[lane][sf + 1]; k++) begin
+          logic [LANE_W-1:0] word = lane_words[lane][k];
+          if (is_hit(word)) begin
+            word[LANE_KIND_LSB+:2] = KIND_HIT;
+            pool[word_bank(word)].push_back(word);
+          end
+        end
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (pool[bank].size() > 0) begin
+          used.push_back(bank);
+        end
+      end
+      foreach (used[u]) begin
+        int first = u * LANES / used.size();
+        int lanes = (u + 1) * LANES / used.size() - first;
+        foreach (pool[used[u]][k]) begin
+          share[first + k % lanes].push_back(pool[used[u]][k]);
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        int count = share[lane].size();
+        for (int shot = 0; shot < SHOTS; shot++) begin
+          int from = shot * count / SHOTS;
+          int to = (shot + 1) * count / SHOTS;
+          for (int k = from; k < to; k++) begin
+            logic [LANE_W-1:0] word = share[lane][k];
+            if (k == to - 1 && shot < SHOTS - 1) begin
+              word[LANE_KIND_LSB+:2] = KIND_HIT_SHOT_END;
+            end
+            words[lane].push_back(word);
+          end
+          if (shot == SHOTS - 1) begin
+            words[lane].push_back(marker_word(sf, KIND_SF_END));
+          end else if (to == from) begin
+            words[lane].push_back(marker_word(sf, KIND_SHOT_END));
+          end
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_words[lane] = words[lane];
+    end
+  endfunction
+
   function automatic logic [LANE_W-1:0] junk_word(input int lane);
     logic [LANE_W-1:0] word = '0;
     word[LANE_PARITY_BIT] = lane_parity[lane];
@@ -745,6 +811,9 @@ module rte_tb;
         if ((lane_honour || lane_sf[lane] < lane_honour_sf) && !ready_seen[lane]) begin
           if (go) begin
             wait_cycles++;
+            if (record_accepts) begin
+              held_ns[lane].push_back($realtime + TDC_PERIOD / 2.0);
+            end
           end
           go = 1'b0;
           junk = lane_junk_on_stall && junk_fits(lane) && $urandom_range(7) == 0;
@@ -796,6 +865,7 @@ module rte_tb;
   logic [RESULT_W-1:0] got_words [$];
   int got_trailers = 0;
   longint trailer_cycle [int];
+  real trailer_ns [int];
   bit show_trailers = 1'b0;
 
   function automatic bit out_port_reset();
@@ -806,6 +876,7 @@ module rte_tb;
     got_words.push_back(word);
     if (word[63:62] == TYPE_TRAILER) begin
       trailer_cycle[got_trailers] = core_cycles;
+      trailer_ns[got_trailers] = $realtime;
       got_trailers++;
       if (show_trailers) begin
         $display("trailer %016h at %0d ns, lanes at %0d %0d %0d %0d %0d %0d %0d %0d", word, $time, lane_pos[0], lane_pos[1],
@@ -1156,6 +1227,7 @@ module rte_tb;
       lane_parity[lane] = 1'b0;
       lane_last_accept_cycle[lane] = 0;
       accept_ns[lane].delete();
+      held_ns[lane].delete();
       taken_words[lane].delete();
     end
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -1199,6 +1271,7 @@ module rte_tb;
     got_words.delete();
     got_trailers = 0;
     trailer_cycle.delete();
+    trailer_ns.delete();
   endtask
 
   // the AXI read and the write are offered at the master's first enabled edge after the release
@@ -1287,6 +1360,10 @@ module rte_tb;
     lane_cycle = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_time[lane].delete();
+    end
+    if (lane_by_bank) begin
+      deal_by_bank();
+      index_lanes(pass_subframes);
     end
     if (lane_random) begin
       deal_lanes();
@@ -2301,6 +2378,199 @@ module rte_tb;
     reset_quad(quad, 8);
   endtask
 
+  // Windows of the saturated banks, taken at the port. The pass for S starts after the last lane's end marker of S was
+  // taken and has ended when the trailer of S is read, so no pass runs from the trailer of S-1 to that marker, and only
+  // the pass for S can run from that marker to the trailer of S. Words of S+2 wait at the barrier while the pass for S
+  // may run, so a bank is fed only up to its last hit of S+1. A window opens once every lane of the bank has been held
+  // back, which shows a full lane FIFO, and closes when a lane of the bank has taken its last word. A held-back lane
+  // takes a word only as its FIFO hands one to the lane head, so each word taken stands for the word one FIFO depth
+  // ahead of it in the lane, which left for the bank then.
+  real saturated_idle_rate = 0.0;
+  real saturated_pass_rate = 0.0;
+
+  task automatic check_saturated_banks();
+    real marker_end [int];
+    real last_hit [BANKS][int];
+    bit carries [LANES][BANKS];
+    bit lowest_set = 1'b0;
+    saturated_idle_rate = 0.0;
+    saturated_pass_rate = 0.0;
+    if (got_trailers < pass_subframes) begin
+      complain($sformatf("saturated banks: %0d of %0d trailers, no windows", got_trailers, pass_subframes));
+      return;
+    end
+
+    // port events
+    foreach (carries[lane, bank]) begin
+      carries[lane][bank] = 1'b0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int sf = 0; sf < pass_subframes; sf++) begin
+        for (int k = lane_sf_start[lane][sf]; k < lane_sf_start[lane][sf + 1]; k++) begin
+          logic [LANE_W-1:0] word = lane_words[lane][k];
+          if (!accept_ns[lane].exists(k)) begin
+            complain($sformatf("saturated banks: lane %0d word %0d has no acceptance time", lane, k));
+            return;
+          end
+          if (is_hit(word)) begin
+            int bank = word_bank(word);
+            carries[lane][bank] = 1'b1;
+            if (!last_hit[bank].exists(sf) || accept_ns[lane][k] > last_hit[bank][sf]) begin
+              last_hit[bank][sf] = accept_ns[lane][k];
+            end
+          end else if (word[LANE_KIND_LSB+:2] == KIND_SF_END) begin
+            if (!marker_end.exists(sf) || accept_ns[lane][k] > marker_end[sf]) begin
+              marker_end[sf] = accept_ns[lane][k];
+            end
+          end
+        end
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      int banks = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        banks += int'(carries[lane][bank]);
+      end
+      if (banks > 1) begin
+        complain($sformatf("saturated banks: lane %0d carries hits for %0d banks", lane, banks));
+        return;
+      end
+    end
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      real full_ns = 0.0;
+      real drain_ns = 0.0;
+      longint hits [2] = '{0, 0};
+      real cycles [2] = '{0.0, 0.0};
+      int windows [2] = '{0, 0};
+      longint count;
+      real rate [2];
+      if (bank_hits[bank] == 0) begin
+        continue;
+      end
+
+      // fill, and the drain after a lane's last word, which the port cannot see
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!carries[lane][bank]) begin
+          continue;
+        end
+        if (held_ns[lane].size() == 0) begin
+          complain($sformatf("saturated bank %0d: lane %0d was never held back", bank, lane));
+          return;
+        end
+        if (held_ns[lane][0] > full_ns) begin
+          full_ns = held_ns[lane][0];
+        end
+        if (drain_ns == 0.0 || accept_ns[lane][lane_stop[lane] - 1] < drain_ns) begin
+          drain_ns = accept_ns[lane][lane_stop[lane] - 1];
+        end
+      end
+
+      // windows, idle then pass
+      for (int sf = 0; sf < pass_subframes; sf++) begin
+        real after = sf == 0 ? full_ns : (trailer_ns[sf - 1] > full_ns ? trailer_ns[sf - 1] : full_ns);
+        real fed = 0.0;
+        real from [2];
+        real to [2];
+        for (int next = sf; next <= sf + 1 && next < pass_subframes; next++) begin
+          if (last_hit[bank].exists(next) && last_hit[bank][next] > fed) begin
+            fed = last_hit[bank][next];
+          end
+        end
+        if (drain_ns < fed) begin
+          fed = drain_ns;
+        end
+        if (!marker_end.exists(sf)) begin
+          complain($sformatf("saturated bank %0d: no end marker of sub-frame %0d taken", bank, sf));
+          return;
+        end
+        from[0] = after;
+        to[0] = marker_end[sf] < fed ? marker_end[sf] : fed;
+        from[1] = marker_end[sf] > after ? marker_end[sf] : after;
+        to[1] = trailer_ns[sf] < fed ? trailer_ns[sf] : fed;
+        for (int kind = 0; kind < 2; kind++) begin
+          if (to[kind] <= from[kind]) begin
+            continue;
+          end
+          check_lanes_full(bank, carries, from[kind], to[kind]);
+          count = 0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (!carries[lane][bank]) begin
+              continue;
+            end
+            foreach (accept_ns[lane][k]) begin
+              if (accept_ns[lane][k] >= from[kind] && accept_ns[lane][k] < to[kind] && k >= LANE_FIFO_DEPTH) begin
+                logic [LANE_W-1:0] left = lane_words[lane][k - LANE_FIFO_DEPTH];
+                if (is_hit(left) && word_bank(left) == bank) begin
+                  count++;
+                end
+              end
+            end
+          end
+          windows[kind]++;
+          hits[kind] += count;
+          cycles[kind] += (to[kind] - from[kind]) / core_period;
+          $display("saturated bank %0d: sub-frame %0d, %s window from %0.1f ns, %0d hits in %0.1f core cycles", bank, sf,
+                   kind == 0 ? "idle" : "pass", from[kind], count, (to[kind] - from[kind]) / core_period);
+        end
+      end
+
+      // rates
+      for (int kind = 0; kind < 2; kind++) begin
+        rate[kind] = cycles[kind] > 0.0 ? real'(hits[kind]) / cycles[kind] : 0.0;
+      end
+      $display("saturated bank %0d: %0d hits in %0.1f core cycles with no pass (%0.3f), %0d in %0.1f with a pass (%0.3f)",
+               bank, hits[0], cycles[0], rate[0], hits[1], cycles[1], rate[1]);
+      if (cycles[0] == 0.0 || cycles[1] == 0.0) begin
+        complain($sformatf("saturated bank %0d: no window %s", bank, cycles[0] == 0.0 ? "without a pass" : "with a pass"));
+      end
+      if (real'(hits[0] + WINDOW_SHORT_HITS * windows[0]) < IDLE_BANK_RATE * cycles[0]) begin
+        complain($sformatf("saturated bank %0d took %0.3f hits per core cycle with no pass running, under %0.3f", bank,
+                           rate[0], IDLE_BANK_RATE));
+      end
+      if (real'(hits[1] + WINDOW_SHORT_HITS * windows[1]) < PASS_BANK_RATE * cycles[1]) begin
+        complain($sformatf("saturated bank %0d took %0.3f hits per core cycle while a pass could run, under %0.3f", bank,
+                           rate[1], PASS_BANK_RATE));
+      end
+      if (!lowest_set || rate[0] < saturated_idle_rate) begin
+        saturated_idle_rate = rate[0];
+      end
+      if (!lowest_set || rate[1] < saturated_pass_rate) begin
+        saturated_pass_rate = rate[1];
+      end
+      lowest_set = 1'b1;
+    end
+  endtask
+
+  // every lane of the bank must be held back often enough that it cannot have run dry in the window
+  function automatic void check_lanes_full(input int bank, input bit carries [LANES][BANKS], input real from,
+                                           input real to);
+    for (int lane = 0; lane < LANES; lane++) begin
+      real previous = from;
+      real longest = 0.0;
+      if (!carries[lane][bank]) begin
+        continue;
+      end
+      foreach (held_ns[lane][k]) begin
+        if (held_ns[lane][k] > to) begin
+          break;
+        end
+        if (held_ns[lane][k] > from && held_ns[lane][k] - previous > longest) begin
+          longest = held_ns[lane][k] - previous;
+        end
+        previous = held_ns[lane][k];
+      end
+      if (to - previous > longest) begin
+        longest = to - previous;
+      end
+      if (longest > real'(FULL_LANE_CYCLES) * core_period) begin
+        complain($sformatf("saturated bank %0d: lane %0d went %0.1f core cycles without being held back, in the window from %0.1f ns",
+                           bank, lane, longest / core_period, from));
+      end
+    end
+  endfunction
+
   // throughput
   function automatic real window_rate();
     real cycles = (window_last_ns - window_first_ns) / core_period;
@@ -2621,26 +2891,35 @@ module rte_tb;
     end_pass();
     lane_junk_on_stall = 1'b0;
 
-    // two saturated banks: the rate per bank over all accepted hits
+    // two saturated banks, each fed by four lanes that wait
     reset_engine(1'b1);
+    lanes_wait();
+    lane_percent = 100;
+    lane_by_bank = 1'b1;
     sink_mode = SINK_ALWAYS;
     window_all = 1'b1;
+    record_accepts = 1'b1;
     begin_pass("saturate", 0, "two saturated banks");
     end_pass();
     window_all = 1'b0;
+    record_accepts = 1'b0;
+    lane_by_bank = 1'b0;
     used = 0;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (bank_hits[bank] > 0) begin
         used++;
       end
     end
+    if (used != 2) begin
+      complain($sformatf("case saturate uses %0d banks", used));
+    end
+    check_saturated_banks();
     rate = used > 0 ? window_rate() / real'(used) : 0.0;
     $display("saturated banks: %0d, %0d hits from %0.1f ns to %0.1f ns", used, window_hits, window_first_ns,
              window_last_ns);
     $display("FIGURE saturated_bank_rate %0.3f", rate);
-    if (used != 2 || rate < SATURATED_RATE) begin
-      complain($sformatf("%0d saturated banks took %0.3f hits per core cycle each", used, rate));
-    end
+    $display("FIGURE saturated_bank_rate_idle %0.3f", saturated_idle_rate);
+    $display("FIGURE saturated_bank_rate_pass %0.3f", saturated_pass_rate);
 
     // hits past a hit that waits at a hot bank
     reset_engine(1'b0);
