@@ -15,6 +15,8 @@ set quad_limits signoff/rte_quadrant.limits.toml
 set reports [setting FLAT_REPORTS ""]
 set quadrants {u_quad_nw u_quad_ne u_quad_sw u_quad_se}
 set tag "FLAT $mode $corner"
+# FLAT_ALLOW_UNCONSTRAINED=0 excuses no unconstrained endpoint
+set allow_unconstrained [setting FLAT_ALLOW_UNCONSTRAINED 1]
 set problems {}
 
 proc problem {text} {
@@ -65,6 +67,17 @@ set unloaded_drivers {
   {(^|/)clkload\d+/[XY]$} "dummy loads that the clock tree builder hangs on leaf nets"
   {^s_axi_(araddr|awaddr)\[[01]\]$} "the register map decodes word addresses"
   {^s_axi_(wdata\[([89]|[12]\d|3[01])\]|wstrb\[[1-3]\])$} "the register map writes byte lane 0 only"
+}
+
+# endpoints that check_setup lists as unconstrained and that may stay so,
+# each with the modes where it is allowed: their only arrival comes from an
+# asynchronous port, and the SDC bounds that path by set_max_delay, so each
+# must also be reached by a path-delay check
+set unconstrained_allowed {
+  {^g_stop\[[0-3]\]\.u_stop\.u_request_sync\.stage1[^/]*/D$} {func shift}
+    "quad_stop_req is asynchronous and enters its two-flop synchronizer here; the port's path is held to one core period by set_max_delay"
+  {^g_stage\[[0-3]\]\.u_stage\.reset_seen_n[^/]*/D$} {shift}
+    "test_mode passes the quadrant reset straight through its synchronizer, so this flop reads rst_n and rst_quad_n as data; the ports' paths are held to one shift period by set_max_delay"
 }
 
 proc drives_nothing {name} {
@@ -290,13 +303,38 @@ for name in sys.argv[1:]:
   if {$setup < 0} { problem "setup slack [ns $setup] ns" }
   if {$hold < 0} { problem "hold slack [ns $hold] ns" }
 
-  set checked [captured { check_setup -unconstrained_endpoints }]
+  set checked [captured { check_setup -verbose -unconstrained_endpoints }]
   set unconstrained 0
+  set listed {}
   foreach line [split [string trim $checked] \n] {
     if {$line eq ""} continue
-    if {![regexp {There are (\d+) unconstrained endpoints} $line -> unconstrained]} {
-      error "unparsed check_setup line: $line"
+    if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> unconstrained]} continue
+    if {[regexp {^  (\S+)$} $line -> name]} {
+      lappend listed $name
+      continue
     }
+    error "unparsed check_setup line: $line"
+  }
+  if {[llength $listed] != $unconstrained} {
+    error "check_setup counts $unconstrained unconstrained endpoints and lists [llength $listed]"
+  }
+  set allowed 0
+  foreach name $listed {
+    set reason ""
+    foreach {pattern modes why} $unconstrained_allowed {
+      if {$allow_unconstrained && [regexp $pattern $name] && $mode in $modes} { set reason $why; break }
+    }
+    if {$reason eq ""} {
+      problem "unconstrained endpoint $name"
+      continue
+    }
+    set bounded [find_timing_paths -to [sta::find_pin $name] -path_delay max]
+    if {![llength $bounded] || [get_property [lindex $bounded 0] slack] > 1e20} {
+      problem "unconstrained endpoint $name has no path-delay bound"
+      continue
+    }
+    incr allowed
+    puts "$tag unconstrained and allowed: $name, path-delay slack [format %.3f [get_property [lindex $bounded 0] slack]] ns, $reason"
   }
 
   # clock arrival
@@ -343,7 +381,7 @@ for name in sys.argv[1:]:
     report_clock_latency -clocks [all_clocks] -digits 3 > $reports/$mode.$corner.latency.rpt
   }
 
-  puts "$tag setup_wns [ns $setup] tns [ns $tns] hold_wns [ns $hold] unconstrained $unconstrained latest_clk_core_ns [join $arrivals { }]"
+  puts "$tag setup_wns [ns $setup] tns [ns $tns] hold_wns [ns $hold] unconstrained $unconstrained allowed $allowed latest_clk_core_ns [join $arrivals { }]"
 } message]} {
   problem "stopped: $message"
 }

@@ -10,9 +10,8 @@
 # WORKDIR at run time, in which a net is protected only by a diode of at
 # least the rule's minimum area, runs it on the whole GDS (quadrants and
 # macros included) and lists each place where a cumulative metal ratio
-# exceeds 200 with its largest ratio. It exits 1 when a place exceeds 220,
-# the bar that stands for this stricter reading of the kit's limit of 200,
-# and 2 when it cannot run. About 40 minutes and 6 GB on the top. With
+# exceeds the kit's limit of 200 with its largest ratio. It exits 1 when any
+# place does, and 2 when it cannot run. About 40 minutes and 6 GB on the top. With
 # STRICT_REPORT set to an earlier report, only that report is read again.
 set -euo pipefail
 if [ $# -ne 3 ]; then
@@ -77,7 +76,6 @@ if unread:
 for x, y, ratio, rules in sorted(places.values(), key=lambda p: -p[2]):
     print(f'{x:9.1f} {y:9.1f}  ratio {ratio:7.1f}  {" ".join(sorted(rules))}')
 over = [p for p in places.values() if p[2] > 200.0]
-failing = [p for p in places.values() if p[2] > 220.0]
-print(f'strict antenna: {len(over)} places over a ratio of 200, {len(failing)} over 220')
-sys.exit(1 if failing else 0)
+print(f'strict antenna: {len(over)} places over a ratio of 200')
+sys.exit(1 if over else 0)
 EOF

@@ -58,7 +58,13 @@ reason = "the registers are decoded on word addresses; the two byte-address bits
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_wdata[*]", "s_axi_wstrb[*]"]
+names = [
+  "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]",
+  "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+  "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+  "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+  "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+]
 reason = "a write takes byte 0 of the write data when strobe 0 is set, and bytes 1 to 3 and their strobes are ignored"
 
 # Crossings, after the specification's Clocks and modes and Resets. The

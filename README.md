@@ -158,11 +158,11 @@ model's tests and the tests of the stage script.
 | `make top-views` | the top's abstract LEF and Liberty per corner from its sign-off extraction |
 | `make signoff` | both levels to GDS, a full `signoff run` of each, then the top's views, scan shift, flat timing, clock figures, reset timing and the restart run |
 | `make four-state`, `make latency`, `make lane-rate`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report` | the project's own checks on the design and the floorplans; `make lane-rate` runs the RTL with lanes that never wait over 10^7 lane words at 0.75 and 0.80 word per `clk_tdc` cycle and fails on any dropped word |
-| `make scan-shift`, `make flat-timing`, `make clock-figures`, `make reset-timing`, `make restart-netlist` | the project's own checks on the final databases and both levels' sign-off runs |
+| `make scan-shift`, `make flat-timing`, `make clock-figures`, `make reset-timing`, `make restart-netlist` | the project's own checks on the final databases and both levels' sign-off runs; flat timing fails on an unconstrained endpoint that its allowance (`scripts/flat_timing.tcl`) does not name with a reason and a path-delay bound |
 | `make late-clock-select` | the late-clock rule on the final database's extraction, a report |
 | `make handoff-sdc` | each level's func and shift SDC written out from the final database with every reference pin per corner, and the check that it times the database as the block's own SDC does |
 | `make handoff` | the hand-off folder `build/handoff` with its manifest |
-| `make strict-antenna`, `scripts/strict_antenna.sh GDS TOP DIR` | the kit's antenna deck with explicit diodes as the only protection, layer by layer, on a whole GDS (about 40 minutes at the top). Sign-off's antenna check and the kit's deck count a driver's drain joined only through a higher metal as protection, so this script stands in for that blind spot; a ratio up to 220 may stand |
+| `make strict-antenna`, `scripts/strict_antenna.sh GDS TOP DIR` | the kit's antenna deck with explicit diodes as the only protection, layer by layer, on a whole GDS (about 40 minutes at the top). Sign-off's antenna check and the kit's deck count a driver's drain joined only through a higher metal as protection, so this script stands in for that blind spot. It fails on any place over the kit's limit of 200 |
 | `scripts/stage_times.py --out FILE` | each flow stage's wall-clock time and thread count (`runs/stage_times.csv`) |
 
 Results go to `build/`, which is not part of the repository.
