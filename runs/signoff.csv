@@ -20,7 +20,9 @@ rte_quadrant,bench_lane_wait_cycles,0
 rte_quadrant,bench_lane_words_dropped,0
 rte_quadrant,bench_overload_words_dropped,126
 rte_quadrant,bench_restart_cycles_max,7
-rte_quadrant,bench_saturated_bank_rate,0.869
+rte_quadrant,bench_saturated_bank_rate,0.876
+rte_quadrant,bench_saturated_bank_rate_idle,1
+rte_quadrant,bench_saturated_bank_rate_pass,0.906
 rte_quadrant,cell_area_um2,604153
 rte_quadrant,core_area_um2,1.86028e+06
 rte_quadrant,die_area_um2,1.88379e+06
