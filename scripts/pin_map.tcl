@@ -1,4 +1,5 @@
-# usage: [PIN_MAP_ODB=X.odb] [PIN_MAP_DOC=doc/integration.rst] openroad -exit -no_splash -threads 1 scripts/pin_map.tcl
+# usage: [PIN_MAP_ODB=X.odb] [PIN_MAP_DOC=doc/integration.rst] [PIN_MAP_BLOCKS="outline,pin map"]
+#   openroad -exit -no_splash -threads 1 scripts/pin_map.tcl
 # Without PIN_MAP_DOC the tables go to standard output. With it each block
 # replaces the lines between its two markers in that document.
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -268,6 +269,17 @@ if {![info exists ::env(PIN_MAP_DOC)]} {
     }
   }
   exit 0
+}
+
+# PIN_MAP_BLOCKS limits the blocks written, by name, with commas between them
+if {[info exists ::env(PIN_MAP_BLOCKS)]} {
+  set chosen [split $::env(PIN_MAP_BLOCKS) ,]
+  foreach name $chosen {
+    if {![dict exists $blocks $name]} {
+      fail "no block named $name, expected one of [join [dict keys $blocks] {, }]"
+    }
+  }
+  set blocks [dict filter $blocks script {name block_lines} {expr {$name in $chosen}}]
 }
 
 set handle [open $::env(PIN_MAP_DOC)]
