@@ -67,3 +67,144 @@ under full load, because its starve count restarts in the cycle after a
 forced read, where the specification gives one after eight busy cycles.
 The pass then takes longer than the specification's figure, and the hits
 more than their share. This was not changed.
+
+Unconstrained endpoints in flat timing
+--------------------------------------
+
+``scripts/flat_timing.tcl`` counted ``check_setup -unconstrained_endpoints``
+and printed the count without failing on it, and every recorded run printed
+``unconstrained 4`` in func and ``unconstrained 8`` in shift. The script now
+reads the verbose list and fails on each endpoint that its allowance does
+not name for the mode, or that no ``set_max_delay`` path reaches.
+
+The list, first read on the synthesized top netlist with the partition's
+synthesized netlist in each quadrant (sta, slow corner, no SPEF)::
+
+    func:  g_stop[0..3].u_stop.u_request_sync.stage1$_DFF_PN0_/D
+    shift: the same four, and g_stage[0..3].u_stage.reset_seen_n$_DFF_P_/D
+
+All eight are top registers, not partition ones, and the recorded sign-off
+runs of both levels passed with them in place. Each is a real path, and each
+is already bounded:
+
+* the stop requests' first synchronizer stages take ``quad_stop_req[q]``,
+  which has no input delay because it is asynchronous. The SDC holds the
+  port's path to one core period with ``set_max_delay 8.333
+  -ignore_clock_latency -from`` the asynchronous inputs, and ``report_checks
+  -from quad_stop_req[0]`` times it in the path-delay group (slack 9.450 ns
+  on the synthesized netlist);
+* in shift, ``test_mode`` passes each quadrant's reset straight through its
+  synchronizer, so ``reset_seen_n`` in the top's quadrant stage reads
+  ``rst_n`` and ``rst_quad_n`` as data. The shift SDC bounds those ports'
+  paths in the same way (40 ns; slack 40.177 ns).
+
+The constraints were left as they are, since the ports are asynchronous and
+their bound is the ``set_max_delay`` that the SDC gives with its reason. The
+allowance names the two groups with that reason, and the script checks that
+a path-delay bound reaches each one.
+
+Unread-input allowance
+----------------------
+
+The top's sign-off configuration allowed ``unread_input`` on every bit of
+``s_axi_wdata`` and ``s_axi_wstrb``, while the register file reads
+``s_axi_wdata[7:0]`` and ``s_axi_wstrb[0]``. It now names
+``s_axi_wdata[8]`` to ``[31]`` and ``s_axi_wstrb[1]`` to ``[3]``, as the
+address allowance names its two bits.
+
+The check was then run with ``FLAT_ALLOW_UNCONSTRAINED=0``, which excuses
+nothing, on the partition's sign-off netlist and SPEF of 2026-12-26 and the
+top's synthesized netlist without a SPEF (slow corner). It failed on each of
+the endpoints, besides the missing SPEF::
+
+    FLAT func slow problem: unconstrained endpoint g_stop[0].u_stop.u_request_sync.stage1$_DFF_PN0_/D
+    ...
+    FLAT func slow setup_wns -55.787 tns -132819.234 hold_wns -35.243 unconstrained 4 allowed 0 ...
+    FLAT func slow FAIL, 9 problems
+    FLAT shift slow problem: unconstrained endpoint g_stage[0].u_stage.reset_seen_n$_DFF_P_/D
+    ...
+    FLAT shift slow setup_wns -18.435 tns -42031.404 hold_wns -35.243 unconstrained 8 allowed 0 ...
+    FLAT shift slow FAIL, 13 problems
+
+With the allowance the same inputs print ``unconstrained 4 allowed 4`` and
+``unconstrained 8 allowed 8``, each allowed endpoint with its path-delay
+slack. The slack figures of these runs mean nothing, since the top has no
+clock tree or parasitics. Flat timing was not run on a routed top in this
+build, because the top's detailed route had not ended when the work was
+committed.
+
+Strict antenna bar
+------------------
+
+``scripts/strict_antenna.sh`` listed every place over a ratio of 200 but
+failed only above 220, a bar set after the top's run failed at 200 and never
+derived. It now fails on any place over 200, the kit's
+``ANTENNACUMAREARATIO``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - places over 200
+     - outcome
+   * - partition, final GDS of 2026-12-26 (``antenna/6_final.gds``)
+     - 0
+     - exit 0, about 8 minutes
+   * - top, release 1.0's final GDS (clean rebuild of 2026-12-25)
+     - 2 (200.5 and 200.2, ``release_rebuild.rst``)
+     - would fail at 200; the GDS is gone with that machine, and the run
+       was not repeated
+   * - top of release 1.1
+     - not run
+     - the top has no final GDS yet
+
+Sign-off's own antenna check passed the partition's final layout again
+(``antenna``, 1 of 1, in ``make signoff-quad``). The places that the strict
+check finds and sign-off's check passes were on the top, and sign-off's check
+of a top layout was not run again, so the ``tool:`` row in
+``signoff/pending`` stands as it was read on 2026-12-25. No diode was added
+for the strict bar, since the top of release 1.1 has not reached its
+antenna round.
+
+Partition sign-off
+------------------
+
+The partition was rebuilt from the committed flow on 2026-12-26, at the
+same thread counts, and reproduced its recorded figures: setup +0.080 ns,
+hold +0.052 ns (fast), 28,680 cells, 67.52 mW. Its first ``make
+signoff-quad`` failed only ``record``, on the two new bench figures. After
+``signoff run --only bench --record``, ``make signoff-quad`` gave SIGNOFF
+PASS with 30 checks (2,631 s at 4 threads), and ``signoff run --release``
+(own ``--out``) gave SIGNOFF PASS with 30 checks.
+
+Top of release 1.1 in this build
+--------------------------------
+
+The top ran again from synthesis with the committed flow at 12 threads, on
+the partition of this build. It followed trial 8 of ``top_release11.rst``
+step for step as far as it had come when this record was committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - trial 8
+     - build of 2026-12-26
+   * - placement, worst setup
+     - -0.10 ns
+     - -0.10 ns (992 s, against 784 s)
+   * - detailed route, violations after the first pass
+     - 84,255
+     - 84,255
+   * - detailed route, passes to 0 violations
+     - 41
+     - 41
+   * - antenna violations before the first antenna round
+     - 311
+     - 311
+
+The stages ran slower than in trial 8, because the partition's sign-off
+and the CI run shared the machine. The route's antenna rounds, the final
+stage, sign-off's extraction, flat timing and the strict antenna check of
+the top were not reached. The top's setup is expected to read as in trial 8
+(-1.652 ns before any ECO round), which is the open item of release 1.1.

@@ -123,7 +123,20 @@ Each was run once on a bad input in the session that added it.
    * - ``scripts/strict_antenna.sh``
      - the report of run 21's fourth round, read again
        (``STRICT_REPORT``)
-     - ``7 places over a ratio of 200, 2 over 220``, exit 1
+     - ``7 places over a ratio of 200, 2 over 220``, exit 1 (at the old
+       bar of 220)
+   * - ``scripts/strict_antenna.sh``, bar of 200
+     - ``tests/cases/strict_antenna/over_200.lyrdb`` (places at 200.5 and
+       150.0), read with ``STRICT_REPORT``; ``at_200.lyrdb`` (200.0 and
+       199.9) as the passing case
+     - ``strict antenna: 1 places over a ratio of 200``, exit 1; ``0
+       places``, exit 0 (2026-12-26)
+   * - ``scripts/flat_timing.tcl``, unconstrained endpoints
+     - ``FLAT_ALLOW_UNCONSTRAINED=0``, which excuses none, on the
+       partition's sign-off netlist and the synthesized top
+     - ``problem: unconstrained endpoint g_stop[0].u_stop...``, ``FLAT func
+       slow FAIL``; eight such problems in shift (2026-12-26,
+       ``check_bars.rst``)
    * - ``scripts/write_views.py`` (abstract antenna check)
      - the abstract without the values of ``ev_data[5]`` and the diffusion
        of ``res_data[0]``; a SPEF older than the database

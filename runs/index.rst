@@ -474,6 +474,27 @@ record says otherwise. A blank cell was not measured in that run.
      -
      - lane select fence 61.2% of 794,274 um2
      - ``top_release11.rst``
+   * - build of 2026-12-26 (new machine, committed flow, restored check
+       bars)
+     - quadrant
+     - sign-off, SIGNOFF PASS (30 checks) and ``--release`` PASS
+     - +0.080 (sign-off)
+     - 0
+     - +0.052 (fast)
+     -
+     - 0 (sign-off ``drc``); strict antenna 0 places over 200
+     - 604,153 um2 cells
+     - ``check_bars.rst``
+   * - build of 2026-12-26, release 1.1 top (committed flow, as trial 8)
+     - top
+     - detailed route, first antenna round (running when committed)
+     - -0.10 (placed)
+     -
+     -
+     - 0
+     - 84,255 after the first pass, 0 after 41; 311 antenna violations
+     -
+     - ``check_bars.rst``
 
 Lane structure and the testbench of release 1.1: ``lane_structure.rst`` and
 ``valid_only_bench.rst``.

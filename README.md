@@ -36,11 +36,19 @@ It is not signed off yet:
 * Done: the lane structure (per-bank queues of two hits in each lane behind
   a 32-word lane FIFO, one arbiter per bank), chosen with the throughput
   model and measured on the RTL (`runs/lane_structure.rst`); the testbench
-  with lanes that never wait (`runs/valid_only_bench.rst`); the partition's
-  sign-off with the new testbench, SIGNOFF PASS with 30 checks after its
-  figures were recorded again (`make signoff-quad`, 2026-12-25), and
-  `signoff run --release` on it (PASS, 30 checks); the self-contained
-  hand-off SDC writer and its check.
+  with lanes that never wait (`runs/valid_only_bench.rst`); the partition,
+  rebuilt from the committed flow on 2026-12-26 with the restored check
+  bars below, SIGNOFF PASS with 30 checks (`make signoff-quad`) and
+  `signoff run --release` PASS with 30 checks (`runs/check_bars.rst`); the
+  self-contained hand-off SDC writer and its check.
+* Check bars restored (`runs/check_bars.rst`): the saturate part of the
+  testbench holds a saturated bank to one event per core cycle while no pass
+  runs and to 8 of 9 while a pass can run; flat timing fails on an
+  unconstrained endpoint that its allowance does not name (the allowance
+  names the four stop-request synchronizers and, in shift, the four
+  quadrant stages' `reset_seen_n`, all held by `set_max_delay`); the strict
+  antenna check fails above 200; sign-off's unread-input allowance names
+  only `s_axi_wdata[31:8]` and `s_axi_wstrb[3:1]`.
 * In progress: the top's layout on the new netlist (`runs/top_release11.rst`).
   Trial 5's detailed route stalled where the lane FIFOs' read multiplexers,
   placed with the lane select logic, took 908 nets of each lane across the
@@ -52,18 +60,28 @@ It is not signed off yet:
   1,357 endpoints below 0, and +0.048 ns of hold. The first ECO round left
   it at -2.574 ns, because nets that it routed again detoured around the
   spine's top, and the second round's rule chose 1,144 registers for a
-  later clock, so the rounds were stopped there.
+  later clock, so the rounds were stopped there. The build of 2026-12-26
+  ran the same flow again from synthesis on a new machine and reproduced
+  trial 8 as far as it had come when this was committed: -0.10 ns placed and
+  84,255 violations after the first detailed-routing pass, 0 after 41
+  passes, and 311 antenna violations before the first antenna round, which
+  was still running.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
-  top's sign-off and `--release`, flat timing, clock figures, reset timing, the restart run on the final netlists, scan shift,
-  strict antenna, `make handoff` and the clean-checkout `make signoff`.
+  top's sign-off and `--release`, flat timing on a routed top, clock
+  figures, reset timing, the restart run on the final netlists, scan shift,
+  strict antenna on the top, `make handoff` and the clean-checkout `make
+  signoff`.
 
 `signoff/pending` holds one row of the project's own, `strict-antenna`, whose
 reason starts with 'tool:': sign-off's antenna check, like the kit's deck,
 counts a driver's drain as protection also where only a higher metal joins
 it, so it cannot see such nets (signoff 1.6d, read again on 2026-12-25). The
 strict antenna check (`scripts/strict_antenna.sh`, `make strict-antenna`)
-stands in for it. Every figure below names its run; a figure of release 1.0
-says so.
+stands in for it and fails on any place over the kit's ratio of 200. The
+partition's final GDS of 2026-12-26 has none. The top of release 1.1 has no
+final GDS yet, and release 1.0's top had two places over 200 (200.5 and
+200.2), which that bar fails. Every figure below names its run; a figure of
+release 1.0 says so.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -77,7 +95,9 @@ says so.
 | die area, quadrant and top | 1,884,000 and 12,505,000 um2 | 1,883,790 and 12,505,000 um2 (outline unchanged) | sign-off `goals` |
 | quadrant cells, synthesized | at most 51,000 (34,000 planned) | 28,680 (26,257 logic) | `runs/quad_signoff.rst` |
 | top cells, synthesized, buffers and ties aside | at most 78,000 (52,000 planned in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
-| quadrant sign-off | SIGNOFF PASS | PASS, 30 checks; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad` with the release 1.1 testbench |
+| quadrant sign-off | SIGNOFF PASS | PASS, 30 checks, and `--release` PASS; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad`, build of 2026-12-26, `runs/check_bars.rst` |
+| strict antenna, cumulative ratio | at most 200 on each level's final GDS | partition 0 places over 200; top of release 1.1 not run; release 1.0's top 200.5 and 200.2 | `make strict-antenna`, `runs/check_bars.rst` |
+| flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); not run on a routed top of release 1.1 | `make flat-timing`, `runs/check_bars.rst` |
 | top setup at placement, before any ECO round | -0.42 ns or better | -0.10 ns (trial 8, the committed flow); earlier trials -0.18, -1.60 and -0.21 ns | `runs/top_release11.rst` |
 | top global route overflow | 0 | 0 (trial 8; -0.069 ns after repair); earlier trials 86, 1, 0 and 0 | `runs/top_release11.rst` |
 | top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8); after the first ECO round -2.574 ns | `runs/top_release11.rst` |
