@@ -121,9 +121,9 @@ Release 1.1 is not yet declared. Its closed and open items:
   ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
   hand-off SDC stands alone (`make handoff-sdc`).
 * CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-  cc594db on 2026-12-26 (01:59 to 02:14), with the read multiplexers in the
-  lane fences and the ECO rounds' routing file. The commits after it change
-  run records and documents only.
+  f2738d2 on 2026-12-26 (11:28 to 11:50), with the restored testbench and
+  check bars. The commits after it change documents, run records, the
+  pin-map writer and the strict antenna check's test reports.
 * Open, most important first:
   * Timing of the routed top: the base route of trial 8 misses setup by
     1.652 ns on the allocation and crossbar paths along the band, and the
