@@ -310,9 +310,9 @@ Clock-stop port
 
 ``quad_stop_req[q]`` is asynchronous and is synchronized on ``clk_core``.
 ``quad_running[q]`` is the grant enable of quadrant q. On a request it falls
-when grants to q stop, at the third ``clk_core`` edge after the request rises
-when no work waits, three core cycles before the stop gate closes, and it
-stays 0 while the gate is closed. When the request falls, ``quad_running[q]``
+when grants to q stop, three core cycles before the stop gate closes, and it
+stays 0 while the gate is closed. When no work waits, it falls at the third
+``clk_core`` edge after the request rises. When the request falls, ``quad_running[q]``
 rises at the fourth ``clk_core`` edge, or at the third to fifth when the
 request falls within a stop's three drain cycles. While work waits for q, the
 quadrant runs whatever the request, and so it does during a quadrant reset.
