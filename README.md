@@ -121,9 +121,8 @@ Release 1.1 is not yet declared. Its closed and open items:
   ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
   hand-off SDC stands alone (`make handoff-sdc`).
 * CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-  f2738d2 on 2026-12-26 (11:28 to 11:50), with the restored testbench and
-  check bars. The commits after it change documents, run records, the
-  pin-map writer and the strict antenna check's test reports.
+  5843db8 on 2026-12-26 (13:21 to 13:41), with the restored testbench and
+  check bars. The commits after it change documents only.
 * Open, most important first:
   * Timing of the routed top: the base route of trial 8 misses setup by
     1.652 ns on the allocation and crossbar paths along the band, and the
