@@ -181,8 +181,10 @@ Top of release 1.1 in this build
 --------------------------------
 
 The top ran again from synthesis with the committed flow at 12 threads, on
-the partition of this build. It followed trial 8 of ``top_release11.rst``
-step for step as far as it had come when this record was committed:
+the partition of this build, and followed trial 8 of ``top_release11.rst``
+step for step. Its route stage was stopped once in the first antenna
+round and ran again from the clock tree database at 12 threads, 14:05 to
+18:59 UTC.
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +204,40 @@ step for step as far as it had come when this record was committed:
    * - antenna violations before the first antenna round
      - 311
      - 311
+   * - antenna rounds: violations found, diodes inserted
+     - 311, 34, 8; 439, 60, 9
+     - 311, 34, 8; 439, 60, 9
+   * - detailed route with its antenna rounds (``5_2_route``)
+     - 2 h 51 min
+     - 4 h 37 min (16,606 s; the stage with global route 17,660 s)
 
-The stages ran slower than in trial 8, because the partition's sign-off
-and the CI run shared the machine. The route's antenna rounds, the final
-stage, sign-off's extraction, flat timing and the strict antenna check of
-the top were not reached. The top's setup is expected to read as in trial 8
-(-1.652 ns before any ECO round), which is the open item of release 1.1.
+The counts are equal pass for pass. The later passes and the antenna rounds
+kept one of the 12 threads busy for most of their time (load average 1.0
+at 17:46), and they ran slower than in trial 8 on this machine; the cause
+was not traced.
+The router's own check leaves four nets over the cumulative ratio of 200 on
+Metal2 after its last round, each at a cell input:
+``spine_feed_464/A`` (475.1), ``wire20227/A``, ``g_stage[0].u_stage``'s
+``capture_data[8]`` flop and ``spine_feed_486/A``
+(``reports/.../base/drt_antennas.log``). The ECO and antenna rounds of the
+committed flow, which add diodes at a ratio of 200, were not run on this
+base, since its setup is the open item below.
+
+``make top-final`` (663 s) and sign-off's extraction of the base
+(``make top-eco-spef``, 833 s at 1 thread) followed. The flow's own finish
+report reads -0.96 ns of setup (its estimated parasitics); sign-off's
+extraction reads the figures below.
+
+Flat timing on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing TOP_OUT=build/signoff/mazaruni_rte.base``, the base's
+sign-off netlist and extraction with the partition's sign-off netlist and
+SPEF of this build in each quadrant::
+
+    FLAT func slow setup_wns -1.652 tns -472.239 hold_wns 0.182 unconstrained 4 allowed 4 latest_clk_core_ns quadrant 3.480 top 3.354
+    FLAT func slow FAIL, 1 problems
+
+The one problem is the setup slack of -1.652 ns, as in trial 8. The four
+unconstrained endpoints are the four stop-request synchronizers that the
+allowance names; no other endpoint is unconstrained on the routed top.

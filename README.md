@@ -62,12 +62,13 @@ It is not signed off yet:
   spine's top, and the second round's rule chose 1,144 registers for a
   later clock, so the rounds were stopped there. The build of 2026-12-26
   ran the same flow again from synthesis on a new machine and reproduced
-  trial 8 as far as it had come when this was committed: -0.10 ns placed and
-  84,255 violations after the first detailed-routing pass, 0 after 41
-  passes, and 311 antenna violations before the first antenna round, which
-  was still running.
+  trial 8 pass for pass through the route's three antenna rounds (311, 34
+  and 8 violations), and flat timing on its base route reads the same
+  -1.652 ns in func at the slow corner (`runs/check_bars.rst`). The
+  router's check leaves four nets over the antenna ratio of 200 on that
+  base, which the ECO and antenna rounds have not run on.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
-  top's sign-off and `--release`, flat timing on a routed top, clock
+  top's sign-off and `--release` on its last round, clock
   figures, reset timing, the restart run on the final netlists, scan shift,
   strict antenna on the top, `make handoff` and the clean-checkout `make
   signoff`.
@@ -97,10 +98,10 @@ release 1.0 says so.
 | top cells, synthesized, buffers and ties aside | at most 78,000 (52,000 planned in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
 | quadrant sign-off | SIGNOFF PASS | PASS, 30 checks, and `--release` PASS; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad`, build of 2026-12-26, `runs/check_bars.rst` |
 | strict antenna, cumulative ratio | at most 200 on each level's final GDS | partition 0 places over 200; top of release 1.1 not run; release 1.0's top 200.5 and 200.2 | `make strict-antenna`, `runs/check_bars.rst` |
-| flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); not run on a routed top of release 1.1 | `make flat-timing`, `runs/check_bars.rst` |
+| flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); base route of 2026-12-26, func slow: 4, all in the allowance | `make flat-timing`, `runs/check_bars.rst` |
 | top setup at placement, before any ECO round | -0.42 ns or better | -0.10 ns (trial 8, the committed flow); earlier trials -0.18, -1.60 and -0.21 ns | `runs/top_release11.rst` |
 | top global route overflow | 0 | 0 (trial 8; -0.069 ns after repair); earlier trials 86, 1, 0 and 0 | `runs/top_release11.rst` |
-| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8); after the first ECO round -2.574 ns | `runs/top_release11.rst` |
+| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8); after the first ECO round -2.574 ns; base route of 2026-12-26 in flat timing, func slow: -1.652 ns | `runs/top_release11.rst`, `runs/check_bars.rst` |
 | top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
 | quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition sign-off |
 | top IR drop per rail | 1.0% | release 1.0: VDD 0.272%, VSS 0.200% | `runs/release_rebuild.rst` |
