@@ -241,3 +241,26 @@ SPEF of this build in each quadrant::
 The one problem is the setup slack of -1.652 ns, as in trial 8. The four
 unconstrained endpoints are the four stop-request synchronizers that the
 allowance names; no other endpoint is unconstrained on the routed top.
+
+Crossings of the top
+~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off run on the base route (``signoff run -D variant=base``,
+own ``--out``) failed ``crossings`` on two entries that release 1.1's lane
+FIFOs had outgrown, since no top sign-off had run on a netlist of release
+1.1 before:
+
+* ``unlisted/func``: 9 crossings from ``g_lane[*].u_fifo.read_bin[5]`` and
+  ``write_bin[5]`` into the pointer synchronizers. Bit 5 is the top bit of
+  the 6-bit pointers, where the Gray code equals the binary count
+  (``rte_lane_fifo.sv``), and synthesis kept the binary flop's name for the
+  merged pair in 5 and 4 of the 8 lanes. The synchroniser entry now names
+  both bits, with the reason that it already gave for the output FIFO's
+  ``commit_bin[9]``.
+* ``qualified/g_lane[*].u_fifo.store``: its list of receivers still named
+  ``head_request``, ``second`` and ``second_bank`` of release 1.0's lane
+  window. Release 1.1's window loads only ``head`` and ``head_bank`` from
+  the FIFO, and the entry now names those two.
+
+``signoff run -D variant=base --only crossings`` (own ``--out``) then passed
+7 of 7 items on the same netlist.

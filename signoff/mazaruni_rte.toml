@@ -85,8 +85,8 @@ reason = "every reset is asserted asynchronously and released through a two-flop
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_fifo.read_gray", "g_lane[*].u_fifo.write_gray", "u_out_fifo.commit_gray", "u_out_fifo.commit_bin[9]", "u_out_fifo.write_gray"]
-reason = "Gray pointers of the lane FIFOs (clk_tdc and clk_core) and of the output FIFO (clk_core and clk_out), each bit into a two-flop synchronizer; commit_bin[9] is the top bit of the committed count, equal to the Gray code's top bit, which synthesis merged with it"
+from = ["g_lane[*].u_fifo.read_gray", "g_lane[*].u_fifo.write_gray", "g_lane[*].u_fifo.read_bin[5]", "g_lane[*].u_fifo.write_bin[5]", "u_out_fifo.commit_gray", "u_out_fifo.commit_bin[9]", "u_out_fifo.write_gray"]
+reason = "Gray pointers of the lane FIFOs (clk_tdc and clk_core) and of the output FIFO (clk_core and clk_out), each bit into a two-flop synchronizer; read_bin[5], write_bin[5] and commit_bin[9] are the top bits of the binary pointers, equal to the Gray codes' top bits, which synthesis merged with them in some lanes"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -97,7 +97,7 @@ reason = "quad_stop_req[q] is asynchronous and passes a two-flop synchronizer on
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_fifo.store"]
-to = ["g_lane[*].u_window.head", "g_lane[*].u_window.head_bank", "g_lane[*].u_window.head_request", "g_lane[*].u_window.second", "g_lane[*].u_window.second_bank"]
+to = ["g_lane[*].u_window.head", "g_lane[*].u_window.head_bank"]
 reason = "lane FIFO words, written on clk_tdc and read on clk_core only at slots that the synchronized write pointer shows as filled"
 
 # Static drop is judged from the supply pins that the grid puts on the
