@@ -154,17 +154,31 @@ derived. It now fails on any place over 200, the kit's
      - 2 (200.5 and 200.2, ``release_rebuild.rst``)
      - would fail at 200; the GDS is gone with that machine, and the run
        was not repeated
-   * - top of release 1.1
-     - not run
-     - the top has no final GDS yet
+   * - top of release 1.1, base route of 2026-12-26 (``base/6_final.gds``),
+       before its ECO and antenna rounds
+     - 12 (475.6, 412.5, 250.9, 250.9, 233.3, 210.8, 203.1, 200.6, 200.6,
+       200.1, 200.1, 200.1)
+     - exit 1, 19:11 to 20:27 beside the top's sign-off run
+
+The base route's GDS merges the partition before its antenna round
+(``QUAD_VARIANT=eco``), as its flow views were written from it; the top's
+antenna round merges the partition's final GDS. The place at 233.3
+(x = 345.9 um, y = 865.4 um) lies inside ``u_quad_sw`` and belongs to that
+earlier partition layout, whose final GDS has none. The place at 210.8
+(789.2 um, 249.3 um) lies over the first output FIFO SRAM. The other ten
+are the top's own nets in the spine and the bands, among them the four that
+the router's check leaves over 200 (475.6 at ``spine_feed_464/A``, 250.9 at
+``wire20227/A``).
 
 Sign-off's own antenna check passed the partition's final layout again
-(``antenna``, 1 of 1, in ``make signoff-quad``). The places that the strict
-check finds and sign-off's check passes were on the top, and sign-off's check
-of a top layout was not run again, so the ``tool:`` row in
-``signoff/pending`` stands as it was read on 2026-12-25. No diode was added
-for the strict bar, since the top of release 1.1 has not reached its
-antenna round.
+(``antenna``, 1 of 1, in ``make signoff-quad``). On the top's base route it
+fails 4 nets, the router's four (``net23713`` at 475.06, ``spine_feed_1296_net``
+at 250.41, ``back_data[8]`` at 337.50 on Metal4 and one more), while the
+strict check finds 12 places. So sign-off's check still passes places that
+the strict check fails, and the ``tool:`` row in ``signoff/pending`` stays,
+with the figures of this run. No diode was added for the strict bar: the
+top's antenna round, which places diodes at a ratio of 200, runs after the
+ECO rounds, and they were not run on this base because of its setup miss.
 
 Partition sign-off
 ------------------
@@ -235,12 +249,23 @@ Flat timing on the routed top
 sign-off netlist and extraction with the partition's sign-off netlist and
 SPEF of this build in each quadrant::
 
-    FLAT func slow setup_wns -1.652 tns -472.239 hold_wns 0.182 unconstrained 4 allowed 4 latest_clk_core_ns quadrant 3.480 top 3.354
+    FLAT func fast setup_wns 2.407 tns 0.000 hold_wns 0.048 unconstrained 4 allowed 4 ...
+    FLAT func fast PASS
+    FLAT func slow setup_wns -1.652 tns -472.239 hold_wns 0.182 unconstrained 4 allowed 4 ...
     FLAT func slow FAIL, 1 problems
+    FLAT shift fast setup_wns 17.306 tns 0.000 hold_wns 0.048 unconstrained 8 allowed 8 ...
+    FLAT shift fast PASS
+    FLAT shift slow setup_wns 13.653 tns 0.000 hold_wns 0.182 unconstrained 8 allowed 8 ...
+    FLAT shift slow PASS
 
-The one problem is the setup slack of -1.652 ns, as in trial 8. The four
-unconstrained endpoints are the four stop-request synchronizers that the
-allowance names; no other endpoint is unconstrained on the routed top.
+The one problem is the setup slack of -1.652 ns in func at the slow corner,
+as in trial 8. The unconstrained endpoints are the four stop-request
+synchronizers in func, and those with the four quadrant stages'
+``reset_seen_n`` in shift, all named by the allowance; no other endpoint
+is unconstrained on the routed top. With ``FLAT_ALLOW_UNCONSTRAINED=0``
+the func run at the slow corner on the same inputs fails on each of the
+four (``unconstrained 4 allowed 0``, ``FAIL, 5 problems``, the fifth being
+the setup slack).
 
 Crossings of the top
 ~~~~~~~~~~~~~~~~~~~~

@@ -70,8 +70,8 @@ It is not signed off yet:
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
   top's sign-off and `--release` on its last round, clock
   figures, reset timing, the restart run on the final netlists, scan shift,
-  strict antenna on the top, `make handoff` and the clean-checkout `make
-  signoff`.
+  strict antenna on the top's last round, `make handoff` and the
+  clean-checkout `make signoff`.
 
 `signoff/pending` holds one row of the project's own, `strict-antenna`, whose
 reason starts with 'tool:': sign-off's antenna check, like the kit's deck,
@@ -79,9 +79,10 @@ counts a driver's drain as protection also where only a higher metal joins
 it, so it cannot see such nets (signoff 1.6d, read again on 2026-12-25). The
 strict antenna check (`scripts/strict_antenna.sh`, `make strict-antenna`)
 stands in for it and fails on any place over the kit's ratio of 200. The
-partition's final GDS of 2026-12-26 has none. The top of release 1.1 has no
-final GDS yet, and release 1.0's top had two places over 200 (200.5 and
-200.2), which that bar fails. Every figure below names its run; a figure of
+partition's final GDS of 2026-12-26 has none. The top of release 1.1 has 12
+on the GDS of its base route, before the antenna round that would add
+diodes (sign-off's own check fails 4 nets there), and release 1.0's top had
+two (200.5 and 200.2), which that bar fails. Every figure below names its run; a figure of
 release 1.0 says so.
 
 | target | limit | measured | run |
@@ -97,8 +98,8 @@ release 1.0 says so.
 | quadrant cells, synthesized | at most 51,000 (34,000 planned) | 28,680 (26,257 logic) | `runs/quad_signoff.rst` |
 | top cells, synthesized, buffers and ties aside | at most 78,000 (52,000 planned in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
 | quadrant sign-off | SIGNOFF PASS | PASS, 30 checks, and `--release` PASS; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad`, build of 2026-12-26, `runs/check_bars.rst` |
-| strict antenna, cumulative ratio | at most 200 on each level's final GDS | partition 0 places over 200; top of release 1.1 not run; release 1.0's top 200.5 and 200.2 | `make strict-antenna`, `runs/check_bars.rst` |
-| flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); base route of 2026-12-26, func slow: 4, all in the allowance | `make flat-timing`, `runs/check_bars.rst` |
+| strict antenna, cumulative ratio | at most 200 on each level's final GDS | partition 0 places over 200; top of release 1.1, base route before its antenna round: 12 places, worst 475.6, 412.5, 250.9; release 1.0's top 200.5 and 200.2 | `make strict-antenna` (the top's base GDS by `scripts/strict_antenna.sh`), build of 2026-12-26, `runs/check_bars.rst` |
+| flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); base route of 2026-12-26: 4 in func and 8 in shift at both corners, all in the allowance | `make flat-timing`, `runs/check_bars.rst` |
 | top setup at placement, before any ECO round | -0.42 ns or better | -0.10 ns (trial 8, the committed flow); earlier trials -0.18, -1.60 and -0.21 ns | `runs/top_release11.rst` |
 | top global route overflow | 0 | 0 (trial 8; -0.069 ns after repair); earlier trials 86, 1, 0 and 0 | `runs/top_release11.rst` |
 | top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8); after the first ECO round -2.574 ns; base route of 2026-12-26 in flat timing, func slow: -1.652 ns | `runs/top_release11.rst`, `runs/check_bars.rst` |
