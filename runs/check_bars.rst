@@ -289,3 +289,44 @@ FIFOs had outgrown, since no top sign-off had run on a netlist of release
 
 ``signoff run -D variant=base --only crossings`` (own ``--out``) then passed
 7 of 7 items on the same netlist.
+
+Sign-off on the base route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mazaruni_rte.toml -D variant=base -j 6`` (own
+``--out``, from 19:25) on the base route, before the configuration's
+crossing fix above. The base is not the database that sign-off names for
+the top (``variant = "skew"``, after the ECO, antenna and last rounds), so
+this run shows what those rounds have still to mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - outcome on the base route
+   * - lock, design, size, bench, structure, equiv, coverage, gatesim,
+       grid, power, placement, parasitics, corners, macros, rtl, clocks,
+       constrained, ir, exceptions, sdc, routing, mutants
+     - PASS; ``structure`` 7 of 7 with the narrowed unread-input allowance
+   * - crossings
+     - FAIL, 5 of 7: the lane FIFO entries above; 7 of 7 after the fix
+   * - antenna
+     - FAIL: the router's four nets over 200
+   * - slack
+     - FAIL, 38 of 39: setup -1.6516 ns in func at the slow corner,
+       ``g_lane[7].u_window.g_queue[5].u_queue.valid[0]`` to
+       ``u_crossbar.bank_word[127]``, 1,357 of 30,087 endpoints
+   * - electrical
+     - FAIL, 11 of 19: 64 pins over the slew limit at the slow corner (worst
+       ``spine_feed_2008/A``, 3.687 ns against 2.507) and up to 64 over the
+       300 fF capacitance limit (worst ``u_crossbar.bank_valid[5]``, 571.2 fF)
+   * - lvs
+     - FAIL, 10 of 11: ``gds/macros``, since the base merges the partition's
+       GDS before its antenna round and sign-off compares the partition's
+       final GDS; the top's antenna round merges the final one
+
+The ECO rounds of the committed flow size and buffer the routed database,
+and the antenna round adds diodes at a ratio of 200 and merges the
+partition's final GDS; for release 1.0 these rounds led from a base at
+-1.197 ns to SIGNOFF PASS. They were not run here, because the setup miss
+of 1.652 ns is larger and their first round made it worse in trial 8.
