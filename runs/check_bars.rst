@@ -295,7 +295,9 @@ Sign-off on the base route
 
 ``signoff run signoff/mazaruni_rte.toml -D variant=base -j 6`` (own
 ``--out``, from 19:25) on the base route, before the configuration's
-crossing fix above. The base is not the database that sign-off names for
+crossing fix above; it ended at 20:55 with ``SIGNOFF FAIL`` (24 passed;
+failed crossings, antenna, drc, lvs, slack, electrical, record). The base is
+not the database that sign-off names for
 the top (``variant = "skew"``, after the ECO, antenna and last rounds), so
 this run shows what those rounds have still to mend:
 
@@ -324,6 +326,15 @@ this run shows what those rounds have still to mend:
      - FAIL, 10 of 11: ``gds/macros``, since the base merges the partition's
        GDS before its antenna round and sign-off compares the partition's
        final GDS; the top's antenna round merges the final one
+   * - drc
+     - ERROR, 2 of 3: the kernel stopped klayout for want of memory
+       (``Out of memory: Killed process ... klayout.bin``, 15.0 GB resident)
+       at 20:16, in rule ``AFil.c``, while the strict antenna check, LVS and
+       flat timing shared the 48 GB machine; not run again
+   * - record
+     - FAIL, 9 of 18: the top's rows in ``runs/signoff.csv`` are those of
+       release 1.0's build before its rebuild (setup +0.020 ns, 42,179
+       cells), and five bench figures of release 1.1 have no top row
 
 The ECO rounds of the committed flow size and buffer the routed database,
 and the antenna round adds diodes at a ratio of 200 and merges the

@@ -67,11 +67,13 @@ It is not signed off yet:
   -1.652 ns in func at the slow corner (`runs/check_bars.rst`). The
   router's check leaves four nets over the antenna ratio of 200 on that
   base, which the ECO and antenna rounds have not run on. A full sign-off
-  run on the base (`-D variant=base`, own folder) failed `slack`,
-  `electrical`, `antenna` and `lvs`, which those rounds are there to mend,
-  and `crossings`, on two entries of the top's configuration that predated
-  the new lane FIFOs; with those entries mended, `crossings` passes 7 of 7
-  on the same netlist.
+  run on the base (`-D variant=base`, own folder) gave SIGNOFF FAIL:
+  `slack`, `electrical`, `antenna` and `lvs`, which those rounds are there
+  to mend; `record`, whose top rows predate release 1.0's rebuild; `drc`,
+  stopped for want of memory while other checks shared the machine, and
+  not run again; and `crossings`, on two entries of the top's configuration
+  that predated the new lane FIFOs. With those entries mended, `crossings`
+  passes 7 of 7 on the same netlist.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
   top's sign-off and `--release` on its last round, clock
   figures, reset timing, the restart run on the final netlists, scan shift,
