@@ -130,8 +130,9 @@ Release 1.1 is not yet declared. Its closed and open items:
   ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
   hand-off SDC stands alone (`make handoff-sdc`).
 * CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-  5843db8 on 2026-12-26 (13:21 to 13:41), with the restored testbench and
-  check bars. The commits after it change documents only.
+  a4d3853 on 2026-12-26 (20:46 to 21:12), with the restored testbench and
+  check bars and the top's mended crossing entries. The commits after it
+  change documents only.
 * Open, most important first:
   * Timing of the routed top: the base route of trial 8 misses setup by
     1.652 ns on the allocation and crossbar paths along the band, and the
