@@ -314,8 +314,9 @@ when grants to q stop, three core cycles before the stop gate closes, and it
 stays 0 while the gate is closed. When no work waits, it falls at the third
 ``clk_core`` edge after the request rises. When the request falls, ``quad_running[q]``
 rises at the fourth ``clk_core`` edge, or at the third to fifth when the
-request falls within a stop's three drain cycles. While work waits for q, the
-quadrant runs whatever the request, and so it does during a quadrant reset.
+request falls within the two cycles before ``quad_running[q]`` falls or the
+three drain cycles after it. While work waits for q, the quadrant runs
+whatever the request, and so it does during a quadrant reset.
 The conditions are listed in the specification, section "Clock stop and
 restart". After ``rst_n`` every bit of ``quad_running`` is 1.
 
@@ -524,10 +525,11 @@ Requests that meet
        enabled again.
    * - a hit and the filter pass on one SRAM word
      - The hit takes stage A first. The pass uses the next free cycle, or
-       takes one after 8 cycles without one while it has work for that
-       bank. The hit belongs to S+1 and the pass to S, so they touch
-       different halves of the track word and different counter words,
-       and the order is free. A hit of S+2 cannot meet the pass for S.
+       takes one after 9 busy cycles while it has work for that bank,
+       because the cycle after a forced read does not count. A saturated
+       bank so gives the pass one cycle in ten. The hit belongs to S+1
+       and the pass to S, so they touch different halves of the track
+       word and different counter words, and the order is free. A hit of S+2 cannot meet the pass for S.
    * - three hits to one counter word in consecutive cycles
      - Stage I forwards the newest value, and every hit is counted.
    * - a second end marker reaching a bank before the pass of the first

@@ -600,10 +600,12 @@ therefore a level or a count.
 
 When the request falls, the gate opens at the third ``clk_core`` edge and
 ``quad_running`` rises at the fourth (two synchronizer edges, one for the
-gate enable, one for the grant enable). A request that falls within a
-stop's three drain cycles lets the drain finish first, so ``quad_running``
-then rises at the third to fifth edge. The first edge of the gated clock is
-the edge at which ``quad_running`` rises. The stops run of the testbench
+gate enable, one for the grant enable). The controller sees the request two
+edges late, so a request that falls within the two cycles before
+``quad_running`` falls or the three drain cycles after it lets the drain
+finish first, and ``quad_running`` then rises at the third to fifth edge.
+The first edge of the gated clock is the edge at which ``quad_running``
+rises. The stops run of the testbench
 measures 4 cycles for every quadrant, against the limit of 8.
 
 ``clk_tdc`` and ``clk_out`` stop outside the block at a cycle boundary.
@@ -835,7 +837,7 @@ has ended S, while the earliest lane begins S+2 one sub-frame after its own
 end of S+1. The skew therefore takes time from the filter pass of S before
 the barrier holds that lane. Under the sustained load a pass lasts far
 longer than its unloaded 810 core cycles, because it reads only in bank
-cycles with no hit or after 8 hits in a row. At 0.75 word per ``clk_tdc``
+cycles with no hit or after 9 hits in a row. At 0.75 word per ``clk_tdc``
 cycle, with sub-frames of 2,733 cycles and uniform pixels, the model and the
 RTL lose no word over 10^7 lane words up to a skew of 1,590 cycles, and none
 over 8 x 10^7 words at 1,500 cycles with seeds 1 to 3 (run record Lane
@@ -1290,12 +1292,16 @@ buffering and allocation structures). The RTL figures at seed 1 are:
      - 2
 
 A bank takes at most one word per cycle, and a running pass takes a bank
-cycle when the bank has a free one, or one after 8 busy cycles. The workload
+cycle when the bank has a free one, or one after 9 busy cycles, because the
+cycle after a forced read does not count. A saturated bank therefore takes
+a hit in 9 of 10 cycles while a pass runs, and the pass's 256 reads and 256
+writes in a bank end within 5,120 cycles. The workload
 run of the testbench measures the rate with lanes that never wait over sub-
 frames of at least 16,400 hits, so that the link, at 0.625 words per core
 cycle, does not set it. The saturate part of the backpressure run feeds two
 banks from four full lanes each and holds each bank to one hit per core
-cycle while no pass runs and to 8 of 9 cycles while a pass can run.
+cycle while no pass runs and to at least 8 of 9 cycles, a lower bound of
+the 9 of 10, while a pass can run.
 
 Clock insertion
 ~~~~~~~~~~~~~~~

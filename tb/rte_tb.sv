@@ -48,8 +48,8 @@ module rte_tb;
   localparam int DARK_FIRST_SF = 3;
   localparam real TDC_PERIOD = 10.0;
   localparam real OUT_PERIOD = 13.333;
-  // a saturated bank takes a hit in every cycle while no pass runs, and a running pass takes at most one bank cycle
-  // after eight busy ones
+  // a saturated bank takes a hit in every cycle while no pass runs, and 9 of 10 while a pass runs; 8 of 9 is the
+  // lower bound checked
   localparam real IDLE_BANK_RATE = 1.0;
   localparam real PASS_BANK_RATE = 8.0 / 9.0;
   // A lane held back by tdc_ready has at least 28 of its 32 words in its FIFO, because the read pointer reaches
@@ -59,9 +59,10 @@ module rte_tb;
   // The port learns of an entry freed in a lane FIFO two or three clk_tdc cycles later, as the read pointer crosses
   // its synchronizer, and a window counts whole hits, so a window's count may fall up to 3 hits short of the bank's.
   localparam int WINDOW_SHORT_HITS = 3;
-  // a pass takes a bank cycle after eight without one, so its 256 reads and 256 writes in a bank end within
-  // 4,608 cycles whatever the hits; 1,000 more cover the slot evaluation, the scan, the merge and the stream
-  localparam int PASS_LIMIT = 5608;
+  // a pass takes a bank cycle after at most nine busy ones, since the cycle after a forced read does not count, so
+  // its 256 reads and 256 writes in a bank end within 5,120 cycles whatever the hits; 1,000 more cover the slot
+  // evaluation, the scan, the merge and the stream
+  localparam int PASS_LIMIT = 6120;
   // A probe lane's hit for the hot bank waits behind six or seven lanes that always ask for it, while its hits for
   // its own bank, which no other lane asks for, go past it. The lane then sends a word in every cycle and is held
   // only by its clk_tdc rate of 0.833 per core cycle. When a hit for the hot bank holds the others back, nine words

@@ -96,7 +96,7 @@ release 1.0 says so.
 |---|---|---|---|
 | throughput, lanes that never wait | at least 5.0 events per core cycle, no word dropped, no wait cycle | 5.208, 0 dropped, 0 wait cycles (p = 0.78); release 1.0 dropped 1,908 of 116,566 | bench `workload`, `runs/valid_only_bench.rst` |
 | lanes that never wait, 10^7 Bernoulli lane words | no loss at 0.75 word per `clk_tdc` cycle, loss from 0.80 or above | 0 lost at 0.75 to 0.82 (seeds 1 to 3 at 0.75, 0.80, 0.82), 2 at 0.83; release 1.0: 80,255 at 0.75 | `make lane-rate`, `runs/lane_structure.rst` |
-| per-bank rate, two saturated banks | one event per core cycle while no pass runs, at least 8 of 9 cycles while a pass runs | 1.000 in each bank; 0.906 and 0.910 | bench `backpressure` part `saturate`, top sign-off bench of 2026-12-26, `runs/check_bars.rst` |
+| per-bank rate, two saturated banks | one event per core cycle while no pass runs; 9 of 10 cycles under full load while a pass runs, checked against the lower bound of 8 of 9 | 1.000 in each bank; 0.906 and 0.910 | bench `backpressure` part `saturate`, top sign-off bench of 2026-12-26, `runs/check_bars.rst` |
 | event latency, lane to counter write | at most 16 core cycles | 13.19 | `make latency` |
 | restart, own cycles | at most 8 | 7 (RTL bench, lanes that never wait) | bench `stops`, `restart` |
 | restart run on the final netlists | no lost or duplicated event, 8 cycles | release 1.0: 0 lost, 0 duplicated, at most 7 cycles; not run for release 1.1 | `make restart-netlist`, `runs/restart.rst` |
