@@ -330,7 +330,7 @@ this run shows what those rounds have still to mend:
      - ERROR, 2 of 3: the kernel stopped klayout for want of memory
        (``Out of memory: Killed process ... klayout.bin``, 15.0 GB resident)
        at 20:16, in rule ``AFil.c``, while the strict antenna check, LVS and
-       flat timing shared the 48 GB machine; not run again
+       flat timing shared the 48 GB machine; run again alone below
    * - record
      - FAIL, 9 of 18: the top's rows in ``runs/signoff.csv`` are those of
        release 1.0's build before its rebuild (setup +0.020 ns, 42,179
@@ -341,3 +341,37 @@ and the antenna round adds diodes at a ratio of 200 and merges the
 partition's final GDS; for release 1.0 these rounds led from a base at
 -1.197 ns to SIGNOFF PASS. They were not run here, because the setup miss
 of 1.652 ns is larger and their first round made it worse in trial 8.
+
+DRC and antenna on the base route, run again alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both on the same base route and netlist as above, each with its own
+``--out``, on 2026-12-26 and 27, with signoff 1.6d:
+
+* ``--only antenna -D variant=base`` (22:16, 132 s): FAIL on the same four
+  nets as the router's check (``net23713`` at ``spine_feed_464/A``, ratio
+  475.06; ``spine_feed_1296_net`` at ``wire20227/A``, 250.41;
+  ``back_data[8]`` on Metal4, 337.50; one more), with the note that the
+  inputs of ``rte_quadrant`` are not checked for want of
+  ``ANTENNAGATEAREA`` in its abstract. The strict antenna check finds 12
+  places over 200 on this GDS, so the ``tool:`` row stands.
+* ``--only drc -D variant=base -j 3`` (22:15 to 00:13, 7,085 s, alone on
+  the machine but for CI; klayout up to about 14 GB): FAIL, 3 of 4.
+  The front-end and well tables found no marker. The back-end table
+  reports 8,192 markers of rule 3.1 ``metal1_pin_Offgrid``, from
+  (26.431, 787.66) to (3169.889, 2899.44), and no other rule.
+
+A scan of the checked GDS for ``Metal1`` pin shapes off the 5 nm grid
+(a klayout script, not kept) finds them in the definitions of six of the
+kit's SRAM cells only (``RM_IHPSG13_1P_BLDRV``, ``RM_IHPSG13_2P_COLDEC2``,
+``RM_IHPSG13_2P_COLDEC2_AB``, ``RSC_IHPSG13_CBUFX8``,
+``RSC_IHPSG13_WLDRVX4``, ``RSC_IHPSG13_WLDRVX8``, 14 shapes in all, for
+example a pin at local x 0.001 in ``RM_IHPSG13_1P_BLDRV``), and no instance
+placed off the grid. The markers are therefore inside the SRAMs of the
+quadrants. The run's note names only the output FIFO SRAM as a black box,
+where run 21's top named ``rte_quadrant`` too: the base merges the
+partition's GDS from before its antenna round, not the final GDS that the
+configuration names for the partition, and sign-off checked the partition
+and its SRAMs inside. The antenna round merges the final GDS, so the last
+round's DRC is expected to treat the partition as a black box again; that
+was not run.

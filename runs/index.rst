@@ -487,12 +487,16 @@ record says otherwise. A blank cell was not measured in that run.
      - ``check_bars.rst``
    * - build of 2026-12-26, release 1.1 top (committed flow, as trial 8)
      - top
-     - detailed route, first antenna round (running when committed)
-     - -0.10 (placed)
-     -
-     -
+     - base route to GDS; flat timing; sign-off ``-D variant=base``, SIGNOFF
+       FAIL
+     - -1.652 (sign-off and flat, func slow)
+     - -472.2 (flat)
+     - +0.048 (flat, fast)
      - 0
-     - 84,255 after the first pass, 0 after 41; 311 antenna violations
+     - 0 router violations after 41 passes and three antenna rounds;
+       sign-off ``drc`` 8,192 ``metal1_pin_Offgrid`` markers, all in the
+       kit's SRAM cells inside the quadrants; 4 antenna nets; strict
+       antenna 12 places over 200
      -
      - ``check_bars.rst``
 

@@ -70,10 +70,12 @@ It is not signed off yet:
   run on the base (`-D variant=base`, own folder) gave SIGNOFF FAIL:
   `slack`, `electrical`, `antenna` and `lvs`, which those rounds are there
   to mend; `record`, whose top rows predate release 1.0's rebuild; `drc`,
-  stopped for want of memory while other checks shared the machine, and
-  not run again; and `crossings`, on two entries of the top's configuration
-  that predated the new lane FIFOs. With those entries mended, `crossings`
-  passes 7 of 7 on the same netlist.
+  which, run again alone, fails only rule 3.1 `metal1_pin_Offgrid` (8,192
+  markers), all in the kit's SRAM cells inside the quadrants, which sign-off
+  checked here, where the base merges the partition's GDS from before its
+  antenna round (`runs/check_bars.rst`); and `crossings`, on two entries of
+  the top's configuration that predated the new lane FIFOs. With those
+  entries mended, `crossings` passes 7 of 7 on the same netlist.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
   top's sign-off and `--release` on its last round, clock
   figures, reset timing, the restart run on the final netlists, scan shift,
@@ -83,7 +85,8 @@ It is not signed off yet:
 `signoff/pending` holds one row of the project's own, `strict-antenna`, whose
 reason starts with 'tool:': sign-off's antenna check, like the kit's deck,
 counts a driver's drain as protection also where only a higher metal joins
-it, so it cannot see such nets (signoff 1.6d, read again on 2026-12-25). The
+it, so it cannot see such nets (signoff 1.6d, read again on 2026-12-25, and
+run again on the top's base route on 2026-12-26: the same 4 nets). The
 strict antenna check (`scripts/strict_antenna.sh`, `make strict-antenna`)
 stands in for it and fails on any place over the kit's ratio of 200. The
 partition's final GDS of 2026-12-26 has none. The top of release 1.1 has 12
@@ -130,9 +133,9 @@ Release 1.1 is not yet declared. Its closed and open items:
   ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
   hand-off SDC stands alone (`make handoff-sdc`).
 * CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-  a4d3853 on 2026-12-26 (20:46 to 21:12), with the restored testbench and
-  check bars and the top's mended crossing entries. The commits after it
-  change documents only.
+  d6eb6d2 on 2026-12-26 (22:29 to 22:54), with the testbench's pass limit
+  of 6,120 core cycles. The commits after it change documents and run
+  records only.
 * Open, most important first:
   * Timing of the routed top: the base route of trial 8 misses setup by
     1.652 ns on the allocation and crossbar paths along the band, and the
