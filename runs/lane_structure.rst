@@ -344,8 +344,10 @@ chosen for the following reasons:
   RTL or the model, and its first loss among the rates run is at 0.83 in
   the RTL and 0.84 in the model. A and B with a 32-word FIFO lose from
   0.77. Every 16-word C loses words at 0.80 in the RTL, and with queues of
-  2 and 3 at 0.75 as well.
-* Area. It is the smallest configuration that meets both targets. Queues
+  2 and 3 at 0.75 as well. Over many seeds it also loses a few words at
+  0.75 in rare runs (section Loss over many seeds).
+* Area. It is the smallest configuration that meets both targets with
+  seeds 1 to 3. Queues
   of 3 add 1,472 flops (0.12 mm2) and give the same onset in the model.
   Note that the FIFO flops alone (32 x 28 bits per lane) take about
   0.6 mm2 of the 0.90 mm2, and that the north band was planned for about
@@ -571,6 +573,132 @@ The following were not run or not checked:
   settings and ``LANE_RATE_JOBS=3``, and gave the figures at the start of
   this section.
 
+Loss over many seeds
+--------------------
+
+The runs above use seeds 1 to 3. The RTL run of ``scripts/lane_rate.sh``
+was built once, and its binary was run with seeds 1 to 40 at each rate
+from 0.75 to 0.82, and with up to 560 seeds at 0.75 to 0.77, each over
+10^7 lane words with sub-frames of 2,733 ``clk_tdc`` cycles. A run takes
+about 22 s, and twelve ran side by side. Most runs add shot ends: with
+``LANE_RATE_SHOT_CYCLES=341`` every lane offers a shot end, kind 1 or 2 at
+random, in place of its hit draw at the 341st, 682nd and so on to the
+2,728th cycle of each sub-frame, as the sensor's eight shots per sub-frame
+would. The rows marked "none" have no shot ends, as ``make lane-rate``.
+Every run reached its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate, word per ``clk_tdc`` cycle
+     - shot ends
+     - seeds
+     - events per core cycle
+     - runs with loss
+     - words lost
+   * - 0.75
+     - every 341
+     - 1 to 560
+     - 4.991 to 4.995
+     - 3 (seeds 253, 447, 546)
+     - 8 of 5.6 x 10^9
+   * - 0.75
+     - none
+     - 1 to 40
+     - 4.996 to 5.000
+     - 0
+     - 0
+   * - 0.76
+     - every 341
+     - 1 to 200
+     - 5.057 to 5.061
+     - 2
+     - 5
+   * - 0.77
+     - every 341
+     - 1 to 200
+     - 5.124 to 5.128
+     - 1
+     - 4
+   * - 0.78
+     - every 341
+     - 1 to 40
+     - 5.191 to 5.194
+     - 1
+     - 2
+   * - 0.79
+     - every 341
+     - 1 to 40
+     - 5.258 to 5.260
+     - 1
+     - 3
+   * - 0.80
+     - every 341
+     - 1 to 40
+     - 5.324 to 5.327
+     - 2
+     - 5
+   * - 0.80
+     - none
+     - 1 to 40
+     - 5.330 to 5.333
+     - 5 (seeds 5, 6, 25, 37, 39)
+     - 15
+   * - 0.81
+     - every 341
+     - 1 to 40
+     - 5.391 to 5.393
+     - 6
+     - 17
+   * - 0.82
+     - every 341
+     - 1 to 40
+     - 5.457 to 5.460
+     - 10
+     - 29
+   * - 0.82
+     - none
+     - 1 to 40
+     - 5.463 to 5.466
+     - 9
+     - 21
+
+Loss therefore has no sharp onset. From 0.75 to 0.79 a run of 10^7 words
+loses a few words about once in 40 to 200 runs, and losses grow more
+frequent from 0.80. A run that loses drops 1 to 8 words in all. Seed 1,
+which ``make lane-rate`` uses, loses none at 0.75 or 0.80, while seeds 5,
+6, 25, 37 and 39 lose words at 0.80 without shot ends. The targets of no
+loss at 0.75 and a loss onset of 0.80 or above are met by the seeds of the
+earlier runs and missed over many seeds.
+
+The run at 0.75 with seed 447 was repeated with a monitor of each lane's
+FIFO level and per-bank queues, the banks' ready signals, bank 2's grants
+and lane 3's head, from core cycle 1,472,700 to 1,473,420. It dropped the
+same 6 words. In the 99 cycles from 1,473,300 bank 2 granted a lane in
+every cycle but ten, one in ten from 1,473,301 to 1,473,391, where its
+ready was low, as for a running pass's read after 9 busy cycles. From
+1,473,266 three to seven lanes held hits queued for bank 2. In 59 of the 99
+cycles lane 3's head held a hit for bank 2 while its queue for bank 2 was
+full, and its FIFO rose from 7 words to 32 in 82 core cycles. Its first
+word was dropped at core cycle 1,473,394, 373 ``clk_tdc`` cycles into the
+sub-frame. In the 550 cycles before 1,473,250 a bank's ready was low in one
+cycle.
+
+Of the 40 first drops in the table, 35 fall within the first 1,130
+``clk_tdc`` cycles of a sub-frame, where the pass of the sub-frame before
+can still run. That phase is estimated from the drop's core cycle, since
+the runs do not log the passes.
+
+The following were not run or not checked:
+
+* Only the run with seed 447 was traced. The other bursts were not traced
+  to a bank or a pass.
+* A deeper lane FIFO or longer per-bank queues, which would make the bursts
+  rarer, were not run in the RTL or the model.
+* The model was not run over many seeds.
+* The monitor was a copy of the RTL run's testbench outside the repository
+  and is not committed.
+
 Commands
 --------
 
@@ -597,6 +725,10 @@ and the table takes 26 minutes.
 
     # barrier hold, F of 0 and 3, S from 1 to 4
     python3 model/throughput.py hold --structure C --fifo 32 --entries 2 --frame F --seed S
+
+    # RTL, loss over many seeds: build once into W, then R per mille and seed S per the table
+    LANE_RATE_WORK=W LANE_RATE_WORDS=20000 LANE_RATE_SHOT_CYCLES=341 scripts/lane_rate.sh 820
+    W/obj/lane_rate +permille=R +words=1250000 +seed=S +end_spread=0 +shot_cycles=341
 
 With the old pass rule the 16-word C rows lose 45, 16 and 10 words at 0.75
 and the structure as built has an onset of 0.85. With ``--markers queues

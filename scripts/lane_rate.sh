@@ -2,7 +2,8 @@
 # usage: scripts/lane_rate.sh [PERMILLE ...]
 # each lane offers a hit in PERMILLE of its clk_tdc cycles and never waits;
 # every rate given must lose no word over 10,000,000 lane words;
-# LANE_RATE_SPREAD=N ends lane L's sub-frames round(N * L / 7) clk_tdc cycles after lane 0's
+# LANE_RATE_SPREAD=N ends lane L's sub-frames round(N * L / 7) clk_tdc cycles after lane 0's;
+# LANE_RATE_SHOT_CYCLES=N makes every lane offer a shot end every N clk_tdc cycles of its sub-frame
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -11,6 +12,7 @@ mkdir -p "$work"
 words=${LANE_RATE_WORDS:-1250000}
 seed=${LANE_RATE_SEED:-1}
 spread=${LANE_RATE_SPREAD:-0}
+shots=${LANE_RATE_SHOT_CYCLES:-0}
 jobs=${LANE_RATE_JOBS:-4}
 rates=("$@")
 [ ${#rates[@]} -gt 0 ] || rates=(750 800)
@@ -21,6 +23,7 @@ fail() {
 }
 
 [[ $spread =~ ^[0-9]+$ ]] || fail "LANE_RATE_SPREAD $spread is not a number of clk_tdc cycles"
+[[ $shots =~ ^[0-9]+$ ]] || fail "LANE_RATE_SHOT_CYCLES $shots is not a number of clk_tdc cycles"
 [[ $jobs =~ ^[1-9][0-9]*$ ]] || fail "LANE_RATE_JOBS $jobs is not a thread count"
 
 command -v verilator > /dev/null || fail "verilator not found"
@@ -49,7 +52,7 @@ failed=0
 for rate in "${rates[@]}"; do
   [[ $rate =~ ^[0-9]+$ ]] && [ "$rate" -le 1000 ] || fail "rate $rate is not a number of words per thousand clk_tdc cycles"
   log=$work/rate_$rate.log
-  timeout 1800 "$work/obj/lane_rate" +permille="$rate" +words="$words" +seed="$seed" +end_spread="$spread" > "$log" 2>&1
+  timeout 1800 "$work/obj/lane_rate" +permille="$rate" +words="$words" +seed="$seed" +end_spread="$spread" +shot_cycles="$shots" > "$log" 2>&1
   status=$?
   [ $status -eq 0 ] || fail "run at $rate per mille ended with status $status, see $log"
   dropped=$(sed -n 's/^FIGURE lane_rate_words_dropped \([0-9]*\)$/\1/p' "$log")

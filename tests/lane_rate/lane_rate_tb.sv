@@ -93,6 +93,7 @@ module lane_rate_tb;
   int frame_cycles = 2733;
   int seed = 1;
   int end_spread = 0;
+  int shot_cycles = 0;
   bit paced = 1'b0;
 
   // counts
@@ -155,6 +156,14 @@ module lane_rate_tb;
     return word;
   endfunction
 
+  // shot end, kind 1 with a hit or kind 2 without
+  function automatic logic [LANE_W-1:0] shot_word(input int sf, input bit with_hit);
+    logic [LANE_W-1:0] word = with_hit ? hit_word(sf) : '0;
+    word[LANE_KIND_LSB +: 2] = with_hit ? KIND_HIT_SHOT_END : KIND_SHOT_END;
+    word[LANE_PARITY_BIT] = sf[0];
+    return word;
+  endfunction
+
   function automatic logic [LANE_W-1:0] end_word(input int sf);
     logic [LANE_W-1:0] word = '0;
     word[LANE_KIND_LSB +: 2] = KIND_SF_END;
@@ -165,8 +174,10 @@ module lane_rate_tb;
   // Lanes that never wait: each clk_tdc cycle a lane offers a hit with the
   // given probability, or at exactly that rate when paced. Lane L ends each
   // sub-frame end_offset[L] cycles after lane 0, and in the same cycle as
-  // lane 0 unless +end_spread is given. A word offered while tdc_ready was
-  // low at the edge is dropped and counted.
+  // lane 0 unless +end_spread is given. With +shot_cycles=N every lane
+  // offers a shot end, kind 1 or 2 at random, in cycles N, 2N and so on of
+  // each of its sub-frames, in place of the hit draw. A word offered while
+  // tdc_ready was low at the edge is dropped and counted.
   always @(negedge clk_tdc) begin
     int sf;
     int local_cycle;
@@ -197,6 +208,7 @@ module lane_rate_tb;
       final_end = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         bit go;
+        bit shot;
 
         // lane's own sub-frame, 0 until its offset has passed
         local_cycle = tdc_cycle - end_offset[lane];
@@ -211,9 +223,19 @@ module lane_rate_tb;
           final_end = last;
         end
 
+        shot = !last && local_cycle >= 0 && shot_cycles > 0
+               && ((local_cycle % frame_cycles) + 1) % shot_cycles == 0;
         if (last) begin
           tdc_valid[lane] = 1'b1;
           tdc_data[LANE_W*lane +: LANE_W] = end_word(sf);
+        end else if (shot) begin
+          go = $urandom_range(1) == 1;
+          tdc_valid[lane] = 1'b1;
+          offered_hit[lane] = go;
+          tdc_data[LANE_W*lane +: LANE_W] = shot_word(sf, go);
+          if (go) begin
+            lane_words[lane]++;
+          end
         end else begin
           if (paced) begin
             pace[lane] += permille;
@@ -250,6 +272,10 @@ module lane_rate_tb;
     void'($value$plusargs("frame_cycles=%d", frame_cycles));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("end_spread=%d", end_spread));
+    void'($value$plusargs("shot_cycles=%d", shot_cycles));
+    if (shot_cycles < 0) begin
+      $fatal(1, "shot_cycles %0d is negative", shot_cycles);
+    end
     if (end_spread < 0) begin
       $fatal(1, "end_spread %0d is negative", end_spread);
     end
@@ -263,6 +289,10 @@ module lane_rate_tb;
     $display("lanes offer %0d per mille of clk_tdc cycles (%s), sub-frames of %0d clk_tdc cycles, %0d hits per lane, seed %0d",
              permille, paced ? "paced" : "Bernoulli", frame_cycles, words, seed);
     $display("lane L ends its sub-frames round(%0d * L / %0d) clk_tdc cycles after lane 0", end_spread, LANES - 1);
+    if (shot_cycles > 0) begin
+      $display("every lane offers a shot end, kind 1 or 2 at random, every %0d clk_tdc cycles of its sub-frame",
+               shot_cycles);
+    end
     #50;
     rst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge clk_core);
