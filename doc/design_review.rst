@@ -323,7 +323,9 @@ hand-off and run records of release 1.0 were reviewed with it.
        busy bank, and eight words of FIFO do not cover the wait.
      - Per-bank queues of two hits in each lane behind a head register, one
        arbiter per bank, and 32-word lane FIFOs, chosen with the throughput
-       model and measured on the RTL. No word lost up to 0.82.
+       model and measured on the RTL. A run of 10^7 lane words at 0.75
+       loses none with 597 of 600 seeds. The other three lost 8 words in
+       bursts, which stays open.
      - ``make lane-rate`` (0.75 and 0.80, 10^7 words each), bench run
        ``workload`` with lanes that never wait, run record Lane buffering
        and allocation structures

@@ -208,10 +208,10 @@ drift apart from one sub-frame to the next lose words at the sustained rate.
      - flagged and counted
    * - continuous traffic, uniform pixels, no sub-frame held and no clock
        stopped
-     - no limit up to 0.82 word per ``clk_tdc`` cycle on every lane (5.46
-       events per core cycle), the highest rate run without loss over 10^7
-       lane words
-     - from about 0.83 word per ``clk_tdc`` cycle, occasional drops
+     - about 2 x 10^9 lane words on average at 0.75 word per ``clk_tdc``
+       cycle on every lane (5.0 events per core cycle), about 3 s
+     - a burst of a few drops on one lane, about once in 10^8 lane words at
+       0.80 and once in 4 x 10^7 at 0.82
      - the drop flag on the lane's next accepted word, which sets the lane's
        drop flag in the trailer of that word's sub-frame and adds 1 to
        ``LANE_DROPS``

@@ -824,10 +824,15 @@ The per-bank queues and the 32-word lane FIFO were chosen with the
 throughput model and measured on the RTL (run record Lane buffering and
 allocation structures). With the two-entry window of the first release,
 lanes that never wait lost 80,255 of 10^7 words at 0.75 word per ``clk_tdc``
-cycle. The chosen structure loses none up to 0.82 and begins to lose at
-0.83 (5.53 events per core cycle). The figures assume that every lane ends
-its shots in the same cycle, as the sensor's shots are common to the whole
-array. Lanes whose sub-frame ends drift apart without bound lose words: the
+cycle. The chosen structure takes every word in most runs of 10^7 words,
+but loses a few in a rare burst when the hits of all lanes favour one bank
+for about 100 core cycles while a filter pass takes every tenth cycle of
+it. One lane's queue of two for that bank then stays full, its head waits
+behind it, and its FIFO fills. At 0.75 this happened in 3 of 600 runs,
+about once in 2 x 10^9 lane words, and at 0.80 and 0.82 in 7 and 19 of 80
+runs (run record Lane buffering and allocation structures, section Loss
+over many seeds). The figures assume that every lane ends its shots in
+the same cycle, as the sensor's shots are common to the whole array. Lanes whose sub-frame ends drift apart without bound lose words: the
 model loses 42,459 of 10^7 words at 0.75 with such lanes.
 
 A fixed skew between the lanes' sub-frame ends is allowed up to 1,500
@@ -892,9 +897,9 @@ counts once in ``LANE_DROPS``, however many words were dropped before it.
 
 The following limits are known:
 
-* Lanes that never wait lose words on uniform traffic from about 0.83 word
-  per ``clk_tdc`` cycle (5.53 events per core cycle), with the barrier open
-  and no clock stopped.
+* Lanes that never wait lose a few words in rare bursts on uniform traffic
+  at 0.75 word per ``clk_tdc`` cycle and more often above it, with the
+  barrier open and no clock stopped.
 * The requirements treat a ``clk_out`` stop while the link idles as normal
   operation and give it no length. With every pixel tracked at the
   sustained rate, a stop or a sum of stops longer than 7,313 ns loses lane
