@@ -500,8 +500,8 @@ record says otherwise. A blank cell was not measured in that run.
      -
      - ``check_bars.rst``
 
-Lane structure, its loss over many seeds, and the testbench of release 1.1: ``lane_structure.rst`` and
-``valid_only_bench.rst``.
+Lane structure, its loss over many seeds, and the testbench of release
+1.1: ``lane_structure.rst`` and ``valid_only_bench.rst``.
 
 Function and the project's own checks: ``bench_bring_up.rst`` and
 ``checks_seen_failing.rst``; restart results ``restart.rst``; clock trees and
