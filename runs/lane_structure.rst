@@ -347,8 +347,8 @@ chosen for the following reasons:
   2 and 3 at 0.75 as well. Over many seeds it also loses a few words at
   0.75 in rare runs (section Loss over many seeds).
 * Area. It is the smallest configuration that meets both targets with
-  seeds 1 to 3. Queues
-  of 3 add 1,472 flops (0.12 mm2) and give the same onset in the model.
+  seeds 1 to 3. Queues of 3 add 1,472 flops (0.12 mm2) and give the same
+  onset in the model.
   Note that the FIFO flops alone (32 x 28 bits per lane) take about
   0.6 mm2 of the 0.90 mm2, and that the north band was planned for about
   2,900 flops of lane buffering.
@@ -689,15 +689,78 @@ Of the 40 first drops in the table, 35 fall within the first 1,130
 can still run. That phase is estimated from the drop's core cycle, since
 the runs do not log the passes.
 
+Two deeper structures were run the same way in a copy of the RTL with one
+parameter changed: ``LANE_FIFO_DEPTH`` of 64, and ``LANE_QUEUE_DEPTH`` of
+3 with the 32-word FIFO. Each was run with the seeds that had lost words
+at 0.75 and at 0.80 without shot ends, and with seeds 1 to 40 at 0.82.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - rate
+     - shot ends
+     - seeds
+     - runs with loss
+     - words lost
+   * - FIFO 64, queues of 2
+     - 0.75
+     - every 341
+     - 1 to 200, 253, 447, 546
+     - 0
+     - 0
+   * - FIFO 64, queues of 2
+     - 0.80
+     - every 341; none
+     - 1 to 40; 5, 6, 25, 37, 39
+     - 0
+     - 0
+   * - FIFO 64, queues of 2
+     - 0.82, 0.85
+     - every 341
+     - 1 to 40
+     - 0
+     - 0
+   * - FIFO 64, queues of 2
+     - 0.88
+     - every 341
+     - 1 to 40
+     - 1
+     - 12
+   * - FIFO 32, queues of 3
+     - 0.75
+     - every 341
+     - 253, 447, 546
+     - 1
+     - 2
+   * - FIFO 32, queues of 3
+     - 0.80
+     - none
+     - 5, 6, 25, 37, 39
+     - 2
+     - 2
+   * - FIFO 32, queues of 3
+     - 0.82
+     - every 341
+     - 1 to 40
+     - 1
+     - 1
+
+A 64-word lane FIFO therefore removes every loss seen up to 0.85, while
+queues of 3 make losses rarer but do not remove them. The FIFO flops of 32
+words already take about 0.6 mm2 of the structure's 0.90 mm2 (section
+Chosen structure), so 64 words would add about 0.6 mm2 to the north band.
+Neither structure is in the design.
+
 The following were not run or not checked:
 
 * Only the run with seed 447 was traced. The other bursts were not traced
   to a bank or a pass.
-* A deeper lane FIFO or longer per-bank queues, which would make the bursts
-  rarer, were not run in the RTL or the model.
+* The deeper structures were run only in the RTL, with the seeds in their
+  table, and were neither synthesized nor placed.
 * The model was not run over many seeds.
-* The monitor was a copy of the RTL run's testbench outside the repository
-  and is not committed.
+* The monitor and the two deeper structures were copies outside the
+  repository and are not committed.
 
 Commands
 --------

@@ -161,8 +161,9 @@ Release 1.1 is not yet declared. Its closed and open items:
   * Lanes that never wait drop a few words in a rare burst when the hits of
     all lanes favour one bank for about 100 core cycles while a filter pass
     runs, about once in 2 x 10^9 lane words at 0.75
-    (`runs/lane_structure.rst`, Loss over many seeds). A deeper lane FIFO
-    or longer per-bank queues would make the bursts rarer. Neither was run.
+    (`runs/lane_structure.rst`, Loss over many seeds). A 64-word lane FIFO
+    lost no word up to 0.85 in the RTL, but would add about 0.6 mm2 of flops
+    to the north band, and is not in the design.
   * The lanes may end a sub-frame up to 1,500 `clk_tdc` cycles apart
     (model and RTL, 8 x 10^7 lane words at 0.75, seeds 1 to 3;
     `runs/lane_structure.rst`, Spread of sub-frame ends). That bound was
