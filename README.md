@@ -86,7 +86,9 @@ rare bursts of lost words (open items below). It is not signed off yet:
 reason starts with 'tool:': sign-off's antenna check, like the kit's deck,
 counts a driver's drain as protection also where only a higher metal joins
 it, so it cannot see such nets (signoff 1.6d, read again on 2026-12-25, and
-run again on the top's base route on 2026-12-26: the same 4 nets). The
+run again on the top's base route on 2026-12-26: the same 4 nets; run
+again on the partition's final GDS on 2026-12-27, still signoff 1.6d: pass,
+as there the strict check finds no place over 200 either). The
 strict antenna check (`scripts/strict_antenna.sh`, `make strict-antenna`)
 stands in for it and fails on any place over the kit's ratio of 200. The
 partition's final GDS of 2026-12-26 has none. The top of release 1.1 has 12
