@@ -1204,8 +1204,8 @@ the merge's receive FIFOs, which together hold about 4,200 flops at the top.
 The top's first release was planned at 26,000 cells and synthesized to
 32,635. The lane FIFOs of 32 words and the 64 bank queues of lanes that never
 wait add 7,168 and 2,944 flops with a multiplexer in front of each, which
-brings the plan to 67,300 cells. The sign-off ceiling of the top is 78,000
-cells, 1.5 times twice the first release's plan.
+brings the plan to 67,300 cells. The sign-off ceiling of the top is 105,000
+cells, 1.5 times the limits' setting of 70,000.
 
 The quadrant's core is sized for 53% utilization of standard cells and
 macros, which needs (498,826 + 487,661) / 0.53 = 1,861,296 um2. At the first

@@ -1,9 +1,12 @@
 kind = "block"
 kit = "ihp-sg13g2"
-# twice the top's planned size as the specification corrected it after the
-# first synthesis (26,000 cells); the first setting, 22,000, was twice the
-# first estimate of 11,000
-cells = 52000
+# Sign-off allows 1.5 times this setting. Lanes that never wait may need
+# lane FIFOs of 64 words to lose no word at 0.75 word per clk_tdc cycle:
+# the top's synthesis with them gave 101,109 cells, ABC's buffers and the
+# ties aside, against 67,342 with 32 words, and 1.5 x 70,000 = 105,000
+# admits that. Earlier settings: 22,000, twice the first estimate of
+# 11,000, and 52,000, twice the first release's plan of 26,000.
+cells = 70000
 
 [[timing.clock]]
 name = ["clk_core"]

@@ -108,7 +108,7 @@ release 1.0 says so.
 | recovery and removal on every reset | 0 | release 1.0: worst recovery +0.804 ns, removal +0.299 ns; not run for release 1.1 | `make reset-timing`, `runs/restart.rst` |
 | die area, quadrant and top | 1,884,000 and 12,505,000 um2 | 1,883,790 and 12,505,000 um2 (outline unchanged) | sign-off `goals` |
 | quadrant cells, synthesized | at most 51,000 (34,000 planned) | 28,680 (26,257 logic) | `runs/quad_signoff.rst` |
-| top cells, synthesized, buffers and ties aside | at most 78,000 (52,000 planned in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
+| top cells, synthesized, buffers and ties aside | at most 105,000 (70,000 set in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
 | quadrant sign-off | SIGNOFF PASS | PASS, 30 checks, and `--release` PASS; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad`, build of 2026-12-26, `runs/check_bars.rst` |
 | strict antenna, cumulative ratio | at most 200 on each level's final GDS | partition 0 places over 200; top of release 1.1, base route before its antenna round: 12 places, worst 475.6, 412.5, 250.9; release 1.0's top 200.5 and 200.2 | `make strict-antenna` (the top's base GDS by `scripts/strict_antenna.sh`), build of 2026-12-26, `runs/check_bars.rst` |
 | flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); base route of 2026-12-26: 4 in func and 8 in shift at both corners, all in the allowance | `make flat-timing`, `runs/check_bars.rst` |
