@@ -347,10 +347,11 @@ four-state:
 latency:
 	scripts/event_latency.sh
 
-# lanes that never wait, 10^7 lane words at 0.75 and 0.80 word per clk_tdc
-# cycle, on the RTL
+# lanes that never wait, 10^7 lane words a run on the RTL: 0.75 and 0.80 word
+# per clk_tdc cycle at seed 1, and 0.75 with shot ends every 341 clk_tdc
+# cycles at the three seeds that lost words with every lane granted in turn
 lane-rate:
-	scripts/lane_rate.sh 750 800
+	scripts/lane_rate.sh 750 800 750:253:341 750:447:341 750:546:341
 
 check-floorplan:
 	QUAD_DB=$(QUAD_RESULTS)/3_place.odb QUAD_CONFIG=flow/rte_quadrant/config.mk \

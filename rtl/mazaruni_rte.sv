@@ -45,6 +45,8 @@ module mazaruni_rte
 
   // words each lane can hold for one bank, past its head register
   localparam int LANE_QUEUE_DEPTH = 2;
+  // lanes whose FIFO holds at least this many words are granted first
+  localparam int LANE_URGENT_LEVEL = 16;
 
   logic rst_core_n;
   logic rst_cfg_n;
@@ -64,6 +66,7 @@ module mazaruni_rte
   logic [LANES-1:0][LANE_FIFO_W-1:0]     fifo_word;
 
   logic [LANES-1:0][BANKS-1:0]           queue_hit;
+  logic [LANES-1:0]                      lane_urgent;
   logic [LANES-1:0]                      sf_done;
   logic [LANES-1:0][BANKS-1:0][BANK_WORD_W-1:0] queue_word;
   logic [LANES-1:0][BANKS-1:0]           queue_grant;
@@ -215,7 +218,9 @@ module mazaruni_rte
       .fifo_word(fifo_write_word[l])
     );
 
-    rte_lane_fifo u_fifo (
+    rte_lane_fifo #(
+      .URGENT_LEVEL(LANE_URGENT_LEVEL)
+    ) u_fifo (
       .clk_tdc(clk_tdc),
       .rst_tdc_n(rst_tdc_fifo_n),
       .write(fifo_write[l]),
@@ -225,7 +230,8 @@ module mazaruni_rte
       .rst_core_n(rst_core_n),
       .read(fifo_read[l]),
       .read_valid(fifo_valid[l]),
-      .read_word(fifo_word[l])
+      .read_word(fifo_word[l]),
+      .urgent(lane_urgent[l])
     );
 
     rte_lane_window #(
@@ -263,6 +269,7 @@ module mazaruni_rte
     .rst_n(rst_core_n),
     .queue_hit(queue_hit),
     .bank_ready(hit_ready),
+    .urgent(lane_urgent),
     .pick(pick),
     .queue_grant(queue_grant)
   );

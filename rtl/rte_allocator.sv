@@ -5,6 +5,7 @@ module rte_allocator
   input  logic                        rst_n,
   input  logic [LANES-1:0][BANKS-1:0] queue_hit,
   input  logic [BANKS-1:0]            bank_ready,
+  input  logic [LANES-1:0]            urgent,
   output logic [BANKS-1:0][LANES-1:0] pick,
   output logic [LANES-1:0][BANKS-1:0] queue_grant
 );
@@ -22,10 +23,15 @@ module rte_allocator
   endfunction
 
   // Every lane keeps a queue for each bank, so the banks choose on their own
-  // and a lane can send to several banks in one cycle. Each bank grants the
-  // lowest lane with a hit at the head of its queue at or after the bank's
-  // pointer, else the lowest one.
+  // and a lane can send to several banks in one cycle. Each bank grants among
+  // the urgent lanes with a hit at the head of their queue if there is one,
+  // else among all lanes with one: the lowest such lane at or after the
+  // bank's pointer, else the lowest one. A lane that holds a hit for a busy
+  // bank at its head takes no other word, so without the urgent lanes first
+  // its FIFO could fill while the others' stay near empty.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [LANES-1:0] ask_urgent;
+    logic [LANES-1:0] upper_urgent;
     logic [LANES-1:0] upper;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -33,8 +39,14 @@ module rte_allocator
       assign queue_grant[l][b] = pick[b][l];
     end
 
+    // the four candidate sets are tested side by side, so the urgent lanes
+    // add one selection level to the grant, not a chain
+    assign ask_urgent = ask[b] & urgent;
+    assign upper_urgent = ask_urgent & first_lane[b];
     assign upper = ask[b] & first_lane[b];
-    assign pick[b] = (upper != '0) ? lowest(upper) : lowest(ask[b]);
+    assign pick[b] = (upper_urgent != '0) ? lowest(upper_urgent) :
+                     (ask_urgent != '0) ? lowest(ask_urgent) :
+                     (upper != '0) ? lowest(upper) : lowest(ask[b]);
 
     // priority moves past the granted lane
     always_ff @(posedge clk or negedge rst_n) begin

@@ -1,5 +1,10 @@
 module rte_lane_fifo
   import rte_pkg::*;
+#(
+  // the FIFO is urgent while it holds at least this many words, as the
+  // core side counts them
+  parameter int URGENT_LEVEL = 16
+)
 (
   input  logic                   clk_tdc,
   input  logic                   rst_tdc_n,
@@ -10,7 +15,8 @@ module rte_lane_fifo
   input  logic                   rst_core_n,
   input  logic                   read,
   output logic                   read_valid,
-  output logic [LANE_FIFO_W-1:0] read_word
+  output logic [LANE_FIFO_W-1:0] read_word,
+  output logic                   urgent
 );
 
   localparam int ADDR_W = $clog2(LANE_FIFO_DEPTH);
@@ -26,6 +32,8 @@ module rte_lane_fifo
   logic [PTR_W-1:0]       read_gray_tdc;
   logic [PTR_W-1:0]       read_bin_tdc;
   logic [PTR_W-1:0]       write_gray_core;
+  logic [PTR_W-1:0]       write_bin_core;
+  logic [PTR_W-1:0]       used_core;
 
   // storage, written on clk_tdc and read through the synchronized pointer
   always_ff @(posedge clk_tdc) begin
@@ -86,6 +94,24 @@ module rte_lane_fifo
     end else if (read) begin
       read_bin <= read_next;
       read_gray <= read_next ^ (read_next >> 1);
+    end
+  end
+
+  // fill as the core side sees it, at most three cycles late
+  always_comb begin
+    write_bin_core[PTR_W-1] = write_gray_core[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--) begin
+      write_bin_core[i] = write_bin_core[i+1] ^ write_gray_core[i];
+    end
+  end
+
+  assign used_core = write_bin_core - read_bin;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      urgent <= 1'b0;
+    end else begin
+      urgent <= used_core >= PTR_W'(URGENT_LEVEL);
     end
   end
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# usage: scripts/lane_rate.sh [PERMILLE ...]
+# usage: scripts/lane_rate.sh [PERMILLE[:SEED[:SHOT_CYCLES]] ...]
 # each lane offers a hit in PERMILLE of its clk_tdc cycles and never waits;
-# every rate given must lose no word over 10,000,000 lane words;
+# every run given must lose no word over 10,000,000 lane words; a run's SEED
+# and SHOT_CYCLES default to LANE_RATE_SEED and LANE_RATE_SHOT_CYCLES;
 # LANE_RATE_SPREAD=N ends lane L's sub-frames round(N * L / 7) clk_tdc cycles after lane 0's;
 # LANE_RATE_SHOT_CYCLES=N makes every lane offer a shot end every N clk_tdc cycles of its sub-frame
 set -u -o pipefail
@@ -11,6 +12,7 @@ work=${LANE_RATE_WORK:-build/scripts/lane_rate}
 mkdir -p "$work"
 words=${LANE_RATE_WORDS:-1250000}
 seed=${LANE_RATE_SEED:-1}
+[[ $seed =~ ^[0-9]+$ ]] || { echo "LANE RATE FAIL: LANE_RATE_SEED $seed is not a seed"; exit 1; }
 spread=${LANE_RATE_SPREAD:-0}
 shots=${LANE_RATE_SHOT_CYCLES:-0}
 jobs=${LANE_RATE_JOBS:-4}
@@ -49,17 +51,23 @@ verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   > "$work/build.log" 2>&1 || fail "build failed, see $work/build.log"
 
 failed=0
-for rate in "${rates[@]}"; do
-  [[ $rate =~ ^[0-9]+$ ]] && [ "$rate" -le 1000 ] || fail "rate $rate is not a number of words per thousand clk_tdc cycles"
-  log=$work/rate_$rate.log
-  timeout 1800 "$work/obj/lane_rate" +permille="$rate" +words="$words" +seed="$seed" +end_spread="$spread" +shot_cycles="$shots" > "$log" 2>&1
+for run in "${rates[@]}"; do
+  [[ $run =~ ^[0-9]+(:[0-9]+(:[0-9]+)?)?$ ]] || fail "run $run is not PERMILLE[:SEED[:SHOT_CYCLES]]"
+  IFS=: read -r rate run_seed run_shots <<< "$run"
+  run_seed=${run_seed:-$seed}
+  run_shots=${run_shots:-$shots}
+  [ "$rate" -le 1000 ] || fail "rate $rate is not a number of words per thousand clk_tdc cycles"
+  log=$work/rate_${rate}_seed${run_seed}_shots${run_shots}.log
+  timeout 1800 "$work/obj/lane_rate" +permille="$rate" +words="$words" +seed="$run_seed" +end_spread="$spread" \
+    +shot_cycles="$run_shots" > "$log" 2>&1
   status=$?
-  [ $status -eq 0 ] || fail "run at $rate per mille ended with status $status, see $log"
+  [ $status -eq 0 ] || fail "run $run ended with status $status, see $log"
   dropped=$(sed -n 's/^FIGURE lane_rate_words_dropped \([0-9]*\)$/\1/p' "$log")
   rate_figure=$(sed -n 's/^FIGURE lane_rate_events_per_cycle \([0-9.]*\)$/\1/p' "$log")
   [ -n "$dropped" ] && [ -n "$rate_figure" ] || fail "no figures in $log"
   grep -h "^offered" "$log"
-  echo "rate $rate per mille: $rate_figure events per core cycle, $dropped words dropped"
+  echo "rate $rate per mille, seed $run_seed, shot ends every $run_shots clk_tdc cycles (0: none):" \
+    "$rate_figure events per core cycle, $dropped words dropped"
   [ "$dropped" -eq 0 ] || failed=1
 done
 [ $failed -eq 0 ] || fail "words dropped, see $work"

@@ -42,7 +42,8 @@ module rte_tb;
   localparam int SUSTAINED_HITS = 16400;
   localparam real SUSTAINED_RATE = 5.0;
   localparam real LANE_RATE = 0.78;
-  localparam real OVERLOAD_RATE = 0.95;
+  // the lanes' peak rate: with urgent lanes granted first, four sub-frames at 0.95 can pass with no drop
+  localparam real OVERLOAD_RATE = 1.0;
   localparam int OVERLOAD_FIRST_SF = 2;
   localparam int OVERLOAD_LAST_SF = 5;
   localparam int DARK_FIRST_SF = 3;
