@@ -250,7 +250,7 @@ late_clock_round = $(call stage,top-$(1),$(TOP_ECO_INPUTS) $(TOP_BASE_INPUTS) $(
     --work build/late-clock/$(1) --out build/late-clock/$(1)/registers.txt --threads 2 --parallel 2; \
   if [ -s build/late-clock/$(1)/registers.txt ]; then \
     $(TOP_BASE_FLOW) FLOW_VARIANT=$(3) ECO_BASE=$(TOP_VARIANT)/$(2) ECO_SPEF=$(CURDIR)/build/signoff/mazaruni_rte.$(2)/parasitics \
-      $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 ECO_LATE_CLOCK="$$(cat build/late-clock/$(1)/registers.txt)" \
+      $(TOP_ECO_ARGS) ECO_DRIVER_BUFFER_LENGTH=60 ECO_LATE_CLOCK_FILE=$(CURDIR)/build/late-clock/$(1)/registers.txt \
       ECO_LATE_CLOCK_CELLS=sg13g2_buf_2 run; \
     $(TOP_BASE_FLOW) FLOW_VARIANT=$(3) do-6_report; \
     cp $(TOP_VARIANT)/$(3)/6_1_fill.sdc $(TOP_VARIANT)/$(3)/6_final.sdc; \

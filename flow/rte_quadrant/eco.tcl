@@ -178,10 +178,24 @@ foreach net [$block getNets] {
 }
 utl::report "$split nets split for fanout above $fanout_limit"
 
-# useful skew: a later clock for the registers that ECO_LATE_CLOCK names
-if {[info exists ::env(ECO_LATE_CLOCK)] && [llength $::env(ECO_LATE_CLOCK)]} {
+# useful skew: a later clock for the registers that ECO_LATE_CLOCK names,
+# or that the file ECO_LATE_CLOCK_FILE lists, since a list of a thousand
+# registers is too long for one argument of the shell
+set late_clock {}
+if {[info exists ::env(ECO_LATE_CLOCK)]} {
+  set late_clock $::env(ECO_LATE_CLOCK)
+}
+if {[info exists ::env(ECO_LATE_CLOCK_FILE)] && $::env(ECO_LATE_CLOCK_FILE) ne ""} {
+  set late_file [open $::env(ECO_LATE_CLOCK_FILE)]
+  set late_clock [concat $late_clock [read $late_file]]
+  close $late_file
+  if {![llength $late_clock]} {
+    utl::error FLW 970 "ECO_LATE_CLOCK_FILE $::env(ECO_LATE_CLOCK_FILE) lists no register"
+  }
+}
+if {[llength $late_clock]} {
   source [file join [file dirname [info script]] eco_late_clock.tcl]
-  eco_late_clock $::env(ECO_LATE_CLOCK) $::env(ECO_LATE_CLOCK_CELLS)
+  eco_late_clock $late_clock $::env(ECO_LATE_CLOCK_CELLS)
 }
 
 # Weak drivers on long wires. Some of the kit's gates come in one size only
