@@ -28,6 +28,7 @@ def test_round_robin_starts_at_pointer():
     (Structure("C", 8, 2), 9),
     (Structure("C", 16, 3), 17),
     (Structure("C", 32, 2), 33),
+    (Structure("C", 32, 2, urgent=16), 33),
 ])
 def test_held_barrier_fills_the_lane(structure, held):
     result = simulate_lanes(structure, rate=0.75, paced=True, words=2400, seed=1, hold=(0, 10**6))
@@ -125,3 +126,22 @@ def test_end_spread_option(capsys):
     assert " lost 0 " not in line
     with pytest.raises(ValueError):
         simulate_lanes(Structure("C", 32, 2), words=1000, counted_frames=True, end_spread=100)
+
+
+# as built: a lane whose FIFO holds 16 words or more is granted first, which
+# keeps the words that a burst on one bank costs the lanes granted in turn
+def test_urgent_lanes_keep_a_burst():
+    in_turn = simulate_lanes(Structure("C", 32, 2), rate=0.88, words=400_000, seed=2)
+    urgent = simulate_lanes(Structure("C", 32, 2, urgent=16), rate=0.88, words=400_000, seed=2)
+    assert in_turn["lost"] > 0
+    assert urgent["lost"] == 0
+    assert urgent["offered"] == in_turn["offered"]
+
+
+def test_urgent_option(capsys):
+    assert throughput.main(["run", "--structure", "C", "--fifo", "32", "--entries", "2", "--urgent", "16",
+                            "--words", "20000"]) == 0
+    assert "urgent from 16" in capsys.readouterr().out
+    assert "--urgent 16" in Structure("C", 32, 2, urgent=16).options()
+    with pytest.raises(ValueError):
+        simulate_lanes(Structure("A", 8, 2, urgent=4), words=1000)

@@ -211,6 +211,9 @@ class Structure:
     fifo_depth: int
     entries: int
     markers: str = "parity"
+    # lanes whose FIFO holds at least this many words, as the core side
+    # counts them, are granted first; 0 grants every lane in turn
+    urgent: int = 0
 
     @property
     def kind(self):
@@ -219,11 +222,14 @@ class Structure:
     def label(self):
         if self.name == "C":
             rule = "" if self.markers == "parity" else ", queued markers"
+            if self.urgent:
+                rule += f", urgent from {self.urgent}"
             return f"C, queues of {self.entries}, FIFO {self.fifo_depth}{rule}"
         return f"{self.name}, window of {self.entries}, FIFO {self.fifo_depth}"
 
     def options(self):
-        return f"--structure {self.name} --fifo {self.fifo_depth} --entries {self.entries} --markers {self.markers}"
+        return (f"--structure {self.name} --fifo {self.fifo_depth} --entries {self.entries} --markers {self.markers}"
+                f" --urgent {self.urgent}")
 
 
 QUEUE_SIZES = ((8, 2), (8, 3), (8, 4), (16, 2), (16, 3), (16, 4), (32, 2), (32, 3))
@@ -303,6 +309,10 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
     parity_rule = kind == "queues" and structure.markers == "parity"
     queued = [[0, 0] for _ in lanes]
     hit_block = False
+    urgent_level = structure.urgent
+    if urgent_level and kind != "queues":
+        raise ValueError("urgent lanes are modelled for the queue structure only")
+    urgent = 0
 
     # allocation, credits and bank queues
     pointer = [0] * pkg.BANKS
@@ -595,6 +605,13 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
                     read_pointer[lane] += 1
 
         else:
+            # urgent lanes, registered from the core side's fill at the start of the cycle
+            next_urgent = 0
+            if urgent_level:
+                for lane in lanes:
+                    if write_seen[lane] - read_pointer[lane] >= urgent_level:
+                        next_urgent |= 1 << lane
+
             # sorter heads, against the queue room at the start of the cycle
             gate = min(limit, marker_frame + 1) if parity_rule else limit
             leaving = [-1] * pkg.LANES
@@ -659,6 +676,8 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
                     asking = hit_heads[bank]
                     if not asking or not credit_mask >> bank & 1:
                         continue
+                    if asking & urgent:
+                        asking &= urgent
                     lane = lowest_after(asking, pointer[bank])
                     pointer[bank] = lane + 1
                     available[bank] -= 1
@@ -700,6 +719,7 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
                         read_pointer[lane] += 1
                     else:
                         head_valid[lane] = 0
+            urgent = next_urgent
 
         # end marker of the window structures, alone in its cycle
         if kind != "queues" and pending and credit_mask == all_banks:
@@ -884,7 +904,7 @@ def hold_sweep(structure, rate, seed, frame=3, longest=80, log=None, **settings)
 
 def structure_from(arguments):
     entries = arguments.entries or {"A": 2, "B": 4, "C": 2}[arguments.structure]
-    return Structure(arguments.structure, arguments.fifo, entries, arguments.markers)
+    return Structure(arguments.structure, arguments.fifo, entries, arguments.markers, arguments.urgent)
 
 
 def settings_from(arguments):
@@ -989,6 +1009,8 @@ def main(argv=None):
         command.add_argument("--fifo", type=int, default=pkg.LANE_FIFO_DEPTH)
         command.add_argument("--entries", type=int, default=0)
         command.add_argument("--markers", choices=MARKER_RULES, default="parity")
+        command.add_argument("--urgent", type=int, default=0,
+                             help="FIFO fill from which a lane is granted first (queue structure; 0: none)")
         command.add_argument("--seed", type=int, default=1)
         model_options(command)
 
