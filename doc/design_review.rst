@@ -320,15 +320,19 @@ hand-off and run records of release 1.0 were reviewed with it.
        ``+test=lane_bound +flow_percent=70`` lost seven words, and 10^7
        Bernoulli lane words at 0.75 word per ``clk_tdc`` cycle lost 80,255
        on release 1.0's RTL. The two-entry window blocks a lane behind a
-       busy bank, and eight words of FIFO do not cover the wait.
+       busy bank, and eight words of FIFO do not cover the wait. With
+       per-bank queues and banks that granted the lanes in turn, 3 of 600
+       runs of 10^7 lane words at 0.75 still lost 8 words, when one lane's
+       head waited on a busy bank while its FIFO filled.
      - Per-bank queues of two hits in each lane behind a head register, one
-       arbiter per bank, and 32-word lane FIFOs, chosen with the throughput
-       model and measured on the RTL. A run of 10^7 lane words at 0.75
-       loses none with 597 of 600 seeds. The other three lost 8 words in
-       bursts, which stays open.
-     - ``make lane-rate`` (0.75 and 0.80, 10^7 words each), bench run
+       arbiter per bank that grants lanes whose FIFO holds 16 words or more
+       first, and 32-word lane FIFOs, chosen with the throughput model and
+       measured on the RTL. No run of 10^7 lane words at 0.75 loses a word
+       with any of 600 seeds, and the first loss seen is at 0.90.
+     - ``make lane-rate`` (0.75 and 0.80 at seed 1, and 0.75 with shot ends
+       at the three seeds that lost words, 10^7 words each), bench run
        ``workload`` with lanes that never wait, run record Lane buffering
-       and allocation structures
+       and allocation structures, section Urgent lanes
    * - V2
      - serious
      - With end markers passing through the per-bank queues, as first

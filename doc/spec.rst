@@ -820,20 +820,31 @@ than 512 + 4 x 3 = 524 of its results are left to be streamed.
    * - stream
      - 1 word per ``clk_out`` cycle, 75 M words/s (0.625 per core cycle)
 
-The per-bank queues and the 32-word lane FIFO were chosen with the
-throughput model and measured on the RTL (run record Lane buffering and
-allocation structures). With the two-entry window of the first release,
-lanes that never wait lost 80,255 of 10^7 words at 0.75 word per ``clk_tdc``
-cycle. The chosen structure takes every word in most runs of 10^7 words,
-but loses a few in a rare burst when the hits of all lanes favour one bank
-for about 100 core cycles while a filter pass takes every tenth cycle of
-it. One lane's queue of two for that bank then stays full, its head waits
-behind it, and its FIFO fills. At 0.75 this happened in 3 of 600 runs,
-about once in 2 x 10^9 lane words, and at 0.80 and 0.82 in 7 and 19 of 80
-runs (run record Lane buffering and allocation structures, section Loss
-over many seeds). The figures assume that every lane ends its shots in
-the same cycle, as the sensor's shots are common to the whole array. Lanes whose sub-frame ends drift apart without bound lose words: the
-model loses 42,459 of 10^7 words at 0.75 with such lanes.
+Each bank grants one of the lanes that hold a hit for it at the head of
+their queue, round robin from its own pointer, and grants the urgent lanes
+first. A lane is urgent while its FIFO holds 16 words or more, as the core
+side counts them (the synchronized write pointer less the read pointer,
+registered, so at most three core cycles late). A lane's FIFO drains only
+through its head, and the head waits while the lane's queue for its bank
+is full. When the hits of all lanes favour one bank for a while, most of
+all while a filter pass takes every tenth cycle of that bank, a lane whose
+head holds a hit for it would otherwise wait its turn among all lanes
+while its FIFO fills, although the other lanes' FIFOs hold few words. The
+urgent lanes take the bank's grants until their FIFOs fall below 16 words,
+so such a burst is shared among the lanes' FIFOs.
+
+The per-bank queues, the 32-word lane FIFO and the urgent level of 16 were
+chosen with the throughput model and measured on the RTL (run record Lane
+buffering and allocation structures, sections Loss over many seeds and
+Urgent lanes). With the two-entry window of the first release, lanes that
+never wait lost 80,255 of 10^7 words at 0.75 word per ``clk_tdc`` cycle.
+The structure as built lost no word in 600 runs of 10^7 lane words at 0.75
+with shot ends every 341 ``clk_tdc`` cycles, none in 160 runs at 0.80 and
+80 at 0.82, and the first loss seen is at 0.90, 6.0 events per core cycle
+(7 words in 1 of 40 runs). The figures assume that every lane ends its
+shots in the same cycle, as the sensor's shots are common to the whole
+array. Lanes whose sub-frame ends drift apart without bound lose words:
+the model loses 42,454 of 10^7 words at 0.75 with such lanes.
 
 A fixed skew between the lanes' sub-frame ends is allowed up to 1,500
 ``clk_tdc`` cycles (15.0 us) from the first lane's end of a sub-frame to the
@@ -898,8 +909,8 @@ counts once in ``LANE_DROPS``, however many words were dropped before it.
 The following limits are known:
 
 * Lanes that never wait lose a few words in rare bursts on uniform traffic
-  at 0.75 word per ``clk_tdc`` cycle and more often above it, with the
-  barrier open and no clock stopped.
+  from about 0.90 word per ``clk_tdc`` cycle (6.0 events per core cycle),
+  with the barrier open and no clock stopped.
 * The requirements treat a ``clk_out`` stop while the link idles as normal
   operation and give it no length. With every pixel tracked at the
   sustained rate, a stop or a sum of stops longer than 7,313 ns loses lane
@@ -1204,8 +1215,11 @@ the merge's receive FIFOs, which together hold about 4,200 flops at the top.
 The top's first release was planned at 26,000 cells and synthesized to
 32,635. The lane FIFOs of 32 words and the 64 bank queues of lanes that never
 wait add 7,168 and 2,944 flops with a multiplexer in front of each, which
-brings the plan to 67,300 cells. The sign-off ceiling of the top is 105,000
-cells, 1.5 times the limits' setting of 70,000.
+brings the plan to 67,300 cells. The lanes' urgent flags add eight flops
+and a compare in each lane, and the top synthesizes to 68,230 cells, ABC's
+buffers and the tie cells aside, and 14,717 flops (run record Top layout
+with per-bank lane queues, section Layout with urgent lanes). The sign-off ceiling of the top is
+105,000 cells, 1.5 times the limits' setting of 70,000.
 
 The quadrant's core is sized for 53% utilization of standard cells and
 macros, which needs (498,826 + 487,661) / 0.53 = 1,861,296 um2. At the first

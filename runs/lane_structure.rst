@@ -576,6 +576,9 @@ The following were not run or not checked:
 Loss over many seeds
 --------------------
 
+These runs were made on the RTL before urgent lanes (next section), in
+which each bank granted the lanes with a queued hit in turn.
+
 The runs above use seeds 1 to 3. The RTL run of ``scripts/lane_rate.sh``
 was built once, and its binary was run with seeds 1 to 40 at each rate
 from 0.75 to 0.82, and with up to 560 seeds at 0.75 to 0.77, each over
@@ -762,6 +765,198 @@ The following were not run or not checked:
 * The monitor and the two deeper structures were copies outside the
   repository and are not committed.
 
+Urgent lanes
+------------
+
+The traced burst shows the cause of the losses above. A lane's FIFO drains
+only through its head register, and a hit leaves the head only into the
+lane's queue of two for the hit's bank. Each bank granted the lanes with a
+queued hit in turn, however full their FIFOs were. In a burst on one bank
+a lane whose head held a hit for that bank was granted about once in 8
+cycles, and every word behind its head waited, so its FIFO filled while the
+other lanes' FIFOs held few words.
+
+Each lane FIFO now flags itself urgent while it holds 16 words or more, as
+the core side counts them: the synchronized write pointer less the read
+pointer, registered, so the flag is up to three core cycles late
+(``rte_lane_fifo``, ``URGENT_LEVEL``). Each bank grants among the urgent
+lanes with a queued hit first, round robin from its pointer as before, and
+among all lanes with a queued hit when no urgent lane has one
+(``rte_allocator``). The four candidate sets are formed side by side, so
+the grant has one more selection level. The buffering is unchanged: 32-word
+FIFOs, queues of two and 33 words of a held sub-frame.
+
+Level
+~~~~~
+
+Three copies of the RTL with the level at 8, 16 and 24 were run with the
+binary of ``scripts/lane_rate.sh``, 10^7 lane words a run, shot ends every
+341 ``clk_tdc`` cycles unless marked "none". The allocator of these copies
+formed the candidate set first and then chose from it, which grants the
+same lane in every cycle as the committed form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - seeds
+     - runs with loss, level 8
+     - level 16
+     - level 24
+   * - 0.75
+     - 253, 447, 546
+     - 0
+     - 0
+     - 0
+   * - 0.80
+     - 1 to 20; 5, 6, 25, 37, 39 (none)
+     - 0
+     - 0
+     - 0
+   * - 0.85
+     - 1 to 8
+     - 0
+     - 0
+     - 0
+   * - 0.88
+     - 1 to 8
+     - 1 (seed 1, 10 words)
+     - 0
+     - 0
+   * - 0.90
+     - 1 to 8
+     - not run
+     - 0
+     - 0
+   * - 0.92
+     - 1 to 8
+     - not run
+     - 3 (23 words)
+     - 5 (7 words)
+
+A low level makes many lanes urgent at once, which brings back the turns
+among them; a high level leaves an urgent lane few words of room. Level 16,
+half the FIFO, lost in the fewest runs at 0.92 and is built.
+
+Loss of the built RTL over many seeds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed RTL (level 16) was built once with ``scripts/lane_rate.sh``
+and its binary run as in the section above, four runs side by side, each
+over 10^7 lane words with sub-frames of 2,733 ``clk_tdc`` cycles. Every run
+reached its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate, word per ``clk_tdc`` cycle
+     - shot ends
+     - seeds
+     - events per core cycle
+     - runs with loss
+     - words lost
+   * - 0.75
+     - every 341
+     - 1 to 600
+     - 4.991 to 4.995
+     - 0
+     - 0 of 6.0 x 10^9
+   * - 0.80
+     - every 341
+     - 1 to 80
+     - 5.324 to 5.327
+     - 0
+     - 0
+   * - 0.80
+     - none
+     - 1 to 80
+     - 5.330 to 5.333
+     - 0
+     - 0
+   * - 0.82
+     - every 341
+     - 1 to 80
+     - 5.456 to 5.460
+     - 0
+     - 0
+   * - 0.85
+     - every 341
+     - 1 to 40
+     - 5.656 to 5.659
+     - 0
+     - 0
+   * - 0.88
+     - every 341
+     - 1 to 40
+     - 5.856 to 5.858
+     - 0
+     - 0
+   * - 0.90
+     - every 341
+     - 1 to 40
+     - 5.989 to 5.991
+     - 1 (seed 38)
+     - 7
+
+Seeds 253, 447 and 546, which lost 8 words at 0.75 before, lose none, and
+``make lane-rate`` now runs them: on the RTL before urgent lanes it fails
+with 1, 6 and 1 words dropped, and on the committed RTL it passes. The
+first loss seen is at 0.90, 6.0 events per core cycle, against 0.75 to 0.76
+before. With the sub-frame ends of the lanes spread by 1,500 and 1,590
+``clk_tdc`` cycles (section Spread of sub-frame ends, no shot ends), seeds
+1 to 3 lose no word over 10^7 lane words each (4.996 to 4.998 events per
+core cycle).
+
+The bench's ``lane_overload`` test offered 0.95 word per ``clk_tdc`` cycle
+in sub-frames 2 to 5 to make lanes drop words. With urgent lanes those four
+sub-frames lost none at seed 1, and 0.97 lost 100 words, so the test now
+offers the peak rate of 1 word per ``clk_tdc`` cycle: 1,114 words dropped,
+432 flagged words in 4 trailers, every loss counted, bench PASS.
+
+The model with the same rule (``--urgent 16``) over 10^7 lane words at seeds
+1 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - granted in turn
+     - urgent from 16
+   * - loss onset, seeds 1, 2, 3
+     - 0.84, 0.85, 0.83
+     - 0.93, 0.91, 0.92
+   * - barrier hold of sub-frame 3 with no loss, seed 1
+     - 384.8 ns
+     - 384.8 ns, at most 31 words of the held sub-frame in a lane
+   * - lanes that drift apart (``--counted-frames``), 0.75
+     - 42,459 lost
+     - 42,454 lost
+
+Urgent lanes change neither the words a held lane keeps nor the loss of
+lanes that drift apart without bound. A model unit test runs a burst at
+0.88 (seed 2, 400,000 words) in which lanes granted in turn lose 4 words
+and urgent lanes none.
+
+Cost
+~~~~
+
+The top's synthesis with urgent lanes (the layout run of release 1.1 on
+2026-12-27, ``top_release11.rst``) gave 141,091 cells, of which 72,861 are
+ABC's buffers and the tie cells, so 68,230 without them, and 14,717 flops,
+against 67,344 and 14,709 before: eight urgent flags and a 6-bit compare
+in each lane. A 64-word lane FIFO in a copy of the RTL (section Loss over
+many seeds) removed the same losses up to 0.85 and would have added about
+7,200 flops.
+
+The following were not run or not checked:
+
+* The urgent level was chosen over the seeds in the level table only.
+* Barrier holds of other sub-frames and seeds, and the clock stops, were
+  not run again in the model or the RTL; the bench's ``lane_bound`` and
+  ``stops`` tests pass on the committed RTL (top sign-off bench, 16 of 16
+  items, with coverage and mutants passing).
+* The burst of seed 38 at 0.90 was not traced.
+
 Commands
 --------
 
@@ -792,6 +987,14 @@ and the table takes 26 minutes.
     # RTL, loss over many seeds: build once into W, then R per mille and seed S per the table
     LANE_RATE_WORK=W LANE_RATE_WORDS=20000 LANE_RATE_SHOT_CYCLES=341 scripts/lane_rate.sh 820
     W/obj/lane_rate +permille=R +words=1250000 +seed=S +end_spread=0 +shot_cycles=341
+
+    # urgent lanes: model onset and hold, seeds 1 to 3
+    python3 model/throughput.py onset --structure C --fifo 32 --entries 2 --urgent 16 --seed S
+    python3 model/throughput.py hold --structure C --fifo 32 --entries 2 --urgent 16 --frame 3 --seed 1
+    python3 model/throughput.py run --structure C --fifo 32 --entries 2 --rate 0.75 --counted-frames --urgent 16
+
+    # RTL with urgent lanes, spread N of 1,500 and 1,590
+    W/obj/lane_rate +permille=750 +words=1250000 +seed=S +end_spread=N +shot_cycles=0
 
 With the old pass rule the 16-word C rows lose 45, 16 and 10 words at 0.75
 and the structure as built has an onset of 0.85. With ``--markers queues

@@ -30,12 +30,14 @@ Release 1.0 (commit dd315f6) is signed off at both
 levels, with lanes that wait for `tdc_ready` (record
 `runs/release_rebuild.rst`). It stays buildable from its commit.
 
-Release 1.1 lets lanes that never wait run at the sustained rate, with
-rare bursts of lost words (open items below). It is not signed off yet:
+Release 1.1 lets lanes that never wait run at the sustained rate with no
+lost word. It is not signed off yet:
 
 * Done: the lane structure (per-bank queues of two hits in each lane behind
-  a 32-word lane FIFO, one arbiter per bank), chosen with the throughput
-  model and measured on the RTL (`runs/lane_structure.rst`); the testbench
+  a 32-word lane FIFO, one arbiter per bank that grants lanes whose FIFO
+  holds 16 words or more first), chosen with the throughput model and
+  measured on the RTL (`runs/lane_structure.rst`, sections Loss over many
+  seeds and Urgent lanes); the testbench
   with lanes that never wait (`runs/valid_only_bench.rst`); the partition,
   rebuilt from the committed flow on 2026-12-26 with the restored check
   bars below, SIGNOFF PASS with 30 checks (`make signoff-quad`) and
@@ -100,7 +102,7 @@ release 1.0 says so.
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, lanes that never wait | at least 5.0 events per core cycle, no word dropped, no wait cycle | 5.208, 0 dropped, 0 wait cycles (p = 0.78); release 1.0 dropped 1,908 of 116,566 | bench `workload`, `runs/valid_only_bench.rst` |
-| lanes that never wait, 10^7 Bernoulli lane words | no loss at 0.75 word per `clk_tdc` cycle, loss from 0.80 or above | 0 lost at 0.75 to 0.82 (seeds 1 to 3 at 0.75, 0.80, 0.82), 2 at 0.83; release 1.0: 80,255 at 0.75; missed over many seeds: 3 of 600 runs lost 8 words at 0.75, 2 of 200 at 0.76, 1 of 200 at 0.77, 1 of 40 at 0.78 and at 0.79, 7 of 80 at 0.80, 19 of 80 at 0.82 | `make lane-rate`, `runs/lane_structure.rst` |
+| lanes that never wait, 10^7 Bernoulli lane words a run | no loss at 0.75 word per `clk_tdc` cycle, loss from 0.80 or above | 0 lost in 600 runs at 0.75 (shot ends every 341 cycles), 160 at 0.80, 80 at 0.82, 40 at 0.85 and 0.88; first loss at 0.90 (7 words in 1 of 40 runs); before urgent lanes 3 of 600 runs lost 8 words at 0.75; release 1.0: 80,255 at 0.75 | `make lane-rate`, `runs/lane_structure.rst`, section Urgent lanes |
 | per-bank rate, two saturated banks | one event per core cycle while no pass runs; 9 of 10 cycles under full load while a pass runs, checked against the lower bound of 8 of 9 | 1.000 in each bank; 0.906 and 0.910 | bench `backpressure` part `saturate`, top sign-off bench of 2026-12-26, `runs/check_bars.rst` |
 | event latency, lane to counter write | at most 16 core cycles | 13.19 | `make latency` |
 | restart, own cycles | at most 8 | 7 (RTL bench, lanes that never wait) | bench `stops`, `restart` |
@@ -160,12 +162,6 @@ Release 1.1 is not yet declared. Its closed and open items:
     before release 1.0's rebuild (setup +0.020 ns where its released
     database read +0.003 ns); the partition's were recorded again for the
     new testbench.
-  * Lanes that never wait drop a few words in a rare burst when the hits of
-    all lanes favour one bank for about 100 core cycles while a filter pass
-    runs, about once in 2 x 10^9 lane words at 0.75
-    (`runs/lane_structure.rst`, Loss over many seeds). A 64-word lane FIFO
-    lost no word up to 0.85 in the RTL, but would add about 0.6 mm2 of flops
-    to the north band, and is not in the design.
   * The lanes may end a sub-frame up to 1,500 `clk_tdc` cycles apart
     (model and RTL, 8 x 10^7 lane words at 0.75, seeds 1 to 3;
     `runs/lane_structure.rst`, Spread of sub-frame ends). That bound was
@@ -197,7 +193,7 @@ model's tests and the tests of the stage script.
 | `make top-eco` | the top's four timing rounds, its antenna round and its last round (clk_cfg tap, upsizing), each from sign-off's extraction of the database before it |
 | `make top-views` | the top's abstract LEF and Liberty per corner from its sign-off extraction |
 | `make signoff` | both levels to GDS, a full `signoff run` of each, then the top's views, scan shift, flat timing, clock figures, reset timing and the restart run |
-| `make four-state`, `make latency`, `make lane-rate`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report` | the project's own checks on the design and the floorplans; `make lane-rate` runs the RTL with lanes that never wait over 10^7 lane words at 0.75 and 0.80 word per `clk_tdc` cycle and fails on any dropped word |
+| `make four-state`, `make latency`, `make lane-rate`, `make check-floorplan`, `make check-top-floorplan`, `make top-clock-report` | the project's own checks on the design and the floorplans; `make lane-rate` runs the RTL with lanes that never wait over 10^7 lane words a run, at 0.75 and 0.80 word per `clk_tdc` cycle and at 0.75 with shot ends every 341 cycles at seeds 253, 447 and 546, and fails on any dropped word |
 | `make scan-shift`, `make flat-timing`, `make clock-figures`, `make reset-timing`, `make restart-netlist` | the project's own checks on the final databases and both levels' sign-off runs; flat timing fails on an unconstrained endpoint that its allowance (`scripts/flat_timing.tcl`) does not name with a reason and a path-delay bound |
 | `make late-clock-select` | the late-clock rule on the final database's extraction, a report |
 | `make handoff-sdc` | each level's func and shift SDC written out from the final database with every reference pin per corner, and the check that it times the database as the block's own SDC does |
