@@ -191,6 +191,21 @@ Each was run once on a bad input in the session that added it.
      - 1,908 words dropped, ``BENCH FAIL``; 4,139 wait cycles, fail; the
        changed word reported; ``LANE_DROPS 0, expected 6151``; ``no word
        dropped``, fail; fail
+   * - ``scripts/lane_rate.sh`` (``make lane-rate``), runs with seeds and
+       shot ends, on 2026-12-27
+     - the RTL of commit 99caf3f, in which each bank grants the lanes in
+       turn, with the new script copied in, and the runs of ``make
+       lane-rate``: 750, 800, 750:253:341, 750:447:341, 750:546:341
+     - 0, 0, 1, 6 and 1 words dropped, ``LANE RATE FAIL: words dropped``,
+       exit 1
+   * - ``model/test_throughput.py``, urgent lanes, on 2026-12-27
+     - a copy of the model whose banks ignore the urgent flags
+     - ``test_urgent_lanes_keep_a_burst`` fails (``assert 4 == 0``)
+   * - ``flow/rte_quadrant/eco.tcl``, list of late-clock registers from a
+       file, on 2026-12-27
+     - the file-reading lines run in tclsh with stubbed commands, on an
+       empty file
+     - ``ECO_LATE_CLOCK_FILE ... lists no register``, exit 1
    * - ``model/test_throughput.py`` (parity rule), on 2026-12-25
      - a copy of the model whose marker goes with a hit of the sub-frame
        still queued; a copy that grants while the block flag is set
