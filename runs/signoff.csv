@@ -18,7 +18,7 @@ mazaruni_rte,wire_length_um,7.0507e+06
 rte_quadrant,bench_events_per_cycle,5.208
 rte_quadrant,bench_lane_wait_cycles,0
 rte_quadrant,bench_lane_words_dropped,0
-rte_quadrant,bench_overload_words_dropped,126
+rte_quadrant,bench_overload_words_dropped,1114
 rte_quadrant,bench_restart_cycles_max,7
 rte_quadrant,bench_saturated_bank_rate,0.876
 rte_quadrant,bench_saturated_bank_rate_idle,1
