@@ -25,14 +25,18 @@ set block [ord::get_db_block]
 # allocator. The staged result counts and reset flags feed only the merge.
 # The lane FIFOs' read pointers and write pointer synchronizers move with the
 # windows, since the window's head register steps the read pointer in its
-# cycle; the storage, its read multiplexer and the clk_tdc side stay under
-# the lane pins (see below). The windows hold the per-bank queues, which the
+# cycle, and so do their urgent flags, which the allocator reads in the cycle
+# that it grants: left in the lane fences, the eight flags lay at the fences'
+# feet from x = 430 um to 2,750 um, and placement drew bank 2's ready logic
+# 1.4 mm west of its register (-1.44 ns after the tree). The storage, its
+# read multiplexer and the clk_tdc side stay under the lane pins (see
+# below). The windows hold the per-bank queues, which the
 # allocator and the crossbar's bank multiplexers read in the same cycle.
 set patterns [list \
   spine {^u_crossbar\.(ev_valid\[[4-7]\]|ev_data\[(9[2-9]|1[0-9][0-9])\]|quad_res_ack\[([89]|1[0-5])\]|back_[a-z]+\[)} \
   register_file {^u_(axi_regs|status_counts|clk_div|rst_cfg)\.} \
   stream {^(u_(merge|out_fifo|rst_out_fifo|rst_stream)\.|g_stage\[[0-3]\]\.u_stage\.(count|in_reset)[\[$])} \
-  lane_select {^((g_lane\[[0-7]\]\.u_window|u_allocator|u_crossbar|u_barrier|u_cfg_sets|g_stop\[[0-3]\]\.u_stop|g_lane\[[0-7]\]\.u_fifo\.u_write_sync)\.|g_lane\[[0-7]\]\.u_fifo\.(read_bin|read_gray)[\[$]|g_stage\[[0-3]\]\.u_stage\.(ready|ready_prev|taken|reset_seen_n|done|u_quad_rst_sync\.))}]
+  lane_select {^((g_lane\[[0-7]\]\.u_window|u_allocator|u_crossbar|u_barrier|u_cfg_sets|g_stop\[[0-3]\]\.u_stop|g_lane\[[0-7]\]\.u_fifo\.u_write_sync)\.|g_lane\[[0-7]\]\.u_fifo\.(read_bin|read_gray|urgent)[\[$]|g_stage\[[0-3]\]\.u_stage\.(ready|ready_prev|taken|reset_seen_n|done|u_quad_rst_sync\.))}]
 for {set lane 0} {$lane < 8} {incr lane} {
   lappend patterns lane_$lane "^g_lane\\\[$lane\\\]\\.u_(port|fifo)\\."
 }
