@@ -477,3 +477,103 @@ too long for the shell (``Argument list too long``). A late clock on that
 many registers is not a closure that this release should rest on, so the
 rounds were not run further. The top's timing after routing needs the
 spine's top relieved in the floorplan or the RTL first.
+
+Layout with urgent lanes
+------------------------
+
+The RTL of commit 64972ce adds the lanes' urgent flags (run record Lane
+buffering and allocation structures, section Urgent lanes). The top was
+laid out again from synthesis on it with the committed flow at 12
+threads, on the partition rebuilt the same day from its committed flow
+(``make quad-views-flow``, then ``make quad-views``). Two attempts were
+run; the second is the layout of record.
+
+Synthesis gave 141,091 cells, of which 72,861 are ABC's buffers and the
+tie cells, so 68,230 without them, and 14,717 flops (trial 8: 67,344 and
+14,709).
+
+Attempt 1 left the urgent flags in the lane fences, whose pattern takes
+every register of ``g_lane[N].u_fifo``. It placed at -0.63 ns (endpoint
+TNS -2.3 ns, 7 endpoints) and read -1.44 ns (TNS -37.84 ns) after the tree
+and its repair, with the worst path into a crossbar bank register,
+``u_crossbar.bank_ready[2]``, against -0.10 and -0.46 ns for trial 8. On
+the tree database the eight flags lay at y = 3,550 um, at the feet of their
+lane fences, from x = 430 um to 2,750 um, and the last two gates before
+``bank_ready[2]`` sat at x = 419 um and 1,831 um, the first driving 276 fF
+at a slew of 1.30 ns. The allocator reads every flag in the cycle that it
+grants, so the flags now join the lane select fence with the read pointers
+(``regions.tcl``, commit f00cc25), and the route stage of attempt 1 was
+stopped in its global route.
+
+Attempt 2 ran the committed flow from synthesis (``make top-route``, from
+08:11 UTC). The floorplan moved 149 cells from the lane fences to the lane
+select fence::
+
+    region lane_select     26556 instances,  61.4% of 796343 um2 in 1 boxes
+    region lane_3           5232 instances,  79.9% of 119818 um2 in 1 boxes
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - trial 8
+     - attempt 1
+     - attempt 2
+   * - placement, before repair, WNS (ns)
+     - not recorded
+     - -4.84
+     - -4.20
+   * - placement, WNS / endpoint TNS (ns), endpoints below 0
+     - -0.10 / -1.11
+     - -0.63 / -2.3, 7
+     - -0.75 / -1.2, 4
+   * - after the tree and its repair, WNS / TNS (ns), hold WNS (ns)
+     - -0.46 / -1.68
+     - -1.44 / -37.84, +0.05
+     - -1.72 / -55.80, +0.05
+   * - global route, overflow
+     - 0
+     - not reached
+     - 0
+   * - global route, Metal2 / Metal3 / Metal4 / Metal5 use
+     - 48.15% / 35.11% / 25.34% / 19.45%
+     - not reached
+     - 47.93% / 35.18% / 22.98% / 17.18%
+   * - global route, before and after repair, WNS (ns)
+     - -0.991, then -0.069 with 11 endpoints below 0
+     - not reached
+     - -1.238, then -0.735 with 20 endpoints below 0 (TNS -3.69 ns)
+   * - global route, hold WNS (ns), hold buffers
+     - +0.033, 51
+     - not reached
+     - -0.010 (1 endpoint), 54
+   * - stage times, placement / tree / global route (s)
+     - 784 / 923 / 714
+     - 1,679 / 1,428 / stopped
+     - 1,364 / 1,641 / 1,300
+
+Stage times of attempts 1 and 2 include other runs on the machine (lane
+runs and partition stages); trial 8 ran alone.
+
+In every stage of attempt 2 the worst paths end at the crossbar's bank
+registers (``bank_ready``, ``ev_data``) and the lanes' bank queues, as in
+trial 8, and they run along the lane select fence, which spans the die
+from x = 150 um to 2,500 um in a band about 330 um high. The worst placed
+path, from ``u_crossbar.marker[0]`` to ``bank_ready[2]``, runs along that
+band four times: its gates lie at x = 2,497, 686, 1,710, 166 and again
+1,725 um, and the buffers on its wires and the wires themselves take about
+3 ns of its 9 ns (``report_checks`` on ``3_place.odb`` with the flow's slow
+wire RC, in a session of its own). The urgent flags add one
+selection level to each bank's grant, on the loop from ``bank_ready``
+through the grant and the credit count back to ``bank_ready``, and the
+placement cannot shorten a loop that the fence's shape stretches. A grant
+that tests only registered masks, ``prefer = (urgent & pointer mask) if
+any, else urgent if any, else pointer mask``, keeps the grant as deep as
+before the urgent flags. A copy of the RTL with it (lane runs of 10^7 words,
+shot ends every 341 cycles) lost no word at 0.75 with seeds 1 to 307 and
+253, 447 and 546, nor at 0.80 with seeds 5, 6, 25, 37 and 39 without shot
+ends, and lost words in 1 of 16 runs at 0.88 and at 0.90 and in 10 of 16
+at 0.92 (committed RTL: 0 of 40 at 0.88, 1 of 40 at 0.90). The run of 600
+seeds at 0.75 was stopped after 307 to free the machine for CI. The copy
+was not synthesized or placed, and is not in the design.
+

@@ -31,7 +31,7 @@ lanes stop with ``clk_tdc``.
      - 0.78
      - probability that a lane offers a hit in a ``clk_tdc`` cycle
    * - ``+overload_rate=P``
-     - 0.95
+     - 1.0 (0.95 before urgent lanes)
      - the same for sub-frames 2 to 5 of the run ``lane_overload``
    * - ``+seed=N``
      - 1
@@ -271,6 +271,41 @@ Checks seen failing
    * - quadrant 0 stops at a held barrier
      - the survivor above on a copy of commit f47ac50
      - ``quadrant 0 still running 64 cycles after its stop request``
+
+Urgent lanes
+------------
+
+With the lanes' urgent flags (commit 64972ce), ``lane_overload`` at 0.95
+in sub-frames 2 to 5 dropped no word at seed 1, so that run no longer
+showed the drop flags, and 0.97 dropped 100. Its default is now the peak
+rate of 1 word per ``clk_tdc`` cycle. Sign-off's function checks on that
+commit (``--only lock,design,bench,coverage,mutants``, 2026-12-27) passed
+at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top
+     - quadrant
+   * - bench items
+     - 16 of 16
+     - 14 of 14
+   * - ``workload``, events per core cycle, words dropped, wait cycles
+     - 5.208, 0, 0
+     - 5.208, 0, 0
+   * - ``lane_overload``, words dropped
+     - 1,114 (432 flagged words in 4 trailers)
+     - 1,114
+   * - lines, branches
+     - 99.35%, 97.75%
+     - 98.54%, 95.63%
+   * - mutants caught
+     - 28 of 30 (control 100%)
+     - 27 of 30 (control 19 of 20)
+
+The partition's run renewed its rows of ``signoff.csv`` (``--record``);
+only ``bench_overload_words_dropped`` changed, from 126 to 1,114.
 
 What was not run or checked
 ---------------------------
