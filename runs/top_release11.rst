@@ -553,7 +553,12 @@ select fence::
      - 1,364 / 1,641 / 1,300
 
 Stage times of attempts 1 and 2 include other runs on the machine (lane
-runs and partition stages); trial 8 ran alone.
+runs and partition stages); trial 8 ran alone. The clock tree of attempt 2
+is within every limit (``make top-clock-report`` on ``4_cts.odb``,
+placement parasitics): clk_core latest 3.296 ns and skew 0.348 ns
+block-wide, the clk_cfg registers at 3.080 to 3.095 ns, clk_tdc 1.830 ns
+and 0.037 ns, clk_out 1.006 ns and 0.152 ns (trial 8: 3.295, 0.293, 3.045
+to 3.055, 1.826 and 0.041, 1.038 and 0.149 ns).
 
 In every stage of attempt 2 the worst paths end at the crossbar's bank
 registers (``bank_ready``, ``ev_data``) and the lanes' bank queues, as in
