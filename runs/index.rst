@@ -499,9 +499,33 @@ record says otherwise. A blank cell was not measured in that run.
        antenna 12 places over 200
      -
      - ``check_bars.rst``
+   * - build of 2026-12-27, release 1.1 top with urgent lanes, attempt 1
+       (urgent flags in the lane fences)
+     - top
+     - clock tree (stopped in the global route)
+     - -0.63 (placed); -1.44 (after the tree)
+     - -2.3 endpoint TNS (placed); -37.84 (after the tree)
+     - +0.05 (after the tree)
+     -
+     -
+     - 68,230 cells at synthesis, ABC's buffers and ties aside
+     - ``top_release11.rst``
+   * - build of 2026-12-27, release 1.1 top with urgent lanes, attempt 2
+       (urgent flags in the lane select fence)
+     - top
+     - detailed route (not recorded as finished)
+     - -0.75 (placed); -1.72 (after the tree); -0.735 (global route, after
+       repair)
+     - -1.2 endpoint TNS (placed); -55.80 (after the tree); -3.69 (global
+       route)
+     - -0.010 (global route)
+     - 0
+     -
+     - lane select fence 61.4% of 796,343 um2
+     - ``top_release11.rst``
 
-Lane structure, its loss over many seeds, and the testbench of release
-1.1: ``lane_structure.rst`` and ``valid_only_bench.rst``.
+Lane structure, its loss over many seeds, urgent lanes, and the testbench
+of release 1.1: ``lane_structure.rst`` and ``valid_only_bench.rst``.
 
 Function and the project's own checks: ``bench_bring_up.rst`` and
 ``checks_seen_failing.rst``; restart results ``restart.rst``; clock trees and

@@ -51,33 +51,44 @@ lost word. It is not signed off yet:
   quadrant stages' `reset_seen_n`, all held by `set_max_delay`); the strict
   antenna check fails above 200; sign-off's unread-input allowance names
   only `s_axi_wdata[31:8]` and `s_axi_wstrb[3:1]`.
-* In progress: the top's layout on the new netlist (`runs/top_release11.rst`).
-  Trial 5's detailed route stalled where the lane FIFOs' read multiplexers,
-  placed with the lane select logic, took 908 nets of each lane across the
-  corridor under the lane fences. In trial 8 the multiplexers sit in the
-  lane fences (79 nets cross), and the committed flow placed at -0.10 ns,
-  routed globally with no overflow (-0.069 ns after repair) and in detail to
-  no violation in 41 passes and three antenna rounds (2 h 51 min). Before
-  any ECO round sign-off reads -1.652 ns of setup at the slow corner, with
-  1,357 endpoints below 0, and +0.048 ns of hold. The first ECO round left
-  it at -2.574 ns, because nets that it routed again detoured around the
-  spine's top, and the second round's rule chose 1,144 registers for a
-  later clock, so the rounds were stopped there. The build of 2026-12-26
-  ran the same flow again from synthesis on a new machine and reproduced
-  trial 8 pass for pass through the route's three antenna rounds (311, 34
-  and 8 violations), and flat timing on its base route reads the same
-  -1.652 ns in func at the slow corner (`runs/check_bars.rst`). The
-  router's check leaves four nets over the antenna ratio of 200 on that
-  base, which the ECO and antenna rounds have not run on. A full sign-off
-  run on the base (`-D variant=base`, own folder) gave SIGNOFF FAIL:
-  `slack`, `electrical`, `antenna` and `lvs`, which those rounds are there
-  to mend; `record`, whose top rows predate release 1.0's rebuild; `drc`,
-  which, run again alone, fails only rule 3.1 `metal1_pin_Offgrid` (8,192
-  markers), all in the kit's SRAM cells inside the quadrants, which sign-off
-  checked here, where the base merges the partition's GDS from before its
-  antenna round (`runs/check_bars.rst`); and `crossings`, on two entries of
-  the top's configuration that predated the new lane FIFOs. With those
-  entries mended, `crossings` passes 7 of 7 on the same netlist.
+* In progress: the top's layout with urgent lanes (`runs/top_release11.rst`,
+  section Layout with urgent lanes), run from synthesis with the committed
+  flow on 2026-12-27 (RTL of commit 64972ce, flow of commit f00cc25, 12
+  threads). It placed at -0.75 ns with 4 endpoints below 0, read -1.72 ns
+  after the tree and its repair, and routed globally with no overflow, at
+  -0.735 ns with 20 endpoints below 0 after repair. Its detailed route
+  began at 09:26 UTC and is not recorded as finished. The layout before
+  urgent lanes (trial 8) read -0.10, -0.46 and -0.069 ns at the same
+  points. In both layouts the worst paths run
+  along the lane select fence, 2.3 mm wide, into the crossbar's bank
+  registers, and the urgent flags add one selection level to each bank's
+  grant on that loop. No extraction, ECO round or sign-off has run on the
+  new layout. The last top whose layout finished and signed off is release
+  1.0 (commit dd315f6).
+* The layout before urgent lanes (trial 8 and the build of 2026-12-26,
+  `runs/top_release11.rst`, `runs/check_bars.rst`) routed to no violation
+  in 41 passes and three antenna rounds (2 h 51 min). Before any ECO round
+  sign-off read -1.652 ns of setup at the slow corner, with 1,357 endpoints
+  below 0, and +0.048 ns of hold; the first ECO round left it at -2.574 ns,
+  because nets that it routed again detoured around the spine's top, and
+  the second round stopped on a list of 1,144 registers too long for one
+  shell argument, which the rounds now pass in a file. A full sign-off run
+  on that base gave SIGNOFF FAIL: `slack`, `electrical`, `antenna` and
+  `lvs`, which the rounds are there to mend; `record`, whose top rows
+  predate release 1.0's rebuild; `drc`, only rule 3.1 `metal1_pin_Offgrid`
+  in the kit's SRAM cells inside the quadrants, where the base merges the
+  partition's GDS from before its antenna round; and `crossings`, on two
+  entries of the top's configuration, since mended (7 of 7 on the same
+  netlist).
+* The ECO, antenna and last rounds of the top (`make top-eco1` to `make
+  top-skew`, with `flow/rte_quadrant/eco.tcl`, `eco_late_clock.tcl`,
+  `eco_antenna.tcl` and `flow/mazaruni_rte/eco_*.tcl`) are those run on
+  trial 8 up to its first round, and they run from this commit; since
+  commit b35b126 the late-clock rounds read their register list from a
+  file. They are part of the build, not of CI. Whether the new
+  layout needs the last round's 0.55 ns pad on the `clk_cfg` divider's
+  clock gate, which was set for release 1.0's and trial 8's routed tap, was
+  not judged.
 * Not run for release 1.1: the top's ECO, antenna and last rounds, the
   top's sign-off and `--release` on its last round, clock
   figures, reset timing, the restart run on the final netlists, scan shift,
@@ -89,8 +100,11 @@ reason starts with 'tool:': sign-off's antenna check, like the kit's deck,
 counts a driver's drain as protection also where only a higher metal joins
 it, so it cannot see such nets (signoff 1.6d, read again on 2026-12-25, and
 run again on the top's base route on 2026-12-26: the same 4 nets; run
-again on the partition's final GDS on 2026-12-27, still signoff 1.6d: pass,
-as there the strict check finds no place over 200 either). The
+again on the partition's final GDS of 2026-12-26 and on that of the
+partition rebuilt on 2026-12-27, still signoff 1.6d: pass both times, as
+there the strict check found no place over 200 either). The row stays
+open until sign-off's check can be tried on a top GDS that the strict
+check fails; the new top has no GDS yet. The
 strict antenna check (`scripts/strict_antenna.sh`, `make strict-antenna`)
 stands in for it and fails on any place over the kit's ratio of 200. The
 partition's final GDS of 2026-12-26 has none. The top of release 1.1 has 12
@@ -110,13 +124,13 @@ release 1.0 says so.
 | recovery and removal on every reset | 0 | release 1.0: worst recovery +0.804 ns, removal +0.299 ns; not run for release 1.1 | `make reset-timing`, `runs/restart.rst` |
 | die area, quadrant and top | 1,884,000 and 12,505,000 um2 | 1,883,790 and 12,505,000 um2 (outline unchanged) | sign-off `goals` |
 | quadrant cells, synthesized | at most 51,000 (34,000 planned) | 28,680 (26,257 logic) | `runs/quad_signoff.rst` |
-| top cells, synthesized, buffers and ties aside | at most 105,000 (70,000 set in the limits) | 67,344 | top synthesis of release 1.1, `runs/top_release11.rst` |
+| top cells, synthesized, buffers and ties aside | at most 105,000 (70,000 set in the limits) | 68,230 (14,717 flops); before urgent lanes 67,344 | top synthesis of 2026-12-27, `runs/top_release11.rst`, Layout with urgent lanes |
 | quadrant sign-off | SIGNOFF PASS | PASS, 30 checks, and `--release` PASS; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad`, build of 2026-12-26, `runs/check_bars.rst` |
 | strict antenna, cumulative ratio | at most 200 on each level's final GDS | partition 0 places over 200; top of release 1.1, base route before its antenna round: 12 places, worst 475.6, 412.5, 250.9; release 1.0's top 200.5 and 200.2 | `make strict-antenna` (the top's base GDS by `scripts/strict_antenna.sh`), build of 2026-12-26, `runs/check_bars.rst` |
 | flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); base route of 2026-12-26: 4 in func and 8 in shift at both corners, all in the allowance | `make flat-timing`, `runs/check_bars.rst` |
-| top setup at placement, before any ECO round | -0.42 ns or better | -0.10 ns (trial 8, the committed flow); earlier trials -0.18, -1.60 and -0.21 ns | `runs/top_release11.rst` |
-| top global route overflow | 0 | 0 (trial 8; -0.069 ns after repair); earlier trials 86, 1, 0 and 0 | `runs/top_release11.rst` |
-| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8); after the first ECO round -2.574 ns; base route of 2026-12-26 in flat timing, func slow: -1.652 ns | `runs/top_release11.rst`, `runs/check_bars.rst` |
+| top setup at placement, before any ECO round | -0.42 ns or better | missed: -0.75 ns, 4 endpoints below 0 (layout with urgent lanes, attempt 2; attempt 1 -0.63 ns); before urgent lanes -0.10 ns (trial 8), earlier trials -0.18, -1.60 and -0.21 ns | `runs/top_release11.rst` |
+| top global route overflow | 0 | 0 (layout with urgent lanes; -0.735 ns after repair, 20 endpoints below 0); before urgent lanes 0 (trial 8; -0.069 ns), earlier trials 86, 1, 0 and 0 | `runs/top_release11.rst` |
+| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | not reached for the layout with urgent lanes; before urgent lanes setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8); after the first ECO round -2.574 ns; base route of 2026-12-26 in flat timing, func slow: -1.652 ns | `runs/top_release11.rst`, `runs/check_bars.rst` |
 | top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
 | quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition sign-off |
 | top IR drop per rail | 1.0% | release 1.0: VDD 0.272%, VSS 0.200% | `runs/release_rebuild.rst` |
@@ -124,33 +138,39 @@ release 1.0 says so.
 | power at the workload, typical corner | none | quadrant 67.52 mW at the new workload; top release 1.0: 297.64 mW, not run for release 1.1 | partition sign-off with the release 1.1 testbench |
 | top scan chains | one clock each, at most 1,000 flops | 17 chains, 100 to 951 flops | top placement of release 1.1 |
 | four-state reset | no control output unknown | pass | `make four-state` |
-| coverage, lines and branches | 90% | top 99.34%, 97.72%; quadrant 98.54%, 95.63% | `runs/valid_only_bench.rst` |
-| mutants, top and quadrant | 26 of 30, 14 of 20 | top 28 of 30 (20 of 20 control), quadrant 27 of 30 (19 of 20) | `runs/valid_only_bench.rst` |
+| coverage, lines and branches | 90% | top 99.35%, 97.75%; quadrant 98.54%, 95.63% | sign-off's function checks of 2026-12-27 on the RTL with urgent lanes, `runs/valid_only_bench.rst` |
+| mutants, top and quadrant | 26 of 30, 14 of 20 | top 28 of 30 (control 100%), quadrant 27 of 30 (19 of 20) | sign-off's function checks of 2026-12-27, `runs/valid_only_bench.rst` |
 
 ## Release 1.1
 
 Release 1.1 is not yet declared. Its closed and open items:
 
 * Closed: lanes that never wait lose no word at 5 events per core cycle in
-  the workload and over 10^7 lane words on the RTL; `tdc_ready` is a status
+  the workload and over 10^7 lane words on the RTL, in each of 600 runs
+  with shot ends (`runs/lane_structure.rst`, Urgent lanes); `tdc_ready` is a status
   the sensor need not honour; the bounds of a barrier hold (33 words, 393
   ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
   hand-off SDC stands alone (`make handoff-sdc`).
 * CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-  d6eb6d2 on 2026-12-26 (22:29 to 22:54), with the testbench's pass limit
-  of 6,120 core cycles. The commits after it change documents and run
-  records only.
+  d6eb6d2 on 2026-12-26; its run on commit f00cc25, the last change to the
+  RTL and flow, is not yet recorded.
 * Open, most important first:
-  * Timing of the routed top: the base route of trial 8 misses setup by
-    1.652 ns on the allocation and crossbar paths along the band, and the
-    ECO rounds do not close it (see above). The spine's top, where the
-    lanes' counts and the crossbar's outputs enter the spine, must be
-    relieved first, in the floorplan or by registering the merge's slot
-    selection on the lanes' side.
-  * The top's layout, its ECO rounds and sign-off on the new netlist, then
-    the top's `signoff run --release`, the project's own checks on the final
-    databases, `make handoff` and a clean-checkout `make signoff`, whose
-    partition must then reproduce the figures recorded on 2026-12-25.
+  * Timing of the top: the allocation and crossbar paths run along the
+    lane select fence, 2.3 mm wide, and miss setup at every stage: the
+    layout with urgent lanes by -0.75 ns placed and -0.735 ns at global
+    route, and trial 8's base route, before urgent lanes, by 1.652 ns at
+    sign-off, which its ECO rounds did not close (see above). The urgent
+    flags add one selection level to each bank's grant; a grant that tests
+    only registered masks keeps the old depth, and a copy of the RTL with
+    it lost no word at 0.75 in 307 runs, but was not placed (`runs/top_release11.rst`, Layout with
+    urgent lanes). The spine's top, where the lanes' counts and the
+    crossbar's outputs enter the spine, also needs relief, in the floorplan
+    or by registering the merge's slot selection on the lanes' side.
+  * The top's layout with urgent lanes to its end, its extraction, ECO
+    rounds and sign-off, then the top's `signoff run --release`, the
+    project's own checks on the final databases (among them the restart
+    run on the final netlists), `make handoff` and a clean-checkout `make
+    signoff`.
   * The lanes' shot, error and drop multiplexers for the merge sit in the
     stream fence, so 512 nets of shot counts run down the spine, and trial
     8's detailed route spent its last passes where they enter it. Moved to
