@@ -560,6 +560,15 @@ block-wide, the clk_cfg registers at 3.080 to 3.095 ns, clk_tdc 1.830 ns
 and 0.037 ns, clk_out 1.006 ns and 0.152 ns (trial 8: 3.295, 0.293, 3.045
 to 3.055, 1.826 and 0.041, 1.038 and 0.149 ns).
 
+.. image:: img/mazaruni_rte_urgent_place.png
+
+The picture (``flow/mazaruni_rte/picture.tcl`` on attempt 2's
+``3_place.odb``) shows the lane fences (green) along the north edge, the
+lane select fence (dark blue) across the die's width below them, the
+register file (purple) at its west end, the spine's repair and feedthrough
+buffers (grey) and registers (red), and the stream logic (orange) between
+the output FIFO SRAMs (beige).
+
 In every stage of attempt 2 the worst paths end at the crossbar's bank
 registers (``bank_ready``, ``ev_data``) and the lanes' bank queues, as in
 trial 8, and they run along the lane select fence, which spans the die
