@@ -506,8 +506,9 @@ Requests that meet
      - outcome
    * - two lanes with a hit for one bank in one cycle
      - The bank grants the lowest lane at or after its round-robin pointer,
-       and the pointer moves past it. The other lane's hit stays at the
-       head of its queue for that bank.
+       among the lanes whose FIFO holds 16 words or more if either lane's
+       does, and the pointer moves past it. The other lane's hit stays at
+       the head of its queue for that bank.
    * - one lane with hits for several banks in one cycle
      - Each bank grants on its own, so the lane can send a hit to every
        one of them in that cycle. Hits of one lane for one bank go in

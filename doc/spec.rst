@@ -60,7 +60,7 @@ Units
    * - lane FIFO, one per lane
      - ``rte_lane_fifo``
      - ``clk_tdc`` to ``clk_core``
-     - 32 entries in flops, Gray pointers
+     - 32 entries in flops, Gray pointers, urgent flag from 16 words
    * - lane window, one per lane
      - ``rte_lane_window``, ``rte_lane_queue``
      - ``clk_core``
@@ -69,7 +69,8 @@ Units
    * - allocator
      - ``rte_allocator``
      - ``clk_core``
-     - one round-robin arbiter per bank over the lanes' queues for it
+     - one round-robin arbiter per bank over the lanes' queues for it,
+       urgent lanes first
    * - crossbar
      - ``rte_crossbar``
      - ``clk_core``
@@ -684,6 +685,9 @@ Allocation and end markers
 Each bank has its own round-robin arbiter over the eight lanes. In each
 cycle a bank that is ready grants the lowest lane at or after its pointer
 whose queue for the bank holds a hit, and the pointer moves past that lane.
+Urgent lanes come first: while any lane whose FIFO holds 16 words or more
+has a hit queued for the bank, the bank chooses only among such lanes, in
+the same order (section Lane buffering).
 The banks choose independently, so a lane can send hits to several banks in
 one cycle. A granted hit leaves its queue at the clock edge that registers
 it on the bank bus.
