@@ -584,10 +584,10 @@ placement cannot shorten a loop that the fence's shape stretches. A grant
 that tests only registered masks, ``prefer = (urgent & pointer mask) if
 any, else urgent if any, else pointer mask``, keeps the grant as deep as
 before the urgent flags. A copy of the RTL with it (lane runs of 10^7 words,
-shot ends every 341 cycles) lost no word at 0.75 with seeds 1 to 307 and
-253, 447 and 546, nor at 0.80 with seeds 5, 6, 25, 37 and 39 without shot
-ends, and lost words in 1 of 16 runs at 0.88 and at 0.90 and in 10 of 16
-at 0.92 (committed RTL: 0 of 40 at 0.88, 1 of 40 at 0.90). The run of 600
-seeds at 0.75 was stopped after 307 to free the machine for CI. The copy
-was not synthesized or placed, and is not in the design.
+shot ends every 341 cycles) lost no word at 0.75 with seeds 1 to 600, nor
+at 0.80 with seeds 5, 6, 25, 37 and 39 without shot ends, and lost words in
+1 of 16 runs at 0.88 and at 0.90 and in 10 of 16 at 0.92 (committed RTL: 0
+of 40 at 0.88, 1 of 40 at 0.90). Seeds 308 to 600 ran after CI, in a
+second batch. The copy was not synthesized or placed, and is not in the
+design.
 

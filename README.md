@@ -163,7 +163,7 @@ Release 1.1 is not yet declared. Its closed and open items:
     sign-off, which its ECO rounds did not close (see above). The urgent
     flags add one selection level to each bank's grant; a grant that tests
     only registered masks keeps the old depth, and a copy of the RTL with
-    it lost no word at 0.75 in 307 runs, but was not placed (`runs/top_release11.rst`, Layout with
+    it lost no word at 0.75 in 600 runs, but was not placed (`runs/top_release11.rst`, Layout with
     urgent lanes). The spine's top, where the lanes' counts and the
     crossbar's outputs enter the spine, also needs relief, in the floorplan
     or by registering the merge's slot selection on the lanes' side.
