@@ -107,7 +107,8 @@ open until sign-off's check can be tried on a top GDS that the strict
 check fails; the new top has no GDS yet. The
 strict antenna check (`scripts/strict_antenna.sh`, `make strict-antenna`)
 stands in for it and fails on any place over the kit's ratio of 200. The
-partition's final GDS of 2026-12-26 has none. The top of release 1.1 has 12
+partition's final GDS of 2026-12-26 has none, nor has that of the
+partition rebuilt on 2026-12-27. The top of release 1.1 has 12
 on the GDS of its base route, before the antenna round that would add
 diodes (sign-off's own check fails 4 nets there), and release 1.0's top had
 two (200.5 and 200.2), which that bar fails. Every figure below names its run; a figure of
