@@ -513,14 +513,16 @@ record says otherwise. A blank cell was not measured in that run.
    * - build of 2026-12-27, release 1.1 top with urgent lanes, attempt 2
        (urgent flags in the lane select fence)
      - top
-     - detailed route (not recorded as finished)
+     - detailed route to 0 violations in 14 passes; stopped in the first
+       antenna round (98 violations after 12 passes)
      - -0.75 (placed); -1.72 (after the tree); -0.735 (global route, after
        repair)
      - -1.2 endpoint TNS (placed); -55.80 (after the tree); -3.69 (global
        route)
      - -0.010 (global route)
      - 0
-     -
+     - 80,407 after the first pass, 0 after 14; 203 antenna violations,
+       261 diodes, then 98 after 12 passes at the spine's top
      - lane select fence 61.4% of 796,343 um2
      - ``top_release11.rst``
 

@@ -552,6 +552,30 @@ select fence::
      - 1,679 / 1,428 / stopped
      - 1,364 / 1,641 / 1,300
 
+Detailed routing of attempt 2 started at 09:27 UTC and came to no
+violation in 14 passes, from 80,407 after the first (trial 8: 84,255)
+through 2,398 after the fourth (3,181) and 116 after the tenth, in 1 h 33
+min at 12 threads, the first 30 minutes beside a CI run. Its first antenna
+repair found 203 violations and inserted 261 diodes (trial 8: 311 and 439),
+and the route after it began again at 9,491 violations::
+
+    [INFO GRT-0012] Found 203 antenna violations.
+    [INFO GRT-0015] Inserted 261 diodes.
+    [INFO DRT-0199]   Number of violations = 9491.
+
+The route of that round then fell to 350 violations after its fourth pass,
+stalled near 150 for the next four, and read 98 after its twelfth, at
+11:57 UTC. Its last report (``5_route_drc.rpt-10.rpt``, after the tenth
+pass, 112 violations) puts 95 of them in the 100 um square at x = 1,300 um,
+y = 3,200 um and 17 in the one east of it, at the spine's top, and names
+the lanes' shot counts (``g_lane[*].u_window.shots``) in 126 of its net
+references, the hot spot of trial 8's last passes (section The lanes'
+counts at the merge). The stage was stopped there, after 2 h 52 min
+(``exit 143`` in the stage times), to end the session's runs; no routed
+database was written, so a next run starts the stage again from the
+clock tree database. Trial 8's first antenna round needed 22 passes, and
+two more rounds followed it.
+
 Stage times of attempts 1 and 2 include other runs on the machine (lane
 runs and partition stages); trial 8 ran alone. The clock tree of attempt 2
 is within every limit (``make top-clock-report`` on ``4_cts.odb``,

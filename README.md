@@ -57,7 +57,11 @@ lost word. It is not signed off yet:
   threads). It placed at -0.75 ns with 4 endpoints below 0, read -1.72 ns
   after the tree and its repair, and routed globally with no overflow, at
   -0.735 ns with 20 endpoints below 0 after repair. Its detailed route
-  began at 09:26 UTC and is not recorded as finished. The layout before
+  came to no violation in 14 passes (1 h 33 min); the first antenna round
+  (203 violations, 261 diodes) still had 98 router violations after 12
+  passes, at the spine's top on the lanes' shot-count nets, where trial 8
+  also ended, when the stage was stopped at 11:57 UTC. No routed database
+  was written. The layout before
   urgent lanes (trial 8) read -0.10, -0.46 and -0.069 ns at the same
   points. In both layouts the worst paths run
   along the lane select fence, 2.3 mm wide, into the crossbar's bank
