@@ -59,8 +59,9 @@ lost word. It is not signed off yet:
   -0.735 ns with 20 endpoints below 0 after repair. Its detailed route
   came to no violation in 14 passes (1 h 33 min); the first antenna round
   (203 violations, 261 diodes) still had 98 router violations after 12
-  passes, at the spine's top on the lanes' shot-count nets, where trial 8
-  also ended, when the stage was stopped at 11:57 UTC. No routed database
+  passes, at the spine's top on the lanes' shot-count nets, where trial 8's
+  route also spent its last passes, when the stage was stopped at 11:57
+  UTC. No routed database
   was written. The layout before
   urgent lanes (trial 8) read -0.10, -0.46 and -0.069 ns at the same
   points. In both layouts the worst paths run
@@ -163,7 +164,7 @@ Release 1.1 is not yet declared. Its closed and open items:
 * Open, most important first:
   * Timing of the top: the allocation and crossbar paths run along the
     lane select fence, 2.3 mm wide, and miss setup at every stage: the
-    layout with urgent lanes by -0.75 ns placed and -0.735 ns at global
+    layout with urgent lanes by 0.75 ns placed and 0.735 ns at global
     route, and trial 8's base route, before urgent lanes, by 1.652 ns at
     sign-off, which its ECO rounds did not close (see above). The urgent
     flags add one selection level to each bank's grant; a grant that tests
