@@ -387,6 +387,8 @@ SCAN_BACKGROUND = 64
 FLOOD_HITS = 8000
 FLOODED_BANKS = (0, 1, 0)
 TRAILING_FRAMES = 2
+# odd pixels past the first 16 with a single echo, which the second round of the scan reaches
+SCAN_KEPT = tuple(local for local in range(17, 32, 2) if local % 3 != 0)
 
 
 def first_watch(local):
@@ -406,7 +408,9 @@ def scan_echoes(rng, quadrant):
         pixel = model.join_pixel(quadrant, local)
         watch = first_watch(local)
         coarse = ((local >> 2) + 5 * quadrant) % pkg.HIST_BINS
-        echoes.append(Echo(pixel, echo_target(rng, coarse), 12, first=watch - 1, last=watch + 4))
+        # the pixels of SCAN_KEPT keep their one echo, so the second round meets tracked odd pixels with a free echo
+        last = 1 << 30 if local in SCAN_KEPT else watch + 4
+        echoes.append(Echo(pixel, echo_target(rng, coarse), 12, first=watch - 1, last=last))
         if local % 3 == 0:
             echoes.append(Echo(pixel, echo_target(rng, (coarse + 32) % pkg.HIST_BINS), 10, first=watch - 1, last=watch + 4))
     for local in range(last_pixels, model.QUAD_PIXELS):
@@ -435,7 +439,10 @@ def case_scan(rng):
              "64, and every third of them a second echo 32 bins away, so that the slots of both parities meet peaks in "
              "every bin. These tracks then miss until the limit retires them. The even pixels 0 to 14 carry an echo from "
              "the start, and the odd pixels 1 to 15 from a few sub-frames before the scan wraps, so that in the second "
-             "round the first slot watches odd pixels. Pixels 508 to 511 keep an echo from the end of the first round, so "
+             "round the first slot watches odd pixels. The odd pixels "
+             f"{', '.join(str(local) for local in SCAN_KEPT[:-1])} and {SCAN_KEPT[-1]} keep their one echo to the end, so "
+             "the second round meets tracked pixels of the odd bank that still have a free echo, and must pass them "
+             "over, as it passes over the even pixels 0 to 14. Pixels 508 to 511 keep an echo from the end of the first round, so "
              f"that the last pass writes of both banks carry tracks. Sub-frames {flood} add {FLOOD_HITS:,} hits at random "
              "ranges on bank 0, bank 1 and again bank 0 of quadrant 0, which hold those banks busy while the pass of the "
              "sub-frame before runs, and the testbench bounds the time to each trailer.")
