@@ -211,3 +211,10 @@ Each was run once on a bad input in the session that added it.
        still queued; a copy that grants while the block flag is set
      - both fail the test; removing the gate at lead 2 is not caught, since
        these runs never reach it
+   * - test ``scan``, odd pixels 17 to 31 that keep their echo, on
+       2026-12-28
+     - a copy of the RTL whose tracked map is written when stage 2 holds no
+       pixel (``rtl/rte_filter.sv``), run with ``signoff run --only bench``
+       (run record Tracked map of the odd bank)
+     - ``91 mismatches in test scan``, ``BENCH FAIL``; the case as it was
+       passed with the same copy

@@ -529,6 +529,7 @@ record says otherwise. A blank cell was not measured in that run.
 Lane structure, its loss over many seeds, urgent lanes, and the testbench
 of release 1.1: ``lane_structure.rst`` and ``valid_only_bench.rst``.
 
-Function and the project's own checks: ``bench_bring_up.rst`` and
+Function and the project's own checks: ``bench_bring_up.rst``,
+``scan_odd_bank.rst`` (the scan over tracked pixels of the odd bank) and
 ``checks_seen_failing.rst``; restart results ``restart.rst``; clock trees and
 IR drop ``clock_and_ir.rst``; stage times ``stage_times.csv``.

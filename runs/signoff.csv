@@ -1,7 +1,12 @@
 name,figure,value
-mazaruni_rte,bench_events_per_cycle,5.386
+mazaruni_rte,bench_events_per_cycle,5.208
+mazaruni_rte,bench_lane_wait_cycles,0
+mazaruni_rte,bench_lane_words_dropped,0
+mazaruni_rte,bench_overload_words_dropped,1114
 mazaruni_rte,bench_restart_cycles_max,7
-mazaruni_rte,bench_saturated_bank_rate,0.864
+mazaruni_rte,bench_saturated_bank_rate,0.876
+mazaruni_rte,bench_saturated_bank_rate_idle,1
+mazaruni_rte,bench_saturated_bank_rate_pass,0.906
 mazaruni_rte,cell_area_um2,905683
 mazaruni_rte,core_area_um2,1.22041e+07
 mazaruni_rte,die_area_um2,1.2505e+07

@@ -144,8 +144,8 @@ release 1.0 says so.
 | power at the workload, typical corner | none | quadrant 67.52 mW at the new workload; top release 1.0: 297.64 mW, not run for release 1.1 | partition sign-off with the release 1.1 testbench |
 | top scan chains | one clock each, at most 1,000 flops | 17 chains, 100 to 951 flops | top placement of release 1.1 |
 | four-state reset | no control output unknown | pass | `make four-state` |
-| coverage, lines and branches | 90% | top 99.35%, 97.75%; quadrant 98.54%, 95.63% | sign-off's function checks of 2026-12-27 on the RTL with urgent lanes, `runs/valid_only_bench.rst` |
-| mutants, top and quadrant | 26 of 30, 14 of 20 | top 28 of 30 (control 100%), quadrant 27 of 30 (19 of 20) | sign-off's function checks of 2026-12-27, `runs/valid_only_bench.rst` |
+| coverage, lines and branches | 90% | top 99.51%, 98.16%; quadrant 98.90%, 96.51% | sign-off's function checks of 2026-12-28 on the RTL with urgent lanes, `runs/scan_odd_bank.rst` |
+| mutants, top and quadrant | 26 of 30, 14 of 20 | top 28 of 30 (control 100%), quadrant 27 of 30 (19 of 20) | sign-off's function checks of 2026-12-28, `runs/scan_odd_bank.rst` |
 
 ## Release 1.1
 
