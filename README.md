@@ -158,9 +158,10 @@ Release 1.1 is not yet declared. Its closed and open items:
   ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
   hand-off SDC stands alone (`make handoff-sdc`).
 * CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-  f00cc25, the last change to the RTL and flow, on 2026-12-27 (09:27 to
-  09:57 UTC), with `make lane-rate`'s five runs losing no word. The commits
-  after it change documents and run records only.
+  2ca56c4 on 2026-12-28 (05:12 to 05:31 UTC), with the case `scan` whose
+  odd pixels 17 to 31 keep their echo (`runs/scan_odd_bank.rst`) and
+  `make lane-rate`'s five runs losing no word. The last change to the RTL
+  and flow is commit f00cc25.
 * Open, most important first:
   * Timing of the top: the allocation and crossbar paths run along the
     lane select fence, 2.3 mm wide, and miss setup at every stage: the
