@@ -1,9 +1,9 @@
 Tracked map of the odd bank
 ===========================
 
-The runs of 2026-12-28 on commit 683103b (RTL with urgent lanes, commit
-64972ce) with the case ``scan`` as written by ``model/gen_cases.py`` before
-and after this record's change. The RTL was not changed.
+The runs of 2026-12-28 on the RTL with urgent lanes (commit 64972ce, last
+changed in it), with the case ``scan`` as committed up to commit 683103b and
+as written since commit 515e86f. The RTL was not changed.
 
 The fault
 ---------
@@ -32,9 +32,9 @@ the partition's bench run through the top.
 
 In case ``scan`` as it was, the only tracked pixels ahead of the scan when it
 wrapped were the even pixels 0 to 14. Every odd pixel was untracked whenever
-the scan reached it, so the map's odd bits were never read while set. In the
-other cases the scan does not reach a tracked odd pixel with a free echo
-that differs from the model either. A copy of the model whose scan reads
+the scan reached it, so the map's odd bits were never read while set. The
+other ten runs passed with the fault as well, so none of their cases shows
+it. A copy of the model whose scan reads
 every odd pixel as untracked, run on the case ``scan`` as it was, gave the
 same stream as the model (0 of 37,610 words differ). That copy is a
 stand-in for the fault at model level. It is not the RTL, and it was run on
