@@ -658,8 +658,8 @@ order:
    head.
 #. A kind 2 word counts a shot and leaves the head.
 #. A kind 0 or 1 word is a hit for bank ``{q, col[0]}``. It leaves the head
-   into that bank's queue if the queue had room at the start of the cycle,
-   and a kind 1 word then counts a shot.
+   into that bank's queue if the queue had room at the start of the cycle or
+   pops a hit in that cycle, and a kind 1 word then counts a shot.
 
 The head takes the next FIFO word in the cycle that its word leaves. Within
 a queue the hits keep their lane order, so a bank receives a lane's hits of
@@ -676,8 +676,10 @@ word that carries the drop flag sets the drop flag of the sub-frame in which
 it leaves the head and is counted in ``LANE_DROPS`` then. That is the
 sub-frame the word belongs to, after any inference at the head. The ring
 takes each event one cycle after the word leaves, which keeps it off the
-head's path. A ring slot is cleared when the merge writes the trailer that
-reads it, long after the lane has left that sub-frame.
+head's path. The window registers the counts and flags of the slot that the
+merge reads next, so the slot is selected beside the ring and only one
+slot's counts run to the merge. A ring slot is cleared when the merge writes
+the trailer that reads it, long after the lane has left that sub-frame.
 
 Allocation and end markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,15 +691,22 @@ Urgent lanes come first: while any lane whose FIFO holds 16 words or more
 has a hit queued for the bank, the bank chooses only among such lanes, in
 the same order (section Lane buffering).
 The banks choose independently, so a lane can send hits to several banks in
-one cycle. A granted hit leaves its queue at the clock edge that registers
-it on the bank bus.
+one cycle. The grant is held in a register for one cycle. A granted hit
+stays at the head of its queue through the cycle after the grant, and
+leaves it at the end of that cycle, at the clock edge that registers it on
+the bank bus. A lane granted by a bank asks that bank in the next cycle with
+the hit behind its head, so a lane can send a hit to the same bank in every
+cycle. The path from a lane's queue through the grant therefore ends in the
+held grant beside the arbiter, and the held grant reaches the lanes and the
+bank bus's multiplexer in the next cycle.
 
 A bank is ready while its quadrant is ready and was ready in the previous
 cycle, the quadrant runs (grant enable) and the bank has a credit. While its
 quadrant is not ready a bank counts as ready, and a hit or marker granted to
 it is dropped, so that no lane waits for a quadrant in reset. The condition
 is registered at the crossbar from the next values of its terms, so
-allocation starts from flops: the ready flag and the queue heads.
+allocation starts from flops: the ready flag, the held grants and the
+queues' first two entries.
 
 A lane is done with sub-frame S, the sub-frame of the next end marker to be
 inserted, once its head has passed the end of S and none of its queues holds
@@ -707,7 +716,8 @@ bus. Hits of S+1 may reach a bank before that marker. They count into the
 other parity, which the barrier has already released. From the cycle after
 the marker becomes pending no hit is granted, so the markers go alone in
 their cycle. They go in one cycle once every bank is ready, and each takes a
-credit like a hit. The condition stays true until the markers go, because no
+credit like a hit. A marker reaches the bank bus one cycle after it goes,
+as a granted hit does, so no hit granted before it can follow it. The condition stays true until the markers go, because no
 lane takes a word of S+2 before then. Both banks of a quadrant therefore
 receive the marker in the same cycle, and a quadrant reset loses either both
 or neither.
@@ -720,7 +730,7 @@ its own grants to the bank, and the quadrant reports ``ev_taken``, a 4-bit
 count of the words that left the queue. The credit flag is registered from
 the difference of the two, which keeps the subtraction out of allocation and
 returns a credit one cycle late. The round trip from a grant to the credit it
-frees is 7 cycles for a southern bank and 6 for a northern one.
+frees is 8 cycles for a southern bank and 7 for a northern one.
 
 .. list-table::
    :header-rows: 1
@@ -728,9 +738,9 @@ frees is 7 cycles for a southern bank and 6 for a northern one.
    * - step
      - southern bank
      - northern bank
-   * - grant to the crossbar's bank register
-     - 1
-     - 1
+   * - held grant, then the crossbar's bank register
+     - 2
+     - 2
    * - spine register
      - 1
      - 0
@@ -750,11 +760,12 @@ frees is 7 cycles for a southern bank and 6 for a northern one.
      - 1
      - 1
    * - round trip
+     - 8
      - 7
-     - 6
 
-With a bank taking one word per cycle, at most 7 credits are in use and one
-is in hand. The credits of a quadrant are reloaded when its ready level
+With a bank taking one word per cycle, a southern bank has all eight
+credits in use and a northern one seven, so the credits just sustain one
+word per cycle. The credits of a quadrant are reloaded when its ready level
 rises.
 
 Barrier
@@ -790,7 +801,10 @@ and within a sub-frame the order of results is free. An end-of-pass word
 whose sub-frame is not C is stale and is dropped.
 
 The trailer of C takes its shot counts, error flags and drop flags from the
-lanes' slot for C and its generation from the barrier's record of C.
+lanes' slot for C and its generation from the barrier's record of C. The
+slot's counts pass a register in the lane and one in the merge, so once the
+trailer of C-1 is written, the trailer of C is written no earlier than the
+third cycle after it.
 
 Lane buffering
 ~~~~~~~~~~~~~~
@@ -824,9 +838,9 @@ than 512 + 4 x 3 = 524 of its results are left to be streamed.
    * - stream
      - 1 word per ``clk_out`` cycle, 75 M words/s (0.625 per core cycle)
 
-Each bank grants one of the lanes that hold a hit for it at the head of
-their queue, round robin from its own pointer, and grants the urgent lanes
-first. A lane is urgent while its FIFO holds 16 words or more, as the core
+Each bank grants one of the lanes that hold a hit for it in their queue,
+round robin from its own pointer, and grants the urgent lanes first (section
+Allocation and end markers). A lane is urgent while its FIFO holds 16 words or more, as the core
 side counts them (the synchronized write pointer less the read pointer,
 registered, so at most three core cycles late). A lane's FIFO drains only
 through its head, and the head waits while the lane's queue for its bank
@@ -1261,20 +1275,22 @@ Latency
      - 1
    * - bank queue of the lane
      - 1
-   * - allocation and crossbar register
+   * - allocation, held grant
+     - 1
+   * - crossbar register
      - 1
    * - to stage Q
      - 1
    * - stages A, R, I and the write edge W
      - 5
    * - total
-     - 11
+     - 12
 
 The lane input register (one ``clk_tdc`` cycle, 1.2 core cycles) and the
 spine register of the southern quadrants bring the worst case from the
-accepting edge to 13.2 core cycles, against the limit of 16.
-``scripts/event_latency.sh`` measures 11.2 to 12.2 core cycles for the
-northern banks and 12.2 to 13.2 for the southern ones, from the accepting
+accepting edge to 14.2 core cycles, against the limit of 16.
+``scripts/event_latency.sh`` measures 12.2 to 13.2 core cycles for the
+northern banks and 13.2 to 14.2 for the southern ones, from the accepting
 ``clk_tdc`` edge to the counter write edge.
 
 Throughput

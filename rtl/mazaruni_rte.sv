@@ -66,6 +66,7 @@ module mazaruni_rte
   logic [LANES-1:0][LANE_FIFO_W-1:0]     fifo_word;
 
   logic [LANES-1:0][BANKS-1:0]           queue_hit;
+  logic [LANES-1:0][BANKS-1:0]           queue_next;
   logic [LANES-1:0]                      lane_urgent;
   logic [LANES-1:0]                      sf_done;
   logic [LANES-1:0][BANKS-1:0][BANK_WORD_W-1:0] queue_word;
@@ -84,6 +85,7 @@ module mazaruni_rte
   logic [3:0]                            drop_increment;
 
   logic [BANKS-1:0][LANES-1:0]           pick;
+  logic [BANKS-1:0][LANES-1:0]           pick_held;
   logic [BANKS-1:0]                      hit_ready;
   logic [SF_W-1:0]                       marker;
   logic [SF_W-1:0]                       marker_last;
@@ -248,6 +250,7 @@ module mazaruni_rte
       .next_open(next_open),
       .sf_done(sf_done[l]),
       .queue_hit(queue_hit[l]),
+      .queue_next(queue_next[l]),
       .queue_word(queue_word[l]),
       .queue_grant(queue_grant[l]),
       .hit_quadrant(hit_quadrant[l]),
@@ -268,9 +271,11 @@ module mazaruni_rte
     .clk(clk_core),
     .rst_n(rst_core_n),
     .queue_hit(queue_hit),
+    .queue_next(queue_next),
     .bank_ready(hit_ready),
     .urgent(lane_urgent),
     .pick(pick),
+    .pick_held(pick_held),
     .queue_grant(queue_grant)
   );
 
@@ -280,6 +285,7 @@ module mazaruni_rte
     .queue_word(queue_word),
     .sf_done(sf_done),
     .pick(pick),
+    .pick_held(pick_held),
     .open_sf(open_sf),
     .marker(marker),
     .marker_last(marker_last),

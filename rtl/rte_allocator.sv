@@ -4,9 +4,11 @@ module rte_allocator
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic [LANES-1:0][BANKS-1:0] queue_hit,
+  input  logic [LANES-1:0][BANKS-1:0] queue_next,
   input  logic [BANKS-1:0]            bank_ready,
   input  logic [LANES-1:0]            urgent,
   output logic [BANKS-1:0][LANES-1:0] pick,
+  output logic [BANKS-1:0][LANES-1:0] pick_held,
   output logic [LANES-1:0][BANKS-1:0] queue_grant
 );
 
@@ -34,9 +36,15 @@ module rte_allocator
     logic [LANES-1:0] upper_urgent;
     logic [LANES-1:0] upper;
 
+    // A grant is held for one cycle: the lane pops its queue and the
+    // crossbar takes the word from the queue's head in the cycle after the
+    // grant, so that no path runs from a lane through the grant back to the
+    // lanes or on to the bank registers in one cycle. A lane granted in the
+    // cycle before still shows that word at its head, so it asks with the
+    // entry behind it.
     for (genvar l = 0; l < LANES; l++) begin : g_lane
-      assign ask[b][l] = queue_hit[l][b] & bank_ready[b];
-      assign queue_grant[l][b] = pick[b][l];
+      assign ask[b][l] = (pick_held[b][l] ? queue_next[l][b] : queue_hit[l][b]) & bank_ready[b];
+      assign queue_grant[l][b] = pick_held[b][l];
     end
 
     // the four candidate sets are tested side by side, so the urgent lanes
@@ -52,8 +60,12 @@ module rte_allocator
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         first_lane[b] <= '1;
-      end else if (pick[b] != '0) begin
-        first_lane[b] <= ~(pick[b] | (pick[b] - LANES'(1)));
+        pick_held[b] <= '0;
+      end else begin
+        pick_held[b] <= pick[b];
+        if (pick[b] != '0) begin
+          first_lane[b] <= ~(pick[b] | (pick[b] - LANES'(1)));
+        end
       end
     end
   end

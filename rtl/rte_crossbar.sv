@@ -6,6 +6,7 @@ module rte_crossbar
   input  logic [LANES-1:0][BANKS-1:0][BANK_WORD_W-1:0] queue_word,
   input  logic [LANES-1:0]                      sf_done,
   input  logic [BANKS-1:0][LANES-1:0]           pick,
+  input  logic [BANKS-1:0][LANES-1:0]           pick_held,
   input  logic [SF_W-1:0]                       open_sf,
   output logic [SF_W-1:0]                       marker,
   output logic [SF_W-1:0]                       marker_last,
@@ -43,6 +44,8 @@ module rte_crossbar
   logic                                hit_block;
   logic [BANKS-1:0]                    picked;
   logic [BANKS-1:0]                    sent;
+  logic [BANKS-1:0]                    sent_held;
+  logic                                marker_go_held;
   logic [BANKS-1:0]                    outstanding;
   logic [BANKS-1:0]                    bank_valid;
   logic [BANKS-1:0][BANK_WORD_W-1:0]   bank_word;
@@ -57,10 +60,13 @@ module rte_crossbar
   assign marker_go = hit_block & (&bank_ready);
   assign marker_next = marker + SF_W'(marker_go);
 
+  // The bank registers load one cycle after the grant or the marker's go,
+  // when the granted lanes pop (rte_allocator), so the marker word is made
+  // from the sub-frame of the last marker sent.
   always_comb begin
     marker_word = '0;
-    marker_word[BANK_RANGE_LSB +: SF_W] = marker;
-    marker_word[BANK_PARITY_BIT] = marker[0];
+    marker_word[BANK_RANGE_LSB +: SF_W] = marker_last;
+    marker_word[BANK_PARITY_BIT] = marker_last[0];
     marker_word[BANK_MARKER_BIT] = 1'b1;
   end
 
@@ -101,21 +107,26 @@ module rte_crossbar
       assign offered[l] = queue_word[l][b];
     end
 
+    // the word of the lane granted in the cycle before, still at its head
     always_comb begin
       pick_word[b] = '0;
       for (int l = 0; l < LANES; l++) begin
-        pick_word[b] = pick_word[b] | ({BANK_WORD_W{pick[b][l]}} & offered[l]);
+        pick_word[b] = pick_word[b] | ({BANK_WORD_W{pick_held[b][l]}} & offered[l]);
       end
     end
 
-    // a quadrant that is not ready drops hits and takes markers as delivered
+    // a quadrant that is not ready drops hits and takes markers as delivered;
+    // no hit is granted in the cycle of a marker's go, so the marker word
+    // meets no word of a held grant
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        sent_held[b] <= 1'b0;
         bank_valid[b] <= 1'b0;
         bank_word[b] <= '0;
       end else begin
-        bank_valid[b] <= sent[b];
-        bank_word[b] <= marker_go ? marker_word : pick_word[b];
+        sent_held[b] <= sent[b];
+        bank_valid[b] <= sent_held[b];
+        bank_word[b] <= marker_go_held ? marker_word : pick_word[b];
       end
     end
 
@@ -171,8 +182,10 @@ module rte_crossbar
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_block <= 1'b0;
+      marker_go_held <= 1'b0;
     end else begin
       hit_block <= marker_pending & ~marker_go;
+      marker_go_held <= marker_go;
     end
   end
 

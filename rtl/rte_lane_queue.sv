@@ -12,6 +12,7 @@ module rte_lane_queue
   input  logic             pop,
   output logic             room,
   output logic             head_valid,
+  output logic             next_valid,
   output logic [WIDTH-1:0] head_word,
   output logic [1:0]       holds_parity
 );
@@ -80,7 +81,10 @@ module rte_lane_queue
   end
 
   assign head_valid = valid[0];
+  assign next_valid = valid[1];
   assign head_word = store[0];
-  assign room = ~valid[DEPTH-1];
+  // the pop is the grant of the cycle before, held in a flop, so a full
+  // queue that pops this cycle takes the next word in the same cycle
+  assign room = ~valid[DEPTH-1] | popped;
 
 endmodule

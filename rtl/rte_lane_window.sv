@@ -15,6 +15,7 @@ module rte_lane_window
   input  logic                              next_open,
   output logic                              sf_done,
   output logic [BANKS-1:0]                  queue_hit,
+  output logic [BANKS-1:0]                  queue_next,
   output logic [BANKS-1:0][BANK_WORD_W-1:0] queue_word,
   input  logic [BANKS-1:0]                  queue_grant,
   output logic [QUADS-1:0]                  hit_quadrant,
@@ -99,6 +100,7 @@ module rte_lane_window
       .pop(queue_grant[b]),
       .room(room[b]),
       .head_valid(queue_hit[b]),
+      .next_valid(queue_next[b]),
       .head_word(word),
       .holds_parity(holds_parity[b])
     );
@@ -195,8 +197,19 @@ module rte_lane_window
     end
   end
 
-  assign slot_shots = shots[trailer_slot];
-  assign slot_error = errors[trailer_slot];
-  assign slot_drop = drops[trailer_slot];
+  // the counts of the trailer's slot leave the lane from flops, so that the
+  // slot selection stays beside the counts and only the selected slot's
+  // count runs to the merge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_shots <= '0;
+      slot_error <= 1'b0;
+      slot_drop <= 1'b0;
+    end else begin
+      slot_shots <= shots[trailer_slot];
+      slot_error <= errors[trailer_slot];
+      slot_drop <= drops[trailer_slot];
+    end
+  end
 
 endmodule

@@ -37,6 +37,7 @@ module rte_merge
   logic [QUADS-1:0]                    cold;
   logic                                all_done;
   logic                                trailer_push;
+  logic [1:0]                          trailer_recent;
   logic [SF_W-1:0]                     merge_sf_next;
   logic [RESULT_W-1:0]                 result [QUADS];
   logic [RESULT_W-1:0]                 trailer;
@@ -183,7 +184,10 @@ module rte_merge
 
   assign pick = round_robin(result_ready, first_quad);
   assign all_done = &done_flag;
-  assign trailer_push = all_done & fifo_room;
+  // The lanes register their counts for the slot of merge_sf, and the
+  // statistics registers below take them a cycle later, so after a trailer
+  // the counts of the next slot reach a trailer from the third cycle on.
+  assign trailer_push = all_done & fifo_room & ~trailer_recent[1];
   assign merge_sf_next = merge_sf + SF_W'(trailer_push);
   assign trailer_clear = trailer_push;
 
@@ -194,7 +198,9 @@ module rte_merge
       lost_flag <= '0;
       merge_sf <= '0;
       last_trailer_sf <= '1;
+      trailer_recent <= '0;
     end else begin
+      trailer_recent <= {trailer_recent[0], trailer_push};
       if (pick != '0) begin
         first_quad <= ~(pick | (pick - QUADS'(1)));
       end
