@@ -712,7 +712,8 @@ A lane is done with sub-frame S, the sub-frame of the next end marker to be
 inserted, once its head has passed the end of S and none of its queues holds
 a hit of S's parity. When all eight lanes are done with S, every hit of S
 has gone to its bank, and the top appends an end-of-S marker to every bank
-bus. Hits of S+1 may reach a bank before that marker. They count into the
+bus. Each lane registers its done flag, and clears it as a marker goes, so
+the marker becomes pending one cycle after the last lane is done. Hits of S+1 may reach a bank before that marker. They count into the
 other parity, which the barrier has already released. From the cycle after
 the marker becomes pending no hit is granted, so the markers go alone in
 their cycle. They go in one cycle once every bank is ready, and each takes a

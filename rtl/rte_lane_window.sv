@@ -112,8 +112,17 @@ module rte_lane_window
   // The lane is done with the next marker's sub-frame once it has passed
   // that sub-frame's end and no hit of it is left in a queue. A queue holds
   // hits of at most two sub-frames, which differ in parity, because the
-  // head takes no word two sub-frames ahead of the next marker.
-  assign sf_done = (lead != 2'd0) & (holds_marker_sf == '0);
+  // head takes no word two sub-frames ahead of the next marker. The flag is
+  // registered, so that the path from the marker to the lanes and back to
+  // the banks' ready flags takes two cycles, and it is cleared as the marker
+  // goes, since it was formed for the marker's old sub-frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sf_done <= 1'b0;
+    end else begin
+      sf_done <= (lead != 2'd0) & (holds_marker_sf == '0) & ~marker_go;
+    end
+  end
 
   // a quadrant stays awake while a hit for it waits at the head or in a queue
   always_comb begin
