@@ -1,5 +1,7 @@
+import random
 import sys
 from pathlib import Path
+from types import SimpleNamespace
 
 import pytest
 
@@ -114,7 +116,8 @@ def test_end_spread_delays_the_marker_and_loses_words():
 def test_no_end_spread_keeps_earlier_figures():
     expected = {"cycles": 12028, "offered": 60001, "lost": 38, "first_loss": 429, "markers": 3}
     for settings in ({}, {"end_spread": 0}):
-        result = simulate_lanes(Structure("C", 8, 2), rate=0.75, words=60_000, seed=1, **settings)
+        result = simulate_lanes(Structure("C", 8, 2, grant="immediate"), rate=0.75, words=60_000, seed=1,
+                                **settings)
         assert {name: result[name] for name in expected} == expected
 
 
@@ -145,3 +148,43 @@ def test_urgent_option(capsys):
     assert "--urgent 16" in Structure("C", 32, 2, urgent=16).options()
     with pytest.raises(ValueError):
         simulate_lanes(Structure("A", 8, 2, urgent=4), words=1000)
+
+
+# lane 0 offers a hit for bank 0 at every clk_tdc edge, the other lanes only their end markers
+class OneLaneOneBank(random.Random):
+    lane = 0
+
+    def random(self):
+        lane = self.lane
+        self.lane = (lane + 1) % throughput.pkg.LANES
+        return 0.0 if lane == 0 else 1.0
+
+    def getrandbits(self, bits):
+        return 0
+
+
+# As built, the lane pops a granted word in the cycle after its grant and
+# asks with the word behind it meanwhile, so one lane keeps its full rate on
+# one bank only if that word and the freed room are modelled.
+@pytest.mark.parametrize("grant, pop_delay", [("held", 1), ("immediate", 0)])
+def test_one_lane_keeps_its_rate_on_one_bank(monkeypatch, grant, pop_delay):
+    monkeypatch.setattr(throughput, "random", SimpleNamespace(Random=OneLaneOneBank))
+    trace = []
+    result = simulate_lanes(Structure("C", 32, 2, urgent=16, grant=grant), rate=1.0, words=40_000, seed=1,
+                            trace=trace)
+    grants = [cycle for cycle, kind, _, _ in trace if kind == "hit"]
+    pops = [cycle for cycle, kind, _, _ in trace if kind == "pop"]
+    assert result["lost"] == 0
+    assert result["rate"] == pytest.approx(throughput.LANE_WORDS_PER_CORE_CYCLE, abs=0.005)
+    assert pops == [cycle + pop_delay for cycle in grants[:len(pops)]]
+    assert sum(later == earlier + 1 for earlier, later in zip(grants, grants[1:])) > len(grants) // 2
+
+
+def test_grant_option(capsys):
+    assert Structure("C", 32, 2).grant == "held"
+    assert throughput.main(["run", "--structure", "C", "--fifo", "32", "--entries", "2", "--urgent", "16",
+                            "--grant", "immediate", "--words", "20000"]) == 0
+    assert "immediate grant" in capsys.readouterr().out
+    assert "--grant held" in Structure("C", 32, 2).options()
+    with pytest.raises(ValueError):
+        simulate_lanes(Structure("C", 32, 2, grant="late"), words=1000)

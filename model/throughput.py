@@ -5,7 +5,7 @@ import random
 import re
 import sys
 from collections import deque
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from multiprocessing import Pool
 from pathlib import Path
 from types import SimpleNamespace
@@ -191,6 +191,7 @@ SWEEP_CYCLES = PASS_CYCLES - PASS_EVAL - PASS_TAIL
 PASS_RULES = ("free", "ninth")
 SUBFRAME_CYCLES = 2733
 MARKER_RULES = ("parity", "queues")
+GRANT_RULES = ("held", "immediate")
 # marker exit to filter start: stages A, R, I, W and the retired flag
 RETIRE_CYCLES = 5
 # pass end to the open limit: result port, capture, staging, done, two compare stages, limit, open limit
@@ -214,6 +215,9 @@ class Structure:
     # lanes whose FIFO holds at least this many words, as the core side
     # counts them, are granted first; 0 grants every lane in turn
     urgent: int = 0
+    # A held grant pops the lane's queue and loads the bank register in the
+    # cycle after the grant, as built. The window structures always grant at once.
+    grant: str = "held"
 
     @property
     def kind(self):
@@ -224,12 +228,14 @@ class Structure:
             rule = "" if self.markers == "parity" else ", queued markers"
             if self.urgent:
                 rule += f", urgent from {self.urgent}"
+            if self.grant != "held":
+                rule += f", {self.grant} grant"
             return f"C, queues of {self.entries}, FIFO {self.fifo_depth}{rule}"
         return f"{self.name}, window of {self.entries}, FIFO {self.fifo_depth}"
 
     def options(self):
         return (f"--structure {self.name} --fifo {self.fifo_depth} --entries {self.entries} --markers {self.markers}"
-                f" --urgent {self.urgent}")
+                f" --urgent {self.urgent} --grant {self.grant}")
 
 
 QUEUE_SIZES = ((8, 2), (8, 3), (8, 4), (16, 2), (16, 3), (16, 4), (32, 2), (32, 3))
@@ -309,17 +315,24 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
     parity_rule = kind == "queues" and structure.markers == "parity"
     queued = [[0, 0] for _ in lanes]
     hit_block = False
+    done_registered = False
     urgent_level = structure.urgent
     if urgent_level and kind != "queues":
         raise ValueError("urgent lanes are modelled for the queue structure only")
     urgent = 0
+    if structure.grant not in GRANT_RULES:
+        raise ValueError(f"unknown grant rule {structure.grant}")
+    grant_held = kind == "queues" and structure.grant == "held"
+    held_grants = [-1] * pkg.BANKS
 
     # allocation, credits and bank queues
     pointer = [0] * pkg.BANKS
     available = [pkg.BANK_CREDITS] * pkg.BANKS
     returns = [0] * 16
     bank_queue = [deque() for _ in banks]
-    to_queue = [(SOUTH_ROUND_TRIP if southern(bank) else NORTH_ROUND_TRIP) - CREDIT_RETURN for bank in banks]
+    # a held grant reaches the bank register one cycle later, and its credit is still taken at the grant
+    to_queue = [(SOUTH_ROUND_TRIP if southern(bank) else NORTH_ROUND_TRIP) - CREDIT_RETURN + grant_held
+                for bank in banks]
     marker_frame = 0
     granted = 0
 
@@ -613,6 +626,7 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
                         next_urgent |= 1 << lane
 
             # sorter heads, against the queue room at the start of the cycle
+            # and the pop of a held grant
             gate = min(limit, marker_frame + 1) if parity_rule else limit
             leaving = [-1] * pkg.LANES
             for lane in lanes:
@@ -627,11 +641,11 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
                         leaving[lane] = pkg.BANKS
                         continue
                     for bank in banks:
-                        if len(own[bank]) >= entries:
+                        if len(own[bank]) >= entries and held_grants[bank] != lane:
                             break
                     else:
                         leaving[lane] = pkg.BANKS
-                elif len(own[word & 7]) < entries:
+                elif len(own[word & 7]) < entries or held_grants[word & 7] == lane:
                     leaving[lane] = word & 7
 
             # end marker, with queued markers once all 64 queue heads hold it, and under
@@ -639,18 +653,22 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
             # with no hit of S left in its queues
             if parity_rule:
                 parity = marker_frame & 1
-                pending = True
+                lanes_done = True
                 for lane in lanes:
                     if lane_frame[lane] <= marker_frame or queued[lane][parity]:
-                        pending = False
+                        lanes_done = False
                         break
+                # with the held grant the lanes register their done flags, cleared as the marker goes
+                pending = done_registered if grant_held else lanes_done
                 blocked = hit_block
                 marker_go = blocked and credit_mask == all_banks
                 hit_block = pending and not marker_go
+                done_registered = lanes_done and not marker_go
             else:
                 blocked = False
                 marker_go = marker_heads == pkg.LANES * pkg.BANKS and credit_mask == all_banks
 
+            granting = [-1] * pkg.BANKS
             if marker_go:
                 for bank in banks:
                     available[bank] -= 1
@@ -674,6 +692,12 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
             elif not blocked:
                 for bank in banks:
                     asking = hit_heads[bank]
+                    held_lane = held_grants[bank]
+                    if held_lane >= 0:
+                        # the held word is still at the head, so its lane asks with the entry behind it
+                        queue = queues[held_lane][bank]
+                        if len(queue) < 2 or queue[1] & MARKER:
+                            asking &= ~(1 << held_lane)
                     if not asking or not credit_mask >> bank & 1:
                         continue
                     if asking & urgent:
@@ -683,16 +707,29 @@ def simulate_lanes(structure, rate=0.75, paced=False, aligned=False, saturated=F
                     available[bank] -= 1
                     bank_queue[bank].append((cycle + to_queue[bank], 0))
                     granted += counting
-                    queue = queues[lane][bank]
-                    word = queue.popleft()
-                    queued[lane][word >> 4 & 1] -= 1
+                    granting[bank] = lane
                     if trace is not None:
+                        word = queues[lane][bank][1 if lane == held_lane else 0]
                         trace.append((cycle, "hit", word >> 4, bank))
-                    if not queue:
-                        hit_heads[bank] &= ~(1 << lane)
-                    elif queue[0] & MARKER:
-                        hit_heads[bank] &= ~(1 << lane)
-                        marker_heads += 1
+
+            # queue pops, after the marker has seen the parities still held
+            popping = held_grants if grant_held else granting
+            for bank in banks:
+                lane = popping[bank]
+                if lane < 0:
+                    continue
+                queue = queues[lane][bank]
+                word = queue.popleft()
+                queued[lane][word >> 4 & 1] -= 1
+                if trace is not None:
+                    trace.append((cycle, "pop", word >> 4, bank))
+                if not queue:
+                    hit_heads[bank] &= ~(1 << lane)
+                elif queue[0] & MARKER:
+                    hit_heads[bank] &= ~(1 << lane)
+                    marker_heads += 1
+            if grant_held:
+                held_grants = granting
 
             # queue writes and head refill
             for lane in lanes:
@@ -904,7 +941,8 @@ def hold_sweep(structure, rate, seed, frame=3, longest=80, log=None, **settings)
 
 def structure_from(arguments):
     entries = arguments.entries or {"A": 2, "B": 4, "C": 2}[arguments.structure]
-    return Structure(arguments.structure, arguments.fifo, entries, arguments.markers, arguments.urgent)
+    return Structure(arguments.structure, arguments.fifo, entries, arguments.markers, arguments.urgent,
+                     arguments.grant)
 
 
 def settings_from(arguments):
@@ -934,7 +972,8 @@ def onset_text(onset):
 
 def run_table(arguments):
     settings = settings_from(arguments)
-    structures = [structure for structure in STRUCTURES
+    structures = [replace(structure, grant=arguments.grant) if structure.kind == "queues" else structure
+                  for structure in STRUCTURES
                   if structure.name in arguments.structures and structure.markers in arguments.markers]
     jobs = []
     for structure in structures:
@@ -1011,8 +1050,13 @@ def main(argv=None):
         command.add_argument("--markers", choices=MARKER_RULES, default="parity")
         command.add_argument("--urgent", type=int, default=0,
                              help="FIFO fill from which a lane is granted first (queue structure; 0: none)")
+        grant_option(command)
         command.add_argument("--seed", type=int, default=1)
         model_options(command)
+
+    def grant_option(command):
+        command.add_argument("--grant", choices=GRANT_RULES, default="held",
+                             help="queue pop and bank register in the cycle after the grant, or in its own cycle")
 
     # sub-frames of the RTL run unless 0, which takes 2,050 words a lane at the given rate
     def model_options(command):
@@ -1046,6 +1090,7 @@ def main(argv=None):
     table.add_argument("--workers", type=int, default=5)
     table.add_argument("--structures", default="ABC")
     table.add_argument("--markers", nargs="+", choices=MARKER_RULES, default=list(MARKER_RULES))
+    grant_option(table)
     model_options(table)
 
     arguments = parser.parse_args(argv)
