@@ -29,8 +29,8 @@ First review
        bank takes at most 4 hits in 6 cycles, and the engine falls to about
        4.6 events per cycle.
      - Eight-entry bank queue and eight credits per bank. The registered
-       credit flag makes the round trip 7 cycles for a southern bank, which
-       leaves one credit in hand. Workload sub-frames carry at least 16,400
+       credit flag and the held grant of release 1.1 make the round trip 8
+       cycles for a southern bank, which the eight credits just cover. Workload sub-frames carry at least 16,400
        hits, so that the link does not set the rate.
      - ``workload`` (5.386 events per cycle against at least 5.0, sign-off
        bench figure of the final runs),
@@ -326,13 +326,14 @@ hand-off and run records of release 1.0 were reviewed with it.
        head waited on a busy bank while its FIFO filled.
      - Per-bank queues of two hits in each lane behind a head register, one
        arbiter per bank that grants lanes whose FIFO holds 16 words or more
-       first, and 32-word lane FIFOs, chosen with the throughput model and
-       measured on the RTL. No run of 10^7 lane words at 0.75 loses a word
-       with any of 600 seeds, and the first loss seen is at 0.90.
+       first and holds its grant for one cycle, and 32-word lane FIFOs,
+       chosen with the throughput model and measured on the RTL. No run of
+       10^7 lane words at 0.75 loses a word with any of 600 seeds, and the
+       first loss seen is at 0.88.
      - ``make lane-rate`` (0.75 and 0.80 at seed 1, and 0.75 with shot ends
        at the three seeds that lost words, 10^7 words each), bench run
        ``workload`` with lanes that never wait, run record Lane buffering
-       and allocation structures, section Urgent lanes
+       and allocation structures, sections Urgent lanes and Held grant
    * - V2
      - serious
      - With end markers passing through the per-bank queues, as first

@@ -210,9 +210,9 @@ drift apart from one sub-frame to the next lose words at the sustained rate.
        stopped
      - no limit at 0.75 word per ``clk_tdc`` cycle on every lane (5.0
        events per core cycle): no word was lost in 6 x 10^9 lane words, nor
-       in 1.6 x 10^9 at 0.80 and 8 x 10^8 at 0.82
-     - a burst of a few drops on one lane from about 0.90 word per
-       ``clk_tdc`` cycle (6.0 events per core cycle)
+       in 1.6 x 10^9 at 0.80, 8 x 10^8 at 0.82 and 4 x 10^8 at 0.85
+     - a burst of a few drops on one lane from about 0.88 word per
+       ``clk_tdc`` cycle (5.9 events per core cycle)
      - the drop flag on the lane's next accepted word, which sets the lane's
        drop flag in the trailer of that word's sub-frame and adds 1 to
        ``LANE_DROPS``

@@ -857,10 +857,11 @@ chosen with the throughput model and measured on the RTL (run record Lane
 buffering and allocation structures, sections Loss over many seeds and
 Urgent lanes). With the two-entry window of the first release, lanes that
 never wait lost 80,255 of 10^7 words at 0.75 word per ``clk_tdc`` cycle.
-The structure as built lost no word in 600 runs of 10^7 lane words at 0.75
-with shot ends every 341 ``clk_tdc`` cycles, none in 160 runs at 0.80 and
-80 at 0.82, and the first loss seen is at 0.90, 6.0 events per core cycle
-(7 words in 1 of 40 runs). The figures assume that every lane ends its
+The structure as built, with the held grant, lost no word in 600 runs of
+10^7 lane words at 0.75 with shot ends every 341 ``clk_tdc`` cycles, none in
+160 runs at 0.80, 80 at 0.82 and 40 at 0.85, and the first loss seen is at
+0.88, 5.9 events per core cycle (1 word in 1 of 40 runs; run record Lane
+buffering and allocation structures, section Held grant). The figures assume that every lane ends its
 shots in the same cycle, as the sensor's shots are common to the whole
 array. Lanes whose sub-frame ends drift apart without bound lose words:
 the model loses 42,454 of 10^7 words at 0.75 with such lanes.
@@ -928,7 +929,7 @@ counts once in ``LANE_DROPS``, however many words were dropped before it.
 The following limits are known:
 
 * Lanes that never wait lose a few words in rare bursts on uniform traffic
-  from about 0.90 word per ``clk_tdc`` cycle (6.0 events per core cycle),
+  from about 0.88 word per ``clk_tdc`` cycle (5.9 events per core cycle),
   with the barrier open and no clock stopped.
 * The requirements treat a ``clk_out`` stop while the link idles as normal
   operation and give it no length. With every pixel tracked at the
@@ -1235,9 +1236,10 @@ The top's first release was planned at 26,000 cells and synthesized to
 32,635. The lane FIFOs of 32 words and the 64 bank queues of lanes that never
 wait add 7,168 and 2,944 flops with a multiplexer in front of each, which
 brings the plan to 67,300 cells. The lanes' urgent flags add eight flops
-and a compare in each lane, and the top synthesizes to 68,230 cells, ABC's
-buffers and the tie cells aside, and 14,717 flops (run record Top layout
-with per-bank lane queues, section Layout with urgent lanes). The sign-off ceiling of the top is
+and a compare in each lane. The held grants, the lanes' registered done
+flags and the registered counts of the trailer's slot add 227 flops, and the
+top synthesizes to 69,277 cells, ABC's buffers and the tie cells aside, and
+14,944 flops (run record Top layout with held grants). The sign-off ceiling of the top is
 105,000 cells, 1.5 times the limits' setting of 70,000.
 
 The quadrant's core is sized for 53% utilization of standard cells and
@@ -1313,7 +1315,7 @@ buffering and allocation structures). The RTL figures at seed 1 are:
    * - lanes offer, per ``clk_tdc`` cycle
      - events per core cycle
      - words lost, first release
-     - words lost, per-bank queues
+     - words lost, as built
    * - 0.75
      - 4.998
      - 80,255
@@ -1329,7 +1331,7 @@ buffering and allocation structures). The RTL figures at seed 1 are:
    * - 0.83
      - 5.531
      - not run
-     - 2
+     - 0
 
 A bank takes at most one word per cycle, and a running pass takes a bank
 cycle when the bank has a free one, or one after 9 busy cycles, because the

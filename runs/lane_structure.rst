@@ -2,8 +2,9 @@ Lane buffering and allocation structures
 ========================================
 
 Each lane is buffered by a 32-word lane FIFO, a head register and eight
-per-bank queues of two hits (structure C), and its end markers follow the
-parity rule below. Release 1.0, with a two-entry window behind an 8-word
+per-bank queues of two hits (structure C), its end markers follow the
+parity rule below, and each bank's grant is held for one cycle (section Held
+grant). Release 1.0, with a two-entry window behind an 8-word
 FIFO, lost lane words at the sustained rate when the lanes never wait. This
 record gives the lane model's figures for the structures compared, the
 changes made to the model to match the RTL as built, and the model against
@@ -957,6 +958,131 @@ The following were not run or not checked:
   items, with coverage and mutants passing).
 * The burst of seed 38 at 0.90 was not traced.
 
+Held grant
+----------
+
+The top layouts with urgent lanes missed timing along the lane select
+band (run record Top layout with per-bank lane queues, section Layout with
+urgent lanes). In one cycle a path ran from a lane's queue flags to the
+bank's grant and on to the lanes' queue registers and to the bank bus's
+multiplexer, so it crossed the band twice. The grant is now held in a
+register for one cycle (``rte_allocator``, ``pick_held``). The lane pops
+its queue and the crossbar loads the bank register from the queue's head in
+the cycle after the grant. A lane granted in a cycle asks the same bank in
+the next one with its queue's second entry, and a queue that pops takes a
+new word in the same cycle, so a lane can still send to one bank in every
+cycle. The grant rule itself is unchanged: urgent lanes first, round robin
+from the bank's pointer. Each bank's hits and markers reach the bank bus one
+cycle later, and the credit round trip grows to 8 cycles for a southern bank
+and 7 for a northern one, which the eight credits still cover. The lanes'
+done flags are registered too, so the end marker becomes pending one cycle
+after the last lane is done.
+
+The grant as held was run with the binary of ``scripts/lane_rate.sh`` built
+from commit f0e53e6, as in section Loss of the built RTL over many seeds,
+three runs side by side, 10^7 lane words a run, sub-frames of 2,733
+``clk_tdc`` cycles. Every run reached its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate, word per ``clk_tdc`` cycle
+     - shot ends
+     - seeds
+     - events per core cycle
+     - runs with loss, held grant
+     - words lost
+     - runs with loss, grant at once (section above)
+   * - 0.75
+     - every 341
+     - 1 to 600
+     - 4.991 to 4.995
+     - 0
+     - 0 of 6.0 x 10^9
+     - 0
+   * - 0.80
+     - every 341
+     - 1 to 80
+     - 5.324 to 5.327
+     - 0
+     - 0
+     - 0
+   * - 0.80
+     - none
+     - 1 to 80
+     - 5.330 to 5.333
+     - 0
+     - 0
+     - 0
+   * - 0.82
+     - every 341
+     - 1 to 80
+     - 5.456 to 5.460
+     - 0
+     - 0
+     - 0
+   * - 0.85
+     - every 341
+     - 1 to 40
+     - 5.656 to 5.659
+     - 0
+     - 0
+     - 0
+   * - 0.88
+     - every 341
+     - 1 to 40
+     - 5.856 to 5.858
+     - 1 (seed 1)
+     - 1
+     - 0
+   * - 0.90
+     - every 341
+     - 1 to 40
+     - 5.989 to 5.991
+     - 5 (seeds 7, 9, 19, 31, 38)
+     - 24
+     - 1 (seed 38, 7 words)
+   * - 0.92
+     - every 341
+     - 1 to 40
+     - 6.122 to 6.124
+     - 27
+     - 409
+     - not run
+
+The first loss seen is at 0.88, 5.9 events per core cycle, against 0.90
+with the grant at once. The held grant delays each bank's word by one cycle
+and the marker by another through the done flags, so a lane's FIFO drains a
+little later in a burst. At seed 1 without shot ends, 0.82 and 0.83 lose no
+word (5.464 and 5.531 events per core cycle).
+
+``make lane-rate`` passes on this RTL (five runs, no word dropped). On the
+same RTL with the urgent flags tied off in a copy, it fails, with 4, 7 and
+3 words dropped at seeds 253, 447 and 546, and on the RTL before urgent
+lanes (commit 64972ce's parent, in a copy) with 1, 6 and 1, as before.
+
+The model has the held grant and the registered done flags as its default
+(``--grant held``, the former rule with ``--grant immediate``). Over 10^7
+lane words it loses no word at 0.75 with seeds 1 to 3 (4.998 to 4.999
+words delivered per core cycle), and its loss onset is 0.92, 0.91 and 0.92
+with seeds 1, 2 and 3, against 0.93, 0.91 and 0.92 for the immediate grant.
+A model unit test sends every word of one lane to one bank and needs 100/120
+words per core cycle with each pop one cycle after its grant. It failed on
+three wrong models: the second entry never asking, room that ignores the
+held pop, and the held grant modelled as immediate.
+
+The held grant adds 64 grant flops, 9 flops for the delayed bank valid
+flags and marker, and 8 done flags. The trailer's slot registers in each
+lane (run record Top layout with held grants) add 144 more, so the top synthesizes to 14,944 flops (14,717 before).
+
+The following were not run or not checked:
+
+* The barrier hold and clock stop figures were not run again on the held
+  grant in the RTL or the model. The bench's ``lane_bound``, ``stops`` and
+  ``restart`` tests pass on it (top bench, 16 of 16).
+* The registered done flags were added after the model study above had
+  begun. Its onset and 0.75 figures are from the model with both changes.
+
 Commands
 --------
 
@@ -995,6 +1121,12 @@ and the table takes 26 minutes.
 
     # RTL with urgent lanes, spread N of 1,500 and 1,590
     W/obj/lane_rate +permille=750 +words=1250000 +seed=S +end_spread=N +shot_cycles=0
+
+    # held grant: model onset and 0.75 (the grant at once with --grant immediate), and the RTL as above with
+    # W built from commit f0e53e6, R and S per the table, three runs side by side
+    python3 model/throughput.py onset --structure C --fifo 32 --entries 2 --urgent 16 --grant held --seed S
+    python3 model/throughput.py run --structure C --fifo 32 --entries 2 --urgent 16 --grant held --rate 0.75 --seed S
+    W/obj/lane_rate +permille=R +words=1250000 +seed=S +end_spread=0 +shot_cycles=341
 
 With the old pass rule the 16-word C rows lose 45, 16 and 10 words at 0.75
 and the structure as built has an onset of 0.85. With ``--markers queues
