@@ -2,7 +2,7 @@ name,figure,value
 mazaruni_rte,bench_events_per_cycle,5.208
 mazaruni_rte,bench_lane_wait_cycles,0
 mazaruni_rte,bench_lane_words_dropped,0
-mazaruni_rte,bench_overload_words_dropped,1114
+mazaruni_rte,bench_overload_words_dropped,1407
 mazaruni_rte,bench_restart_cycles_max,7
 mazaruni_rte,bench_saturated_bank_rate,0.876
 mazaruni_rte,bench_saturated_bank_rate_idle,1
@@ -23,7 +23,7 @@ mazaruni_rte,wire_length_um,7.0507e+06
 rte_quadrant,bench_events_per_cycle,5.208
 rte_quadrant,bench_lane_wait_cycles,0
 rte_quadrant,bench_lane_words_dropped,0
-rte_quadrant,bench_overload_words_dropped,1114
+rte_quadrant,bench_overload_words_dropped,1407
 rte_quadrant,bench_restart_cycles_max,7
 rte_quadrant,bench_saturated_bank_rate,0.876
 rte_quadrant,bench_saturated_bank_rate_idle,1
