@@ -122,20 +122,20 @@ release 1.0 says so.
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, lanes that never wait | at least 5.0 events per core cycle, no word dropped, no wait cycle | 5.208, 0 dropped, 0 wait cycles (p = 0.78); release 1.0 dropped 1,908 of 116,566 | bench `workload`, `runs/valid_only_bench.rst` |
-| lanes that never wait, 10^7 Bernoulli lane words a run | no loss at 0.75 word per `clk_tdc` cycle, loss from 0.80 or above | 0 lost in 600 runs at 0.75 (shot ends every 341 cycles), 160 at 0.80, 80 at 0.82, 40 at 0.85 and 0.88; first loss at 0.90 (7 words in 1 of 40 runs); before urgent lanes 3 of 600 runs lost 8 words at 0.75; release 1.0: 80,255 at 0.75 | `make lane-rate`, `runs/lane_structure.rst`, section Urgent lanes |
+| lanes that never wait, 10^7 Bernoulli lane words a run | no loss at 0.75 word per `clk_tdc` cycle | held grant (RTL of commit f0e53e6): 0 lost in 600 runs at 0.75 (shot ends every 341 cycles), 160 at 0.80, 80 at 0.82, 40 at 0.85; first loss at 0.88 (1 word in 1 of 40 runs), 5 of 40 runs at 0.90; grant in the same cycle (commit 64972ce): first loss at 0.90; before urgent lanes 3 of 600 runs lost 8 words at 0.75; release 1.0: 80,255 at 0.75 | `make lane-rate`, `runs/lane_structure.rst`, sections Held grant and Urgent lanes |
 | per-bank rate, two saturated banks | one event per core cycle while no pass runs; 9 of 10 cycles under full load while a pass runs, checked against the lower bound of 8 of 9 | 1.000 in each bank; 0.906 and 0.910 | bench `backpressure` part `saturate`, top sign-off bench of 2026-12-26, `runs/check_bars.rst` |
-| event latency, lane to counter write | at most 16 core cycles | 13.19 | `make latency` |
+| event latency, lane to counter write | at most 16 core cycles | 14.19 (northern banks 12.2 to 13.2, southern 13.2 to 14.2), RTL of commit f0e53e6 | `make latency` |
 | restart, own cycles | at most 8 | 7 (RTL bench, lanes that never wait) | bench `stops`, `restart` |
 | restart run on the final netlists | no lost or duplicated event, 8 cycles | release 1.0: 0 lost, 0 duplicated, at most 7 cycles; not run for release 1.1 | `make restart-netlist`, `runs/restart.rst` |
 | recovery and removal on every reset | 0 | release 1.0: worst recovery +0.804 ns, removal +0.299 ns; not run for release 1.1 | `make reset-timing`, `runs/restart.rst` |
 | die area, quadrant and top | 1,884,000 and 12,505,000 um2 | 1,883,790 and 12,505,000 um2 (outline unchanged) | sign-off `goals` |
 | quadrant cells, synthesized | at most 51,000 (34,000 planned) | 28,680 (26,257 logic) | `runs/quad_signoff.rst` |
-| top cells, synthesized, buffers and ties aside | at most 105,000 (70,000 set in the limits) | 68,230 (14,717 flops); before urgent lanes 67,344 | top synthesis of 2026-12-27, `runs/top_release11.rst`, Layout with urgent lanes |
-| quadrant sign-off | SIGNOFF PASS | PASS, 30 checks, and `--release` PASS; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad`, build of 2026-12-26, `runs/check_bars.rst` |
+| top cells, synthesized, buffers and ties aside | at most 105,000 (70,000 set in the limits) | 69,277 (14,944 flops); urgent lanes 68,230; before urgent lanes 67,344 | top synthesis of 2026-12-28, `runs/top_held_grant.rst` |
+| quadrant sign-off | SIGNOFF PASS | PASS, 30 checks, and `--release` PASS, 30 checks; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad` and `signoff run --release`, build of 2026-12-28, `runs/top_held_grant.rst` |
 | strict antenna, cumulative ratio | at most 200 on each level's final GDS | partition 0 places over 200; top of release 1.1, base route before its antenna round: 12 places, worst 475.6, 412.5, 250.9; release 1.0's top 200.5 and 200.2 | `make strict-antenna` (the top's base GDS by `scripts/strict_antenna.sh`), build of 2026-12-26, `runs/check_bars.rst` |
 | flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); base route of 2026-12-26: 4 in func and 8 in shift at both corners, all in the allowance | `make flat-timing`, `runs/check_bars.rst` |
-| top setup at placement, before any ECO round | -0.42 ns or better | missed: -0.75 ns, 4 endpoints below 0 (layout with urgent lanes, attempt 2; attempt 1 -0.63 ns); before urgent lanes -0.10 ns (trial 8), earlier trials -0.18, -1.60 and -0.21 ns | `runs/top_release11.rst` |
-| top global route overflow | 0 | 0 (layout with urgent lanes; -0.735 ns after repair, 20 endpoints below 0); before urgent lanes 0 (trial 8; -0.069 ns), earlier trials 86, 1, 0 and 0 | `runs/top_release11.rst` |
+| top setup at placement, before any ECO round | -0.42 ns or better | met: -0.06 ns (held grants); layout with urgent lanes -0.75 ns; before urgent lanes -0.10 ns (trial 8) | `runs/top_held_grant.rst`, `runs/top_release11.rst` |
+| top global route overflow | 0 | 0 (held grants; -0.054 ns after repair, 2 endpoints below 0); layout with urgent lanes 0 (-0.735 ns, 20 endpoints); trial 8 0 (-0.069 ns) | `runs/top_held_grant.rst`, `runs/top_release11.rst` |
 | top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | not reached for the layout with urgent lanes; before urgent lanes setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8); after the first ECO round -2.574 ns; base route of 2026-12-26 in flat timing, func slow: -1.652 ns | `runs/top_release11.rst`, `runs/check_bars.rst` |
 | top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
 | quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition sign-off |
@@ -144,8 +144,8 @@ release 1.0 says so.
 | power at the workload, typical corner | none | quadrant 67.52 mW at the new workload; top release 1.0: 297.64 mW, not run for release 1.1 | partition sign-off with the release 1.1 testbench |
 | top scan chains | one clock each, at most 1,000 flops | 17 chains, 100 to 951 flops | top placement of release 1.1 |
 | four-state reset | no control output unknown | pass | `make four-state` |
-| coverage, lines and branches | 90% | top 99.51%, 98.16%; quadrant 98.90%, 96.51% | sign-off's function checks of 2026-12-28 on the RTL with urgent lanes, `runs/scan_odd_bank.rst` |
-| mutants, top and quadrant | 26 of 30, 14 of 20 | top 28 of 30 (control 100%), quadrant 27 of 30 (19 of 20) | sign-off's function checks of 2026-12-28, `runs/scan_odd_bank.rst` |
+| coverage, lines and branches | 90% | top 99.52%, 98.17%; quadrant 98.90%, 96.51% | top: `signoff run --only coverage,mutants` on the RTL of commit f0e53e6; quadrant: `make signoff-quad` of 2026-12-28; `runs/top_held_grant.rst` |
+| mutants, top and quadrant | 26 of 30, 14 of 20 | top 28 of 30 (control 100%), quadrant 27 of 30 (19 of 20) | the same runs, `runs/top_held_grant.rst` |
 
 ## Release 1.1
 
