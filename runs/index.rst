@@ -525,9 +525,26 @@ record says otherwise. A blank cell was not measured in that run.
        261 diodes, then 98 after 12 passes at the spine's top
      - lane select fence 61.4% of 796,343 um2
      - ``top_release11.rst``
+   * - build of 2026-12-28, release 1.1 top with held grants
+     - top
+     - detailed route, extraction and the first ECO round; sign-off timing of
+       the base and of the first round
+     - -0.06 (placed); -0.23 (after the tree); -0.054 (global route, after
+       repair); -1.337 (sign-off, base route); -0.237 (sign-off, first ECO
+       round)
+     - -1.35 (after the tree); -0.18 (global route); -177.7 endpoint TNS, 550
+       endpoints (base); -3.99, 47 endpoints (first ECO round)
+     - +0.05 (after the tree); +0.050 (global route); +0.046 (sign-off,
+       base and first ECO round, fast corner)
+     - 0
+     - 70,037 after the first pass, 0 after 8; antenna rounds of 387, 21 and
+       8 diodes, each routed to 0
+     - 69,277 cells at synthesis, ABC's buffers and ties aside; lane select
+       fence 63.8% of 803,500 um2
+     - ``top_held_grant.rst``
 
-Lane structure, its loss over many seeds, urgent lanes, and the testbench
-of release 1.1: ``lane_structure.rst`` and ``valid_only_bench.rst``.
+Lane structure, its loss over many seeds, urgent lanes, held grants, and
+the testbench of release 1.1: ``lane_structure.rst`` and ``valid_only_bench.rst``.
 
 Function and the project's own checks: ``bench_bring_up.rst``,
 ``scan_odd_bank.rst`` (the scan over tracked pixels of the odd bank) and

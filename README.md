@@ -8,16 +8,16 @@ streams 64-bit track results on the link clock. It is built in IHP SG13G2 at
 120 MHz as one top level, `mazaruni_rte`, holding four copies of the hardened
 partition `rte_quadrant`, with 18 SRAMs.
 
-![mazaruni_rte of release 1.1 after detailed routing, cells coloured by fence](runs/img/mazaruni_rte_release11_trial8_route.png)
+![mazaruni_rte of release 1.1 with held grants after detailed routing, cells coloured by fence](runs/img/mazaruni_rte_held_grant_route.png)
 
-The picture shows the top of release 1.1 after detailed routing, before
-filler cells (trial 8 of `runs/top_release11.rst`): the four quadrant
-outlines (light blue), the lane FIFOs with their read multiplexers under
-their pins along the north edge (green), the lane select logic with the
-bank queues, allocator and crossbar below them (dark blue), the register
-file (purple), the spine with its registers (red) and repair and
-feedthrough buffers (grey), and the output FIFO SRAMs (beige) with the
-stream logic (orange) in the south band.
+The picture shows the top of release 1.1 with held grants after detailed
+routing, before filler cells (`runs/top_held_grant.rst`, build of
+2026-12-28): the four quadrant outlines (light blue), the lane FIFOs with
+their read multiplexers under their pins along the north edge (green), the
+lane select logic with the bank queues, allocator and crossbar below them
+(dark blue), the register file (purple), the spine with its registers (red)
+and repair and feedthrough buffers (grey), and the output FIFO SRAMs
+(beige) with the stream logic (orange) in the south band.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the notes for the sensor's integration team are in
@@ -28,21 +28,22 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 Release 1.0 (commit dd315f6) is signed off at both
 levels, with lanes that wait for `tdc_ready` (record
-`runs/release_rebuild.rst`). It stays buildable from its commit.
+`runs/release_rebuild.rst`). It stays buildable from its commit, and it is
+the last top whose layout finished and signed off.
 
 Release 1.1 lets lanes that never wait run at the sustained rate with no
 lost word. It is not signed off yet:
 
-* Done: the lane structure (per-bank queues of two hits in each lane behind
-  a 32-word lane FIFO, one arbiter per bank that grants lanes whose FIFO
-  holds 16 words or more first), chosen with the throughput model and
-  measured on the RTL (`runs/lane_structure.rst`, sections Loss over many
-  seeds and Urgent lanes); the testbench
-  with lanes that never wait (`runs/valid_only_bench.rst`); the partition,
-  rebuilt from the committed flow on 2026-12-26 with the restored check
-  bars below, SIGNOFF PASS with 30 checks (`make signoff-quad`) and
-  `signoff run --release` PASS with 30 checks (`runs/check_bars.rst`); the
-  self-contained hand-off SDC writer and its check.
+* Done: the lane structure, chosen with the throughput model and measured
+  on the RTL (`runs/lane_structure.rst`, sections Urgent lanes and Held
+  grant). Each lane has per-bank queues of two hits behind a 32-word lane
+  FIFO. Each bank has one arbiter that grants lanes whose FIFO holds 16
+  words or more first and holds its grant in a register for one cycle; the
+  lane pops and the crossbar loads its bank register in the next cycle.
+  Each lane window registers the shot count, error flag and drop flag of
+  the trailer slot that the merge reads, and its done flag. The testbench
+  with lanes that never wait (`runs/valid_only_bench.rst`) and the
+  self-contained hand-off SDC writer and its check are done too.
 * Check bars restored (`runs/check_bars.rst`): the saturate part of the
   testbench holds a saturated bank to one event per core cycle while no pass
   runs and to 8 of 9 while a pass can run; flat timing fails on an
@@ -51,54 +52,46 @@ lost word. It is not signed off yet:
   quadrant stages' `reset_seen_n`, all held by `set_max_delay`); the strict
   antenna check fails above 200; sign-off's unread-input allowance names
   only `s_axi_wdata[31:8]` and `s_axi_wstrb[3:1]`.
-* In progress: the top's layout with urgent lanes (`runs/top_release11.rst`,
-  section Layout with urgent lanes), run from synthesis with the committed
-  flow on 2026-12-27 (RTL of commit 64972ce, flow of commit f00cc25, 12
-  threads). It placed at -0.75 ns with 4 endpoints below 0, read -1.72 ns
-  after the tree and its repair, and routed globally with no overflow, at
-  -0.735 ns with 20 endpoints below 0 after repair. Its detailed route
-  came to no violation in 14 passes (1 h 33 min); the first antenna round
-  (203 violations, 261 diodes) still had 98 router violations after 12
-  passes, at the spine's top on the lanes' shot-count nets, where trial 8's
-  route also spent its last passes, when the stage was stopped at 11:57
-  UTC. No routed database
-  was written. The layout before
-  urgent lanes (trial 8) read -0.10, -0.46 and -0.069 ns at the same
-  points. In both layouts the worst paths run
-  along the lane select fence, 2.3 mm wide, into the crossbar's bank
-  registers, and the urgent flags add one selection level to each bank's
-  grant on that loop. No extraction, ECO round or sign-off has run on the
-  new layout. The last top whose layout finished and signed off is release
-  1.0 (commit dd315f6).
-* The layout before urgent lanes (trial 8 and the build of 2026-12-26,
-  `runs/top_release11.rst`, `runs/check_bars.rst`) routed to no violation
-  in 41 passes and three antenna rounds (2 h 51 min). Before any ECO round
-  sign-off read -1.652 ns of setup at the slow corner, with 1,357 endpoints
-  below 0, and +0.048 ns of hold; the first ECO round left it at -2.574 ns,
-  because nets that it routed again detoured around the spine's top, and
-  the second round stopped on a list of 1,144 registers too long for one
-  shell argument, which the rounds now pass in a file. A full sign-off run
-  on that base gave SIGNOFF FAIL: `slack`, `electrical`, `antenna` and
-  `lvs`, which the rounds are there to mend; `record`, whose top rows
-  predate release 1.0's rebuild; `drc`, only rule 3.1 `metal1_pin_Offgrid`
-  in the kit's SRAM cells inside the quadrants, where the base merges the
-  partition's GDS from before its antenna round; and `crossings`, on two
-  entries of the top's configuration, since mended (7 of 7 on the same
-  netlist).
+* The partition, rebuilt from the committed flow on 2026-12-28: SIGNOFF
+  PASS with 30 checks (`make signoff-quad`) and `signoff run --release`
+  PASS with 30 checks (`runs/top_held_grant.rst`, section Partition).
+* In progress: the top's layout with held grants (`runs/top_held_grant.rst`),
+  from synthesis with the committed flow (RTL of commit f0e53e6, 12
+  threads). It placed at -0.06 ns, read -0.23 ns after the tree and its
+  repair, and routed globally with no overflow at -0.054 ns with 2 endpoints
+  below 0 after repair. Its detailed route came to no violation in 8 passes
+  and three antenna rounds (387, 21 and 8 diodes).
+  Before any ECO round, sign-off read -1.337 ns of setup at the slow
+  corner with 550 endpoints below 0 (-177.7 ns in all), and +0.046 ns of
+  hold at the fast corner; trial 8 read -1.652 ns with 1,357 endpoints
+  there. The worst paths have weak drivers on long wires, which the first
+  ECO round buffers and upsizes.
+  The first ECO round (`make top-eco1`) left -0.237 ns with 47 endpoints
+  below 0 (-3.99 ns in all) and +0.046 ns of hold at sign-off, and the
+  second round's rule chose 59 registers for a later clock. No later round
+  had finished at this commit.
+* Earlier layouts of release 1.1 that did not finish (`runs/top_release11.rst`):
+  the layout with urgent lanes (RTL of commit 64972ce) placed at -0.75 ns,
+  read -0.735 ns at global route, and its detailed route stalled in the
+  first antenna round with 98 violations at the spine's top, on the lanes'
+  shot-count nets; trial 8 (before urgent lanes) routed, read -1.652 ns at
+  sign-off before any ECO round, and its first ECO round left it at -2.574
+  ns, because nets that it routed again detoured around the spine's top.
 * The ECO, antenna and last rounds of the top (`make top-eco1` to `make
   top-skew`, with `flow/rte_quadrant/eco.tcl`, `eco_late_clock.tcl`,
-  `eco_antenna.tcl` and `flow/mazaruni_rte/eco_*.tcl`) are those run on
-  trial 8 up to its first round, and they run from this commit; since
-  commit b35b126 the late-clock rounds read their register list from a
-  file. They are part of the build, not of CI. Whether the new
-  layout needs the last round's 0.55 ns pad on the `clk_cfg` divider's
-  clock gate, which was set for release 1.0's and trial 8's routed tap, was
-  not judged.
-* Not run for release 1.1: the top's ECO, antenna and last rounds, the
-  top's sign-off and `--release` on its last round, clock
-  figures, reset timing, the restart run on the final netlists, scan shift,
-  strict antenna on the top's last round, `make handoff` and the
-  clean-checkout `make signoff`.
+  `eco_antenna.tcl` and `flow/mazaruni_rte/eco_*.tcl`) run from this
+  commit. They are part of the build, not of CI. The last
+  round's pad of about 0.55 ns on the `clk_cfg` divider's clock gate is
+  still needed: on this base route the clk_cfg registers are clocked at
+  2.326 ns and the block-wide skew of clk_core is 0.954 ns against 0.8 ns.
+  No ECO script or patch has become unneeded with this layout.
+* Not run for release 1.1: the top's rounds after the first timing round
+  to their end (the late-clock rounds, the antenna round and the last
+  round), the top's full sign-off and `--release` on its last round, and on
+  its final databases the restart run on the final netlists with lanes
+  that never wait, scan shift through every chain, flat timing, clock
+  figures, reset timing, strict antenna and `make handoff`; the renewal of
+  the top's rows in `runs/signoff.csv`; the clean-checkout `make signoff`.
 
 `signoff/pending` holds one row of the project's own, `strict-antenna`, whose
 reason starts with 'tool:': sign-off's antenna check, like the kit's deck,
@@ -136,11 +129,11 @@ release 1.0 says so.
 | flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); base route of 2026-12-26: 4 in func and 8 in shift at both corners, all in the allowance | `make flat-timing`, `runs/check_bars.rst` |
 | top setup at placement, before any ECO round | -0.42 ns or better | met: -0.06 ns (held grants); layout with urgent lanes -0.75 ns; before urgent lanes -0.10 ns (trial 8) | `runs/top_held_grant.rst`, `runs/top_release11.rst` |
 | top global route overflow | 0 | 0 (held grants; -0.054 ns after repair, 2 endpoints below 0); layout with urgent lanes 0 (-0.735 ns, 20 endpoints); trial 8 0 (-0.069 ns) | `runs/top_held_grant.rst`, `runs/top_release11.rst` |
-| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | not reached for the layout with urgent lanes; before urgent lanes setup -1.652 ns, 1,357 endpoints; hold +0.048 ns (trial 8); after the first ECO round -2.574 ns; base route of 2026-12-26 in flat timing, func slow: -1.652 ns | `runs/top_release11.rst`, `runs/check_bars.rst` |
+| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | held grants: setup -1.337 ns at the slow corner, 550 of 30,563 endpoints, -177.7 ns in all; hold +0.046 ns (fast); trial 8, before urgent lanes: -1.652 ns, 1,357 endpoints | `signoff run -D variant=base --only parasitics,slack,clocks`, build of 2026-12-28, `runs/top_held_grant.rst`; `runs/top_release11.rst` |
 | top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
 | quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition sign-off |
 | top IR drop per rail | 1.0% | release 1.0: VDD 0.272%, VSS 0.200% | `runs/release_rebuild.rst` |
-| clock figures, top | 5.1 ns latest, 0.8 ns skew; clk_tdc and clk_out 2.7 ns, 0.5 ns | release 1.0: 3.418 ns, 0.675 ns; 1.350/0.171 ns, 0.977/0.125 ns | `make clock-figures`, `runs/release_rebuild.rst` |
+| clock figures, top | 5.1 ns latest, 0.8 ns skew; clk_tdc and clk_out 2.7 ns, 0.5 ns | release 1.0: 3.418 ns, 0.675 ns; 1.350/0.171 ns, 0.977/0.125 ns; held grants, base route before the last round's clk_cfg pad: 3.279 ns, 0.954 ns (missed, clk_cfg registers at 2.326 ns); 1.747/0.101 ns, 0.952/0.089 ns | `make clock-figures`, `runs/release_rebuild.rst`; the base route by `scripts/top_clock_report.tcl`, `runs/top_held_grant.rst` |
 | power at the workload, typical corner | none | quadrant 67.52 mW at the new workload; top release 1.0: 297.64 mW, not run for release 1.1 | partition sign-off with the release 1.1 testbench |
 | top scan chains | one clock each, at most 1,000 flops | 17 chains, 100 to 951 flops | top placement of release 1.1 |
 | four-state reset | no control output unknown | pass | `make four-state` |
@@ -153,48 +146,43 @@ Release 1.1 is not yet declared. Its closed and open items:
 
 * Closed: lanes that never wait lose no word at 5 events per core cycle in
   the workload and over 10^7 lane words on the RTL, in each of 600 runs
-  with shot ends (`runs/lane_structure.rst`, Urgent lanes); `tdc_ready` is a status
-  the sensor need not honour; the bounds of a barrier hold (33 words, 393
-  ns) and a `clk_out` stop (7,313 ns) are restated for the new buffering; the
-  hand-off SDC stands alone (`make handoff-sdc`).
+  with shot ends (`runs/lane_structure.rst`, Held grant); `tdc_ready` is a
+  status the sensor need not honour; the bounds of a barrier hold (33
+  words, 393 ns) and a `clk_out` stop (7,313 ns) are restated for the new
+  buffering; the hand-off SDC stands alone (`make handoff-sdc`); the top
+  places inside its target (-0.06 ns against -0.42 ns) and routes to no
+  violation with no stalled pass.
 * CI (`.ci/run` in a fresh clone with an empty HOME) passed on commit
-  2ca56c4 on 2026-12-28 (05:12 to 05:31 UTC), with the case `scan` whose
-  odd pixels 17 to 31 keep their echo (`runs/scan_odd_bank.rst`) and
-  `make lane-rate`'s five runs losing no word. The last change to the RTL
-  and flow is commit f00cc25.
+  c5813bf on 2026-12-28 (started 07:41 UTC), the RTL and flow laid out
+  here, with `make lane-rate`'s five runs losing no word. The commits after
+  it change documents, run records and the sign-off record only.
 * Open, most important first:
-  * Timing of the top: the allocation and crossbar paths run along the
-    lane select fence, 2.3 mm wide, and miss setup at every stage: the
-    layout with urgent lanes by 0.75 ns placed and 0.735 ns at global
-    route, and trial 8's base route, before urgent lanes, by 1.652 ns at
-    sign-off, which its ECO rounds did not close (see above). The urgent
-    flags add one selection level to each bank's grant; a grant that tests
-    only registered masks keeps the old depth, and a copy of the RTL with
-    it lost no word at 0.75 in 600 runs, but was not placed (`runs/top_release11.rst`, Layout with
-    urgent lanes). The spine's top, where the lanes' counts and the
-    crossbar's outputs enter the spine, also needs relief, in the floorplan
-    or by registering the merge's slot selection on the lanes' side.
-  * The top's layout with urgent lanes to its end, its extraction, ECO
-    rounds and sign-off, then the top's `signoff run --release`, the
-    project's own checks on the final databases (among them the restart
-    run on the final netlists), `make handoff` and a clean-checkout `make
-    signoff`.
-  * The lanes' shot, error and drop multiplexers for the merge sit in the
-    stream fence, so 512 nets of shot counts run down the spine, and trial
-    8's detailed route spent its last passes where they enter it. Moved to
-    the lane select fence (trial 9), they leave 115 nets between the two
-    fences in place of 654, but the merge's mismatch test then crosses the
-    die twice in a cycle and placed at -1.82 ns. The slot selection would
-    have to be registered on the lanes' side, an RTL change.
-  * The top's rows in `runs/signoff.csv` are still those of the build
-    before release 1.0's rebuild (setup +0.020 ns where its released
-    database read +0.003 ns); the partition's were recorded again for the
-    new testbench.
+  * The top's ECO rounds from the first timing round on, its antenna and
+    last rounds, its sign-off and `signoff run --release`, and the project's
+    checks on the final databases: the restart run on the final netlists
+    with lanes that never wait, scan shift through every chain, flat
+    timing, clock figures, reset timing, strict antenna and `make handoff`
+    (see Status). Until they pass, release 1.0 (commit dd315f6) is the last
+    top whose layout finished and signed off, and it loses words at 0.75.
+  * The top's rows in `runs/signoff.csv`, other than the bench figures, are
+    still those of the build before release 1.0's rebuild (setup +0.020 ns
+    where its released database read +0.003 ns); they are renewed by the
+    top's full sign-off run.
+  * The base route misses setup by 1.337 ns at sign-off while the flow's
+    own estimate at global route was -0.054 ns: the flow's repair does not
+    see the load that the extraction gives long nets with weak drivers. The
+    ECO rounds mend this after routing; no change to the flow's repair that
+    would mend it before routing was tried.
+  * The held grant raises the words dropped in the bench's overload part
+    from 1,114 to 1,407; lanes that never wait lose none at 0.75, and loss
+    now begins at 0.88 word per `clk_tdc` cycle, against 0.90 with the grant
+    in the same cycle.
   * The lanes may end a sub-frame up to 1,500 `clk_tdc` cycles apart
     (model and RTL, 8 x 10^7 lane words at 0.75, seeds 1 to 3;
     `runs/lane_structure.rst`, Spread of sub-frame ends). That bound was
-    run with uniform pixels only; passes paced by the stream, which leave
-    less time, and offsets that change between sub-frames were not run.
+    run with uniform pixels only, and before the held grant;
+    passes paced by the stream, which leave less time, and offsets that
+    change between sub-frames were not run.
   * The output FIFO SRAMs count with 0.78 uW each in the top's power; why
     was not traced.
   * An ECO round of upsizing alone stopped with signal 11 in the global
