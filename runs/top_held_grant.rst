@@ -259,6 +259,27 @@ its pad stays as it is for this layout. Each quadrant's pin arrives at
 clk_tdc reaches 1.747 ns with 0.101 ns of skew, and clk_out 0.952 ns with
 0.089 ns.
 
+Antenna checks on the base route
+--------------------------------
+
+Sign-off's antenna check (``signoff run -D variant=base --only antenna``,
+signoff 1.6d) on the base route's GDS, before the ECO and antenna rounds,
+fails 2 nets::
+
+    fail nets: 2 nets break an antenna rule: clk_core_trunk_south_band on Metal3 at
+    clk_core_tap_31_buf_pad_1/A (ratio 555.18, at most 200.00), capture_data[99] on
+    Metal2 at spine_feed_526/A (ratio 1054.58, at most 200.00)
+
+The strict check (``scripts/strict_antenna.sh`` on the same GDS, 46 min)
+finds 15 places over 200: 1055.2 twice at x = 1,708 um, y = 534 um, beside
+``spine_feed_526`` (1,705 um, 533 um), 558.0 at 1,923 um, 233 um, beside
+``clk_core_tap_31_buf_pad_1`` (1,923 um, 231 um), and 13 more away from
+both, at 233.3 (346 um, 865 um), 217.4, 214.8, 214.6, 203.8, 203.7 twice,
+201.2, 200.7, 200.3 and 200.1 twice. Sign-off passes the nets of those 13,
+so the ``tool:`` row for its check stays. The partition's final GDS of this
+build has no place over 200 (``scripts/strict_antenna.sh``, 12 min), and
+sign-off's check passes it.
+
 ECO rounds
 ----------
 

@@ -96,20 +96,16 @@ lost word. It is not signed off yet:
 `signoff/pending` holds one row of the project's own, `strict-antenna`, whose
 reason starts with 'tool:': sign-off's antenna check, like the kit's deck,
 counts a driver's drain as protection also where only a higher metal joins
-it, so it cannot see such nets (signoff 1.6d, read again on 2026-12-25, and
-run again on the top's base route on 2026-12-26: the same 4 nets; run
-again on the partition's final GDS of 2026-12-26 and on that of the
-partition rebuilt on 2026-12-27, still signoff 1.6d: pass both times, as
-there the strict check found no place over 200 either). The row stays
-open until sign-off's check can be tried on a top GDS that the strict
-check fails; the new top has no GDS yet. The
-strict antenna check (`scripts/strict_antenna.sh`, `make strict-antenna`)
-stands in for it and fails on any place over the kit's ratio of 200. The
-partition's final GDS of 2026-12-26 has none, nor has that of the
-partition rebuilt on 2026-12-27. The top of release 1.1 has 12
-on the GDS of its base route, before the antenna round that would add
-diodes (sign-off's own check fails 4 nets there), and release 1.0's top had
-two (200.5 and 200.2), which that bar fails. Every figure below names its run; a figure of
+it, so it cannot see such nets. It was tried again with signoff 1.6d on
+2026-12-28 on the GDS of the base route of the top with held grants, before
+its ECO and antenna rounds: sign-off fails 2 nets there (ratios 1054.58 and
+555.18), while the strict check finds 15 places over 200, among them one at
+233.3 that sign-off passes (`runs/top_held_grant.rst`). The strict antenna
+check (`scripts/strict_antenna.sh`, `make strict-antenna`) stands in for it
+and fails on any place over the kit's ratio of 200. The partition's final
+GDS of 2026-12-28 has none, and sign-off's own check passes it. Release
+1.0's top had two (200.5 and 200.2), which that bar fails. The top of
+release 1.1 has no final GDS yet. Every figure below names its run; a figure of
 release 1.0 says so.
 
 | target | limit | measured | run |
@@ -125,7 +121,7 @@ release 1.0 says so.
 | quadrant cells, synthesized | at most 51,000 (34,000 planned) | 28,680 (26,257 logic) | `runs/quad_signoff.rst` |
 | top cells, synthesized, buffers and ties aside | at most 105,000 (70,000 set in the limits) | 69,277 (14,944 flops); urgent lanes 68,230; before urgent lanes 67,344 | top synthesis of 2026-12-28, `runs/top_held_grant.rst` |
 | quadrant sign-off | SIGNOFF PASS | PASS, 30 checks, and `--release` PASS, 30 checks; setup +0.080 ns, hold +0.052 ns (fast) | `make signoff-quad` and `signoff run --release`, build of 2026-12-28, `runs/top_held_grant.rst` |
-| strict antenna, cumulative ratio | at most 200 on each level's final GDS | partition 0 places over 200; top of release 1.1, base route before its antenna round: 12 places, worst 475.6, 412.5, 250.9; release 1.0's top 200.5 and 200.2 | `make strict-antenna` (the top's base GDS by `scripts/strict_antenna.sh`), build of 2026-12-26, `runs/check_bars.rst` |
+| strict antenna, cumulative ratio | at most 200 on each level's final GDS | partition 0 places over 200; top with held grants, base route before its antenna round: 15 places, worst 1055.2, 558.0, 233.3; release 1.0's top 200.5 and 200.2 | `scripts/strict_antenna.sh` on each GDS, build of 2026-12-28, `runs/top_held_grant.rst` |
 | flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); base route of 2026-12-26: 4 in func and 8 in shift at both corners, all in the allowance | `make flat-timing`, `runs/check_bars.rst` |
 | top setup at placement, before any ECO round | -0.42 ns or better | met: -0.06 ns (held grants); layout with urgent lanes -0.75 ns; before urgent lanes -0.10 ns (trial 8) | `runs/top_held_grant.rst`, `runs/top_release11.rst` |
 | top global route overflow | 0 | 0 (held grants; -0.054 ns after repair, 2 endpoints below 0); layout with urgent lanes 0 (-0.735 ns, 20 endpoints); trial 8 0 (-0.069 ns) | `runs/top_held_grant.rst`, `runs/top_release11.rst` |
