@@ -527,15 +527,16 @@ record says otherwise. A blank cell was not measured in that run.
      - ``top_release11.rst``
    * - build of 2026-12-28, release 1.1 top with held grants
      - top
-     - detailed route, extraction and the first ECO round; sign-off timing of
-       the base and of the first round
+     - detailed route, extraction and two ECO rounds; sign-off timing of the
+       base and of both rounds
      - -0.06 (placed); -0.23 (after the tree); -0.054 (global route, after
        repair); -1.337 (sign-off, base route); -0.237 (sign-off, first ECO
-       round)
+       round); -0.112 (sign-off, second ECO round)
      - -1.35 (after the tree); -0.18 (global route); -177.7 endpoint TNS, 550
-       endpoints (base); -3.99, 47 endpoints (first ECO round)
+       endpoints (base); -3.99, 47 endpoints (first ECO round); -0.327, 9
+       endpoints (second)
      - +0.05 (after the tree); +0.050 (global route); +0.046 (sign-off,
-       base and first ECO round, fast corner)
+       base and first ECO round, fast corner); +0.045 (second round)
      - 0
      - 70,037 after the first pass, 0 after 8; antenna rounds of 387, 21 and
        8 diodes, each routed to 0

@@ -259,6 +259,12 @@ its pad stays as it is for this layout. Each quadrant's pin arrives at
 clk_tdc reaches 1.747 ns with 0.101 ns of skew, and clk_out 0.952 ns with
 0.089 ns.
 
+Sign-off's timing report of the base (``max_fanout.rpt``, func, slow) lists
+29 pins over the Liberty's fanout limit of 8, up to 27 (``_129370_/Y``).
+That report counts the antenna diodes as loads; sign-off's ``electrical``
+check counts them as capacitance only, and on the second ECO round's
+database it finds no pin over 8 (below).
+
 Antenna checks on the base route
 --------------------------------
 
@@ -326,14 +332,42 @@ or hold margin::
 
     late clock: 47 registers below 0.0 ns setup, 59 chosen (12 of them to keep paths that they launch), 0 kept for launch margin, 0 kept for hold margin
 
-The second round (``top-eco2``) was routing its changes at the last figure
-of this record; it and the rounds after it have no figures here.
+The second round (``top-eco2``, 1,955 s) gave those 59 registers a later
+clock through one ``sg13g2_buf_2`` in 36 leaf clock nets, buffered 8 weak
+drivers on wires over 60 um and upsized 16 gates; the flow's report read
++0.051 ns of setup and +0.044 ns of hold. Sign-off timed it (``signoff run
+-D variant=eco2 --only parasitics,slack,electrical -j 2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup, func, slow (ns)
+     - endpoints below 0, sum (ns)
+     - hold, func, fast (ns)
+   * - after the second round
+     - -0.112
+     - 9, -0.327
+     - +0.045
+
+The worst path runs from ``u_crossbar.next_open`` to the barrier's
+``u_barrier.open_slot[0]``. ``electrical`` passes slew and fanout (worst
+fanout 8, at ``clk_core_trunk_south_band_buf/X``) and fails capacitance at
+the slow corner on two pins::
+
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst
+    g_lane[1].u_window.g_queue[0].u_queue.store[0][0]$_DFFE_PP_/Q 308.2 fF (at most 300),
+    fanout28049/X 305.7 fF (at most 300)
+
+The third round's rule chose the 9 registers below 0 on that extraction,
+none held back; the third round was routing its changes at the last figure
+of this record, and it and the rounds after it have no figures here.
 
 Not run
 -------
 
-On this layout, as of this record: the rounds from the second timing round
-on to the last round (``top-eco2`` to ``top-skew``), the top's full
+On this layout, as of this record: the rounds from the third timing round
+on to the last round (``top-eco3`` to ``top-skew``), the top's full
 sign-off and ``signoff run --release``, the restart run on the final
 netlists with lanes that never wait (``make restart-netlist``), scan shift
 through every chain (``make scan-shift``), flat timing, clock figures and

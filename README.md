@@ -68,8 +68,10 @@ lost word. It is not signed off yet:
   ECO round buffers and upsizes.
   The first ECO round (`make top-eco1`) left -0.237 ns with 47 endpoints
   below 0 (-3.99 ns in all) and +0.046 ns of hold at sign-off, and the
-  second round's rule chose 59 registers for a later clock. No later round
-  had finished at this commit.
+  second, which gave 59 registers a later clock, -0.112 ns with 9
+  endpoints (-0.327 ns in all) and +0.045 ns of hold; sign-off's
+  `electrical` check there fails capacitance on two pins (308.2 and 305.7
+  fF against 300). No later round had finished at this commit.
 * Earlier layouts of release 1.1 that did not finish (`runs/top_release11.rst`):
   the layout with urgent lanes (RTL of commit 64972ce) placed at -0.75 ns,
   read -0.735 ns at global route, and its detailed route stalled in the
@@ -85,9 +87,9 @@ lost word. It is not signed off yet:
   still needed: on this base route the clk_cfg registers are clocked at
   2.326 ns and the block-wide skew of clk_core is 0.954 ns against 0.8 ns.
   No ECO script or patch has become unneeded with this layout.
-* Not run for release 1.1: the top's rounds after the first timing round
-  to their end (the late-clock rounds, the antenna round and the last
-  round), the top's full sign-off and `--release` on its last round, and on
+* Not run for release 1.1: the top's rounds after the second timing round
+  to their end (the third and fourth late-clock rounds, the antenna round
+  and the last round), the top's full sign-off and `--release` on its last round, and on
   its final databases the restart run on the final netlists with lanes
   that never wait, scan shift through every chain, flat timing, clock
   figures, reset timing, strict antenna and `make handoff`; the renewal of
@@ -125,7 +127,7 @@ release 1.0 says so.
 | flat timing, unconstrained endpoints | none outside the allowance | 4 in func and 8 in shift, all in the allowance (synthesized top, 2026-12-26); base route of 2026-12-26: 4 in func and 8 in shift at both corners, all in the allowance | `make flat-timing`, `runs/check_bars.rst` |
 | top setup at placement, before any ECO round | -0.42 ns or better | met: -0.06 ns (held grants); layout with urgent lanes -0.75 ns; before urgent lanes -0.10 ns (trial 8) | `runs/top_held_grant.rst`, `runs/top_release11.rst` |
 | top global route overflow | 0 | 0 (held grants; -0.054 ns after repair, 2 endpoints below 0); layout with urgent lanes 0 (-0.735 ns, 20 endpoints); trial 8 0 (-0.069 ns) | `runs/top_held_grant.rst`, `runs/top_release11.rst` |
-| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | held grants: setup -1.337 ns at the slow corner, 550 of 30,563 endpoints, -177.7 ns in all; hold +0.046 ns (fast); trial 8, before urgent lanes: -1.652 ns, 1,357 endpoints | `signoff run -D variant=base --only parasitics,slack,clocks`, build of 2026-12-28, `runs/top_held_grant.rst`; `runs/top_release11.rst` |
+| top base route, sign-off timing before any ECO round | none (release 1.0: -1.197 ns) | held grants: setup -1.337 ns at the slow corner, 550 of 30,563 endpoints, -177.7 ns in all; hold +0.046 ns (fast); after the first ECO round -0.237 ns, 47 endpoints, after the second -0.112 ns, 9 endpoints; trial 8, before urgent lanes: -1.652 ns, 1,357 endpoints | `signoff run -D variant=base --only parasitics,slack,clocks`, build of 2026-12-28, `runs/top_held_grant.rst`; `runs/top_release11.rst` |
 | top setup and hold, sign-off | 0 | release 1.0: +0.003 ns, +0.023 ns; not run for release 1.1 | `runs/release_rebuild.rst` |
 | quadrant IR drop per rail | 2.0% | VDD 0.115%, VSS 0.151% | partition sign-off |
 | top IR drop per rail | 1.0% | release 1.0: VDD 0.272%, VSS 0.200% | `runs/release_rebuild.rst` |
