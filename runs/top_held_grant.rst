@@ -261,9 +261,11 @@ clk_tdc reaches 1.747 ns with 0.101 ns of skew, and clk_out 0.952 ns with
 
 Sign-off's timing report of the base (``max_fanout.rpt``, func, slow) lists
 29 pins over the Liberty's fanout limit of 8, up to 27 (``_129370_/Y``).
-That report counts the antenna diodes as loads; sign-off's ``electrical``
-check counts them as capacitance only, and on the second ECO round's
-database it finds no pin over 8 (below).
+The first ECO round's repair took all but one away: on the second round's
+database the same report lists only ``clk_core_trunk_south_band_buf/X``
+with 14, whose net holds 8 ``sg13g2_dlygate4sd1_1`` pad cells and 6 ``sg13g2_antennanp`` diodes
+(read from the database). Sign-off's ``electrical`` check counts diodes as
+capacitance only, and finds no pin over 8 there (below).
 
 Antenna checks on the base route
 --------------------------------
