@@ -133,7 +133,7 @@ release 1.0 says so.
 | top IR drop per rail | 1.0% | release 1.0: VDD 0.272%, VSS 0.200% | `runs/release_rebuild.rst` |
 | clock figures, top | 5.1 ns latest, 0.8 ns skew; clk_tdc and clk_out 2.7 ns, 0.5 ns | release 1.0: 3.418 ns, 0.675 ns; 1.350/0.171 ns, 0.977/0.125 ns; held grants, base route before the last round's clk_cfg pad: 3.279 ns, 0.954 ns (missed, clk_cfg registers at 2.326 ns); 1.747/0.101 ns, 0.952/0.089 ns | `make clock-figures`, `runs/release_rebuild.rst`; the base route by `scripts/top_clock_report.tcl`, `runs/top_held_grant.rst` |
 | power at the workload, typical corner | none | quadrant 67.52 mW at the new workload; top release 1.0: 297.64 mW, not run for release 1.1 | partition sign-off with the release 1.1 testbench |
-| top scan chains | one clock each, at most 1,000 flops | 17 chains, 100 to 951 flops | top placement of release 1.1 |
+| top scan chains | one clock each, at most 1,000 flops | 17 chains, 100 to 977 flops, 14,944 flops in all | top placement with held grants, build of 2026-12-28 (`scan_chains.txt` of the flow's reports) |
 | four-state reset | no control output unknown | pass | `make four-state` |
 | coverage, lines and branches | 90% | top 99.52%, 98.17%; quadrant 98.90%, 96.51% | top: `signoff run --only coverage,mutants` on the RTL of commit f0e53e6; quadrant: `make signoff-quad` of 2026-12-28; `runs/top_held_grant.rst` |
 | mutants, top and quadrant | 26 of 30, 14 of 20 | top 28 of 30 (control 100%), quadrant 27 of 30 (19 of 20) | the same runs, `runs/top_held_grant.rst` |
